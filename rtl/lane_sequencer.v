@@ -1,0 +1,312 @@
+// ============================================================================
+// lane_sequencer.v : row-count sequencer with count RAM and prefetch
+// ============================================================================
+
+module lane_sequencer (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        fill_count_valid,
+    input  wire [27:0] fill_count_data,
+    output wire        fill_count_credit,
+    output wire        fill_count_free,
+
+    input  wire        start,
+    input  wire [5:0]  start_rows,
+    input  wire        run,
+    input  wire        reserve_ok,
+
+    output wire        entry_issue,
+    output wire        entry_row_start,
+    output wire        entry_row_end,
+    output wire [18:0] entry_line,
+    output wire [7:0]  entry_address,
+    output wire        compute_done,
+    output wire        active
+);
+
+  // ----------------------------------------------------------------------------
+  // Small write buffer for fill counts
+  // ----------------------------------------------------------------------------
+
+  reg  [27:0] buffer_entry [0:3];
+  reg  [2:0]  buffer_head;
+  reg  [2:0]  buffer_tail;
+  wire        buffer_nonempty;
+  wire        buffer_write;
+  wire [27:0] buffer_data;
+
+  assign buffer_nonempty = buffer_head != buffer_tail;
+  assign buffer_data = buffer_entry[buffer_head[1:0]];
+
+  always @(posedge clk) begin
+    if (fill_count_valid) begin
+      buffer_entry[buffer_tail[1:0]] <= fill_count_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_head <= 3'd0;
+      buffer_tail <= 3'd0;
+    end else begin
+      if (fill_count_valid) begin
+        buffer_tail <= buffer_tail + 3'd1;
+      end
+      if (buffer_write) begin
+        buffer_head <= buffer_head + 3'd1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Count RAM port: the sequencer reads first, the buffer writes when it is free
+  // ----------------------------------------------------------------------------
+
+  reg  [6:0]  ram_write_pointer;
+  reg  [6:0]  ram_read_pointer;
+  reg         ram_read_pending;
+  reg         ram_nonempty;
+  reg         ram_single;
+  wire        ram_available;
+  wire        ram_read;
+  wire [27:0] ram_rdata;
+
+  reg  [1:0]  prefetch_count;
+  wire        prefetch_pop;
+  reg         current_valid;
+
+  wire        prefetch_room;
+  wire        read_possible;
+
+  // The buffer writes only in cycles in which no read can happen, judged
+  // from registers, so the late pop reaches just the read enable.
+  assign ram_available = ram_nonempty;
+  assign prefetch_room = ({1'b0, prefetch_count} + {2'b0, ram_read_pending}) != 3'd2;
+  assign read_possible = ram_available && (prefetch_room || (prefetch_count != 2'd0 && (!current_valid || run)));
+  assign ram_read = ram_available && (prefetch_room || prefetch_pop);
+  assign buffer_write = buffer_nonempty && !read_possible;
+
+  sram_64x28 u_count_ram (
+      .clk   (clk),
+      .ce    (ram_read || buffer_write),
+      .we    (buffer_write),
+      .addr  (read_possible ? ram_read_pointer[5:0] : ram_write_pointer[5:0]),
+      .wdata (buffer_data),
+      .rdata (ram_rdata)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ram_write_pointer <= 7'd0;
+      ram_read_pointer <= 7'd0;
+      ram_read_pending <= 1'b0;
+      ram_nonempty <= 1'b0;
+      ram_single <= 1'b0;
+    end else begin
+      ram_read_pending <= ram_read;
+      if (buffer_write) begin
+        ram_nonempty <= 1'b1;
+        ram_single <= !ram_nonempty;
+      end else if (ram_read) begin
+        ram_nonempty <= !ram_single;
+        ram_single <= ram_write_pointer - ram_read_pointer == 7'd2;
+      end
+      if (buffer_write) begin
+        ram_write_pointer <= ram_write_pointer + 7'd1;
+      end
+      if (ram_read) begin
+        ram_read_pointer <= ram_read_pointer + 7'd1;
+      end
+    end
+  end
+
+  assign fill_count_credit = buffer_write;
+
+  // ----------------------------------------------------------------------------
+  // Two-entry prefetch with the count flags decoded on arrival
+  // ----------------------------------------------------------------------------
+
+  reg  [18:0] prefetch_line  [0:1];
+  reg  [8:0]  prefetch_value [0:1];
+  reg  [1:0]  prefetch_one;
+  reg  [1:0]  prefetch_two;
+  reg  [1:0]  prefetch_skip;
+  reg  [1:0]  prefetch_zero;
+  wire        arrive_one;
+  wire        arrive_two;
+  wire        arrive_skip;
+  wire        arrive_zero;
+  wire        arrive_slot;
+
+  assign arrive_zero = ram_rdata[8:0] == 9'd0;
+  assign arrive_one = ram_rdata[8:0] == 9'd1;
+  assign arrive_two = ram_rdata[8:0] == 9'd2;
+  assign arrive_skip = arrive_zero || (ram_rdata[8] && ram_rdata[7:0] != 8'd0);
+
+  // Slot 0 is the head; an arriving count goes behind what stays
+  assign arrive_slot = (prefetch_count == 2'd2) || (prefetch_count == 2'd1 && !prefetch_pop);
+
+  always @(posedge clk) begin
+    if (prefetch_pop) begin
+      prefetch_line[0] <= prefetch_line[1];
+      prefetch_value[0] <= prefetch_value[1];
+      prefetch_one[0] <= prefetch_one[1];
+      prefetch_two[0] <= prefetch_two[1];
+      prefetch_skip[0] <= prefetch_skip[1];
+      prefetch_zero[0] <= prefetch_zero[1];
+    end
+    if (ram_read_pending) begin
+      prefetch_line[arrive_slot] <= ram_rdata[27:9];
+      prefetch_value[arrive_slot] <= ram_rdata[8:0];
+      prefetch_one[arrive_slot] <= arrive_one;
+      prefetch_two[arrive_slot] <= arrive_two;
+      prefetch_skip[arrive_slot] <= arrive_skip;
+      prefetch_zero[arrive_slot] <= arrive_zero;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_count <= 2'd0;
+    end else begin
+      prefetch_count <= prefetch_count + {1'b0, ram_read_pending} - {1'b0, prefetch_pop};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Current count: decrement, zero test and next-count select in one cycle
+  // ----------------------------------------------------------------------------
+
+  reg  [18:0] current_line;
+  reg  [8:0]  current_count;
+  reg         current_first;
+  reg         current_last;
+  reg         current_next_last;
+  reg         current_skip;
+  reg         current_zero;
+  wire        run_active;
+  wire        row_token;
+  wire        row_hold;
+  wire        consume;
+  wire        current_load;
+
+  assign run_active = run && current_valid;
+
+  // A row takes its result slot before its first entry, so that once started
+  // it issues one entry a cycle to its end. Zero-count rows make a row-end
+  // token here that is dropped, but they still wait for a slot, so that
+  // letting the token through needs no new hold.
+  assign row_token = run_active && (current_zero || (!current_skip && current_first));
+  assign row_hold = row_token && !reserve_ok;
+  assign entry_issue = run_active && !current_skip && !row_hold;
+  assign consume = run_active && (current_skip || current_last) && !row_hold;
+  assign current_load = (prefetch_count != 2'd0) && (!current_valid || consume);
+  assign prefetch_pop = current_load;
+
+  assign entry_row_start = current_first;
+  assign entry_row_end = current_last;
+  assign entry_line = current_line;
+  assign fill_count_free = consume;
+
+  always @(posedge clk) begin
+    if (current_load) begin
+      current_line <= prefetch_line[0];
+      current_count <= prefetch_value[0];
+      current_first <= 1'b1;
+      current_last <= prefetch_one[0];
+      current_next_last <= prefetch_two[0];
+      current_skip <= prefetch_skip[0];
+      current_zero <= prefetch_zero[0];
+    end else if (entry_issue) begin
+      current_count <= current_count - 9'd1;
+      current_first <= 1'b0;
+      current_last <= current_next_last;
+      current_next_last <= current_count == 9'd3;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+    end else if (current_load) begin
+      current_valid <= 1'b1;
+    end else if (consume) begin
+      current_valid <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Rows of the block and bank address
+  // ----------------------------------------------------------------------------
+
+  reg  [5:0] rows_left;
+  reg        rows_last;
+  reg  [7:0] bank_address;
+
+  assign compute_done = consume && rows_last;
+  assign entry_address = bank_address;
+
+  always @(posedge clk) begin
+    if (start) begin
+      rows_left <= start_rows;
+      rows_last <= start_rows == 6'd1;
+      bank_address <= 8'd0;
+    end else begin
+      if (consume) begin
+        rows_left <= rows_left - 6'd1;
+        rows_last <= rows_left == 6'd2;
+      end
+      if (entry_issue) begin
+        bank_address <= bank_address + 8'd1;
+      end
+    end
+  end
+
+  assign active = buffer_nonempty || ram_read_pending || ram_read || current_load;
+
+  // ----------------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------------
+
+  // A row of C entries issues in exactly C consecutive cycles
+  assert property (@(posedge clk) disable iff (!rst_n)
+      $past(entry_issue && !entry_row_end) |-> entry_issue && !current_first);
+
+  // Each issue decrements the count by exactly one
+  assert property (@(posedge clk) disable iff (!rst_n)
+      $past(entry_issue && !current_load) |-> current_count == $past(current_count) - 9'd1);
+
+  // The flag tested in the issue cycle is the decremented count's zero test
+  assert property (@(posedge clk) disable iff (!rst_n)
+      current_valid |-> current_last == (current_count == 9'd1));
+
+  // The next count is selected in the cycle of the previous row's end, so
+  // with the prefetch holding it the next row issues in the following cycle
+  assert property (@(posedge clk) disable iff (!rst_n)
+      $past(consume && !compute_done && prefetch_count != 2'd0) |-> (entry_issue || consume || row_hold));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+      $past(current_load) |-> current_count == $past(prefetch_value[0]));
+
+  // A block never runs past the bank
+  assert property (@(posedge clk) disable iff (!rst_n)
+      $past(entry_issue && bank_address == 8'hff) |-> !entry_issue || $past(start));
+
+  // Occupancy flags of the count RAM
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (ram_nonempty == (ram_write_pointer != ram_read_pointer));
+      assert (ram_single == (ram_write_pointer - ram_read_pointer == 7'd1));
+    end
+  end
+
+  // Counts arrive only with a free buffer entry
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fill_count_valid && buffer_tail == {~buffer_head[2], buffer_head[1:0]}));
+      assert (!(start && run_active && !compute_done));
+    end
+  end
+
+endmodule

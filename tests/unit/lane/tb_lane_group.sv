@@ -1,0 +1,906 @@
+// ============================================================================
+// tb_lane_group.sv : unit testbench of one lane_group partition
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_lane_group;
+
+  localparam L = 4;
+  localparam GRANT_LATENCY = 4;
+  localparam REQUEST_LIMIT = 4;
+
+  // Matrix values, x and register values are small integers, so every FP32
+  // sum and product in the bench is exact and its order does not matter.
+
+  // ============================================================================
+  // Clock, reset and cycle count
+  // ============================================================================
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+  integer cyc = 0;
+  integer errors = 0;
+  integer seed = 1;
+
+  always #0.5 clk = ~clk;
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+  end
+
+  // ============================================================================
+  // Partition under test
+  // ============================================================================
+
+  reg              op_valid = 1'b0;
+  reg  [95:0]      op_data = 96'd0;
+  wire             op_free;
+  reg              op_flush_done = 1'b0;
+  wire             op_busy;
+  wire [L-1:0]     op_retire;
+  wire [L-1:0]     op_row;
+  reg              fill_x_valid = 1'b0;
+  reg  [7:0]       fill_x_addr = 8'd0;
+  reg  [31:0]      fill_x_data = 32'd0;
+  reg              fill_x_done = 1'b0;
+  wire [L-1:0]     fill_x_wait;
+  reg              fill_pair_valid = 1'b0;
+  reg              fill_pair_bank = 1'b0;
+  reg  [7:0]       fill_pair_addr = 8'd0;
+  reg  [64*L-1:0]  fill_pair_data = 0;
+  reg  [1:0]       fill_bank_done = 2'b00;
+  wire [2*L-1:0]   fill_bank_release;
+  reg              fill_count_valid = 1'b0;
+  reg  [28*L-1:0]  fill_count_data = 0;
+  wire [L-1:0]     fill_count_credit;
+  wire [L-1:0]     fill_count_free;
+  wire [L-1:0]     wb_req_valid;
+  wire [19*L-1:0]  wb_req_line;
+  reg  [L-1:0]     wb_grant_valid = 0;
+  reg  [3*L-1:0]   wb_grant_slot = 0;
+  reg              wb_evict_valid = 1'b0;
+  reg  [2:0]       wb_evict_slot = 3'd0;
+  wire [32*L-1:0]  wb_evict_data;
+  wire [L-1:0]     wb_flush_idle;
+  wire [8:0]       scan_out;
+
+  lane_group #(
+      .LANES_PER_GROUP (L)
+  ) dut (
+      .core_clk          (clk),
+      .hclk              (1'b0),
+      .core_rst_n        (rst_n),
+      .op_valid          (op_valid),
+      .op_data           (op_data),
+      .op_free           (op_free),
+      .op_flush_done     (op_flush_done),
+      .op_busy           (op_busy),
+      .op_retire         (op_retire),
+      .op_row            (op_row),
+      .fill_x_valid      (fill_x_valid),
+      .fill_x_addr       (fill_x_addr),
+      .fill_x_data       (fill_x_data),
+      .fill_x_done       (fill_x_done),
+      .fill_x_wait       (fill_x_wait),
+      .fill_pair_valid   (fill_pair_valid),
+      .fill_pair_bank    (fill_pair_bank),
+      .fill_pair_addr    (fill_pair_addr),
+      .fill_pair_data    (fill_pair_data),
+      .fill_bank_done    (fill_bank_done),
+      .fill_bank_release (fill_bank_release),
+      .fill_count_valid  (fill_count_valid),
+      .fill_count_data   (fill_count_data),
+      .fill_count_credit (fill_count_credit),
+      .fill_count_free   (fill_count_free),
+      .wb_req_valid      (wb_req_valid),
+      .wb_req_line       (wb_req_line),
+      .wb_grant_valid    (wb_grant_valid),
+      .wb_grant_slot     (wb_grant_slot),
+      .wb_evict_valid    (wb_evict_valid),
+      .wb_evict_slot     (wb_evict_slot),
+      .wb_evict_data     (wb_evict_data),
+      .wb_flush_idle     (wb_flush_idle),
+      .scan_en           (1'b0),
+      .scan_mode         (1'b0),
+      .scan_in           (9'd0),
+      .scan_out          (scan_out)
+  );
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $display("ERROR cycle %0d: %s", cyc, message);
+    if (errors > 20) begin
+      $fatal(1, "too many errors");
+    end
+  endtask
+
+  // ============================================================================
+  // Small-integer FP32
+  // ============================================================================
+
+  function automatic integer to_int(input [31:0] f);
+    integer m;
+    integer e;
+    begin
+      if (f[30:23] == 0) begin
+        to_int = 0;
+      end else begin
+        m = {1'b1, f[22:0]};
+        e = f[30:23] - 150;
+        if (e >= 0) m = m << e;
+        else m = m >>> (-e);
+        to_int = f[31] ? -m : m;
+      end
+    end
+  endfunction
+
+  function automatic [31:0] to_fp(input integer v);
+    integer a;
+    integer p;
+    reg [31:0] r;
+    begin
+      if (v == 0) begin
+        to_fp = 32'd0;
+      end else begin
+        a = v < 0 ? -v : v;
+        p = 0;
+        while ((a >> (p + 1)) != 0) p = p + 1;
+        r[31] = v < 0;
+        r[30:23] = 127 + p;
+        r[22:0] = a << (23 - p);
+        to_fp = r;
+      end
+    end
+  endfunction
+
+  function automatic integer random_small(input integer range);
+    random_small = $signed($urandom % (2 * range + 1)) - range;
+  endfunction
+
+  // ============================================================================
+  // Plan: operations, fill items and the expected results of each lane
+  // ============================================================================
+
+  localparam FILL_X = 0;
+  localparam FILL_PAIR = 1;
+  localparam FILL_COUNT = 2;
+
+  logic [95:0]    plan_op[$];
+  integer         plan_op_barrier[$];
+  integer         fill_kind[$];
+  integer         fill_bank[$];
+  integer         fill_length[$];
+  integer         fill_start[$];
+  logic [31:0]    x_pool[$];
+  logic [64*L-1:0] pair_pool[$];
+  logic [28*L-1:0] count_pool[$];
+
+  logic [18:0]    expect_line[L][$];
+  logic [31:0]    expect_value[L][$];
+  integer         flush_results[L][$];
+
+  integer         model_x[256];
+  integer         model_column[2][L][256];
+  integer         model_value[2][L][256];
+  integer         model_reg[L][32];
+
+  integer         entries_planned[L];
+
+  task automatic add_op(input logic [95:0] op, input integer barrier);
+    plan_op.push_back(op);
+    plan_op_barrier.push_back(barrier);
+  endtask
+
+  task automatic plan_load_x();
+    integer i;
+    fill_kind.push_back(FILL_X);
+    fill_bank.push_back(0);
+    fill_length.push_back(256);
+    fill_start.push_back(x_pool.size());
+    for (i = 0; i < 256; i = i + 1) begin
+      model_x[i] = random_small(4);
+      x_pool.push_back(to_fp(model_x[i]));
+    end
+    add_op({4'd1, 92'd0}, 0);
+  endtask
+
+  // Counts per lane are given row by row; the pairs are random
+  task automatic plan_block(input integer bank, input integer rows,
+                            input integer counts[L][32], input integer lines[L][32],
+                            input integer barrier, input bit fill_now);
+    integer l;
+    integer j;
+    integer i;
+    integer total;
+    integer longest;
+    integer address;
+    integer sum;
+    logic [64*L-1:0] beat;
+    logic [28*L-1:0] count_beat;
+
+    longest = 1;
+    for (l = 0; l < L; l = l + 1) begin
+      total = 0;
+      for (j = 0; j < rows; j = j + 1) begin
+        if (counts[l][j] <= 256) total = total + counts[l][j];
+      end
+      if (total > longest) longest = total;
+    end
+
+    // Pairs
+    fill_kind.push_back(FILL_PAIR);
+    fill_bank.push_back(bank);
+    fill_length.push_back(longest);
+    fill_start.push_back(pair_pool.size());
+    for (i = 0; i < longest; i = i + 1) begin
+      for (l = 0; l < L; l = l + 1) begin
+        model_column[bank][l][i] = $urandom % 256 + 256 * ($urandom % 4);
+        model_value[bank][l][i] = random_small(4);
+        beat[64*l +: 64] = {model_column[bank][l][i][31:0], to_fp(model_value[bank][l][i])};
+      end
+      pair_pool.push_back(beat);
+    end
+
+    // Counts
+    fill_kind.push_back(FILL_COUNT);
+    fill_bank.push_back(0);
+    fill_length.push_back(rows);
+    fill_start.push_back(count_pool.size());
+    for (j = 0; j < rows; j = j + 1) begin
+      for (l = 0; l < L; l = l + 1) begin
+        count_beat[28*l +: 28] = {lines[l][j][18:0], counts[l][j][8:0]};
+      end
+      count_pool.push_back(count_beat);
+    end
+
+    // Reference
+    for (l = 0; l < L; l = l + 1) begin
+      address = 0;
+      for (j = 0; j < rows; j = j + 1) begin
+        if (counts[l][j] >= 1 && counts[l][j] <= 256) begin
+          sum = 0;
+          for (i = 0; i < counts[l][j]; i = i + 1) begin
+            sum = sum + model_value[bank][l][address] * model_x[model_column[bank][l][address] % 256];
+            address = address + 1;
+          end
+          expect_line[l].push_back(lines[l][j][18:0]);
+          expect_value[l].push_back(to_fp(sum));
+        end
+      end
+      entries_planned[l] = entries_planned[l] + address;
+    end
+
+    add_op({4'd4, 75'd0, bank[0], 10'd0, rows[5:0]}, fill_now ? fill_kind.size() : barrier);
+  endtask
+
+  task automatic plan_flush();
+    integer l;
+    for (l = 0; l < L; l = l + 1) begin
+      flush_results[l].push_back(expect_line[l].size());
+    end
+    add_op({4'd5, 92'd0}, 0);
+  endtask
+
+  task automatic plan_seti(input integer d, input integer v);
+    integer l;
+    for (l = 0; l < L; l = l + 1) model_reg[l][d] = v;
+    add_op({4'd8, 55'd0, d[4:0], to_fp(v)}, 0);
+  endtask
+
+  task automatic plan_loadx(input integer d, input integer a);
+    integer l;
+    for (l = 0; l < L; l = l + 1) model_reg[l][d] = model_x[a];
+    add_op({4'd9, 55'd0, d[4:0], 24'd0, a[7:0]}, 0);
+  endtask
+
+  task automatic plan_madd(input integer d, input integer p, input integer q, input integer r);
+    integer l;
+    for (l = 0; l < L; l = l + 1) model_reg[l][d] = model_reg[l][p] * model_reg[l][q] + model_reg[l][r];
+    add_op({4'd10, 31'd0, r[4:0], 3'd0, q[4:0], 3'd0, p[4:0], 3'd0, d[4:0], 32'd0}, 0);
+  endtask
+
+  task automatic plan_store(input integer p, input integer line);
+    integer l;
+    for (l = 0; l < L; l = l + 1) begin
+      expect_line[l].push_back(line[18:0]);
+      expect_value[l].push_back(to_fp(model_reg[l][p]));
+    end
+    add_op({4'd11, 47'd0, p[4:0], 21'd0, line[18:0]}, 0);
+  endtask
+
+  // ============================================================================
+  // Operation driver
+  // ============================================================================
+
+  integer op_credits = 8;
+  integer ops_sent = 0;
+  integer fills_done = 0;
+  integer barrier_idle = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      op_credits = 8;
+      op_valid <= 1'b0;
+    end else begin
+      if (op_free) op_credits = op_credits + 1;
+      op_valid <= 1'b0;
+      if (fill_count_valid || fill_pair_valid || fill_x_valid) barrier_idle = 0;
+      else barrier_idle = barrier_idle + 1;
+      if (ops_sent < plan_op.size() && op_credits > 0
+          && fills_done >= plan_op_barrier[ops_sent]
+          && (plan_op_barrier[ops_sent] == 0 || barrier_idle > 8)) begin
+        op_valid <= 1'b1;
+        op_data <= plan_op[ops_sent];
+        op_credits = op_credits - 1;
+        ops_sent = ops_sent + 1;
+      end
+      if (op_credits > 8) fail("op_free returned more credits than entries");
+    end
+  end
+
+  // ============================================================================
+  // Fill driver
+  // ============================================================================
+
+  integer count_space[L];
+  integer count_buffer_credit[L];
+  bit     bank_released[L][2];
+  integer fill_gap_percent = 0;
+
+  always @(posedge clk) begin
+    integer l;
+    if (rst_n) begin
+      for (l = 0; l < L; l = l + 1) begin
+        if (fill_count_credit[l]) count_buffer_credit[l] = count_buffer_credit[l] + 1;
+        if (fill_count_free[l]) count_space[l] = count_space[l] + 1;
+        if (fill_bank_release[2*l]) bank_released[l][0] = 1;
+        if (fill_bank_release[2*l+1]) bank_released[l][1] = 1;
+        if (count_buffer_credit[l] > 4) fail("count credit overflow");
+        if (count_space[l] > 64) fail("count free overflow");
+      end
+    end
+  end
+
+  function automatic bit all_released(input integer bank);
+    integer l;
+    all_released = 1;
+    for (l = 0; l < L; l = l + 1) all_released = all_released && bank_released[l][bank];
+  endfunction
+
+  function automatic bit counts_fit();
+    integer l;
+    counts_fit = 1;
+    for (l = 0; l < L; l = l + 1) counts_fit = counts_fit && count_space[l] > 0 && count_buffer_credit[l] > 0;
+  endfunction
+
+  task automatic run_fill();
+    integer item;
+    integer i;
+    integer l;
+    for (item = 0; item < fill_kind.size(); item = item + 1) begin
+      case (fill_kind[item])
+        FILL_X: begin
+          while (fill_x_wait !== {L{1'b1}}) @(posedge clk);
+          for (i = 0; i < 256; i = i + 1) begin
+            fill_x_valid <= 1'b1;
+            fill_x_addr <= i[7:0];
+            fill_x_data <= x_pool[fill_start[item] + i];
+            fill_x_done <= i == 255;
+            @(posedge clk);
+          end
+          fill_x_valid <= 1'b0;
+          fill_x_done <= 1'b0;
+          while (fill_x_wait !== {L{1'b0}}) @(posedge clk);
+        end
+        FILL_PAIR: begin
+          while (!all_released(fill_bank[item])) @(posedge clk);
+          for (l = 0; l < L; l = l + 1) bank_released[l][fill_bank[item]] = 0;
+          for (i = 0; i < fill_length[item]; i = i + 1) begin
+            while ($urandom % 100 < fill_gap_percent) begin
+              fill_pair_valid <= 1'b0;
+              @(posedge clk);
+            end
+            fill_pair_valid <= 1'b1;
+            fill_pair_bank <= fill_bank[item][0];
+            fill_pair_addr <= i[7:0];
+            fill_pair_data <= pair_pool[fill_start[item] + i];
+            @(posedge clk);
+          end
+          fill_pair_valid <= 1'b0;
+          fill_bank_done <= 2'b01 << fill_bank[item];
+          @(posedge clk);
+          fill_bank_done <= 2'b00;
+        end
+        default: begin
+          for (i = 0; i < fill_length[item]; i = i + 1) begin
+            fill_count_valid <= 1'b0;
+            while (!counts_fit() || $urandom % 100 < fill_gap_percent) begin
+              fill_count_valid <= 1'b0;
+              @(posedge clk);
+            end
+            fill_count_valid <= 1'b1;
+            fill_count_data <= count_pool[fill_start[item] + i];
+            for (l = 0; l < L; l = l + 1) begin
+              count_space[l] = count_space[l] - 1;
+              count_buffer_credit[l] = count_buffer_credit[l] - 1;
+            end
+            @(posedge clk);
+          end
+          fill_count_valid <= 1'b0;
+        end
+      endcase
+      fills_done = item + 1;
+    end
+  endtask
+
+  // ============================================================================
+  // Write-buffer model: tags, grants, evictions and FLUSH
+  // ============================================================================
+
+  // Eight slots as in the tag unit. Grants follow a request by at least
+  // GRANT_LATENCY cycles at the pins, and an eviction follows a slot's last
+  // grant by at least one cycle, the closest spacing the lanes must take.
+  bit          slot_valid[8];
+  logic [18:0] slot_tag[8];
+  bit [L-1:0]  slot_mask[8];
+  logic [31:0] slot_word[8][L];
+  integer      slot_order[8];
+  integer      slot_last_grant[8];
+  integer      slot_free_at[8];
+  bit          slot_evicting[8];
+  integer      allocations = 0;
+
+  logic [18:0] request_line[L][$];
+  integer      request_cycle[L][$];
+  logic [31:0] request_value[L][$];
+  integer      requests_seen[L];
+  integer      grants_seen[L];
+  integer      words_checked[L];
+  integer      max_outstanding[L];
+  integer      evictions = 0;
+  integer      conflict_evictions = 0;
+  integer      flushes_done = 0;
+  integer      flush_holdoff = 0;
+  bit          flushing = 0;
+  integer      grant_percent = 80;
+
+  integer      check_cycle[$];
+  bit [L-1:0]  check_mask[$];
+  logic [32*L-1:0] check_word[$];
+
+  function automatic integer find_slot(input logic [18:0] line);
+    integer s;
+    find_slot = -1;
+    for (s = 0; s < 8; s = s + 1) begin
+      if (slot_valid[s] && !slot_evicting[s] && slot_tag[s] == line) find_slot = s;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    integer l;
+    integer s;
+    integer victim;
+    integer free_slot;
+    integer oldest;
+    bit allocated;
+    bit all_idle;
+    logic [32*L-1:0] expected;
+
+    wb_grant_valid <= {L{1'b0}};
+    wb_evict_valid <= 1'b0;
+    op_flush_done <= 1'b0;
+
+    if (rst_n) begin
+      // Eviction data due this cycle
+      while (check_cycle.size() > 0 && check_cycle[0] == cyc) begin
+        for (l = 0; l < L; l = l + 1) begin
+          if (check_mask[0][l]) begin
+            words_checked[l] = words_checked[l] + 1;
+            if (wb_evict_data[32*l +: 32] !== check_word[0][32*l +: 32]) begin
+              fail($sformatf("lane %0d evicted %h, expected %h", l, wb_evict_data[32*l +: 32], check_word[0][32*l +: 32]));
+            end
+          end
+        end
+        void'(check_cycle.pop_front());
+        void'(check_mask.pop_front());
+        void'(check_word.pop_front());
+      end
+
+      // Requests at the pins, in the order of each lane's results
+      for (l = 0; l < L; l = l + 1) begin
+        if (wb_req_valid[l]) begin
+          if (requests_seen[l] >= expect_line[l].size()) begin
+            fail($sformatf("lane %0d sent an unexpected request", l));
+          end else begin
+            if (wb_req_line[19*l +: 19] !== expect_line[l][requests_seen[l]]) begin
+              fail($sformatf("lane %0d request line %0d, expected %0d", l, wb_req_line[19*l +: 19], expect_line[l][requests_seen[l]]));
+            end
+            request_line[l].push_back(wb_req_line[19*l +: 19]);
+            request_cycle[l].push_back(cyc - 1);
+            request_value[l].push_back(expect_value[l][requests_seen[l]]);
+          end
+          requests_seen[l] = requests_seen[l] + 1;
+        end
+        if (requests_seen[l] - grants_seen[l] > REQUEST_LIMIT) begin
+          fail($sformatf("lane %0d has %0d requests without a grant", l, requests_seen[l] - grants_seen[l]));
+        end
+        if (requests_seen[l] - grants_seen[l] > max_outstanding[l]) begin
+          max_outstanding[l] = requests_seen[l] - grants_seen[l];
+        end
+      end
+
+      // Grants for this cycle
+      allocated = 0;
+      for (l = 0; l < L; l = l + 1) begin
+        if (request_line[l].size() > 0 && cyc >= request_cycle[l][0] + GRANT_LATENCY
+            && $urandom % 100 < grant_percent) begin
+          s = find_slot(request_line[l][0]);
+          if (s >= 0 && slot_mask[s][l]) begin
+            // A word already valid is never overwritten: the line leaves first
+            if (!slot_evicting[s]) conflict_evictions = conflict_evictions + 1;
+            slot_evicting[s] = 1;
+            s = -1;
+          end else if (s < 0 && !allocated) begin
+            free_slot = -1;
+            for (victim = 7; victim >= 0; victim = victim - 1) begin
+              if (!slot_valid[victim] && cyc >= slot_free_at[victim]) free_slot = victim;
+            end
+            if (free_slot >= 0) begin
+              s = free_slot;
+              slot_valid[s] = 1;
+              slot_tag[s] = request_line[l][0];
+              slot_mask[s] = 0;
+              slot_order[s] = allocations;
+              slot_evicting[s] = 0;
+              allocations = allocations + 1;
+              allocated = 1;
+            end else begin
+              oldest = -1;
+              for (victim = 0; victim < 8; victim = victim + 1) begin
+                if (slot_valid[victim] && (oldest < 0 || slot_order[victim] < slot_order[oldest])) oldest = victim;
+              end
+              if (oldest >= 0) slot_evicting[oldest] = 1;
+            end
+          end
+          if (s >= 0 && !slot_evicting[s]) begin
+            wb_grant_valid[l] <= 1'b1;
+            wb_grant_slot[3*l +: 3] <= s[2:0];
+            slot_mask[s][l] = 1;
+            slot_word[s][l] = request_value[l][0];
+            slot_last_grant[s] = cyc;
+            grants_seen[l] = grants_seen[l] + 1;
+            void'(request_line[l].pop_front());
+            void'(request_cycle[l].pop_front());
+            void'(request_value[l].pop_front());
+            if (slot_mask[s] == {L{1'b1}}) slot_evicting[s] = 1;
+          end
+        end
+      end
+
+      // FLUSH once every lane is idle at it
+      all_idle = wb_flush_idle == {L{1'b1}};
+      if (flush_holdoff > 0) flush_holdoff = flush_holdoff - 1;
+      if (all_idle && !flushing && flush_holdoff == 0) begin
+        flushing = 1;
+        for (l = 0; l < L; l = l + 1) begin
+          if (flushes_done >= flush_results[l].size() || grants_seen[l] != flush_results[l][flushes_done]) begin
+            fail($sformatf("lane %0d idle at FLUSH with %0d results granted", l, grants_seen[l]));
+          end
+        end
+        for (s = 0; s < 8; s = s + 1) begin
+          if (slot_valid[s]) slot_evicting[s] = 1;
+        end
+      end
+
+      // One eviction a cycle, oldest first, one cycle after the slot's last grant
+      victim = -1;
+      for (s = 0; s < 8; s = s + 1) begin
+        if (slot_valid[s] && slot_evicting[s] && cyc > slot_last_grant[s]
+            && (victim < 0 || slot_order[s] < slot_order[victim])) victim = s;
+      end
+      if (victim >= 0) begin
+        wb_evict_valid <= 1'b1;
+        wb_evict_slot <= victim[2:0];
+        for (l = 0; l < L; l = l + 1) expected[32*l +: 32] = slot_word[victim][l];
+        check_cycle.push_back(cyc + 3);
+        check_mask.push_back(slot_mask[victim]);
+        check_word.push_back(expected);
+        slot_valid[victim] = 0;
+        slot_evicting[victim] = 0;
+        slot_free_at[victim] = cyc + 1;
+        evictions = evictions + 1;
+      end else if (flushing) begin
+        all_idle = 1;
+        for (s = 0; s < 8; s = s + 1) all_idle = all_idle && !slot_valid[s];
+        if (all_idle) begin
+          op_flush_done <= 1'b1;
+          flushing = 0;
+          flush_holdoff = 6;
+          flushes_done = flushes_done + 1;
+        end
+      end
+    end
+  end
+
+  // ============================================================================
+  // Retire timing
+  // ============================================================================
+
+  integer retired[L];
+  integer rows_seen[L];
+  integer retire_cycle[L][$];
+
+  always @(posedge clk) begin
+    integer l;
+    if (rst_n) begin
+      for (l = 0; l < L; l = l + 1) begin
+        if (op_retire[l]) begin
+          retired[l] = retired[l] + 1;
+          retire_cycle[l].push_back(cyc);
+        end
+        if (op_row[l]) rows_seen[l] = rows_seen[l] + 1;
+      end
+    end
+  end
+
+  // ============================================================================
+  // Scenario
+  // ============================================================================
+
+  integer counts[L][32];
+  integer lines[L][32];
+  integer block_rows;
+  integer span_counts[L][$];
+  integer span_start[L];
+
+  task automatic clear_block();
+    integer l;
+    integer j;
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = 0; j < 32; j = j + 1) begin
+        counts[l][j] = 0;
+        lines[l][j] = 0;
+      end
+    end
+  endtask
+
+  // Rows of random length with some zero counts and padding at the end
+  task automatic random_block(input integer rows, input integer longest, input integer base_line);
+    integer l;
+    integer j;
+    integer used;
+    integer lane_rows;
+    block_rows = rows;
+    clear_block();
+    for (l = 0; l < L; l = l + 1) begin
+      used = 0;
+      lane_rows = rows - ($urandom % 3);
+      for (j = 0; j < rows; j = j + 1) begin
+        lines[l][j] = base_line + j;
+        if (j >= lane_rows) begin
+          counts[l][j] = 257 + $urandom % 255;
+        end else if ($urandom % 8 == 0) begin
+          counts[l][j] = 0;
+        end else begin
+          counts[l][j] = 1 + $urandom % longest;
+          if (used + counts[l][j] > 256) counts[l][j] = 0;
+          used = used + counts[l][j];
+        end
+      end
+    end
+  endtask
+
+  task automatic plan_registers(input integer line);
+    integer d;
+    for (d = 0; d < 32; d = d + 1) plan_seti(d, random_small(3));
+    plan_loadx(1, 7);
+    plan_loadx(2, 200);
+    // Each reader follows its writer at once and depends on one source only
+    plan_madd(3, 1, 2, 4);
+    plan_madd(16, 3, 17, 18);
+    plan_madd(19, 20, 16, 21);
+    plan_madd(22, 23, 24, 19);
+    plan_store(22, line);
+    plan_store(16, line + 1);
+    plan_store(19, line + 2);
+    plan_loadx(25, 9);
+    plan_madd(26, 27, 28, 25);
+    plan_store(26, line);
+    plan_seti(27, -7);
+    plan_store(27, line + 3);
+    // Same register as every source
+    plan_madd(7, 5, 5, 5);
+    plan_madd(7, 7, 7, 7);
+    plan_store(7, line);
+  endtask
+
+  integer held_op;
+
+  initial begin
+    integer l;
+    integer j;
+    integer b;
+    integer i;
+    integer timeout;
+    integer first_retire;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    void'($urandom(seed));
+
+    for (l = 0; l < L; l = l + 1) begin
+      count_space[l] = 64;
+      count_buffer_credit[l] = 4;
+      bank_released[l][0] = 1;
+      bank_released[l][1] = 1;
+      requests_seen[l] = 0;
+      grants_seen[l] = 0;
+      words_checked[l] = 0;
+      max_outstanding[l] = 0;
+      retired[l] = 0;
+      rows_seen[l] = 0;
+      entries_planned[l] = 0;
+    end
+    for (i = 0; i < 8; i = i + 1) begin
+      slot_valid[i] = 0;
+      slot_evicting[i] = 0;
+      slot_last_grant[i] = -10;
+      slot_free_at[i] = 0;
+    end
+
+    // ----------------------------------------------------------------------
+    // Part 1: mixed blocks on both banks, two slices over the same lines,
+    // register operations and FLUSH
+    // ----------------------------------------------------------------------
+
+    plan_load_x();
+    for (b = 0; b < 4; b = b + 1) begin
+      random_block(8 + $urandom % 25, 1 + $urandom % 16, 20 * (b % 2));
+      plan_block(b % 2, block_rows, counts, lines, 0, 0);
+    end
+    // Two slices over lines 500 to 503 with lane 0 empty on line 500, so that
+    // line 500 stays partial and the second slice meets its valid words
+    for (b = 0; b < 2; b = b + 1) begin
+      clear_block();
+      for (l = 0; l < L; l = l + 1) begin
+        for (j = 0; j < 4; j = j + 1) begin
+          counts[l][j] = (l == 0 && j == 0) ? 0 : 1 + $urandom % 5;
+          lines[l][j] = 500 + j;
+        end
+      end
+      plan_block(b, 4, counts, lines, 0, 0);
+    end
+    plan_flush();
+    plan_registers(100);
+    plan_load_x();
+    random_block(12, 6, 0);
+    plan_block(0, 12, counts, lines, 0, 0);
+    plan_flush();
+    plan_flush();
+
+    // ----------------------------------------------------------------------
+    // Part 2: retire timing with banks and counts already in place
+    // ----------------------------------------------------------------------
+
+    // Sixteen one-entry rows, then two back-to-back blocks of long rows with
+    // zero counts and padding. The COMPUTEs are held until their fills are
+    // written, and the last two are sent together.
+    clear_block();
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = 0; j < 16; j = j + 1) begin
+        counts[l][j] = 1;
+        lines[l][j] = 200 + j;
+      end
+    end
+    for (l = 0; l < L; l = l + 1) begin
+      span_start[l] = entries_planned[l];
+      for (j = 0; j < 16; j = j + 1) span_counts[l].push_back(counts[l][j]);
+    end
+    plan_block(1, 16, counts, lines, 0, 1);
+    plan_flush();
+
+    random_block(10, 24, 300);
+    for (l = 0; l < L; l = l + 1) begin
+      counts[l][2] = 0;
+      counts[l][5] = 300;
+    end
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = 0; j < 10; j = j + 1) span_counts[l].push_back(counts[l][j]);
+    end
+    plan_block(0, 10, counts, lines, 0, 0);
+    held_op = plan_op.size() - 1;
+    random_block(9, 28, 320);
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = 0; j < 9; j = j + 1) span_counts[l].push_back(counts[l][j]);
+    end
+    plan_block(1, 9, counts, lines, 0, 1);
+    plan_op_barrier[held_op] = plan_op_barrier[held_op + 1];
+    plan_flush();
+
+    // ----------------------------------------------------------------------
+    // Run
+    // ----------------------------------------------------------------------
+
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    fork
+      run_fill();
+    join_none
+
+    timeout = 0;
+    while ((ops_sent < plan_op.size() || flushes_done < flush_results[0].size() || op_busy)
+           && timeout < 200000) begin
+      @(posedge clk);
+      timeout = timeout + 1;
+    end
+    repeat (10) @(posedge clk);
+
+    // ----------------------------------------------------------------------
+    // Checks
+    // ----------------------------------------------------------------------
+
+    if (timeout >= 200000) fail("timeout");
+    for (l = 0; l < L; l = l + 1) begin
+      if (words_checked[l] != expect_line[l].size()) begin
+        fail($sformatf("lane %0d: %0d words evicted, %0d expected", l, words_checked[l], expect_line[l].size()));
+      end
+      if (retired[l] != entries_planned[l]) begin
+        fail($sformatf("lane %0d: %0d entries retired, %0d planned", l, retired[l], entries_planned[l]));
+      end
+      if (max_outstanding[l] != REQUEST_LIMIT) begin
+        fail($sformatf("lane %0d: at most %0d requests in flight", l, max_outstanding[l]));
+      end
+      check_spans(l);
+    end
+    if (conflict_evictions == 0) fail("no eviction for an already valid word");
+    if (op_busy !== 1'b0 || wb_flush_idle !== {L{1'b0}} || fill_x_wait !== {L{1'b0}}) fail("partition not idle at the end");
+
+    $display("lane_group bench seed %0d: %0d words, %0d evictions (%0d for valid words), %0d flushes, %0d cycles",
+             seed, words_checked[0] + words_checked[1] + words_checked[2] + words_checked[3],
+             evictions, conflict_evictions, flushes_done, cyc);
+    if (errors == 0) begin
+      $display("1 passed, 0 failed");
+    end else begin
+      $display("0 passed, 1 failed");
+      $fatal(1, "%0d errors", errors);
+    end
+    $finish;
+  end
+
+  task automatic check_spans(input integer lane);
+    integer start;
+    integer i;
+    integer first;
+    integer cycles;
+    integer entries;
+    integer stretch;
+    // Sixteen one-entry rows
+    start = span_start[lane];
+    if (retire_cycle[lane][start + 15] - retire_cycle[lane][start] != 15) begin
+      fail($sformatf("lane %0d: sixteen one-entry rows took %0d cycles", lane,
+                     retire_cycle[lane][start + 15] - retire_cycle[lane][start] + 1));
+    end
+    // Two long-row blocks back to back
+    first = -1;
+    cycles = 0;
+    entries = 0;
+    stretch = 0;
+    for (i = 16; i < span_counts[lane].size(); i = i + 1) begin
+      if (span_counts[lane][i] >= 1 && span_counts[lane][i] <= 256) begin
+        if (first < 0) first = cycles;
+        cycles = cycles + span_counts[lane][i];
+        stretch = cycles - first;
+        entries = entries + span_counts[lane][i];
+      end else begin
+        cycles = cycles + 1;
+      end
+    end
+    start = span_start[lane] + 16;
+    if (retire_cycle[lane][start + entries - 1] - retire_cycle[lane][start] + 1 != stretch) begin
+      fail($sformatf("lane %0d: %0d entries over %0d cycles, expected %0d", lane, entries,
+                     retire_cycle[lane][start + entries - 1] - retire_cycle[lane][start] + 1, stretch));
+    end
+  endtask
+
+endmodule
