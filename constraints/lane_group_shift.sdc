@@ -1,0 +1,40 @@
+# ============================================================================
+# lane_group_shift.sdc : lane_group scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# Both clocks come from the tester at 100 MHz while the chains shift.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name hclk     -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# test mode on
+set_case_analysis 1 [get_ports scan_mode]
+# shift: flops take SI, lane clock gates held open
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] lane_group_common.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# core_clk chains 0 to 7
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$core_outside -max $lane_group_budget(scan) $core_scan_in
+set_input_delay  {*}$core_outside -min 0                       $core_scan_in
+set_output_delay {*}$core_outside -max $lane_group_budget(scan) $core_scan_out
+set_output_delay {*}$core_outside -min 0                       $core_scan_out
+
+# hclk chain 8, through the spare flip-flops
+set fabric_outside [at_mean_arrival hclk]
+set_input_delay  {*}$fabric_outside -max $lane_group_budget(scan) [get_ports {scan_in[8]}]
+set_input_delay  {*}$fabric_outside -min 0                       [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric_outside -max $lane_group_budget(scan) [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_outside -min 0                       [get_ports {scan_out[8]}]

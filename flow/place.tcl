@@ -1,0 +1,40 @@
+# ============================================================================
+# place.tcl : global and detailed placement, timing at the slow corner
+# ============================================================================
+
+source flow/setup.tcl
+read_db $build/floorplan.odb
+read_sdc constraints/${level}_func.sdc
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# The SRAM pins all lie on one macro edge, so cells are kept a little looser
+# than the placer's default to leave room for their buffers.
+global_placement -timing_driven -density 0.62
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set report_dir $build/reports
+file mkdir $report_dir
+report_design_area                                 > $report_dir/place_area.rpt
+report_worst_slack -max -digits 1                  > $report_dir/place_timing.rpt
+report_tns -digits 1                              >> $report_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 \
+    -fields {slew cap fanout}                     >> $report_dir/place_timing.rpt
+report_checks -path_delay min -digits 1           >> $report_dir/place_timing.rpt
+
+write_db  $build/place.odb
+write_def $build/place.def

@@ -1,0 +1,103 @@
+# ============================================================================
+# stack_vpu_floorplan.tcl : top outline, partitions, drain SRAMs and pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Derived in flow/README.rst section 2: four partitions with 12 um channels,
+# a west strip for operations and registers, north and south strips of
+# 70.2 um, and a width of 1.6 times the height.
+set partition_width  136.08
+set partition_height 250.56
+set partition_gap    12.0
+set west_strip       33.216
+set south_strip      70.2
+set north_strip      70.2
+set east_margin      12.0
+set core_width  [expr {$west_strip + 4 * $partition_width + 3 * $partition_gap + $east_margin}]
+set core_height [expr {$south_strip + $partition_height + $north_strip}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $core_width $core_height] \
+    -core_area [list 0 0 $core_width $core_height]
+source $kit/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# u_group0 to u_group3 stand west to east in R0.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lane_group"} continue
+    set name [$inst getName]
+    if {![regexp {^u_group([0-3])$} $name -> index]} {
+        error "partition $name has no place in the row"
+    }
+    set x [expr {$west_strip + $index * ($partition_width + $partition_gap)}]
+    place_macro -macro_name $name -location [list $x $south_strip] -orientation R0
+}
+
+# ----------------------------------------------------------------------------
+# Drain SRAMs
+# ----------------------------------------------------------------------------
+# Each way is a facing pair on the south edge: the low half in MY, the high
+# half in R0, with the way's read logic in the 20 um channel between them.
+# Way 0 stands west of the tag unit and way 1 east of it.
+set drain_width   33.25
+set drain_channel 20.0
+set tag_space     80.0
+set centre        [expr {$core_width / 2}]
+set way_x(0) [expr {$centre - $tag_space / 2 - 2 * $drain_width - $drain_channel}]
+set way_x(1) [expr {$centre + $tag_space / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    set name [$inst getName]
+    if {![regexp {u_way([01])_(low|high)} $name -> way half]} {
+        error "drain SRAM $name has no way"
+    }
+    if {$half eq "low"} {
+        place_macro -macro_name $name -location [list $way_x($way) 0] -orientation MY
+    } else {
+        set x [expr {$way_x($way) + $drain_width + $drain_channel}]
+        place_macro -macro_name $name -location [list $x 0] -orientation R0
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Plain channels
+# ----------------------------------------------------------------------------
+# The 12 um channels between partitions and the east margin carry only wires.
+for {set index 0} {$index < 3} {incr index} {
+    set x [expr {$west_strip + ($index + 1) * $partition_width + $index * $partition_gap}]
+    create_blockage -region [list $x $south_strip [expr {$x + $partition_gap}] [expr {$south_strip + $partition_height}]]
+}
+set x [expr {$core_width - $east_margin}]
+create_blockage -region [list $x $south_strip $core_width [expr {$south_strip + $partition_height}]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Operations, AHB, resets and scan on the west edge, fill on the north edge,
+# results on the south edge, nothing on the east edge that abuts the next
+# core. core_clk enters at the southwest corner. The raw resets enter at mid
+# height, because core_rst_n gates op_ready (west), fill_tready (north) and
+# res_tvalid (south) within one cycle.
+set west_ports {}
+set north_ports {}
+set south_ports {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    switch -glob -- $name {
+        fill_*   { lappend north_ports $name }
+        res_*    { lappend south_ports $name }
+        core_clk -
+        core_rst_n -
+        hresetn  { }
+        default  { lappend west_ports $name }
+    }
+}
+set_io_pin_constraint -pin_names $north_ports -region top:*
+set_io_pin_constraint -pin_names $south_ports -region bottom:*
+set_io_pin_constraint -pin_names $west_ports  -region left:*
+set_io_pin_constraint -pin_names core_clk     -region left:0-10
+set_io_pin_constraint -pin_names {core_rst_n hresetn} -region left:170-220
