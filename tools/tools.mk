@@ -1,0 +1,97 @@
+# ============================================================================
+# tools.mk : synthesis, floorplan and placement commands per level
+# ============================================================================
+# Included by the Makefile, or run alone: make -f tools/tools.mk place-lane_group
+
+LEVELS    := lane_group stack_vpu
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+BUILD     := build
+
+SYNTH     := gatesyn
+PNR       := laypnr -threads $(THREADS) -exit
+VIEWER    := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+export FLOW_HOME
+
+.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) image-$(l) check-$(l)) FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the sum of its inputs and is rewritten only when that sum
+# changes, so a stage reruns on a change of content and not of a file's time.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/views.tcl
+
+# each level reads only its own constraints
+.SECONDEXPANSION:
+LEVEL_SDC = $$(wildcard constraints/$$*_*)
+
+$(BUILD)/%/synth.inputs: $(wildcard rtl/*.v) $(LEVEL_SDC) tools/synth.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/floorplan.inputs: $(BUILD)/%/synth/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/%_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LEVEL_SDC) FORCE
+	$(stamp)
+
+$(BUILD)/%/place.inputs: $(BUILD)/%/floorplan.odb $(FLOW_COMMON) flow/place.tcl $(LEVEL_SDC) FORCE
+	$(stamp)
+
+# the top places the partition by its abstract
+$(BUILD)/stack_vpu/floorplan.inputs: $(BUILD)/lane_group/views/lane_group.lef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth.inputs
+	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $* $(BUILD)/$*/synth > $(BUILD)/$*/synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Floorplan, placement and the partition abstract
+# ----------------------------------------------------------------------------
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
+	LEVEL=$* $(PNR) -log $(BUILD)/$*/floorplan.log flow/floorplan.tcl > /dev/null
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.inputs
+	LEVEL=$* $(PNR) -log $(BUILD)/$*/place.log flow/place.tcl > /dev/null
+
+$(BUILD)/lane_group/views/lane_group.lef: $(BUILD)/lane_group/place.odb flow/abstract.tcl
+	LEVEL=lane_group $(PNR) -log $(BUILD)/lane_group/abstract.log flow/abstract.tcl > /dev/null
+
+# ----------------------------------------------------------------------------
+# Pictures and the floorplan check
+# ----------------------------------------------------------------------------
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
+	LEVEL=$* STAGE=place $(VIEWER) flow/image.tcl > $(BUILD)/$*/image.log 2>&1
+
+$(BUILD)/%/floorplan.png: $(BUILD)/%/floorplan.odb flow/image.tcl
+	LEVEL=$* STAGE=floorplan $(VIEWER) flow/image.tcl > $(BUILD)/$*/image.log 2>&1
+
+$(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/synth/synth.v))
+$(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/floorplan.odb))
+$(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/place.odb))
+$(foreach l,$(LEVELS),$(eval image-$(l): $(BUILD)/$(l)/floorplan.png $(BUILD)/$(l)/place.png))
+
+# phony targets take no pattern rule, so each level gets its own
+define check_rule
+check-$(1): $(BUILD)/$(1)/place.odb scripts/check_floorplan.tcl
+	LEVEL=$(1) $(PNR) -log $(BUILD)/$(1)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
+endef
+$(foreach l,$(LEVELS),$(eval $(call check_rule,$(l))))
+
+# The check must fail on a placement with known faults, on each of them.
+BAD_FLOORPLAN := tests/cases/floorplan/lane_group_bad_floorplan.tcl
+.PHONY: check-floorplan-faults
+check-floorplan-faults: $(BUILD)/lane_group/place.odb scripts/check_floorplan.tcl $(BAD_FLOORPLAN)
+	! LEVEL=lane_group CHECK_EDIT=$(BAD_FLOORPLAN) $(PNR) -log $(BUILD)/lane_group/check_floorplan_faults.log scripts/check_floorplan.tcl > /dev/null
+	grep -q '^FAIL  channels' $(BUILD)/lane_group/check_floorplan_faults.log
+	grep -q '^FAIL  orientation' $(BUILD)/lane_group/check_floorplan_faults.log
+	grep -q '^FAIL  pins' $(BUILD)/lane_group/check_floorplan_faults.log
+
+.SECONDARY:
