@@ -5,9 +5,14 @@
 // The addend is a rounded number in the 35-bit unpacked form
 // {nan, inf, zero, sign, exponent[7:0], fraction[22:0]}. The product mantissa
 // is normalized to [1,2) with bit 47 set, and its exponent is biased and
-// signed, so it may lie outside the binary32 range.
+// signed, so it may lie outside the binary32 range. The exponent differences
+// and the effective subtraction come from the caller, which in the accumulate
+// loop has them a cycle early.
 module fp_add_align (
     input  wire [34:0] addend,
+    input  wire [9:0]  difference_addend,
+    input  wire [9:0]  difference_product,
+    input  wire        subtract,
     input  wire        product_nan,
     input  wire        product_inf,
     input  wire        product_zero,
@@ -19,14 +24,12 @@ module fp_add_align (
     output wire        special_zero,
     output wire        special_sign,
     output wire        near_path,
-    output wire        subtract,
     output wire        sign,
     output wire [9:0]  exponent,
     output wire [51:0] far_big,
     output wire [51:0] far_small,
     output wire [48:0] near_value,
     output wire [5:0]  near_leading,
-    output wire [5:0]  near_trailing,
     output wire        near_zero
 );
 
@@ -48,7 +51,6 @@ module fp_add_align (
     wire infinity_sign;
     wire zero_sign;
 
-    assign subtract = addend_sign ^ product_sign;
     assign special_nan = addend_nan | product_nan | (addend_inf & product_inf & subtract);
     assign special_inf = (addend_inf | product_inf) & ~special_nan;
     assign special_zero = addend_zero & product_zero;
@@ -57,16 +59,12 @@ module fp_add_align (
     assign special_sign = special_inf ? infinity_sign : zero_sign;
 
     // Exponent difference
-    wire [9:0] difference_addend;
-    wire [9:0] difference_product;
     wire       addend_below;
     wire       exponent_equal;
     wire       addend_one_above;
     wire       product_one_above;
     wire       addend_big;
 
-    assign difference_addend = addend_exponent - product_exponent;
-    assign difference_product = product_exponent - addend_exponent;
     assign addend_below = difference_addend[9];
     assign exponent_equal = (difference_addend == 10'd0);
     assign addend_one_above = (difference_addend == 10'd1);
@@ -158,34 +156,37 @@ module fp_add_align (
                       : (addend_one_above ? near_addend_above[48:0] : near_product_above[48:0]);
     assign sign = (near_path & exponent_equal & product_larger) ? product_sign : (addend_big ? addend_sign : product_sign);
 
-    // Normalize counts. The trailing zeros of a difference are those of the
-    // exclusive-or of its operands, so that count does not wait for the
-    // subtractors.
-    wire [48:0] near_difference_bits;
-    wire [63:0] near_reversed;
+    // Leading zeros of every candidate, so the late exponent and sign
+    // selects come after the counts rather than before them
+    wire [5:0] leading_addend_minus;
+    wire [5:0] leading_product_minus;
+    wire [5:0] leading_addend_above;
+    wire [5:0] leading_product_above;
 
-    assign near_difference_bits = exponent_equal ? ({addend_mantissa, 1'b0} ^ {product_mantissa, 1'b0})
-                                : (addend_one_above ? ({addend_mantissa, 1'b0} ^ {1'b0, product_mantissa})
-                                : ({product_mantissa, 1'b0} ^ {1'b0, addend_mantissa}));
-
-    generate
-        for (i = 0; i < 49; i = i + 1) begin : g_reverse_near
-            assign near_reversed[63-i] = near_difference_bits[i];
-        end
-    endgenerate
-
-    assign near_reversed[14:0] = 15'h4000;
-
-    fp_lzc u_near_leading (
-        .value ({near_value, 15'h4000}),
-        .count (near_leading)
+    fp_lzc u_leading_addend_minus (
+        .value ({near_addend_minus[48:0], 15'h4000}),
+        .count (leading_addend_minus)
     );
 
-    fp_lzc u_near_trailing (
-        .value (near_reversed),
-        .count (near_trailing)
+    fp_lzc u_leading_product_minus (
+        .value ({near_product_minus[48:0], 15'h4000}),
+        .count (leading_product_minus)
     );
 
-    assign near_zero = ~|near_value;
+    fp_lzc u_leading_addend_above (
+        .value ({near_addend_above[48:0], 15'h4000}),
+        .count (leading_addend_above)
+    );
+
+    fp_lzc u_leading_product_above (
+        .value ({near_product_above[48:0], 15'h4000}),
+        .count (leading_product_above)
+    );
+
+    assign near_leading = exponent_equal ? (product_larger ? leading_product_minus : leading_addend_minus)
+                        : (addend_one_above ? leading_addend_above : leading_product_above);
+
+    // Only equal exponents can cancel to zero
+    assign near_zero = exponent_equal & (addend_mantissa == product_mantissa);
 
 endmodule

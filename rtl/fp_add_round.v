@@ -15,9 +15,9 @@ module fp_add_round (
     input  wire [51:0] far_small,
     input  wire [48:0] near_value,
     input  wire [5:0]  near_leading,
-    input  wire [5:0]  near_trailing,
     input  wire        near_zero,
-    output wire [34:0] result
+    output wire [34:0] result,
+    output wire [5:0]  exponent_pick
 );
 
     // Exponent candidates
@@ -85,24 +85,73 @@ module fp_add_round (
     wire        near_carry;
     wire [9:0]  near_exponent;
 
+    // Sticky: a set bit of the difference that lands below the round bit
+    wire [23:0] near_below;
+
+    genvar i;
+
+    generate
+        for (i = 0; i < 24; i = i + 1) begin : g_below
+            assign near_below[i] = near_value[i] & (near_leading <= 6'd23 - i);
+        end
+    endgenerate
+
     assign near_shifted = near_value << near_leading;
-    assign near_sticky = ({1'b0, near_trailing} + {1'b0, near_leading}) < 7'd24;
+    assign near_sticky = |near_below;
     assign near_round = near_shifted[24] & (near_sticky | near_shifted[25]);
     assign near_incremented = {1'b0, near_shifted[48:25]} + 25'd1;
     assign near_fraction = near_round ? near_incremented[22:0] : near_shifted[47:25];
     assign near_carry = near_round & near_incremented[24];
     assign near_exponent = near_carry ? near_exponent_carry : near_exponent_base;
 
-    // Range checks on the rounded exponent
+    // Range checks on every exponent candidate, selected with it
+    wire [5:0] candidate_overflow;
+    wire [5:0] candidate_underflow;
+    wire [9:0] candidate [0:5];
+
+    assign candidate[0] = exponent_less;
+    assign candidate[1] = exponent;
+    assign candidate[2] = exponent_more;
+    assign candidate[3] = exponent_most;
+    assign candidate[4] = near_exponent_base;
+    assign candidate[5] = near_exponent_carry;
+
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : g_range
+            assign candidate_overflow[i] = ~candidate[i][9] & (candidate[i][8] | (&candidate[i][7:0]));
+            assign candidate_underflow[i] = candidate[i][9] | ~|candidate[i];
+        end
+    endgenerate
+
+    wire        far_overflow;
+    wire        far_underflow;
+    wire        near_overflow;
+    wire        near_underflow;
     wire [9:0]  final_exponent;
     wire [22:0] final_fraction;
     wire        overflow;
     wire        underflow;
 
+    assign far_overflow = far_upper ? (far_carry_upper ? (subtract ? candidate_overflow[2] : candidate_overflow[3]) : (subtract ? candidate_overflow[1] : candidate_overflow[2]))
+                        : (far_carry_lower ? (subtract ? candidate_overflow[1] : candidate_overflow[2]) : (subtract ? candidate_overflow[0] : candidate_overflow[1]));
+    assign far_underflow = far_upper ? (far_carry_upper ? (subtract ? candidate_underflow[2] : candidate_underflow[3]) : (subtract ? candidate_underflow[1] : candidate_underflow[2]))
+                         : (far_carry_lower ? (subtract ? candidate_underflow[1] : candidate_underflow[2]) : (subtract ? candidate_underflow[0] : candidate_underflow[1]));
+    assign near_overflow = near_carry ? candidate_overflow[5] : candidate_overflow[4];
+    assign near_underflow = near_carry ? candidate_underflow[5] : candidate_underflow[4];
+
     assign final_exponent = near_path ? near_exponent : far_exponent;
     assign final_fraction = near_path ? near_fraction : far_fraction;
-    assign overflow = ~final_exponent[9] & (final_exponent[8] | (&final_exponent[7:0]));
-    assign underflow = final_exponent[9] | ~|final_exponent;
+    assign overflow = near_path ? near_overflow : far_overflow;
+    assign underflow = near_path ? near_underflow : far_underflow;
+
+    // One-hot choice among less, exponent, more, most, near base and near
+    // carry, for a caller that keeps its own copies of those candidates
+    assign exponent_pick[0] = ~near_path & ~far_upper & ~far_carry_lower & subtract;
+    assign exponent_pick[1] = ~near_path & (far_upper ? (~far_carry_upper & subtract) : (far_carry_lower ? subtract : ~subtract));
+    assign exponent_pick[2] = ~near_path & (far_upper ? (far_carry_upper ? subtract : ~subtract) : (far_carry_lower & ~subtract));
+    assign exponent_pick[3] = ~near_path & far_upper & far_carry_upper & ~subtract;
+    assign exponent_pick[4] = near_path & ~near_carry;
+    assign exponent_pick[5] = near_path & near_carry;
 
     // Result classes
     wire cancel;

@@ -1,5 +1,5 @@
 // ============================================================================
-// fp_mul_partial.v : multiplier first cycle, 24 rows to 3
+// fp_mul_partial.v : multiplier first cycle, 24 rows to 6
 // ============================================================================
 
 module fp_mul_partial (
@@ -10,7 +10,7 @@ module fp_mul_partial (
     output wire         product_zero,
     output wire         product_sign,
     output wire [9:0]   product_exponent,
-    output wire [143:0] rows
+    output wire [287:0] rows
 );
 
     wire [34:0] unpacked_a;
@@ -48,8 +48,6 @@ module fp_mul_partial (
     wire [47:0] level2 [0:10];
     wire [47:0] level3 [0:7];
     wire [47:0] level4 [0:5];
-    wire [47:0] level5 [0:3];
-    wire [47:0] level6 [0:2];
 
     genvar i;
 
@@ -119,30 +117,6 @@ module fp_mul_partial (
     assign level4[4] = level3[6];
     assign level4[5] = level3[7];
 
-    // 6 rows to 4
-    generate
-        for (i = 0; i < 2; i = i + 1) begin : g_level5
-            fp_csa #(.WIDTH(48)) u_csa (
-                .in_a  (level4[3*i]),
-                .in_b  (level4[3*i+1]),
-                .in_c  (level4[3*i+2]),
-                .sum   (level5[2*i]),
-                .carry (level5[2*i+1])
-            );
-        end
-    endgenerate
-
-    // 4 rows to 3
-    fp_csa #(.WIDTH(48)) u_csa_level6 (
-        .in_a  (level5[0]),
-        .in_b  (level5[1]),
-        .in_c  (level5[2]),
-        .sum   (level6[0]),
-        .carry (level6[1])
-    );
-
-    assign level6[2] = level5[3];
-
-    assign rows = {level6[2], level6[1], level6[0]};
+    assign rows = {level4[5], level4[4], level4[3], level4[2], level4[1], level4[0]};
 
 endmodule

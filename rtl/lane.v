@@ -3,8 +3,8 @@
 // ============================================================================
 
 module lane #(
-    parameter MATH_REG_LATENCY = 5,
-    parameter MATH_RES_LATENCY = 7
+    parameter MATH_REG_LATENCY = 6,
+    parameter MATH_RES_LATENCY = 9
 ) (
     input  wire        clk,
     input  wire        rst_n,

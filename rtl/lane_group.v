@@ -4,8 +4,8 @@
 
 module lane_group #(
     parameter LANES_PER_GROUP  = 4,
-    parameter MATH_REG_LATENCY = 5,
-    parameter MATH_RES_LATENCY = 7
+    parameter MATH_REG_LATENCY = 6,
+    parameter MATH_RES_LATENCY = 9
 ) (
     input  wire                          core_clk,
     input  wire                          hclk,
