@@ -1,0 +1,119 @@
+// ============================================================================
+// ahb_slave.v : AHB-Lite slave and hclk side of the handshake
+// ============================================================================
+
+module ahb_slave (
+    input  wire        hclk,
+    input  wire        rst_n,
+
+    input  wire        hsel,
+    input  wire [11:0] haddr,
+    input  wire [1:0]  htrans,
+    input  wire        hwrite,
+    input  wire [2:0]  hsize,
+    input  wire [31:0] hwdata,
+    input  wire        hready,
+    output reg         hreadyout,
+    output reg         hresp,
+    output reg  [31:0] hrdata,
+
+    output reg         req,
+    output reg  [9:0]  req_addr,
+    output reg         req_write,
+    output reg  [31:0] req_wdata,
+    input  wire        ack,
+    input  wire [31:0] ack_rdata,
+    input  wire        ack_err
+);
+
+    localparam [1:0] STATE_IDLE  = 2'd0;
+    localparam [1:0] STATE_DATA  = 2'd1;
+    localparam [1:0] STATE_WAIT  = 2'd2;
+    localparam [1:0] STATE_ERROR = 2'd3;
+
+    reg [1:0] state;
+
+    // Address phase
+    wire select     = hsel & hready & htrans[1];
+    wire size_error = (hsize != 3'd2) | (haddr[1:0] != 2'b00);
+
+    // ------------------------------------------------------------------------
+    // Transfer state
+    // ------------------------------------------------------------------------
+    // In STATE_IDLE hreadyout is high, which is either an idle bus or the last
+    // cycle of the previous transfer, so a new address phase is taken there.
+    // A request starts only once the previous acknowledge has been seen low,
+    // so a handshake cut by reset on either side is never answered twice.
+    always @(posedge hclk) begin
+        if (!rst_n) begin
+            state     <= STATE_IDLE;
+            hreadyout <= 1'b1;
+            hresp     <= 1'b0;
+            req       <= 1'b0;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    hresp <= 1'b0;
+                    if (select) begin
+                        hreadyout <= 1'b0;
+                        if (size_error) begin
+                            state <= STATE_ERROR;
+                            hresp <= 1'b1;
+                        end else begin
+                            state <= STATE_DATA;
+                        end
+                    end
+                end
+
+                STATE_DATA: begin
+                    if (!ack) begin
+                        state <= STATE_WAIT;
+                        req   <= 1'b1;
+                    end
+                end
+
+                STATE_WAIT: begin
+                    if (ack) begin
+                        req <= 1'b0;
+                        if (ack_err) begin
+                            state <= STATE_ERROR;
+                            hresp <= 1'b1;
+                        end else begin
+                            state     <= STATE_IDLE;
+                            hreadyout <= 1'b1;
+                        end
+                    end
+                end
+
+                default: begin
+                    state     <= STATE_IDLE;
+                    hreadyout <= 1'b1;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Request fields
+    // ------------------------------------------------------------------------
+    // Held stable from the request's rise until its fall, so they cross to
+    // core_clk unsynchronized.
+    always @(posedge hclk) begin
+        if (state == STATE_IDLE && select) begin
+            req_addr  <= haddr[11:2];
+            req_write <= hwrite;
+        end
+    end
+
+    always @(posedge hclk) begin
+        if (state == STATE_DATA && !ack)
+            req_wdata <= hwdata;
+    end
+
+    // Read data
+    always @(posedge hclk) begin
+        if (state == STATE_WAIT && ack)
+            hrdata <= ack_rdata;
+    end
+
+endmodule

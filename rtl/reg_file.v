@@ -1,0 +1,216 @@
+// ============================================================================
+// reg_file.v : identification, control, status and performance counters
+// ============================================================================
+
+module reg_file #(
+    parameter LANES = 16
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+
+    input  wire             write,
+    input  wire [9:0]       addr,
+    input  wire [31:0]      wdata,
+    output reg  [31:0]      rdata,
+
+    input  wire             busy,
+    input  wire             fill_err,
+    input  wire             op_err,
+    input  wire             evt_partial,
+    input  wire             evt_drained,
+    input  wire [LANES-1:0] retire,
+    input  wire [LANES-1:0] row,
+    input  wire             op_stall,
+    input  wire             fill_stall
+);
+
+    // ------------------------------------------------------------------------
+    // Register map (word addresses)
+    // ------------------------------------------------------------------------
+    localparam [9:0]  ADDR_ID       = 10'h000;
+    localparam [9:0]  ADDR_CONTROL  = 10'h001;
+    localparam [9:0]  ADDR_STATUS   = 10'h002;
+    localparam [9:0]  ADDR_ACTIVE   = 10'h004;
+    localparam [9:0]  ADDR_RETIRED  = 10'h005;
+    localparam [9:0]  ADDR_ROWS     = 10'h006;
+    localparam [9:0]  ADDR_DRAINED  = 10'h007;
+    localparam [9:0]  ADDR_PARTIAL  = 10'h008;
+    localparam [9:0]  ADDR_STALL    = 10'h009;
+
+    localparam [31:0] ID_VALUE      = 32'h5650_5501;
+
+    localparam COUNT_WIDTH = $clog2(LANES + 1);
+
+    // ------------------------------------------------------------------------
+    // Event registers
+    // ------------------------------------------------------------------------
+    reg             busy_seen;
+    reg             fill_err_seen;
+    reg             op_err_seen;
+    reg             partial_seen;
+    reg             drained_seen;
+    reg             stall_seen;
+    reg [LANES-1:0] retire_seen;
+    reg [LANES-1:0] row_seen;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            busy_seen     <= 1'b0;
+            fill_err_seen <= 1'b0;
+            op_err_seen   <= 1'b0;
+            partial_seen  <= 1'b0;
+            drained_seen  <= 1'b0;
+            stall_seen    <= 1'b0;
+            retire_seen   <= {LANES{1'b0}};
+            row_seen      <= {LANES{1'b0}};
+        end else begin
+            busy_seen     <= busy;
+            fill_err_seen <= fill_err;
+            op_err_seen   <= op_err;
+            partial_seen  <= evt_partial;
+            drained_seen  <= evt_drained;
+            stall_seen    <= op_stall | fill_stall;
+            retire_seen   <= retire;
+            row_seen      <= row;
+        end
+    end
+
+    // Lane event sums
+    reg [COUNT_WIDTH-1:0] retire_sum;
+    reg [COUNT_WIDTH-1:0] row_sum;
+    reg [COUNT_WIDTH-1:0] retire_total;
+    reg [COUNT_WIDTH-1:0] row_total;
+
+    always @(*) begin
+        retire_total = {COUNT_WIDTH{1'b0}};
+        row_total    = {COUNT_WIDTH{1'b0}};
+        for (int k = 0; k < LANES; k++) begin
+            retire_total = retire_total + {{(COUNT_WIDTH-1){1'b0}}, retire_seen[k]};
+            row_total    = row_total + {{(COUNT_WIDTH-1){1'b0}}, row_seen[k]};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            retire_sum <= {COUNT_WIDTH{1'b0}};
+            row_sum    <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            retire_sum <= retire_total;
+            row_sum    <= row_total;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // CONTROL and STATUS
+    // ------------------------------------------------------------------------
+    wire control_write = write & (addr == ADDR_CONTROL);
+    wire status_write  = write & (addr == ADDR_STATUS);
+    wire count_clear   = control_write & wdata[1];
+
+    reg count_enable;
+    reg fill_err_flag;
+    reg op_err_flag;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            count_enable <= 1'b1;
+        else if (control_write)
+            count_enable <= wdata[0];
+    end
+
+    // A new error in the same cycle as its write-one-to-clear keeps the flag.
+    // Bit 10 is reserved for a sticky partial-eviction flag: partial_seen and
+    // the status_write decode are what a metal change connects to a spare flop.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_err_flag <= 1'b0;
+            op_err_flag   <= 1'b0;
+        end else begin
+            fill_err_flag <= (fill_err_flag & ~(status_write & wdata[8])) | fill_err_seen;
+            op_err_flag   <= (op_err_flag & ~(status_write & wdata[9])) | op_err_seen;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+    wire [31:0] active_cycles;
+    wire [31:0] entries_retired;
+    wire [31:0] rows;
+    wire [31:0] lines_drained;
+    wire [31:0] partial_evictions;
+    wire [31:0] stall_cycles;
+
+    reg_counter #(.STEP_WIDTH(1)) u_active (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (count_clear),
+        .enable (count_enable),
+        .step   (busy_seen),
+        .value  (active_cycles)
+    );
+
+    reg_counter #(.STEP_WIDTH(COUNT_WIDTH)) u_retired (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (count_clear),
+        .enable (count_enable),
+        .step   (retire_sum),
+        .value  (entries_retired)
+    );
+
+    reg_counter #(.STEP_WIDTH(COUNT_WIDTH)) u_rows (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (count_clear),
+        .enable (count_enable),
+        .step   (row_sum),
+        .value  (rows)
+    );
+
+    reg_counter #(.STEP_WIDTH(1)) u_drained (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (count_clear),
+        .enable (count_enable),
+        .step   (drained_seen),
+        .value  (lines_drained)
+    );
+
+    reg_counter #(.STEP_WIDTH(1)) u_partial (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (count_clear),
+        .enable (count_enable),
+        .step   (partial_seen),
+        .value  (partial_evictions)
+    );
+
+    reg_counter #(.STEP_WIDTH(1)) u_stall (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (count_clear),
+        .enable (count_enable),
+        .step   (stall_seen),
+        .value  (stall_cycles)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read
+    // ------------------------------------------------------------------------
+    always @(*) begin
+        case (addr)
+            ADDR_ID:      rdata = ID_VALUE;
+            ADDR_CONTROL: rdata = {31'd0, count_enable};
+            ADDR_STATUS:  rdata = {21'd0, 1'b0, op_err_flag, fill_err_flag, 7'd0, busy_seen};
+            ADDR_ACTIVE:  rdata = active_cycles;
+            ADDR_RETIRED: rdata = entries_retired;
+            ADDR_ROWS:    rdata = rows;
+            ADDR_DRAINED: rdata = lines_drained;
+            ADDR_PARTIAL: rdata = partial_evictions;
+            ADDR_STALL:   rdata = stall_cycles;
+            default:      rdata = 32'd0;
+        endcase
+    end
+
+endmodule

@@ -1,0 +1,2 @@
+tests/unit/top/tb_op_input.sv
+rtl/op_input.v

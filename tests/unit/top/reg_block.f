@@ -1,0 +1,9 @@
+tests/unit/top/tb_reg_block.sv
+rtl/reg_block.v
+rtl/reg_file.v
+rtl/reg_counter.v
+rtl/reg_handshake.v
+rtl/ahb_slave.v
+rtl/sync_2ff.v
+rtl/reset_sync.v
+models/DFFASRHQNx1_ASAP7_75t_R.v

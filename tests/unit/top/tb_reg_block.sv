@@ -1,0 +1,485 @@
+// ============================================================================
+// tb_reg_block.sv : AHB registers, handshake and resets
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_reg_block;
+
+    localparam LANES = 16;
+
+    localparam [11:0] ADDR_ID      = 12'h000;
+    localparam [11:0] ADDR_CONTROL = 12'h004;
+    localparam [11:0] ADDR_STATUS  = 12'h008;
+    localparam [11:0] ADDR_ACTIVE  = 12'h010;
+    localparam [11:0] ADDR_RETIRED = 12'h014;
+    localparam [11:0] ADDR_ROWS    = 12'h018;
+    localparam [11:0] ADDR_DRAINED = 12'h01C;
+    localparam [11:0] ADDR_PARTIAL = 12'h020;
+    localparam [11:0] ADDR_STALL   = 12'h024;
+
+    // ========================================================================
+    // Clocks and resets
+    // ========================================================================
+    reg core_clk   = 1'b0;
+    reg hclk       = 1'b0;
+    reg core_rst_n = 1'b0;
+    reg hresetn    = 1'b0;
+
+    always #455 core_clk = ~core_clk;
+
+    initial begin
+        #333;
+        forever #1250 hclk = ~hclk;
+    end
+
+    wire core_rst_sync_n;
+    wire hrst_sync_n;
+    wire hs_rst_n;
+
+    reset_sync u_core_rst_sync (
+        .clk       (core_clk),
+        .rst_in_n  (core_rst_n),
+        .scan_mode (1'b0),
+        .rst_out_n (core_rst_sync_n)
+    );
+
+    reset_sync u_hrst_sync (
+        .clk       (hclk),
+        .rst_in_n  (hresetn),
+        .scan_mode (1'b0),
+        .rst_out_n (hrst_sync_n)
+    );
+
+    reset_sync u_hs_rst_sync (
+        .clk       (core_clk),
+        .rst_in_n  (hresetn),
+        .scan_mode (1'b0),
+        .rst_out_n (hs_rst_n)
+    );
+
+    // ========================================================================
+    // DUT
+    // ========================================================================
+    reg         hsel   = 1'b0;
+    reg  [11:0] haddr  = 12'd0;
+    reg  [1:0]  htrans = 2'd0;
+    reg         hwrite = 1'b0;
+    reg  [2:0]  hsize  = 3'd2;
+    reg  [31:0] hwdata = 32'd0;
+    wire        hreadyout;
+    wire        hresp;
+    wire [31:0] hrdata;
+
+    reg             busy        = 1'b0;
+    reg             fill_err    = 1'b0;
+    reg             op_err      = 1'b0;
+    reg             evt_partial = 1'b0;
+    reg             evt_drained = 1'b0;
+    reg [LANES-1:0] retire      = '0;
+    reg [LANES-1:0] row         = '0;
+    reg             op_stall    = 1'b0;
+    reg             fill_stall  = 1'b0;
+
+    reg_block #(
+        .LANES (LANES)
+    ) dut (
+        .hclk          (hclk),
+        .hrst_n        (hrst_sync_n),
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_sync_n),
+        .hs_rst_n      (hs_rst_n),
+        .ahb_hsel      (hsel),
+        .ahb_haddr     (haddr),
+        .ahb_htrans    (htrans),
+        .ahb_hwrite    (hwrite),
+        .ahb_hsize     (hsize),
+        .ahb_hwdata    (hwdata),
+        .ahb_hready    (hreadyout),
+        .ahb_hreadyout (hreadyout),
+        .ahb_hresp     (hresp),
+        .ahb_hrdata    (hrdata),
+        .busy          (busy),
+        .fill_err      (fill_err),
+        .op_err        (op_err),
+        .evt_partial   (evt_partial),
+        .evt_drained   (evt_drained),
+        .retire        (retire),
+        .row           (row),
+        .op_stall      (op_stall),
+        .fill_stall    (fill_stall)
+    );
+
+    int failures = 0;
+
+    task automatic fail(input string text);
+        $error("%s", text);
+        failures++;
+    endtask
+
+    // ========================================================================
+    // AHB-Lite protocol check
+    // ========================================================================
+    reg last_hresp     = 1'b0;
+    reg last_hreadyout = 1'b1;
+
+    always @(posedge hclk) begin
+        if (hrst_sync_n) begin
+            if (hresp && hreadyout && !(last_hresp && !last_hreadyout))
+                fail("ERROR response without its first cycle");
+            if (last_hresp && !last_hreadyout && !hresp)
+                fail("ERROR response cut after one cycle");
+        end
+        last_hresp     <= hresp;
+        last_hreadyout <= hreadyout;
+    end
+
+    // Four-phase handshake: a request rises only after the acknowledge of
+    // the previous one has been seen low.
+    always @(posedge hclk) begin
+        if (hrst_sync_n && dut.req && !$past(dut.req) && $past(dut.ack_seen))
+            fail("request raised while the previous acknowledge was high");
+    end
+
+    // ========================================================================
+    // AHB master
+    // ========================================================================
+    // Transfers of one sequence are pipelined: the next address phase is in
+    // the last cycle of the previous data phase.
+    localparam MAX_SEQ = 8;
+
+    int        seq_length = 0;
+    reg        seq_write [MAX_SEQ];
+    reg [11:0] seq_addr  [MAX_SEQ];
+    reg [2:0]  seq_size  [MAX_SEQ];
+    reg [31:0] seq_wdata [MAX_SEQ];
+    reg [31:0] seq_rdata [MAX_SEQ];
+    reg        seq_resp  [MAX_SEQ];
+
+    task automatic seq_add(input write, input [11:0] addr, input [2:0] size, input [31:0] wdata);
+        seq_write[seq_length] = write;
+        seq_addr[seq_length]  = addr;
+        seq_size[seq_length]  = size;
+        seq_wdata[seq_length] = wdata;
+        seq_length++;
+    endtask
+
+    task automatic address_phase(input int i);
+        hsel   = 1'b1;
+        htrans = 2'b10;
+        haddr  = seq_addr[i];
+        hwrite = seq_write[i];
+        hsize  = seq_size[i];
+    endtask
+
+    task automatic idle_phase();
+        hsel   = 1'b0;
+        htrans = 2'b00;
+    endtask
+
+    task automatic seq_run();
+        @(negedge hclk);
+        while (!hreadyout)
+            @(negedge hclk);
+        address_phase(0);
+        for (int i = 0; i < seq_length; i++) begin
+            @(negedge hclk);
+            hwdata = seq_wdata[i];
+            if (i + 1 < seq_length)
+                address_phase(i + 1);
+            else
+                idle_phase();
+            while (!hreadyout) begin
+                @(negedge hclk);
+            end
+            seq_rdata[i] = hrdata;
+            seq_resp[i]  = hresp;
+        end
+        @(negedge hclk);
+        idle_phase();
+        seq_length = 0;
+    endtask
+
+    task automatic ahb_read(input [11:0] addr, output [31:0] data, output resp);
+        seq_add(1'b0, addr, 3'd2, 32'd0);
+        seq_run();
+        data = seq_rdata[0];
+        resp = seq_resp[0];
+    endtask
+
+    task automatic ahb_write(input [11:0] addr, input [31:0] data, output resp);
+        seq_add(1'b1, addr, 3'd2, data);
+        seq_run();
+        resp = seq_resp[0];
+    endtask
+
+    task automatic expect_read(input [11:0] addr, input [31:0] value, input string what);
+        reg [31:0] data;
+        reg        resp;
+        ahb_read(addr, data, resp);
+        if (resp !== 1'b0)
+            fail($sformatf("%s: read of %h gave ERROR", what, addr));
+        else if (data !== value)
+            fail($sformatf("%s: read of %h gave %h, expected %h", what, addr, data, value));
+    endtask
+
+    task automatic expect_write(input [11:0] addr, input [31:0] value, input expected_resp, input string what);
+        reg resp;
+        ahb_write(addr, value, resp);
+        if (resp !== expected_resp)
+            fail($sformatf("%s: write of %h gave response %b, expected %b", what, addr, resp, expected_resp));
+    endtask
+
+    // ========================================================================
+    // Core-side events
+    // ========================================================================
+    task automatic pulse_events(input int cycles, input [LANES-1:0] retire_mask, input [LANES-1:0] row_mask);
+        @(negedge core_clk);
+        for (int i = 0; i < cycles; i++) begin
+            busy        = 1'b1;
+            retire      = retire_mask;
+            row         = row_mask;
+            evt_drained = i[0];
+            evt_partial = (i % 3) == 0;
+            op_stall    = (i % 4) == 0;
+            fill_stall  = (i % 4) == 1;
+            @(negedge core_clk);
+        end
+        busy        = 1'b0;
+        retire      = '0;
+        row         = '0;
+        evt_drained = 1'b0;
+        evt_partial = 1'b0;
+        op_stall    = 1'b0;
+        fill_stall  = 1'b0;
+        repeat (4) @(negedge core_clk);
+    endtask
+
+    // ========================================================================
+    // Sequence
+    // ========================================================================
+    reg [31:0] data;
+    reg        resp;
+    int        served;
+    int        refused;
+
+    initial begin
+        repeat (6) @(posedge hclk);
+        core_rst_n = 1'b1;
+        hresetn    = 1'b1;
+        repeat (4) @(posedge hclk);
+
+        // Reset values
+        expect_read(ADDR_ID, 32'h5650_5501, "ID");
+        expect_read(ADDR_CONTROL, 32'h0000_0001, "CONTROL reset");
+        expect_read(ADDR_STATUS, 32'h0000_0000, "STATUS reset");
+        expect_read(ADDR_ACTIVE, 32'd0, "ACTIVE_CYCLES reset");
+        expect_read(12'h00C, 32'd0, "unmapped word");
+        expect_read(12'hFFC, 32'd0, "last word of the window");
+
+        // Sizes other than a word
+        for (int size = 0; size < 8; size++) begin
+            if (size != 2) begin
+                seq_add(1'b1, ADDR_CONTROL, size[2:0], 32'h0);
+                seq_run();
+                if (seq_resp[0] !== 1'b1)
+                    fail($sformatf("write of size %0d not refused", size));
+            end
+        end
+        seq_add(1'b0, ADDR_ID + 12'd2, 3'd2, 32'h0);
+        seq_run();
+        if (seq_resp[0] !== 1'b1)
+            fail("unaligned word read not refused");
+        expect_read(ADDR_CONTROL, 32'h0000_0001, "CONTROL after refused writes");
+
+        // CONTROL and unmapped writes
+        expect_write(ADDR_CONTROL, 32'hFFFF_FFFE, 1'b0, "CONTROL clear COUNT_EN");
+        expect_read(ADDR_CONTROL, 32'h0000_0000, "CONTROL COUNT_EN off");
+        expect_write(ADDR_CONTROL, 32'h0000_0001, 1'b0, "CONTROL set COUNT_EN");
+        expect_write(12'h00C, 32'hFFFF_FFFF, 1'b0, "unmapped write");
+        expect_write(ADDR_ID, 32'h0, 1'b0, "ID write");
+        expect_read(ADDR_ID, 32'h5650_5501, "ID after write");
+
+        // Pipelined transfers: write, read back, refused size, read
+        seq_add(1'b1, ADDR_CONTROL, 3'd2, 32'h0);
+        seq_add(1'b0, ADDR_CONTROL, 3'd2, 32'h0);
+        seq_add(1'b0, ADDR_CONTROL, 3'd1, 32'h0);
+        seq_add(1'b1, ADDR_CONTROL, 3'd2, 32'h1);
+        seq_add(1'b0, ADDR_CONTROL, 3'd2, 32'h0);
+        seq_run();
+        if (seq_resp[0] !== 1'b0 || seq_resp[1] !== 1'b0 || seq_rdata[1] !== 32'h0)
+            fail($sformatf("pipelined write then read: %b %b %h", seq_resp[0], seq_resp[1], seq_rdata[1]));
+        if (seq_resp[2] !== 1'b1)
+            fail("pipelined halfword read not refused");
+        if (seq_resp[3] !== 1'b0 || seq_resp[4] !== 1'b0 || seq_rdata[4] !== 32'h1)
+            fail($sformatf("pipelined write after ERROR: %b %b %h", seq_resp[3], seq_resp[4], seq_rdata[4]));
+
+        // Counters and BUSY
+        pulse_events(12, 16'hFFFF, 16'h0101);
+        expect_read(ADDR_ACTIVE,  32'd12,  "ACTIVE_CYCLES");
+        expect_read(ADDR_RETIRED, 32'd192, "ENTRIES_RETIRED");
+        expect_read(ADDR_ROWS,    32'd24,  "ROWS");
+        expect_read(ADDR_DRAINED, 32'd6,   "LINES_DRAINED");
+        expect_read(ADDR_PARTIAL, 32'd4,   "PARTIAL_EVICTIONS");
+        expect_read(ADDR_STALL,   32'd6,   "STALL_CYCLES");
+        expect_read(ADDR_STATUS,  32'h0,   "STATUS idle");
+
+        // COUNT_EN low holds the counters
+        expect_write(ADDR_CONTROL, 32'h0, 1'b0, "COUNT_EN off");
+        pulse_events(5, 16'h00FF, 16'h0001);
+        expect_read(ADDR_RETIRED, 32'd192, "ENTRIES_RETIRED held");
+        expect_read(ADDR_ACTIVE,  32'd12,  "ACTIVE_CYCLES held");
+        @(negedge core_clk);
+        busy = 1'b1;
+        expect_read(ADDR_STATUS, 32'h0000_0001, "STATUS BUSY");
+        busy = 1'b0;
+        expect_read(ADDR_STATUS, 32'h0000_0000, "STATUS not BUSY");
+
+        // COUNT_CLEAR clears every counter, and reads 0
+        expect_write(ADDR_CONTROL, 32'h3, 1'b0, "COUNT_CLEAR");
+        expect_read(ADDR_CONTROL, 32'h1, "CONTROL after COUNT_CLEAR");
+        expect_read(ADDR_ACTIVE,  32'd0, "ACTIVE_CYCLES cleared");
+        expect_read(ADDR_RETIRED, 32'd0, "ENTRIES_RETIRED cleared");
+        expect_read(ADDR_ROWS,    32'd0, "ROWS cleared");
+        expect_read(ADDR_DRAINED, 32'd0, "LINES_DRAINED cleared");
+        expect_read(ADDR_PARTIAL, 32'd0, "PARTIAL_EVICTIONS cleared");
+        expect_read(ADDR_STALL,   32'd0, "STALL_CYCLES cleared");
+
+        // Error flags, write one to clear
+        @(negedge core_clk);
+        fill_err = 1'b1;
+        @(negedge core_clk);
+        fill_err = 1'b0;
+        expect_read(ADDR_STATUS, 32'h0000_0100, "FILL_ERR set");
+        @(negedge core_clk);
+        op_err = 1'b1;
+        @(negedge core_clk);
+        op_err = 1'b0;
+        expect_read(ADDR_STATUS, 32'h0000_0300, "OP_ERR set");
+        expect_write(ADDR_STATUS, 32'h0000_0100, 1'b0, "clear FILL_ERR");
+        expect_read(ADDR_STATUS, 32'h0000_0200, "FILL_ERR cleared");
+        expect_write(ADDR_STATUS, 32'h0000_0401, 1'b0, "write reserved and BUSY bits");
+        expect_read(ADDR_STATUS, 32'h0000_0200, "reserved bit reads 0");
+
+        // A new error in the cycle of its clear keeps the flag. The error is
+        // timed from the request synchronizer so that it reaches the flag in
+        // the cycle of the write.
+        fork
+            expect_write(ADDR_STATUS, 32'h0000_0200, 1'b0, "clear OP_ERR against a new error");
+            begin
+                @(negedge core_clk);
+                while (!(dut.u_req_sync.stage1 && !dut.req_seen))
+                    @(negedge core_clk);
+                op_err = 1'b1;
+                @(negedge core_clk);
+                op_err = 1'b0;
+            end
+        join
+        expect_read(ADDR_STATUS, 32'h0000_0200, "OP_ERR kept");
+        expect_write(ADDR_STATUS, 32'h0000_0200, 1'b0, "clear OP_ERR");
+        fork
+            expect_write(ADDR_STATUS, 32'h0000_0100, 1'b0, "clear FILL_ERR against a new error");
+            begin
+                @(negedge core_clk);
+                while (!(dut.u_req_sync.stage1 && !dut.req_seen))
+                    @(negedge core_clk);
+                fill_err = 1'b1;
+                @(negedge core_clk);
+                fill_err = 1'b0;
+            end
+        join
+        expect_read(ADDR_STATUS, 32'h0000_0100, "FILL_ERR kept");
+        expect_write(ADDR_STATUS, 32'h0000_0300, 1'b0, "clear both");
+        expect_read(ADDR_STATUS, 32'h0000_0000, "flags clear");
+
+        // Core reset held: every access ends with ERROR
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (3) @(posedge hclk);
+        ahb_read(ADDR_ID, data, resp);
+        if (resp !== 1'b1)
+            fail("read during core reset not refused");
+        ahb_write(ADDR_CONTROL, 32'h0, resp);
+        if (resp !== 1'b1)
+            fail("write during core reset not refused");
+        repeat (2) @(posedge hclk);
+
+        // First cycle after the core reset
+        @(posedge hclk);
+        #100;
+        core_rst_n = 1'b1;
+        expect_read(ADDR_CONTROL, 32'h1, "first access after core reset");
+        expect_read(ADDR_STATUS, 32'h0, "STATUS after core reset");
+
+        // Core reset during an access: ERROR, or served before the reset
+        for (int delay = 0; delay < 24; delay++) begin
+            expect_write(ADDR_CONTROL, 32'h0, 1'b0, "COUNT_EN off before core reset");
+            fork
+                begin
+                    ahb_write(ADDR_CONTROL, 32'h2, resp);
+                end
+                begin
+                    @(posedge hclk);
+                    #(delay * 400);
+                    core_rst_n = 1'b0;
+                    repeat (6) @(posedge core_clk);
+                end
+            join
+            core_rst_n = 1'b1;
+            expect_read(ADDR_CONTROL, 32'h1, "CONTROL after core reset in an access");
+            if (delay < 4 && resp !== 1'b1)
+                fail($sformatf("access waiting at core reset (delay %0d) not refused", delay));
+        end
+
+        // Fabric reset during an access: done once or not at all
+        served  = 0;
+        refused = 0;
+        for (int delay = 0; delay < 40; delay++) begin
+            expect_write(ADDR_CONTROL, 32'h1, 1'b0, "COUNT_EN on before fabric reset");
+            // The slave is ready again one edge into the reset, which ends
+            // the master's transfer.
+            fork
+                begin
+                    ahb_write(ADDR_CONTROL, 32'h0, resp);
+                end
+                begin
+                    @(posedge hclk);
+                    #(delay * 300);
+                    hresetn = 1'b0;
+                end
+            join
+            repeat (4) @(posedge hclk);
+            if (hreadyout !== 1'b1 || hresp !== 1'b0)
+                fail("slave not ready and OKAY in fabric reset");
+            @(posedge hclk);
+            #100;
+            hresetn = 1'b1;
+            ahb_read(ADDR_CONTROL, data, resp);
+            if (resp !== 1'b0)
+                fail($sformatf("first access after fabric reset (delay %0d) refused", delay));
+            else if (data === 32'h0)
+                served++;
+            else if (data === 32'h1)
+                refused++;
+            else
+                fail($sformatf("CONTROL %h after a fabric reset in a write", data));
+            expect_read(ADDR_ID, 32'h5650_5501, "ID after fabric reset");
+        end
+        $display("fabric reset in a write: %0d written, %0d not started", served, refused);
+        if (served == 0 || refused == 0)
+            fail("fabric reset sweep did not reach both outcomes");
+
+        if (failures == 0)
+            $display("TB_REG_BLOCK PASS");
+        else
+            $fatal(1, "TB_REG_BLOCK FAIL: %0d failures", failures);
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #50000000;
+        $fatal(1, "TB_REG_BLOCK FAIL: watchdog");
+    end
+
+endmodule
