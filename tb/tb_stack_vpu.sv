@@ -1,0 +1,1916 @@
+// ============================================================================
+// tb_stack_vpu.sv : self-checking top-level testbench of Stack-VPU
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_stack_vpu;
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+
+    localparam int LANES = 16;
+
+    localparam logic [3:0] OP_LOAD_X = 4'd1;
+    localparam logic [3:0] OP_LOAD_CNT = 4'd2;
+    localparam logic [3:0] OP_LOAD_PAIR = 4'd3;
+    localparam logic [3:0] OP_COMPUTE = 4'd4;
+    localparam logic [3:0] OP_FLUSH = 4'd5;
+    localparam logic [3:0] OP_SETI = 4'd8;
+    localparam logic [3:0] OP_LOADX = 4'd9;
+    localparam logic [3:0] OP_MADD = 4'd10;
+    localparam logic [3:0] OP_STORE = 4'd11;
+
+    localparam logic [11:0] REG_ID = 12'h000;
+    localparam logic [11:0] REG_CONTROL = 12'h004;
+    localparam logic [11:0] REG_STATUS = 12'h008;
+    localparam logic [11:0] REG_ACTIVE_CYCLES = 12'h010;
+    localparam logic [11:0] REG_ENTRIES_RETIRED = 12'h014;
+    localparam logic [11:0] REG_ROWS = 12'h018;
+    localparam logic [11:0] REG_LINES_DRAINED = 12'h01C;
+    localparam logic [11:0] REG_PARTIAL_EVICTIONS = 12'h020;
+    localparam logic [11:0] REG_STALL_CYCLES = 12'h024;
+
+    localparam logic [31:0] ID_VALUE = 32'h5650_5501;
+    localparam logic [31:0] STATUS_BUSY = 32'h0000_0001;
+    localparam logic [31:0] STATUS_FILL_ERR = 32'h0000_0100;
+    localparam logic [31:0] STATUS_OP_ERR = 32'h0000_0200;
+
+    localparam logic [1:0] BEAT_X = 2'd0;
+    localparam logic [1:0] BEAT_COUNT = 2'd1;
+    localparam logic [1:0] BEAT_PAIR = 2'd2;
+    localparam logic [1:0] BEAT_OTHER = 2'd3;
+
+    `include "fma_vectors.svh"
+
+    // ------------------------------------------------------------------------
+    // Run control
+    // ------------------------------------------------------------------------
+
+    string test_name;
+    int unsigned seed;
+    int errors;
+    string first_error;
+    real core_period_ns;
+
+    // Loop bounds are variables set at run time, which keeps the simulator's
+    // compiler from unrolling the generators into very large code.
+    int lanes;
+    int beat_words;
+    int max_rows;
+
+    int unsigned random_test;
+    int unsigned random_op;
+    int unsigned random_fill;
+    int unsigned random_sink;
+
+    function automatic int unsigned next_random(inout int unsigned state);
+        /* verilator no_inline_task */
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        return state;
+    endfunction
+
+    function automatic int unsigned pick(input int unsigned low, input int unsigned high);
+        return low + next_random(random_test) % (high - low + 1);
+    endfunction
+
+    function automatic void fail(input string message);
+        errors++;
+        if (errors == 1) begin
+            first_error = message;
+        end
+        $display("BENCH FAIL: [%0t] %s: %s", $time, test_name, message);
+        $error("%s: %s", test_name, message);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Clocks and resets
+    // ------------------------------------------------------------------------
+
+    logic core_clk;
+    logic hclk;
+    logic core_rst_n;
+    logic hresetn;
+    longint cycle;
+
+    initial begin
+        core_period_ns = 0.909;
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        core_clk = 1'b0;
+        forever begin
+            #(core_period_ns / 2.0);
+            core_clk = ~core_clk;
+        end
+    end
+
+    // hclk starts at a phase unrelated to core_clk
+    initial begin
+        hclk = 1'b0;
+        #0.613;
+        forever begin
+            #1.25;
+            hclk = ~hclk;
+        end
+    end
+
+    initial begin
+        cycle = 0;
+    end
+
+    always @(posedge core_clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+
+    logic op_valid;
+    logic op_ready;
+    logic [95:0] op_data;
+    logic fill_tvalid;
+    logic fill_tready;
+    logic [511:0] fill_tdata;
+    logic fill_tlast;
+    logic res_tvalid;
+    logic res_tready;
+    logic [511:0] res_tdata;
+    logic [63:0] res_tkeep;
+    logic [18:0] res_tuser;
+    logic res_tlast;
+    logic ahb_hsel;
+    logic [11:0] ahb_haddr;
+    logic [1:0] ahb_htrans;
+    logic ahb_hwrite;
+    logic [2:0] ahb_hsize;
+    logic [31:0] ahb_hwdata;
+    logic ahb_hreadyout;
+    logic ahb_hresp;
+    logic [31:0] ahb_hrdata;
+    logic [8:0] scan_out;
+
+    stack_vpu dut (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .hclk          (hclk),
+        .hresetn       (hresetn),
+        .op_valid      (op_valid),
+        .op_ready      (op_ready),
+        .op_data       (op_data),
+        .fill_tvalid   (fill_tvalid),
+        .fill_tready   (fill_tready),
+        .fill_tdata    (fill_tdata),
+        .fill_tlast    (fill_tlast),
+        .res_tvalid    (res_tvalid),
+        .res_tready    (res_tready),
+        .res_tdata     (res_tdata),
+        .res_tkeep     (res_tkeep),
+        .res_tuser     (res_tuser),
+        .res_tlast     (res_tlast),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hreadyout),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .ahb_hrdata    (ahb_hrdata),
+        .scan_en       (1'b0),
+        .scan_mode     (1'b0),
+        .scan_in       (9'd0),
+        .scan_out      (scan_out)
+    );
+
+    ref_model model ();
+
+    int protocol_violations;
+
+    tb_protocol_check protocol (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .hclk          (hclk),
+        .hresetn       (hresetn),
+        .op_valid      (op_valid),
+        .op_ready      (op_ready),
+        .fill_tvalid   (fill_tvalid),
+        .fill_tready   (fill_tready),
+        .res_tvalid    (res_tvalid),
+        .res_tready    (res_tready),
+        .res_tdata     (res_tdata),
+        .res_tkeep     (res_tkeep),
+        .res_tuser     (res_tuser),
+        .res_tlast     (res_tlast),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .violations    (protocol_violations)
+    );
+
+    // ------------------------------------------------------------------------
+    // Operation source
+    // ------------------------------------------------------------------------
+
+    logic [95:0] op_queue [$];
+    int op_gap_percent;
+    logic op_log_enable;
+    longint op_accept_log [$];
+    longint stall_cycles;
+
+    initial begin
+        op_valid = 1'b0;
+        op_data = '0;
+        op_gap_percent = 0;
+        op_log_enable = 1'b0;
+        stall_cycles = 0;
+    end
+
+    always @(posedge core_clk) begin
+        if (op_valid && op_ready && op_log_enable) begin
+            op_accept_log.push_back(cycle);
+        end
+        if (core_rst_n && ((op_valid && !op_ready) || (fill_tvalid && !fill_tready))) begin
+            stall_cycles <= stall_cycles + 1;
+        end
+        if (!op_valid || op_ready) begin
+            if (op_queue.size() != 0 && next_random(random_op) % 100 >= op_gap_percent) begin
+                op_valid <= 1'b1;
+                op_data <= op_queue.pop_front();
+            end else begin
+                op_valid <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Fill source
+    // ------------------------------------------------------------------------
+
+    logic [514:0] fill_queue [$];
+    logic [1:0] fill_kind;
+    int fill_gap_percent;
+    longint fill_first_cycle;
+    longint pair_last_cycle;
+    longint pair_beats;
+    longint x_last_cycle;
+    logic x_spacing_check;
+    longint fill_wait_cycles [4];
+
+    initial begin
+        fill_tvalid = 1'b0;
+        fill_tdata = '0;
+        fill_tlast = 1'b0;
+        fill_kind = BEAT_OTHER;
+        fill_gap_percent = 0;
+        fill_first_cycle = -1;
+        pair_last_cycle = -1;
+        pair_beats = 0;
+        x_last_cycle = -1000;
+        x_spacing_check = 1'b1;
+        fill_wait_cycles = '{0, 0, 0, 0};
+    end
+
+    always @(posedge core_clk) begin
+        logic [514:0] beat;
+        if (core_rst_n && fill_tvalid && !fill_tready) begin
+            fill_wait_cycles[fill_kind] <= fill_wait_cycles[fill_kind] + 1;
+        end
+        if (fill_tvalid && fill_tready) begin
+            if (fill_first_cycle < 0) begin
+                fill_first_cycle <= cycle;
+            end
+            if (fill_kind == BEAT_PAIR) begin
+                pair_last_cycle <= cycle;
+                pair_beats <= pair_beats + 1;
+            end
+            if (fill_kind == BEAT_X) begin
+                if (x_spacing_check && cycle - x_last_cycle < 16) begin
+                    fail($sformatf("x beats accepted %0d cycles apart", cycle - x_last_cycle));
+                end
+                x_last_cycle <= cycle;
+            end
+        end
+        if (!fill_tvalid || fill_tready) begin
+            if (fill_queue.size() != 0 && next_random(random_fill) % 100 >= fill_gap_percent) begin
+                beat = fill_queue.pop_front();
+                fill_tvalid <= 1'b1;
+                fill_kind <= beat[514:513];
+                fill_tlast <= beat[512];
+                fill_tdata <= beat[511:0];
+            end else begin
+                fill_tvalid <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Result sink and scoreboard
+    // ------------------------------------------------------------------------
+
+    int ready_percent;
+    logic ready_hold_low;
+    int packet;
+    int packet_beats;
+    int packet_words;
+    int packets_received;
+    longint beats_received;
+    longint partial_beats;
+    longint last_beat_cycle;
+    longint tlast_cycle;
+
+    initial begin
+        res_tready = 1'b0;
+        ready_percent = 100;
+        ready_hold_low = 1'b0;
+        packet = 0;
+        packet_beats = 0;
+        packet_words = 0;
+        packets_received = 0;
+        beats_received = 0;
+        partial_beats = 0;
+        last_beat_cycle = 0;
+        tlast_cycle = 0;
+    end
+
+    always @(posedge core_clk) begin
+        res_tready <= !ready_hold_low && next_random(random_sink) % 100 < ready_percent;
+        if (core_rst_n && res_tvalid && res_tready) begin
+            check_beat();
+        end
+    end
+
+    // The model is expanded in this one place, between the edges at which
+    // operations are taken and results arrive.
+    always @(negedge core_clk) begin
+        model.process();
+    end
+
+    function automatic void check_beat();
+        int words;
+        logic [3:0] keep;
+        int expected_words;
+
+        words = 0;
+        for (int lane = 0; lane < lanes; lane++) begin
+            keep = res_tkeep[4 * lane +: 4];
+            if (keep == 4'hF) begin
+                words++;
+                if (!model.take(packet, res_tuser, lane, res_tdata[32 * lane +: 32])) begin
+                    fail($sformatf("packet %0d: unexpected word line %0d lane %0d value %h", packet, res_tuser, lane,
+                                   res_tdata[32 * lane +: 32]));
+                end
+            end else if (keep != 4'h0) begin
+                fail($sformatf("packet %0d: res_tkeep %h keeps part of word %0d", packet, res_tkeep, lane));
+            end
+        end
+        if (words == 0 && (!res_tlast || res_tuser != 19'd0)) begin
+            fail($sformatf("packet %0d: beat without words, res_tlast %b, res_tuser %0d", packet, res_tlast, res_tuser));
+        end
+        if (words > 0 && words < 16) begin
+            partial_beats++;
+        end
+        beats_received++;
+        packet_beats++;
+        packet_words += words;
+        last_beat_cycle = cycle;
+
+        if (res_tlast) begin
+            tlast_cycle = cycle;
+            if (packet >= model.packets_closed) begin
+                fail($sformatf("res_tlast of packet %0d before its FLUSH was sent", packet));
+            end
+            expected_words = model.packet_total[packet % 512];
+            if (packet_words != expected_words) begin
+                fail($sformatf("packet %0d: %0d words received, %0d expected", packet, packet_words, expected_words));
+            end
+            if (expected_words == 0 && packet_beats != 1) begin
+                fail($sformatf("packet %0d: empty FLUSH gave %0d beats", packet, packet_beats));
+            end
+            packet++;
+            packets_received++;
+            packet_beats = 0;
+            packet_words = 0;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Register port master
+    // ------------------------------------------------------------------------
+
+    event ahb_data_phase;
+    logic ahb_in_data_phase;
+
+    initial begin
+        ahb_hsel = 1'b0;
+        ahb_haddr = '0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        ahb_hwdata = '0;
+        ahb_in_data_phase = 1'b0;
+    end
+
+    // With aligned low, the address phase is already driven and is taken at
+    // the next hclk edge.
+    task automatic ahb_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, input logic aligned, output logic [31:0] read_data,
+                              output logic error, output logic aborted);
+        int waits;
+        logic previous_ready;
+        logic previous_resp;
+
+        read_data = '0;
+        error = 1'b0;
+        aborted = 1'b0;
+        if (aligned) begin
+            @(posedge hclk);
+            ahb_hsel <= 1'b1;
+            ahb_haddr <= address;
+            ahb_htrans <= 2'b10;
+            ahb_hwrite <= write;
+            ahb_hsize <= size;
+        end
+
+        // address phase
+        waits = 0;
+        do begin
+            @(posedge hclk);
+            waits++;
+        end while (hresetn && !ahb_hreadyout && waits < 200);
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwdata <= write_data;
+        if (!hresetn) begin
+            aborted = 1'b1;
+            return;
+        end
+        if (waits >= 200) begin
+            fail($sformatf("AHB address phase at %h never taken", address));
+            aborted = 1'b1;
+            return;
+        end
+
+        // data phase
+        ahb_in_data_phase = 1'b1;
+        -> ahb_data_phase;
+        previous_ready = 1'b1;
+        previous_resp = 1'b0;
+        waits = 0;
+        forever begin
+            @(posedge hclk);
+            if (!hresetn) begin
+                aborted = 1'b1;
+                break;
+            end
+            if (ahb_hreadyout) begin
+                read_data = ahb_hrdata;
+                error = ahb_hresp;
+                if (error && !(previous_resp && !previous_ready)) begin
+                    fail($sformatf("AHB ERROR at %h without its first cycle", address));
+                end
+                break;
+            end
+            previous_ready = ahb_hreadyout;
+            previous_resp = ahb_hresp;
+            waits++;
+            if (waits > 400) begin
+                fail($sformatf("AHB access at %h never completes", address));
+                aborted = 1'b1;
+                break;
+            end
+        end
+        ahb_in_data_phase = 1'b0;
+    endtask
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+        logic [31:0] read_data;
+        logic error;
+        logic aborted;
+        ahb_access(1'b1, address, value, 3'd2, 1'b1, read_data, error, aborted);
+        if (error || aborted) begin
+            fail($sformatf("write of %h to %h: error %b aborted %b", value, address, error, aborted));
+        end
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+        logic error;
+        logic aborted;
+        ahb_access(1'b0, address, '0, 3'd2, 1'b1, value, error, aborted);
+        if (error || aborted) begin
+            fail($sformatf("read of %h: error %b aborted %b", address, error, aborted));
+        end
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+        logic [31:0] value;
+        reg_read(address, value);
+        if ((value & mask) !== (expected & mask)) begin
+            fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+        end
+    endtask
+
+    task automatic reg_expect_error(input logic write, input logic [11:0] address, input logic [31:0] value,
+                                    input logic [2:0] size, input string why);
+        logic [31:0] read_data;
+        logic error;
+        logic aborted;
+        ahb_access(write, address, value, size, 1'b1, read_data, error, aborted);
+        if (!error || aborted) begin
+            fail($sformatf("%s: access to %h gave no ERROR", why, address));
+        end
+    endtask
+
+    task automatic check_flags();
+        reg_expect(REG_STATUS, {22'd0, model.op_error, model.fill_error, 8'd0}, 32'hFFFF_FFFF);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Operation and fill builders
+    // ------------------------------------------------------------------------
+
+    logic junk_enable;
+
+    function automatic logic [91:0] junk(input logic [91:0] used);
+        logic [91:0] bits;
+        if (!junk_enable) begin
+            return '0;
+        end
+        bits = {next_random(random_test), next_random(random_test), 28'(next_random(random_test))};
+        return bits & ~used;
+    endfunction
+
+    function automatic logic [95:0] op_load_x();
+        return {OP_LOAD_X, junk('0)};
+    endfunction
+
+    function automatic logic [95:0] op_load_cnt(input int rows);
+        return {OP_LOAD_CNT, junk(92'h3F) | 92'(rows & 63)};
+    endfunction
+
+    function automatic logic [95:0] op_load_pair(input int bank_index, input int entries);
+        return {OP_LOAD_PAIR, junk(92'h1_01FF) | (92'(bank_index & 1) << 16) | 92'(entries & 511)};
+    endfunction
+
+    function automatic logic [95:0] op_compute(input int bank_index, input int rows);
+        return {OP_COMPUTE, junk(92'h1_003F) | (92'(bank_index & 1) << 16) | 92'(rows & 63)};
+    endfunction
+
+    function automatic logic [95:0] op_flush();
+        return {OP_FLUSH, junk('0)};
+    endfunction
+
+    function automatic logic [95:0] op_seti(input int destination, input logic [31:0] immediate);
+        return {OP_SETI, junk(92'h1F_FFFF_FFFF) | (92'(destination) << 32) | 92'(immediate)};
+    endfunction
+
+    function automatic logic [95:0] op_loadx(input int destination, input int address);
+        return {OP_LOADX, junk(92'h1F_0000_00FF) | (92'(destination) << 32) | 92'(address & 255)};
+    endfunction
+
+    function automatic logic [95:0] op_madd(input int destination, input int p, input int q, input int r);
+        return {OP_MADD, junk(92'h1F1F_1F1F_0000_0000) | (92'(destination) << 32) | (92'(p) << 40) | (92'(q) << 48)
+                | (92'(r) << 56)};
+    endfunction
+
+    function automatic logic [95:0] op_store(input int source, input int line);
+        return {OP_STORE, junk(92'h1F00_0007_FFFF) | (92'(source) << 40) | 92'(line & 19'h7FFFF)};
+    endfunction
+
+    function automatic void send_op(input logic [95:0] op);
+        op_queue.push_back(op);
+        model.push_op(op);
+    endfunction
+
+    function automatic void send_beat(input logic [511:0] data, input logic last, input logic [1:0] kind);
+        fill_queue.push_back({kind, last, data});
+        model.push_fill(data, last);
+    endfunction
+
+    // Moderate magnitudes, so sums of 256 products stay far from overflow
+    function automatic logic [31:0] random_value();
+        return {1'(next_random(random_test)), 8'(pick(112, 139)), 23'(next_random(random_test))};
+    endfunction
+
+    function automatic logic [31:0] random_column();
+        logic [31:0] column;
+        column = 32'(pick(0, 255));
+        if (junk_enable) begin
+            column[31:8] = 24'(next_random(random_test));
+        end
+        return column;
+    endfunction
+
+    function automatic void load_x_values(input logic [31:0] values [256]);
+        logic [511:0] beat;
+        send_op(op_load_x());
+        for (int j = 0; j < beat_words; j++) begin
+            for (int i = 0; i < beat_words; i++) begin
+                beat[32 * i +: 32] = values[16 * j + i];
+            end
+            send_beat(beat, j == 15, BEAT_X);
+        end
+    endfunction
+
+    function automatic void load_x();
+        logic [31:0] values [256];
+        for (int index = 0; index < 256; index++) begin
+            values[index] = random_value();
+        end
+        load_x_values(values);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Block builder
+    // ------------------------------------------------------------------------
+
+    int block_rows [LANES];
+    logic [27:0] block_count [LANES][32];
+    logic [63:0] block_pairs [LANES][256];
+    int block_entries [LANES];
+    int lane_line [LANES];
+
+    function automatic void block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_rows[lane] = 0;
+            block_entries[lane] = 0;
+        end
+    endfunction
+
+    function automatic void block_row(input int lane, input int line, input int length);
+        block_count[lane][block_rows[lane]] = {19'(line), 9'(length)};
+        block_rows[lane]++;
+        if (length >= 1 && length <= 256) begin
+            for (int n = 0; n < length; n++) begin
+                block_pairs[lane][block_entries[lane]] = {random_column(), random_value()};
+                block_entries[lane]++;
+            end
+        end
+    endfunction
+
+    // Rows of random length until the lane's 256 entries or 32 rows are used
+    function automatic void block_random_rows(input int lane, input int shortest, input int longest,
+                                              input int empty_percent);
+        int length;
+        while (block_rows[lane] < max_rows) begin
+            length = pick(shortest, longest);
+            if (block_entries[lane] + length > 256) begin
+                break;
+            end
+            if (pick(0, 99) < empty_percent) begin
+                length = 0;
+            end
+            block_row(lane, lane_line[lane], length);
+            lane_line[lane]++;
+        end
+    endfunction
+
+    // Sends the counts and pairs of the block and returns its row count N
+    function automatic int block_fill(input int bank_index);
+        int rows;
+        int entries;
+        logic [511:0] beat;
+
+        rows = 1;
+        entries = 1;
+        for (int lane = 0; lane < lanes; lane++) begin
+            rows = block_rows[lane] > rows ? block_rows[lane] : rows;
+            entries = block_entries[lane] > entries ? block_entries[lane] : entries;
+        end
+
+        send_op(op_load_cnt(rows));
+        for (int j = 0; j < rows; j++) begin
+            for (int lane = 0; lane < lanes; lane++) begin
+                beat[32 * lane +: 32] = {4'(junk_enable ? next_random(random_test) : 0), 28'(pick(257, 511))};
+                if (j < block_rows[lane]) begin
+                    beat[32 * lane +: 28] = block_count[lane][j];
+                end
+            end
+            send_beat(beat, j == rows - 1, BEAT_COUNT);
+        end
+
+        send_op(op_load_pair(bank_index, entries));
+        for (int i = 0; i < entries; i++) begin
+            for (int half = 0; half < 2; half++) begin
+                for (int m = 0; m < lanes / 2; m++) begin
+                    beat[64 * m +: 64] = {next_random(random_test), next_random(random_test)};
+                    if (i < block_entries[8 * half + m]) begin
+                        beat[64 * m +: 64] = block_pairs[8 * half + m][i];
+                    end
+                end
+                send_beat(beat, i == entries - 1 && half == 1, BEAT_PAIR);
+            end
+        end
+        return rows;
+    endfunction
+
+    function automatic void block_send(input int bank_index);
+        int rows;
+        rows = block_fill(bank_index);
+        send_op(op_compute(bank_index, rows));
+    endfunction
+
+    function automatic void random_block(input int bank_index, input int shortest, input int longest,
+                                         input int empty_percent);
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_random_rows(lane, shortest, longest, empty_percent);
+        end
+        block_send(bank_index);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Waiting
+    // ------------------------------------------------------------------------
+
+    function automatic logic traffic_done();
+        return op_queue.size() == 0 && !op_valid && fill_queue.size() == 0 && !fill_tvalid
+            && packets_received == model.packets_closed && model.pending_ops() == 0;
+    endfunction
+
+    function automatic void dump_state();
+        $display("  ops queued %0d, op_valid %b op_ready %b, fill queued %0d, fill_tvalid %b fill_tready %b",
+                 op_queue.size(), op_valid, op_ready, fill_queue.size(), fill_tvalid, fill_tready);
+        $display("  res_tvalid %b res_tready %b, packets received %0d of %0d, words outstanding %0d, model ops %0d",
+                 res_tvalid, res_tready, packets_received, model.packets_closed, model.outstanding(packet),
+                 model.pending_ops());
+    endfunction
+
+    task automatic wait_done(input int limit, input string what);
+        longint start;
+        start = cycle;
+        while (!traffic_done()) begin
+            @(posedge core_clk);
+            if (cycle - start > limit) begin
+                fail($sformatf("%s: no completion after %0d cycles", what, limit));
+                dump_state();
+                finish();
+            end
+        end
+        repeat (4) @(posedge core_clk);
+    endtask
+
+    // Waits until every fill beat has been taken, then lets the writes land
+    task automatic wait_fill(input int limit, input string what);
+        longint start;
+        start = cycle;
+        while (fill_queue.size() != 0 || fill_tvalid) begin
+            @(posedge core_clk);
+            if (cycle - start > limit) begin
+                fail($sformatf("%s: fill not taken after %0d cycles", what, limit));
+                dump_state();
+                finish();
+            end
+        end
+        repeat (40) @(posedge core_clk);
+    endtask
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    // Forgets all traffic in flight on the core side
+    function automatic void core_traffic_lost();
+        op_queue.delete();
+        fill_queue.delete();
+        model.reset();
+        packet = 0;
+        packet_beats = 0;
+        packet_words = 0;
+        packets_received = 0;
+    endfunction
+
+    task automatic power_up();
+        logic core_first;
+        core_rst_n = 1'b0;
+        hresetn = 1'b0;
+        core_first = 1'(next_random(random_test));
+        repeat (8) @(posedge hclk);
+        #0.3;
+        if (core_first) begin
+            core_rst_n = 1'b1;
+            @(posedge hclk);
+            #0.2;
+            hresetn = 1'b1;
+        end else begin
+            hresetn = 1'b1;
+            @(posedge core_clk);
+            #0.2;
+            core_rst_n = 1'b1;
+        end
+        repeat (8) @(posedge core_clk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // End of run
+    // ------------------------------------------------------------------------
+
+    task automatic finish();
+        int total;
+        total = errors + protocol_violations + model.model_errors;
+        $display("%0d core_clk cycles, %0d result beats, %0d packets, %0d model entries", cycle, beats_received,
+                 packets_received, model.entries_retired);
+        if (total == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d failures; first: %s", total, errors != 0 ? first_error : "see above");
+        end
+        $finish;
+    endtask
+
+    task automatic end_of_test(input int limit);
+        wait_done(limit, "end of test");
+        if (model.outstanding(packet) != 0) begin
+            fail($sformatf("%0d expected words never arrived", model.outstanding(packet)));
+        end
+        check_flags();
+        reg_expect(REG_STATUS, 32'd0, STATUS_BUSY);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Fills of a given length
+    // ------------------------------------------------------------------------
+
+    // Sends the block's counts and pairs with count_delta and pair_delta beats
+    // more than announced (at least one), fill_tlast on the last beat sent.
+    function automatic int block_fill_lengths(input int bank_index, input int count_delta, input int pair_delta);
+        int rows;
+        int entries;
+        int beats;
+        logic [511:0] beat;
+
+        rows = 1;
+        entries = 1;
+        for (int lane = 0; lane < lanes; lane++) begin
+            rows = block_rows[lane] > rows ? block_rows[lane] : rows;
+            entries = block_entries[lane] > entries ? block_entries[lane] : entries;
+        end
+
+        send_op(op_load_cnt(rows));
+        beats = rows + count_delta < 1 ? 1 : rows + count_delta;
+        for (int j = 0; j < beats; j++) begin
+            for (int lane = 0; lane < lanes; lane++) begin
+                beat[32 * lane +: 32] = {4'd0, 28'd511};
+                if (j < block_rows[lane]) begin
+                    beat[32 * lane +: 28] = block_count[lane][j];
+                end
+            end
+            send_beat(beat, j == beats - 1, BEAT_OTHER);
+        end
+
+        send_op(op_load_pair(bank_index, entries));
+        beats = 2 * entries + pair_delta < 1 ? 1 : 2 * entries + pair_delta;
+        for (int k = 0; k < beats; k++) begin
+            for (int m = 0; m < lanes / 2; m++) begin
+                beat[64 * m +: 64] = {next_random(random_test), next_random(random_test)};
+                if (k / 2 < entries && k / 2 < block_entries[8 * (k % 2) + m]) begin
+                    beat[64 * m +: 64] = block_pairs[8 * (k % 2) + m][k / 2];
+                end
+            end
+            send_beat(beat, k == beats - 1, BEAT_OTHER);
+        end
+        return rows;
+    endfunction
+
+    function automatic void load_x_length(input int beats);
+        logic [511:0] beat;
+        send_op(op_load_x());
+        for (int j = 0; j < beats; j++) begin
+            for (int i = 0; i < beat_words; i++) begin
+                beat[32 * i +: 32] = random_value();
+            end
+            send_beat(beat, j == beats - 1, BEAT_OTHER);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Throughput measurement
+    // ------------------------------------------------------------------------
+
+    // Cycles from the first COMPUTE's acceptance to the FLUSH's last beat
+    task automatic timed_compute(input int first_rows, input int second_rows, output longint span);
+        op_accept_log.delete();
+        op_log_enable = 1'b1;
+        send_op(op_compute(0, first_rows));
+        if (second_rows > 0) begin
+            send_op(op_compute(1, second_rows));
+        end
+        send_op(op_flush());
+        wait_done(20000, "timed compute");
+        op_log_enable = 1'b0;
+        span = tlast_cycle - op_accept_log[0];
+    endtask
+
+    // Two resident blocks, measured against the span of a one-entry block
+    task automatic resident_rate(input int shortest, input int longest, input longint latency, output real rate);
+        int rows_first;
+        int rows_second;
+        longint entries_before;
+        longint span;
+
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_random_rows(lane, shortest, longest, 0);
+        end
+        rows_first = block_fill(0);
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_random_rows(lane, shortest, longest, 0);
+        end
+        rows_second = block_fill(1);
+        wait_fill(20000, "resident fill");
+
+        entries_before = model.entries_retired;
+        timed_compute(rows_first, rows_second, span);
+        rate = real'(model.entries_retired - entries_before) / real'(span - latency + 1);
+        $display("resident rows %0d to %0d: %0d entries, %0d cycles from COMPUTE to res_tlast", shortest, longest,
+                 model.entries_retired - entries_before, span);
+    endtask
+
+    // Blocks streamed through the fill, from the first beat after the x load
+    task automatic stream_rate(input int shortest, input int longest, input int blocks, output real rate);
+        load_x();
+        wait_done(20000, "x load");
+        fill_first_cycle = -1;
+        pair_beats = 0;
+        fill_wait_cycles = '{0, 0, 0, 0};
+        for (int block = 0; block < blocks; block++) begin
+            random_block(block % 2, shortest, longest, 0);
+        end
+        send_op(op_flush());
+        wait_done(40000, "stream");
+        rate = 8.0 * real'(pair_beats) / real'(pair_last_cycle - fill_first_cycle + 1);
+        $display("stream rows %0d to %0d: %0d pair beats in %0d cycles, fill_tready low %0d cycles at count beats and %0d at pair beats",
+                 shortest, longest, pair_beats, pair_last_cycle - fill_first_cycle + 1, fill_wait_cycles[BEAT_COUNT],
+                 fill_wait_cycles[BEAT_PAIR]);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: workload
+    // ------------------------------------------------------------------------
+
+    task automatic test_workload();
+        longint latency;
+        real resident;
+        real resident_one;
+        real resident_two;
+        real stream;
+        real stream_one;
+        real stream_two;
+
+        power_up();
+        load_x();
+        wait_done(20000, "x load");
+
+        // one entry per lane gives the fixed latency
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_row(lane, lane_line[lane], 1);
+        end
+        void'(block_fill(0));
+        wait_fill(20000, "latency fill");
+        timed_compute(1, 0, latency);
+        $display("fixed latency %0d cycles from COMPUTE to res_tlast", latency);
+
+        resident_rate(1, 32, latency, resident);
+        resident_rate(1, 1, latency, resident_one);
+        resident_rate(2, 2, latency, resident_two);
+        stream_rate(1, 31, 4, stream);
+        stream_rate(1, 1, 4, stream_one);
+        stream_rate(2, 2, 4, stream_two);
+        end_of_test(20000);
+
+        $display("FIGURE resident_nnz_per_cycle %0.2f", resident);
+        $display("FIGURE stream_nnz_per_cycle %0.2f", stream);
+        $display("FIGURE resident_nnz_per_cycle_rows_of_1 %0.2f", resident_one);
+        $display("FIGURE resident_nnz_per_cycle_rows_of_2 %0.2f", resident_two);
+        $display("FIGURE stream_nnz_per_cycle_rows_of_1 %0.2f", stream_one);
+        $display("FIGURE stream_nnz_per_cycle_rows_of_2 %0.2f", stream_two);
+        $display("FIGURE cycles %0d", cycle);
+        if (resident < 15.5) begin
+            $display("note: resident_nnz_per_cycle %0.2f is below its goal of 15.5", resident);
+        end
+        if (stream < 7.5) begin
+            $display("note: stream_nnz_per_cycle %0.2f is below its goal of 7.5", stream);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: fp
+    // ------------------------------------------------------------------------
+
+    task automatic test_fp();
+        logic [31:0] values [256];
+        logic [31:0] result;
+        logic [31:0] specials [12];
+        int line;
+
+        power_up();
+        op_gap_percent = 10;
+        fill_gap_percent = 10;
+        ready_percent = 80;
+
+        specials = '{32'h7F80_0000, 32'hFF80_0000, 32'h7F81_2345, 32'h0000_0123, 32'h8000_0000, 32'h0000_0000,
+                     32'h7F7F_FFFF, 32'h0080_0000, 32'h8080_0000, 32'h3F80_0000, 32'hBF80_0000, 32'h1F80_0000};
+        for (int index = 0; index < 256; index++) begin
+            values[index] = index < 12 ? specials[index] : random_value();
+        end
+        load_x_values(values);
+
+        // vectors through MADD, the model checked on the way
+        for (int index = 0; index < FP_VECTOR_COUNT; index++) begin
+            result = model.fp_fma(FP_VECTORS[index][127:96], FP_VECTORS[index][95:64], FP_VECTORS[index][63:32]);
+            if (result !== FP_VECTORS[index][31:0]) begin
+                fail($sformatf("model: fma(%h, %h, %h) = %h, exact result %h", FP_VECTORS[index][127:96],
+                               FP_VECTORS[index][95:64], FP_VECTORS[index][63:32], result, FP_VECTORS[index][31:0]));
+            end
+            send_op(op_seti(1, FP_VECTORS[index][127:96]));
+            send_op(op_seti(2, FP_VECTORS[index][95:64]));
+            send_op(op_seti(3, FP_VECTORS[index][63:32]));
+            send_op(op_madd(4, 1, 2, 3));
+            send_op(op_store(4, 1000 + index));
+            if (index % 16 == 15) begin
+                send_op(op_flush());
+            end
+        end
+        send_op(op_flush());
+
+        // dependent register operations back to back
+        send_op(op_seti(10, 32'h3FC0_0000));
+        send_op(op_seti(11, 32'hBF00_0000));
+        for (int step = 0; step < 6; step++) begin
+            send_op(op_madd(10, 10, 11, 10));
+            send_op(op_madd(12, 10, 10, 11));
+            send_op(op_store(12, 1200 + step));
+        end
+        send_op(op_madd(13, 13 - 1, 12, 12));
+        send_op(op_store(13, 1210));
+
+        // moves keep their bits, LOADX reads every lane's x RAM
+        send_op(op_seti(20, 32'h1234_5678));
+        send_op(op_store(20, 1220));
+        for (int index = 0; index < 12; index++) begin
+            send_op(op_loadx(21, index));
+            send_op(op_madd(22, 21, 21, 21));
+            send_op(op_store(22, 1230 + index));
+        end
+        send_op(op_loadx(23, 200));
+        send_op(op_store(23, 1250));
+        send_op(op_flush());
+
+        // rows of special values
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            line = 1300;
+            // tiny products flush to -0: one gives +0, two give -0
+            block_row(lane, line++, 1);
+            block_pairs[lane][block_entries[lane] - 1] = {32'd7, 32'h8080_0000};
+            block_row(lane, line++, 2);
+            block_pairs[lane][block_entries[lane] - 2] = {32'd7, 32'h8080_0000};
+            block_pairs[lane][block_entries[lane] - 1] = {32'd8, 32'h0080_0000};
+            // inf in one partial sum and -inf in the other
+            block_row(lane, line++, 2);
+            block_pairs[lane][block_entries[lane] - 2] = {32'd0, 32'h3F80_0000};
+            block_pairs[lane][block_entries[lane] - 1] = {32'd1, 32'h3F80_0000};
+            // NaN value, subnormal value, overflow
+            block_row(lane, line++, 3);
+            block_pairs[lane][block_entries[lane] - 3] = {32'd9, 32'h7FA0_0001};
+            block_pairs[lane][block_entries[lane] - 2] = {32'd9, random_value()};
+            block_pairs[lane][block_entries[lane] - 1] = {32'd9, random_value()};
+            block_row(lane, line++, 2);
+            block_pairs[lane][block_entries[lane] - 2] = {32'd6, 32'h0000_0001};
+            block_pairs[lane][block_entries[lane] - 1] = {32'd3, 32'h3F80_0000};
+            block_row(lane, line++, 4);
+            block_pairs[lane][block_entries[lane] - 4] = {32'd6, 32'h7F7F_FFFF};
+            block_pairs[lane][block_entries[lane] - 3] = {32'd6, 32'h4000_0000};
+            block_pairs[lane][block_entries[lane] - 2] = {32'd6, 32'hFF7F_FFFF};
+            block_pairs[lane][block_entries[lane] - 1] = {32'd9, 32'h3F80_0000};
+            // exact cancellation inside a partial sum
+            block_row(lane, line++, 3);
+            block_pairs[lane][block_entries[lane] - 3] = {32'd9, 32'h4B80_0000};
+            block_pairs[lane][block_entries[lane] - 2] = {32'd9, 32'h3F80_0000};
+            block_pairs[lane][block_entries[lane] - 1] = {32'd10, 32'h4B80_0000};
+            // a random mix of specials
+            for (int row = 0; row < 6; row++) begin
+                block_row(lane, line++, pick(1, 8));
+                for (int n = 1; n <= block_count[lane][block_rows[lane] - 1][8:0]; n++) begin
+                    if (pick(0, 2) == 0) begin
+                        block_pairs[lane][block_entries[lane] - n] = {32'(pick(0, 11)),
+                                                                      pick(0, 1) ? specials[pick(0, 11)] : random_value()};
+                    end
+                end
+            end
+        end
+        block_send(0);
+        send_op(op_flush());
+        end_of_test(40000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: wbuf
+    // ------------------------------------------------------------------------
+
+    task automatic test_wbuf();
+        int bank_index;
+        int base;
+        int lengths [12];
+
+        power_up();
+        op_gap_percent = 10;
+        fill_gap_percent = 10;
+        ready_percent = 85;
+        load_x();
+
+        // lane 5 leaves line 0 partial in slice 0, slice 1 hits valid words
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_row(lane, 0, lane == 5 ? 0 : pick(1, 8));
+            block_row(lane, 1, pick(1, 8));
+        end
+        block_send(0);
+        load_x();
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_row(lane, 0, pick(1, 8));
+            block_row(lane, 1, pick(1, 8));
+        end
+        block_send(1);
+        send_op(op_flush());
+
+        // STORE onto words already valid
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_row(lane, 300, pick(1, 4));
+        end
+        block_send(0);
+        send_op(op_seti(1, 32'h4020_0000));
+        send_op(op_store(1, 300));
+        send_op(op_store(1, 300));
+        send_op(op_flush());
+
+        // every lane misses on its own line at once
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            for (int j = 0; j < 12; j++) begin
+                block_row(lane, 400 + 40 * lane + j, 1);
+            end
+        end
+        block_send(1);
+        send_op(op_flush());
+
+        // lanes request one new line one cycle apart
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_row(lane, 2000, lane + 1);
+            for (int j = 0; j < 8; j++) begin
+                block_row(lane, 2001 + j, 16);
+            end
+        end
+        block_send(0);
+
+        // the last word of a line arrives around its eviction
+        lengths = '{2, 4, 6, 7, 8, 9, 10, 11, 12, 14, 17, 24};
+        bank_index = 1;
+        for (int sweep = 0; sweep < 12; sweep++) begin
+            base = 3000 + 20 * sweep;
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, base, lane == 15 ? lengths[sweep] : 1);
+                for (int j = 1; j < 10; j++) begin
+                    block_row(lane, base + j, 1);
+                end
+            end
+            block_send(bank_index);
+            bank_index = 1 - bank_index;
+        end
+        send_op(op_flush());
+
+        // partial lines from empty rows and idle lanes
+        for (int block = 0; block < 2; block++) begin
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                if (lane % 5 != 2) begin
+                    block_random_rows(lane, 1, 12, 30);
+                end
+            end
+            block_send(bank_index);
+            bank_index = 1 - bank_index;
+        end
+        send_op(op_flush());
+
+        // two matrices with the same x, a FLUSH between them
+        for (int matrix = 0; matrix < 2; matrix++) begin
+            for (int lane = 0; lane < lanes; lane++) begin
+                lane_line[lane] = 0;
+            end
+            random_block(bank_index, 1, 10, 0);
+            bank_index = 1 - bank_index;
+            send_op(op_flush());
+        end
+        end_of_test(60000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: flush
+    // ------------------------------------------------------------------------
+
+    task automatic test_flush();
+        power_up();
+        ready_percent = 70;
+
+        // nothing written yet
+        send_op(op_flush());
+        send_op(op_flush());
+        wait_done(2000, "empty FLUSH");
+
+        // full lines only, then FLUSH after FLUSH
+        load_x();
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            for (int j = 0; j < beat_words; j++) begin
+                block_row(lane, j, pick(1, 3));
+            end
+        end
+        block_send(0);
+        send_op(op_flush());
+        send_op(op_flush());
+        send_op(op_flush());
+
+        // a single STORE line
+        send_op(op_seti(0, 32'hC000_0000));
+        send_op(op_store(0, 7));
+        send_op(op_flush());
+        send_op(op_flush());
+
+        // one lane writes a partial line
+        block_begin();
+        block_row(3, 9, 5);
+        block_send(1);
+        send_op(op_flush());
+        send_op(op_flush());
+        end_of_test(20000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: backpressure
+    // ------------------------------------------------------------------------
+
+    task automatic test_backpressure();
+        int quiet;
+        longint start;
+
+        power_up();
+        ready_hold_low = 1'b1;
+        load_x();
+        for (int block = 0; block < 8; block++) begin
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < max_rows; j++) begin
+                    block_row(lane, lane_line[lane], pick(1, 4));
+                    lane_line[lane]++;
+                end
+            end
+            block_send(block % 2);
+        end
+        send_op(op_flush());
+
+        // hold res_tready low until the ports have stopped
+        quiet = 0;
+        start = cycle;
+        while (quiet < 400 && cycle - start < 30000) begin
+            @(posedge core_clk);
+            if ((op_valid && op_ready) || (fill_tvalid && fill_tready)) begin
+                quiet = 0;
+            end else begin
+                quiet++;
+            end
+        end
+        if (fill_queue.size() == 0 && !fill_tvalid) begin
+            fail("every fill beat was taken while res_tready was held low");
+        end
+        if (!res_tvalid) begin
+            fail("no result beat offered while res_tready was held low");
+        end
+        $display("ports stopped with %0d fill beats and %0d operations left, %0d beats taken", fill_queue.size(),
+                 op_queue.size(), beats_received);
+
+        ready_hold_low = 1'b0;
+        ready_percent = 50;
+        end_of_test(60000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: skew
+    // ------------------------------------------------------------------------
+
+    task automatic test_skew();
+        power_up();
+        op_gap_percent = 5;
+        fill_gap_percent = 5;
+        ready_percent = 90;
+        load_x();
+
+        // lane 0 one row of 256, lane 1 32 rows of 8, over two banks
+        for (int block = 0; block < 4; block++) begin
+            block_begin();
+            block_row(0, block, 256);
+            for (int j = 0; j < max_rows; j++) begin
+                block_row(1, 32 * block + j, 8);
+            end
+            for (int lane = 2; lane < lanes; lane++) begin
+                block_random_rows(lane, 1, 32, 0);
+            end
+            block_send(block % 2);
+        end
+        send_op(op_flush());
+        wait_done(60000, "unequal rows");
+
+        // 1-entry rows at full rate while the next block's counts arrive
+        op_gap_percent = 0;
+        fill_gap_percent = 0;
+        ready_percent = 100;
+        for (int block = 0; block < 6; block++) begin
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < max_rows; j++) begin
+                    block_row(lane, lane_line[lane], 1);
+                    lane_line[lane]++;
+                end
+            end
+            block_send(block % 2);
+        end
+        send_op(op_flush());
+        end_of_test(40000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: fill_err
+    // ------------------------------------------------------------------------
+
+    function automatic void small_block(input int rows, input int longest);
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            for (int j = 0; j < rows; j++) begin
+                block_row(lane, lane_line[lane], pick(1, longest));
+                lane_line[lane]++;
+            end
+        end
+    endfunction
+
+    task automatic test_fill_err();
+        int rows;
+
+        power_up();
+        op_gap_percent = 10;
+        fill_gap_percent = 10;
+        ready_percent = 90;
+        load_x();
+
+        // short count fill
+        small_block(4, 6);
+        rows = block_fill_lengths(0, -2, 0);
+        send_op(op_compute(0, rows));
+        send_op(op_flush());
+        wait_done(10000, "short count fill");
+        check_flags();
+        reg_write(REG_STATUS, STATUS_FILL_ERR);
+        model.clear_flags(1'b1, 1'b0);
+        check_flags();
+
+        // short pair fill with its COMPUTE already queued
+        small_block(4, 6);
+        rows = block_fill_lengths(1, 0, -6);
+        send_op(op_compute(1, rows));
+        send_op(op_flush());
+        wait_done(10000, "short pair fill");
+        check_flags();
+        reg_write(REG_STATUS, STATUS_FILL_ERR);
+        model.clear_flags(1'b1, 1'b0);
+
+        // long count fill, then long pair fill
+        small_block(3, 6);
+        rows = block_fill_lengths(0, 2, 0);
+        send_op(op_compute(0, rows));
+        small_block(2, 5);
+        rows = block_fill_lengths(1, 0, 3);
+        send_op(op_compute(1, rows));
+        send_op(op_flush());
+
+        // a correct block after the errors
+        random_block(0, 1, 8, 0);
+        send_op(op_flush());
+        wait_done(10000, "long fills");
+        check_flags();
+        reg_write(REG_STATUS, STATUS_FILL_ERR);
+        model.clear_flags(1'b1, 1'b0);
+
+        // short and long x loads
+        load_x_length(9);
+        random_block(1, 1, 8, 0);
+        load_x_length(18);
+        random_block(0, 1, 8, 0);
+        send_op(op_flush());
+        end_of_test(20000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: core_reset
+    // ------------------------------------------------------------------------
+
+    // An access whose address phase is taken at the first hclk edge from now
+    task automatic first_access(input logic [11:0] address, output logic [31:0] value, output logic error);
+        logic aborted;
+        ahb_hsel = 1'b1;
+        ahb_haddr = address;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        ahb_access(1'b0, address, '0, 3'd2, 1'b0, value, error, aborted);
+        if (aborted) begin
+            fail($sformatf("access to %h after a reset was aborted", address));
+        end
+    endtask
+
+    task automatic first_core_access();
+        logic [31:0] value;
+        logic error;
+        first_access(REG_ID, value, error);
+        if (!error && value !== ID_VALUE) begin
+            fail($sformatf("ID read in the first hclk cycle after core reset gave %h", value));
+        end
+        if (error) begin
+            $display("access in the first hclk cycle after core reset: ERROR");
+        end else begin
+            $display("access in the first hclk cycle after core reset: OKAY");
+        end
+    endtask
+
+    // Counts core_clk edges from now until the held operation is taken
+    task automatic expect_op_taken(input int limit, input string what);
+        int edges;
+        edges = 0;
+        do begin
+            @(posedge core_clk);
+            edges++;
+        end while (!(op_valid && op_ready) && edges < 64);
+        if (edges > limit) begin
+            fail($sformatf("%s: held operation taken %0d core_clk edges after core_rst_n rose", what, edges));
+        end
+    endtask
+
+    task automatic test_core_reset();
+        logic [95:0] held_op;
+        logic [511:0] held_data;
+        logic held_last;
+        logic [31:0] read_data;
+        logic error;
+        logic aborted;
+        logic [511:0] beat;
+        longint start;
+
+        power_up();
+        op_gap_percent = 25;
+        fill_gap_percent = 25;
+        ready_percent = 70;
+
+        // traffic with a flag set and counting off, all lost at the reset
+        reg_write(REG_CONTROL, 32'd0);
+        send_op({4'd0, 92'd0});
+        load_x();
+        for (int block = 0; block < 6; block++) begin
+            random_block(block % 2, 1, 16, 0);
+            send_op(op_seti(block, random_value()));
+            send_op(op_seti(block + 8, random_value()));
+        end
+        send_op(op_flush());
+
+        // assert the reset while an operation and a fill beat are offered
+        start = cycle;
+        forever begin
+            @(posedge core_clk);
+            #(core_period_ns / 4.0);
+            if (op_valid && op_data[95:92] == OP_SETI && fill_tvalid && beats_received != 0) begin
+                break;
+            end
+            if (cycle - start > 5000) begin
+                fail("no cycle with a SETI and a fill beat offered while results flow");
+                finish();
+            end
+        end
+        $display("core reset at cycle %0d with %0d beats received, res_tvalid %b", cycle, beats_received, res_tvalid);
+        core_rst_n = 1'b0;
+        held_op = op_data;
+        held_data = fill_tdata;
+        held_last = fill_tlast;
+        core_traffic_lost();
+
+        reg_expect_error(1'b0, REG_ID, '0, 3'd2, "read during core reset");
+        reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd2, "write during core reset");
+        wait_cycles(6);
+
+        // the held operation and beat start the traffic after the reset
+        model.push_op(held_op);
+        model.push_fill(held_data, held_last);
+        send_op(op_store(int'(held_op[36:32]), 5000));
+        send_op(op_load_x());
+        if (!held_last) begin
+            for (int j = 1; j < beat_words; j++) begin
+                for (int i = 0; i < beat_words; i++) begin
+                    beat[32 * i +: 32] = random_value();
+                end
+                send_beat(beat, j == 15, BEAT_OTHER);
+            end
+        end
+        random_block(0, 1, 16, 0);
+        send_op(op_flush());
+
+        #(core_period_ns / 3.0);
+        core_rst_n = 1'b1;
+        fork
+            first_core_access();
+            expect_op_taken(5, "core reset in traffic");
+        join
+        wait_done(20000, "traffic after core reset");
+        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+        reg_expect(REG_ENTRIES_RETIRED, 32'(model.entries_retired), 32'hFFFF_FFFF);
+        reg_expect(REG_ROWS, 32'(model.rows_produced), 32'hFFFF_FFFF);
+        check_flags();
+
+        // reset with idle lanes while a register write waits for the core
+        reg_write(REG_CONTROL, 32'd0);
+        fork
+            begin
+                ahb_access(1'b1, REG_CONTROL, 32'd0, 3'd2, 1'b1, read_data, error, aborted);
+                if (!error || aborted) begin
+                    fail($sformatf("write waiting at core reset: error %b aborted %b", error, aborted));
+                end
+            end
+            begin
+                @(ahb_data_phase);
+                #0.1;
+                core_rst_n = 1'b0;
+                core_traffic_lost();
+            end
+        join
+        wait_cycles(6);
+        reg_expect_error(1'b0, REG_STATUS, '0, 3'd2, "read during idle core reset");
+        load_x();
+        random_block(1, 1, 16, 0);
+        send_op(op_flush());
+        @(posedge core_clk);
+        #(core_period_ns / 3.0);
+        core_rst_n = 1'b1;
+        fork
+            first_core_access();
+            expect_op_taken(5, "idle core reset");
+        join
+        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+        end_of_test(20000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: fabric_reset
+    // ------------------------------------------------------------------------
+
+    task automatic test_fabric_reset();
+        logic [31:0] read_data;
+        logic [31:0] control;
+        logic error;
+        logic aborted;
+        logic completed;
+
+        power_up();
+        op_gap_percent = 15;
+        fill_gap_percent = 15;
+        ready_percent = 80;
+        load_x();
+        for (int block = 0; block < 5; block++) begin
+            random_block(block % 2, 1, 24, 0);
+        end
+        send_op(op_flush());
+        wait_cycles(200);
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+        // fabric reset while a write waits for the core side
+        completed = 1'b0;
+        fork
+            begin
+                ahb_access(1'b1, REG_CONTROL, 32'd0, 3'd2, 1'b1, read_data, error, aborted);
+                completed = !aborted;
+            end
+            begin
+                @(ahb_data_phase);
+                repeat (pick(0, 2)) @(posedge hclk);
+                #0.4;
+                hresetn = 1'b0;
+                ahb_hsel = 1'b1;
+                ahb_haddr = REG_ID;
+                ahb_htrans = 2'b10;
+                ahb_hwrite = 1'b0;
+                ahb_hsize = 3'd2;
+            end
+        join
+        $display("write in flight at fabric reset %s", completed ? "completed" : "was cut off");
+
+        // a read held on the bus through the reset is the first access after it
+        repeat (6) @(posedge hclk);
+        #0.4;
+        hresetn = 1'b1;
+        ahb_access(1'b0, REG_ID, '0, 3'd2, 1'b0, read_data, error, aborted);
+        if (error || aborted || read_data !== ID_VALUE) begin
+            fail($sformatf("first access after fabric reset: error %b aborted %b data %h", error, aborted, read_data));
+        end
+        reg_read(REG_CONTROL, control);
+        if (control !== 32'd0 && control !== 32'd1) begin
+            fail($sformatf("CONTROL reads %h after a write cut by fabric reset", control));
+        end
+        reg_expect(REG_CONTROL, control, 32'hFFFF_FFFF);
+        reg_write(REG_CONTROL, 32'd1);
+        end_of_test(40000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: regs
+    // ------------------------------------------------------------------------
+
+    task automatic read_counters(output longint values [6]);
+        logic [31:0] value;
+        for (int index = 0; index < 6; index++) begin
+            reg_read(REG_ACTIVE_CYCLES + 12'(4 * index), value);
+            values[index] = value;
+        end
+    endtask
+
+    task automatic test_regs();
+        logic [31:0] value;
+        longint counters [6];
+        longint stalls_before;
+        longint beats_before;
+        longint partial_before;
+        longint first_op;
+        longint span;
+
+        power_up();
+
+        // reset values
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+        reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFF);
+        read_counters(counters);
+        for (int index = 0; index < 6; index++) begin
+            if (counters[index] != 0) begin
+                fail($sformatf("counter at %h is %0d after reset", REG_ACTIVE_CYCLES + 12'(4 * index), counters[index]));
+            end
+        end
+
+        // read-only and empty addresses
+        reg_write(REG_ID, 32'hFFFF_FFFF);
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+        reg_write(REG_ROWS, 32'h1234_5678);
+        reg_expect(REG_ROWS, 32'd0, 32'hFFFF_FFFF);
+        reg_write(12'h00C, 32'hFFFF_FFFF);
+        reg_expect(12'h00C, 32'd0, 32'hFFFF_FFFF);
+        reg_expect(12'h028, 32'd0, 32'hFFFF_FFFF);
+        reg_expect(12'hFFC, 32'd0, 32'hFFFF_FFFF);
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFF);
+
+        // sizes other than a word
+        reg_expect_error(1'b0, REG_ID, '0, 3'd0, "byte read");
+        reg_expect_error(1'b0, REG_ID, '0, 3'd1, "halfword read");
+        reg_expect_error(1'b0, REG_ID, '0, 3'd3, "doubleword read");
+        reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd0, "byte write");
+        reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd1, "halfword write");
+        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+
+        // operation errors are taken and dropped
+        junk_enable = 1'b1;
+        send_op({4'd0, 92'd0});
+        send_op({4'd6, 92'd0});
+        send_op({4'd7, 92'(next_random(random_test))});
+        for (int code = 12; code < 16; code++) begin
+            send_op({4'(code), 92'd0});
+        end
+        send_op({OP_LOAD_CNT, 92'd0});
+        send_op({OP_LOAD_CNT, 92'd33});
+        send_op({OP_LOAD_PAIR, 92'h1_0000});
+        send_op({OP_LOAD_PAIR, 92'd257});
+        send_op({OP_COMPUTE, 92'd0});
+        send_op({OP_COMPUTE, 92'h1_0021});
+        load_x();
+        random_block(0, 1, 8, 0);
+        send_op(op_flush());
+        wait_done(10000, "operation errors");
+        check_flags();
+        reg_write(REG_STATUS, STATUS_FILL_ERR | STATUS_BUSY | 32'h400);
+        check_flags();
+        reg_write(REG_STATUS, STATUS_OP_ERR);
+        model.clear_flags(1'b0, 1'b1);
+        check_flags();
+
+        // counters over traffic with gaps, from a clear
+        reg_write(REG_CONTROL, 32'd3);
+        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+        read_counters(counters);
+        for (int index = 0; index < 6; index++) begin
+            if (counters[index] != 0) begin
+                fail($sformatf("counter at %h is %0d after COUNT_CLEAR", REG_ACTIVE_CYCLES + 12'(4 * index),
+                               counters[index]));
+            end
+        end
+        model.entries_retired = 0;
+        model.rows_produced = 0;
+        stalls_before = stall_cycles;
+        beats_before = beats_received;
+        partial_before = partial_beats;
+        op_gap_percent = 20;
+        fill_gap_percent = 20;
+        ready_percent = 60;
+        for (int block = 0; block < 3; block++) begin
+            random_block(block % 2, 1, 16, 15);
+        end
+        send_op(op_seti(3, 32'h3F80_0000));
+        send_op(op_store(3, 77));
+        send_op(op_flush());
+        wait_done(20000, "counted traffic");
+        wait_cycles(20);
+        read_counters(counters);
+        if (counters[1] != model.entries_retired) begin
+            fail($sformatf("ENTRIES_RETIRED %0d, expected %0d", counters[1], model.entries_retired));
+        end
+        if (counters[2] != model.rows_produced) begin
+            fail($sformatf("ROWS %0d, expected %0d", counters[2], model.rows_produced));
+        end
+        if (counters[3] != beats_received - beats_before) begin
+            fail($sformatf("LINES_DRAINED %0d, %0d beats received", counters[3], beats_received - beats_before));
+        end
+        if (counters[4] != partial_beats - partial_before) begin
+            fail($sformatf("PARTIAL_EVICTIONS %0d, %0d partial beats received", counters[4],
+                           partial_beats - partial_before));
+        end
+        if (counters[5] != stall_cycles - stalls_before) begin
+            fail($sformatf("STALL_CYCLES %0d, %0d stall cycles seen", counters[5], stall_cycles - stalls_before));
+        end
+        if (counters[0] == 0 || counters[0] > cycle) begin
+            fail($sformatf("ACTIVE_CYCLES %0d out of range", counters[0]));
+        end
+
+        // ACTIVE_CYCLES over one block without gaps, BUSY while it runs
+        op_gap_percent = 0;
+        fill_gap_percent = 0;
+        ready_percent = 100;
+        reg_write(REG_CONTROL, 32'd3);
+        op_accept_log.delete();
+        op_log_enable = 1'b1;
+        block_begin();
+        for (int lane = 0; lane < lanes; lane++) begin
+            block_row(lane, 500, 256);
+        end
+        block_send(1);
+        send_op(op_flush());
+        reg_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
+        wait_done(20000, "busy block");
+        op_log_enable = 1'b0;
+        first_op = op_accept_log[0];
+        span = tlast_cycle - first_op + 1;
+        wait_cycles(20);
+        reg_read(REG_ACTIVE_CYCLES, value);
+        if (longint'(value) < span - 8 || longint'(value) > span + 16) begin
+            fail($sformatf("ACTIVE_CYCLES %0d for a busy span of %0d cycles", value, span));
+        end
+
+        // nothing counts with COUNT_EN low
+        reg_write(REG_CONTROL, 32'd0);
+        read_counters(counters);
+        random_block(0, 1, 8, 0);
+        send_op(op_flush());
+        wait_done(10000, "uncounted block");
+        for (int index = 0; index < 6; index++) begin
+            reg_read(REG_ACTIVE_CYCLES + 12'(4 * index), value);
+            if (longint'(value) != counters[index]) begin
+                fail($sformatf("counter at %h moved from %0d to %0d with COUNT_EN low",
+                               REG_ACTIVE_CYCLES + 12'(4 * index), counters[index], value));
+            end
+        end
+        reg_write(REG_CONTROL, 32'd1);
+        end_of_test(10000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: random
+    // ------------------------------------------------------------------------
+
+    task automatic test_random();
+        int bank_index;
+        int choice;
+
+        power_up();
+        junk_enable = 1'b1;
+        op_gap_percent = pick(0, 40);
+        fill_gap_percent = pick(0, 40);
+        ready_percent = pick(30, 100);
+        $display("gaps %0d%% and %0d%%, res_tready %0d%%", op_gap_percent, fill_gap_percent, ready_percent);
+
+        for (int index = 0; index < max_rows; index++) begin
+            send_op(op_seti(index, random_value()));
+        end
+        load_x();
+        bank_index = 0;
+        for (int step = 0; step < 16; step++) begin
+            choice = pick(0, 9);
+            if (choice < 5) begin
+                random_block(bank_index, 1, pick(1, 32), pick(0, 20));
+                bank_index = 1 - bank_index;
+            end else if (choice == 5) begin
+                load_x();
+            end else if (choice == 6) begin
+                for (int n = 0; n < 6; n++) begin
+                    send_op(op_madd(pick(0, 31), pick(0, 31), pick(0, 31), pick(0, 31)));
+                    send_op(op_loadx(pick(0, 31), pick(0, 255)));
+                    send_op(op_store(pick(0, 31), pick(0, 40)));
+                end
+            end else if (choice == 7) begin
+                send_op(op_flush());
+            end else if (choice == 8) begin
+                send_op({4'(pick(12, 15)), 92'd0});
+            end else begin
+                for (int lane = 0; lane < lanes; lane++) begin
+                    lane_line[lane] = pick(0, 3);
+                end
+            end
+        end
+        send_op(op_flush());
+        end_of_test(80000);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run selection
+    // ------------------------------------------------------------------------
+
+    initial begin
+        core_rst_n = 1'b0;
+        hresetn = 1'b0;
+    end
+
+    initial begin
+        lanes = LANES;
+        beat_words = 16;
+        max_rows = 32;
+        errors = 0;
+        first_error = "";
+        junk_enable = 1'b0;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        random_test = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+        random_op = 32'h7F4A_7C15 ^ (seed * 32'hC2B2_AE35);
+        random_fill = 32'h2545_F491 ^ (seed * 32'h27D4_EB2F);
+        random_sink = 32'h6A09_E667 ^ (seed * 32'h1656_67B1);
+        for (int lane = 0; lane < lanes; lane++) begin
+            lane_line[lane] = 0;
+        end
+        $timeformat(-9, 1, " ns", 0);
+        $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+
+        case (test_name)
+            "workload": test_workload();
+            "fp": test_fp();
+            "wbuf": test_wbuf();
+            "flush": test_flush();
+            "backpressure": test_backpressure();
+            "skew": test_skew();
+            "fill_err": test_fill_err();
+            "core_reset": test_core_reset();
+            "fabric_reset": test_fabric_reset();
+            "regs": test_regs();
+            "random": test_random();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish();
+    end
+
+    // ------------------------------------------------------------------------
+    // Watchdog
+    // ------------------------------------------------------------------------
+
+    initial begin
+        longint limit_ns;
+        if (!$value$plusargs("watchdog_ns=%d", limit_ns)) begin
+            limit_ns = 400000;
+        end
+        #(limit_ns * 1.0);
+        fail($sformatf("watchdog after %0d ns", limit_ns));
+        dump_state();
+        finish();
+    end
+
+endmodule
