@@ -75,15 +75,21 @@ module lane_sequencer (
   reg  [1:0]  prefetch_count;
   wire        prefetch_pop;
   reg         current_valid;
+  reg         current_last;
+  reg         current_skip;
 
   wire        prefetch_room;
+  wire        pop_possible;
   wire        read_possible;
 
   // The buffer writes only in cycles in which no read can happen, judged
-  // from registers, so the late pop reaches just the read enable.
+  // from registers, so the late pop reaches just the read enable. A full
+  // prefetch can pop only while the current count is empty or at its row's
+  // last entry or skip, so the port is left to the buffer inside a row.
   assign ram_available = ram_nonempty;
   assign prefetch_room = ({1'b0, prefetch_count} + {2'b0, ram_read_pending}) != 3'd2;
-  assign read_possible = ram_available && (prefetch_room || (prefetch_count != 2'd0 && (!current_valid || run)));
+  assign pop_possible = !current_valid || (run && (current_last || current_skip));
+  assign read_possible = ram_available && (prefetch_room || (prefetch_count != 2'd0 && pop_possible));
   assign ram_read = ram_available && (prefetch_room || prefetch_pop);
   assign buffer_write = buffer_nonempty && !read_possible;
 
@@ -181,9 +187,7 @@ module lane_sequencer (
   reg  [18:0] current_line;
   reg  [8:0]  current_count;
   reg         current_first;
-  reg         current_last;
   reg         current_next_last;
-  reg         current_skip;
   reg         current_zero;
   wire        run_active;
   wire        row_token;
@@ -292,6 +296,10 @@ module lane_sequencer (
   // A block never runs past the bank
   assert property (@(posedge clk) disable iff (!rst_n)
       $past(entry_issue && bank_address == 8'hff) |-> !entry_issue || $past(start));
+
+  // A read never meets a buffer write at the port
+  assert property (@(posedge clk) disable iff (!rst_n)
+      ram_read |-> read_possible && !buffer_write);
 
   // Occupancy flags of the count RAM
   always @(posedge clk) begin

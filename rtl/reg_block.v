@@ -3,34 +3,36 @@
 // ============================================================================
 
 module reg_block #(
-    parameter LANES = 16
+    parameter LANES           = 16,
+    parameter LANES_PER_GROUP = 4,
+    parameter BUSY_WIDTH      = 1
 ) (
-    input  wire             hclk,
-    input  wire             hrst_n,
-    input  wire             core_clk,
-    input  wire             core_rst_n,
-    input  wire             hs_rst_n,
+    input  wire                    hclk,
+    input  wire                    hrst_n,
+    input  wire                    core_clk,
+    input  wire                    core_rst_n,
+    input  wire                    hs_rst_n,
 
-    input  wire             ahb_hsel,
-    input  wire [11:0]      ahb_haddr,
-    input  wire [1:0]       ahb_htrans,
-    input  wire             ahb_hwrite,
-    input  wire [2:0]       ahb_hsize,
-    input  wire [31:0]      ahb_hwdata,
-    input  wire             ahb_hready,
-    output wire             ahb_hreadyout,
-    output wire             ahb_hresp,
-    output wire [31:0]      ahb_hrdata,
+    input  wire                    ahb_hsel,
+    input  wire [11:0]             ahb_haddr,
+    input  wire [1:0]              ahb_htrans,
+    input  wire                    ahb_hwrite,
+    input  wire [2:0]              ahb_hsize,
+    input  wire [31:0]             ahb_hwdata,
+    input  wire                    ahb_hready,
+    output wire                    ahb_hreadyout,
+    output wire                    ahb_hresp,
+    output wire [31:0]             ahb_hrdata,
 
-    input  wire             busy,
-    input  wire             fill_err,
-    input  wire             op_err,
-    input  wire             evt_partial,
-    input  wire             evt_drained,
-    input  wire [LANES-1:0] retire,
-    input  wire [LANES-1:0] row,
-    input  wire             op_stall,
-    input  wire             fill_stall
+    input  wire [BUSY_WIDTH-1:0]   busy,
+    input  wire                    fill_err,
+    input  wire                    op_err,
+    input  wire                    evt_partial,
+    input  wire                    evt_drained,
+    input  wire [LANES-1:0]        retire,
+    input  wire [LANES-1:0]        row,
+    input  wire                    op_stall,
+    input  wire                    fill_stall
 );
 
     // ------------------------------------------------------------------------
@@ -114,7 +116,9 @@ module reg_block #(
     );
 
     reg_file #(
-        .LANES (LANES)
+        .LANES           (LANES),
+        .LANES_PER_GROUP (LANES_PER_GROUP),
+        .BUSY_WIDTH      (BUSY_WIDTH)
     ) u_file (
         .clk         (core_clk),
         .rst_n       (core_rst_n),

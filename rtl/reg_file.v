@@ -3,25 +3,27 @@
 // ============================================================================
 
 module reg_file #(
-    parameter LANES = 16
+    parameter LANES           = 16,
+    parameter LANES_PER_GROUP = 4,
+    parameter BUSY_WIDTH      = 1
 ) (
-    input  wire             clk,
-    input  wire             rst_n,
+    input  wire                  clk,
+    input  wire                  rst_n,
 
-    input  wire             write,
-    input  wire [9:0]       addr,
-    input  wire [31:0]      wdata,
-    output reg  [31:0]      rdata,
+    input  wire                  write,
+    input  wire [9:0]            addr,
+    input  wire [31:0]           wdata,
+    output reg  [31:0]           rdata,
 
-    input  wire             busy,
-    input  wire             fill_err,
-    input  wire             op_err,
-    input  wire             evt_partial,
-    input  wire             evt_drained,
-    input  wire [LANES-1:0] retire,
-    input  wire [LANES-1:0] row,
-    input  wire             op_stall,
-    input  wire             fill_stall
+    input  wire [BUSY_WIDTH-1:0] busy,
+    input  wire                  fill_err,
+    input  wire                  op_err,
+    input  wire                  evt_partial,
+    input  wire                  evt_drained,
+    input  wire [LANES-1:0]      retire,
+    input  wire [LANES-1:0]      row,
+    input  wire                  op_stall,
+    input  wire                  fill_stall
 );
 
     // ------------------------------------------------------------------------
@@ -39,43 +41,85 @@ module reg_file #(
 
     localparam [31:0] ID_VALUE      = 32'h5650_5501;
 
+    localparam GROUPS      = LANES / LANES_PER_GROUP;
+    localparam GROUP_WIDTH = $clog2(LANES_PER_GROUP + 1);
     localparam COUNT_WIDTH = $clog2(LANES + 1);
 
     // ------------------------------------------------------------------------
-    // Event registers
+    // Error flags in
     // ------------------------------------------------------------------------
-    reg             busy_seen;
-    reg             fill_err_seen;
-    reg             op_err_seen;
-    reg             partial_seen;
-    reg             drained_seen;
-    reg             stall_seen;
-    reg [LANES-1:0] retire_seen;
-    reg [LANES-1:0] row_seen;
+    reg fill_err_seen;
+    reg op_err_seen;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            busy_seen     <= 1'b0;
             fill_err_seen <= 1'b0;
             op_err_seen   <= 1'b0;
-            partial_seen  <= 1'b0;
-            drained_seen  <= 1'b0;
-            stall_seen    <= 1'b0;
-            retire_seen   <= {LANES{1'b0}};
-            row_seen      <= {LANES{1'b0}};
         end else begin
-            busy_seen     <= busy;
             fill_err_seen <= fill_err;
             op_err_seen   <= op_err;
-            partial_seen  <= evt_partial;
-            drained_seen  <= evt_drained;
-            stall_seen    <= op_stall | fill_stall;
-            retire_seen   <= retire;
-            row_seen      <= row;
         end
     end
 
-    // Lane event sums
+    // ------------------------------------------------------------------------
+    // Event pipeline
+    // ------------------------------------------------------------------------
+    // The events come from every corner of the die, so each one passes a
+    // register near its source and a second one near the counters, and the
+    // lane events are summed per partition on the way. Together with the
+    // counters' registered carry, a count lags its event by four cycles. The
+    // register map only needs counts that are exact once traffic stops.
+    reg [BUSY_WIDTH-1:0]  busy_source;
+    reg                   partial_source;
+    reg                   drained_source;
+    reg                   op_stall_source;
+    reg                   fill_stall_source;
+    reg [GROUP_WIDTH-1:0] retire_group [0:GROUPS-1];
+    reg [GROUP_WIDTH-1:0] row_group    [0:GROUPS-1];
+
+    reg [GROUP_WIDTH-1:0] retire_group_next [0:GROUPS-1];
+    reg [GROUP_WIDTH-1:0] row_group_next    [0:GROUPS-1];
+
+    always @(*) begin
+        for (int g = 0; g < GROUPS; g++) begin
+            retire_group_next[g] = {GROUP_WIDTH{1'b0}};
+            row_group_next[g]    = {GROUP_WIDTH{1'b0}};
+            for (int l = 0; l < LANES_PER_GROUP; l++) begin
+                retire_group_next[g] = retire_group_next[g] + {{(GROUP_WIDTH-1){1'b0}}, retire[g*LANES_PER_GROUP+l]};
+                row_group_next[g]    = row_group_next[g] + {{(GROUP_WIDTH-1){1'b0}}, row[g*LANES_PER_GROUP+l]};
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            busy_source       <= {BUSY_WIDTH{1'b0}};
+            partial_source    <= 1'b0;
+            drained_source    <= 1'b0;
+            op_stall_source   <= 1'b0;
+            fill_stall_source <= 1'b0;
+            for (int g = 0; g < GROUPS; g++) begin
+                retire_group[g] <= {GROUP_WIDTH{1'b0}};
+                row_group[g]    <= {GROUP_WIDTH{1'b0}};
+            end
+        end else begin
+            busy_source       <= busy;
+            partial_source    <= evt_partial;
+            drained_source    <= evt_drained;
+            op_stall_source   <= op_stall;
+            fill_stall_source <= fill_stall;
+            for (int g = 0; g < GROUPS; g++) begin
+                retire_group[g] <= retire_group_next[g];
+                row_group[g]    <= row_group_next[g];
+            end
+        end
+    end
+
+    // Near the counters
+    reg                   busy_seen;
+    reg                   partial_seen;
+    reg                   drained_seen;
+    reg                   stall_seen;
     reg [COUNT_WIDTH-1:0] retire_sum;
     reg [COUNT_WIDTH-1:0] row_sum;
     reg [COUNT_WIDTH-1:0] retire_total;
@@ -84,19 +128,27 @@ module reg_file #(
     always @(*) begin
         retire_total = {COUNT_WIDTH{1'b0}};
         row_total    = {COUNT_WIDTH{1'b0}};
-        for (int k = 0; k < LANES; k++) begin
-            retire_total = retire_total + {{(COUNT_WIDTH-1){1'b0}}, retire_seen[k]};
-            row_total    = row_total + {{(COUNT_WIDTH-1){1'b0}}, row_seen[k]};
+        for (int g = 0; g < GROUPS; g++) begin
+            retire_total = retire_total + {{(COUNT_WIDTH-GROUP_WIDTH){1'b0}}, retire_group[g]};
+            row_total    = row_total + {{(COUNT_WIDTH-GROUP_WIDTH){1'b0}}, row_group[g]};
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            retire_sum <= {COUNT_WIDTH{1'b0}};
-            row_sum    <= {COUNT_WIDTH{1'b0}};
+            busy_seen    <= 1'b0;
+            partial_seen <= 1'b0;
+            drained_seen <= 1'b0;
+            stall_seen   <= 1'b0;
+            retire_sum   <= {COUNT_WIDTH{1'b0}};
+            row_sum      <= {COUNT_WIDTH{1'b0}};
         end else begin
-            retire_sum <= retire_total;
-            row_sum    <= row_total;
+            busy_seen    <= |busy_source;
+            partial_seen <= partial_source;
+            drained_seen <= drained_source;
+            stall_seen   <= op_stall_source | fill_stall_source;
+            retire_sum   <= retire_total;
+            row_sum      <= row_total;
         end
     end
 

@@ -394,10 +394,12 @@ module stack_vpu (
     // ========================================================================
     wire hreadyout_reg;
     wire hresp_reg;
-    wire busy = op_busy | (|group_op_busy) | fill_busy | result_busy;
+    wire [6:0] busy = {result_busy, fill_busy, group_op_busy, op_busy};
 
     reg_block #(
-        .LANES (LANES)
+        .LANES           (LANES),
+        .LANES_PER_GROUP (LANES_PER_GROUP),
+        .BUSY_WIDTH      (7)
     ) u_regs (
         .hclk          (hclk),
         .hrst_n        (hrst_sync_n),
