@@ -212,11 +212,13 @@ with the beat after it.
 ----------------
 
 Row results and STORE words are gathered into lines of 16 words, one word for
-each lane, in an eight-line write buffer. A line leaves the write buffer as one
-beat on the result port when all its 16 words are valid, when it is the oldest
-line and a new line is needed, or at FLUSH. A line that leaves partly valid gives
-a beat with the other words' keep bits low, and the data in those words is
-undefined. Beats with equal line index carry partial results, which the
+each lane, in an eight-line write buffer. Lines leave as one beat each on the
+result port, in the order in which they were allocated. The oldest line leaves
+when all its 16 words are valid, when a new line is needed and none is free,
+when a result finds its own word of a line already valid, and at FLUSH. A
+younger full line waits for the older ones. A line that leaves partly valid
+gives a beat with the other words' keep bits low, and the data in those words
+is undefined. Beats with equal line index carry partial results, which the
 receiver adds.
 
 Where requests meet in the write buffer the outcome is as follows.
@@ -224,11 +226,10 @@ Where requests meet in the write buffer the outcome is as follows.
 * Several lanes that send results for one line index in the same or nearby
   cycles share one line.
 * A result for a word that is already valid in its line (a second slice, or a
-  STORE) never overwrites it. The line leaves first, and the result starts a new
-  line with the same index.
-* Beats leave in the order in which their lines were allocated. Apart from that
-  order and the FLUSH rule below, the host must not depend on how results are
-  split over beats.
+  STORE) never overwrites it. The lines up to and including that one leave
+  first, and the result starts a new line with the same index.
+* Apart from the allocation order and the FLUSH rule below, the host must not
+  depend on how results are split over beats.
 
 5.2 FLUSH
 ---------

@@ -73,7 +73,24 @@ eviction read arrives on wb_evict_valid; each lane registers its word of that
 line in the same cycle, and the words reach wb_evict_data two cycles after the
 eviction was at the pins. The tag unit sends an eviction read for a line no
 sooner than one cycle after the line's last grant, and grants that line again
-no sooner than one cycle after its eviction read.
+no sooner than one cycle after its eviction read. Grants and eviction reads
+leave the tag unit's decision cycle through paths of equal length, so a lane
+sees them in decision order.
+
+The tag unit decides in two cycles. In the first, each lane's oldest request is
+compared with the eight tags and with the other lanes' requests. In the
+second, hits are granted, at most one miss is allocated a line (rotating
+priority between lanes, slots in circular order) and every lane that asked for
+that line is granted into it. The allocation, eviction and grants of the second
+cycle are applied to the next decision from registers, so no line holds a tag
+twice and no request hits a line as it leaves. The request behind a lane's head
+is compared while the head is decided, and is compared again if the head is
+refused, so each lane keeps its order. Only the oldest line is evicted: when it
+is full, during FLUSH, when a request finds its word already valid, or when a
+request misses with all eight lines in use. A line granted in the last two
+cycles is never evicted. FLUSH starts once every lane's wb_flush_idle has been
+seen high, and the tag unit then ignores wb_flush_idle for eight cycles after
+flush done, so a FLUSH is never started twice.
 
 3 Lane arithmetic unit
 ======================
@@ -106,9 +123,13 @@ out_retire                      out   pulse: one matrix entry has left the accum
 A row-end token rides with the row's last entry (in_valid, kind 0). A token with
 in_valid low is a row without an entry, whose result is +0.0; revision A drops
 such tokens at issue. Entries of a row alternate between the two partial sums,
-starting with sum 0. Write-back latency (MATH_REG_LATENCY) and result latency
-(MATH_RES_LATENCY) are parameters of the unit, used by the lane's scoreboard and
-queue reservation.
+starting with sum 0. A token with in_valid low that follows entries without a
+row end closes that row. in_row_end is ignored for the other kinds, and moves
+and STOREs copy their bits unchanged. An input taken at the end of cycle t
+gives its register result in cycle t+6 (MATH_REG_LATENCY) and its row result
+or STORE word in cycle t+9 (MATH_RES_LATENCY). The lane's scoreboard and queue
+reservation use these two parameters, which describe the unit and must not be
+overridden.
 
 4 Wrappers
 ==========
