@@ -1,0 +1,81 @@
+# ============================================================================
+# lane_group.toml : sign-off configuration of the lane-group partition
+# ============================================================================
+
+include = "signoff/lane_group.limits.toml"
+design  = "designs/lane_group.json"
+
+[files]
+synth = "build/lane_group/synth/synth.v"
+def   = "build/lane_group/layout/final.def"
+gds   = "build/lane_group/layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane_group_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/lane_group_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane_group_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# Only the top's bench uses it, to run the partition where it stands.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, so scan_out is tied low in the RTL"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["hclk"]
+reason = "hclk clocks only the spare flip-flops, which the RTL does not hold"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "op_data[37]", "op_data[38]", "op_data[39]", "op_data[45]", "op_data[46]", "op_data[47]",
+    "op_data[53]", "op_data[54]", "op_data[55]", "op_data[61]", "op_data[62]", "op_data[63]",
+    "op_data[64]", "op_data[65]", "op_data[66]", "op_data[67]", "op_data[68]", "op_data[69]",
+    "op_data[70]", "op_data[71]", "op_data[72]", "op_data[73]", "op_data[74]", "op_data[75]",
+    "op_data[76]", "op_data[77]", "op_data[78]", "op_data[79]", "op_data[80]", "op_data[81]",
+    "op_data[82]", "op_data[83]", "op_data[84]", "op_data[85]", "op_data[86]", "op_data[87]",
+    "op_data[88]", "op_data[89]", "op_data[90]", "op_data[91]"
+]
+reason = "operation bits that no opcode defines, which the interface specification says are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition holds no reset synchronizer, so scan_mode selects nothing inside it"

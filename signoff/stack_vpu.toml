@@ -1,0 +1,121 @@
+# ============================================================================
+# stack_vpu.toml : sign-off configuration of the top
+# ============================================================================
+
+include = "signoff/stack_vpu.limits.toml"
+design  = "designs/stack_vpu.json"
+
+[files]
+synth = "build/stack_vpu/synth/synth.v"
+def   = "build/stack_vpu/layout/final.def"
+gds   = "build/stack_vpu/layout/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/stack_vpu_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/stack_vpu_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/stack_vpu_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "lane_group"
+lef  = "build/lane_group/views/lane_group.lef"
+gds  = "build/lane_group/layout/final.gds"
+
+[macro.lib]
+slow    = "build/lane_group/views/lane_group_slow.lib"
+typical = "build/lane_group/views/lane_group_typical.lib"
+fast    = "build/lane_group/views/lane_group_fast.lib"
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# inside lane_group
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, so scan_out is tied low in the RTL"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Test modes come first: scan_mode bypasses the reset synchronizers, so the
+# reset inputs reach the registers directly under tester control.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "hresetn"]
+modes  = ["capture", "shift"]
+reason = "scan_mode bypasses the reset synchronizers and the tester drives both resets"
+
+# The raw resets also gate the port handshakes so that they fall with the reset.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["op_ready", "fill_tready", "res_tvalid"]
+reason = "op_ready, fill_tready and res_tvalid are ANDed with the raw core reset to stop transfers as it asserts"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the slave shows ready and OKAY from the moment hresetn asserts"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+reason = "asynchronous reset inputs, released through u_core_rst_sync, u_hrst_sync and u_hs_rst_sync"
+
+# AHB handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_ahb.req"]
+reason = "request level from hclk, taken by u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_handshake.ack"]
+reason = "acknowledge level from core_clk, taken by u_regs.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_rst_sync.u_stage2"]
+to     = ["u_regs.u_up_sync.stage1"]
+reason = "the synchronized core reset asserts asynchronously, so the handshake samples it through u_regs.u_up_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_ahb.req_addr", "u_regs.u_ahb.req_write", "u_regs.u_ahb.req_wdata"]
+reason = "held from the rise of the request until its acknowledge, and read only after u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_handshake.ack_rdata", "u_regs.u_handshake.ack_err"]
+reason = "held from the rise of the acknowledge until the request falls, and read only after u_regs.u_ack_sync"
