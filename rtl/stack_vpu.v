@@ -184,9 +184,7 @@ module stack_vpu (
     wire                flush_done;
     wire [35:0]         group_scan;
 
-    lane_group #(
-        .LANES_PER_GROUP (LANES_PER_GROUP)
-    ) u_group0 (
+    lane_group u_group0 (
         .core_clk          (core_clk),
         .hclk              (hclk),
         .core_rst_n        (core_rst_sync_n),
@@ -226,9 +224,7 @@ module stack_vpu (
         .scan_out          (group_scan[8:0])
     );
 
-    lane_group #(
-        .LANES_PER_GROUP (LANES_PER_GROUP)
-    ) u_group1 (
+    lane_group u_group1 (
         .core_clk          (core_clk),
         .hclk              (hclk),
         .core_rst_n        (core_rst_sync_n),
@@ -268,9 +264,7 @@ module stack_vpu (
         .scan_out          (group_scan[17:9])
     );
 
-    lane_group #(
-        .LANES_PER_GROUP (LANES_PER_GROUP)
-    ) u_group2 (
+    lane_group u_group2 (
         .core_clk          (core_clk),
         .hclk              (hclk),
         .core_rst_n        (core_rst_sync_n),
@@ -310,9 +304,7 @@ module stack_vpu (
         .scan_out          (group_scan[26:18])
     );
 
-    lane_group #(
-        .LANES_PER_GROUP (LANES_PER_GROUP)
-    ) u_group3 (
+    lane_group u_group3 (
         .core_clk          (core_clk),
         .hclk              (hclk),
         .core_rst_n        (core_rst_sync_n),
