@@ -1,0 +1,189 @@
+.. ============================================================================
+.. design_review.rst : findings against the plan and how each is covered
+.. ============================================================================
+
+=========================
+Stack-VPU design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Findings R1 to R18 came from the first review and R19 to R24 from
+a later one. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Bench runs are named by
+their ``+test`` argument, the Murphi models and the throughput model are
+described in the model document, and "open" marks a cover that has not passed
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - In a second slice a hit overwrites a word that the first slice left
+       valid in a resident partial line.
+     - serious
+     - A request for a valid word evicts that line first and then misses.
+       Beats with equal line index are added by the receiver.
+     - wb_messages and tag_pipeline (word never overwritten, kept
+       counterexample without the rule); bench ``wbuf`` (two slices with a
+       partial line)
+   * - R2
+     - A FLUSH that finds no valid line sends no res_tlast.
+     - serious
+     - Every FLUSH ends with res_tlast; with no line it sends one beat with
+       res_tkeep all zero.
+     - bench ``flush`` (FLUSH after full lines only, FLUSH after FLUSH)
+   * - R3
+     - One request in flight per lane caps rows of one entry at a third of
+       the rate.
+     - serious
+     - A four-entry request queue per lane at the tag unit, answered in order,
+       four requests in flight and a 16-entry result queue.
+     - tag_pipeline (in-order grants with four in flight); bench ``wbuf``
+       (rows of one entry, entries per cycle printed)
+   * - R4
+     - Lanes drift apart by more than eight lines and most lines leave
+       partial.
+     - serious
+     - The plan's allocation limit was withdrawn because it deadlocks (R19).
+       Lines leave when full, so drift costs partial lines and drain slots but
+       never correctness. The throughput model shows the loss for short rows
+       over many blocks; it remains a known limit of an eight-line buffer.
+     - throughput model (queue depth and figures); bench ``workload``
+       (resident figure, rows of 1 to 32)
+   * - R5
+     - x loads through the fill port cut the stream figure to about 5.3.
+     - serious
+     - x elements use their own 32-bit bus. Figures are defined within a
+       slice.
+     - bench ``workload`` (stream figure after the x load)
+   * - R6
+     - The fill overwrites banks, counts and x that a stalled lane still
+       needs.
+     - serious
+     - Each lane returns bank, count and x pulses; fill_tready stays low until
+       every targeted lane can take the beat.
+     - bench ``backpressure`` (res_tready low across two blocks)
+   * - R7
+     - The tag unit's grant decision does not fit one cycle.
+     - serious
+     - Two cycles: compare, then allocate and grant; grant 4 cycles after the
+       request.
+     - placed timing of the tag unit at the slow corner (runs record)
+   * - R8
+     - An eviction reads a word before its last grant has written it.
+     - serious
+     - Eviction at least one cycle after the last grant; a line granted in
+       the last two cycles is never the victim.
+     - tag_pipeline (kept counterexample without the guard); bench ``wbuf``
+       (last word meets its eviction)
+   * - R9
+     - Ports accept transfers after reset is asserted; synchronizers cannot be
+       scan flops.
+     - serious
+     - Reset synchronizers of DFFASRHQNx1 outside the chains and bypassed in
+       scan_mode; port readies gated by the raw reset.
+     - bench ``core_reset`` and ``fabric_reset`` (valid held through reset,
+       access in the first cycle after)
+   * - R10
+     - A core reset alone hangs the AHB bus.
+     - serious
+     - The core side of the handshake is not cleared by the core reset and
+       answers with an error bit while the core is in reset.
+     - bench ``core_reset`` (AHB access during and after the core reset)
+   * - R11
+     - The lane clock gate's enable leaves out reset and work in flight.
+     - serious
+     - The enable covers reset, tokens, queued results, outstanding requests
+       and writes on their way; the reset term is in the wrapper.
+     - four-state run after reset (``make xprop``); bench ``core_reset``
+       (idle lanes)
+   * - R12
+     - The cell estimate and the outline leave out scan and repair growth.
+     - serious
+     - Outline sized from the first synthesis grown by 12% and 20%, plus taps
+       and spares.
+     - first synthesis and placed utilization (runs record)
+   * - R13
+     - Spares come to 0.4% of the cell area with a 30 um grid.
+     - serious
+     - A 20 um grid of clusters sized for 2% of the cell area.
+     - open: spares are placed in the first full pass
+   * - R14
+     - The clock split uses the whole 650 ps.
+     - minor
+     - 320 ps top, 280 ps partition, 50 ps reserve.
+     - open: first clock tree
+   * - R15
+     - Logic in channels under 14 um gets no taps.
+     - minor
+     - Logic channels at least 18 um, plain channels at most 12 um with hard
+       blockages.
+     - floorplan check; tap rule of the early sign-off run
+   * - R16
+     - Late change 1 exceeds 30 gates if row ends ride only on entries.
+     - minor
+     - The row end has its own token; a zero count makes a token that issue
+       drops.
+     - open: late change
+   * - R17
+     - A fill whose length disagrees with its announcement puts later fills
+       out of step.
+     - minor
+     - fill_tlast is checked, a sticky error is set and the fill realigns.
+     - bench ``fill_err`` (short and long fills)
+   * - R18
+     - Two lanes per partition breaks the fill mapping.
+     - minor
+     - The mappings would be redesigned; the first synthesis decides.
+     - first synthesis count (runs record)
+   * - R19
+     - The seven-line allocation limit deadlocks lanes whose rows differ in
+       length: a stalled lane keeps its bank, so the fill of a later block
+       waits forever.
+     - serious
+     - The limit is removed. A miss takes a free line or evicts the oldest,
+       partial or not.
+     - bench ``skew`` (one long row against many short rows over several
+       blocks)
+   * - R20
+     - A lane may have four requests in flight but the tag unit holds one,
+       so a request is lost or answered with the wrong word.
+     - serious
+     - A four-entry request queue per lane at the tag unit; only its head is
+       processed.
+     - tag_pipeline; bench ``wbuf``
+   * - R21
+     - Results of operations after a FLUSH can leave before its last beat.
+     - serious
+     - Each lane stops at a FLUSH until the FLUSH has left the write buffer.
+     - wb_messages (no result passes a FLUSH); bench ``flush`` (two matrices
+       with the same x)
+   * - R22
+     - Rows of one entry keep the count RAM busy, so fill counts are lost.
+     - serious
+     - A four-entry count buffer per lane with credits at the top;
+       fill_tready stays low without a credit.
+     - bench ``wbuf`` (rows of one entry while the next block's counts fill)
+   * - R23
+     - Requests one cycle apart can allocate one tag twice, or hit a line as
+       it is chosen as victim.
+     - serious
+     - Allocations and evictions of the tag unit's second cycle are forwarded
+       to the requests in its first.
+     - tag_pipeline (kept counterexample without forwarding); bench ``wbuf``
+       (same new line from lanes one cycle apart)
+   * - R24
+     - An early fill_tlast leaves a block short, so every lane hangs.
+     - serious
+     - The fill writes the rest of the announcement itself (zeros, padding
+       counts) and flags the error.
+     - bench ``fill_err`` (early fill_tlast with its COMPUTE queued)
