@@ -77,6 +77,7 @@ module lane_sequencer (
   reg         current_valid;
   reg         current_last;
   reg         current_skip;
+  reg         rows_last;
 
   wire        prefetch_room;
   wire        pop_possible;
@@ -84,11 +85,13 @@ module lane_sequencer (
 
   // The buffer writes only in cycles in which no read can happen, judged
   // from registers, so the late pop reaches just the read enable. A full
-  // prefetch can pop only while the current count is empty or at its row's
-  // last entry or skip, so the port is left to the buffer inside a row.
+  // prefetch can pop only while the current count is empty, at its row's
+  // last entry or skip, or with padding of the same block at its head, so
+  // inside a row the port is left to the buffer.
   assign ram_available = ram_nonempty;
   assign prefetch_room = ({1'b0, prefetch_count} + {2'b0, ram_read_pending}) != 3'd2;
-  assign pop_possible = !current_valid || (run && (current_last || current_skip));
+  assign pop_possible = !current_valid
+                        || (run && (current_last || current_skip || (prefetch_pad[0] && !rows_last)));
   assign read_possible = ram_available && (prefetch_room || (prefetch_count != 2'd0 && pop_possible));
   assign ram_read = ram_available && (prefetch_room || prefetch_pop);
   assign buffer_write = buffer_nonempty && !read_possible;
@@ -139,16 +142,19 @@ module lane_sequencer (
   reg  [1:0]  prefetch_two;
   reg  [1:0]  prefetch_skip;
   reg  [1:0]  prefetch_zero;
+  reg  [1:0]  prefetch_pad;
   wire        arrive_one;
   wire        arrive_two;
   wire        arrive_skip;
   wire        arrive_zero;
+  wire        arrive_pad;
   wire        arrive_slot;
 
   assign arrive_zero = ram_rdata[8:0] == 9'd0;
   assign arrive_one = ram_rdata[8:0] == 9'd1;
   assign arrive_two = ram_rdata[8:0] == 9'd2;
-  assign arrive_skip = arrive_zero || (ram_rdata[8] && ram_rdata[7:0] != 8'd0);
+  assign arrive_pad = ram_rdata[8] && ram_rdata[7:0] != 8'd0;
+  assign arrive_skip = arrive_zero || arrive_pad;
 
   // Slot 0 is the head; an arriving count goes behind what stays
   assign arrive_slot = (prefetch_count == 2'd2) || (prefetch_count == 2'd1 && !prefetch_pop);
@@ -161,6 +167,7 @@ module lane_sequencer (
       prefetch_two[0] <= prefetch_two[1];
       prefetch_skip[0] <= prefetch_skip[1];
       prefetch_zero[0] <= prefetch_zero[1];
+      prefetch_pad[0] <= prefetch_pad[1];
     end
     if (ram_read_pending) begin
       prefetch_line[arrive_slot] <= ram_rdata[27:9];
@@ -169,6 +176,7 @@ module lane_sequencer (
       prefetch_two[arrive_slot] <= arrive_two;
       prefetch_skip[arrive_slot] <= arrive_skip;
       prefetch_zero[arrive_slot] <= arrive_zero;
+      prefetch_pad[arrive_slot] <= arrive_pad;
     end
   end
 
@@ -193,6 +201,7 @@ module lane_sequencer (
   wire        row_token;
   wire        row_hold;
   wire        consume;
+  wire        pad_drop;
   wire        current_load;
 
   assign run_active = run && current_valid;
@@ -206,12 +215,19 @@ module lane_sequencer (
   assign entry_issue = run_active && !current_skip && !row_hold;
   assign consume = run_active && (current_skip || current_last) && !row_hold;
   assign current_load = (prefetch_count != 2'd0) && (!current_valid || consume);
-  assign prefetch_pop = current_load;
+
+  // Padding counts sit at the end of a lane's block. One at the prefetch
+  // head is dropped while a row of the same block is short of its last
+  // entry, so it costs no issue cycle. Zero counts are kept, because they
+  // make a row-end token.
+  assign pad_drop = run_active && !current_last && !current_skip && !rows_last
+                    && (prefetch_count != 2'd0) && prefetch_pad[0];
+  assign prefetch_pop = current_load || pad_drop;
 
   assign entry_row_start = current_first;
   assign entry_row_end = current_last;
   assign entry_line = current_line;
-  assign fill_count_free = consume;
+  assign fill_count_free = consume || pad_drop;
 
   always @(posedge clk) begin
     if (current_load) begin
@@ -245,7 +261,6 @@ module lane_sequencer (
   // ----------------------------------------------------------------------------
 
   reg  [5:0] rows_left;
-  reg        rows_last;
   reg  [7:0] bank_address;
 
   assign compute_done = consume && rows_last;
@@ -257,7 +272,7 @@ module lane_sequencer (
       rows_last <= start_rows == 6'd1;
       bank_address <= 8'd0;
     end else begin
-      if (consume) begin
+      if (consume || pad_drop) begin
         rows_left <= rows_left - 6'd1;
         rows_last <= rows_left == 6'd2;
       end

@@ -875,6 +875,7 @@ module tb_lane_group;
     integer cycles;
     integer entries;
     integer stretch;
+    integer drops;
     // Sixteen one-entry rows
     start = span_start[lane];
     if (retire_cycle[lane][start + 15] - retire_cycle[lane][start] != 15) begin
@@ -886,14 +887,21 @@ module tb_lane_group;
     cycles = 0;
     entries = 0;
     stretch = 0;
+    drops = 0;
+    // Padding right after a row of C entries is dropped during the row's
+    // first C - 1 cycles, and costs a cycle of its own after that
     for (i = 16; i < span_counts[lane].size(); i = i + 1) begin
       if (span_counts[lane][i] >= 1 && span_counts[lane][i] <= 256) begin
         if (first < 0) first = cycles;
         cycles = cycles + span_counts[lane][i];
         stretch = cycles - first;
         entries = entries + span_counts[lane][i];
+        drops = span_counts[lane][i] - 1;
+      end else if (span_counts[lane][i] > 256 && drops > 0) begin
+        drops = drops - 1;
       end else begin
         cycles = cycles + 1;
+        drops = 0;
       end
     end
     start = span_start[lane] + 16;
