@@ -20,7 +20,9 @@ if {[info exists ::env(CHECK_EDIT)]} {
 }
 
 set failures 0
+set verdicts 0
 proc verdict {ok name text} {
+    incr ::verdicts
     if {$ok} {
         puts [format "PASS  %-14s %s" $name $text]
     } else {
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set rect [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     if {[$master isBlock]} {
-        lappend macros [list [$inst getName] [$master getName] [$inst getOrient] $rect]
+        lappend macros [list [$inst getName] [$master getName] [$inst getOrient] $rect $inst]
     } elseif {[$master getType] ne "CORE_SPACER"} {
         lappend cells [list $inst [$master getName] [$master getType] $rect]
     }
@@ -298,10 +300,264 @@ verdict [expr {[llength $plain_flops] == 0}] scan \
     "[llength $plain_flops] flops without scan, reset synchronizers aside"
 
 # ----------------------------------------------------------------------------
+# Macro legality
+# ----------------------------------------------------------------------------
+# Macros are placed so that their signal pins lie on the routing tracks of
+# their layers, which the router needs for pin access. An off-track pin is
+# therefore a fault, as is one off the manufacturing grid.
+set manufacturing_grid 1
+if {[$tech hasManufacturingGrid]} {
+    set manufacturing_grid [$tech getManufacturingGrid]
+}
+set macro_faults {}
+set macro_rects {}
+foreach macro $macros {
+    lassign $macro name master orient rect inst
+    set status [$inst getPlacementStatus]
+    if {$status ni {FIXED LOCKED}} {
+        lappend macro_faults "$name is $status"
+    }
+
+    set box [$inst getBBox]
+    set dbu_rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend macro_rects $dbu_rect
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend macro_faults "$name reaches outside the core"
+    }
+    foreach corner $dbu_rect {
+        if {$corner % $manufacturing_grid != 0} {
+            lappend macro_faults [format "%s off the %.3f um grid" $name [um $manufacturing_grid]]
+            break
+        }
+    }
+
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer pin_rect
+            set layer_name [$layer getName]
+            set direction [$layer getDirection]
+            if {![info exists tracks($layer_name)]} {
+                set track_grid [$block findTrackGrid $layer]
+                if {$direction eq "HORIZONTAL"} {
+                    set tracks($layer_name) [lsort -integer -unique [$track_grid getGridY]]
+                } else {
+                    set tracks($layer_name) [lsort -integer -unique [$track_grid getGridX]]
+                }
+            }
+            if {$direction eq "HORIZONTAL"} {
+                set centre [expr {([$pin_rect yMin] + [$pin_rect yMax]) / 2.0}]
+            } else {
+                set centre [expr {([$pin_rect xMin] + [$pin_rect xMax]) / 2.0}]
+            }
+            if {$centre != int($centre) || [lsearch -sorted -integer $tracks($layer_name) [expr {int($centre)}]] < 0} {
+                incr off_track
+            }
+        }
+    }
+    if {$off_track > 0} {
+        lappend macro_faults "$name has $off_track signal pin shapes off their tracks"
+    }
+}
+
+for {set i 0} {$i < [llength $macro_rects]} {incr i} {
+    lassign [lindex $macro_rects $i] x0 y0 x1 y1
+    for {set j [expr {$i + 1}]} {$j < [llength $macro_rects]} {incr j} {
+        lassign [lindex $macro_rects $j] ox0 oy0 ox1 oy1
+        if {[overlap $x0 $x1 $ox0 $ox1] > 0 && [overlap $y0 $y1 $oy0 $oy1] > 0} {
+            lappend macro_faults "[lindex $macros $i 0] overlaps [lindex $macros $j 0]"
+        }
+    }
+}
+verdict [expr {[llength $macro_faults] == 0}] macros \
+    [format "%d macros fixed in the core, on the %.3f um grid and tracks, apart" \
+        [llength $macros] [um $manufacturing_grid]]
+foreach fault [lrange $macro_faults 0 19] {
+    puts "      $fault"
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+set supply_faults {}
+set supply_net [dict create POWER VDD GROUND VSS]
+dict for {type name} $supply_net {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        lappend supply_faults "no $name net"
+    } elseif {[$net getSigType] ne $type} {
+        lappend supply_faults "$name is a [$net getSigType] net"
+    }
+}
+
+# supply nets without special wires
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set shapes 0
+    foreach swire [$net getSWires] {
+        incr shapes [llength [$swire getWires]]
+    }
+    if {$shapes == 0} {
+        lappend supply_faults "[$net getName] has no special wires"
+    }
+}
+
+# instance supply pins
+set supply_pin_count 0
+set open_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![info exists supply_pins($master_name)]} {
+        set supply_pins($master_name) {}
+        foreach mterm [$master getMTerms] {
+            set type [$mterm getSigType]
+            if {$type in {POWER GROUND}} {
+                lappend supply_pins($master_name) [$mterm getName] $type
+            }
+        }
+    }
+    foreach {pin type} $supply_pins($master_name) {
+        incr supply_pin_count
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne [dict get $supply_net $type]} {
+            lappend open_pins "[$inst getName]/$pin"
+        }
+    }
+}
+if {[llength $open_pins] > 0} {
+    lappend supply_faults "supply pins off VDD and VSS ([llength $open_pins]): [lrange $open_pins 0 4]"
+}
+
+# Macro supply pins on the grid layer. A strap wire or a via with a level on
+# that layer must touch at least one shape of every pin.
+set grid_layer [dict create fakeram* M4 lane_group M6]
+set grid_layers [lsort -unique [dict values $grid_layer]]
+dict for {type name} $supply_net {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$box getTechLayer] getName]]
+            }
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            foreach layer $layers {
+                if {$layer ni $grid_layers} continue
+                set index 0
+                foreach macro_rect $macro_rects {
+                    lassign $macro_rect mx0 my0 mx1 my1
+                    if {$x0 <= $mx1 && $mx0 <= $x1 && $y0 <= $my1 && $my0 <= $y1} {
+                        lappend reach($index,$name,$layer) [list $x0 $y0 $x1 $y1]
+                    }
+                    incr index
+                }
+            }
+        }
+    }
+}
+
+set macro_supply_pins 0
+set index 0
+foreach macro $macros {
+    lassign $macro name master orient rect inst
+    set layer ""
+    dict for {pattern candidate} $grid_layer {
+        if {[string match $pattern $master]} {
+            set layer $candidate
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        incr macro_supply_pins
+        set pin "$name/[[$iterm getMTerm] getName]"
+        set net_name [dict get $supply_net $type]
+        set wires {}
+        if {[info exists reach($index,$net_name,$layer)]} {
+            set wires $reach($index,$net_name,$layer)
+        }
+        set shapes 0
+        set touched 0
+        foreach shape [$iterm getGeometries] {
+            lassign $shape shape_layer pin_rect
+            if {[$shape_layer getName] ne $layer} continue
+            incr shapes
+            set x0 [$pin_rect xMin]
+            set y0 [$pin_rect yMin]
+            set x1 [$pin_rect xMax]
+            set y1 [$pin_rect yMax]
+            foreach wire $wires {
+                lassign $wire wx0 wy0 wx1 wy1
+                if {$x0 <= $wx1 && $wx0 <= $x1 && $y0 <= $wy1 && $wy0 <= $y1} {
+                    incr touched
+                    break
+                }
+            }
+        }
+        if {$layer eq ""} {
+            lappend supply_faults "$pin has no grid layer for $master"
+        } elseif {$shapes == 0} {
+            lappend supply_faults "$pin has no $layer shape"
+        } elseif {$touched == 0} {
+            lappend supply_faults "$pin has no wire or via on $layer"
+        }
+    }
+    incr index
+}
+verdict [expr {[llength $supply_faults] == 0}] supplies \
+    [format "%d supply pins on VDD and VSS, %d macro pins reached on their grid layer" \
+        $supply_pin_count $macro_supply_pins]
+foreach fault [lrange $supply_faults 0 19] {
+    puts "      $fault"
+}
+
+# ----------------------------------------------------------------------------
+# Cell placement
+# ----------------------------------------------------------------------------
+set placement_faults {}
+set placed 0
+set unplaced {}
+foreach cell $cells {
+    set inst [lindex $cell 0]
+    if {[$inst isPlaced]} {
+        incr placed
+    } else {
+        lappend unplaced "[$inst getName] [$inst getPlacementStatus]"
+    }
+}
+if {[llength $unplaced] > 0} {
+    lappend placement_faults "cells not placed ([llength $unplaced]): [lrange $unplaced 0 4]"
+}
+
+set legality "not checked by the placer"
+if {[llength [info commands check_placement]] > 0} {
+    set legality "legal by the placer's own check"
+    if {[catch {check_placement} message]} {
+        lappend placement_faults "the placer's check failed ($message) on the findings above"
+    }
+}
+verdict [expr {[llength $placement_faults] == 0}] placement "$placed cells placed, $legality"
+foreach fault $placement_faults {
+    puts "      $fault"
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 if {$failures > 0} {
-    puts "FLOORPLAN CHECK FAILED: $failures of 7"
+    puts "FLOORPLAN CHECK FAILED: $failures of $verdicts"
     exit 1
 }
 puts "FLOORPLAN CHECK PASSED"
