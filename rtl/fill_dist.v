@@ -68,6 +68,7 @@ module fill_dist #(
     reg [8:0] cur_index;
     reg       pad_mode;
     reg       drop_mode;
+    reg       ready;
     reg       port_open;
 
     wire       x_hold;
@@ -123,9 +124,15 @@ module fill_dist #(
     wire [8:0] taken_index_next;
     wire [8:0] idle_index_next;
     wire [8:0] index_next;
-    wire       taken_ready_next;
-    wire       idle_ready_next;
-    wire       ready_next;
+    wire       taken_ready_base;
+    wire       idle_ready_base;
+    wire       ready_base;
+    wire       taken_ready_if_written;
+    wire       idle_ready_if_written;
+    wire       ready_if_written;
+    wire       taken_ready_if_unwritten;
+    wire       idle_ready_if_unwritten;
+    wire       ready_if_unwritten;
 
     fill_step u_step_taken (
         .take               (1'b1),
@@ -144,8 +151,6 @@ module fill_dist #(
         .x_hold_later       (x_hold_later),
         .x_lanes_waiting    (x_lanes_waiting),
         .count_ok           (count_ok),
-        .count_ok_written   (count_ok_written),
-        .count_ok_unwritten (count_ok_unwritten),
         .released_unclaimed (released_unclaimed),
         .write_port         (taken_write_port),
         .write_pad          (taken_write_pad),
@@ -160,7 +165,9 @@ module fill_dist #(
         .kind_next          (taken_kind_next),
         .bank_next          (taken_bank_next),
         .index_next         (taken_index_next),
-        .ready_next         (taken_ready_next)
+        .ready_base         (taken_ready_base),
+        .ready_if_written   (taken_ready_if_written),
+        .ready_if_unwritten (taken_ready_if_unwritten)
     );
 
     fill_step u_step_idle (
@@ -180,8 +187,6 @@ module fill_dist #(
         .x_hold_later       (x_hold_later),
         .x_lanes_waiting    (x_lanes_waiting),
         .count_ok           (count_ok),
-        .count_ok_written   (count_ok_written),
-        .count_ok_unwritten (count_ok_unwritten),
         .released_unclaimed (released_unclaimed),
         .write_port         (idle_write_port),
         .write_pad          (idle_write_pad),
@@ -196,25 +201,34 @@ module fill_dist #(
         .kind_next          (idle_kind_next),
         .bank_next          (idle_bank_next),
         .index_next         (idle_index_next),
-        .ready_next         (idle_ready_next)
+        .ready_base         (idle_ready_base),
+        .ready_if_written   (idle_ready_if_written),
+        .ready_if_unwritten (idle_ready_if_unwritten)
     );
 
-    wire take = fill_tvalid & fill_tready;
+    wire take = fill_tvalid & ready;
 
-    assign write_port     = take ? taken_write_port : idle_write_port;
-    assign write_pad      = take ? taken_write_pad : idle_write_pad;
-    assign count_write    = take ? taken_count_write : idle_count_write;
-    assign bank_claim     = take ? taken_bank_claim : idle_bank_claim;
-    assign x_load         = take ? taken_x_load : idle_x_load;
-    assign pop            = take ? taken_pop : idle_pop;
-    assign length_err     = take ? taken_length_err : idle_length_err;
-    assign pad_next       = take ? taken_pad_next : idle_pad_next;
-    assign drop_next      = take ? taken_drop_next : idle_drop_next;
-    assign cur_valid_next = take ? taken_cur_valid_next : idle_cur_valid_next;
-    assign kind_next      = take ? taken_kind_next : idle_kind_next;
-    assign bank_next      = take ? taken_bank_next : idle_bank_next;
-    assign index_next     = take ? taken_index_next : idle_index_next;
-    assign ready_next     = take ? taken_ready_next : idle_ready_next;
+    assign write_port         = take ? taken_write_port : idle_write_port;
+    assign write_pad          = take ? taken_write_pad : idle_write_pad;
+    assign count_write        = take ? taken_count_write : idle_count_write;
+    assign bank_claim         = take ? taken_bank_claim : idle_bank_claim;
+    assign x_load             = take ? taken_x_load : idle_x_load;
+    assign pop                = take ? taken_pop : idle_pop;
+    assign length_err         = take ? taken_length_err : idle_length_err;
+    assign pad_next           = take ? taken_pad_next : idle_pad_next;
+    assign drop_next          = take ? taken_drop_next : idle_drop_next;
+    assign cur_valid_next     = take ? taken_cur_valid_next : idle_cur_valid_next;
+    assign kind_next          = take ? taken_kind_next : idle_kind_next;
+    assign bank_next          = take ? taken_bank_next : idle_bank_next;
+    assign index_next         = take ? taken_index_next : idle_index_next;
+    assign ready_base         = take ? taken_ready_base : idle_ready_base;
+    assign ready_if_written   = take ? taken_ready_if_written : idle_ready_if_written;
+    assign ready_if_unwritten = take ? taken_ready_if_unwritten : idle_ready_if_unwritten;
+
+    // The lanes' room comes last, after the transfer has chosen the outcome.
+    wire count_ready = (ready_if_written & count_ok_written) | (ready_if_unwritten & count_ok_unwritten);
+    wire ready_next  = ready_base | count_ready;
+    wire open_next   = (ready_base & ~drop_next) | count_ready;
 
     fill_ann_queue #(
         .DEPTH (ANN_DEPTH),
@@ -254,13 +268,17 @@ module fill_dist #(
     // ------------------------------------------------------------------------
     // Ready
     // ------------------------------------------------------------------------
+    // fill_tready has a flop of its own that drives only the port, so that it
+    // can sit at the pin, away from the loads of ready.
     always @(posedge clk) begin
         if (!rst_n) begin
             fill_tready <= 1'b0;
+            ready       <= 1'b0;
             port_open   <= 1'b0;
         end else begin
             fill_tready <= ready_next;
-            port_open   <= ready_next & ~drop_next;
+            ready       <= ready_next;
+            port_open   <= open_next;
         end
     end
 
@@ -384,7 +402,7 @@ module fill_dist #(
             fill_stall <= 1'b0;
         end else begin
             fill_err   <= length_err;
-            fill_stall <= fill_tvalid & ~fill_tready;
+            fill_stall <= fill_tvalid & ~ready;
         end
     end
 
@@ -397,7 +415,7 @@ module fill_dist #(
         if (rst_n) begin
             assert (!(write && x_hold))
                 else $error("fill_dist: beat register overwritten while x is sent");
-            assert (!(fill_tready && !drop_mode && !(cur_valid && !pad_mode)))
+            assert (!(ready && !drop_mode && !(cur_valid && !pad_mode)))
                 else $error("fill_dist: ready without an open announcement");
             assert (!(write_port && !port_open))
                 else $error("fill_dist: beat taken while the beat register is closed");

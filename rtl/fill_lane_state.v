@@ -30,20 +30,17 @@ module fill_lane_state #(
     // ------------------------------------------------------------------------
     // Returns from the partitions
     // ------------------------------------------------------------------------
+    // These flops take no reset, to keep the reset tree off their inputs.
+    // The partitions hold these pins low through the core reset, so the
+    // flops are clear when it ends.
     reg [2*LANES-1:0] release_seen;
     reg [LANES-1:0]   credit_seen;
     reg [LANES-1:0]   free_seen;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            release_seen <= {(2*LANES){1'b0}};
-            credit_seen  <= {LANES{1'b0}};
-            free_seen    <= {LANES{1'b0}};
-        end else begin
-            release_seen <= bank_release;
-            credit_seen  <= count_credit;
-            free_seen    <= count_free;
-        end
+        release_seen <= bank_release;
+        credit_seen  <= count_credit;
+        free_seen    <= count_free;
     end
 
     // ------------------------------------------------------------------------
@@ -62,6 +59,22 @@ module fill_lane_state #(
             count_written <= count_write;
     end
 
+    // The room flags for the next cycle come from registered thresholds
+    // (counter at least 1, 2 or 3) rather than from the counters' adders,
+    // because they reach fill_tready through the 16-lane AND.
+    function automatic room_left(input [3:1] at_least, input taken, input given, input written);
+        reg [1:0] needed;
+        begin
+            needed = {1'b0, written} + 2'd1 + {1'b0, taken} - {1'b0, given};
+            case (needed)
+                2'd0:    room_left = 1'b1;
+                2'd1:    room_left = at_least[1];
+                2'd2:    room_left = at_least[2];
+                default: room_left = at_least[3];
+            endcase
+        end
+    endfunction
+
     wire [LANES-1:0] lane_ok;
     wire [LANES-1:0] lane_ok_written;
     wire [LANES-1:0] lane_ok_unwritten;
@@ -73,44 +86,48 @@ module fill_lane_state #(
         for (k = 0; k < LANES; k = k + 1) begin : gen_lane
             reg  [FREE_WIDTH-1:0]   queue_free;
             reg  [CREDIT_WIDTH-1:0] buffer_credit;
+            reg  [3:1]              queue_at_least;
+            reg  [3:1]              credit_at_least;
             reg  [1:0]              released;
             wire [FREE_WIDTH-1:0]   queue_free_now;
             wire [FREE_WIDTH-1:0]   queue_free_unwritten;
-            wire [FREE_WIDTH-1:0]   queue_free_written;
             wire [CREDIT_WIDTH-1:0] buffer_credit_now;
             wire [CREDIT_WIDTH-1:0] buffer_credit_unwritten;
-            wire [CREDIT_WIDTH-1:0] buffer_credit_written;
             wire [1:0]              released_seen;
 
             assign queue_free_now          = queue_free - {{(FREE_WIDTH-1){1'b0}}, count_written};
             assign queue_free_unwritten    = queue_free_now + {{(FREE_WIDTH-1){1'b0}}, free_seen[k]};
-            assign queue_free_written      = queue_free_unwritten - {{(FREE_WIDTH-1){1'b0}}, 1'b1};
             assign buffer_credit_now       = buffer_credit - {{(CREDIT_WIDTH-1){1'b0}}, count_written};
             assign buffer_credit_unwritten = buffer_credit_now + {{(CREDIT_WIDTH-1){1'b0}}, credit_seen[k]};
-            assign buffer_credit_written   = buffer_credit_unwritten - {{(CREDIT_WIDTH-1){1'b0}}, 1'b1};
             assign released_seen           = released | release_seen[2*k+1:2*k];
 
             // A claim clears the flag even against a release in the same
             // cycle, because a second release of one fill is a host error.
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    queue_free    <= QUEUE_DEPTH[FREE_WIDTH-1:0];
-                    buffer_credit <= BUFFER_DEPTH[CREDIT_WIDTH-1:0];
-                    released      <= 2'b11;
+                    queue_free      <= QUEUE_DEPTH[FREE_WIDTH-1:0];
+                    buffer_credit   <= BUFFER_DEPTH[CREDIT_WIDTH-1:0];
+                    queue_at_least  <= {QUEUE_DEPTH >= 3, QUEUE_DEPTH >= 2, QUEUE_DEPTH >= 1};
+                    credit_at_least <= {BUFFER_DEPTH >= 3, BUFFER_DEPTH >= 2, BUFFER_DEPTH >= 1};
+                    released        <= 2'b11;
                 end else begin
-                    queue_free    <= queue_free_unwritten;
-                    buffer_credit <= buffer_credit_unwritten;
-                    released[0]   <= released_seen[0] & ~(bank_claim & ~claim_bank);
-                    released[1]   <= released_seen[1] & ~(bank_claim & claim_bank);
+                    queue_free      <= queue_free_unwritten;
+                    buffer_credit   <= buffer_credit_unwritten;
+                    for (int n = 1; n <= 3; n++) begin
+                        queue_at_least[n]  <= {{(32-FREE_WIDTH){1'b0}}, queue_free_unwritten} >= n;
+                        credit_at_least[n] <= {{(32-CREDIT_WIDTH){1'b0}}, buffer_credit_unwritten} >= n;
+                    end
+                    released[0]     <= released_seen[0] & ~(bank_claim & ~claim_bank);
+                    released[1]     <= released_seen[1] & ~(bank_claim & claim_bank);
                 end
             end
 
             assign lane_ok[k]           = (queue_free_now != {FREE_WIDTH{1'b0}})
                                         & (buffer_credit_now != {CREDIT_WIDTH{1'b0}});
-            assign lane_ok_written[k]   = (queue_free_written != {FREE_WIDTH{1'b0}})
-                                        & (buffer_credit_written != {CREDIT_WIDTH{1'b0}});
-            assign lane_ok_unwritten[k] = (queue_free_unwritten != {FREE_WIDTH{1'b0}})
-                                        & (buffer_credit_unwritten != {CREDIT_WIDTH{1'b0}});
+            assign lane_ok_written[k]   = room_left(queue_at_least, count_written, free_seen[k], 1'b1)
+                                        & room_left(credit_at_least, count_written, credit_seen[k], 1'b1);
+            assign lane_ok_unwritten[k] = room_left(queue_at_least, count_written, free_seen[k], 1'b0)
+                                        & room_left(credit_at_least, count_written, credit_seen[k], 1'b0);
             assign lane_released0[k]    = released_seen[0];
             assign lane_released1[k]    = released_seen[1];
 
@@ -123,6 +140,10 @@ module fill_lane_state #(
                         else $error("fill_lane_state: lane %0d returned more count entries than written", k);
                     assert (buffer_credit_now <= BUFFER_DEPTH[CREDIT_WIDTH-1:0])
                         else $error("fill_lane_state: lane %0d returned more buffer credits than written", k);
+                    assert (queue_at_least == {queue_free >= 3, queue_free >= 2, queue_free >= 1})
+                        else $error("fill_lane_state: lane %0d count queue thresholds differ from the counter", k);
+                    assert (credit_at_least == {buffer_credit >= 3, buffer_credit >= 2, buffer_credit >= 1})
+                        else $error("fill_lane_state: lane %0d credit thresholds differ from the counter", k);
                 end
             end
         end

@@ -22,8 +22,6 @@ module fill_step (
     input  wire       x_hold_later,
     input  wire       x_lanes_waiting,
     input  wire       count_ok,
-    input  wire       count_ok_written,
-    input  wire       count_ok_unwritten,
     input  wire [1:0] released_unclaimed,
 
     output reg        write_port,
@@ -39,7 +37,9 @@ module fill_step (
     output wire [1:0] kind_next,
     output wire       bank_next,
     output wire [8:0] index_next,
-    output reg        ready_next
+    output reg        ready_base,
+    output wire       ready_if_written,
+    output wire       ready_if_unwritten
 );
 
     localparam [1:0] KIND_X     = 2'd1;
@@ -117,22 +117,25 @@ module fill_step (
     // ------------------------------------------------------------------------
     // The first x beat waits for every lane at LOAD_X, the first pair beat
     // for every lane to release the bank, and every count beat for room in
-    // every lane.
+    // every lane. The lanes' room arrives late, so only the conditions under
+    // which it decides are formed here, and fill_dist applies it last.
     wire x_hold_next   = x_load | x_hold_later;
-    wire count_ok_next = count_write ? count_ok_written : count_ok_unwritten;
     wire released_next = released_unclaimed[bank_next] & ~(bank_claim & (cur_bank == bank_next));
+    wire count_next    = ~drop_next & cur_valid_next & ~pad_next & ~x_hold_next & (kind_next == KIND_COUNT);
+
+    assign ready_if_written   = count_next & count_write;
+    assign ready_if_unwritten = count_next & ~count_write;
 
     always @(*) begin
         if (drop_next)
-            ready_next = 1'b1;
+            ready_base = 1'b1;
         else if (~cur_valid_next | pad_next | x_hold_next)
-            ready_next = 1'b0;
+            ready_base = 1'b0;
         else begin
             case (kind_next)
-                KIND_X:     ready_next = (index_next != 9'd0) | x_lanes_waiting;
-                KIND_COUNT: ready_next = count_ok_next;
-                KIND_PAIR:  ready_next = (index_next != 9'd0) | released_next;
-                default:    ready_next = 1'b0;
+                KIND_X:    ready_base = (index_next != 9'd0) | x_lanes_waiting;
+                KIND_PAIR: ready_base = (index_next != 9'd0) | released_next;
+                default:   ready_base = 1'b0;
             endcase
         end
     end

@@ -84,15 +84,20 @@ module fill_x_bus #(
     // The lanes lower fill_x_wait some cycles after x_done reaches them, so
     // the levels are ignored until HOLDOFF cycles after x_done to avoid
     // starting the next sub-vector on a stale wait.
+    //
+    // wait_seen takes no reset, to keep the reset tree off its inputs. The
+    // partitions hold fill_x_wait low through the core reset.
     reg [LANES-1:0]      wait_seen;
     reg [HOLD_WIDTH-1:0] holdoff;
 
     always @(posedge clk) begin
+        wait_seen <= x_wait;
+    end
+
+    always @(posedge clk) begin
         if (!rst_n) begin
-            wait_seen <= {LANES{1'b0}};
-            holdoff   <= {HOLD_WIDTH{1'b0}};
+            holdoff <= {HOLD_WIDTH{1'b0}};
         end else begin
-            wait_seen <= x_wait;
             if (x_done)
                 holdoff <= HOLDOFF[HOLD_WIDTH-1:0];
             else if (holdoff != {HOLD_WIDTH{1'b0}})

@@ -169,11 +169,10 @@ module op_input #(
     wire [GROUPS-1:0]       left_taken;
     wire [GROUPS-1:0]       credit_full;
 
+    // free_seen takes no reset, to keep the reset tree off its inputs. The
+    // partitions hold op_free low through the core reset.
     always @(posedge clk) begin
-        if (!rst_n)
-            free_seen <= {GROUPS{1'b0}};
-        else
-            free_seen <= op_free;
+        free_seen <= op_free;
     end
 
     genvar g;

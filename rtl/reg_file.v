@@ -69,51 +69,55 @@ module reg_file #(
     // lane events are summed per partition on the way. Together with the
     // counters' registered carry, a count lags its event by four cycles. The
     // register map only needs counts that are exact once traffic stops.
-    reg [BUSY_WIDTH-1:0]  busy_source;
-    reg                   partial_source;
-    reg                   drained_source;
-    reg                   op_stall_source;
-    reg                   fill_stall_source;
-    reg [GROUP_WIDTH-1:0] retire_group [0:GROUPS-1];
-    reg [GROUP_WIDTH-1:0] row_group    [0:GROUPS-1];
-
-    reg [GROUP_WIDTH-1:0] retire_group_next [0:GROUPS-1];
-    reg [GROUP_WIDTH-1:0] row_group_next    [0:GROUPS-1];
-
-    always @(*) begin
-        for (int g = 0; g < GROUPS; g++) begin
-            retire_group_next[g] = {GROUP_WIDTH{1'b0}};
-            row_group_next[g]    = {GROUP_WIDTH{1'b0}};
-            for (int l = 0; l < LANES_PER_GROUP; l++) begin
-                retire_group_next[g] = retire_group_next[g] + {{(GROUP_WIDTH-1){1'b0}}, retire[g*LANES_PER_GROUP+l]};
-                row_group_next[g]    = row_group_next[g] + {{(GROUP_WIDTH-1){1'b0}}, row[g*LANES_PER_GROUP+l]};
-            end
-        end
-    end
+    //
+    // These stages have no reset, to keep the reset tree off their inputs.
+    // Every source is a register that resets synchronously, and the core
+    // reset lasts longer than the two stages, so they hold zeros when the
+    // counters leave reset.
+    reg [BUSY_WIDTH-1:0] busy_source;
+    reg                  partial_source;
+    reg                  drained_source;
+    reg                  op_stall_source;
+    reg                  fill_stall_source;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            busy_source       <= {BUSY_WIDTH{1'b0}};
-            partial_source    <= 1'b0;
-            drained_source    <= 1'b0;
-            op_stall_source   <= 1'b0;
-            fill_stall_source <= 1'b0;
-            for (int g = 0; g < GROUPS; g++) begin
-                retire_group[g] <= {GROUP_WIDTH{1'b0}};
-                row_group[g]    <= {GROUP_WIDTH{1'b0}};
-            end
-        end else begin
-            busy_source       <= busy;
-            partial_source    <= evt_partial;
-            drained_source    <= evt_drained;
-            op_stall_source   <= op_stall;
-            fill_stall_source <= fill_stall;
-            for (int g = 0; g < GROUPS; g++) begin
-                retire_group[g] <= retire_group_next[g];
-                row_group[g]    <= row_group_next[g];
-            end
-        end
+        busy_source       <= busy;
+        partial_source    <= evt_partial;
+        drained_source    <= evt_drained;
+        op_stall_source   <= op_stall;
+        fill_stall_source <= fill_stall;
     end
+
+    // Lane events summed per partition
+    wire [GROUPS*GROUP_WIDTH-1:0] retire_group;
+    wire [GROUPS*GROUP_WIDTH-1:0] row_group;
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : gen_group
+            reg [GROUP_WIDTH-1:0] retire_count;
+            reg [GROUP_WIDTH-1:0] row_count;
+            reg [GROUP_WIDTH-1:0] retire_next;
+            reg [GROUP_WIDTH-1:0] row_next;
+
+            always @(*) begin
+                retire_next = {GROUP_WIDTH{1'b0}};
+                row_next    = {GROUP_WIDTH{1'b0}};
+                for (int l = 0; l < LANES_PER_GROUP; l++) begin
+                    retire_next = retire_next + {{(GROUP_WIDTH-1){1'b0}}, retire[g*LANES_PER_GROUP+l]};
+                    row_next    = row_next + {{(GROUP_WIDTH-1){1'b0}}, row[g*LANES_PER_GROUP+l]};
+                end
+            end
+
+            always @(posedge clk) begin
+                retire_count <= retire_next;
+                row_count    <= row_next;
+            end
+
+            assign retire_group[g*GROUP_WIDTH +: GROUP_WIDTH] = retire_count;
+            assign row_group[g*GROUP_WIDTH +: GROUP_WIDTH]    = row_count;
+        end
+    endgenerate
 
     // Near the counters
     reg                   busy_seen;
@@ -128,28 +132,19 @@ module reg_file #(
     always @(*) begin
         retire_total = {COUNT_WIDTH{1'b0}};
         row_total    = {COUNT_WIDTH{1'b0}};
-        for (int g = 0; g < GROUPS; g++) begin
-            retire_total = retire_total + {{(COUNT_WIDTH-GROUP_WIDTH){1'b0}}, retire_group[g]};
-            row_total    = row_total + {{(COUNT_WIDTH-GROUP_WIDTH){1'b0}}, row_group[g]};
+        for (int n = 0; n < GROUPS; n++) begin
+            retire_total = retire_total + {{(COUNT_WIDTH-GROUP_WIDTH){1'b0}}, retire_group[n*GROUP_WIDTH +: GROUP_WIDTH]};
+            row_total    = row_total + {{(COUNT_WIDTH-GROUP_WIDTH){1'b0}}, row_group[n*GROUP_WIDTH +: GROUP_WIDTH]};
         end
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            busy_seen    <= 1'b0;
-            partial_seen <= 1'b0;
-            drained_seen <= 1'b0;
-            stall_seen   <= 1'b0;
-            retire_sum   <= {COUNT_WIDTH{1'b0}};
-            row_sum      <= {COUNT_WIDTH{1'b0}};
-        end else begin
-            busy_seen    <= |busy_source;
-            partial_seen <= partial_source;
-            drained_seen <= drained_source;
-            stall_seen   <= op_stall_source | fill_stall_source;
-            retire_sum   <= retire_total;
-            row_sum      <= row_total;
-        end
+        busy_seen    <= |busy_source;
+        partial_seen <= partial_source;
+        drained_seen <= drained_source;
+        stall_seen   <= op_stall_source | fill_stall_source;
+        retire_sum   <= retire_total;
+        row_sum      <= row_total;
     end
 
     // ------------------------------------------------------------------------

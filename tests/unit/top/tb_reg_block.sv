@@ -345,6 +345,15 @@ module tb_reg_block;
         expect_read(ADDR_PARTIAL, 32'd0, "PARTIAL_EVICTIONS cleared");
         expect_read(ADDR_STALL,   32'd0, "STALL_CYCLES cleared");
 
+        // Counts past the carry from the low 16 bits
+        pulse_events(4100, 16'hFFFF, 16'h0001);
+        expect_read(ADDR_ACTIVE,  32'd4100,  "ACTIVE_CYCLES past 2^16 entries");
+        expect_read(ADDR_RETIRED, 32'd65600, "ENTRIES_RETIRED past 2^16");
+        expect_read(ADDR_ROWS,    32'd4100,  "ROWS past 2^16 entries");
+        expect_read(ADDR_DRAINED, 32'd2050,  "LINES_DRAINED past 2^16 entries");
+        expect_read(ADDR_PARTIAL, 32'd1367,  "PARTIAL_EVICTIONS past 2^16 entries");
+        expect_read(ADDR_STALL,   32'd2050,  "STALL_CYCLES past 2^16 entries");
+
         // Error flags, write one to clear
         @(negedge core_clk);
         fill_err = 1'b1;
