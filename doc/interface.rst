@@ -288,9 +288,12 @@ Offset   Name                Access  Reset     Content
 =======  ==================  ======  ========  ==========================================
 
 STATUS.BUSY is set while an accepted operation has not completed, a fill
-announcement is open, or a line is held in the write buffer or the drain. When a
+announcement is open, or a line is held in the write buffer or the drain.
+Events reach the counters and STATUS.BUSY through registers, so both lag the
+ports by up to four core_clk cycles. The counts are exact once traffic has
+stopped for that long. When a
 write of 1 to a W1C flag meets a new error in the same cycle, the flag stays set.
-When COUNT_CLEAR meets a counted event in the same cycle, the counter reads 0.
+When COUNT_CLEAR meets a counted event as it reaches the counter, the counter reads 0.
 
 7 Resets
 ========
