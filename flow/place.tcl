@@ -20,6 +20,15 @@ global_placement -timing_driven -density 0.62
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# Long nets such as core_rst_n to the three port gates get a chain of small
+# buffers from repair_design alone; sizing and rebuffering on slack mends them.
+estimate_parasitics -placement
+repair_timing -setup -max_passes 50
+detailed_placement
 improve_placement
 check_placement -verbose
 
@@ -32,7 +41,9 @@ file mkdir $report_dir
 report_design_area                                 > $report_dir/place_area.rpt
 report_worst_slack -max -digits 1                  > $report_dir/place_timing.rpt
 report_tns -digits 1                              >> $report_dir/place_timing.rpt
-report_checks -path_delay max -group_path_count 10 -digits 1 \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -sort_by_slack -format end -digits 1          >> $report_dir/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 \
     -fields {slew cap fanout}                     >> $report_dir/place_timing.rpt
 report_checks -path_delay min -digits 1           >> $report_dir/place_timing.rpt
 
