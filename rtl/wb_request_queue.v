@@ -14,6 +14,7 @@ module wb_request_queue #(
 
     input  wire                  grant,
     output wire [LINE_WIDTH-1:0] compare_line,
+    output wire [LINE_WIDTH-1:0] fresh_line,
     output reg                   decide_valid,
     output reg  [LINE_WIDTH-1:0] decide_line
 );
@@ -68,15 +69,21 @@ module wb_request_queue #(
     // itself is compared again in the next cycle. Which entry that is, is
     // worked out a cycle ahead into compare_select.
     reg       from_queue;
+    reg       from_queue_fresh;
     reg [2:0] compare_select;
 
     wire from_input  = !from_queue && in_valid;
     wire compare_valid = from_queue || from_input;
 
-    assign compare_line = from_input ? in_line
-                      : ({LINE_WIDTH{compare_select[0]}} & entry[0])
-                      | ({LINE_WIDTH{compare_select[1]}} & entry[1])
-                      | ({LINE_WIDTH{compare_select[2]}} & entry[2]);
+    wire [LINE_WIDTH-1:0] queued_line = ({LINE_WIDTH{compare_select[0]}} & entry[0])
+                                      | ({LINE_WIDTH{compare_select[1]}} & entry[1])
+                                      | ({LINE_WIDTH{compare_select[2]}} & entry[2]);
+
+    // from_queue alone selects the line, which is unused when nothing is
+    // compared. The compare with the lines in decision has its own copy of
+    // the multiplexer and of from_queue, to halve the load on each line bit.
+    assign compare_line = from_queue ? queued_line : in_line;
+    assign fresh_line   = from_queue_fresh ? queued_line : in_line;
 
     // Both outcomes of the grant are prepared, and the grant, which settles
     // late in the decision cycle, picks one at the flip-flops.
@@ -85,21 +92,24 @@ module wb_request_queue #(
     wire       decide_if_hold  = compare_valid && !decide_valid;
     wire [2:0] index_if_grant  = 3'd1 + {2'b00, decide_if_grant};
     wire [2:0] index_if_hold   = {2'b00, decide_if_hold};
+    wire       queue_next      = grant ? index_if_grant < count_next : index_if_hold < count_next;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            count        <= 3'd0;
-            popped       <= 1'b0;
-            decide_valid <= 1'b0;
-            from_queue   <= 1'b0;
-            compare_select <= 3'b001;
+            count            <= 3'd0;
+            popped           <= 1'b0;
+            decide_valid     <= 1'b0;
+            from_queue       <= 1'b0;
+            from_queue_fresh <= 1'b0;
+            compare_select   <= 3'b001;
         end else begin
-            count        <= count_next;
-            popped       <= grant;
-            decide_valid <= grant ? decide_if_grant : decide_if_hold;
-            from_queue   <= grant ? index_if_grant < count_next : index_if_hold < count_next;
-            compare_select <= grant ? {!decide_if_grant, decide_if_grant, 1'b0}
-                                  : {1'b0, decide_if_hold, !decide_if_hold};
+            count            <= count_next;
+            popped           <= grant;
+            decide_valid     <= grant ? decide_if_grant : decide_if_hold;
+            from_queue       <= queue_next;
+            from_queue_fresh <= queue_next;
+            compare_select   <= grant ? {!decide_if_grant, decide_if_grant, 1'b0}
+                                      : {1'b0, decide_if_hold, !decide_if_hold};
         end
     end
 

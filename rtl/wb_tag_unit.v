@@ -93,6 +93,7 @@ module wb_tag_unit #(
     // ------------------------------------------------------------------------
 
     wire [LANES*LINE_WIDTH-1:0] compare_line;
+    wire [LANES*LINE_WIDTH-1:0] fresh_line;
     wire [LANES-1:0]            decide_valid;
     wire [LANES*LINE_WIDTH-1:0] decide_line;
     wire [LANES-1:0]            lane_grant;
@@ -109,6 +110,7 @@ module wb_tag_unit #(
                 .req_line     (req_line[k*LINE_WIDTH +: LINE_WIDTH]),
                 .grant        (lane_grant[k]),
                 .compare_line (compare_line[k*LINE_WIDTH +: LINE_WIDTH]),
+                .fresh_line   (fresh_line[k*LINE_WIDTH +: LINE_WIDTH]),
                 .decide_valid (decide_valid[k]),
                 .decide_line  (decide_line[k*LINE_WIDTH +: LINE_WIDTH])
             );
@@ -163,9 +165,11 @@ module wb_tag_unit #(
     // The compare of cycle 1 missed the line allocated, the line evicted and
     // the words granted in that same cycle. They are applied here from the
     // registers, because a forward into cycle 1 would hang the tag compare
-    // behind the allocation choice.
-    reg                  last_alloc;
-    reg [LINE_WIDTH-1:0] last_alloc_tag;
+    // behind the allocation choice. The allocated tag itself is not compared
+    // here. Cycle 1 compares each lane's next line with every line in
+    // decision and keeps the winner's column in fresh, so no tag compare
+    // stands ahead of the pick.
+    reg [LANES-1:0]      fresh;
     reg [SLOTS-1:0]      last_alloc_slot;
 
     wire [LANES*SLOTS-1:0] hit_slots;
@@ -176,9 +180,8 @@ module wb_tag_unit #(
 
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_classify
-            wire             fresh = last_alloc && decide_line[k*LINE_WIDTH +: LINE_WIDTH] == last_alloc_tag;
             wire [SLOTS-1:0] slots = (stage_hit[k*SLOTS +: SLOTS] & line_valid)
-                                   | (last_alloc_slot & {SLOTS{fresh}});
+                                   | (last_alloc_slot & {SLOTS{fresh[k]}});
             wire [SLOTS-1:0] word_column;
 
             for (s = 0; s < SLOTS; s = s + 1) begin : g_column
@@ -241,6 +244,32 @@ module wb_tag_unit #(
             assign lane_slot[k*3 +: 3] = ok_hit[k] ? hit_slot[k*3 +: 3] : tail;
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Cycle 1: compare with the lines in decision
+    // ------------------------------------------------------------------------
+
+    wire [LANES*LANES-1:0] decided_match;
+    integer                c;
+
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : g_decided_row
+            for (j = 0; j < LANES; j = j + 1) begin : g_decided_column
+                assign decided_match[k*LANES+j] = fresh_line[k*LINE_WIDTH +: LINE_WIDTH]
+                                               == decide_line[j*LINE_WIDTH +: LINE_WIDTH];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fresh <= {LANES{1'b0}};
+        end else begin
+            for (c = 0; c < LANES; c = c + 1) begin
+                fresh[c] <= alloc && |(winner & decided_match[c*LANES +: LANES]);
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Cycle 2: eviction of the oldest line
@@ -333,7 +362,6 @@ module wb_tag_unit #(
             granted_1  <= {SLOTS{1'b0}};
             granted_2  <= {SLOTS{1'b0}};
             rotate     <= {LANE_BITS{1'b0}};
-            last_alloc <= 1'b0;
         end else begin
             for (n = 0; n < SLOTS; n = n + 1) begin
                 if (alloc && tail_hot[n]) begin
@@ -353,7 +381,6 @@ module wb_tag_unit #(
             line_count <= line_count + {3'b000, alloc} - {3'b000, evict};
             granted_1  <= slot_granted;
             granted_2  <= granted_1;
-            last_alloc <= alloc;
             if (alloc) begin
                 rotate <= encode_lane(winner) + 1'b1;
             end
@@ -361,7 +388,6 @@ module wb_tag_unit #(
     end
 
     always @(posedge clk) begin
-        last_alloc_tag <= alloc_tag;
         last_alloc_slot <= tail_hot;
     end
 

@@ -261,6 +261,28 @@ module tb_result_path;
         end
     end
 
+    // The decision cycle's match with the line allocated one cycle earlier,
+    // which the tag unit forms a cycle ahead
+    bit         alloc_q;
+    bit [LW-1:0] alloc_tag_q;
+
+    always @(posedge clk) begin
+        bit [LW-1:0] line;
+
+        if (rst_n) begin
+            for (int k = 0; k < LANES; k++) begin
+                line = u_dut.u_tag.decide_line[LW*k +: LW];
+                if (u_dut.u_tag.decide_valid[k] && u_dut.u_tag.fresh[k] != (alloc_q && line == alloc_tag_q)) begin
+                    $error("lane %0d: line %0d taken as %s the line allocated last cycle", k, line,
+                           u_dut.u_tag.fresh[k] ? "equal to" : "different from");
+                    errors++;
+                end
+            end
+        end
+        alloc_q     <= rst_n && u_dut.u_tag.alloc;
+        alloc_tag_q <= u_dut.u_tag.alloc_tag;
+    end
+
     // Deepest the line buffers went
     int           most_used;
 
