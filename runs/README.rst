@@ -1,0 +1,30 @@
+.. ============================================================================
+.. README.rst : table of decisive runs
+.. ============================================================================
+
+==================
+Stack-VPU runs
+==================
+
+Each run that decided something has a record in this folder. The runs are
+given in the following table, with the stage reached and the figures at the
+slow corner (909 ps, 5% OCV, 27 ps uncertainty, ideal clocks before the clock
+tree). Hold, overflow and router DRC are judged from routing on, which no run
+has reached yet.
+
+======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
+Record  Commit      Level       Stage      WNS ps  TNS ps  Hold    Overflow  DRC    Cell area
+======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
+R01     0880dbf     lane_group  synthesis  n/a     n/a     n/a     n/a       n/a    11,690 um2
+R01     0880dbf     stack_vpu   synthesis  n/a     n/a     n/a     n/a       n/a    6,560 um2
+R02     b44bdf7     lane_group  placement  -7.2    -7.2    n/a     n/a       n/a    22,458 um2
+R02     0469036     lane_group  placement  -11.0   -11.0   n/a     n/a       n/a    22,470 um2
+R02     2bfddc5     lane_group  placement  +44.3   0       n/a     n/a       n/a    22,488 um2
+R03     4b01ca4     stack_vpu   placement  -78.5   -1,686  n/a     n/a       n/a    n/a
+R03     211d16b     stack_vpu   placement  -138.2  -946    n/a     n/a       n/a    n/a
+R03     ff58231     stack_vpu   placement  +59.6   0       n/a     n/a       n/a    n/a
+======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
+
+Cell area after placement counts standard cells, taps and repair buffers. The
+top's placed area is not read off yet because its report counts the
+partitions' outlines.
