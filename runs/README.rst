@@ -13,7 +13,7 @@ tree). Hold, overflow and router DRC are judged from routing on, which no run
 has reached yet.
 
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
-Record  Commit      Level       Stage      WNS ps  TNS ps  Hold    Overflow  DRC    Cell area
+Record  Commit      Level       Stage      WNS ps  TNS ps  Hold    Overflow  DRC    Area
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 R01     0880dbf     lane_group  synthesis  n/a     n/a     n/a     n/a       n/a    11,690 um2
 R01     0880dbf     stack_vpu   synthesis  n/a     n/a     n/a     n/a       n/a    6,560 um2
@@ -25,6 +25,7 @@ R03     211d16b     stack_vpu   placement  -138.2  -946    n/a     n/a       n/a
 R03     ff58231     stack_vpu   placement  +59.6   0       n/a     n/a       n/a    n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
-Cell area after placement counts standard cells, taps and repair buffers. The
-top's placed area is not read off yet because its report counts the
-partitions' outlines.
+Area is the standard-cell area after synthesis, and after placement the
+placer's design area, which adds the 16 SRAMs (7,371 um2), taps and repair
+buffers. The top's placed area is left out because the placer counts the
+partitions' outlines in it.
