@@ -99,6 +99,20 @@ CI_STEPS := lint $(addprefix check-lock-,$(LEVELS))
 
 -include tools/tools.mk
 
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed layouts
+# ----------------------------------------------------------------------------
+# Constraints in every mode and corner and the tap rule, on each level's
+# placed DEF. Each run has its own output folder, which sign-off empties.
+.PHONY: $(addprefix early-,$(LEVELS))
+define early_rule
+early-$(1): $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def -j $(THREADS) --out $(BUILD)/early/$(1)
+endef
+$(foreach l,$(LEVELS),$(eval $(call early_rule,$(l))))
+
+CI_STEPS += $(addprefix early-,$(LEVELS))
+
 ifeq ($(wildcard tools/tools.mk),)
 CI_STEPS += flow-steps
 .PHONY: flow-steps
