@@ -69,9 +69,11 @@ $(BUILD)/lane_group/views/lane_group.lef: $(BUILD)/lane_group/place.odb flow/abs
 # ----------------------------------------------------------------------------
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
 	LEVEL=$* STAGE=place $(VIEWER) flow/image.tcl > $(BUILD)/$*/image.log 2>&1
+	convert $@ -resize 1200x $@
 
 $(BUILD)/%/floorplan.png: $(BUILD)/%/floorplan.odb flow/image.tcl
 	LEVEL=$* STAGE=floorplan $(VIEWER) flow/image.tcl > $(BUILD)/$*/image.log 2>&1
+	convert $@ -resize 1200x $@
 
 $(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/synth/synth.v))
 $(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/floorplan.odb))
@@ -88,10 +90,41 @@ $(foreach l,$(LEVELS),$(eval $(call check_rule,$(l))))
 # The check must fail on a placement with known faults, on each of them.
 BAD_FLOORPLAN := tests/cases/floorplan/lane_group_bad_floorplan.tcl
 .PHONY: check-floorplan-faults
-check-floorplan-faults: $(BUILD)/lane_group/place.odb scripts/check_floorplan.tcl $(BAD_FLOORPLAN)
+check-floorplan-faults: $(BUILD)/lane_group/place.odb scripts/check_floorplan.tcl $(wildcard tests/cases/floorplan/*.tcl)
 	! LEVEL=lane_group CHECK_EDIT=$(BAD_FLOORPLAN) $(PNR) -log $(BUILD)/lane_group/check_floorplan_faults.log scripts/check_floorplan.tcl > /dev/null
 	grep -q '^FAIL  channels' $(BUILD)/lane_group/check_floorplan_faults.log
 	grep -q '^FAIL  orientation' $(BUILD)/lane_group/check_floorplan_faults.log
 	grep -q '^FAIL  pins' $(BUILD)/lane_group/check_floorplan_faults.log
+	! LEVEL=lane_group CHECK_EDIT=tests/cases/floorplan/lane_group_macro_overlap.tcl $(PNR) -log $(BUILD)/lane_group/check_macro_overlap.log scripts/check_floorplan.tcl > /dev/null
+	grep -q '^FAIL  macros' $(BUILD)/lane_group/check_macro_overlap.log
+	grep -q 'g_bank\\\[0\\\]\.u_bank\.u_macro overlaps' $(BUILD)/lane_group/check_macro_overlap.log
+	grep -q 'signal pin shapes off their tracks' $(BUILD)/lane_group/check_macro_overlap.log
+	! LEVEL=lane_group CHECK_EDIT=tests/cases/floorplan/lane_group_open_supply.tcl $(PNR) -log $(BUILD)/lane_group/check_open_supply.log scripts/check_floorplan.tcl > /dev/null
+	grep -q '^FAIL  supplies' $(BUILD)/lane_group/check_open_supply.log
+	grep -q 'supply pins off VDD and VSS (1)' $(BUILD)/lane_group/check_open_supply.log
+	test "$$(grep -c '^FAIL' $(BUILD)/lane_group/check_open_supply.log)" -eq 1
+	! LEVEL=lane_group CHECK_EDIT=tests/cases/floorplan/lane_group_bare_sram.tcl $(PNR) -log $(BUILD)/lane_group/check_bare_sram.log scripts/check_floorplan.tcl > /dev/null
+	grep -q 'u_count_ram\.u_macro/VDD has no wire or via on M4' $(BUILD)/lane_group/check_bare_sram.log
+	test "$$(grep -c '^FAIL' $(BUILD)/lane_group/check_bare_sram.log)" -eq 1
+	! LEVEL=lane_group CHECK_EDIT=tests/cases/floorplan/lane_group_unplaced_cell.tcl $(PNR) -log $(BUILD)/lane_group/check_unplaced_cell.log scripts/check_floorplan.tcl > /dev/null
+	grep -q '^FAIL  placement' $(BUILD)/lane_group/check_unplaced_cell.log
+	grep -q 'cells not placed (1)' $(BUILD)/lane_group/check_unplaced_cell.log
+	test "$$(grep -c '^FAIL' $(BUILD)/lane_group/check_unplaced_cell.log)" -eq 1
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+include tools/bench.mk
+include tools/xprop.mk
+include tools/eqcheck.mk
+
+bench: bench-sim
+
+# ----------------------------------------------------------------------------
+# CI steps
+# ----------------------------------------------------------------------------
+# Placement of both levels comes with the floorplan checks, which the early
+# sign-off runs and the equivalence checks then read.
+CI_STEPS += bench-sim xprop $(addprefix check-,$(LEVELS)) check-floorplan-faults $(addprefix image-,$(LEVELS))
 
 .SECONDARY:
