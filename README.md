@@ -4,73 +4,115 @@ Stack-VPU is the datapath of one vector core: 16 FP32 lanes that compute sparse
 matrix-vector products from a banked scratchpad, in ASAP7 at 1.1 GHz. The lanes
 are built in four identical `lane_group` partitions of four lanes each, placed
 under the top `stack_vpu`, which holds the operation input, the fill
-distribution, the write-buffer tags, the result drain and the AHB-Lite
+distribution, the write buffer's tag unit, the result drain and the AHB-Lite
 registers. The design holds 68 SRAM macros. Matrices arrive in the
 stride-combined, transposed row format, so lane k owns rows k, k+16, k+32 and
 so on, and every lane holds its own copy of the x sub-vector.
 
-The ports, operations and registers are specified in `doc/interface.rst`, and
-the partition's ports and wrappers in `doc/partition.rst`.
+![stack_vpu placed](doc/images/stack_vpu_place.png)
 
-The design is not signed off.
+The top placed at full size (625.5 x 391.0 um) with the four partitions as
+blocks; the partition alone is in `doc/images/lane_group_place.png`.
 
-## Layout
+The design is not signed off. Both levels are synthesized and placed at full
+size at the real clock; scan stitching, spares, clock trees, routing and the
+full sign-off are the next pass.
 
-The layout picture of the routed top will be placed here.
+## Targets and results
 
-## Targets
+The targets of the specification and the results measured so far are given in
+the following table. Figures come from commit ff58231 and the runs named
+(records in `runs/`); placement figures are at the slow corner with 5% OCV,
+27 ps uncertainty and ideal clocks.
 
-The targets of the specification and the measured results are given in the
-following table.
+| Target                               | Limit                | Measured                                  | Run  |
+|--------------------------------------|----------------------|-------------------------------------------|------|
+| core_clk setup at SS, placed         | 909 ps               | lane_group +44.3 ps, stack_vpu +59.6 ps WNS, TNS 0 | R02, R03 |
+| Hold at FF                           | no violation         | not yet run (no clock tree)               |      |
+| hclk                                 | 2.5 ns               | met at placement (within the WNS above)   | R03  |
+| core_clk insertion delay, skew       | 650 ps, 120 ps       | not yet run (no clock tree)               |      |
+| SLVT share of cells                  | at most 35%          | lane_group 3.1%, stack_vpu 3.7%           | R02, R03 |
+| Partition utilization                | 62% at routing       | 58.0% placed                              | R02  |
+| Plain channels                       | at most 12 um        | met (floorplan check)                     | R02, R03 |
+| Routing layers                       | M6 partition, M7 top | grid and pins within them (floorplan check) | R02, R03 |
+| Static IR drop                       | 1.5% each level      | not yet run                               |      |
+| Spare cells                          | 2% of area, 25 um    | not yet placed                            |      |
+| Resident throughput                  | 15.5 entries/cycle   | 15.27 (missed, see open items)            | bench `workload` |
+| Streamed throughput                  | 7.5 entries/cycle    | 7.55                                      | bench `workload` |
+| Cells, lane_group                    | 140,000              | 91,787 (LANES_PER_GROUP = 4)              | R01, R02 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 51,746                             | R03  |
+| Operation port to issue register     | 4 cycles             | 4 (RTL assertion)                         | bench |
+| Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion)                         | bench |
 
-| Target                                   | Limit                 | Measured     |
-|------------------------------------------|-----------------------|--------------|
-| core_clk at SS, 0.63 V, 100 C, 5% OCV    | 909 ps                | not yet run  |
-| hold at FF                               | no violation          | not yet run  |
-| hclk                                     | 2.5 ns                | not yet run  |
-| core_clk insertion delay                 | at most 650 ps        | not yet run  |
-| core_clk skew                            | at most 120 ps        | not yet run  |
-| SLVT share of cells, each level          | at most 35%           | not yet run  |
-| Partition utilization                    | 62%                   | not yet run  |
-| Static IR drop, partition and top        | 1.5% each             | not yet run  |
-| Spare cell area, each level              | at least 2%           | not yet run  |
-| Resident throughput                      | 15.5 entries a cycle  | not yet run  |
-| Streamed throughput                      | 7.5 entries a cycle   | not yet run  |
-| Cells, lane_group                        | at most 140,000       | not yet run  |
-| Cells, stack_vpu own logic               | at most 40,000        | not yet run  |
+## Closed and open
+
+Closed in this revision:
+
+- Specification (`doc/interface.rst`, `doc/architecture.rst`, `doc/partition.rst`),
+  review table (`doc/design_review.rst`), Murphi models and throughput model
+  (`doc/model.rst`, `make model`, outside CI).
+- Full RTL with all 68 SRAMs, the reference model and the self-checking
+  testbench: all twelve runs pass in Verilator and in the four-state simulator.
+- Both levels synthesized, floorplanned and placed with positive setup slack at
+  the slow corner; the floorplan check and the equivalence of both placed
+  netlists against the RTL pass; no control output is unknown after either
+  reset.
+
+Open, with their rows in `signoff/pending`:
+
+- The resident figure is 15.27 against 15.5. The bench's random blocks leave
+  the busiest lane with about 507 of 512 entries, so the run ends with it;
+  the bench measures to the FLUSH's last beat, which adds the final eviction
+  of the buffered lines.
+- Rows of one entry retire at 3.06 entries per cycle, because each lane has
+  four write-buffer requests in flight over a loop of at least six cycles.
+- Scan chains, spares, clock trees, routing, GDS and the full sign-off in every
+  mode are not run yet; the partition outline is re-derived at RTL freeze.
 
 ## Running
 
-The test command is `make ci`. It lints the RTL, runs the sign-off checks
-of the sources (lock, design and bench) at both levels, and runs the flow
-steps. Each step is reported as passed or failed, and `.ci/run` prints the
-count.
+The test command is `make ci`. It lints the RTL, runs sign-off's lock, design
+and bench checks at both levels, runs the bench in the four-state simulator and
+the reset X check, synthesizes, floorplans and places both levels with the
+floorplan check and its fault cases, runs sign-off's early checks on the placed
+layouts, and proves the placed netlists equal to the RTL. `.ci/run` installs
+what it needs and prints the count of passed and failed steps.
 
 Other targets are listed in the following table. Every output goes under
 `build/`.
 
-| Target        | Action                                                        |
-|---------------|---------------------------------------------------------------|
-| `lint`        | Verilator lint of the RTL with the macro and cell models      |
-| `bench`       | builds the testbench and runs every bench run                 |
-| `model`       | runs the write-buffer protocol models                         |
-| `check-lock`  | sign-off checks of lock, design and bench at both levels      |
-| `ci`          | every CI step                                                 |
-
-The sign-off configurations are `signoff/lane_group.toml` and
-`signoff/stack_vpu.toml`. Items that are not met yet are listed with their
-reasons in `signoff/pending`.
+| Target              | What it does                                             |
+|---------------------|----------------------------------------------------------|
+| `make lint`         | lint of the RTL                                          |
+| `make bench`        | the twelve bench runs in Verilator and the simulator     |
+| `make model`        | the two Murphi models (needs the `rumur` package)         |
+| `make check-lock`   | sign-off's lock, design and bench checks at both levels  |
+| `make place-LEVEL`  | synthesis, floorplan and placement of one level          |
+| `make check-LEVEL`  | the floorplan check on a placed level                    |
+| `make early-LEVEL`  | sign-off's early checks on a placed level                |
+| `make eqcheck-LEVEL`| equivalence of a placed netlist with the RTL             |
 
 ## Tools
 
-Synthesis, placement and routing, simulation and equivalence checking are run
-by the tools named in `tools/README.rst`, which also gives their versions and
-which tool runs each step. The bench also runs in Verilator, and the sign-off
-checks use the open tools of the installed `signoff` command.
+Sign-off is the installed `signoff` command, configured in `signoff/`, with
+the specification's limits in `signoff/*.limits.toml`. Synthesis, placement,
+simulation and equivalence run on the tools described in `tools/README.rst`,
+which also says which tool runs each step. Verilator, OpenROAD (pictures) and
+rumur (models) are used as installed.
 
-## Open items
+## Layout of the repository
 
-- The bench does not yet build in the sign-off check, so no sign-off bench
-  run has passed.
-- The flow has not yet reached a routed layout at either level.
-- Every item that is not met is listed in `signoff/pending`.
+| Folder         | Contents                                                    |
+|----------------|-------------------------------------------------------------|
+| `rtl/`         | the RTL, one module per file                                |
+| `models/`      | simulation models of the SRAM macros and two kit cells      |
+| `tb/`          | reference model, testbench and protocol checker             |
+| `tests/`       | unit benches, generated vectors and bad inputs for checks   |
+| `model/`       | Murphi models and the throughput model                      |
+| `constraints/` | one SDC per mode and level                                  |
+| `flow/`        | floorplan, power grid, scan swap, placement and views       |
+| `scripts/`     | the floorplan check                                         |
+| `signoff/`     | sign-off configurations, limits and the pending list        |
+| `designs/`     | design files for sign-off                                   |
+| `runs/`        | run table and records                                       |
+| `doc/`         | specification, review table and model description           |
