@@ -79,3 +79,43 @@ reason = "operation bits that no opcode defines, which the interface specificati
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the partition holds no reset synchronizer, so scan_mode selects nothing inside it"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Shares outside the partition, derived from the top floorplan
+[[timing.port]]
+name      = "op_*"
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = "fill_*"
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = "wb_*"
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name     = "core_rst_n"
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -119,3 +119,38 @@ reason = "held from the rise of the request until its acknowledge, and read only
 scheme = "qualified"
 from   = ["u_regs.u_handshake.ack_rdata", "u_regs.u_handshake.ack_err"]
 reason = "held from the rise of the acknowledge until the request falls, and read only after u_regs.u_ack_sync"
+
+# ----------------------------------------------------------------------------
+# Port budgets outside the specification's modes
+# ----------------------------------------------------------------------------
+# Shift mode keeps the functional budgets on the functional ports.
+[[timing.port]]
+name      = "op_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "fill_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+# The chain ends take the fill and result budget while the chains capture.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
