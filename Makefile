@@ -7,7 +7,7 @@ SHELL       := bash
 LEVELS      := lane_group stack_vpu
 TOP         := stack_vpu
 BENCH_TOP   := tb_stack_vpu
-THREADS     ?= 2
+THREADS     ?= 8
 
 RTL         := $(sort $(wildcard rtl/*.v))
 MODELS      := $(sort $(wildcard models/*.v))
