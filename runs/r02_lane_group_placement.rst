@@ -62,3 +62,11 @@ The clocks are ideal, no clock tree or routing exists yet, and hold is not
 judged. The outline was derived from the first synthesis; the RTL has grown
 about 11% since, so utilization at routing will land above 62% and the
 outline is re-derived at RTL freeze.
+
+4 Picture
+=========
+
+The last placement is shown below, with rails and straps hidden.
+
+.. image:: ../doc/images/lane_group_place.png
+   :alt: lane_group placed

@@ -63,3 +63,11 @@ partitions and the 1.6 ratio set the top's size) and an SLVT share of 3.7%.
 The clocks are ideal, and the top is placed against the partition's LEF
 without its timing views, so paths through partition pins are timed only to
 and from the pins' budgets. No clock tree, routing or hold analysis exists.
+
+4 Picture
+=========
+
+The last placement is shown below, with rails and straps hidden.
+
+.. image:: ../doc/images/stack_vpu_place.png
+   :alt: stack_vpu placed
