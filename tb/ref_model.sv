@@ -31,127 +31,135 @@ module ref_model;
     // FP32 arithmetic
     // ------------------------------------------------------------------------
 
-    function automatic logic [31:0] round_pack(input logic sign, input logic [WIDE-1:0] magnitude, input int scale);
-        /* verilator no_inline_task */
-        int top;
-        int exponent;
-        logic [24:0] kept;
-        logic round_bit;
-        logic sticky;
-        logic [WIDE-1:0] below;
+    // A class method is compiled once, where a module function would be
+    // expanded at every call.
+    class fp32_arith;
 
-        top = 0;
-        for (int i = WIDE - 1; i >= 0; i--) begin
-            if (magnitude[i]) begin
-                top = i;
-                break;
+        static function logic [31:0] round_pack(input logic sign, input logic [WIDE-1:0] magnitude, input int scale);
+            int top;
+            int exponent;
+            logic [24:0] kept;
+            logic round_bit;
+            logic sticky;
+            logic [WIDE-1:0] below;
+
+            top = 0;
+            for (int i = WIDE - 1; i >= 0; i--) begin
+                if (magnitude[i]) begin
+                    top = i;
+                    break;
+                end
             end
-        end
-        exponent = top + scale;
+            exponent = top + scale;
 
-        if (top >= 24) begin
-            kept = 25'(magnitude >> (top - 23));
-            round_bit = magnitude[top - 24];
-            below = magnitude & ((WIDE'(1) << (top - 24)) - WIDE'(1));
-            sticky = |below;
-            if (round_bit && (sticky || kept[0])) begin
-                kept = kept + 25'd1;
+            if (top >= 24) begin
+                kept = 25'(magnitude >> (top - 23));
+                round_bit = magnitude[top - 24];
+                below = magnitude & ((WIDE'(1) << (top - 24)) - WIDE'(1));
+                sticky = |below;
+                if (round_bit && (sticky || kept[0])) begin
+                    kept = kept + 25'd1;
+                end
+            end else begin
+                kept = 25'(magnitude << (23 - top));
             end
-        end else begin
-            kept = 25'(magnitude << (23 - top));
-        end
-        if (kept[24]) begin
-            kept = kept >> 1;
-            exponent = exponent + 1;
-        end
+            if (kept[24]) begin
+                kept = kept >> 1;
+                exponent = exponent + 1;
+            end
 
-        if (exponent < -126) begin
-            return {sign, 31'd0};
-        end
-        if (exponent > 127) begin
-            return {sign, 8'hFF, 23'd0};
-        end
-        return {sign, 8'(exponent + 127), kept[22:0]};
-    endfunction
+            if (exponent < -126) begin
+                return {sign, 31'd0};
+            end
+            if (exponent > 127) begin
+                return {sign, 8'hFF, 23'd0};
+            end
+            return {sign, 8'(exponent + 127), kept[22:0]};
+        endfunction
 
-    // r = round(a x b + c), once, with the exceptions of the interface
+        // r = round(a x b + c), once, with the exceptions of the interface
+        static function logic [31:0] fp_fma(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+            logic zero_a;
+            logic zero_b;
+            logic zero_c;
+            logic inf_a;
+            logic inf_b;
+            logic inf_c;
+            logic nan_any;
+            logic sign_p;
+            logic zero_p;
+            logic inf_p;
+            logic [47:0] mantissa_p;
+            int exponent_p;
+            int exponent_c;
+            int scale;
+            logic [WIDE-1:0] term_p;
+            logic [WIDE-1:0] term_c;
+
+            zero_a = a[30:23] == 8'd0;
+            zero_b = b[30:23] == 8'd0;
+            zero_c = c[30:23] == 8'd0;
+            inf_a = a[30:23] == 8'hFF && a[22:0] == 23'd0;
+            inf_b = b[30:23] == 8'hFF && b[22:0] == 23'd0;
+            inf_c = c[30:23] == 8'hFF && c[22:0] == 23'd0;
+            nan_any = (a[30:23] == 8'hFF && a[22:0] != 23'd0)
+                   || (b[30:23] == 8'hFF && b[22:0] != 23'd0)
+                   || (c[30:23] == 8'hFF && c[22:0] != 23'd0);
+            sign_p = a[31] ^ b[31];
+            zero_p = zero_a || zero_b;
+            inf_p = inf_a || inf_b;
+
+            // specials
+            if (nan_any) begin
+                return FP_NAN;
+            end
+            if ((inf_a && zero_b) || (zero_a && inf_b)) begin
+                return FP_NAN;
+            end
+            if (inf_p && inf_c && sign_p != c[31]) begin
+                return FP_NAN;
+            end
+            if (inf_p) begin
+                return {sign_p, 8'hFF, 23'd0};
+            end
+            if (inf_c) begin
+                return {c[31], 8'hFF, 23'd0};
+            end
+            if (zero_p && zero_c) begin
+                return {sign_p & c[31], 31'd0};
+            end
+
+            // exact terms on a common scale
+            mantissa_p = {1'b1, a[22:0]} * {1'b1, b[22:0]};
+            exponent_p = int'(a[30:23]) + int'(b[30:23]) - 300;
+            exponent_c = int'(c[30:23]) - 150;
+            if (zero_p) begin
+                scale = exponent_c;
+            end else if (zero_c) begin
+                scale = exponent_p;
+            end else begin
+                scale = exponent_p < exponent_c ? exponent_p : exponent_c;
+            end
+            term_p = zero_p ? '0 : (WIDE'(mantissa_p) << (exponent_p - scale));
+            term_c = zero_c ? '0 : (WIDE'({1'b1, c[22:0]}) << (exponent_c - scale));
+
+            // exact sum, then one rounding
+            if (sign_p == c[31]) begin
+                return round_pack(sign_p, term_p + term_c, scale);
+            end
+            if (term_p > term_c) begin
+                return round_pack(sign_p, term_p - term_c, scale);
+            end
+            if (term_c > term_p) begin
+                return round_pack(c[31], term_c - term_p, scale);
+            end
+            return 32'd0;
+        endfunction
+
+    endclass
+
     function automatic logic [31:0] fp_fma(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
-        /* verilator no_inline_task */
-        logic zero_a;
-        logic zero_b;
-        logic zero_c;
-        logic inf_a;
-        logic inf_b;
-        logic inf_c;
-        logic nan_any;
-        logic sign_p;
-        logic zero_p;
-        logic inf_p;
-        logic [47:0] mantissa_p;
-        int exponent_p;
-        int exponent_c;
-        int scale;
-        logic [WIDE-1:0] term_p;
-        logic [WIDE-1:0] term_c;
-
-        zero_a = a[30:23] == 8'd0;
-        zero_b = b[30:23] == 8'd0;
-        zero_c = c[30:23] == 8'd0;
-        inf_a = a[30:23] == 8'hFF && a[22:0] == 23'd0;
-        inf_b = b[30:23] == 8'hFF && b[22:0] == 23'd0;
-        inf_c = c[30:23] == 8'hFF && c[22:0] == 23'd0;
-        nan_any = (a[30:23] == 8'hFF && a[22:0] != 23'd0)
-               || (b[30:23] == 8'hFF && b[22:0] != 23'd0)
-               || (c[30:23] == 8'hFF && c[22:0] != 23'd0);
-        sign_p = a[31] ^ b[31];
-        zero_p = zero_a || zero_b;
-        inf_p = inf_a || inf_b;
-
-        // specials
-        if (nan_any) begin
-            return FP_NAN;
-        end
-        if ((inf_a && zero_b) || (zero_a && inf_b)) begin
-            return FP_NAN;
-        end
-        if (inf_p && inf_c && sign_p != c[31]) begin
-            return FP_NAN;
-        end
-        if (inf_p) begin
-            return {sign_p, 8'hFF, 23'd0};
-        end
-        if (inf_c) begin
-            return {c[31], 8'hFF, 23'd0};
-        end
-        if (zero_p && zero_c) begin
-            return {sign_p & c[31], 31'd0};
-        end
-
-        // exact terms on a common scale
-        mantissa_p = {1'b1, a[22:0]} * {1'b1, b[22:0]};
-        exponent_p = int'(a[30:23]) + int'(b[30:23]) - 300;
-        exponent_c = int'(c[30:23]) - 150;
-        if (zero_p) begin
-            scale = exponent_c;
-        end else if (zero_c) begin
-            scale = exponent_p;
-        end else begin
-            scale = exponent_p < exponent_c ? exponent_p : exponent_c;
-        end
-        term_p = zero_p ? '0 : (WIDE'(mantissa_p) << (exponent_p - scale));
-        term_c = zero_c ? '0 : (WIDE'({1'b1, c[22:0]}) << (exponent_c - scale));
-
-        // exact sum, then one rounding
-        if (sign_p == c[31]) begin
-            return round_pack(sign_p, term_p + term_c, scale);
-        end
-        if (term_p > term_c) begin
-            return round_pack(sign_p, term_p - term_c, scale);
-        end
-        if (term_c > term_p) begin
-            return round_pack(c[31], term_c - term_p, scale);
-        end
-        return 32'd0;
+        return fp32_arith::fp_fma(a, b, c);
     endfunction
 
     function automatic logic [31:0] fp_add(input logic [31:0] a, input logic [31:0] b);

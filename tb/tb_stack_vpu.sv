@@ -66,7 +66,6 @@ module tb_stack_vpu;
     int unsigned random_sink;
 
     function automatic int unsigned next_random(inout int unsigned state);
-        /* verilator no_inline_task */
         state = state ^ (state << 13);
         state = state ^ (state >> 17);
         state = state ^ (state << 5);
@@ -186,6 +185,50 @@ module tb_stack_vpu;
         .scan_out      (scan_out)
     );
 
+    // ------------------------------------------------------------------------
+    // Port drives
+    // ------------------------------------------------------------------------
+
+    // The tests set the resets and the register port in drive and then trigger
+    // drive_changed, so that only this process writes those inputs. A write
+    // made inside a class method does not make Verilator evaluate the
+    // combinational logic that reads it.
+    typedef struct packed {
+        logic core_rst_n;
+        logic hresetn;
+        logic ahb_hsel;
+        logic [11:0] ahb_haddr;
+        logic [1:0] ahb_htrans;
+        logic ahb_hwrite;
+        logic [2:0] ahb_hsize;
+        logic [31:0] ahb_hwdata;
+    } port_drive_t;
+
+    port_drive_t drive;
+    event drive_changed;
+
+    initial begin
+        drive.core_rst_n = 1'b0;
+        drive.hresetn = 1'b0;
+        drive.ahb_hsel = 1'b0;
+        drive.ahb_haddr = '0;
+        drive.ahb_htrans = 2'b00;
+        drive.ahb_hwrite = 1'b0;
+        drive.ahb_hsize = 3'd2;
+        drive.ahb_hwdata = '0;
+        forever begin
+            core_rst_n = drive.core_rst_n;
+            hresetn = drive.hresetn;
+            ahb_hsel = drive.ahb_hsel;
+            ahb_haddr = drive.ahb_haddr;
+            ahb_htrans = drive.ahb_htrans;
+            ahb_hwrite = drive.ahb_hwrite;
+            ahb_hsize = drive.ahb_hsize;
+            ahb_hwdata = drive.ahb_hwdata;
+            @(drive_changed);
+        end
+    end
+
     ref_model model ();
 
     int protocol_violations;
@@ -275,16 +318,18 @@ module tb_stack_vpu;
 
     always @(posedge core_clk) begin
         logic [514:0] beat;
+
+        // The tests clear these counters, so they take blocking writes here
         if (core_rst_n && fill_tvalid && !fill_tready) begin
-            fill_wait_cycles[fill_kind] <= fill_wait_cycles[fill_kind] + 1;
+            fill_wait_cycles[fill_kind] = fill_wait_cycles[fill_kind] + 1;
         end
         if (fill_tvalid && fill_tready) begin
             if (fill_first_cycle < 0) begin
-                fill_first_cycle <= cycle;
+                fill_first_cycle = cycle;
             end
             if (fill_kind == BEAT_PAIR) begin
-                pair_last_cycle <= cycle;
-                pair_beats <= pair_beats + 1;
+                pair_last_cycle = cycle;
+                pair_beats = pair_beats + 1;
             end
             if (fill_kind == BEAT_X) begin
                 if (x_spacing_check && cycle - x_last_cycle < 16) begin
@@ -404,14 +449,12 @@ module tb_stack_vpu;
     logic ahb_in_data_phase;
 
     initial begin
-        ahb_hsel = 1'b0;
-        ahb_haddr = '0;
-        ahb_htrans = 2'b00;
-        ahb_hwrite = 1'b0;
-        ahb_hsize = 3'd2;
-        ahb_hwdata = '0;
         ahb_in_data_phase = 1'b0;
     end
+
+    // Bus signals change a little after the hclk edge, because a blocking
+    // write at the edge races with the slave's registers in some simulators.
+    localparam real AHB_DRIVE_NS = 0.1;
 
     // With aligned low, the address phase is already driven and is taken at
     // the next hclk edge.
@@ -427,11 +470,13 @@ module tb_stack_vpu;
         aborted = 1'b0;
         if (aligned) begin
             @(posedge hclk);
-            ahb_hsel <= 1'b1;
-            ahb_haddr <= address;
-            ahb_htrans <= 2'b10;
-            ahb_hwrite <= write;
-            ahb_hsize <= size;
+            #(AHB_DRIVE_NS);
+            drive.ahb_hsel = 1'b1;
+            drive.ahb_haddr = address;
+            drive.ahb_htrans = 2'b10;
+            drive.ahb_hwrite = write;
+            drive.ahb_hsize = size;
+            -> drive_changed;
         end
 
         // address phase
@@ -440,9 +485,11 @@ module tb_stack_vpu;
             @(posedge hclk);
             waits++;
         end while (hresetn && !ahb_hreadyout && waits < 200);
-        ahb_hsel <= 1'b0;
-        ahb_htrans <= 2'b00;
-        ahb_hwdata <= write_data;
+        #(AHB_DRIVE_NS);
+        drive.ahb_hsel = 1'b0;
+        drive.ahb_htrans = 2'b00;
+        drive.ahb_hwdata = write_data;
+        -> drive_changed;
         if (!hresetn) begin
             aborted = 1'b1;
             return;
@@ -485,146 +532,11 @@ module tb_stack_vpu;
         ahb_in_data_phase = 1'b0;
     endtask
 
-    task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
-        logic [31:0] read_data;
-        logic error;
-        logic aborted;
-        ahb_access(1'b1, address, value, 3'd2, 1'b1, read_data, error, aborted);
-        if (error || aborted) begin
-            fail($sformatf("write of %h to %h: error %b aborted %b", value, address, error, aborted));
-        end
-    endtask
-
-    task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
-        logic error;
-        logic aborted;
-        ahb_access(1'b0, address, '0, 3'd2, 1'b1, value, error, aborted);
-        if (error || aborted) begin
-            fail($sformatf("read of %h: error %b aborted %b", address, error, aborted));
-        end
-    endtask
-
-    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
-        logic [31:0] value;
-        reg_read(address, value);
-        if ((value & mask) !== (expected & mask)) begin
-            fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
-        end
-    endtask
-
-    task automatic reg_expect_error(input logic write, input logic [11:0] address, input logic [31:0] value,
-                                    input logic [2:0] size, input string why);
-        logic [31:0] read_data;
-        logic error;
-        logic aborted;
-        ahb_access(write, address, value, size, 1'b1, read_data, error, aborted);
-        if (!error || aborted) begin
-            fail($sformatf("%s: access to %h gave no ERROR", why, address));
-        end
-    endtask
-
-    task automatic check_flags();
-        reg_expect(REG_STATUS, {22'd0, model.op_error, model.fill_error, 8'd0}, 32'hFFFF_FFFF);
-    endtask
-
     // ------------------------------------------------------------------------
-    // Operation and fill builders
+    // Stimulus state
     // ------------------------------------------------------------------------
 
     logic junk_enable;
-
-    function automatic logic [91:0] junk(input logic [91:0] used);
-        logic [91:0] bits;
-        if (!junk_enable) begin
-            return '0;
-        end
-        bits = {next_random(random_test), next_random(random_test), 28'(next_random(random_test))};
-        return bits & ~used;
-    endfunction
-
-    function automatic logic [95:0] op_load_x();
-        return {OP_LOAD_X, junk('0)};
-    endfunction
-
-    function automatic logic [95:0] op_load_cnt(input int rows);
-        return {OP_LOAD_CNT, junk(92'h3F) | 92'(rows & 63)};
-    endfunction
-
-    function automatic logic [95:0] op_load_pair(input int bank_index, input int entries);
-        return {OP_LOAD_PAIR, junk(92'h1_01FF) | (92'(bank_index & 1) << 16) | 92'(entries & 511)};
-    endfunction
-
-    function automatic logic [95:0] op_compute(input int bank_index, input int rows);
-        return {OP_COMPUTE, junk(92'h1_003F) | (92'(bank_index & 1) << 16) | 92'(rows & 63)};
-    endfunction
-
-    function automatic logic [95:0] op_flush();
-        return {OP_FLUSH, junk('0)};
-    endfunction
-
-    function automatic logic [95:0] op_seti(input int destination, input logic [31:0] immediate);
-        return {OP_SETI, junk(92'h1F_FFFF_FFFF) | (92'(destination) << 32) | 92'(immediate)};
-    endfunction
-
-    function automatic logic [95:0] op_loadx(input int destination, input int address);
-        return {OP_LOADX, junk(92'h1F_0000_00FF) | (92'(destination) << 32) | 92'(address & 255)};
-    endfunction
-
-    function automatic logic [95:0] op_madd(input int destination, input int p, input int q, input int r);
-        return {OP_MADD, junk(92'h1F1F_1F1F_0000_0000) | (92'(destination) << 32) | (92'(p) << 40) | (92'(q) << 48)
-                | (92'(r) << 56)};
-    endfunction
-
-    function automatic logic [95:0] op_store(input int source, input int line);
-        return {OP_STORE, junk(92'h1F00_0007_FFFF) | (92'(source) << 40) | 92'(line & 19'h7FFFF)};
-    endfunction
-
-    function automatic void send_op(input logic [95:0] op);
-        op_queue.push_back(op);
-        model.push_op(op);
-    endfunction
-
-    function automatic void send_beat(input logic [511:0] data, input logic last, input logic [1:0] kind);
-        fill_queue.push_back({kind, last, data});
-        model.push_fill(data, last);
-    endfunction
-
-    // Moderate magnitudes, so sums of 256 products stay far from overflow
-    function automatic logic [31:0] random_value();
-        return {1'(next_random(random_test)), 8'(pick(112, 139)), 23'(next_random(random_test))};
-    endfunction
-
-    function automatic logic [31:0] random_column();
-        logic [31:0] column;
-        column = 32'(pick(0, 255));
-        if (junk_enable) begin
-            column[31:8] = 24'(next_random(random_test));
-        end
-        return column;
-    endfunction
-
-    function automatic void load_x_values(input logic [31:0] values [256]);
-        logic [511:0] beat;
-        send_op(op_load_x());
-        for (int j = 0; j < beat_words; j++) begin
-            for (int i = 0; i < beat_words; i++) begin
-                beat[32 * i +: 32] = values[16 * j + i];
-            end
-            send_beat(beat, j == 15, BEAT_X);
-        end
-    endfunction
-
-    function automatic void load_x();
-        logic [31:0] values [256];
-        for (int index = 0; index < 256; index++) begin
-            values[index] = random_value();
-        end
-        load_x_values(values);
-    endfunction
-
-    // ------------------------------------------------------------------------
-    // Block builder
-    // ------------------------------------------------------------------------
 
     int block_rows [LANES];
     logic [27:0] block_count [LANES][32];
@@ -632,1231 +544,1408 @@ module tb_stack_vpu;
     int block_entries [LANES];
     int lane_line [LANES];
 
-    function automatic void block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_rows[lane] = 0;
-            block_entries[lane] = 0;
-        end
-    endfunction
-
-    function automatic void block_row(input int lane, input int line, input int length);
-        block_count[lane][block_rows[lane]] = {19'(line), 9'(length)};
-        block_rows[lane]++;
-        if (length >= 1 && length <= 256) begin
-            for (int n = 0; n < length; n++) begin
-                block_pairs[lane][block_entries[lane]] = {random_column(), random_value()};
-                block_entries[lane]++;
-            end
-        end
-    endfunction
-
-    // Rows of random length until the lane's 256 entries or 32 rows are used
-    function automatic void block_random_rows(input int lane, input int shortest, input int longest,
-                                              input int empty_percent);
-        int length;
-        while (block_rows[lane] < max_rows) begin
-            length = pick(shortest, longest);
-            if (block_entries[lane] + length > 256) begin
-                break;
-            end
-            if (pick(0, 99) < empty_percent) begin
-                length = 0;
-            end
-            block_row(lane, lane_line[lane], length);
-            lane_line[lane]++;
-        end
-    endfunction
-
-    // Sends the counts and pairs of the block and returns its row count N
-    function automatic int block_fill(input int bank_index);
-        int rows;
-        int entries;
-        logic [511:0] beat;
-
-        rows = 1;
-        entries = 1;
-        for (int lane = 0; lane < lanes; lane++) begin
-            rows = block_rows[lane] > rows ? block_rows[lane] : rows;
-            entries = block_entries[lane] > entries ? block_entries[lane] : entries;
-        end
-
-        send_op(op_load_cnt(rows));
-        for (int j = 0; j < rows; j++) begin
-            for (int lane = 0; lane < lanes; lane++) begin
-                beat[32 * lane +: 32] = {4'(junk_enable ? next_random(random_test) : 0), 28'(pick(257, 511))};
-                if (j < block_rows[lane]) begin
-                    beat[32 * lane +: 28] = block_count[lane][j];
-                end
-            end
-            send_beat(beat, j == rows - 1, BEAT_COUNT);
-        end
-
-        send_op(op_load_pair(bank_index, entries));
-        for (int i = 0; i < entries; i++) begin
-            for (int half = 0; half < 2; half++) begin
-                for (int m = 0; m < lanes / 2; m++) begin
-                    beat[64 * m +: 64] = {next_random(random_test), next_random(random_test)};
-                    if (i < block_entries[8 * half + m]) begin
-                        beat[64 * m +: 64] = block_pairs[8 * half + m][i];
-                    end
-                end
-                send_beat(beat, i == entries - 1 && half == 1, BEAT_PAIR);
-            end
-        end
-        return rows;
-    endfunction
-
-    function automatic void block_send(input int bank_index);
-        int rows;
-        rows = block_fill(bank_index);
-        send_op(op_compute(bank_index, rows));
-    endfunction
-
-    function automatic void random_block(input int bank_index, input int shortest, input int longest,
-                                         input int empty_percent);
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_random_rows(lane, shortest, longest, empty_percent);
-        end
-        block_send(bank_index);
-    endfunction
-
     // ------------------------------------------------------------------------
-    // Waiting
+    // Tests
     // ------------------------------------------------------------------------
 
-    function automatic logic traffic_done();
-        return op_queue.size() == 0 && !op_valid && fill_queue.size() == 0 && !fill_tvalid
-            && packets_received == model.packets_closed && model.pending_ops() == 0;
-    endfunction
+    // The builders and tests are static methods of a class because Verilator
+    // expands every module task into its caller, which made the whole bench
+    // one C++ function too large to compile in reasonable time.
+    class bench_tests;
 
-    function automatic void dump_state();
-        $display("  ops queued %0d, op_valid %b op_ready %b, fill queued %0d, fill_tvalid %b fill_tready %b",
-                 op_queue.size(), op_valid, op_ready, fill_queue.size(), fill_tvalid, fill_tready);
-        $display("  res_tvalid %b res_tready %b, packets received %0d of %0d, words outstanding %0d, model ops %0d",
-                 res_tvalid, res_tready, packets_received, model.packets_closed, model.outstanding(packet),
-                 model.pending_ops());
-    endfunction
-
-    task automatic wait_done(input int limit, input string what);
-        longint start;
-        start = cycle;
-        while (!traffic_done()) begin
-            @(posedge core_clk);
-            if (cycle - start > limit) begin
-                fail($sformatf("%s: no completion after %0d cycles", what, limit));
-                dump_state();
-                finish();
+        static task reg_write(input logic [11:0] address, input logic [31:0] value);
+            logic [31:0] read_data;
+            logic error;
+            logic aborted;
+            ahb_access(1'b1, address, value, 3'd2, 1'b1, read_data, error, aborted);
+            if (error || aborted) begin
+                fail($sformatf("write of %h to %h: error %b aborted %b", value, address, error, aborted));
             end
-        end
-        repeat (4) @(posedge core_clk);
-    endtask
+        endtask
 
-    // Waits until every fill beat has been taken, then lets the writes land
-    task automatic wait_fill(input int limit, input string what);
-        longint start;
-        start = cycle;
-        while (fill_queue.size() != 0 || fill_tvalid) begin
-            @(posedge core_clk);
-            if (cycle - start > limit) begin
-                fail($sformatf("%s: fill not taken after %0d cycles", what, limit));
-                dump_state();
-                finish();
+        static task reg_read(input logic [11:0] address, output logic [31:0] value);
+            logic error;
+            logic aborted;
+            ahb_access(1'b0, address, '0, 3'd2, 1'b1, value, error, aborted);
+            if (error || aborted) begin
+                fail($sformatf("read of %h: error %b aborted %b", address, error, aborted));
             end
-        end
-        repeat (40) @(posedge core_clk);
-    endtask
+        endtask
 
-    task automatic wait_cycles(input int count);
-        repeat (count) @(posedge core_clk);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Resets
-    // ------------------------------------------------------------------------
-
-    // Forgets all traffic in flight on the core side
-    function automatic void core_traffic_lost();
-        op_queue.delete();
-        fill_queue.delete();
-        model.reset();
-        packet = 0;
-        packet_beats = 0;
-        packet_words = 0;
-        packets_received = 0;
-    endfunction
-
-    task automatic power_up();
-        logic core_first;
-        core_rst_n = 1'b0;
-        hresetn = 1'b0;
-        core_first = 1'(next_random(random_test));
-        repeat (8) @(posedge hclk);
-        #0.3;
-        if (core_first) begin
-            core_rst_n = 1'b1;
-            @(posedge hclk);
-            #0.2;
-            hresetn = 1'b1;
-        end else begin
-            hresetn = 1'b1;
-            @(posedge core_clk);
-            #0.2;
-            core_rst_n = 1'b1;
-        end
-        repeat (8) @(posedge core_clk);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // End of run
-    // ------------------------------------------------------------------------
-
-    task automatic finish();
-        int total;
-        total = errors + protocol_violations + model.model_errors;
-        $display("%0d core_clk cycles, %0d result beats, %0d packets, %0d model entries", cycle, beats_received,
-                 packets_received, model.entries_retired);
-        if (total == 0) begin
-            $display("BENCH PASS");
-        end else begin
-            $display("BENCH FAIL: %0d failures; first: %s", total, errors != 0 ? first_error : "see above");
-        end
-        $finish;
-    endtask
-
-    task automatic end_of_test(input int limit);
-        wait_done(limit, "end of test");
-        if (model.outstanding(packet) != 0) begin
-            fail($sformatf("%0d expected words never arrived", model.outstanding(packet)));
-        end
-        check_flags();
-        reg_expect(REG_STATUS, 32'd0, STATUS_BUSY);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Fills of a given length
-    // ------------------------------------------------------------------------
-
-    // Sends the block's counts and pairs with count_delta and pair_delta beats
-    // more than announced (at least one), fill_tlast on the last beat sent.
-    function automatic int block_fill_lengths(input int bank_index, input int count_delta, input int pair_delta);
-        int rows;
-        int entries;
-        int beats;
-        logic [511:0] beat;
-
-        rows = 1;
-        entries = 1;
-        for (int lane = 0; lane < lanes; lane++) begin
-            rows = block_rows[lane] > rows ? block_rows[lane] : rows;
-            entries = block_entries[lane] > entries ? block_entries[lane] : entries;
-        end
-
-        send_op(op_load_cnt(rows));
-        beats = rows + count_delta < 1 ? 1 : rows + count_delta;
-        for (int j = 0; j < beats; j++) begin
-            for (int lane = 0; lane < lanes; lane++) begin
-                beat[32 * lane +: 32] = {4'd0, 28'd511};
-                if (j < block_rows[lane]) begin
-                    beat[32 * lane +: 28] = block_count[lane][j];
-                end
+        static task reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+            logic [31:0] value;
+            reg_read(address, value);
+            if ((value & mask) !== (expected & mask)) begin
+                fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
             end
-            send_beat(beat, j == beats - 1, BEAT_OTHER);
-        end
+        endtask
 
-        send_op(op_load_pair(bank_index, entries));
-        beats = 2 * entries + pair_delta < 1 ? 1 : 2 * entries + pair_delta;
-        for (int k = 0; k < beats; k++) begin
-            for (int m = 0; m < lanes / 2; m++) begin
-                beat[64 * m +: 64] = {next_random(random_test), next_random(random_test)};
-                if (k / 2 < entries && k / 2 < block_entries[8 * (k % 2) + m]) begin
-                    beat[64 * m +: 64] = block_pairs[8 * (k % 2) + m][k / 2];
-                end
+        static task reg_expect_error(input logic write, input logic [11:0] address, input logic [31:0] value,
+                                        input logic [2:0] size, input string why);
+            logic [31:0] read_data;
+            logic error;
+            logic aborted;
+            ahb_access(write, address, value, size, 1'b1, read_data, error, aborted);
+            if (!error || aborted) begin
+                fail($sformatf("%s: access to %h gave no ERROR", why, address));
             end
-            send_beat(beat, k == beats - 1, BEAT_OTHER);
-        end
-        return rows;
-    endfunction
+        endtask
 
-    function automatic void load_x_length(input int beats);
-        logic [511:0] beat;
-        send_op(op_load_x());
-        for (int j = 0; j < beats; j++) begin
-            for (int i = 0; i < beat_words; i++) begin
-                beat[32 * i +: 32] = random_value();
+        static task check_flags();
+            reg_expect(REG_STATUS, {22'd0, model.op_error, model.fill_error, 8'd0}, 32'hFFFF_FFFF);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Operation and fill builders
+        // ------------------------------------------------------------------------
+
+        static function logic [91:0] junk(input logic [91:0] used);
+            logic [91:0] bits;
+            if (!junk_enable) begin
+                return '0;
             end
-            send_beat(beat, j == beats - 1, BEAT_OTHER);
-        end
-    endfunction
+            bits = {next_random(random_test), next_random(random_test), 28'(next_random(random_test))};
+            return bits & ~used;
+        endfunction
 
-    // ------------------------------------------------------------------------
-    // Throughput measurement
-    // ------------------------------------------------------------------------
+        static function logic [95:0] op_load_x();
+            return {OP_LOAD_X, junk('0)};
+        endfunction
 
-    // Cycles from the first COMPUTE's acceptance to the FLUSH's last beat
-    task automatic timed_compute(input int first_rows, input int second_rows, output longint span);
-        op_accept_log.delete();
-        op_log_enable = 1'b1;
-        send_op(op_compute(0, first_rows));
-        if (second_rows > 0) begin
-            send_op(op_compute(1, second_rows));
-        end
-        send_op(op_flush());
-        wait_done(20000, "timed compute");
-        op_log_enable = 1'b0;
-        span = tlast_cycle - op_accept_log[0];
-    endtask
+        static function logic [95:0] op_load_cnt(input int rows);
+            return {OP_LOAD_CNT, junk(92'h3F) | 92'(rows & 63)};
+        endfunction
 
-    // Two resident blocks, measured against the span of a one-entry block
-    task automatic resident_rate(input int shortest, input int longest, input longint latency, output real rate);
-        int rows_first;
-        int rows_second;
-        longint entries_before;
-        longint span;
+        static function logic [95:0] op_load_pair(input int bank_index, input int entries);
+            return {OP_LOAD_PAIR, junk(92'h1_01FF) | (92'(bank_index & 1) << 16) | 92'(entries & 511)};
+        endfunction
 
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_random_rows(lane, shortest, longest, 0);
-        end
-        rows_first = block_fill(0);
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_random_rows(lane, shortest, longest, 0);
-        end
-        rows_second = block_fill(1);
-        wait_fill(20000, "resident fill");
+        static function logic [95:0] op_compute(input int bank_index, input int rows);
+            return {OP_COMPUTE, junk(92'h1_003F) | (92'(bank_index & 1) << 16) | 92'(rows & 63)};
+        endfunction
 
-        entries_before = model.entries_retired;
-        timed_compute(rows_first, rows_second, span);
-        rate = real'(model.entries_retired - entries_before) / real'(span - latency + 1);
-        $display("resident rows %0d to %0d: %0d entries, %0d cycles from COMPUTE to res_tlast", shortest, longest,
-                 model.entries_retired - entries_before, span);
-    endtask
+        static function logic [95:0] op_flush();
+            return {OP_FLUSH, junk('0)};
+        endfunction
 
-    // Blocks streamed through the fill, from the first beat after the x load
-    task automatic stream_rate(input int shortest, input int longest, input int blocks, output real rate);
-        load_x();
-        wait_done(20000, "x load");
-        fill_first_cycle = -1;
-        pair_beats = 0;
-        fill_wait_cycles = '{0, 0, 0, 0};
-        for (int block = 0; block < blocks; block++) begin
-            random_block(block % 2, shortest, longest, 0);
-        end
-        send_op(op_flush());
-        wait_done(40000, "stream");
-        rate = 8.0 * real'(pair_beats) / real'(pair_last_cycle - fill_first_cycle + 1);
-        $display("stream rows %0d to %0d: %0d pair beats in %0d cycles, fill_tready low %0d cycles at count beats and %0d at pair beats",
-                 shortest, longest, pair_beats, pair_last_cycle - fill_first_cycle + 1, fill_wait_cycles[BEAT_COUNT],
-                 fill_wait_cycles[BEAT_PAIR]);
-    endtask
+        static function logic [95:0] op_seti(input int destination, input logic [31:0] immediate);
+            return {OP_SETI, junk(92'h1F_FFFF_FFFF) | (92'(destination) << 32) | 92'(immediate)};
+        endfunction
 
-    // ------------------------------------------------------------------------
-    // Test: workload
-    // ------------------------------------------------------------------------
+        static function logic [95:0] op_loadx(input int destination, input int address);
+            return {OP_LOADX, junk(92'h1F_0000_00FF) | (92'(destination) << 32) | 92'(address & 255)};
+        endfunction
 
-    task automatic test_workload();
-        longint latency;
-        real resident;
-        real resident_one;
-        real resident_two;
-        real stream;
-        real stream_one;
-        real stream_two;
+        static function logic [95:0] op_madd(input int destination, input int p, input int q, input int r);
+            return {OP_MADD, junk(92'h1F1F_1F1F_0000_0000) | (92'(destination) << 32) | (92'(p) << 40) | (92'(q) << 48)
+                    | (92'(r) << 56)};
+        endfunction
 
-        power_up();
-        load_x();
-        wait_done(20000, "x load");
+        static function logic [95:0] op_store(input int source, input int line);
+            return {OP_STORE, junk(92'h1F00_0007_FFFF) | (92'(source) << 40) | 92'(line & 19'h7FFFF)};
+        endfunction
 
-        // one entry per lane gives the fixed latency
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_row(lane, lane_line[lane], 1);
-        end
-        void'(block_fill(0));
-        wait_fill(20000, "latency fill");
-        timed_compute(1, 0, latency);
-        $display("fixed latency %0d cycles from COMPUTE to res_tlast", latency);
+        static function void send_op(input logic [95:0] op);
+            op_queue.push_back(op);
+            model.push_op(op);
+        endfunction
 
-        resident_rate(1, 32, latency, resident);
-        resident_rate(1, 1, latency, resident_one);
-        resident_rate(2, 2, latency, resident_two);
-        stream_rate(1, 31, 4, stream);
-        stream_rate(1, 1, 4, stream_one);
-        stream_rate(2, 2, 4, stream_two);
-        end_of_test(20000);
+        static function void send_beat(input logic [511:0] data, input logic last, input logic [1:0] kind);
+            fill_queue.push_back({kind, last, data});
+            model.push_fill(data, last);
+        endfunction
 
-        $display("FIGURE resident_nnz_per_cycle %0.2f", resident);
-        $display("FIGURE stream_nnz_per_cycle %0.2f", stream);
-        $display("FIGURE resident_nnz_per_cycle_rows_of_1 %0.2f", resident_one);
-        $display("FIGURE resident_nnz_per_cycle_rows_of_2 %0.2f", resident_two);
-        $display("FIGURE stream_nnz_per_cycle_rows_of_1 %0.2f", stream_one);
-        $display("FIGURE stream_nnz_per_cycle_rows_of_2 %0.2f", stream_two);
-        $display("FIGURE cycles %0d", cycle);
-        if (resident < 15.5) begin
-            $display("note: resident_nnz_per_cycle %0.2f is below its goal of 15.5", resident);
-        end
-        if (stream < 7.5) begin
-            $display("note: stream_nnz_per_cycle %0.2f is below its goal of 7.5", stream);
-        end
-    endtask
+        // Moderate magnitudes, so sums of 256 products stay far from overflow
+        static function logic [31:0] random_value();
+            return {1'(next_random(random_test)), 8'(pick(112, 139)), 23'(next_random(random_test))};
+        endfunction
 
-    // ------------------------------------------------------------------------
-    // Test: fp
-    // ------------------------------------------------------------------------
-
-    task automatic test_fp();
-        logic [31:0] values [256];
-        logic [31:0] result;
-        logic [31:0] specials [12];
-        int line;
-
-        power_up();
-        op_gap_percent = 10;
-        fill_gap_percent = 10;
-        ready_percent = 80;
-
-        specials = '{32'h7F80_0000, 32'hFF80_0000, 32'h7F81_2345, 32'h0000_0123, 32'h8000_0000, 32'h0000_0000,
-                     32'h7F7F_FFFF, 32'h0080_0000, 32'h8080_0000, 32'h3F80_0000, 32'hBF80_0000, 32'h1F80_0000};
-        for (int index = 0; index < 256; index++) begin
-            values[index] = index < 12 ? specials[index] : random_value();
-        end
-        load_x_values(values);
-
-        // vectors through MADD, the model checked on the way
-        for (int index = 0; index < FP_VECTOR_COUNT; index++) begin
-            result = model.fp_fma(FP_VECTORS[index][127:96], FP_VECTORS[index][95:64], FP_VECTORS[index][63:32]);
-            if (result !== FP_VECTORS[index][31:0]) begin
-                fail($sformatf("model: fma(%h, %h, %h) = %h, exact result %h", FP_VECTORS[index][127:96],
-                               FP_VECTORS[index][95:64], FP_VECTORS[index][63:32], result, FP_VECTORS[index][31:0]));
+        static function logic [31:0] random_column();
+            logic [31:0] column;
+            column = 32'(pick(0, 255));
+            if (junk_enable) begin
+                column[31:8] = 24'(next_random(random_test));
             end
-            send_op(op_seti(1, FP_VECTORS[index][127:96]));
-            send_op(op_seti(2, FP_VECTORS[index][95:64]));
-            send_op(op_seti(3, FP_VECTORS[index][63:32]));
-            send_op(op_madd(4, 1, 2, 3));
-            send_op(op_store(4, 1000 + index));
-            if (index % 16 == 15) begin
-                send_op(op_flush());
-            end
-        end
-        send_op(op_flush());
+            return column;
+        endfunction
 
-        // dependent register operations back to back
-        send_op(op_seti(10, 32'h3FC0_0000));
-        send_op(op_seti(11, 32'hBF00_0000));
-        for (int step = 0; step < 6; step++) begin
-            send_op(op_madd(10, 10, 11, 10));
-            send_op(op_madd(12, 10, 10, 11));
-            send_op(op_store(12, 1200 + step));
-        end
-        send_op(op_madd(13, 13 - 1, 12, 12));
-        send_op(op_store(13, 1210));
-
-        // moves keep their bits, LOADX reads every lane's x RAM
-        send_op(op_seti(20, 32'h1234_5678));
-        send_op(op_store(20, 1220));
-        for (int index = 0; index < 12; index++) begin
-            send_op(op_loadx(21, index));
-            send_op(op_madd(22, 21, 21, 21));
-            send_op(op_store(22, 1230 + index));
-        end
-        send_op(op_loadx(23, 200));
-        send_op(op_store(23, 1250));
-        send_op(op_flush());
-
-        // rows of special values
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            line = 1300;
-            // tiny products flush to -0: one gives +0, two give -0
-            block_row(lane, line++, 1);
-            block_pairs[lane][block_entries[lane] - 1] = {32'd7, 32'h8080_0000};
-            block_row(lane, line++, 2);
-            block_pairs[lane][block_entries[lane] - 2] = {32'd7, 32'h8080_0000};
-            block_pairs[lane][block_entries[lane] - 1] = {32'd8, 32'h0080_0000};
-            // inf in one partial sum and -inf in the other
-            block_row(lane, line++, 2);
-            block_pairs[lane][block_entries[lane] - 2] = {32'd0, 32'h3F80_0000};
-            block_pairs[lane][block_entries[lane] - 1] = {32'd1, 32'h3F80_0000};
-            // NaN value, subnormal value, overflow
-            block_row(lane, line++, 3);
-            block_pairs[lane][block_entries[lane] - 3] = {32'd9, 32'h7FA0_0001};
-            block_pairs[lane][block_entries[lane] - 2] = {32'd9, random_value()};
-            block_pairs[lane][block_entries[lane] - 1] = {32'd9, random_value()};
-            block_row(lane, line++, 2);
-            block_pairs[lane][block_entries[lane] - 2] = {32'd6, 32'h0000_0001};
-            block_pairs[lane][block_entries[lane] - 1] = {32'd3, 32'h3F80_0000};
-            block_row(lane, line++, 4);
-            block_pairs[lane][block_entries[lane] - 4] = {32'd6, 32'h7F7F_FFFF};
-            block_pairs[lane][block_entries[lane] - 3] = {32'd6, 32'h4000_0000};
-            block_pairs[lane][block_entries[lane] - 2] = {32'd6, 32'hFF7F_FFFF};
-            block_pairs[lane][block_entries[lane] - 1] = {32'd9, 32'h3F80_0000};
-            // exact cancellation inside a partial sum
-            block_row(lane, line++, 3);
-            block_pairs[lane][block_entries[lane] - 3] = {32'd9, 32'h4B80_0000};
-            block_pairs[lane][block_entries[lane] - 2] = {32'd9, 32'h3F80_0000};
-            block_pairs[lane][block_entries[lane] - 1] = {32'd10, 32'h4B80_0000};
-            // a random mix of specials
-            for (int row = 0; row < 6; row++) begin
-                block_row(lane, line++, pick(1, 8));
-                for (int n = 1; n <= block_count[lane][block_rows[lane] - 1][8:0]; n++) begin
-                    if (pick(0, 2) == 0) begin
-                        block_pairs[lane][block_entries[lane] - n] = {32'(pick(0, 11)),
-                                                                      pick(0, 1) ? specials[pick(0, 11)] : random_value()};
-                    end
-                end
-            end
-        end
-        block_send(0);
-        send_op(op_flush());
-        end_of_test(40000);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Test: wbuf
-    // ------------------------------------------------------------------------
-
-    task automatic test_wbuf();
-        int bank_index;
-        int base;
-        int lengths [12];
-
-        power_up();
-        op_gap_percent = 10;
-        fill_gap_percent = 10;
-        ready_percent = 85;
-        load_x();
-
-        // lane 5 leaves line 0 partial in slice 0, slice 1 hits valid words
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_row(lane, 0, lane == 5 ? 0 : pick(1, 8));
-            block_row(lane, 1, pick(1, 8));
-        end
-        block_send(0);
-        load_x();
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_row(lane, 0, pick(1, 8));
-            block_row(lane, 1, pick(1, 8));
-        end
-        block_send(1);
-        send_op(op_flush());
-
-        // STORE onto words already valid
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_row(lane, 300, pick(1, 4));
-        end
-        block_send(0);
-        send_op(op_seti(1, 32'h4020_0000));
-        send_op(op_store(1, 300));
-        send_op(op_store(1, 300));
-        send_op(op_flush());
-
-        // every lane misses on its own line at once
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            for (int j = 0; j < 12; j++) begin
-                block_row(lane, 400 + 40 * lane + j, 1);
-            end
-        end
-        block_send(1);
-        send_op(op_flush());
-
-        // lanes request one new line one cycle apart
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_row(lane, 2000, lane + 1);
-            for (int j = 0; j < 8; j++) begin
-                block_row(lane, 2001 + j, 16);
-            end
-        end
-        block_send(0);
-
-        // the last word of a line arrives around its eviction
-        lengths = '{2, 4, 6, 7, 8, 9, 10, 11, 12, 14, 17, 24};
-        bank_index = 1;
-        for (int sweep = 0; sweep < 12; sweep++) begin
-            base = 3000 + 20 * sweep;
-            block_begin();
-            for (int lane = 0; lane < lanes; lane++) begin
-                block_row(lane, base, lane == 15 ? lengths[sweep] : 1);
-                for (int j = 1; j < 10; j++) begin
-                    block_row(lane, base + j, 1);
-                end
-            end
-            block_send(bank_index);
-            bank_index = 1 - bank_index;
-        end
-        send_op(op_flush());
-
-        // partial lines from empty rows and idle lanes
-        for (int block = 0; block < 2; block++) begin
-            block_begin();
-            for (int lane = 0; lane < lanes; lane++) begin
-                if (lane % 5 != 2) begin
-                    block_random_rows(lane, 1, 12, 30);
-                end
-            end
-            block_send(bank_index);
-            bank_index = 1 - bank_index;
-        end
-        send_op(op_flush());
-
-        // two matrices with the same x, a FLUSH between them
-        for (int matrix = 0; matrix < 2; matrix++) begin
-            for (int lane = 0; lane < lanes; lane++) begin
-                lane_line[lane] = 0;
-            end
-            random_block(bank_index, 1, 10, 0);
-            bank_index = 1 - bank_index;
-            send_op(op_flush());
-        end
-        end_of_test(60000);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Test: flush
-    // ------------------------------------------------------------------------
-
-    task automatic test_flush();
-        power_up();
-        ready_percent = 70;
-
-        // nothing written yet
-        send_op(op_flush());
-        send_op(op_flush());
-        wait_done(2000, "empty FLUSH");
-
-        // full lines only, then FLUSH after FLUSH
-        load_x();
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
+        static function void load_x_values(input logic [31:0] values [256]);
+            logic [511:0] beat;
+            send_op(op_load_x());
             for (int j = 0; j < beat_words; j++) begin
-                block_row(lane, j, pick(1, 3));
+                for (int i = 0; i < beat_words; i++) begin
+                    beat[32 * i +: 32] = values[16 * j + i];
+                end
+                send_beat(beat, j == 15, BEAT_X);
             end
-        end
-        block_send(0);
-        send_op(op_flush());
-        send_op(op_flush());
-        send_op(op_flush());
+        endfunction
 
-        // a single STORE line
-        send_op(op_seti(0, 32'hC000_0000));
-        send_op(op_store(0, 7));
-        send_op(op_flush());
-        send_op(op_flush());
+        static function void load_x();
+            logic [31:0] values [256];
+            for (int index = 0; index < 256; index++) begin
+                values[index] = random_value();
+            end
+            load_x_values(values);
+        endfunction
 
-        // one lane writes a partial line
-        block_begin();
-        block_row(3, 9, 5);
-        block_send(1);
-        send_op(op_flush());
-        send_op(op_flush());
-        end_of_test(20000);
-    endtask
+        // ------------------------------------------------------------------------
+        // Block builder
+        // ------------------------------------------------------------------------
 
-    // ------------------------------------------------------------------------
-    // Test: backpressure
-    // ------------------------------------------------------------------------
-
-    task automatic test_backpressure();
-        int quiet;
-        longint start;
-
-        power_up();
-        ready_hold_low = 1'b1;
-        load_x();
-        for (int block = 0; block < 8; block++) begin
-            block_begin();
+        static function void block_begin();
             for (int lane = 0; lane < lanes; lane++) begin
-                for (int j = 0; j < max_rows; j++) begin
-                    block_row(lane, lane_line[lane], pick(1, 4));
-                    lane_line[lane]++;
+                block_rows[lane] = 0;
+                block_entries[lane] = 0;
+            end
+        endfunction
+
+        static function void block_row(input int lane, input int line, input int length);
+            block_count[lane][block_rows[lane]] = {19'(line), 9'(length)};
+            block_rows[lane]++;
+            if (length >= 1 && length <= 256) begin
+                for (int n = 0; n < length; n++) begin
+                    block_pairs[lane][block_entries[lane]] = {random_column(), random_value()};
+                    block_entries[lane]++;
                 end
             end
-            block_send(block % 2);
-        end
-        send_op(op_flush());
+        endfunction
 
-        // hold res_tready low until the ports have stopped
-        quiet = 0;
-        start = cycle;
-        while (quiet < 400 && cycle - start < 30000) begin
-            @(posedge core_clk);
-            if ((op_valid && op_ready) || (fill_tvalid && fill_tready)) begin
-                quiet = 0;
-            end else begin
-                quiet++;
-            end
-        end
-        if (fill_queue.size() == 0 && !fill_tvalid) begin
-            fail("every fill beat was taken while res_tready was held low");
-        end
-        if (!res_tvalid) begin
-            fail("no result beat offered while res_tready was held low");
-        end
-        $display("ports stopped with %0d fill beats and %0d operations left, %0d beats taken", fill_queue.size(),
-                 op_queue.size(), beats_received);
-
-        ready_hold_low = 1'b0;
-        ready_percent = 50;
-        end_of_test(60000);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Test: skew
-    // ------------------------------------------------------------------------
-
-    task automatic test_skew();
-        power_up();
-        op_gap_percent = 5;
-        fill_gap_percent = 5;
-        ready_percent = 90;
-        load_x();
-
-        // lane 0 one row of 256, lane 1 32 rows of 8, over two banks
-        for (int block = 0; block < 4; block++) begin
-            block_begin();
-            block_row(0, block, 256);
-            for (int j = 0; j < max_rows; j++) begin
-                block_row(1, 32 * block + j, 8);
-            end
-            for (int lane = 2; lane < lanes; lane++) begin
-                block_random_rows(lane, 1, 32, 0);
-            end
-            block_send(block % 2);
-        end
-        send_op(op_flush());
-        wait_done(60000, "unequal rows");
-
-        // 1-entry rows at full rate while the next block's counts arrive
-        op_gap_percent = 0;
-        fill_gap_percent = 0;
-        ready_percent = 100;
-        for (int block = 0; block < 6; block++) begin
-            block_begin();
-            for (int lane = 0; lane < lanes; lane++) begin
-                for (int j = 0; j < max_rows; j++) begin
-                    block_row(lane, lane_line[lane], 1);
-                    lane_line[lane]++;
+        // Rows of random length until the lane's 256 entries or 32 rows are used
+        static function void block_random_rows(input int lane, input int shortest, input int longest,
+                                                  input int empty_percent);
+            int length;
+            while (block_rows[lane] < max_rows) begin
+                length = pick(shortest, longest);
+                if (block_entries[lane] + length > 256) begin
+                    break;
                 end
-            end
-            block_send(block % 2);
-        end
-        send_op(op_flush());
-        end_of_test(40000);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Test: fill_err
-    // ------------------------------------------------------------------------
-
-    function automatic void small_block(input int rows, input int longest);
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            for (int j = 0; j < rows; j++) begin
-                block_row(lane, lane_line[lane], pick(1, longest));
+                if (pick(0, 99) < empty_percent) begin
+                    length = 0;
+                end
+                block_row(lane, lane_line[lane], length);
                 lane_line[lane]++;
             end
-        end
-    endfunction
+        endfunction
 
-    task automatic test_fill_err();
-        int rows;
+        // Sends the counts and pairs of the block and returns its row count N
+        static function int block_fill(input int bank_index);
+            int rows;
+            int entries;
+            logic [511:0] beat;
 
-        power_up();
-        op_gap_percent = 10;
-        fill_gap_percent = 10;
-        ready_percent = 90;
-        load_x();
-
-        // short count fill
-        small_block(4, 6);
-        rows = block_fill_lengths(0, -2, 0);
-        send_op(op_compute(0, rows));
-        send_op(op_flush());
-        wait_done(10000, "short count fill");
-        check_flags();
-        reg_write(REG_STATUS, STATUS_FILL_ERR);
-        model.clear_flags(1'b1, 1'b0);
-        check_flags();
-
-        // short pair fill with its COMPUTE already queued
-        small_block(4, 6);
-        rows = block_fill_lengths(1, 0, -6);
-        send_op(op_compute(1, rows));
-        send_op(op_flush());
-        wait_done(10000, "short pair fill");
-        check_flags();
-        reg_write(REG_STATUS, STATUS_FILL_ERR);
-        model.clear_flags(1'b1, 1'b0);
-
-        // long count fill, then long pair fill
-        small_block(3, 6);
-        rows = block_fill_lengths(0, 2, 0);
-        send_op(op_compute(0, rows));
-        small_block(2, 5);
-        rows = block_fill_lengths(1, 0, 3);
-        send_op(op_compute(1, rows));
-        send_op(op_flush());
-
-        // a correct block after the errors
-        random_block(0, 1, 8, 0);
-        send_op(op_flush());
-        wait_done(10000, "long fills");
-        check_flags();
-        reg_write(REG_STATUS, STATUS_FILL_ERR);
-        model.clear_flags(1'b1, 1'b0);
-
-        // short and long x loads
-        load_x_length(9);
-        random_block(1, 1, 8, 0);
-        load_x_length(18);
-        random_block(0, 1, 8, 0);
-        send_op(op_flush());
-        end_of_test(20000);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Test: core_reset
-    // ------------------------------------------------------------------------
-
-    // An access whose address phase is taken at the first hclk edge from now
-    task automatic first_access(input logic [11:0] address, output logic [31:0] value, output logic error);
-        logic aborted;
-        ahb_hsel = 1'b1;
-        ahb_haddr = address;
-        ahb_htrans = 2'b10;
-        ahb_hwrite = 1'b0;
-        ahb_hsize = 3'd2;
-        ahb_access(1'b0, address, '0, 3'd2, 1'b0, value, error, aborted);
-        if (aborted) begin
-            fail($sformatf("access to %h after a reset was aborted", address));
-        end
-    endtask
-
-    task automatic first_core_access();
-        logic [31:0] value;
-        logic error;
-        first_access(REG_ID, value, error);
-        if (!error && value !== ID_VALUE) begin
-            fail($sformatf("ID read in the first hclk cycle after core reset gave %h", value));
-        end
-        if (error) begin
-            $display("access in the first hclk cycle after core reset: ERROR");
-        end else begin
-            $display("access in the first hclk cycle after core reset: OKAY");
-        end
-    endtask
-
-    // Counts core_clk edges from now until the held operation is taken
-    task automatic expect_op_taken(input int limit, input string what);
-        int edges;
-        edges = 0;
-        do begin
-            @(posedge core_clk);
-            edges++;
-        end while (!(op_valid && op_ready) && edges < 64);
-        if (edges > limit) begin
-            fail($sformatf("%s: held operation taken %0d core_clk edges after core_rst_n rose", what, edges));
-        end
-    endtask
-
-    task automatic test_core_reset();
-        logic [95:0] held_op;
-        logic [511:0] held_data;
-        logic held_last;
-        logic [31:0] read_data;
-        logic error;
-        logic aborted;
-        logic [511:0] beat;
-        longint start;
-
-        power_up();
-        op_gap_percent = 25;
-        fill_gap_percent = 25;
-        ready_percent = 70;
-
-        // traffic with a flag set and counting off, all lost at the reset
-        reg_write(REG_CONTROL, 32'd0);
-        send_op({4'd0, 92'd0});
-        load_x();
-        for (int block = 0; block < 6; block++) begin
-            random_block(block % 2, 1, 16, 0);
-            send_op(op_seti(block, random_value()));
-            send_op(op_seti(block + 8, random_value()));
-        end
-        send_op(op_flush());
-
-        // assert the reset while an operation and a fill beat are offered
-        start = cycle;
-        forever begin
-            @(posedge core_clk);
-            #(core_period_ns / 4.0);
-            if (op_valid && op_data[95:92] == OP_SETI && fill_tvalid && beats_received != 0) begin
-                break;
+            rows = 1;
+            entries = 1;
+            for (int lane = 0; lane < lanes; lane++) begin
+                rows = block_rows[lane] > rows ? block_rows[lane] : rows;
+                entries = block_entries[lane] > entries ? block_entries[lane] : entries;
             end
-            if (cycle - start > 5000) begin
-                fail("no cycle with a SETI and a fill beat offered while results flow");
-                finish();
+
+            send_op(op_load_cnt(rows));
+            for (int j = 0; j < rows; j++) begin
+                for (int lane = 0; lane < lanes; lane++) begin
+                    beat[32 * lane +: 32] = {4'(junk_enable ? next_random(random_test) : 0), 28'(pick(257, 511))};
+                    if (j < block_rows[lane]) begin
+                        beat[32 * lane +: 28] = block_count[lane][j];
+                    end
+                end
+                send_beat(beat, j == rows - 1, BEAT_COUNT);
             end
-        end
-        $display("core reset at cycle %0d with %0d beats received, res_tvalid %b", cycle, beats_received, res_tvalid);
-        core_rst_n = 1'b0;
-        held_op = op_data;
-        held_data = fill_tdata;
-        held_last = fill_tlast;
-        core_traffic_lost();
 
-        reg_expect_error(1'b0, REG_ID, '0, 3'd2, "read during core reset");
-        reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd2, "write during core reset");
-        wait_cycles(6);
+            send_op(op_load_pair(bank_index, entries));
+            for (int i = 0; i < entries; i++) begin
+                for (int half = 0; half < 2; half++) begin
+                    for (int m = 0; m < lanes / 2; m++) begin
+                        beat[64 * m +: 64] = {next_random(random_test), next_random(random_test)};
+                        if (i < block_entries[8 * half + m]) begin
+                            beat[64 * m +: 64] = block_pairs[8 * half + m][i];
+                        end
+                    end
+                    send_beat(beat, i == entries - 1 && half == 1, BEAT_PAIR);
+                end
+            end
+            return rows;
+        endfunction
 
-        // the held operation and beat start the traffic after the reset
-        model.push_op(held_op);
-        model.push_fill(held_data, held_last);
-        send_op(op_store(int'(held_op[36:32]), 5000));
-        send_op(op_load_x());
-        if (!held_last) begin
-            for (int j = 1; j < beat_words; j++) begin
+        static function void block_send(input int bank_index);
+            int rows;
+            rows = block_fill(bank_index);
+            send_op(op_compute(bank_index, rows));
+        endfunction
+
+        static function void random_block(input int bank_index, input int shortest, input int longest,
+                                             input int empty_percent);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_random_rows(lane, shortest, longest, empty_percent);
+            end
+            block_send(bank_index);
+        endfunction
+
+        // ------------------------------------------------------------------------
+        // Waiting
+        // ------------------------------------------------------------------------
+
+        static function logic traffic_done();
+            return op_queue.size() == 0 && !op_valid && fill_queue.size() == 0 && !fill_tvalid
+                && packets_received == model.packets_closed && model.pending_ops() == 0;
+        endfunction
+
+        static function void dump_state();
+            $display("  ops queued %0d, op_valid %b op_ready %b, fill queued %0d, fill_tvalid %b fill_tready %b",
+                     op_queue.size(), op_valid, op_ready, fill_queue.size(), fill_tvalid, fill_tready);
+            $display("  res_tvalid %b res_tready %b, packets received %0d of %0d, words outstanding %0d, model ops %0d",
+                     res_tvalid, res_tready, packets_received, model.packets_closed, model.outstanding(packet),
+                     model.pending_ops());
+        endfunction
+
+        static task wait_done(input int limit, input string what);
+            longint start;
+            start = cycle;
+            while (!traffic_done()) begin
+                @(posedge core_clk);
+                if (cycle - start > limit) begin
+                    fail($sformatf("%s: no completion after %0d cycles", what, limit));
+                    dump_state();
+                    finish();
+                end
+            end
+            repeat (4) @(posedge core_clk);
+        endtask
+
+        // Waits until every fill beat has been taken, then lets the writes land
+        static task wait_fill(input int limit, input string what);
+            longint start;
+            start = cycle;
+            while (fill_queue.size() != 0 || fill_tvalid) begin
+                @(posedge core_clk);
+                if (cycle - start > limit) begin
+                    fail($sformatf("%s: fill not taken after %0d cycles", what, limit));
+                    dump_state();
+                    finish();
+                end
+            end
+            repeat (40) @(posedge core_clk);
+        endtask
+
+        static task wait_cycles(input int count);
+            repeat (count) @(posedge core_clk);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Resets
+        // ------------------------------------------------------------------------
+
+        // Forgets all traffic in flight on the core side
+        static function void core_traffic_lost();
+            op_queue.delete();
+            fill_queue.delete();
+            model.reset();
+            packet = 0;
+            packet_beats = 0;
+            packet_words = 0;
+            packets_received = 0;
+        endfunction
+
+        static task power_up();
+            logic core_first;
+            drive.core_rst_n = 1'b0;
+            drive.hresetn = 1'b0;
+            -> drive_changed;
+            core_first = 1'(next_random(random_test));
+            repeat (8) @(posedge hclk);
+            #0.3;
+            if (core_first) begin
+                drive.core_rst_n = 1'b1;
+                -> drive_changed;
+                @(posedge hclk);
+                #0.2;
+                drive.hresetn = 1'b1;
+                -> drive_changed;
+            end else begin
+                drive.hresetn = 1'b1;
+                -> drive_changed;
+                @(posedge core_clk);
+                #0.2;
+                drive.core_rst_n = 1'b1;
+                -> drive_changed;
+            end
+            repeat (8) @(posedge core_clk);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // End of run
+        // ------------------------------------------------------------------------
+
+        static task finish();
+            int total;
+            total = errors + protocol_violations + model.model_errors;
+            $display("%0d core_clk cycles, %0d result beats, %0d packets, %0d model entries", cycle, beats_received,
+                     packets_received, model.entries_retired);
+            if (total == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("BENCH FAIL: %0d failures; first: %s", total, errors != 0 ? first_error : "see above");
+            end
+            $finish;
+        endtask
+
+        static task end_of_test(input int limit);
+            wait_done(limit, "end of test");
+            if (model.outstanding(packet) != 0) begin
+                fail($sformatf("%0d expected words never arrived", model.outstanding(packet)));
+            end
+            check_flags();
+            reg_expect(REG_STATUS, 32'd0, STATUS_BUSY);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Fills of a given length
+        // ------------------------------------------------------------------------
+
+        // Sends the block's counts and pairs with count_delta and pair_delta beats
+        // more than announced (at least one), fill_tlast on the last beat sent.
+        static function int block_fill_lengths(input int bank_index, input int count_delta, input int pair_delta);
+            int rows;
+            int entries;
+            int beats;
+            logic [511:0] beat;
+
+            rows = 1;
+            entries = 1;
+            for (int lane = 0; lane < lanes; lane++) begin
+                rows = block_rows[lane] > rows ? block_rows[lane] : rows;
+                entries = block_entries[lane] > entries ? block_entries[lane] : entries;
+            end
+
+            send_op(op_load_cnt(rows));
+            beats = rows + count_delta < 1 ? 1 : rows + count_delta;
+            for (int j = 0; j < beats; j++) begin
+                for (int lane = 0; lane < lanes; lane++) begin
+                    beat[32 * lane +: 32] = {4'd0, 28'd511};
+                    if (j < block_rows[lane]) begin
+                        beat[32 * lane +: 28] = block_count[lane][j];
+                    end
+                end
+                send_beat(beat, j == beats - 1, BEAT_OTHER);
+            end
+
+            send_op(op_load_pair(bank_index, entries));
+            beats = 2 * entries + pair_delta < 1 ? 1 : 2 * entries + pair_delta;
+            for (int k = 0; k < beats; k++) begin
+                for (int m = 0; m < lanes / 2; m++) begin
+                    beat[64 * m +: 64] = {next_random(random_test), next_random(random_test)};
+                    if (k / 2 < entries && k / 2 < block_entries[8 * (k % 2) + m]) begin
+                        beat[64 * m +: 64] = block_pairs[8 * (k % 2) + m][k / 2];
+                    end
+                end
+                send_beat(beat, k == beats - 1, BEAT_OTHER);
+            end
+            return rows;
+        endfunction
+
+        static function void load_x_length(input int beats);
+            logic [511:0] beat;
+            send_op(op_load_x());
+            for (int j = 0; j < beats; j++) begin
                 for (int i = 0; i < beat_words; i++) begin
                     beat[32 * i +: 32] = random_value();
                 end
-                send_beat(beat, j == 15, BEAT_OTHER);
+                send_beat(beat, j == beats - 1, BEAT_OTHER);
             end
-        end
-        random_block(0, 1, 16, 0);
-        send_op(op_flush());
+        endfunction
 
-        #(core_period_ns / 3.0);
-        core_rst_n = 1'b1;
-        fork
-            first_core_access();
-            expect_op_taken(5, "core reset in traffic");
-        join
-        wait_done(20000, "traffic after core reset");
-        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
-        reg_expect(REG_ENTRIES_RETIRED, 32'(model.entries_retired), 32'hFFFF_FFFF);
-        reg_expect(REG_ROWS, 32'(model.rows_produced), 32'hFFFF_FFFF);
-        check_flags();
+        // ------------------------------------------------------------------------
+        // Throughput measurement
+        // ------------------------------------------------------------------------
 
-        // reset with idle lanes while a register write waits for the core
-        reg_write(REG_CONTROL, 32'd0);
-        fork
-            begin
-                ahb_access(1'b1, REG_CONTROL, 32'd0, 3'd2, 1'b1, read_data, error, aborted);
-                if (!error || aborted) begin
-                    fail($sformatf("write waiting at core reset: error %b aborted %b", error, aborted));
+        // Cycles from the first COMPUTE's acceptance to the FLUSH's last beat
+        static task timed_compute(input int first_rows, input int second_rows, output longint span);
+            op_accept_log.delete();
+            op_log_enable = 1'b1;
+            send_op(op_compute(0, first_rows));
+            if (second_rows > 0) begin
+                send_op(op_compute(1, second_rows));
+            end
+            send_op(op_flush());
+            wait_done(20000, "timed compute");
+            op_log_enable = 1'b0;
+            span = tlast_cycle - op_accept_log[0];
+        endtask
+
+        // Two resident blocks, measured against the span of a one-entry block
+        static task resident_rate(input int shortest, input int longest, input longint latency, output real rate);
+            int rows_first;
+            int rows_second;
+            longint entries_before;
+            longint span;
+
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_random_rows(lane, shortest, longest, 0);
+            end
+            rows_first = block_fill(0);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_random_rows(lane, shortest, longest, 0);
+            end
+            rows_second = block_fill(1);
+            wait_fill(20000, "resident fill");
+
+            entries_before = model.entries_retired;
+            timed_compute(rows_first, rows_second, span);
+            rate = real'(model.entries_retired - entries_before) / real'(span - latency + 1);
+            $display("resident rows %0d to %0d: %0d entries, %0d cycles from COMPUTE to res_tlast", shortest, longest,
+                     model.entries_retired - entries_before, span);
+        endtask
+
+        // Blocks streamed through the fill, from the first beat after the x load
+        static task stream_rate(input int shortest, input int longest, input int blocks, output real rate);
+            load_x();
+            wait_done(20000, "x load");
+            fill_first_cycle = -1;
+            pair_beats = 0;
+            fill_wait_cycles = '{0, 0, 0, 0};
+            for (int block = 0; block < blocks; block++) begin
+                random_block(block % 2, shortest, longest, 0);
+            end
+            send_op(op_flush());
+            wait_done(40000, "stream");
+            rate = 8.0 * real'(pair_beats) / real'(pair_last_cycle - fill_first_cycle + 1);
+            $display("stream rows %0d to %0d: %0d pair beats in %0d cycles, fill_tready low %0d cycles at count beats and %0d at pair beats",
+                     shortest, longest, pair_beats, pair_last_cycle - fill_first_cycle + 1, fill_wait_cycles[BEAT_COUNT],
+                     fill_wait_cycles[BEAT_PAIR]);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: workload
+        // ------------------------------------------------------------------------
+
+        static task test_workload();
+            longint latency;
+            real resident;
+            real resident_one;
+            real resident_two;
+            real stream;
+            real stream_one;
+            real stream_two;
+
+            power_up();
+            load_x();
+            wait_done(20000, "x load");
+
+            // one entry per lane gives the fixed latency
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, lane_line[lane], 1);
+            end
+            void'(block_fill(0));
+            wait_fill(20000, "latency fill");
+            timed_compute(1, 0, latency);
+            $display("fixed latency %0d cycles from COMPUTE to res_tlast", latency);
+
+            resident_rate(1, 32, latency, resident);
+            resident_rate(1, 1, latency, resident_one);
+            resident_rate(2, 2, latency, resident_two);
+            stream_rate(1, 31, 4, stream);
+            stream_rate(1, 1, 4, stream_one);
+            stream_rate(2, 2, 4, stream_two);
+            end_of_test(20000);
+
+            $display("FIGURE resident_nnz_per_cycle %0.2f", resident);
+            $display("FIGURE stream_nnz_per_cycle %0.2f", stream);
+            $display("FIGURE resident_nnz_per_cycle_rows_of_1 %0.2f", resident_one);
+            $display("FIGURE resident_nnz_per_cycle_rows_of_2 %0.2f", resident_two);
+            $display("FIGURE stream_nnz_per_cycle_rows_of_1 %0.2f", stream_one);
+            $display("FIGURE stream_nnz_per_cycle_rows_of_2 %0.2f", stream_two);
+            $display("FIGURE cycles %0d", cycle);
+            if (resident < 15.5) begin
+                $display("note: resident_nnz_per_cycle %0.2f is below its goal of 15.5", resident);
+            end
+            if (stream < 7.5) begin
+                $display("note: stream_nnz_per_cycle %0.2f is below its goal of 7.5", stream);
+            end
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: fp
+        // ------------------------------------------------------------------------
+
+        static task test_fp();
+            logic [31:0] values [256];
+            logic [31:0] result;
+            logic [31:0] specials [12];
+            int line;
+
+            power_up();
+            op_gap_percent = 10;
+            fill_gap_percent = 10;
+            ready_percent = 80;
+
+            specials = '{32'h7F80_0000, 32'hFF80_0000, 32'h7F81_2345, 32'h0000_0123, 32'h8000_0000, 32'h0000_0000,
+                         32'h7F7F_FFFF, 32'h0080_0000, 32'h8080_0000, 32'h3F80_0000, 32'hBF80_0000, 32'h1F80_0000};
+            for (int index = 0; index < 256; index++) begin
+                values[index] = index < 12 ? specials[index] : random_value();
+            end
+            load_x_values(values);
+
+            // vectors through MADD, the model checked on the way
+            for (int index = 0; index < FP_VECTOR_COUNT; index++) begin
+                result = model.fp_fma(FP_VECTORS[index][127:96], FP_VECTORS[index][95:64], FP_VECTORS[index][63:32]);
+                if (result !== FP_VECTORS[index][31:0]) begin
+                    fail($sformatf("model: fma(%h, %h, %h) = %h, exact result %h", FP_VECTORS[index][127:96],
+                                   FP_VECTORS[index][95:64], FP_VECTORS[index][63:32], result, FP_VECTORS[index][31:0]));
+                end
+                send_op(op_seti(1, FP_VECTORS[index][127:96]));
+                send_op(op_seti(2, FP_VECTORS[index][95:64]));
+                send_op(op_seti(3, FP_VECTORS[index][63:32]));
+                send_op(op_madd(4, 1, 2, 3));
+                send_op(op_store(4, 1000 + index));
+                if (index % 16 == 15) begin
+                    send_op(op_flush());
                 end
             end
-            begin
-                @(ahb_data_phase);
-                #0.1;
-                core_rst_n = 1'b0;
-                core_traffic_lost();
+            send_op(op_flush());
+
+            // products that round up to the smallest normal, or stay below it
+            for (int index = 0; index < 8; index++) begin
+                send_op(op_seti(5, {index[0], index[1] ? 31'h3F7F_FFFF : 31'h3F7F_FFFE}));
+                send_op(op_seti(6, index[1] ? 32'h0080_0000 : 32'h0080_0001));
+                send_op(op_seti(7, {index[2] ? ~index[0] : index[0], 31'd0}));
+                send_op(op_madd(8, 5, 6, 7));
+                send_op(op_store(8, 1100 + index));
             end
-        join
-        wait_cycles(6);
-        reg_expect_error(1'b0, REG_STATUS, '0, 3'd2, "read during idle core reset");
-        load_x();
-        random_block(1, 1, 16, 0);
-        send_op(op_flush());
-        @(posedge core_clk);
-        #(core_period_ns / 3.0);
-        core_rst_n = 1'b1;
-        fork
-            first_core_access();
-            expect_op_taken(5, "idle core reset");
-        join
-        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
-        end_of_test(20000);
-    endtask
+            send_op(op_flush());
 
-    // ------------------------------------------------------------------------
-    // Test: fabric_reset
-    // ------------------------------------------------------------------------
-
-    task automatic test_fabric_reset();
-        logic [31:0] read_data;
-        logic [31:0] control;
-        logic error;
-        logic aborted;
-        logic completed;
-
-        power_up();
-        op_gap_percent = 15;
-        fill_gap_percent = 15;
-        ready_percent = 80;
-        load_x();
-        for (int block = 0; block < 5; block++) begin
-            random_block(block % 2, 1, 24, 0);
-        end
-        send_op(op_flush());
-        wait_cycles(200);
-        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
-
-        // fabric reset while a write waits for the core side
-        completed = 1'b0;
-        fork
-            begin
-                ahb_access(1'b1, REG_CONTROL, 32'd0, 3'd2, 1'b1, read_data, error, aborted);
-                completed = !aborted;
+            // dependent register operations back to back
+            send_op(op_seti(10, 32'h3FC0_0000));
+            send_op(op_seti(11, 32'hBF00_0000));
+            for (int step = 0; step < 6; step++) begin
+                send_op(op_madd(10, 10, 11, 10));
+                send_op(op_madd(12, 10, 10, 11));
+                send_op(op_store(12, 1200 + step));
             end
-            begin
-                @(ahb_data_phase);
-                repeat (pick(0, 2)) @(posedge hclk);
-                #0.4;
-                hresetn = 1'b0;
-                ahb_hsel = 1'b1;
-                ahb_haddr = REG_ID;
-                ahb_htrans = 2'b10;
-                ahb_hwrite = 1'b0;
-                ahb_hsize = 3'd2;
+            send_op(op_madd(13, 13 - 1, 12, 12));
+            send_op(op_store(13, 1210));
+
+            // moves keep their bits, LOADX reads every lane's x RAM
+            send_op(op_seti(20, 32'h1234_5678));
+            send_op(op_store(20, 1220));
+            for (int index = 0; index < 12; index++) begin
+                send_op(op_loadx(21, index));
+                send_op(op_madd(22, 21, 21, 21));
+                send_op(op_store(22, 1230 + index));
             end
-        join
-        $display("write in flight at fabric reset %s", completed ? "completed" : "was cut off");
+            send_op(op_loadx(23, 200));
+            send_op(op_store(23, 1250));
+            send_op(op_flush());
 
-        // a read held on the bus through the reset is the first access after it
-        repeat (6) @(posedge hclk);
-        #0.4;
-        hresetn = 1'b1;
-        ahb_access(1'b0, REG_ID, '0, 3'd2, 1'b0, read_data, error, aborted);
-        if (error || aborted || read_data !== ID_VALUE) begin
-            fail($sformatf("first access after fabric reset: error %b aborted %b data %h", error, aborted, read_data));
-        end
-        reg_read(REG_CONTROL, control);
-        if (control !== 32'd0 && control !== 32'd1) begin
-            fail($sformatf("CONTROL reads %h after a write cut by fabric reset", control));
-        end
-        reg_expect(REG_CONTROL, control, 32'hFFFF_FFFF);
-        reg_write(REG_CONTROL, 32'd1);
-        end_of_test(40000);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Test: regs
-    // ------------------------------------------------------------------------
-
-    task automatic read_counters(output longint values [6]);
-        logic [31:0] value;
-        for (int index = 0; index < 6; index++) begin
-            reg_read(REG_ACTIVE_CYCLES + 12'(4 * index), value);
-            values[index] = value;
-        end
-    endtask
-
-    task automatic test_regs();
-        logic [31:0] value;
-        longint counters [6];
-        longint stalls_before;
-        longint beats_before;
-        longint partial_before;
-        longint first_op;
-        longint span;
-
-        power_up();
-
-        // reset values
-        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
-        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
-        reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFF);
-        read_counters(counters);
-        for (int index = 0; index < 6; index++) begin
-            if (counters[index] != 0) begin
-                fail($sformatf("counter at %h is %0d after reset", REG_ACTIVE_CYCLES + 12'(4 * index), counters[index]));
-            end
-        end
-
-        // read-only and empty addresses
-        reg_write(REG_ID, 32'hFFFF_FFFF);
-        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
-        reg_write(REG_ROWS, 32'h1234_5678);
-        reg_expect(REG_ROWS, 32'd0, 32'hFFFF_FFFF);
-        reg_write(12'h00C, 32'hFFFF_FFFF);
-        reg_expect(12'h00C, 32'd0, 32'hFFFF_FFFF);
-        reg_expect(12'h028, 32'd0, 32'hFFFF_FFFF);
-        reg_expect(12'hFFC, 32'd0, 32'hFFFF_FFFF);
-        reg_write(REG_STATUS, 32'hFFFF_FFFF);
-        reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFF);
-
-        // sizes other than a word
-        reg_expect_error(1'b0, REG_ID, '0, 3'd0, "byte read");
-        reg_expect_error(1'b0, REG_ID, '0, 3'd1, "halfword read");
-        reg_expect_error(1'b0, REG_ID, '0, 3'd3, "doubleword read");
-        reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd0, "byte write");
-        reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd1, "halfword write");
-        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
-
-        // operation errors are taken and dropped
-        junk_enable = 1'b1;
-        send_op({4'd0, 92'd0});
-        send_op({4'd6, 92'd0});
-        send_op({4'd7, 92'(next_random(random_test))});
-        for (int code = 12; code < 16; code++) begin
-            send_op({4'(code), 92'd0});
-        end
-        send_op({OP_LOAD_CNT, 92'd0});
-        send_op({OP_LOAD_CNT, 92'd33});
-        send_op({OP_LOAD_PAIR, 92'h1_0000});
-        send_op({OP_LOAD_PAIR, 92'd257});
-        send_op({OP_COMPUTE, 92'd0});
-        send_op({OP_COMPUTE, 92'h1_0021});
-        load_x();
-        random_block(0, 1, 8, 0);
-        send_op(op_flush());
-        wait_done(10000, "operation errors");
-        check_flags();
-        reg_write(REG_STATUS, STATUS_FILL_ERR | STATUS_BUSY | 32'h400);
-        check_flags();
-        reg_write(REG_STATUS, STATUS_OP_ERR);
-        model.clear_flags(1'b0, 1'b1);
-        check_flags();
-
-        // counters over traffic with gaps, from a clear
-        reg_write(REG_CONTROL, 32'd3);
-        reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
-        read_counters(counters);
-        for (int index = 0; index < 6; index++) begin
-            if (counters[index] != 0) begin
-                fail($sformatf("counter at %h is %0d after COUNT_CLEAR", REG_ACTIVE_CYCLES + 12'(4 * index),
-                               counters[index]));
-            end
-        end
-        model.entries_retired = 0;
-        model.rows_produced = 0;
-        stalls_before = stall_cycles;
-        beats_before = beats_received;
-        partial_before = partial_beats;
-        op_gap_percent = 20;
-        fill_gap_percent = 20;
-        ready_percent = 60;
-        for (int block = 0; block < 3; block++) begin
-            random_block(block % 2, 1, 16, 15);
-        end
-        send_op(op_seti(3, 32'h3F80_0000));
-        send_op(op_store(3, 77));
-        send_op(op_flush());
-        wait_done(20000, "counted traffic");
-        wait_cycles(20);
-        read_counters(counters);
-        if (counters[1] != model.entries_retired) begin
-            fail($sformatf("ENTRIES_RETIRED %0d, expected %0d", counters[1], model.entries_retired));
-        end
-        if (counters[2] != model.rows_produced) begin
-            fail($sformatf("ROWS %0d, expected %0d", counters[2], model.rows_produced));
-        end
-        if (counters[3] != beats_received - beats_before) begin
-            fail($sformatf("LINES_DRAINED %0d, %0d beats received", counters[3], beats_received - beats_before));
-        end
-        if (counters[4] != partial_beats - partial_before) begin
-            fail($sformatf("PARTIAL_EVICTIONS %0d, %0d partial beats received", counters[4],
-                           partial_beats - partial_before));
-        end
-        if (counters[5] != stall_cycles - stalls_before) begin
-            fail($sformatf("STALL_CYCLES %0d, %0d stall cycles seen", counters[5], stall_cycles - stalls_before));
-        end
-        if (counters[0] == 0 || counters[0] > cycle) begin
-            fail($sformatf("ACTIVE_CYCLES %0d out of range", counters[0]));
-        end
-
-        // ACTIVE_CYCLES over one block without gaps, BUSY while it runs
-        op_gap_percent = 0;
-        fill_gap_percent = 0;
-        ready_percent = 100;
-        reg_write(REG_CONTROL, 32'd3);
-        op_accept_log.delete();
-        op_log_enable = 1'b1;
-        block_begin();
-        for (int lane = 0; lane < lanes; lane++) begin
-            block_row(lane, 500, 256);
-        end
-        block_send(1);
-        send_op(op_flush());
-        reg_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
-        wait_done(20000, "busy block");
-        op_log_enable = 1'b0;
-        first_op = op_accept_log[0];
-        span = tlast_cycle - first_op + 1;
-        wait_cycles(20);
-        reg_read(REG_ACTIVE_CYCLES, value);
-        if (longint'(value) < span - 8 || longint'(value) > span + 16) begin
-            fail($sformatf("ACTIVE_CYCLES %0d for a busy span of %0d cycles", value, span));
-        end
-
-        // nothing counts with COUNT_EN low
-        reg_write(REG_CONTROL, 32'd0);
-        read_counters(counters);
-        random_block(0, 1, 8, 0);
-        send_op(op_flush());
-        wait_done(10000, "uncounted block");
-        for (int index = 0; index < 6; index++) begin
-            reg_read(REG_ACTIVE_CYCLES + 12'(4 * index), value);
-            if (longint'(value) != counters[index]) begin
-                fail($sformatf("counter at %h moved from %0d to %0d with COUNT_EN low",
-                               REG_ACTIVE_CYCLES + 12'(4 * index), counters[index], value));
-            end
-        end
-        reg_write(REG_CONTROL, 32'd1);
-        end_of_test(10000);
-    endtask
-
-    // ------------------------------------------------------------------------
-    // Test: random
-    // ------------------------------------------------------------------------
-
-    task automatic test_random();
-        int bank_index;
-        int choice;
-
-        power_up();
-        junk_enable = 1'b1;
-        op_gap_percent = pick(0, 40);
-        fill_gap_percent = pick(0, 40);
-        ready_percent = pick(30, 100);
-        $display("gaps %0d%% and %0d%%, res_tready %0d%%", op_gap_percent, fill_gap_percent, ready_percent);
-
-        for (int index = 0; index < max_rows; index++) begin
-            send_op(op_seti(index, random_value()));
-        end
-        load_x();
-        bank_index = 0;
-        for (int step = 0; step < 16; step++) begin
-            choice = pick(0, 9);
-            if (choice < 5) begin
-                random_block(bank_index, 1, pick(1, 32), pick(0, 20));
-                bank_index = 1 - bank_index;
-            end else if (choice == 5) begin
-                load_x();
-            end else if (choice == 6) begin
-                for (int n = 0; n < 6; n++) begin
-                    send_op(op_madd(pick(0, 31), pick(0, 31), pick(0, 31), pick(0, 31)));
-                    send_op(op_loadx(pick(0, 31), pick(0, 255)));
-                    send_op(op_store(pick(0, 31), pick(0, 40)));
+            // rows of special values
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                line = 1300;
+                // tiny products flush to -0: one gives +0, two give -0
+                block_row(lane, line++, 1);
+                block_pairs[lane][block_entries[lane] - 1] = {32'd7, 32'h8080_0000};
+                block_row(lane, line++, 2);
+                block_pairs[lane][block_entries[lane] - 2] = {32'd7, 32'h8080_0000};
+                block_pairs[lane][block_entries[lane] - 1] = {32'd8, 32'h0080_0000};
+                // inf in one partial sum and -inf in the other
+                block_row(lane, line++, 2);
+                block_pairs[lane][block_entries[lane] - 2] = {32'd0, 32'h3F80_0000};
+                block_pairs[lane][block_entries[lane] - 1] = {32'd1, 32'h3F80_0000};
+                // NaN value, subnormal value, overflow
+                block_row(lane, line++, 3);
+                block_pairs[lane][block_entries[lane] - 3] = {32'd9, 32'h7FA0_0001};
+                block_pairs[lane][block_entries[lane] - 2] = {32'd9, random_value()};
+                block_pairs[lane][block_entries[lane] - 1] = {32'd9, random_value()};
+                block_row(lane, line++, 2);
+                block_pairs[lane][block_entries[lane] - 2] = {32'd6, 32'h0000_0001};
+                block_pairs[lane][block_entries[lane] - 1] = {32'd3, 32'h3F80_0000};
+                block_row(lane, line++, 4);
+                block_pairs[lane][block_entries[lane] - 4] = {32'd6, 32'h7F7F_FFFF};
+                block_pairs[lane][block_entries[lane] - 3] = {32'd6, 32'h4000_0000};
+                block_pairs[lane][block_entries[lane] - 2] = {32'd6, 32'hFF7F_FFFF};
+                block_pairs[lane][block_entries[lane] - 1] = {32'd9, 32'h3F80_0000};
+                // exact cancellation inside a partial sum
+                block_row(lane, line++, 3);
+                block_pairs[lane][block_entries[lane] - 3] = {32'd9, 32'h4B80_0000};
+                block_pairs[lane][block_entries[lane] - 2] = {32'd9, 32'h3F80_0000};
+                block_pairs[lane][block_entries[lane] - 1] = {32'd10, 32'h4B80_0000};
+                // the two partial sums cancel exactly
+                block_row(lane, line++, 2);
+                block_pairs[lane][block_entries[lane] - 2] = {32'd9, values[200 + lane]};
+                block_pairs[lane][block_entries[lane] - 1] = {32'd9, values[200 + lane] ^ 32'h8000_0000};
+                block_row(lane, line++, 4);
+                block_pairs[lane][block_entries[lane] - 4] = {32'd9, 32'h3F80_0000};
+                block_pairs[lane][block_entries[lane] - 3] = {32'd9, 32'hBF80_0000};
+                block_pairs[lane][block_entries[lane] - 2] = {32'd12, values[220 + lane]};
+                block_pairs[lane][block_entries[lane] - 1] = {32'd12, values[220 + lane] ^ 32'h8000_0000};
+                // a random mix of specials
+                for (int row = 0; row < 6; row++) begin
+                    block_row(lane, line++, pick(1, 8));
+                    for (int n = 1; n <= block_count[lane][block_rows[lane] - 1][8:0]; n++) begin
+                        if (pick(0, 2) == 0) begin
+                            block_pairs[lane][block_entries[lane] - n] = {32'(pick(0, 11)),
+                                                                          pick(0, 1) ? specials[pick(0, 11)] : random_value()};
+                        end
+                    end
                 end
-            end else if (choice == 7) begin
-                send_op(op_flush());
-            end else if (choice == 8) begin
-                send_op({4'(pick(12, 15)), 92'd0});
-            end else begin
+            end
+            block_send(0);
+            send_op(op_flush());
+            end_of_test(40000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: wbuf
+        // ------------------------------------------------------------------------
+
+        static task test_wbuf();
+            int bank_index;
+            int base;
+            int lengths [12];
+
+            power_up();
+            op_gap_percent = 10;
+            fill_gap_percent = 10;
+            ready_percent = 85;
+            load_x();
+
+            // lane 5 leaves line 0 partial in slice 0, slice 1 hits valid words
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, 0, lane == 5 ? 0 : pick(1, 8));
+                block_row(lane, 1, pick(1, 8));
+            end
+            block_send(0);
+            load_x();
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, 0, pick(1, 8));
+                block_row(lane, 1, pick(1, 8));
+            end
+            block_send(1);
+            send_op(op_flush());
+
+            // STORE onto words already valid
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, 300, pick(1, 4));
+            end
+            block_send(0);
+            send_op(op_seti(1, 32'h4020_0000));
+            send_op(op_store(1, 300));
+            send_op(op_store(1, 300));
+            send_op(op_flush());
+
+            // every lane misses on its own line at once
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < 12; j++) begin
+                    block_row(lane, 400 + 40 * lane + j, 1);
+                end
+            end
+            block_send(1);
+            send_op(op_flush());
+
+            // lanes request one new line one cycle apart
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, 2000, lane + 1);
+                for (int j = 0; j < 8; j++) begin
+                    block_row(lane, 2001 + j, 16);
+                end
+            end
+            block_send(0);
+
+            // the last word of a line arrives around its eviction
+            lengths = '{2, 4, 6, 7, 8, 9, 10, 11, 12, 14, 17, 24};
+            bank_index = 1;
+            for (int sweep = 0; sweep < 12; sweep++) begin
+                base = 3000 + 20 * sweep;
+                block_begin();
                 for (int lane = 0; lane < lanes; lane++) begin
-                    lane_line[lane] = pick(0, 3);
+                    block_row(lane, base, lane == 15 ? lengths[sweep] : 1);
+                    for (int j = 1; j < 10; j++) begin
+                        block_row(lane, base + j, 1);
+                    end
+                end
+                block_send(bank_index);
+                bank_index = 1 - bank_index;
+            end
+            send_op(op_flush());
+
+            // partial lines from empty rows and idle lanes
+            for (int block = 0; block < 2; block++) begin
+                block_begin();
+                for (int lane = 0; lane < lanes; lane++) begin
+                    if (lane % 5 != 2) begin
+                        block_random_rows(lane, 1, 12, 30);
+                    end
+                end
+                block_send(bank_index);
+                bank_index = 1 - bank_index;
+            end
+            send_op(op_flush());
+
+            // two matrices with the same x, a FLUSH between them
+            for (int matrix = 0; matrix < 2; matrix++) begin
+                for (int lane = 0; lane < lanes; lane++) begin
+                    lane_line[lane] = 0;
+                end
+                random_block(bank_index, 1, 10, 0);
+                bank_index = 1 - bank_index;
+                send_op(op_flush());
+            end
+            end_of_test(60000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: flush
+        // ------------------------------------------------------------------------
+
+        static task test_flush();
+            power_up();
+            ready_percent = 70;
+
+            // nothing written yet
+            send_op(op_flush());
+            send_op(op_flush());
+            wait_done(2000, "empty FLUSH");
+
+            // full lines only, then FLUSH after FLUSH
+            load_x();
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < beat_words; j++) begin
+                    block_row(lane, j, pick(1, 3));
                 end
             end
-        end
-        send_op(op_flush());
-        end_of_test(80000);
-    endtask
+            block_send(0);
+            send_op(op_flush());
+            send_op(op_flush());
+            send_op(op_flush());
+
+            // a single STORE line
+            send_op(op_seti(0, 32'hC000_0000));
+            send_op(op_store(0, 7));
+            send_op(op_flush());
+            send_op(op_flush());
+
+            // one lane writes a partial line
+            block_begin();
+            block_row(3, 9, 5);
+            block_send(1);
+            send_op(op_flush());
+            send_op(op_flush());
+            end_of_test(20000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: backpressure
+        // ------------------------------------------------------------------------
+
+        static task test_backpressure();
+            int quiet;
+            longint start;
+
+            power_up();
+            ready_hold_low = 1'b1;
+
+            load_x();
+            for (int block = 0; block < 8; block++) begin
+                block_begin();
+                for (int lane = 0; lane < lanes; lane++) begin
+                    for (int j = 0; j < max_rows; j++) begin
+                        block_row(lane, lane_line[lane], pick(1, 4));
+                        lane_line[lane]++;
+                    end
+                end
+                block_send(block % 2);
+            end
+            send_op(op_flush());
+
+            // hold res_tready low until the ports have stopped
+            quiet = 0;
+            start = cycle;
+            while (quiet < 400 && cycle - start < 30000) begin
+                @(posedge core_clk);
+                if ((op_valid && op_ready) || (fill_tvalid && fill_tready)) begin
+                    quiet = 0;
+                end else begin
+                    quiet++;
+                end
+            end
+            if (fill_queue.size() == 0 && !fill_tvalid) begin
+                fail("every fill beat was taken while res_tready was held low");
+            end
+            if (!res_tvalid) begin
+                fail("no result beat offered while res_tready was held low");
+            end
+            $display("ports stopped with %0d fill beats and %0d operations left, %0d beats taken", fill_queue.size(),
+                     op_queue.size(), beats_received);
+
+            ready_hold_low = 1'b0;
+            ready_percent = 50;
+            end_of_test(60000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: skew
+        // ------------------------------------------------------------------------
+
+        static task test_skew();
+            power_up();
+            op_gap_percent = 5;
+            fill_gap_percent = 5;
+            ready_percent = 90;
+            load_x();
+
+            // lane 0 one row of 256, lane 1 32 rows of 8, over two banks
+            for (int block = 0; block < 4; block++) begin
+                block_begin();
+                block_row(0, block, 256);
+                for (int j = 0; j < max_rows; j++) begin
+                    block_row(1, 32 * block + j, 8);
+                end
+                for (int lane = 2; lane < lanes; lane++) begin
+                    block_random_rows(lane, 1, 32, 0);
+                end
+                block_send(block % 2);
+            end
+            send_op(op_flush());
+            wait_done(60000, "unequal rows");
+
+            // 1-entry rows at full rate while the next block's counts arrive
+            op_gap_percent = 0;
+            fill_gap_percent = 0;
+            ready_percent = 100;
+            for (int block = 0; block < 6; block++) begin
+                block_begin();
+                for (int lane = 0; lane < lanes; lane++) begin
+                    for (int j = 0; j < max_rows; j++) begin
+                        block_row(lane, lane_line[lane], 1);
+                        lane_line[lane]++;
+                    end
+                end
+                block_send(block % 2);
+            end
+            send_op(op_flush());
+            end_of_test(40000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: fill_err
+        // ------------------------------------------------------------------------
+
+        static function void small_block(input int rows, input int longest);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < rows; j++) begin
+                    block_row(lane, lane_line[lane], pick(1, longest));
+                    lane_line[lane]++;
+                end
+            end
+        endfunction
+
+        static task test_fill_err();
+            int rows;
+
+            power_up();
+            op_gap_percent = 10;
+            fill_gap_percent = 10;
+            ready_percent = 90;
+            load_x();
+
+            // short count fill
+            small_block(4, 6);
+            rows = block_fill_lengths(0, -2, 0);
+            send_op(op_compute(0, rows));
+            send_op(op_flush());
+            wait_done(10000, "short count fill");
+            check_flags();
+            reg_write(REG_STATUS, STATUS_FILL_ERR);
+            model.clear_flags(1'b1, 1'b0);
+            check_flags();
+
+            // short pair fill with its COMPUTE already queued
+            small_block(4, 6);
+            rows = block_fill_lengths(1, 0, -6);
+            send_op(op_compute(1, rows));
+            send_op(op_flush());
+            wait_done(10000, "short pair fill");
+            check_flags();
+            reg_write(REG_STATUS, STATUS_FILL_ERR);
+            model.clear_flags(1'b1, 1'b0);
+
+            // long count fill, then long pair fill
+            small_block(3, 6);
+            rows = block_fill_lengths(0, 2, 0);
+            send_op(op_compute(0, rows));
+            small_block(2, 5);
+            rows = block_fill_lengths(1, 0, 3);
+            send_op(op_compute(1, rows));
+            send_op(op_flush());
+
+            // a correct block after the errors
+            random_block(0, 1, 8, 0);
+            send_op(op_flush());
+            wait_done(10000, "long fills");
+            check_flags();
+            reg_write(REG_STATUS, STATUS_FILL_ERR);
+            model.clear_flags(1'b1, 1'b0);
+
+            // short and long x loads
+            load_x_length(9);
+            random_block(1, 1, 8, 0);
+            load_x_length(18);
+            random_block(0, 1, 8, 0);
+            send_op(op_flush());
+            end_of_test(20000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: core_reset
+        // ------------------------------------------------------------------------
+
+        // An access whose address phase is taken at the first hclk edge from now
+        static task first_access(input logic [11:0] address, output logic [31:0] value, output logic error);
+            logic aborted;
+            drive.ahb_hsel = 1'b1;
+            drive.ahb_haddr = address;
+            drive.ahb_htrans = 2'b10;
+            drive.ahb_hwrite = 1'b0;
+            drive.ahb_hsize = 3'd2;
+            -> drive_changed;
+            ahb_access(1'b0, address, '0, 3'd2, 1'b0, value, error, aborted);
+            if (aborted) begin
+                fail($sformatf("access to %h after a reset was aborted", address));
+            end
+        endtask
+
+        static task first_core_access();
+            logic [31:0] value;
+            logic error;
+            first_access(REG_ID, value, error);
+            if (!error && value !== ID_VALUE) begin
+                fail($sformatf("ID read in the first hclk cycle after core reset gave %h", value));
+            end
+            if (error) begin
+                $display("access in the first hclk cycle after core reset: ERROR");
+            end else begin
+                $display("access in the first hclk cycle after core reset: OKAY");
+            end
+        endtask
+
+        // Counts core_clk edges from now until the held operation is taken
+        static task expect_op_taken(input int limit, input string what);
+            int edges;
+            edges = 0;
+            do begin
+                @(posedge core_clk);
+                edges++;
+            end while (!(op_valid && op_ready) && edges < 64);
+            if (edges > limit) begin
+                fail($sformatf("%s: held operation taken %0d core_clk edges after core_rst_n rose", what, edges));
+            end
+        endtask
+
+        static task test_core_reset();
+            logic [95:0] held_op;
+            logic [511:0] held_data;
+            logic held_last;
+            logic [31:0] read_data;
+            logic error;
+            logic aborted;
+            logic [511:0] beat;
+            longint start;
+
+            power_up();
+            op_gap_percent = 25;
+            fill_gap_percent = 25;
+            ready_percent = 70;
+
+            // traffic with a flag set and counting off, all lost at the reset
+            reg_write(REG_CONTROL, 32'd0);
+            send_op({4'd0, 92'd0});
+            load_x();
+            for (int block = 0; block < 6; block++) begin
+                random_block(block % 2, 1, 16, 0);
+                send_op(op_seti(block, random_value()));
+                send_op(op_seti(block + 8, random_value()));
+            end
+            send_op(op_flush());
+
+            // assert the reset while an operation and a fill beat are offered
+            start = cycle;
+            forever begin
+                @(posedge core_clk);
+                #(core_period_ns / 4.0);
+                if (op_valid && op_data[95:92] == OP_SETI && fill_tvalid && beats_received != 0) begin
+                    break;
+                end
+                if (cycle - start > 5000) begin
+                    fail("no cycle with a SETI and a fill beat offered while results flow");
+                    finish();
+                end
+            end
+            $display("core reset at cycle %0d with %0d beats received, res_tvalid %b", cycle, beats_received, res_tvalid);
+            drive.core_rst_n = 1'b0;
+            -> drive_changed;
+            held_op = op_data;
+            held_data = fill_tdata;
+            held_last = fill_tlast;
+            core_traffic_lost();
+
+            reg_expect_error(1'b0, REG_ID, '0, 3'd2, "read during core reset");
+            reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd2, "write during core reset");
+            wait_cycles(6);
+
+            // the held operation and beat start the traffic after the reset
+            model.push_op(held_op);
+            model.push_fill(held_data, held_last);
+            send_op(op_store(int'(held_op[36:32]), 5000));
+            send_op(op_load_x());
+            if (!held_last) begin
+                for (int j = 1; j < beat_words; j++) begin
+                    for (int i = 0; i < beat_words; i++) begin
+                        beat[32 * i +: 32] = random_value();
+                    end
+                    send_beat(beat, j == 15, BEAT_OTHER);
+                end
+            end
+            random_block(0, 1, 16, 0);
+            send_op(op_flush());
+
+            #(core_period_ns / 3.0);
+            drive.core_rst_n = 1'b1;
+            -> drive_changed;
+            fork
+                first_core_access();
+                expect_op_taken(5, "core reset in traffic");
+            join
+            wait_done(20000, "traffic after core reset");
+            reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+            reg_expect(REG_ENTRIES_RETIRED, 32'(model.entries_retired), 32'hFFFF_FFFF);
+            reg_expect(REG_ROWS, 32'(model.rows_produced), 32'hFFFF_FFFF);
+            check_flags();
+
+            // reset with idle lanes while a register write waits for the core
+            reg_write(REG_CONTROL, 32'd0);
+            fork
+                begin
+                    ahb_access(1'b1, REG_CONTROL, 32'd0, 3'd2, 1'b1, read_data, error, aborted);
+                    if (!error || aborted) begin
+                        fail($sformatf("write waiting at core reset: error %b aborted %b", error, aborted));
+                    end
+                end
+                begin
+                    @(ahb_data_phase);
+                    #0.1;
+                    drive.core_rst_n = 1'b0;
+                    -> drive_changed;
+                    core_traffic_lost();
+                end
+            join
+            wait_cycles(6);
+            reg_expect_error(1'b0, REG_STATUS, '0, 3'd2, "read during idle core reset");
+            load_x();
+            random_block(1, 1, 16, 0);
+            send_op(op_flush());
+            @(posedge core_clk);
+            #(core_period_ns / 3.0);
+            drive.core_rst_n = 1'b1;
+            -> drive_changed;
+            fork
+                first_core_access();
+                expect_op_taken(5, "idle core reset");
+            join
+            reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+            end_of_test(20000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: fabric_reset
+        // ------------------------------------------------------------------------
+
+        static task test_fabric_reset();
+            logic [31:0] read_data;
+            logic [31:0] control;
+            logic error;
+            logic aborted;
+            logic completed;
+
+            power_up();
+            op_gap_percent = 15;
+            fill_gap_percent = 15;
+            ready_percent = 80;
+            load_x();
+            for (int block = 0; block < 5; block++) begin
+                random_block(block % 2, 1, 24, 0);
+            end
+            send_op(op_flush());
+            wait_cycles(200);
+            reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+            // fabric reset while a write waits for the core side
+            completed = 1'b0;
+            fork
+                begin
+                    ahb_access(1'b1, REG_CONTROL, 32'd0, 3'd2, 1'b1, read_data, error, aborted);
+                    completed = !aborted;
+                end
+                begin
+                    @(ahb_data_phase);
+                    repeat (pick(0, 2)) @(posedge hclk);
+                    #0.4;
+                    drive.hresetn = 1'b0;
+                    drive.ahb_hsel = 1'b1;
+                    drive.ahb_haddr = REG_ID;
+                    drive.ahb_htrans = 2'b10;
+                    drive.ahb_hwrite = 1'b0;
+                    drive.ahb_hsize = 3'd2;
+                    -> drive_changed;
+                end
+            join
+            $display("write in flight at fabric reset %s", completed ? "completed" : "was cut off");
+
+            // a read held on the bus through the reset is the first access after it
+            repeat (6) @(posedge hclk);
+            #0.4;
+            drive.hresetn = 1'b1;
+            -> drive_changed;
+            ahb_access(1'b0, REG_ID, '0, 3'd2, 1'b0, read_data, error, aborted);
+            if (error || aborted || read_data !== ID_VALUE) begin
+                fail($sformatf("first access after fabric reset: error %b aborted %b data %h", error, aborted, read_data));
+            end
+            reg_read(REG_CONTROL, control);
+            if (control !== 32'd0 && control !== 32'd1) begin
+                fail($sformatf("CONTROL reads %h after a write cut by fabric reset", control));
+            end
+            reg_expect(REG_CONTROL, control, 32'hFFFF_FFFF);
+            reg_write(REG_CONTROL, 32'd1);
+            end_of_test(40000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: regs
+        // ------------------------------------------------------------------------
+
+        static task read_counters(output longint values [6]);
+            logic [31:0] value;
+            for (int index = 0; index < 6; index++) begin
+                reg_read(REG_ACTIVE_CYCLES + 12'(4 * index), value);
+                values[index] = value;
+            end
+        endtask
+
+        static task test_regs();
+            logic [31:0] value;
+            longint counters [6];
+            longint stalls_before;
+            longint beats_before;
+            longint partial_before;
+            longint first_op;
+            longint span;
+
+            power_up();
+
+            // reset values
+            reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+            reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+            reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFF);
+            read_counters(counters);
+            for (int index = 0; index < 6; index++) begin
+                if (counters[index] != 0) begin
+                    fail($sformatf("counter at %h is %0d after reset", REG_ACTIVE_CYCLES + 12'(4 * index), counters[index]));
+                end
+            end
+
+            // read-only and empty addresses
+            reg_write(REG_ID, 32'hFFFF_FFFF);
+            reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+            reg_write(REG_ROWS, 32'h1234_5678);
+            reg_expect(REG_ROWS, 32'd0, 32'hFFFF_FFFF);
+            reg_write(12'h00C, 32'hFFFF_FFFF);
+            reg_expect(12'h00C, 32'd0, 32'hFFFF_FFFF);
+            reg_expect(12'h028, 32'd0, 32'hFFFF_FFFF);
+            reg_expect(12'hFFC, 32'd0, 32'hFFFF_FFFF);
+            reg_write(REG_STATUS, 32'hFFFF_FFFF);
+            reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFF);
+
+            // sizes other than a word
+            reg_expect_error(1'b0, REG_ID, '0, 3'd0, "byte read");
+            reg_expect_error(1'b0, REG_ID, '0, 3'd1, "halfword read");
+            reg_expect_error(1'b0, REG_ID, '0, 3'd3, "doubleword read");
+            reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd0, "byte write");
+            reg_expect_error(1'b1, REG_CONTROL, 32'd0, 3'd1, "halfword write");
+            reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+
+            // operation errors are taken and dropped
+            junk_enable = 1'b1;
+            send_op({4'd0, 92'd0});
+            send_op({4'd6, 92'd0});
+            send_op({4'd7, 92'(next_random(random_test))});
+            for (int code = 12; code < 16; code++) begin
+                send_op({4'(code), 92'd0});
+            end
+            send_op({OP_LOAD_CNT, 92'd0});
+            send_op({OP_LOAD_CNT, 92'd33});
+            send_op({OP_LOAD_PAIR, 92'h1_0000});
+            send_op({OP_LOAD_PAIR, 92'd257});
+            send_op({OP_COMPUTE, 92'd0});
+            send_op({OP_COMPUTE, 92'h1_0021});
+            load_x();
+            random_block(0, 1, 8, 0);
+            send_op(op_flush());
+            wait_done(10000, "operation errors");
+            check_flags();
+            reg_write(REG_STATUS, STATUS_FILL_ERR | STATUS_BUSY | 32'h400);
+            check_flags();
+            reg_write(REG_STATUS, STATUS_OP_ERR);
+            model.clear_flags(1'b0, 1'b1);
+            check_flags();
+
+            // counters over traffic with gaps, from a clear
+            reg_write(REG_CONTROL, 32'd3);
+            reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+            read_counters(counters);
+            for (int index = 0; index < 6; index++) begin
+                if (counters[index] != 0) begin
+                    fail($sformatf("counter at %h is %0d after COUNT_CLEAR", REG_ACTIVE_CYCLES + 12'(4 * index),
+                                   counters[index]));
+                end
+            end
+            model.entries_retired = 0;
+            model.rows_produced = 0;
+            stalls_before = stall_cycles;
+            beats_before = beats_received;
+            partial_before = partial_beats;
+            op_gap_percent = 20;
+            fill_gap_percent = 20;
+            ready_percent = 60;
+            for (int block = 0; block < 3; block++) begin
+                random_block(block % 2, 1, 16, 15);
+            end
+            send_op(op_seti(3, 32'h3F80_0000));
+            send_op(op_store(3, 77));
+            send_op(op_flush());
+            wait_done(20000, "counted traffic");
+            wait_cycles(20);
+            read_counters(counters);
+            if (counters[1] != model.entries_retired) begin
+                fail($sformatf("ENTRIES_RETIRED %0d, expected %0d", counters[1], model.entries_retired));
+            end
+            if (counters[2] != model.rows_produced) begin
+                fail($sformatf("ROWS %0d, expected %0d", counters[2], model.rows_produced));
+            end
+            if (counters[3] != beats_received - beats_before) begin
+                fail($sformatf("LINES_DRAINED %0d, %0d beats received", counters[3], beats_received - beats_before));
+            end
+            if (counters[4] != partial_beats - partial_before) begin
+                fail($sformatf("PARTIAL_EVICTIONS %0d, %0d partial beats received", counters[4],
+                               partial_beats - partial_before));
+            end
+            if (counters[5] != stall_cycles - stalls_before) begin
+                fail($sformatf("STALL_CYCLES %0d, %0d stall cycles seen", counters[5], stall_cycles - stalls_before));
+            end
+            if (counters[0] == 0 || counters[0] > cycle) begin
+                fail($sformatf("ACTIVE_CYCLES %0d out of range", counters[0]));
+            end
+
+            // ACTIVE_CYCLES over one block without gaps, BUSY while it runs
+            op_gap_percent = 0;
+            fill_gap_percent = 0;
+            ready_percent = 100;
+            reg_write(REG_CONTROL, 32'd3);
+            op_accept_log.delete();
+            op_log_enable = 1'b1;
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, 500, 256);
+            end
+            block_send(1);
+            send_op(op_flush());
+            reg_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
+            wait_done(20000, "busy block");
+            op_log_enable = 1'b0;
+            first_op = op_accept_log[0];
+            span = tlast_cycle - first_op + 1;
+            wait_cycles(20);
+            reg_read(REG_ACTIVE_CYCLES, value);
+            if (longint'(value) < span - 8 || longint'(value) > span + 16) begin
+                fail($sformatf("ACTIVE_CYCLES %0d for a busy span of %0d cycles", value, span));
+            end
+
+            // nothing counts with COUNT_EN low
+            reg_write(REG_CONTROL, 32'd0);
+            read_counters(counters);
+            random_block(0, 1, 8, 0);
+            send_op(op_flush());
+            wait_done(10000, "uncounted block");
+            for (int index = 0; index < 6; index++) begin
+                reg_read(REG_ACTIVE_CYCLES + 12'(4 * index), value);
+                if (longint'(value) != counters[index]) begin
+                    fail($sformatf("counter at %h moved from %0d to %0d with COUNT_EN low",
+                                   REG_ACTIVE_CYCLES + 12'(4 * index), counters[index], value));
+                end
+            end
+            reg_write(REG_CONTROL, 32'd1);
+            end_of_test(10000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: random
+        // ------------------------------------------------------------------------
+
+        static task test_random();
+            int bank_index;
+            int choice;
+
+            power_up();
+            junk_enable = 1'b1;
+            op_gap_percent = pick(0, 40);
+            fill_gap_percent = pick(0, 40);
+            ready_percent = pick(30, 100);
+            $display("gaps %0d%% and %0d%%, res_tready %0d%%", op_gap_percent, fill_gap_percent, ready_percent);
+
+            for (int index = 0; index < max_rows; index++) begin
+                send_op(op_seti(index, random_value()));
+            end
+            load_x();
+            bank_index = 0;
+            for (int step = 0; step < 16; step++) begin
+                choice = pick(0, 9);
+                if (choice < 5) begin
+                    random_block(bank_index, 1, pick(1, 32), pick(0, 20));
+                    bank_index = 1 - bank_index;
+                end else if (choice == 5) begin
+                    load_x();
+                end else if (choice == 6) begin
+                    for (int n = 0; n < 6; n++) begin
+                        send_op(op_madd(pick(0, 31), pick(0, 31), pick(0, 31), pick(0, 31)));
+                        send_op(op_loadx(pick(0, 31), pick(0, 255)));
+                        send_op(op_store(pick(0, 31), pick(0, 40)));
+                    end
+                end else if (choice == 7) begin
+                    send_op(op_flush());
+                end else if (choice == 8) begin
+                    send_op({4'(pick(12, 15)), 92'd0});
+                end else begin
+                    for (int lane = 0; lane < lanes; lane++) begin
+                        lane_line[lane] = pick(0, 3);
+                    end
+                end
+            end
+            send_op(op_flush());
+            end_of_test(80000);
+        endtask
+
+    endclass
 
     // ------------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------------
-
-    initial begin
-        core_rst_n = 1'b0;
-        hresetn = 1'b0;
-    end
 
     initial begin
         lanes = LANES;
@@ -1882,20 +1971,20 @@ module tb_stack_vpu;
         $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
 
         case (test_name)
-            "workload": test_workload();
-            "fp": test_fp();
-            "wbuf": test_wbuf();
-            "flush": test_flush();
-            "backpressure": test_backpressure();
-            "skew": test_skew();
-            "fill_err": test_fill_err();
-            "core_reset": test_core_reset();
-            "fabric_reset": test_fabric_reset();
-            "regs": test_regs();
-            "random": test_random();
+            "workload": bench_tests::test_workload();
+            "fp": bench_tests::test_fp();
+            "wbuf": bench_tests::test_wbuf();
+            "flush": bench_tests::test_flush();
+            "backpressure": bench_tests::test_backpressure();
+            "skew": bench_tests::test_skew();
+            "fill_err": bench_tests::test_fill_err();
+            "core_reset": bench_tests::test_core_reset();
+            "fabric_reset": bench_tests::test_fabric_reset();
+            "regs": bench_tests::test_regs();
+            "random": bench_tests::test_random();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
-        finish();
+        bench_tests::finish();
     end
 
     // ------------------------------------------------------------------------
@@ -1909,8 +1998,8 @@ module tb_stack_vpu;
         end
         #(limit_ns * 1.0);
         fail($sformatf("watchdog after %0d ns", limit_ns));
-        dump_state();
-        finish();
+        bench_tests::dump_state();
+        bench_tests::finish();
     end
 
 endmodule
