@@ -88,7 +88,7 @@ model:
 check-lock: $(addprefix check-lock-,$(LEVELS))
 
 $(addprefix check-lock-,$(LEVELS)): check-lock-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/check/$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/check/$*
 
 # ----------------------------------------------------------------------------
 # Tool flow

@@ -71,8 +71,8 @@ Open, with their rows in `signoff/pending`:
 
 ## Running
 
-The test command is `make ci`. It lints the RTL, runs sign-off's lock, design
-and bench checks at both levels, runs the bench in the four-state simulator and
+The test command is `make ci`. It lints the RTL, runs sign-off's lock, design,
+bench and mutant checks at both levels, runs the bench in the four-state simulator and
 the reset X check, synthesizes, floorplans and places both levels with the
 floorplan check and its fault cases, runs sign-off's early checks on the placed
 layouts, and proves the placed netlists equal to the RTL. `.ci/run` installs
@@ -86,7 +86,7 @@ Other targets are listed in the following table. Every output goes under
 | `make lint`         | lint of the RTL                                          |
 | `make bench`        | the twelve bench runs in Verilator and the simulator     |
 | `make model`        | the two Murphi models (needs the `rumur` package)         |
-| `make check-lock`   | sign-off's lock, design and bench checks at both levels  |
+| `make check-lock`   | sign-off's lock, design, bench and mutant checks, both levels |
 | `make place-LEVEL`  | synthesis, floorplan and placement of one level          |
 | `make check-LEVEL`  | the floorplan check on a placed level                    |
 | `make early-LEVEL`  | sign-off's early checks on a placed level                |
