@@ -10,8 +10,8 @@ Stack-VPU design review
 ==========
 
 The plan was reviewed against the requirements by working concrete cases
-through it. Findings R1 to R18 came from the first review and R19 to R24 from
-a later one. Each row gives the failing case, its severity, the fix or the
+through it. Findings R1 to R18 came from the first review, R19 to R24 from a later
+one, and R25 from a probe of the RTL. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument, the Murphi models and the throughput model are
 described in the model document, and "open" marks a cover that has not passed
@@ -47,8 +47,10 @@ yet.
      - serious
      - A four-entry request queue per lane at the tag unit, answered in order,
        four requests in flight and a 16-entry result queue.
-     - tag_pipeline (in-order grants with four in flight); bench ``wbuf``
-       (rows of one entry, entries per cycle printed)
+     - tag_pipeline (in-order grants with four in flight); bench
+       ``workload`` (rows of one and two entries). Open: lanes that start a
+       block of one-entry rows up to 14 lines apart retire 3.06 entries per
+       cycle, and 12.96 when they start on one line (R25)
    * - R4
      - Lanes drift apart by more than eight lines and most lines leave
        partial.
@@ -58,7 +60,8 @@ yet.
        never correctness. The throughput model shows the loss for short rows
        over many blocks; it remains a known limit of an eight-line buffer.
      - throughput model (queue depth and figures); bench ``workload``
-       (resident figure, rows of 1 to 32)
+       (resident figure, rows of 1 to 32). Open: 15.27 against 15.5, because
+       the busiest lane holds about 507 of the 512 entries of the two blocks
    * - R5
      - x loads through the fill port cut the stream figure to about 5.3.
      - serious
@@ -187,3 +190,14 @@ yet.
      - The fill writes the rest of the announcement itself (zeros, padding
        counts) and flags the error.
      - bench ``fill_err`` (early fill_tlast with its COMPUTE queued)
+   * - R25
+     - Behind a full write buffer a refused lane is decided only every
+       second cycle, and the free line of the other cycle goes to other
+       lanes, so one lane can wait over 100 cycles for a grant. It is found
+       with lanes whose line indices spread wider than the eight lines.
+     - serious
+     - Open. Holding the freed line for the lane whose request caused the
+       eviction is the likely fix, to be checked in the pipeline model
+       first. A same-cycle retry was tried and lowered sharing.
+     - bench ``workload`` (rows of one entry after a skewed block); no pass
+       criterion yet
