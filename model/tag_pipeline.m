@@ -125,7 +125,7 @@ var
   score      : array [lane_t] of array [slice_t] of array [index_t] of score_t;
 
 -- ----------------------------------------------------------------------------
--- Program and helpers
+-- Program and functions
 -- ----------------------------------------------------------------------------
 
 function Op(pc : pc_t) : op_t;

@@ -94,7 +94,7 @@ var
   score       : array [lane_t] of array [slice_t] of array [index_t] of score_t;
 
 -- ----------------------------------------------------------------------------
--- Program and helpers
+-- Program and functions
 -- ----------------------------------------------------------------------------
 
 -- Two slices before the first FLUSH so that a line index repeats, then one

@@ -78,8 +78,8 @@ floorplan check and its fault cases, runs sign-off's early checks on the placed
 layouts, and proves the placed netlists equal to the RTL. `.ci/run` installs
 what it needs and prints the count of passed and failed steps.
 
-Other targets are listed in the following table. Every output goes under
-`build/`.
+Other targets are listed in the following table, and the equivalence targets
+in `tools/README.rst`. Every output goes under `build/`.
 
 | Target              | What it does                                             |
 |---------------------|----------------------------------------------------------|
@@ -90,7 +90,6 @@ Other targets are listed in the following table. Every output goes under
 | `make place-LEVEL`  | synthesis, floorplan and placement of one level          |
 | `make check-LEVEL`  | the floorplan check on a placed level                    |
 | `make early-LEVEL`  | sign-off's early checks on a placed level                |
-| `make eqcheck-LEVEL`| equivalence of a placed netlist with the RTL             |
 
 ## Tools
 
