@@ -297,13 +297,13 @@ module lane_gather (
     assert (GATHER_CYCLES <= 5);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(g1_bank_read, GATHER_CYCLES - 1) |->
           math_valid && math_kind == 2'd0
           && math_row_end == $past(g1_row_end, GATHER_CYCLES - 1)
           && math_line == $past(g1_payload[18:0], GATHER_CYCLES - 1));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (math_valid && math_kind == 2'd0) |-> $past(g1_bank_read, GATHER_CYCLES - 1));
 
 endmodule

@@ -59,6 +59,17 @@ module lane_group #(
   // Input registers
   // ----------------------------------------------------------------------------
 
+  // Reset input register
+  // The synchronized reset crosses the top in up to 600 ps, so it is taken
+  // into a register here. The partition leaves reset one cycle after the top,
+  // still ahead of the first operation or fill write, which reaches the pins
+  // at least one cycle later.
+  reg          reset_n;
+
+  always @(posedge core_clk) begin
+    reset_n <= core_rst_n;
+  end
+
   reg          op_valid_q;
   reg [55:0]   op_data_q;
   reg          op_flush_done_q;
@@ -79,7 +90,7 @@ module lane_group #(
   reg [2:0]    wb_evict_slot_q;
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       op_valid_q <= 1'b0;
       op_flush_done_q <= 1'b0;
       fill_x_valid_q <= 1'b0;
@@ -157,7 +168,7 @@ module lane_group #(
       .WIDTH (60)
   ) u_op_store (
       .clk         (core_clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (reset_n),
       .write_valid (op_valid_q),
       .write_data  (op_word),
       .take        (op_take),
@@ -190,7 +201,7 @@ module lane_group #(
           .MATH_RES_LATENCY (MATH_RES_LATENCY)
       ) u_lane (
           .clk               (core_clk),
-          .rst_n             (core_rst_n),
+          .rst_n             (reset_n),
           .scan_en           (scan_en),
           .op_available      (op_available[l]),
           .op_data           (op_read_data[60*l +: 60]),
@@ -233,7 +244,7 @@ module lane_group #(
   // wb_evict_data leaves straight from the lanes' eviction registers, which
   // are the output registers of that bus.
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!reset_n) begin
       op_free <= 1'b0;
       op_busy <= 1'b0;
       op_retire <= {L{1'b0}};
@@ -273,13 +284,13 @@ module lane_group #(
   // from the store on the next edge if its issue stage is free.
   generate
     for (l = 0; l < L; l = l + 1) begin : g_latency
-      assert property (@(posedge core_clk) disable iff (!core_rst_n)
-          $past(op_valid && !op_valid_q && !op_available[l], 2) && $past(core_rst_n, 2)
+      assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+          $past(op_valid && !op_valid_q && !op_available[l], 2) && $past(reset_n, 2)
           |-> op_available[l]);
     end
   endgenerate
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-      $past(op_valid) && $past(core_rst_n) |-> op_valid_q);
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+      $past(op_valid) && $past(reset_n) |-> op_valid_q);
 
 endmodule

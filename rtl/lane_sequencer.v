@@ -289,31 +289,31 @@ module lane_sequencer (
   // ----------------------------------------------------------------------------
 
   // A row of C entries issues in exactly C consecutive cycles
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(entry_issue && !entry_row_end) |-> entry_issue && !current_first);
 
   // Each issue decrements the count by exactly one
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(entry_issue && !current_load) |-> current_count == $past(current_count) - 9'd1);
 
   // The flag tested in the issue cycle is the decremented count's zero test
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       current_valid |-> current_last == (current_count == 9'd1));
 
   // The next count is selected in the cycle of the previous row's end, so
   // with the prefetch holding it the next row issues in the following cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(consume && !compute_done && prefetch_count != 2'd0) |-> (entry_issue || consume || row_hold));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(current_load) |-> current_count == $past(prefetch_value[0]));
 
   // A block never runs past the bank
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(entry_issue && bank_address == 8'hff) |-> !entry_issue || $past(start));
 
   // A read never meets a buffer write at the port
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       ram_read |-> read_possible && !buffer_write);
 
   // Occupancy flags of the count RAM
