@@ -998,6 +998,18 @@ module tb_stack_vpu;
                      model.entries_retired - entries_before, span);
         endtask
 
+        // Moves every lane to the next line that no lane has written yet
+        static function void align_lines();
+            int highest;
+            highest = 0;
+            for (int lane = 0; lane < lanes; lane++) begin
+                highest = lane_line[lane] > highest ? lane_line[lane] : highest;
+            end
+            for (int lane = 0; lane < lanes; lane++) begin
+                lane_line[lane] = highest;
+            end
+        endfunction
+
         // Blocks streamed through the fill, from the first beat after the x load
         static task stream_rate(input int shortest, input int longest, input int blocks, output real rate);
             load_x();
@@ -1025,6 +1037,8 @@ module tb_stack_vpu;
             real resident;
             real resident_one;
             real resident_two;
+            real resident_one_aligned;
+            real resident_two_aligned;
             real stream;
             real stream_one;
             real stream_two;
@@ -1049,12 +1063,21 @@ module tb_stack_vpu;
             stream_rate(1, 31, 4, stream);
             stream_rate(1, 1, 4, stream_one);
             stream_rate(2, 2, 4, stream_two);
+            align_lines();
+            resident_rate(1, 1, latency, resident_one_aligned);
+            align_lines();
+            resident_rate(2, 2, latency, resident_two_aligned);
             end_of_test(20000);
 
             $display("FIGURE resident_nnz_per_cycle %0.2f", resident);
             $display("FIGURE stream_nnz_per_cycle %0.2f", stream);
             $display("FIGURE resident_nnz_per_cycle_rows_of_1 %0.2f", resident_one);
             $display("FIGURE resident_nnz_per_cycle_rows_of_2 %0.2f", resident_two);
+            // Rows of 1 and of 2 with every lane starting at the same line, as
+            // at the start of a slice. The two figures above start from the
+            // lines where the mixed rows left each lane, up to 14 lines apart.
+            $display("FIGURE resident_nnz_per_cycle_rows_of_1_aligned %0.2f", resident_one_aligned);
+            $display("FIGURE resident_nnz_per_cycle_rows_of_2_aligned %0.2f", resident_two_aligned);
             $display("FIGURE stream_nnz_per_cycle_rows_of_1 %0.2f", stream_one);
             $display("FIGURE stream_nnz_per_cycle_rows_of_2 %0.2f", stream_two);
             $display("FIGURE cycles %0d", cycle);
@@ -1067,6 +1090,87 @@ module tb_stack_vpu;
         endtask
 
         // ------------------------------------------------------------------------
+        // Near-path operands
+        // ------------------------------------------------------------------------
+
+        // Inverse of an odd number modulo 2^32, by Newton steps
+        static function logic [31:0] odd_inverse(input logic [31:0] value);
+            logic [31:0] inverse;
+            inverse = value;
+            for (int step = 0; step < 5; step++) begin
+                inverse = inverse * (32'd2 - value * inverse);
+            end
+            return inverse;
+        endfunction
+
+        // r one binade above p x q with the opposite sign, where the only bit
+        // of the difference below its round bit is the last product bit. The
+        // round bit is set and the kept last bit is clear, so that one bit
+        // alone decides the rounding.
+        static function void last_bit_sticky(output logic [31:0] a, output logic [31:0] b, output logic [31:0] c);
+            logic [23:0] mantissa_a;
+            logic [23:0] mantissa_b;
+            logic [23:0] mantissa_c;
+            logic [24:0] low_b;
+            logic [47:0] product;
+            logic [49:0] difference;
+            int exponent_a;
+            int exponent_b;
+            int exponent_p;
+            logic sign_a;
+            logic sign_b;
+
+            forever begin
+                mantissa_a = {1'b1, 23'(next_random(random_test))} | 24'd1;
+                low_b = 25'(32'h00FF_FFFF * odd_inverse({8'd0, mantissa_a}));
+                if (low_b[24] || !low_b[23]) begin
+                    continue;
+                end
+                mantissa_b = low_b[23:0];
+                product = {24'd0, mantissa_a} * {24'd0, mantissa_b};
+                if (!product[47]) begin
+                    continue;
+                end
+                mantissa_c = 24'(pick(32'h0080_0000 + 32'(product[47:25]) + 1, 32'h00FF_FFFF));
+                difference = {1'b0, mantissa_c, 25'd0} - {2'b00, product};
+                if (difference[25]) begin
+                    mantissa_c = mantissa_c ^ 24'd1;
+                    difference = {1'b0, mantissa_c, 25'd0} - {2'b00, product};
+                end
+                if (difference[48] && !difference[25] && difference[24:0] == 25'h100_0001) begin
+                    break;
+                end
+            end
+            exponent_a = pick(110, 140);
+            exponent_b = pick(110, 140);
+            exponent_p = exponent_a + exponent_b - 127 + 1;
+            sign_a = 1'(next_random(random_test));
+            sign_b = 1'(next_random(random_test));
+            a = {sign_a, 8'(exponent_a), mantissa_a[22:0]};
+            b = {sign_b, 8'(exponent_b), mantissa_b[22:0]};
+            c = {~(sign_a ^ sign_b), 8'(exponent_p + 1), mantissa_c[22:0]};
+        endfunction
+
+        // An addend that cancels the rounded product: opposite sign, the
+        // exponent moved by -1, 0 or +1 and the low bits disturbed, so that
+        // the leading bit of the sum falls anywhere in the field
+        static function logic [31:0] cancelling_addend(input logic [31:0] a, input logic [31:0] b);
+            logic [31:0] rounded;
+            logic [31:0] addend;
+            int shift;
+
+            rounded = model.fp_fma(a, b, 32'd0);
+            if (rounded[30:23] < 8'd2 || rounded[30:23] > 8'd253) begin
+                return random_value();
+            end
+            addend = rounded ^ 32'h8000_0000;
+            shift = pick(0, 23);
+            addend[22:0] = addend[22:0] ^ 23'(next_random(random_test) & ((32'd1 << shift) - 1));
+            addend[30:23] = 8'(int'(addend[30:23]) + pick(0, 2) - 1);
+            return addend;
+        endfunction
+
+        // ------------------------------------------------------------------------
         // Test: fp
         // ------------------------------------------------------------------------
 
@@ -1075,6 +1179,15 @@ module tb_stack_vpu;
             logic [31:0] result;
             logic [31:0] specials [12];
             int line;
+            logic [31:0] sticky_a [16];
+            logic [31:0] sticky_b [16];
+            logic [31:0] sticky_c [16];
+            logic [31:0] a;
+            logic [31:0] b;
+            logic [31:0] c;
+            logic [31:0] sum;
+            int base;
+            int column;
 
             power_up();
             op_gap_percent = 10;
@@ -1085,6 +1198,10 @@ module tb_stack_vpu;
                          32'h7F7F_FFFF, 32'h0080_0000, 32'h8080_0000, 32'h3F80_0000, 32'hBF80_0000, 32'h1F80_0000};
             for (int index = 0; index < 256; index++) begin
                 values[index] = index < 12 ? specials[index] : random_value();
+            end
+            for (int index = 0; index < 16; index++) begin
+                last_bit_sticky(sticky_a[index], sticky_b[index], sticky_c[index]);
+                values[240 + index] = sticky_b[index];
             end
             load_x_values(values);
 
@@ -1127,6 +1244,21 @@ module tb_stack_vpu;
             send_op(op_madd(13, 13 - 1, 12, 12));
             send_op(op_store(13, 1210));
 
+            // P, Q and R in turn read the result of the operation just before
+            send_op(op_seti(24, 32'h3F40_0000));
+            send_op(op_seti(25, 32'h3E99_999A));
+            send_op(op_seti(26, 32'hBF20_0000));
+            send_op(op_seti(27, 32'h4010_0000));
+            send_op(op_seti(28, 32'h3F00_0000));
+            for (int step = 0; step < 4; step++) begin
+                send_op(op_madd(26, 28, 24, 25));
+                send_op(op_madd(27, 24, 26, 25));
+                send_op(op_madd(28, 24, 25, 27));
+            end
+            send_op(op_store(26, 1212));
+            send_op(op_store(27, 1213));
+            send_op(op_store(28, 1214));
+
             // moves keep their bits, LOADX reads every lane's x RAM
             send_op(op_seti(20, 32'h1234_5678));
             send_op(op_store(20, 1220));
@@ -1138,6 +1270,30 @@ module tb_stack_vpu;
             send_op(op_loadx(23, 200));
             send_op(op_store(23, 1250));
             send_op(op_flush());
+
+            // near-path MADDs: the last product bit alone decides the rounding
+            for (int index = 0; index < 16; index++) begin
+                send_op(op_seti(1, sticky_a[index]));
+                send_op(op_seti(2, sticky_b[index]));
+                send_op(op_seti(3, sticky_c[index]));
+                send_op(op_madd(4, 1, 2, 3));
+                send_op(op_store(4, 1260 + index));
+            end
+            send_op(op_flush());
+
+            // near-path MADDs that cancel a varying number of leading bits
+            for (int index = 0; index < 96; index++) begin
+                a = random_value();
+                b = random_value();
+                send_op(op_seti(1, a));
+                send_op(op_seti(2, b));
+                send_op(op_seti(3, cancelling_addend(a, b)));
+                send_op(op_madd(4, 1, 2, 3));
+                send_op(op_store(4, 1400 + index));
+                if (index % 16 == 15) begin
+                    send_op(op_flush());
+                end
+            end
 
             // rows of special values
             block_begin();
@@ -1192,6 +1348,33 @@ module tb_stack_vpu;
                 end
             end
             block_send(0);
+            send_op(op_flush());
+
+            // accumulated near-path sums, each product against a partial sum
+            // that cancels it
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int row = 0; row < 20; row++) begin
+                    block_row(lane, 1600 + row, 6);
+                    base = block_entries[lane] - 6;
+                    for (int half = 0; half < 2; half++) begin
+                        column = pick(12, 199);
+                        a = random_value();
+                        c = cancelling_addend(a, values[column]);
+                        sum = model.fp_fma(a, values[column], c);
+                        block_pairs[lane][base + half] = {32'd9, c};
+                        block_pairs[lane][base + 2 + half] = {32'(column), a};
+                        block_pairs[lane][base + 4 + half] = {32'd9, cancelling_addend(sum, 32'h3F80_0000)};
+                    end
+                end
+                for (int row = 0; row < 4; row++) begin
+                    block_row(lane, 1620 + row, 3);
+                    column = 240 + (lane + 5 * row) % 16;
+                    block_pairs[lane][block_entries[lane] - 3] = {32'd9, sticky_c[column - 240]};
+                    block_pairs[lane][block_entries[lane] - 1] = {32'(column), sticky_a[column - 240]};
+                end
+            end
+            block_send(1);
             send_op(op_flush());
             end_of_test(40000);
         endtask
@@ -1363,6 +1546,25 @@ module tb_stack_vpu;
                 end
                 block_send(block % 2);
             end
+
+            // zero counts at every position among rows of one entry, then
+            // blocks that end on zero counts
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < max_rows; j++) begin
+                    block_row(lane, lane_line[lane], (j == lane || j == max_rows - 1 - lane) ? 0 : 1);
+                    lane_line[lane]++;
+                end
+            end
+            block_send(0);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < max_rows; j++) begin
+                    block_row(lane, lane_line[lane], j < lane ? 1 : 0);
+                    lane_line[lane]++;
+                end
+            end
+            block_send(1);
             send_op(op_flush());
 
             // hold res_tready low until the ports have stopped
