@@ -17,8 +17,10 @@ global_placement -timing_driven -density 0.62
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
+# Long nets get repeaters every 120 um; unbuffered, 250 um of signal wire
+# at the platform's estimate costs about 200 ps.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 120
 detailed_placement
 
 # ----------------------------------------------------------------------------

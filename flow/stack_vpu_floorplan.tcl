@@ -89,6 +89,9 @@ foreach port [$block getBTerms] {
     set name [$port getName]
     switch -glob -- $name {
         fill_*   { lappend north_ports $name }
+        res_tvalid -
+        res_tready -
+        res_tlast { }
         res_*    { lappend south_ports $name }
         core_clk -
         core_rst_n -
@@ -100,4 +103,9 @@ set_io_pin_constraint -pin_names $north_ports -region top:*
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 set_io_pin_constraint -pin_names $west_ports  -region left:*
 set_io_pin_constraint -pin_names core_clk     -region left:0-10
-set_io_pin_constraint -pin_names {core_rst_n hresetn} -region left:170-220
+set_io_pin_constraint -pin_names {core_rst_n hresetn} -region left:150-190
+
+# The result handshake sits on the south edge below the west strip, so that
+# core_rst_n reaches res_tvalid down that strip, where repeaters can stand,
+# and not across a partition.
+set_io_pin_constraint -pin_names {res_tvalid res_tready res_tlast} -region bottom:4-28
