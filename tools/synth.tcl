@@ -72,7 +72,13 @@ if {[info exists ::env(SYNTH_SDC)]} {
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize -effort medium -stages $out_dir/stages
+# The top's write-buffer decision logic is deep and wide, and the higher
+# effort shortens it by several percent; the partition meets at medium.
+if {$level eq "stack_vpu"} {
+    synthesize -effort high -stages $out_dir/stages
+} else {
+    synthesize -effort medium -stages $out_dir/stages
+}
 write_netlist $out_dir/synth.v
 
 # The partition is hardened with its default parameters. The layout tools'

@@ -14,7 +14,7 @@ VIEWER    := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 export FLOW_HOME
 
-.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) image-$(l) check-$(l)) FORCE
+.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) image-$(l) check-$(l)) views-lane_group FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -43,8 +43,11 @@ $(BUILD)/%/floorplan.inputs: $(BUILD)/%/synth/synth.v $(FLOW_COMMON) flow/floorp
 $(BUILD)/%/place.inputs: $(BUILD)/%/floorplan.odb $(FLOW_COMMON) flow/place.tcl $(LEVEL_SDC) FORCE
 	$(stamp)
 
-# the top places the partition by its abstract
-$(BUILD)/stack_vpu/floorplan.inputs: $(BUILD)/lane_group/views/lane_group.lef
+# the top places the partition by its abstract and times it by the slow view
+VIEW_CORNERS     := slow typical fast
+LANE_GROUP_VIEWS := $(foreach c,$(VIEW_CORNERS),$(BUILD)/lane_group/views/lane_group_$(c).lib)
+$(BUILD)/stack_vpu/floorplan.inputs: $(BUILD)/lane_group/views/lane_group.lef $(LANE_GROUP_VIEWS)
+$(BUILD)/stack_vpu/place.inputs: $(LANE_GROUP_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -53,7 +56,7 @@ $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth.inputs
 	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $* $(BUILD)/$*/synth > $(BUILD)/$*/synth.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Floorplan, placement and the partition abstract
+# Floorplan, placement and the partition views
 # ----------------------------------------------------------------------------
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/floorplan.log flow/floorplan.tcl > /dev/null
@@ -63,6 +66,10 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.inputs
 
 $(BUILD)/lane_group/views/lane_group.lef: $(BUILD)/lane_group/place.odb flow/abstract.tcl
 	LEVEL=lane_group $(PNR) -log $(BUILD)/lane_group/abstract.log flow/abstract.tcl > /dev/null
+
+# one session for each corner, so that no view takes another corner's delays
+$(BUILD)/lane_group/views/lane_group_%.lib: $(BUILD)/lane_group/place.odb flow/settings.tcl flow/views_timing.tcl $(wildcard constraints/lane_group_*)
+	LEVEL=lane_group CORNER=$* $(PNR) -log $(BUILD)/lane_group/views_$*.log flow/views_timing.tcl > /dev/null
 
 # ----------------------------------------------------------------------------
 # Pictures and the floorplan check
@@ -79,6 +86,7 @@ $(foreach l,$(LEVELS),$(eval synth-$(l): $(BUILD)/$(l)/synth/synth.v))
 $(foreach l,$(LEVELS),$(eval floorplan-$(l): $(BUILD)/$(l)/floorplan.odb))
 $(foreach l,$(LEVELS),$(eval place-$(l): $(BUILD)/$(l)/place.odb))
 $(foreach l,$(LEVELS),$(eval image-$(l): $(BUILD)/$(l)/floorplan.png $(BUILD)/$(l)/place.png))
+views-lane_group: $(BUILD)/lane_group/views/lane_group.lef $(LANE_GROUP_VIEWS)
 
 # phony targets take no pattern rule, so each level gets its own
 define check_rule
