@@ -23,6 +23,9 @@ R02     2bfddc5     lane_group  placement  +44.3   0       n/a     n/a       n/a
 R03     4b01ca4     stack_vpu   placement  -78.5   -1,686  n/a     n/a       n/a    n/a
 R03     211d16b     stack_vpu   placement  -138.2  -946    n/a     n/a       n/a    n/a
 R03     ff58231     stack_vpu   placement  +59.6   0       n/a     n/a       n/a    n/a
+R03     ff58231     stack_vpu   placement  -137.2  -686.6  n/a     n/a       n/a    n/a
+R02     0c11f55     lane_group  placement  +49.9   0       n/a     n/a       n/a    22,563 um2
+R03     0c11f55     stack_vpu   placement  +22.6   0       n/a     n/a       n/a    n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the

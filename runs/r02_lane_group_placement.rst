@@ -23,6 +23,8 @@ b44bdf7    third multiply stage, exponent           91,804  -7.2     -7.2    57.
            differences a cycle early
 0469036    count port freed, padding dropped        92,183  -11.0    -11.0   58.0%
 2bfddc5    setup repair after placement             91,787  +44.3    0       58.0%
+0c11f55    reset registered at the pin, repeaters   92,464  +49.9    0       58.0%
+           every 120 um
 =========  =======================================  ======  =======  ======  ==========
 
 Utilization is the floorplan check's figure: standard cells over the free core

@@ -23,6 +23,10 @@ Commit     Change                                      Cells   WNS ps   TNS ps
            fill ready terms from flops
 ff58231    setup repair after placement, tag compare   51,746  +59.6    0
            a cycle ahead
+ff58231    partition timing view read (slow corner,    51,746  -137.2   -686.6
+           stage not yet committed), earlier pins
+0c11f55    reset registered at the partition pin,      50,782  +22.6    0
+           reset and result handshake pins moved
 =========  ==========================================  ======  =======  ======
 
 2 Diagnosis
@@ -45,24 +49,38 @@ unit's check of each lane's line against the line allocated in the previous
 cycle was a 19-bit compare ahead of the pick; it now runs a cycle earlier, in
 the compare cycle, and only a registered column enters the decision.
 
-In the last run every endpoint meets 909 ps. The worst are in the tag unit:
+Until then the top was placed against the partition's LEF alone. Once the
+partition's slow timing view was read, two paths failed. The synchronized
+reset reached partition 3's pin at 615 ps against a required 478 ps, because
+the partition fanned it out to its registers without a register of its own
+(-137.2 ps); lane_group now registers it at the pin. The raw core_rst_n
+reached res_tvalid at 568 ps against 459 ps, because the placer put the
+shared reset inverter in the north strip and the wire to the south edge
+crossed partition 0, where no repeater can stand (216 ps on one wire). The
+result handshake pins now sit on the south edge under the west strip and the
+reset pins lower on the west edge, so the wire runs down the free strip. In
+the last run every endpoint meets 909 ps:
 
 ::
 
-    Endpoint                                               Slack
-    u_result.u_tag.fresh[8]$_DFF_P_/D                      59.6 (MET)
-    u_result.u_tag.g_queue[9].u_queue.from_queue_fresh     65.3 (MET)
-    u_result.u_drain.read_pointer[6]$_DFF_P_/D             68.9 (MET)
+    Endpoint                                   Required  Actual   Slack
+    u_result.u_tag.fresh[9]$_DFF_P_/D             848.1   825.5    22.6 (MET)
+    u_result.u_drain.used[6]$_DFF_P_/D            840.5   813.5    27.0 (MET)
+    u_group3/fill_pair_valid (lane_group)         409.9   382.4    27.5 (MET)
+    res_tvalid (output)                           459.0   381.6    77.4 (MET)
 
-The floorplan check passes all its verdicts, with 9.2% placed utilization (the
-partitions and the 1.6 ratio set the top's size) and an SLVT share of 3.7%.
+The tag unit's fresh paths moved between -80 and +60 ps across placements of
+the same logic, so their margin is small.
+
+The floorplan check passes all its verdicts, with 9.5% placed utilization (the
+partitions and the 1.6 ratio set the top's size) and an SLVT share of 3.1%.
 
 3 Not checked
 =============
 
-The clocks are ideal, and the top is placed against the partition's LEF
-without its timing views, so paths through partition pins are timed only to
-and from the pins' budgets. No clock tree, routing or hold analysis exists.
+The clocks are ideal, and the partition's view is written before its clock
+tree. No clock tree, routing or hold analysis exists; the view's hold arcs
+gave +19.5 ps at the top in a single check.
 
 4 Picture
 =========

@@ -21,17 +21,18 @@ full sign-off are the next pass.
 ## Targets and results
 
 The targets of the specification and the results measured so far are given in
-the following table. Figures come from commit ff58231 and the runs named
+the following table. Figures come from commit 0c11f55 and the runs named
 (records in `runs/`); placement figures are at the slow corner with 5% OCV,
-27 ps uncertainty and ideal clocks.
+27 ps uncertainty and ideal clocks, the top timed through the partition's slow
+view.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, placed         | 909 ps               | lane_group +44.3 ps, stack_vpu +59.6 ps WNS, TNS 0 | R02, R03 |
+| core_clk setup at SS, placed         | 909 ps               | lane_group +49.9 ps, stack_vpu +22.6 ps WNS, TNS 0 | R02, R03 |
 | Hold at FF                           | no violation         | not yet run (no clock tree)               |      |
 | hclk                                 | 2.5 ns               | met at placement (within the WNS above)   | R03  |
 | core_clk insertion delay, skew       | 650 ps, 120 ps       | not yet run (no clock tree)               |      |
-| SLVT share of cells                  | at most 35%          | lane_group 3.1%, stack_vpu 3.7%           | R02, R03 |
+| SLVT share of cells                  | at most 35%          | lane_group 8.9%, stack_vpu 3.1%           | R02, R03 |
 | Partition utilization                | 62% at routing       | 58.0% placed                              | R02  |
 | Plain channels                       | at most 12 um        | met (floorplan check)                     | R02, R03 |
 | Routing layers                       | M6 partition, M7 top | grid and pins within them (floorplan check) | R02, R03 |
@@ -39,8 +40,8 @@ the following table. Figures come from commit ff58231 and the runs named
 | Spare cells                          | 2% of area, 25 um    | not yet placed                            |      |
 | Resident throughput                  | 15.5 entries/cycle   | 15.27 (missed, see open items)            | bench `workload` |
 | Streamed throughput                  | 7.5 entries/cycle    | 7.55                                      | bench `workload` |
-| Cells, lane_group                    | 140,000              | 91,787 (LANES_PER_GROUP = 4)              | R01, R02 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 51,746                             | R03  |
+| Cells, lane_group                    | 140,000              | 92,464 (LANES_PER_GROUP = 4)              | R01, R02 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,782                             | R03  |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion)                         | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion)                         | bench |
 
@@ -64,8 +65,13 @@ Open, with their rows in `signoff/pending`:
   the busiest lane with about 507 of 512 entries, so the run ends with it;
   the bench measures to the FLUSH's last beat, which adds the final eviction
   of the buffered lines.
-- Rows of one entry retire at 3.06 entries per cycle, because each lane has
-  four write-buffer requests in flight over a loop of at least six cycles.
+- Rows of one entry retire at 3.06 entries per cycle when the lanes start a
+  block up to 14 lines apart, and at 12.96 when they start on one line. Behind
+  a full write buffer a refused lane can wait over 100 cycles for a grant
+  (review item R25), which is not fixed yet.
+- The partition's mutant check catches 25 of 30 against a bar of 26. Of the
+  five survivors, two are equivalent by argument and three change only timing
+  or power; signoff/pending gives each.
 - Scan chains, spares, clock trees, routing, GDS and the full sign-off in every
   mode are not run yet; the partition outline is re-derived at RTL freeze.
 
