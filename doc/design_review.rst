@@ -11,7 +11,7 @@ Stack-VPU design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Findings R1 to R18 came from the first review, R19 to R24 from a later
-one, and R25 from a probe of the RTL. Each row gives the failing case, its severity, the fix or the
+one, and R25 and R26 from probes of the RTL. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument, the Murphi models and the throughput model are
 described in the model document, and "open" marks a cover that has not passed
@@ -201,3 +201,15 @@ yet.
        first. A same-cycle retry was tried and lowered sharing.
      - bench ``workload`` (rows of one entry after a skewed block); no pass
        criterion yet
+   * - R26
+     - After a head is refused and then granted while the request behind it
+       is compared from the queue, the request queue selects entry 1 for the
+       next compare although the granted head still sits in entry 0 for a
+       cycle, so the request just decided is compared a second time. It
+       meets its own word already set and is refused as a conflict, which
+       can evict the oldest line although no line is needed.
+     - minor
+     - Open. Nothing is granted twice, so results stay correct; the cost is
+       an early, possibly partial, eviction. Selecting entry 2 in that case
+       is the likely fix, with the figures measured again.
+     - request-queue directed test outside the bench; no bench check yet

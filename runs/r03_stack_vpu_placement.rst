@@ -70,7 +70,13 @@ the last run every endpoint meets 909 ps:
     res_tvalid (output)                           459.0   381.6    77.4 (MET)
 
 The tag unit's fresh paths moved between -80 and +60 ps across placements of
-the same logic, so their margin is small.
+the same logic, so their margin is small. A registered copy of each lane's
+next line, which took the fresh compare's own path to +16 ps in synthesis of
+the result path alone, moved the critical path into the new register through
+the grant (-71.6 ps there); placed at six threads that netlist gave -132.7 ps,
+again on res_tvalid, and it was not kept. Placement repeats exactly at a
+fixed thread count, and the figures here are at eight threads, as CI runs
+it.
 
 The floorplan check passes all its verdicts, with 9.5% placed utilization (the
 partitions and the 1.6 ratio set the top's size) and an SLVT share of 3.1%.
