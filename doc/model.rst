@@ -213,7 +213,12 @@ The models needed the following rules, which the specification must state.
    same head) is discarded, so a lane gets at most one grant every two cycles.
 4. Forwarding from cycle 2 to cycle 1 covers the new line's tag and the
    evicted line's valid bit. Mask bits need none, because a lane's next head
-   is compared only after its grant.
+   is compared only after its grant. The RTL differs in how, not in what: it
+   applies the decision's allocation and eviction to the next decision from
+   registers, compares each lane's next line with every other lane's a cycle
+   ahead, and lets the request behind a head be compared speculatively, so a
+   lane can be granted in consecutive cycles. The models keep the simpler
+   form of rule 3.
 5. A line evicted in cycle 2 is free for allocation from the next cycle. Cycle
    2 makes at most one allocation and one eviction a cycle.
 6. An eviction reserves its drain line when it is decided. An empty FLUSH beat
