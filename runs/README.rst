@@ -32,3 +32,5 @@ Area is the standard-cell area after synthesis, and after placement the
 placer's design area, which adds the 16 SRAMs (7,371 um2), taps and repair
 buffers. The top's placed area is left out because the placer counts the
 partitions' outlines in it.
+
+Sign-off verdicts of the sources and the placed layouts are in record R04.
