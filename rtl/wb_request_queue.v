@@ -108,7 +108,7 @@ module wb_request_queue #(
             decide_valid     <= grant ? decide_if_grant : decide_if_hold;
             from_queue       <= queue_next;
             from_queue_fresh <= queue_next;
-            compare_select   <= grant ? {!decide_if_grant, decide_if_grant, 1'b0}
+            compare_select   <= grant ? {decide_if_grant, !decide_if_grant, 1'b0}
                                       : {1'b0, decide_if_hold, !decide_if_hold};
         end
     end

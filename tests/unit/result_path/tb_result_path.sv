@@ -283,6 +283,35 @@ module tb_result_path;
         alloc_tag_q <= u_dut.u_tag.alloc_tag;
     end
 
+    // Every decision is of the lane's oldest request not yet granted, so a
+    // request granted and then decided again is caught by its line
+    int queue_granted [LANES];
+
+    always @(posedge clk) begin
+        bit [LW-1:0] line;
+        int          index;
+
+        if (rst_n) begin
+            for (int k = 0; k < LANES; k++) begin
+                line  = u_dut.u_tag.decide_line[LW*k +: LW];
+                index = queue_granted[k];
+                if (u_dut.u_tag.decide_valid[k]) begin
+                    if (index >= r_count[k]) begin
+                        $error("lane %0d: line %0d decided after all %0d requests were granted", k, line, index);
+                        errors++;
+                    end else if (line != r_line[k][index][LW-1:0]) begin
+                        $error("lane %0d: line %0d decided while request %0d for line %0d is the oldest",
+                               k, line, index, r_line[k][index]);
+                        errors++;
+                    end
+                end
+                if (u_dut.u_tag.lane_grant[k]) begin
+                    queue_granted[k] = index + 1;
+                end
+            end
+        end
+    end
+
     // Deepest the line buffers went
     int           most_used;
 
@@ -420,11 +449,12 @@ module tb_result_path;
 
     task automatic clear_streams();
         for (int k = 0; k < LANES; k++) begin
-            r_count[k]   = 0;
-            send_ptr[k]  = 0;
-            grant_ptr[k] = 0;
-            flush_ptr[k] = 0;
-            checked[k]   = 0;
+            r_count[k]       = 0;
+            send_ptr[k]      = 0;
+            grant_ptr[k]     = 0;
+            flush_ptr[k]     = 0;
+            checked[k]       = 0;
+            queue_granted[k] = 0;
             for (int i = 0; i < MAXRES; i++) begin
                 seen[k][i] = 1'b0;
             end
