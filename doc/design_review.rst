@@ -49,7 +49,7 @@ yet.
        four requests in flight and a 16-entry result queue.
      - tag_pipeline (in-order grants with four in flight); bench
        ``workload`` (rows of one and two entries). Open: lanes that start a
-       block of one-entry rows up to 14 lines apart retire 3.06 entries per
+       block of one-entry rows up to 14 lines apart retire 3.02 entries per
        cycle, and 12.96 when they start on one line (R25)
    * - R4
      - Lanes drift apart by more than eight lines and most lines leave
@@ -209,7 +209,10 @@ yet.
        meets its own word already set and is refused as a conflict, which
        can evict the oldest line although no line is needed.
      - minor
-     - Open. Nothing is granted twice, so results stay correct; the cost is
-       an early, possibly partial, eviction. Selecting entry 2 in that case
-       is the likely fix, with the figures measured again.
-     - request-queue directed test outside the bench; no bench check yet
+     - Fixed: the select after a grant now takes entry 2. Nothing was ever
+       granted twice. The spurious evictions had freed lines for lanes
+       stuck behind a full buffer (R25), so the drifted rows-of-two figure
+       fell from 8.13 to 5.99 entries per cycle with the fix.
+     - result-path unit bench (every decision is of the lane's oldest
+       ungranted request; fails on every seed without the fix); all top
+       runs

@@ -26,6 +26,7 @@ R03     ff58231     stack_vpu   placement  +59.6   0       n/a     n/a       n/a
 R03     ff58231     stack_vpu   placement  -137.2  -686.6  n/a     n/a       n/a    n/a
 R02     0c11f55     lane_group  placement  +49.9   0       n/a     n/a       n/a    22,563 um2
 R03     0c11f55     stack_vpu   placement  +22.6   0       n/a     n/a       n/a    n/a
+R03     0f041de     stack_vpu   placement  +23.9   0       n/a     n/a       n/a    n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the

@@ -27,6 +27,8 @@ ff58231    partition timing view read (slow corner,    51,746  -137.2   -686.6
            stage not yet committed), earlier pins
 0c11f55    reset registered at the partition pin,      50,782  +22.6    0
            reset and result handshake pins moved
+0f041de    request queue selects the right entry       50,782  +23.9    0
+           after a grant
 =========  ==========================================  ======  =======  ======
 
 2 Diagnosis
@@ -59,7 +61,7 @@ shared reset inverter in the north strip and the wire to the south edge
 crossed partition 0, where no repeater can stand (216 ps on one wire). The
 result handshake pins now sit on the south edge under the west strip and the
 reset pins lower on the west edge, so the wire runs down the free strip. In
-the last run every endpoint meets 909 ps:
+the run at 0c11f55 every endpoint meets 909 ps:
 
 ::
 
@@ -69,7 +71,9 @@ the last run every endpoint meets 909 ps:
     u_group3/fill_pair_valid (lane_group)         409.9   382.4    27.5 (MET)
     res_tvalid (output)                           459.0   381.6    77.4 (MET)
 
-The tag unit's fresh paths moved between -80 and +60 ps across placements of
+At 0f041de the worst endpoint is the request queue's compare_select[1] at
++23.9 ps, with TNS 0. The tag unit's fresh paths moved between -80 and +60 ps
+across placements of
 the same logic, so their margin is small. A registered copy of each lane's
 next line, which took the fresh compare's own path to +16 ps in synthesis of
 the result path alone, moved the critical path into the new register through

@@ -21,14 +21,14 @@ full sign-off are the next pass.
 ## Targets and results
 
 The targets of the specification and the results measured so far are given in
-the following table. Figures come from commit 0c11f55 and the runs named
+the following table. Figures come from commit 0f041de and the runs named
 (records in `runs/`); placement figures are at the slow corner with 5% OCV,
 27 ps uncertainty and ideal clocks, the top timed through the partition's slow
 view.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, placed         | 909 ps               | lane_group +49.9 ps, stack_vpu +22.6 ps WNS, TNS 0 | R02, R03 |
+| core_clk setup at SS, placed         | 909 ps               | lane_group +49.9 ps, stack_vpu +23.9 ps WNS, TNS 0 | R02, R03 |
 | Hold at FF                           | no violation         | not yet run (no clock tree)               |      |
 | hclk                                 | 2.5 ns               | met at placement (within the WNS above)   | R03  |
 | core_clk insertion delay, skew       | 650 ps, 120 ps       | not yet run (no clock tree)               |      |
@@ -65,10 +65,10 @@ Open, with their rows in `signoff/pending`:
   the busiest lane with about 507 of 512 entries, so the run ends with it;
   the bench measures to the FLUSH's last beat, which adds the final eviction
   of the buffered lines.
-- Rows of one entry retire at 3.06 entries per cycle when the lanes start a
-  block up to 14 lines apart, and at 12.96 when they start on one line. Behind
-  a full write buffer a refused lane can wait over 100 cycles for a grant
-  (review item R25), which is not fixed yet.
+- Rows of one entry retire at 3.02 entries per cycle (rows of two at 5.99)
+  when the lanes start a block up to 14 lines apart, and at 12.96 (16.00) when
+  they start on one line. Behind a full write buffer a refused lane can wait
+  over 100 cycles for a grant (review item R25), which is not fixed yet.
 - The partition's mutant check catches 25 of 30 against a bar of 26. Of the
   five survivors, two are equivalent by argument and three change only timing
   or power; signoff/pending gives each.
