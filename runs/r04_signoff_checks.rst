@@ -9,8 +9,10 @@ R04 Sign-off checks of sources and layouts
 1 Runs
 ======
 
-These are the sign-off runs that CI makes, taken from a run of ``make ci`` on a
-clean clone at commit 0c11f55 with the specification's limits beside it. The
+These are the sign-off runs that CI makes, taken from runs of ``make ci`` on a
+clean clone with the specification's limits beside it, at commit 0c11f55 and
+again at 6d6d45a with the same verdicts. The whole of ``make ci`` took 28
+minutes at 6d6d45a and ended with 15 steps passed and none failed. The
 sources are checked with ``--only lock,design,bench,mutants`` and the placed
 layouts with ``--early``. The verdicts are given in the following table.
 
