@@ -245,9 +245,12 @@ Bank address to operand register      4 cycles          5-cycle limit
 ======================
 
 Every flip-flop except the reset synchronizers becomes a scan flop. A partition
-has eight core_clk chains and one hclk chain, and top chain k runs through the
-top's own flops and then through chain k of each partition, with a lockup
-latch at each partition boundary. Spare cells stand in clusters on a grid of
+has eight core_clk chains and one hclk chain. Top chain k runs from scan_in
+through chain k of u_group0 to u_group3 and then through the top's own flops
+to scan_out, with a lockup latch at each partition boundary. The three
+latches between partitions stand in the RTL (scan_lockup), so that the
+partitions' scan inputs are the same in the RTL and the netlist; the latch
+after u_group3 is added with the stitching. Spare cells stand in clusters on a grid of
 at most 20 um, at least 2% of each level's cell area. Late change 1 lets the
 row-end token of a zero count pass issue, so the reduction writes +0.0. Late
 change 2 adds a sticky partial-eviction flag in STATUS bit 10, from the event

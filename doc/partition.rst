@@ -148,9 +148,12 @@ sram_64x256            clk, ce, we, addr[5:0], wdata[255:0], rdata[255:0]
 clock_gate             clk, rst_n, enable, test_enable, gated_clk
 reset_sync             clk, rst_in_n, scan_mode, rst_out_n
 sync_2ff               clk, rst_n, d, q
+scan_lockup            core_clk, hclk, scan_in[8:0], scan_out[8:0]
 =====================  ===============================================================
 
 rdata is undefined after a cycle without a read. reset_sync is two kit flip-flops
 (DFFASRHQNx1) with asynchronous reset, bypassed when scan_mode is high.
 clock_gate is the kit's ICG with its test enable on scan_en, and also opens while
 rst_n is low, so a lane's synchronous reset always sees clock edges.
+scan_lockup, used at the top between partitions, is nine kit latches (DLLx1)
+open while the clock is low, eight on core_clk and chain 8 on hclk.

@@ -183,6 +183,7 @@ module stack_vpu (
     wire [LANES-1:0]    flush_idle;
     wire                flush_done;
     wire [35:0]         group_scan;
+    wire [26:0]         lockup_scan;
 
     lane_group u_group0 (
         .core_clk          (core_clk),
@@ -260,7 +261,7 @@ module stack_vpu (
         .wb_flush_idle     (flush_idle[7:4]),
         .scan_en           (scan_en),
         .scan_mode         (scan_mode),
-        .scan_in           (group_scan[8:0]),
+        .scan_in           (lockup_scan[8:0]),
         .scan_out          (group_scan[17:9])
     );
 
@@ -300,7 +301,7 @@ module stack_vpu (
         .wb_flush_idle     (flush_idle[11:8]),
         .scan_en           (scan_en),
         .scan_mode         (scan_mode),
-        .scan_in           (group_scan[17:9]),
+        .scan_in           (lockup_scan[17:9]),
         .scan_out          (group_scan[26:18])
     );
 
@@ -340,11 +341,34 @@ module stack_vpu (
         .wb_flush_idle     (flush_idle[15:12]),
         .scan_en           (scan_en),
         .scan_mode         (scan_mode),
-        .scan_in           (group_scan[26:18]),
+        .scan_in           (lockup_scan[26:18]),
         .scan_out          (group_scan[35:27])
     );
 
-    // Chains are stitched through the top's own flops by the flow.
+    // Scan lockups between partitions
+    scan_lockup u_lockup_group1 (
+        .core_clk (core_clk),
+        .hclk     (hclk),
+        .scan_in  (group_scan[8:0]),
+        .scan_out (lockup_scan[8:0])
+    );
+
+    scan_lockup u_lockup_group2 (
+        .core_clk (core_clk),
+        .hclk     (hclk),
+        .scan_in  (group_scan[17:9]),
+        .scan_out (lockup_scan[17:9])
+    );
+
+    scan_lockup u_lockup_group3 (
+        .core_clk (core_clk),
+        .hclk     (hclk),
+        .scan_in  (group_scan[26:18]),
+        .scan_out (lockup_scan[26:18])
+    );
+
+    // The flow stitches the chains on from u_group3 through the top's own
+    // flops to scan_out.
     assign scan_out = 9'd0;
 
     // ========================================================================
