@@ -347,15 +347,78 @@ foreach chain $chains {
 set chains $ordered
 
 # ----------------------------------------------------------------------------
+# Chain heads
+# ----------------------------------------------------------------------------
+# At the top the RTL links scan_in through the partitions, with its own
+# lockup latches between them, and leaves the last partition's scan_out
+# open. The top's flops follow that pin behind one more lockup latch, which
+# stands just outside the partition edge and is clocked at the top's root.
+# A buffer at the corner south of the row then carries the bit to the
+# chain's first flop, and keeps both wires off the partitions so that repair
+# can buffer them.
+set chain_heads {}
+set latch_count 0
+for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
+    if {[llength $partitions] == 0} {
+        set head [$block findNet "scan_in\[$chain_index\]"]
+        if {$head eq "NULL"} {
+            error "scan stitch: no net on scan_in\[$chain_index\]"
+        }
+        lappend chain_heads $head
+        continue
+    }
+
+    set last        [lindex $partitions end]
+    set name        [$last getName]
+    set scan_output [$last findITerm "scan_out\[$chain_index\]"]
+    set stale       [$scan_output getNet]
+    $scan_output disconnect
+    if {$stale ne "NULL"} {
+        scan_remove_unread $stale
+    }
+    set segment_out [odb::dbNet_create $block scan_${name}_out_$chain_index]
+    $scan_output connect $segment_out
+
+    set root    [expr {$chain_index == $hclk_chain ? "hclk" : "core_clk"}]
+    set clock   [[$block findBTerm $root] getNet]
+    set latch   [odb::dbInst_create $block $latch_master scan_lockup_top_$chain_index]
+    set pin     [$scan_output getBBox]
+    set outline [$last getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set edges [list \
+        [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - $gap - [$latch_master getHeight]}]] \
+        [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $gap}]] \
+        [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $gap - [$latch_master getWidth]}] $y] \
+        [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $gap}] $y]]
+    set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    $latch setLocation {*}$nearest
+    $latch setPlacementStatus PLACED
+    set latched [odb::dbNet_create $block scan_lockup_top_${chain_index}_q]
+    [$latch findITerm D]   connect $segment_out
+    [$latch findITerm CLK] connect $clock
+    [$latch findITerm Q]   connect $latched
+    incr latch_count
+
+    set port   [$block findBTerm "scan_out\[$chain_index\]"]
+    set edge   [[$port getBBox] xMin]
+    set core   [[$block getCoreArea] xMin]
+    set corner_buffer [odb::dbInst_create $block $buffer_master scan_head_corner_$chain_index]
+    $corner_buffer setLocation [expr {max($edge, $core)}] [expr {[$pin yMin] - $gap - [$buffer_master getHeight]}]
+    $corner_buffer setPlacementStatus PLACED
+    [$corner_buffer findITerm A] connect $latched
+    set head [odb::dbNet_create $block scan_head_corner_${chain_index}_out]
+    [$corner_buffer findITerm Y] connect $head
+    lappend chain_heads $head
+}
+
+# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 set chain_index 0
 set chain_tails {}
 foreach chain $chains {
-    set previous [$block findNet "scan_in\[$chain_index\]"]
-    if {$previous eq "NULL"} {
-        error "scan stitch: no net on scan_in\[$chain_index\]"
-    }
+    set previous [lindex $chain_heads $chain_index]
     foreach inst $chain {
         set input [$inst findITerm SI]
         $input disconnect
@@ -364,57 +427,6 @@ foreach chain $chains {
     }
     lappend chain_tails $previous
     incr chain_index
-}
-
-# ----------------------------------------------------------------------------
-# Partitions and lockup latches
-# ----------------------------------------------------------------------------
-# Each partition segment is entered through a latch that is open while the
-# clock is low, clocked at the top's root. The latch holds the bit for half
-# a cycle, which covers the partition's later clock.
-set latch_count 0
-for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
-    set previous [lindex $chain_tails $chain_index]
-    set root     [expr {$chain_index == $hclk_chain ? "hclk" : "core_clk"}]
-    set clock    [[$block findBTerm $root] getNet]
-    foreach partition $partitions {
-        set name        [$partition getName]
-        set scan_input  [$partition findITerm "scan_in\[$chain_index\]"]
-        set scan_output [$partition findITerm "scan_out\[$chain_index\]"]
-        set stale       [list [$scan_input getNet] [$scan_output getNet]]
-        $scan_input disconnect
-        $scan_output disconnect
-        foreach net $stale {
-            if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-                odb::dbNet_destroy $net
-            }
-        }
-
-        # latch just outside the partition edge that holds the pin
-        set latch   [odb::dbInst_create $block $latch_master scan_lockup_${name}_$chain_index]
-        set pin     [$scan_input getBBox]
-        set outline [$partition getBBox]
-        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set edges [list \
-            [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - $gap - [$latch_master getHeight]}]] \
-            [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $gap}]] \
-            [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $gap - [$latch_master getWidth]}] $y] \
-            [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $gap}] $y]]
-        set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
-        $latch setLocation {*}$nearest
-        $latch setPlacementStatus PLACED
-
-        set latched [odb::dbNet_create $block scan_lockup_${name}_${chain_index}_q]
-        [$latch findITerm D]   connect $previous
-        [$latch findITerm CLK] connect $clock
-        [$latch findITerm Q]   connect $latched
-        $scan_input connect $latched
-        set previous [odb::dbNet_create $block scan_${name}_out_$chain_index]
-        $scan_output connect $previous
-        incr latch_count
-    }
-    lset chain_tails $chain_index $previous
 }
 
 # ----------------------------------------------------------------------------
@@ -429,21 +441,6 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
         scan_remove_unread $old
     }
     set tail [lindex $chain_tails $chain_index]
-
-    # The last partition's pin and the port lie on either side of the row.
-    # A buffer at the corner south of the row keeps both wires off the
-    # partitions, so that repair can buffer them.
-    if {[llength $partitions] > 0} {
-        set pin  [[[lindex $partitions end] findITerm "scan_out\[$chain_index\]"] getBBox]
-        set edge [[$port getBBox] xMin]
-        set core [[$block getCoreArea] xMin]
-        set corner_buffer [odb::dbInst_create $block $buffer_master scan_out_corner_$chain_index]
-        $corner_buffer setLocation [expr {max($edge, $core)}] [expr {[$pin yMin] - $gap - [$buffer_master getHeight]}]
-        $corner_buffer setPlacementStatus PLACED
-        [$corner_buffer findITerm A] connect $tail
-        set tail [odb::dbNet_create $block scan_out_corner_${chain_index}_out]
-        [$corner_buffer findITerm Y] connect $tail
-    }
     $port connect $tail
     if {[$block findNet "scan_out\[$chain_index\]"] eq "NULL"} {
         $tail rename "scan_out\[$chain_index\]"
@@ -513,11 +510,10 @@ scan_buffer_tree $block $root_net $even_points $buffer_master $tree_fanout scan_
 puts "scan_en tree: [llength $tree_cells] buffers replaced, [llength $even_points] pins, fanout at most $tree_fanout"
 
 # ----------------------------------------------------------------------------
-# Old partition links
+# Undriven buffers
 # ----------------------------------------------------------------------------
-# The placer may have buffered the RTL's direct links from one partition's
-# scan_out to the next one's scan_in. Those buffers lost their driver when
-# the latches took the pins, and go with their nets.
+# The placer may have buffered the nets that the stitching took apart, such
+# as a tied scan_out. Buffers left without a driver go with their nets.
 proc scan_net_driven {net} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
@@ -563,8 +559,8 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
     incr stitched $length
     set clock [expr {$chain_index == $hclk_chain ? "hclk" : "core_clk"}]
     if {[llength $partitions] > 0} {
-        puts [format "scan chain %d  %-8s  %5d flops, then %d partition segments behind lockup latches" \
-            $chain_index $clock $length [llength $partitions]]
+        puts [format "scan chain %d  %-8s  %d partition segments, then %5d flops behind a lockup latch" \
+            $chain_index $clock [llength $partitions] $length]
     } else {
         puts [format "scan chain %d  %-8s  %5d flops" $chain_index $clock $length]
     }

@@ -69,17 +69,7 @@ reason = "the chains are stitched after placement, so scan_out is tied low in th
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "latch"
-names  = [
-    "scan_lockup_u_group0_0", "scan_lockup_u_group0_1", "scan_lockup_u_group0_2", "scan_lockup_u_group0_3",
-    "scan_lockup_u_group0_4", "scan_lockup_u_group0_5", "scan_lockup_u_group0_6", "scan_lockup_u_group0_7",
-    "scan_lockup_u_group0_8", "scan_lockup_u_group1_0", "scan_lockup_u_group1_1", "scan_lockup_u_group1_2",
-    "scan_lockup_u_group1_3", "scan_lockup_u_group1_4", "scan_lockup_u_group1_5", "scan_lockup_u_group1_6",
-    "scan_lockup_u_group1_7", "scan_lockup_u_group1_8", "scan_lockup_u_group2_0", "scan_lockup_u_group2_1",
-    "scan_lockup_u_group2_2", "scan_lockup_u_group2_3", "scan_lockup_u_group2_4", "scan_lockup_u_group2_5",
-    "scan_lockup_u_group2_6", "scan_lockup_u_group2_7", "scan_lockup_u_group2_8", "scan_lockup_u_group3_0",
-    "scan_lockup_u_group3_1", "scan_lockup_u_group3_2", "scan_lockup_u_group3_3", "scan_lockup_u_group3_4",
-    "scan_lockup_u_group3_5", "scan_lockup_u_group3_6", "scan_lockup_u_group3_7", "scan_lockup_u_group3_8"
-]
+names  = ["u_lockup_group1.*", "u_lockup_group2.*", "u_lockup_group3.*", "scan_lockup_top_*"]
 reason = "lockup latches at each partition boundary of the scan chains, open while the clock is low, so that a partition's later clock cannot take a bit twice"
 
 [[allow]]
