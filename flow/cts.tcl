@@ -47,8 +47,9 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -hold -hold_margin 15 -max_passes 50
+# 10% of the slew limit is kept in hand for the routed wires
+repair_design -slew_margin 10
+repair_timing -setup -hold -setup_margin 10 -hold_margin 15 -max_passes 50
 detailed_placement
 check_placement -verbose
 

@@ -26,8 +26,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold -hold_margin 10 -max_passes 30
+repair_design -slew_margin 10
+repair_timing -setup -hold -setup_margin 8 -hold_margin 10 -max_passes 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose
