@@ -40,7 +40,8 @@ partitions' outlines in it.
 
 Sign-off verdicts of the sources and the placed layouts are in record R04,
 the first pass of both levels to GDS in R05, and the whole sign-off runs on
-those layouts in R06.
+those layouts in R06. Record R07 traces the cycles of the bench's resident
+workload against the specification's throughput figure.
 
 The RTL is frozen at commit 0f041de, the last commit that changed ``rtl/``.
 Every layout from R05 on is built from that RTL, and an RTL change after it
