@@ -60,8 +60,10 @@ yet.
        never correctness. The throughput model shows the loss for short rows
        over many blocks; it remains a known limit of an eight-line buffer.
      - throughput model (queue depth and figures); bench ``workload``
-       (resident figure, rows of 1 to 32). Open: 15.27 against 15.5, because
-       the busiest lane holds about 507 of the 512 entries of the two blocks
+       (resident figure, rows of 1 to 32). Open: 15.27 against 15.5. No
+       lane is held by the write buffer in that run, and the busiest lane's
+       507 entries and the 10 cycles from issue to retire set the figure
+       (runs record R07)
    * - R5
      - x loads through the fill port cut the stream figure to about 5.3.
      - serious

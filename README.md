@@ -75,10 +75,13 @@ and clock checks.
 
 Open, with their rows in `signoff/pending`:
 
-- The resident figure is 15.27 against 15.5. The bench's random blocks leave
-  the busiest lane with about 507 of 512 entries, so the run ends with it;
-  the bench measures to the FLUSH's last beat, which adds the final eviction
-  of the buffered lines.
+- The resident figure is 15.27 against 15.5, and no RTL change can reach it
+  on the bench's blocks (record R07). The busiest lane holds 507 of the 7,881
+  entries, against a mean of 492.6, and issues them in 507 cycles without a
+  stall, and its last entry retires 10 cycles later. From the first issue to
+  the last retire the run takes 517 cycles (15.24), where 15.5 allows 508.
+  The write buffer holds no lane in this run. The bench's window ends at the
+  FLUSH's last beat, so it differs from that span by a few cycles.
 - Rows of one entry retire at 3.02 entries per cycle (rows of two at 5.99)
   when the lanes start a block up to 14 lines apart, and at 12.96 (16.00) when
   they start on one line. Behind a full write buffer a refused lane can wait
