@@ -1030,7 +1030,11 @@ module tb_stack_vpu;
             span = tlast_cycle - op_accept_log[0];
         endtask
 
-        // Two resident blocks, measured against the span of a one-entry block
+        // Two resident blocks, measured against the span of a one-entry block.
+        // The last retire is not seen at the ports, so the window ends at the
+        // FLUSH's last beat. It leaves out the latency from issue to retire and
+        // takes in the write buffer's tail beyond the one-entry block's, so it
+        // can differ from the first issue to the last retire by a few cycles.
         static task resident_rate(input int shortest, input int longest, input longint latency, output real rate);
             int rows_first;
             int rows_second;
