@@ -30,6 +30,8 @@
       "rtl/reset_sync.v",
       "rtl/sync_2ff.v",
       "rtl/sram_64x256.v",
+      "rtl/scan_lockup.v",
+      "models/DLLx1_ASAP7_75t_R.v",
       "tb/*.sv"
     ],
     "inc": ["tests/cases/fp_vectors"],
