@@ -95,24 +95,23 @@ from   = ["core_rst_n", "hresetn"]
 modes  = ["capture", "shift"]
 reason = "scan_mode bypasses the reset synchronizers and the tester drives both resets"
 
-# The raw resets also gate the port handshakes so that they fall with the reset.
+# Functional resets
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["op_ready", "fill_tready", "res_tvalid"]
-reason = "op_ready, fill_tready and res_tvalid are ANDed with the raw core reset to stop transfers as it asserts"
-
-[[crossing]]
-scheme = "other"
-from   = ["hresetn"]
-to     = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the slave shows ready and OKAY from the moment hresetn asserts"
+modes  = ["func"]
+reason = "asynchronous core reset, released through u_core_rst_sync on core_clk"
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "hresetn"]
+from   = ["hresetn"]
 modes  = ["func"]
-reason = "asynchronous reset inputs, released through u_core_rst_sync, u_hrst_sync and u_hs_rst_sync"
+reason = "asynchronous fabric reset, released through u_hrst_sync on hclk and u_hs_rst_sync on core_clk"
+
+# The raw resets also reach op_ready, fill_tready, res_tvalid, ahb_hreadyout
+# and ahb_hresp through one gate each. No register lies on those paths, so
+# they need no entry, and the SDC bounds them. u_regs.u_up_sync takes the
+# synchronized core reset on core_clk, so it is no clock crossing either.
 
 # AHB handshake
 [[crossing]]
@@ -124,12 +123,6 @@ reason = "request level from hclk, taken by u_regs.u_req_sync"
 scheme = "synchroniser"
 from   = ["u_regs.u_handshake.ack"]
 reason = "acknowledge level from core_clk, taken by u_regs.u_ack_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_rst_sync.u_stage2"]
-to     = ["u_regs.u_up_sync.stage1"]
-reason = "the synchronized core reset asserts asynchronously, so the handshake samples it through u_regs.u_up_sync"
 
 [[crossing]]
 scheme = "qualified"
