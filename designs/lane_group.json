@@ -32,6 +32,8 @@
       "rtl/sram_64x256.v",
       "rtl/scan_lockup.v",
       "models/DLLx1_ASAP7_75t_R.v",
+      "models/INVx1_ASAP7_75t_R.v",
+      "models/OA22x2_ASAP7_75t_R.v",
       "tb/*.sv"
     ],
     "inc": ["tests/cases/fp_vectors"],

@@ -31,7 +31,21 @@ module reset_sync (
         .QN     (stage2_qn)
     );
 
-    // scan bypass
-    assign rst_out_n = scan_mode ? rst_in_n : stage2_qn;
+    // Scan bypass, built from kit cells so that synthesis adds no term in
+    // which rst_in_n reaches the output while scan_mode is low.
+    wire scan_mode_n;
+
+    INVx1_ASAP7_75t_R u_bypass_invert (
+        .A (scan_mode),
+        .Y (scan_mode_n)
+    );
+
+    OA22x2_ASAP7_75t_R u_bypass (
+        .A1 (scan_mode_n),
+        .A2 (rst_in_n),
+        .B1 (scan_mode),
+        .B2 (stage2_qn),
+        .Y  (rst_out_n)
+    );
 
 endmodule
