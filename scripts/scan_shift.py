@@ -317,13 +317,16 @@ def write_cell_models(kit_dir, project_models, out_path):
             for match in unit.finditer(text):
                 kind, module = match.group(2), match.group(3)
                 body = match.group(0)
-                if module in defined:
-                    continue
-                defined.add(module)
-                out.write(body + "\n")
+                names = [module]
                 if kind == "module" and module.endswith("_ASAP7_75t_R"):
-                    for suffix in VT_SUFFIXES:
-                        out.write(body.replace("_ASAP7_75t_R", suffix) + "\n")
+                    names += [module.replace("_ASAP7_75t_R", suffix) for suffix in VT_SUFFIXES]
+
+                # a project model replaces one flavour, and the kit's serves the rest
+                for name in names:
+                    if name in defined:
+                        continue
+                    defined.add(name)
+                    out.write(body.replace(module, name) + "\n")
 
 
 # ----------------------------------------------------------------------------
