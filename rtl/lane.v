@@ -255,10 +255,24 @@ module lane #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start after the first reset cycle. The reset register has no
+  // reset of its own, so from a random start it can be high at the first edge.
+  reg checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       run_flag |-> issue_valid && issue_compute && bank_full[issue_bank]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       (issue_valid && issue_compute && bank_full[issue_bank] && !run_flag)
       |-> $past(!(issue_valid && issue_compute)));
 
@@ -548,43 +562,43 @@ module lane #(
   // ----------------------------------------------------------------------------
 
   // lane_math must keep the latencies the lane was built for
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       out_res_valid == math_result[MATH_RES_LATENCY-1]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       out_reg_valid == math_write[MATH_REG_LATENCY-1]);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       out_reg_valid |-> out_reg_rd == math_write_rd[MATH_REG_LATENCY-1]);
 
   // Every pulse leaves in a cycle whose edge reaches the lane, so none repeats
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       (op_take || op_retire || op_row || fill_count_credit || fill_count_free
        || (|fill_bank_release) || wb_req_valid) |-> clock_enable);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       out_retire |-> math_busy);
 
   // The issue register holds an operation the cycle after it is taken, and
   // a lane that was empty has it as its current operation
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(op_take) && $past(rst_n) |-> issue_valid);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(op_take && !issue_valid) && $past(rst_n) |-> issue_word == $past(op_data));
 
   // Revision A drops rows without entries at issue
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       math_row_end |-> math_valid);
 
   // The top sends fill_x_done and op_flush_done only to a waiting lane
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       fill_x_done |-> fill_x_wait);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       op_flush_done |-> wb_flush_idle);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       (|(fill_bank_done & bank_full)) == 1'b0);
 
 endmodule

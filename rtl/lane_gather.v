@@ -101,6 +101,20 @@ module lane_gather (
   // Matrix banks
   // ----------------------------------------------------------------------------
 
+  // Checks start after the first reset cycle. The reset register has no
+  // reset of its own, so from a random start it can be high at the first edge.
+  reg checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   wire [63:0] bank_rdata [0:1];
 
   genvar b;
@@ -123,7 +137,7 @@ module lane_gather (
 
       // The fill writes only a released bank
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
           assert (!(fill_write && gather_read));
         end
       end
@@ -227,7 +241,7 @@ module lane_gather (
 
   // The x fill waits for every earlier x read
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(fill_x_valid && g3_x_read));
     end
   end
@@ -297,13 +311,13 @@ module lane_gather (
     assert (GATHER_CYCLES <= 5);
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(g1_bank_read, GATHER_CYCLES - 1) |->
           math_valid && math_kind == 2'd0
           && math_row_end == $past(g1_row_end, GATHER_CYCLES - 1)
           && math_line == $past(g1_payload[18:0], GATHER_CYCLES - 1));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       (math_valid && math_kind == 2'd0) |-> $past(g1_bank_read, GATHER_CYCLES - 1));
 
 endmodule

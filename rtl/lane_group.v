@@ -277,6 +277,20 @@ module lane_group #(
   // Operation latency through the partition
   // ----------------------------------------------------------------------------
 
+  // Checks start after the first reset cycle. The reset register has no
+  // reset of its own, so from a random start it can be high at the first edge.
+  reg checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The partition spends three of the top's four cycles from the accepting
   // edge to the issue register: the input register, the store and the issue
   // register. An operation at the pins that finds a lane caught up is in the
@@ -284,13 +298,13 @@ module lane_group #(
   // from the store on the next edge if its issue stage is free.
   generate
     for (l = 0; l < L; l = l + 1) begin : g_latency
-      assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+      assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_armed)
           $past(op_valid && !op_valid_q && !op_available[l], 2) && $past(reset_n, 2)
           |-> op_available[l]);
     end
   endgenerate
 
-  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !checks_armed)
       $past(op_valid) && $past(reset_n) |-> op_valid_q);
 
 endmodule

@@ -133,8 +133,22 @@ module lane_results #(
   // Checks
   // ----------------------------------------------------------------------------
 
+  // Checks start after the first reset cycle. The reset register has no
+  // reset of its own, so from a random start it can be high at the first edge.
+  reg checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (reserved <= DEPTH);
       assert (reserved_full == (reserved == DEPTH));
       assert (reserved_almost == (reserved == DEPTH - 1));

@@ -288,37 +288,51 @@ module lane_sequencer (
   // Checks
   // ----------------------------------------------------------------------------
 
+  // Checks start after the first reset cycle. The reset register has no
+  // reset of its own, so from a random start it can be high at the first edge.
+  reg checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A row of C entries issues in exactly C consecutive cycles
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(entry_issue && !entry_row_end) |-> entry_issue && !current_first);
 
   // Each issue decrements the count by exactly one
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(entry_issue && !current_load) |-> current_count == $past(current_count) - 9'd1);
 
   // The flag tested in the issue cycle is the decremented count's zero test
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       current_valid |-> current_last == (current_count == 9'd1));
 
   // The next count is selected in the cycle of the previous row's end, so
   // with the prefetch holding it the next row issues in the following cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(consume && !compute_done && prefetch_count != 2'd0) |-> (entry_issue || consume || row_hold));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(current_load) |-> current_count == $past(prefetch_value[0]));
 
   // A block never runs past the bank
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(entry_issue && bank_address == 8'hff) |-> !entry_issue || $past(start));
 
   // A read never meets a buffer write at the port
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       ram_read |-> read_possible && !buffer_write);
 
   // Occupancy flags of the count RAM
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (ram_nonempty == (ram_write_pointer != ram_read_pointer));
       assert (ram_single == (ram_write_pointer - ram_read_pointer == 7'd1));
     end
@@ -326,7 +340,7 @@ module lane_sequencer (
 
   // Counts arrive only with a free buffer entry
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(fill_count_valid && buffer_tail == {~buffer_head[2], buffer_head[1:0]}));
       assert (!(start && run_active && !compute_done));
     end

@@ -47,6 +47,20 @@ module op_store #(
   // Lane read pointers
   // ----------------------------------------------------------------------------
 
+  // Checks start after the first reset cycle. The reset register has no
+  // reset of its own, so from a random start it can be high at the first edge.
+  reg checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   genvar l;
   generate
     for (l = 0; l < LANES; l = l + 1) begin : g_lane
@@ -66,7 +80,7 @@ module op_store #(
 
       // Take only what is there
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
           assert (!take[l] || available[l]);
         end
       end
@@ -91,7 +105,7 @@ module op_store #(
 
   // Credit overrun from the top
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(write_valid && full));
     end
   end
