@@ -19,12 +19,36 @@ if {$level eq "lane_group"} {
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.6 -pitch 6.48  -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 6.48  -offset 1.0
+# In the partition, M6 at twice the M5 density gives each 6 um SRAM two
+# crossings of each rail, where one left the row-count SRAMs 14 mV down
+# beside their own feed.
+if {$level eq "lane_group"} {
+    set m6_pitch 3.24
+} else {
+    set m6_pitch 6.48
+}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch $m6_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+
+# The top's M7 pitch divides the partition pitch by 30 (about 5 um), so that
+# every partition copy lies the same way under the straps and is fed alike.
+# A VDD strap stands over the row-count SRAMs by each partition's east edge.
+# At 10 um the south edge, 34 um from the nearest VSS line of the core's M8,
+# dropped 1.55% on VSS, and the top routes little on M7.
 if {$level eq "stack_vpu"} {
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 20.0 -offset 4.0
+    set block     [ord::get_db_block]
+    set dbu       [$block getDbUnitsPerMicron]
+    set first     [$block findInst u_group0]
+    set second    [$block findInst u_group1]
+    set row_pitch [expr {([lindex [$second getLocation] 0] - [lindex [$first getLocation] 0]) / double($dbu)}]
+    set m7_pitch  [expr {round($row_pitch / 30.0 * $dbu) / double($dbu)}]
+    set m7_width  0.544
+    set east_strap [expr {([lindex [$first getLocation] 0] + [[$first getMaster] getWidth]) / double($dbu) - 7.58}]
+    set m7_offset [expr {fmod($east_strap - $m7_width / 2.0, $m7_pitch)}]
+    puts [format "grid: M7 pitch %.3f um, offset %.3f um" $m7_pitch $m7_offset]
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 1.0 -pitch $m7_pitch -offset $m7_offset
     # the kit's default V6 arrays break cut spacing
     add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 }
@@ -49,9 +73,9 @@ if {$level eq "stack_vpu"} {
         if {[[$inst getMaster] getName] ne "lane_group"} continue
         set name [$inst getName]
         set x [expr {[lindex [$inst getLocation] 0] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-        set offset [expr {fmod(4.0 - $x + 200.0, 20.0)}]
+        set offset [expr {fmod($m7_offset - $x + 100.0 * $m7_pitch, $m7_pitch)}]
         define_pdn_grid -name partition_$name -macro -instances $name -grid_over_boundary
-        add_pdn_stripe -grid partition_$name -layer M7 -width 0.544 -spacing 1.0 -pitch 20.0 -offset $offset -extend_to_boundary
+        add_pdn_stripe -grid partition_$name -layer M7 -width $m7_width -spacing 1.0 -pitch $m7_pitch -offset $offset -extend_to_boundary
         add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch 0.078
     }
 }
