@@ -211,7 +211,24 @@ proc load_design {} {
 # ----------------------------------------------------------------------------
 # The latency of a pin is taken midway between its early and late arrival,
 # which removes the symmetric OCV derates. An inverted pin takes the falling
-# pin edge, which carries the rising edge of the port.
+# pin edge, which carries the rising edge of the port. Returns "" where the
+# arrival cannot be read.
+proc pin_latency {clock pin} {
+    # OpenSTA runs the body in its own frame, so the pin goes in by value
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set pattern "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)"
+    if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
+        return ""
+    }
+    if {[string is double -strict $rise_early] && [string is double -strict $rise_late]} {
+        return [expr {($rise_early + $rise_late) / 2.0}]
+    }
+    if {[string is double -strict $fall_early] && [string is double -strict $fall_late]} {
+        return [expr {($fall_early + $fall_late) / 2.0}]
+    }
+    return ""
+}
+
 proc insertion_delay {clock} {
     global corner insertion_limit skew_limit
     set latest  ""
@@ -219,18 +236,8 @@ proc insertion_delay {clock} {
     set count 0
     set unparsed 0
     foreach pin [all_registers -clock $clock -clock_pins] {
-        # OpenSTA runs the body in its own frame, so the pin goes in by value
-        with_output_to_variable text [list report_arrival -digits 3 $pin]
-        set pattern "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)"
-        if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
-            incr unparsed
-            continue
-        }
-        if {[string is double -strict $rise_early] && [string is double -strict $rise_late]} {
-            set latency [expr {($rise_early + $rise_late) / 2.0}]
-        } elseif {[string is double -strict $fall_early] && [string is double -strict $fall_late]} {
-            set latency [expr {($fall_early + $fall_late) / 2.0}]
-        } else {
+        set latency [pin_latency $clock $pin]
+        if {$latency eq ""} {
             incr unparsed
             continue
         }
@@ -264,6 +271,61 @@ proc insertion_delay {clock} {
 }
 
 # ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+# The top's own run counts its port budgets from the clock pin nearest the
+# mean arrival of its own registers, the partitions being timing views. Read
+# flat, the same helper would average the partitions' registers in as well,
+# which the tree clocks about 80 ps later, and shift every budget by that. The
+# constraints are therefore read from copies in which the reference is taken
+# from the top's registers alone.
+proc top_reference {clock} {
+    set_propagated_clock [all_clocks]
+    set found {}
+    set total 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string first / [get_full_name [get_cells -of_objects $pin]]] >= 0} continue
+        set latency [pin_latency $clock $pin]
+        if {$latency eq ""} continue
+        lappend found [list $latency $pin]
+        set total [expr {$total + $latency}]
+    }
+    if {![llength $found]} {
+        error "no register of the top is clocked by $clock"
+    }
+    set mean [expr {$total / [llength $found]}]
+    set nearest [lindex $found 0]
+    foreach entry $found {
+        if {abs([lindex $entry 0] - $mean) < abs([lindex $nearest 0] - $mean)} {
+            set nearest $entry
+        }
+    }
+    puts [format "FLAT %s %s reference %s at %.1f ps, mean of %d top registers %.1f ps" \
+        $::corner $clock [get_full_name [lindex $nearest 1]] [lindex $nearest 0] [llength $found] $mean]
+    return [list -clock $clock -reference_pin [lindex $nearest 1]]
+}
+
+proc read_mode_sdc {mode} {
+    global level report_dir
+    set folder $report_dir/sdc
+    file mkdir $folder
+    set replaced 0
+    foreach name [list ${level}_$mode ${level}_common] {
+        set in [open constraints/$name.sdc]
+        set text [read $in]
+        close $in
+        incr replaced [regsub -all {\[at_mean_arrival (\w+)\]} $text {[top_reference \1]} text]
+        set out [open $folder/$name.sdc w]
+        puts -nonewline $out $text
+        close $out
+    }
+    if {!$replaced} {
+        fail "$mode constraints take no port reference from at_mean_arrival"
+    }
+    read_sdc $folder/${level}_$mode.sdc
+}
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 foreach mode $modes {
@@ -271,7 +333,7 @@ foreach mode $modes {
 
     # the port delays count from the built tree
     set ::clock_tree_built 1
-    read_sdc constraints/${level}_$mode.sdc
+    read_mode_sdc $mode
     set_propagated_clock [all_clocks]
     if {$edit ne ""} {
         source $edit
