@@ -84,6 +84,102 @@ if {$bottom < $height} {
     lappend bands [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $height]
 }
 
+# ----------------------------------------------------------------------------
+# Pin wires
+# ----------------------------------------------------------------------------
+# A signal pin's own wire runs on a little past the pin shape, and the
+# abstract gives that piece as blockage with no net. The top's wire ends on
+# the pin, and sign-off's routing check then found its end-of-line keep-out
+# on that blockage 3,000 times along the partitions' edges. A small blockage
+# that overlaps a pin shape on its layer, within 1 um of it, is the pin's
+# own metal, so it moves into the pin.
+proc abstract_box {words} {
+    return [lmap value [lrange $words 1 4] {expr {double($value)}}]
+}
+
+set pin_boxes [dict create]
+set section {}
+set layer   {}
+foreach line $kept {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {$first eq "PIN"} {
+        set section [lindex $words 1]
+    } elseif {$first eq "OBS"} {
+        set section OBS
+    } elseif {$first eq "LAYER"} {
+        set layer [lindex $words 1]
+    } elseif {$first eq "RECT" && $section ni {{} OBS VDD VSS}} {
+        lassign [abstract_box $words] x0 y0 x1 y1
+        for {set cell [expr {int($x0)}]} {$cell <= int($x1)} {incr cell} {
+            dict lappend pin_boxes $layer,$cell [list $section $x0 $y0 $x1 $y1]
+        }
+    }
+}
+
+set moved   [dict create]
+set moves   0
+set section {}
+set layer   {}
+set written {}
+foreach line $kept {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {$first eq "PIN"} {
+        set section [lindex $words 1]
+    } elseif {$first eq "OBS"} {
+        set section OBS
+    } elseif {$first eq "LAYER"} {
+        set layer [lindex $words 1]
+    }
+    if {$section eq "OBS" && $first eq "RECT"} {
+        lassign [abstract_box $words] x0 y0 x1 y1
+        set owner {}
+        if {$x1 - $x0 <= 1.001 && $y1 - $y0 <= 1.001 && [dict exists $pin_boxes $layer,[expr {int($x0)}]]} {
+            foreach pin [dict get $pin_boxes $layer,[expr {int($x0)}]] {
+                lassign $pin name px0 py0 px1 py1
+                set overlap [expr {min($x1, $px1) > max($x0, $px0) && min($y1, $py1) > max($y0, $py0)}]
+                set near [expr {$x0 >= $px0 - 1.0 && $x1 <= $px1 + 1.0 && $y0 >= $py0 - 1.0 && $y1 <= $py1 + 1.0}]
+                if {$overlap && $near} {
+                    set owner $name
+                    break
+                }
+            }
+        }
+        if {$owner ne ""} {
+            dict lappend moved $owner [list $layer [string trim $line]]
+            incr moves
+            continue
+        }
+    }
+    lappend written $line
+}
+
+# the moved pieces close each pin's port
+set kept    {}
+set section {}
+foreach line $written {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {$first eq "PIN"} {
+        set section [lindex $words 1]
+    } elseif {$first eq "OBS"} {
+        set section OBS
+    }
+    if {$words eq "END" && [dict exists $moved $section]} {
+        foreach piece [dict get $moved $section] {
+            lappend kept "        LAYER [lindex $piece 0] ;"
+            lappend kept "          [lindex $piece 1]"
+        }
+        dict unset moved $section
+    }
+    lappend kept $line
+}
+if {[dict size $moved]} {
+    error "abstract: no port to take the wires of [dict keys $moved]"
+}
+puts "abstract: $moves blockage pieces moved into the signal pins they overlap"
+
 set out [open $lef_path w]
 set in_obs 0
 foreach line $kept {
