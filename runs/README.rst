@@ -31,6 +31,9 @@ R05     540da8a     lane_group  GDS        +19.1   0       +12.5   0         0  
 R05     540da8a     stack_vpu   GDS        +16.1   0       +13.0   0         0      n/a
 R06     2989fd8     lane_group  sign-off   +25.4   0       +11.1   0         0      23,435 um2
 R06     2989fd8     stack_vpu   sign-off   -2.9    -6.9    +12.8   0         0      n/a
+R08     cf774c7     lane_group  sign-off   +42.4   0       +6.5    0         0      23,444 um2
+R08     cf774c7     stack_vpu   sign-off   +35.1   0       -0.3    0         3,000  n/a
+R08     1f3917b     stack_vpu   sign-off   +14.4   0       +9.5    0         0      n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -41,9 +44,18 @@ partitions' outlines in it.
 Sign-off verdicts of the sources and the placed layouts are in record R04,
 the first pass of both levels to GDS in R05, and the whole sign-off runs on
 those layouts in R06. Record R07 traces the cycles of the bench's resident
-workload against the specification's throughput figure.
+workload against the specification's throughput figure. Record R08 gives
+the fixes for the misses of R06, the whole runs on the rebuilt layouts of
+cf774c7 and the checks of the top routed again at 1f3917b, where the top's
+DRC column counts sign-off's routing faults and its 1f3917b row comes from
+the slack and electrical checks and the part of the routing check that had
+run.
 
-The RTL is frozen at commit 0f041de, the last commit that changed ``rtl/``.
-Every layout from R05 on is built from that RTL, and an RTL change after it
-names its reason (a report, a review item or a failing test) here and in its
-commit.
+The RTL was frozen at commit 0f041de, and an RTL change after it names its
+reason (a report, a review item or a failing test) here and in its commit.
+Three followed, each for a miss of R06 and described in R08: the lockup
+latches between partitions (59f4325, for the top's RTL and equivalence
+checks), the reset bypass from kit cells (6d6ca61, for the crossings check)
+and the partition's checks armed after a reset (adead35, for the gate-level
+runs). The layouts of R05 and R06 are built from 0f041de, those of R08 from
+adead35.

@@ -18,33 +18,36 @@ The design is not signed off. Both levels are built at full size from
 synthesis through scan stitching, spares, clock trees, routing, post-route
 repair, fill and GDS, and the whole sign-off command has been run on them;
 what it and the project's own scripts leave open stands in `signoff/pending`
-and below. The RTL is frozen at commit 0f041de (see RTL freeze).
+and below. The RTL was frozen at commit 0f041de and has had three changes
+since, each for a sign-off report (see RTL freeze).
 
 ## Targets and results
 
 The targets of the specification and the results measured are given in the
-following table. Figures come from the layouts of commit 540da8a (record R05
-in `runs/`), timed by the flow with extracted parasitics at both corners, and
-by the flat timing script for the figures marked flat.
+following table. The partition's figures come from its whole sign-off run
+on the layout of commit cf774c7 (record R08). The top's timing comes from
+sign-off's slack check on the top of commit 1f3917b, routed again with the
+partition's new abstract, and its other figures from its whole run on the
+layout of cf774c7. Flow and flat figures are from the layouts of cf774c7.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, routed         | 909 ps               | lane_group +19.1 ps, stack_vpu +16.1 ps, flat +5.2 ps WNS, TNS 0 | R05 |
-| Hold at FF, routed                   | no violation         | lane_group +12.5 ps, stack_vpu +13.0 ps, flat +13.0 ps | R05 |
-| Setup and hold, sign-off (2989fd8)   | 909 ps, no violation | lane_group +25.4 ps and +11.1 ps; stack_vpu -2.9 ps (5 endpoints) and +12.8 ps | R06 |
-| hclk and shift modes                 | 2.5 ns, 10 ns        | met (flat shift setup +180.0 ps at SS)    | R05  |
-| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 446.3 ps, 71.3 ps                         | R05  |
-| SLVT share of cells                  | at most 35%          | lane_group 5.6%, stack_vpu 6.4%           | R05  |
-| Partition utilization                | 62%                  | 61.7% routed                              | R05  |
-| Plain channels                       | at most 12 um        | met (layout check)                        | R05  |
-| Routing layers                       | M6 partition, M7 top | met, no wire above them (layout check)    | R05  |
-| Router violations, overflow          | none                 | 0 and 0 at both levels                    | R05  |
-| Static IR drop, levels added         | 3% per rail (1.5% each) | partition 9.26% VDD, 1.73% VSS (missed); top and sum in R06 | R06 |
-| Spare cells                          | 2% of area, 25 um    | lane_group 2.12%, 12.3 um; stack_vpu 6.88%, 15.2 um | R05 |
-| Resident throughput                  | 15.5 entries/cycle   | 15.27 (missed, see open items)            | bench `workload` |
+| core_clk setup at SS, sign-off       | 909 ps               | lane_group +42.4 ps; stack_vpu +14.4 ps; flat +32.8 ps; TNS 0 | R08 |
+| Hold, sign-off, worst corner         | no violation         | lane_group +6.5 ps (FF); stack_vpu +9.5 ps (FF); flat +6.4 ps (FF) | R08 |
+| hclk and shift modes                 | 2.5 ns, 10 ns        | met at both levels (flat shift setup +184.5 ps at SS) | R08 |
+| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 460.8 ps, 84.4 ps                         | R08  |
+| SLVT share of cells                  | at most 35%          | lane_group 6.9%, stack_vpu 7.8%           | R08  |
+| Partition utilization                | 62%                  | 61.7% routed                              | R08  |
+| Plain channels                       | at most 12 um        | met (layout check)                        | R08  |
+| Routing layers                       | M6 partition, M7 top | met, no wire above them (layout check)    | R08  |
+| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R08  |
+| Static IR drop                       | 1.5% per level and rail | lane_group VDD 0.74%, VSS 0.67%; stack_vpu VDD 0.87%, VSS 1.26% | R08 |
+| Static IR drop, levels added         | 3% per rail          | VDD 1.61%, VSS 1.93% (from the two runs' reports) | R08 |
+| Spare cells                          | 2% of area, 25 um    | lane_group 2.12%, 12.6 um; stack_vpu 6.85%, 15.0 um | R08 |
+| Resident throughput                  | 15.5 entries/cycle   | 15.27 (missed, see open items)            | R07 |
 | Streamed throughput                  | 7.5 entries/cycle    | 7.55                                      | bench `workload` |
-| Cells, lane_group                    | 140,000              | 92,464 synthesized, 105,377 routed        | R01, R05 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,782 synthesized, 73,198 routed   | R03, R05 |
+| Cells, lane_group                    | 140,000              | 92,448 synthesized, 105,396 placed at routing | R08 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,891 synthesized, 81,893 placed at routing | R08 |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion)                         | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion)                         | bench |
 | Coverage, lines and branches         | 90%                  | 100% and 99.1% (partition), 100% and 99.4% (top) | CI |
@@ -58,23 +61,32 @@ Closed in this revision:
   (`doc/model.rst`, `make model`, outside CI).
 - Full RTL with all 68 SRAMs, the reference model and the self-checking
   testbench: all twelve runs pass in Verilator and in the four-state simulator.
-- Both levels routed with no router violation and positive setup and hold
-  slack, the scan shift runs passing every chain, and the routed netlists
-  proved equal to the RTL. On the layouts of 540da8a flat timing met every
-  mode at both corners.
-
-The whole sign-off command ran at both levels (record R06). On the
-partition it passed every check but the static IR drop and the mutant count,
-both open in `signoff/pending`, and the run record, which is not written
-yet. The top's run on the layouts of commit 2989fd8 is recorded in R06 as
-far as it reached: its setup misses by 2.9 ps on five fill inputs, its RTL
-check finds the partitions' scan pins fed through the lockup latches, and
-its crossing entries for the raw resets need rework, its gate-level runs stop
-at time 0 on a lane assertion, and the run was stopped before its IR, DRC
-and clock checks.
+- Both levels routed with no router violation, overflow or antenna fault,
+  the scan shift runs passing every chain, the routed netlists proved equal
+  to the RTL, and flat timing met in every mode at both corners.
+- The partition's whole sign-off run (record R08) passed 26 checks, with the
+  mutant count alone open: timing in every mode and corner, electrical
+  limits, clocks, crossings, RTL and equivalence, gate-level runs, IR drop,
+  DRC and LVS among them.
+- The top's whole run on the layout of cf774c7 passed lock, size, structure,
+  design, placement, crossings, grid, equivalence, RTL, bench, macros,
+  coverage, gate-level runs, parasitics, electrical limits, corners, LVS,
+  power, IR drop, clocks, sdc, constrained, exceptions and mutants. It
+  failed hold by 0.3 ps on one port path, and its routing check found 3,000
+  end-of-line faults where the top's wires end on the partitions' pins
+  against the abstract's blockage. The abstract now gives those wire pieces
+  to their pins. On the top routed again with it, sign-off's slack and
+  electrical checks passed in every mode and corner, and its routing check
+  had found no fault against the partitions in the 9 of its tiles that it
+  had read when this revision was made; that run had not finished.
 
 Open, with their rows in `signoff/pending`:
 
+- The partition's mutant check catches 24 of 30 against a bar of 26. Two
+  survivors only change how long a zero-count row waits behind a full result
+  queue, which the specification leaves free, and four change no output at
+  all, but the check's proofs of them do not finish; signoff/pending gives
+  each. The top's levels check is open while the partition's run is.
 - The resident figure is 15.27 against 15.5, and no RTL change can reach it
   on the bench's blocks (record R07). The busiest lane holds 507 of the 7,881
   entries, against a mean of 492.6, and issues them in 507 cycles without a
@@ -86,27 +98,22 @@ Open, with their rows in `signoff/pending`:
   when the lanes start a block up to 14 lines apart, and at 12.96 (16.00) when
   they start on one line. Behind a full write buffer a refused lane can wait
   over 100 cycles for a grant (review item R25), which is not fixed.
-- The partition's mutant check catches 24 or 25 of 30 against a bar of 26.
-  None of the six survivors changes a port value; signoff/pending gives each.
-- The partition's static IR drop misses its 1.5% share: 9.26% on VDD and
-  1.73% on VSS on the layouts of 2989fd8, where the partition is fed as the
-  top feeds u_group2, whose nearest M7 VDD strap stands 20 um from its east
-  edge, and 2.21% and 2.79% on those of 540da8a. The worst point is a
-  row-count SRAM by the east edge, so the sum of the levels misses 3% as
-  well. The partition's grid and the top's feed over it need rework.
-- The top's crossing entries for the raw resets do not yet match what the
-  crossings check finds.
-- On the layouts of 2989fd8, flat setup at the slow corner misses by 49.4 ps
-  on the fill data inputs, whose budget flat timing counts from the mean
-  clock arrival of all registers, partitions included.
-- The top takes about 6,000 hold buffers, most of them on the fill and result
-  ports.
+- The top's whole run on the rebuilt layout of 1f3917b is still to come, with
+  its DRC, LVS and IR drop, which were last judged on the layout of cf774c7,
+  and its record in `runs/signoff.csv`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0f041de, the last commit that changed `rtl/`.
-From here on, an RTL change needs a reason from a report, a review or a
-failing test, named in its commit and in `runs/`.
+The RTL was frozen at commit 0f041de. From there on, an RTL change needs a
+reason from a report, a review or a failing test, named in its commit and in
+`runs/`. Three changes followed, each for a miss of the sign-off runs of
+record R06 (record R08):
+
+| Commit  | Change                                                    | Report |
+|---------|-----------------------------------------------------------|--------|
+| 59f4325 | lockup latches between partitions in the top's RTL        | top RTL and equivalence checks |
+| 6d6ca61 | reset synchronizers' scan bypass from kit cells            | top crossings check |
+| adead35 | partition checks armed only after a reset has been seen   | top gate-level runs |
 
 ## Running
 
