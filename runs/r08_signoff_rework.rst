@@ -138,8 +138,10 @@ sdc and mutants. Two checks failed:
     FAIL  routing      5 of 6 items passed, 6133 s
             fail rules/Lef58EolKeepOut/M5: 3000 in routing/violations.txt: _011451_ and inst:u_group2 at 411.840 320.562 um ...
 
-The levels added give 1.61% on VDD and 1.93% on VSS, against 3%, from the
-two runs' reports.
+The run was stopped after 2 hours 40 minutes with its DRC unfinished (412
+of 504 windows), before its antenna, levels, goals and record checks, so
+that the rebuilt top could be checked. The levels added give 1.61% on VDD
+and 1.93% on VSS, against 3%, from the two runs' IR logs.
 
 4 Pin wires in the abstract
 ===========================
@@ -168,11 +170,11 @@ stack_vpu   shift     +200.8      +308.4      +37.2       +9.5
 ==========  ========  ==========  ==========  ==========  ==========
 
 Its electrical check passed 19 of 19 items. Its routing check had not
-finished when this record was written: in the 9 of its tiles that it had
-read (the first pass of three and the five narrower passes of one), it
-found no fault between the top's wires and the partitions, where the old
-layout had 9,000 in the same tiles. The faults it found there within single
-nets (corner spacing, minimum width) are of the kinds that the old run also
+finished when this record was written. In the reports it had written (tile
+17 with its five narrower passes, and the first pass of tile 21) it found
+no fault between the top's wires and the partitions, where the old layout
+had 3,154 in the same reports. The faults it found there within single nets
+(corner spacing, minimum width) are of the kinds that the old run also
 showed and did not judge.
 
 5 Not run

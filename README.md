@@ -42,7 +42,7 @@ layout of cf774c7. Flow and flat figures are from the layouts of cf774c7.
 | Routing layers                       | M6 partition, M7 top | met, no wire above them (layout check)    | R08  |
 | Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R08  |
 | Static IR drop                       | 1.5% per level and rail | lane_group VDD 0.74%, VSS 0.67%; stack_vpu VDD 0.87%, VSS 1.26% | R08 |
-| Static IR drop, levels added         | 3% per rail          | VDD 1.61%, VSS 1.93% (from the two runs' reports) | R08 |
+| Static IR drop, levels added         | 3% per rail          | VDD 1.61%, VSS 1.93% (from the two runs' IR logs) | R08 |
 | Spare cells                          | 2% of area, 25 um    | lane_group 2.12%, 12.6 um; stack_vpu 6.85%, 15.0 um | R08 |
 | Resident throughput                  | 15.5 entries/cycle   | 15.27 (missed, see open items)            | R07 |
 | Streamed throughput                  | 7.5 entries/cycle    | 7.55                                      | bench `workload` |
@@ -74,11 +74,14 @@ Closed in this revision:
   power, IR drop, clocks, sdc, constrained, exceptions and mutants. It
   failed hold by 0.3 ps on one port path, and its routing check found 3,000
   end-of-line faults where the top's wires end on the partitions' pins
-  against the abstract's blockage. The abstract now gives those wire pieces
-  to their pins. On the top routed again with it, sign-off's slack and
-  electrical checks passed in every mode and corner, and its routing check
-  had found no fault against the partitions in the 9 of its tiles that it
-  had read when this revision was made; that run had not finished.
+  against the abstract's blockage. It was stopped with its DRC unfinished
+  (412 of 504 windows), before its antenna, levels, goals and record checks.
+  The abstract now gives those wire pieces to their pins. On the top routed
+  again with it, sign-off's slack and electrical checks passed in every mode
+  and corner, and its routing check, not finished, had found no fault
+  against the partitions in the reports it had written (tile 17 with its
+  five narrower passes, and the first pass of tile 21), where the old layout
+  had 3,154 in the same reports.
 
 Open, with their rows in `signoff/pending`:
 
