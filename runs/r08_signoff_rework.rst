@@ -169,7 +169,10 @@ stack_vpu   capture   +14.4       +182.9      +37.2       +9.5
 stack_vpu   shift     +200.8      +308.4      +37.2       +9.5
 ==========  ========  ==========  ==========  ==========  ==========
 
-Its electrical check passed 19 of 19 items. Its routing check had not
+A clean clone of commit f13ad59 rebuilt that top bit for bit (the same
+DEF and partition LEF) and passed the equivalence, scan shift, route,
+floorplan, layout, early sign-off and feed-point checks on it. Its
+electrical check passed 19 of 19 items. Its routing check had not
 finished when this record was written. In the reports it had written (tile
 17 with its five narrower passes, and the first pass of tile 21) it found
 no fault between the top's wires and the partitions, where the old layout
