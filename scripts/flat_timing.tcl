@@ -36,7 +36,8 @@ proc require_file {path} {
 # Each of these serves trials and the bad-input cases only, and a run that
 # uses one never gives a PASS. FLAT_NO_SPEF=1 times the netlists without
 # wires, FLAT_MODES narrows the modes, and FLAT_EDIT names a Tcl file that is
-# sourced after each mode's constraints.
+# sourced after each mode's constraints. FLAT_SDC names a folder that
+# stands in for constraints/, for the bad-input cases.
 set trial {}
 set use_spef 1
 if {[info exists ::env(FLAT_NO_SPEF)] && [string is true -strict $::env(FLAT_NO_SPEF)]} {
@@ -48,6 +49,11 @@ set modes {func capture shift}
 if {[info exists ::env(FLAT_MODES)] && [llength $::env(FLAT_MODES)] && $::env(FLAT_MODES) ne $modes} {
     set modes $::env(FLAT_MODES)
     lappend trial "modes $modes only"
+}
+set sdc_folder constraints
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+    set sdc_folder $::env(FLAT_SDC)
+    lappend trial "constraints from $sdc_folder"
 }
 set edit ""
 if {[info exists ::env(FLAT_EDIT)] && $::env(FLAT_EDIT) ne ""} {
@@ -94,7 +100,8 @@ if {$use_spef} {
     require_file $partition_spef
 }
 foreach mode $modes {
-    require_file constraints/${level}_$mode.sdc
+    require_file $sdc_folder/${level}_$mode.sdc
+    require_file $sdc_folder/${level}_common.sdc
 }
 
 foreach library $libraries {
@@ -291,7 +298,8 @@ proc top_reference {clock} {
         set total [expr {$total + $latency}]
     }
     if {![llength $found]} {
-        error "no register of the top is clocked by $clock"
+        puts "FLAT $::corner FAIL no register of the top is clocked by $clock"
+        exit 1
     }
     set mean [expr {$total / [llength $found]}]
     set nearest [lindex $found 0]
@@ -306,12 +314,12 @@ proc top_reference {clock} {
 }
 
 proc read_mode_sdc {mode} {
-    global level report_dir
+    global level report_dir sdc_folder
     set folder $report_dir/sdc
     file mkdir $folder
     set replaced 0
     foreach name [list ${level}_$mode ${level}_common] {
-        set in [open constraints/$name.sdc]
+        set in [open $sdc_folder/$name.sdc]
         set text [read $in]
         close $in
         incr replaced [regsub -all {\[at_mean_arrival (\w+)\]} $text {[top_reference \1]} text]
