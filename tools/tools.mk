@@ -109,15 +109,21 @@ FLAT_FAULTS  := $(BUILD)/stack_vpu/flat_faults
 flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 
 $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard constraints/stack_vpu_*)
-	LEVEL=stack_vpu CORNER=$* FLAT_NO_SPEF= FLAT_MODES= FLAT_EDIT= $(PNR) -log $(BUILD)/stack_vpu/flat_$*.log scripts/flat_timing.tcl > /dev/null
+	LEVEL=stack_vpu CORNER=$* FLAT_NO_SPEF= FLAT_MODES= FLAT_EDIT= FLAT_SDC= $(PNR) -log $(BUILD)/stack_vpu/flat_$*.log scripts/flat_timing.tcl > /dev/null
 	grep -q '^FLAT $* PASS$$' $(BUILD)/stack_vpu/flat_$*.log
 
-# The check must fail on a clock edit, on a partition SPEF that matches no
-# net, on a missing SPEF and on a partition netlist that does not link.
+# The check must fail on a clock edit, on port delays with no reference, on a
+# reference clock that clocks no register of the top, on a partition SPEF
+# that matches no net, on a missing SPEF and on a partition netlist that
+# does not link.
 flat-timing-faults: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard tests/cases/flat/*)
 	! LEVEL=stack_vpu CORNER=slow FLAT_MODES=func FLAT_EDIT=tests/cases/flat/late_clock.tcl $(PNR) -log $(FLAT_FAULTS)_clock.log scripts/flat_timing.tcl > /dev/null
 	grep -q '^FLAT slow func .* hold_wns -[0-9.]* hold_tns .* FAIL$$' $(FLAT_FAULTS)_clock.log
 	grep -q '^FLAT slow FAIL core_clk insertion delay .* over 650 ps$$' $(FLAT_FAULTS)_clock.log
+	! LEVEL=stack_vpu CORNER=slow FLAT_MODES=func FLAT_SDC=tests/cases/flat/no_reference $(PNR) -log $(FLAT_FAULTS)_reference.log scripts/flat_timing.tcl > /dev/null
+	grep -q '^FLAT slow FAIL func constraints take no port reference from at_mean_arrival$$' $(FLAT_FAULTS)_reference.log
+	! LEVEL=stack_vpu CORNER=slow FLAT_MODES=func FLAT_SDC=tests/cases/flat/idle_clock $(PNR) -log $(FLAT_FAULTS)_idle.log scripts/flat_timing.tcl > /dev/null
+	grep -q '^FLAT slow FAIL no register of the top is clocked by idle_clk$$' $(FLAT_FAULTS)_idle.log
 	rm -rf $(FLAT_FAULTS) && mkdir -p $(FLAT_FAULTS)/layout
 	ln -s $(abspath $(BUILD)/lane_group/layout/final.v) $(FLAT_FAULTS)/layout/final.v
 	cp tests/cases/flat/foreign.spef $(FLAT_FAULTS)/layout/final.spef
