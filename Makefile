@@ -234,7 +234,7 @@ SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(SIGNOFF_OUT)/results.txt
 SIGNOFF_JOBS    ?= 4
 OWN_CHECKS      := $(addprefix check-route-,$(LEVELS)) $(addprefix check-layout-,$(LEVELS)) \
-                   scan-shift-lane_group scan-shift-stack_vpu flat-timing ir-sum
+                   scan-shift-lane_group scan-shift-stack_vpu flat-timing flat-timing-faults ir-sum
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/layout/final.gds

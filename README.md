@@ -148,6 +148,7 @@ in `tools/README.rst`. Every output goes under `build/`.
 | `make gds-LEVEL`    | the GDS of one level                                     |
 | `make check-layout-LEVEL` | the layout targets on a routed level               |
 | `make flat-timing`  | flat timing of the top with its four partitions          |
+| `make flat-timing-faults` | the flat-timing script's six bad-input cases, each of which must fail |
 | `make ir-sum`       | the IR drop of both levels added, from the sign-off runs |
 | `make signoff`      | both levels to GDS, the sign-off command and the scripts |
 
