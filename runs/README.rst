@@ -34,6 +34,7 @@ R06     2989fd8     stack_vpu   sign-off   -2.9    -6.9    +12.8   0         0  
 R08     cf774c7     lane_group  sign-off   +42.4   0       +6.5    0         0      23,444 um2
 R08     cf774c7     stack_vpu   sign-off   +35.1   0       -0.3    0         3,000  n/a
 R08     1f3917b     stack_vpu   sign-off   +14.4   0       +9.5    0         0      n/a
+R09     16fcd2c     stack_vpu   sign-off   +14.4   0       +9.5    0         0      n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -49,7 +50,9 @@ the fixes for the misses of R06, the whole runs on the rebuilt layouts of
 cf774c7 and the checks of the top routed again at 1f3917b, where the top's
 DRC column counts sign-off's routing faults and its 1f3917b row comes from
 the slack and electrical checks and the part of the routing check that had
-run.
+run. Record R09 gives the whole run of the top routed with that abstract
+(built from 16fcd2c, the same layout), with its DRC, LVS, IR drop and
+record, and the flat timing, scan, equivalence and IR-sum checks on it.
 
 The RTL was frozen at commit 0f041de, and an RTL change after it names its
 reason (a report, a review item or a failing test) here and in its commit.

@@ -16,38 +16,41 @@ their abstracts; the routed partition is in `doc/images/lane_group_final.png`.
 
 The design is not signed off. Both levels are built at full size from
 synthesis through scan stitching, spares, clock trees, routing, post-route
-repair, fill and GDS, and the whole sign-off command has been run on them;
-what it and the project's own scripts leave open stands in `signoff/pending`
-and below. The RTL was frozen at commit 0f041de and has had three changes
+repair, fill and GDS, and the whole sign-off command has been run on them:
+its verdict is OPEN at both levels, with everything passed but the
+partition's mutant count, the top's levels check that follows from it, and
+the resident throughput goal. What it and the project's own scripts leave
+open stands in `signoff/pending` and below. The RTL was frozen at commit 0f041de and has had three changes
 since, each for a sign-off report (see RTL freeze).
 
 ## Targets and results
 
 The targets of the specification and the results measured are given in the
 following table. The partition's figures come from its whole sign-off run
-on the layout of commit cf774c7 (record R08). The top's timing comes from
-sign-off's slack check on the top of commit 1f3917b, routed again with the
-partition's new abstract, and its other figures from its whole run on the
-layout of cf774c7. Flow and flat figures are from the layouts of cf774c7.
+on the layout of commit cf774c7 (record R08). The top's figures come from
+its whole sign-off run on the layout built from commit 16fcd2c (record R09),
+whose partition is the same GDS, and the flat, IR-sum, scan and layout
+figures from the project's scripts on those two layouts (R09). The
+partition's flow figures are those of R08.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, sign-off       | 909 ps               | lane_group +42.4 ps; stack_vpu +14.4 ps; flat +32.8 ps; TNS 0 | R08 |
-| Hold, sign-off, worst corner         | no violation         | lane_group +6.5 ps (FF); stack_vpu +9.5 ps (FF); flat +6.4 ps (FF) | R08 |
-| hclk and shift modes                 | 2.5 ns, 10 ns        | met at both levels (flat shift setup +184.5 ps at SS) | R08 |
-| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 460.8 ps, 84.4 ps                         | R08  |
-| SLVT share of cells                  | at most 35%          | lane_group 6.9%, stack_vpu 7.8%           | R08  |
+| core_clk setup at SS, sign-off       | 909 ps               | lane_group +42.4 ps; stack_vpu +14.4 ps; flat +9.1 ps; TNS 0 | R08, R09 |
+| Hold, sign-off, worst corner         | no violation         | lane_group +6.5 ps (FF); stack_vpu +9.5 ps (FF); flat +7.5 ps (FF) | R08, R09 |
+| hclk and shift modes                 | 2.5 ns, 10 ns        | met at both levels (flat shift setup +190.3 ps at SS) | R08, R09 |
+| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 464.5 ps, 76.2 ps                         | R09  |
+| SLVT share of cells                  | at most 35%          | lane_group 6.9%, stack_vpu 7.3%           | R08, R09 |
 | Partition utilization                | 62%                  | 61.7% routed                              | R08  |
 | Plain channels                       | at most 12 um        | met (layout check)                        | R08  |
 | Routing layers                       | M6 partition, M7 top | met, no wire above them (layout check)    | R08  |
-| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R08  |
-| Static IR drop                       | 1.5% per level and rail | lane_group VDD 0.74%, VSS 0.67%; stack_vpu VDD 0.87%, VSS 1.26% | R08 |
-| Static IR drop, levels added         | 3% per rail          | VDD 1.61%, VSS 1.93% (from the two runs' IR logs) | R08 |
-| Spare cells                          | 2% of area, 25 um    | lane_group 2.12%, 12.6 um; stack_vpu 6.85%, 15.0 um | R08 |
+| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels; sign-off DRC and LVS passed at both | R08, R09 |
+| Static IR drop                       | 1.5% per level and rail | lane_group VDD 0.74%, VSS 0.67%; stack_vpu VDD 0.91%, VSS 1.10% | R08, R09 |
+| Static IR drop, levels added         | 3% per rail          | VDD 1.655%, VSS 1.767% (`make ir-sum`)    | R09  |
+| Spare cells                          | 2% of area, 25 um    | lane_group 2.12%, 12.6 um; stack_vpu 6.75%, 14.9 um | R08, R09 |
 | Resident throughput                  | 15.5 entries/cycle   | 15.27 (missed, see open items)            | R07 |
 | Streamed throughput                  | 7.5 entries/cycle    | 7.55                                      | bench `workload` |
 | Cells, lane_group                    | 140,000              | 92,448 synthesized, 105,396 placed at routing | R08 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,891 synthesized, 81,893 placed at routing | R08 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,883 synthesized, 84,519 placed with taps at routing (73,946 without) | R09 |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion)                         | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion)                         | bench |
 | Coverage, lines and branches         | 90%                  | 100% and 99.1% (partition), 100% and 99.4% (top) | CI |
@@ -68,28 +71,25 @@ Closed in this revision:
   mutant count alone open: timing in every mode and corner, electrical
   limits, clocks, crossings, RTL and equivalence, gate-level runs, IR drop,
   DRC and LVS among them.
-- The top's whole run on the layout of cf774c7 passed lock, size, structure,
-  design, placement, crossings, grid, equivalence, RTL, bench, macros,
-  coverage, gate-level runs, parasitics, electrical limits, corners, LVS,
-  power, IR drop, clocks, sdc, constrained, exceptions and mutants. It
-  failed hold by 0.3 ps on one port path, and its routing check found 3,000
-  end-of-line faults where the top's wires end on the partitions' pins
-  against the abstract's blockage. It was stopped with its DRC unfinished
-  (412 of 504 windows), before its antenna, levels, goals and record checks.
-  The abstract now gives those wire pieces to their pins. On the top routed
-  again with it, sign-off's slack and electrical checks passed in every mode
-  and corner, and its routing check, not finished, had found no fault
-  against the partitions in the reports it had written (tile 17 with its
-  five narrower passes, and the first pass of tile 21), where the old layout
-  had 3,154 in the same reports.
+- The top's whole sign-off run (record R09, layout built from 16fcd2c)
+  passed 27 checks, with only levels and goals open: timing in every mode
+  and corner (63 of 63 items), electrical limits, routing against the
+  partitions' abstracts, DRC, LVS, IR drop, clocks, crossings, RTL and
+  equivalence, gate-level runs and mutants (28 of 30) among them. Its
+  earlier run on the layout of cf774c7 (R08) had missed hold by 0.3 ps on
+  one port path and found 3,000 end-of-line faults where the top's wires
+  met the abstract's blockage at the partitions' pins; the abstract now
+  gives those wire pieces to their pins.
+- The IR drop of the two levels added passes on both rails (`make ir-sum`).
 
 Open, with their rows in `signoff/pending`:
 
 - The partition's mutant check catches 24 of 30 against a bar of 26. Two
   survivors only change how long a zero-count row waits behind a full result
   queue, which the specification leaves free, and four change no output at
-  all, but the check's proofs of them do not finish; signoff/pending gives
-  each. The top's levels check is open while the partition's run is.
+  all, but the check's proofs of them do not finish, with more patience too
+  (record R09); signoff/pending gives each. The top's levels check is open
+  while the partition's run is.
 - The resident figure is 15.27 against 15.5, and no RTL change can reach it
   on the bench's blocks (record R07). The busiest lane holds 507 of the 7,881
   entries, against a mean of 492.6, and issues them in 507 cycles without a
@@ -101,9 +101,6 @@ Open, with their rows in `signoff/pending`:
   when the lanes start a block up to 14 lines apart, and at 12.96 (16.00) when
   they start on one line. Behind a full write buffer a refused lane can wait
   over 100 cycles for a grant (review item R25), which is not fixed.
-- The top's whole run on the rebuilt layout of 1f3917b is still to come, with
-  its DRC, LVS and IR drop, which were last judged on the layout of cf774c7,
-  and its record in `runs/signoff.csv`.
 
 ## RTL freeze
 
