@@ -109,7 +109,13 @@ of them do not finish. A run of the mutant check alone with patience = 4
 with the same survivors in 10 minutes: each proof still ran under a limit
 of 20 s of processor time. The setting was not kept.
 
-5 Not run
+5 CI
+====
+
+`.ci/run` on a clean clone of commit f74d516, with an empty HOME, passed
+all 30 of its steps in 51 minutes.
+
+6 Not run
 =========
 
 The partition's whole run was not repeated: its layout is the same GDS as
