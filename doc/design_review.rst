@@ -137,8 +137,9 @@ yet.
      - Late change 1 exceeds 30 gates if row ends ride only on entries.
      - minor
      - The row end has its own token; a zero count makes a token that issue
-       drops.
-     - open: late change
+       drops, after it has waited for a result slot.
+     - partition bench (zero-count rows against a full result queue); the
+       change itself is open
    * - R17
      - A fill whose length disagrees with its announcement puts later fills
        out of step.

@@ -66,7 +66,12 @@ partition has a credit.
 =====================
 
 A lane holds a 16-entry result queue and may have up to four requests without a
-grant. The tag unit answers each lane's requests in order. A grant reaches the
+grant. A row takes a result slot as its first entry issues, a STORE takes one
+as it issues, and each grant returns one. While all 16 slots are taken, the
+lane issues no row's first entry and passes no zero-count row, although a
+zero-count row takes no slot. The fill_count_free pulse of a zero-count row,
+and the bank release of a block that ends on one, therefore wait for a grant.
+The tag unit answers each lane's requests in order. A grant reaches the
 lane's pins no sooner than 4 cycles after the request left them, and the lane
 writes its word into its copy of that line in the cycle the grant arrives. An
 eviction read arrives on wb_evict_valid; each lane registers its word of that

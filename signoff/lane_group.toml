@@ -26,6 +26,17 @@ name = "shift"
 sdc  = ["constraints/lane_group_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+# Drives the partition's own ports, including the write-buffer grants that the
+# top's tag unit gives, so it can hold a lane's results back and time the
+# count and bank releases against them.
+[[extra_bench]]
+top      = "tb_lane_group"
+files    = ["tests/unit/lane/tb_lane_group.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -22,8 +22,14 @@ module tb_lane_group;
   integer cyc = 0;
   integer errors = 0;
   integer seed = 1;
+  real half_period = 0.5;
 
-  always #0.5 clk = ~clk;
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) half_period = period / 2.0;
+  end
+
+  always #(half_period) clk = ~clk;
 
   always @(posedge clk) begin
     cyc <= cyc + 1;
@@ -65,9 +71,7 @@ module tb_lane_group;
   wire [L-1:0]     wb_flush_idle;
   wire [8:0]       scan_out;
 
-  lane_group #(
-      .LANES_PER_GROUP (L)
-  ) dut (
+  lane_group dut (
       .core_clk          (clk),
       .hclk              (1'b0),
       .core_rst_n        (rst_n),
@@ -347,6 +351,8 @@ module tb_lane_group;
   integer count_buffer_credit[L];
   bit     bank_released[L][2];
   integer fill_gap_percent = 0;
+  integer frees_seen[L];
+  integer releases_seen[L][2];
 
   always @(posedge clk) begin
     integer l;
@@ -354,13 +360,24 @@ module tb_lane_group;
       for (l = 0; l < L; l = l + 1) begin
         if (fill_count_credit[l]) count_buffer_credit[l] = count_buffer_credit[l] + 1;
         if (fill_count_free[l]) count_space[l] = count_space[l] + 1;
+        if (fill_count_free[l]) frees_seen[l] = frees_seen[l] + 1;
         if (fill_bank_release[2*l]) bank_released[l][0] = 1;
         if (fill_bank_release[2*l+1]) bank_released[l][1] = 1;
+        if (fill_bank_release[2*l]) releases_seen[l][0] = releases_seen[l][0] + 1;
+        if (fill_bank_release[2*l+1]) releases_seen[l][1] = releases_seen[l][1] + 1;
         if (count_buffer_credit[l] > 4) fail("count credit overflow");
         if (count_space[l] > 64) fail("count free overflow");
       end
     end
   end
+
+  // The fill inputs change a quarter period after the edge. Changed at the
+  // edge from this task, they raced the partition's gated clocks in the
+  // netlist that mutation testing simulates.
+  task automatic next_cycle();
+    @(posedge clk);
+    #(half_period / 2.0);
+  endtask
 
   function automatic bit all_released(input integer bank);
     integer l;
@@ -381,35 +398,35 @@ module tb_lane_group;
     for (item = 0; item < fill_kind.size(); item = item + 1) begin
       case (fill_kind[item])
         FILL_X: begin
-          while (fill_x_wait !== {L{1'b1}}) @(posedge clk);
+          while (fill_x_wait !== {L{1'b1}}) next_cycle();
           for (i = 0; i < 256; i = i + 1) begin
             fill_x_valid <= 1'b1;
             fill_x_addr <= i[7:0];
             fill_x_data <= x_pool[fill_start[item] + i];
             fill_x_done <= i == 255;
-            @(posedge clk);
+            next_cycle();
           end
           fill_x_valid <= 1'b0;
           fill_x_done <= 1'b0;
-          while (fill_x_wait !== {L{1'b0}}) @(posedge clk);
+          while (fill_x_wait !== {L{1'b0}}) next_cycle();
         end
         FILL_PAIR: begin
-          while (!all_released(fill_bank[item])) @(posedge clk);
+          while (!all_released(fill_bank[item])) next_cycle();
           for (l = 0; l < L; l = l + 1) bank_released[l][fill_bank[item]] = 0;
           for (i = 0; i < fill_length[item]; i = i + 1) begin
             while ($urandom % 100 < fill_gap_percent) begin
               fill_pair_valid <= 1'b0;
-              @(posedge clk);
+              next_cycle();
             end
             fill_pair_valid <= 1'b1;
             fill_pair_bank <= fill_bank[item][0];
             fill_pair_addr <= i[7:0];
             fill_pair_data <= pair_pool[fill_start[item] + i];
-            @(posedge clk);
+            next_cycle();
           end
           fill_pair_valid <= 1'b0;
           fill_bank_done <= 2'b01 << fill_bank[item];
-          @(posedge clk);
+          next_cycle();
           fill_bank_done <= 2'b00;
         end
         default: begin
@@ -417,7 +434,7 @@ module tb_lane_group;
             fill_count_valid <= 1'b0;
             while (!counts_fit() || $urandom % 100 < fill_gap_percent) begin
               fill_count_valid <= 1'b0;
-              @(posedge clk);
+              next_cycle();
             end
             fill_count_valid <= 1'b1;
             fill_count_data <= count_pool[fill_start[item] + i];
@@ -425,7 +442,7 @@ module tb_lane_group;
               count_space[l] = count_space[l] - 1;
               count_buffer_credit[l] = count_buffer_credit[l] - 1;
             end
-            @(posedge clk);
+            next_cycle();
           end
           fill_count_valid <= 1'b0;
         end
@@ -464,6 +481,11 @@ module tb_lane_group;
   integer      flush_holdoff = 0;
   bit          flushing = 0;
   integer      grant_percent = 80;
+
+  // Grants left for each lane while the results are held back (-1: no limit)
+  integer      grant_budget[L];
+  integer      hold_after_flush = -1;
+  bit          hold_started = 0;
 
   integer      check_cycle[$];
   bit [L-1:0]  check_mask[$];
@@ -534,7 +556,7 @@ module tb_lane_group;
       allocated = 0;
       for (l = 0; l < L; l = l + 1) begin
         if (request_line[l].size() > 0 && cyc >= request_cycle[l][0] + GRANT_LATENCY
-            && $urandom % 100 < grant_percent) begin
+            && grant_budget[l] != 0 && $urandom % 100 < grant_percent) begin
           s = find_slot(request_line[l][0]);
           if (s >= 0 && slot_mask[s][l]) begin
             // A word already valid is never overwritten: the line leaves first
@@ -566,6 +588,7 @@ module tb_lane_group;
           if (s >= 0 && !slot_evicting[s]) begin
             wb_grant_valid[l] <= 1'b1;
             wb_grant_slot[3*l +: 3] <= s[2:0];
+            if (grant_budget[l] > 0) grant_budget[l] = grant_budget[l] - 1;
             slot_mask[s][l] = 1;
             slot_word[s][l] = request_value[l][0];
             slot_last_grant[s] = cyc;
@@ -618,6 +641,10 @@ module tb_lane_group;
           flushing = 0;
           flush_holdoff = 6;
           flushes_done = flushes_done + 1;
+          if (flushes_done == hold_after_flush) begin
+            for (l = 0; l < L; l = l + 1) grant_budget[l] = 0;
+            hold_started = 1;
+          end
         end
       end
     end
@@ -741,6 +768,10 @@ module tb_lane_group;
       retired[l] = 0;
       rows_seen[l] = 0;
       entries_planned[l] = 0;
+      frees_seen[l] = 0;
+      releases_seen[l][0] = 0;
+      releases_seen[l][1] = 0;
+      grant_budget[l] = -1;
     end
     for (i = 0; i < 8; i = i + 1) begin
       slot_valid[i] = 0;
@@ -819,13 +850,32 @@ module tb_lane_group;
     plan_flush();
 
     // ----------------------------------------------------------------------
+    // Part 3: zero-count rows while every result slot is taken
+    // ----------------------------------------------------------------------
+
+    // Grants stop when the FLUSH above ends. Sixteen one-entry rows then take
+    // every result slot, and zero-count rows alternate with one-entry rows
+    // behind them.
+    hold_after_flush = flush_results[0].size();
+    clear_block();
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = 0; j < 32; j = j + 1) begin
+        counts[l][j] = (j >= 16 && j % 2 == 0) ? 0 : 1;
+        lines[l][j] = 400 + j;
+      end
+    end
+    plan_block(0, 32, counts, lines, 0, 1);
+    plan_flush();
+
+    // ----------------------------------------------------------------------
     // Run
     // ----------------------------------------------------------------------
 
-    repeat (5) @(posedge clk);
+    repeat (5) next_cycle();
     rst_n <= 1'b1;
     fork
       run_fill();
+      zero_row_steps();
     join_none
 
     timeout = 0;
@@ -856,17 +906,78 @@ module tb_lane_group;
     if (conflict_evictions == 0) fail("no eviction for an already valid word");
     if (op_busy !== 1'b0 || wb_flush_idle !== {L{1'b0}} || fill_x_wait !== {L{1'b0}}) fail("partition not idle at the end");
 
+    if (zero_steps_done != 9) fail($sformatf("%0d of 9 zero-count row steps run", zero_steps_done));
+
     $display("lane_group bench seed %0d: %0d words, %0d evictions (%0d for valid words), %0d flushes, %0d cycles",
              seed, words_checked[0] + words_checked[1] + words_checked[2] + words_checked[3],
              evictions, conflict_evictions, flushes_done, cyc);
     if (errors == 0) begin
-      $display("1 passed, 0 failed");
+      $display("BENCH PASS");
     end else begin
-      $display("0 passed, 1 failed");
+      $display("BENCH FAIL %0d errors", errors);
       $fatal(1, "%0d errors", errors);
     end
     $finish;
   end
+
+  // ============================================================================
+  // Zero-count rows against a full result queue
+  // ============================================================================
+
+  // A zero-count row waits for a free result slot like a row with entries.
+  // With grants held, the lane must stop after the sixteen one-entry rows,
+  // and each single grant must then pass exactly one zero-count row and the
+  // one-entry row behind it. The block's bank is released only by its last
+  // row.
+  integer zero_steps_done = 0;
+
+  task automatic check_frees(input integer base[L], input integer expected, input integer limit,
+                             input string what);
+    integer l;
+    integer waited;
+    bit reached;
+    waited = 0;
+    reached = 0;
+    while (!reached && waited < limit) begin
+      @(posedge clk);
+      waited = waited + 1;
+      reached = 1;
+      for (l = 0; l < L; l = l + 1) reached = reached && frees_seen[l] - base[l] >= expected;
+    end
+    repeat (20) @(posedge clk);
+    for (l = 0; l < L; l = l + 1) begin
+      if (frees_seen[l] - base[l] != expected) begin
+        fail($sformatf("lane %0d: %0d counts consumed after %s, expected %0d", l,
+                       frees_seen[l] - base[l], what, expected));
+      end
+    end
+  endtask
+
+  task automatic zero_row_steps();
+    integer l;
+    integer step;
+    integer base[L];
+    integer released[L];
+    wait (hold_started);
+    for (l = 0; l < L; l = l + 1) begin
+      base[l] = frees_seen[l];
+      released[l] = releases_seen[l][0];
+    end
+    check_frees(base, 16, 4000, "sixteen one-entry rows with grants held");
+    zero_steps_done = 1;
+    for (step = 1; step <= 8; step = step + 1) begin
+      for (l = 0; l < L; l = l + 1) begin
+        if (releases_seen[l][0] != released[l]) fail($sformatf("lane %0d released bank 0 before its last row", l));
+        grant_budget[l] = 1;
+      end
+      check_frees(base, 16 + 2 * step, 200, $sformatf("grant %0d", step));
+      zero_steps_done = zero_steps_done + 1;
+    end
+    for (l = 0; l < L; l = l + 1) begin
+      if (releases_seen[l][0] != released[l] + 1) fail($sformatf("lane %0d did not release bank 0 after its last row", l));
+      grant_budget[l] = -1;
+    end
+  endtask
 
   task automatic check_spans(input integer lane);
     integer start;
