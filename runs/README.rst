@@ -35,6 +35,7 @@ R08     cf774c7     lane_group  sign-off   +42.4   0       +6.5    0         0  
 R08     cf774c7     stack_vpu   sign-off   +35.1   0       -0.3    0         3,000  n/a
 R08     1f3917b     stack_vpu   sign-off   +14.4   0       +9.5    0         0      n/a
 R09     16fcd2c     stack_vpu   sign-off   +14.4   0       +9.5    0         0      n/a
+R10     15d563d     lane_group  sign-off   +42.4   0       +6.5    0         0      23,444 um2
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -53,6 +54,10 @@ the slack and electrical checks and the part of the routing check that had
 run. Record R09 gives the whole run of the top routed with that abstract
 (built from 16fcd2c, the same layout), with its DRC, LVS, IR drop and
 record, and the flat timing, scan, equivalence and IR-sum checks on it.
+Record R10 gives the partition bench's third part, run by sign-off as an
+extra bench, the partition's whole run that then passed (on both levels
+rebuilt from 15d563d with the same GDS and DEF) and the top's levels check
+run alone on it.
 
 The RTL was frozen at commit 0f041de, and an RTL change after it names its
 reason (a report, a review item or a failing test) here and in its commit.

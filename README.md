@@ -14,20 +14,25 @@ so on, and every lane holds its own copy of the x sub-vector.
 The top routed at full size (625.5 x 391.0 um), with the four partitions as
 their abstracts; the routed partition is in `doc/images/lane_group_final.png`.
 
-The design is not signed off. Both levels are built at full size from
-synthesis through scan stitching, spares, clock trees, routing, post-route
-repair, fill and GDS, and the whole sign-off command has been run on them:
-its verdict is OPEN at both levels, with everything passed but the
-partition's mutant count, the top's levels check that follows from it, and
-the resident throughput goal. What it and the project's own scripts leave
-open stands in `signoff/pending` and below. The RTL was frozen at commit 0f041de and has had three changes
-since, each for a sign-off report (see RTL freeze).
+The design is not signed off at the top. Both levels are built at full size
+from synthesis through scan stitching, spares, clock trees, routing,
+post-route repair, fill and GDS, and the whole sign-off command has been run
+on them. The partition's verdict is PASS (record R10). The top's last whole
+run (record R09) was OPEN on its levels check and the resident throughput
+goal; its levels check, run alone after the partition's run passed, now
+passes (R10), and the goal stays open. What the command and the project's
+own scripts leave open stands in `signoff/pending` and below. The RTL was
+frozen at commit 0f041de and has had three changes since, each for a
+sign-off report (see RTL freeze). The figures below come from commits
+cf774c7 to 15d563d, whose layouts are the same (same partition GDS, same
+top DEF).
 
 ## Targets and results
 
 The targets of the specification and the results measured are given in the
 following table. The partition's figures come from its whole sign-off run
-on the layout of commit cf774c7 (record R08). The top's figures come from
+on the layout of commit cf774c7 (record R08), which its run on the same GDS
+rebuilt from 15d563d repeated exactly (record R10). The top's figures come from
 its whole sign-off run on the layout built from commit 16fcd2c (record R09),
 whose partition is the same GDS, and the flat, IR-sum, scan and layout
 figures from the project's scripts on those two layouts (R09). The
@@ -54,6 +59,7 @@ partition's flow figures are those of R08.
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion)                         | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion)                         | bench |
 | Coverage, lines and branches         | 90%                  | 100% and 99.1% (partition), 100% and 99.4% (top) | CI |
+| Mutants caught, partition            | sign-off's bars      | 26 of 30, 19 of 20 in control logic (24 and 19 by the top's bench alone) | R10 |
 
 ## Closed and open
 
@@ -67,10 +73,11 @@ Closed in this revision:
 - Both levels routed with no router violation, overflow or antenna fault,
   the scan shift runs passing every chain, the routed netlists proved equal
   to the RTL, and flat timing met in every mode at both corners.
-- The partition's whole sign-off run (record R08) passed 26 checks, with the
-  mutant count alone open: timing in every mode and corner, electrical
-  limits, clocks, crossings, RTL and equivalence, gate-level runs, IR drop,
-  DRC and LVS among them.
+- The partition's whole sign-off run passed (record R10, 27 checks): timing
+  in every mode and corner, electrical limits, clocks, crossings, RTL and
+  equivalence, gate-level runs, IR drop, DRC, LVS and mutants among them.
+  Its mutant check counts the partition bench's third part, which finds a
+  zero-count row that does not wait for a result slot.
 - The top's whole sign-off run (record R09, layout built from 16fcd2c)
   passed 27 checks, with only levels and goals open: timing in every mode
   and corner (63 of 63 items), electrical limits, routing against the
@@ -79,17 +86,21 @@ Closed in this revision:
   earlier run on the layout of cf774c7 (R08) had missed hold by 0.3 ps on
   one port path and found 3,000 end-of-line faults where the top's wires
   met the abstract's blockage at the partitions' pins; the abstract now
-  gives those wire pieces to their pins.
+  gives those wire pieces to their pins. Its levels check, open in R09,
+  passed when run alone after the partition's run (R10); the top's whole
+  run has not been made again since.
 - The IR drop of the two levels added passes on both rails (`make ir-sum`).
 
-Open, with their rows in `signoff/pending`:
+Open:
 
-- The partition's mutant check catches 24 of 30 against a bar of 26. Two
-  survivors only change how long a zero-count row waits behind a full result
-  queue, which the specification leaves free, and four change no output at
-  all, but the check's proofs of them do not finish, with more patience too
-  (record R09); signoff/pending gives each. The top's levels check is open
-  while the partition's run is.
+- The resident throughput goal (the one row of `signoff/pending`).
+- Not in `signoff/pending`: the partition's mutant check passes only with
+  its extra bench, which does not count at a release. By the top's bench
+  alone it catches 24 of 30 (bar 26), so a release run of the partition
+  would fail it. Four survivors (5, 14, 20 and 29) change no output, but
+  the check's proofs of them do not finish (record R09).
+- The top's whole run has not been repeated with the partition's run
+  passing, so its verdict of record is OPEN (R09).
 - The resident figure is 15.27 against 15.5, and no RTL change can reach it
   on the bench's blocks (record R07). The busiest lane holds 507 of the 7,881
   entries, against a mean of 492.6, and issues them in 507 cycles without a
