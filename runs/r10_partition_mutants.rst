@@ -116,6 +116,9 @@ build/signoff_top_levels``, and passed:
 
     PASS  levels       1 of 1 items passed, 22 s
 
+The top's slack check, run alone on the same rebuilt top (``--only slack
+-j 6``), passed with the figures of R09: setup +14.4 ps, hold +9.5 ps.
+
 The results before and after are given in the following table.
 
 ==============================  ==============  ==============
