@@ -37,3 +37,8 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x64  = 3.0
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeram7_64x28  = 1.0
+
+# Outline at RTL freeze: 136.08 x 250.56 um, which gives the 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 34100

@@ -72,6 +72,11 @@ top_supply_layer = "M7"
 [power]
 macro_mw.fakeram7_64x256 = 5.0
 
+# Outline at RTL freeze: 625.5 x 391.0 um, four partitions in a row at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 244600
+
 # Throughput, from the workload run's FIGURE lines
 [[goal]]
 figure = "bench_resident_nnz_per_cycle"
