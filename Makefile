@@ -96,6 +96,72 @@ bench-bad-ahb:
 	grep -q '^BENCH FAIL: .*back to back' $(BAD_AHB_DIR)/regs.log
 
 # ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+# Each unit bench is built on its own and passes on exit 0 with its pass line
+# and no error line in its log.
+UNIT_DIR   := $(BUILD)/unit
+UNIT_FLAGS := --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+              --timescale 1ns/1ps --x-initial unique --x-assign unique
+UNIT_RUNS  := unit-run-faults unit-lane unit-lane-math unit-result-path unit-fill-dist unit-op-input unit-reg-block
+
+define unit_build
+	rm -rf $(UNIT_DIR)/$(1) && mkdir -p $(UNIT_DIR)/$(1)
+	verilator $(UNIT_FLAGS) --top-module $(2) -f $(3) -Mdir $(UNIT_DIR)/$(1)/obj -o sim \
+	    > $(UNIT_DIR)/$(1)/build.log 2>&1 || { tail -n 20 $(UNIT_DIR)/$(1)/build.log; exit 1; }
+endef
+
+# One run: name, log name, pass line, then plusargs.
+UNIT_RUN := scripts/unit_run.sh
+
+.PHONY: unit $(UNIT_RUNS)
+unit: $(UNIT_RUNS)
+
+# The judge must fail a run that exits 0 without its pass line, and one that
+# prints a failure after it.
+.PHONY: unit-run-faults
+unit-run-faults:
+	rm -rf $(UNIT_DIR)/faults && mkdir -p $(UNIT_DIR)/faults/obj
+	printf '#!/bin/sh\necho "checks: 10 passed, 1 failed"\n' > $(UNIT_DIR)/faults/obj/sim
+	chmod +x $(UNIT_DIR)/faults/obj/sim
+	! $(UNIT_RUN) $(UNIT_DIR)/faults no_pass_line 'checks: [0-9]* passed, 0 failed'
+	printf '#!/bin/sh\necho "TB_OP_INPUT PASS"\necho "TB_OP_INPUT FAIL: 1 failures"\n' > $(UNIT_DIR)/faults/obj/sim
+	! $(UNIT_RUN) $(UNIT_DIR)/faults fail_after_pass '^TB_OP_INPUT PASS'
+	printf '#!/bin/sh\necho "TB_OP_INPUT PASS"\nexit 1\n' > $(UNIT_DIR)/faults/obj/sim
+	! $(UNIT_RUN) $(UNIT_DIR)/faults nonzero_exit '^TB_OP_INPUT PASS'
+
+unit-lane:
+	$(call unit_build,$@,tb_lane_group,tests/unit/lane/files.f)
+	for seed in 1 2 3 4 5 6 7 8 9 10; do \
+	    $(UNIT_RUN) $(UNIT_DIR)/$@ seed$$seed '^BENCH PASS' +seed=$$seed || exit 1; \
+	done
+
+unit-lane-math:
+	$(call unit_build,$@,tb_lane_math,tests/unit/lane_math/lane_math.f)
+	python3 tests/unit/lane_math/gen_vectors.py --out $(UNIT_DIR)/$@ --seed 1 > $(UNIT_DIR)/$@/gen.log
+	for set in directed random; do \
+	    $(UNIT_RUN) $(UNIT_DIR)/$@ $$set 'checks: [0-9]* passed, 0 failed' +vectors=$(UNIT_DIR)/$@/$$set.hex || exit 1; \
+	done
+
+unit-result-path:
+	$(call unit_build,$@,tb_result_path,tests/unit/result_path/result_path.f)
+	for seed in 1 2 3; do \
+	    $(UNIT_RUN) $(UNIT_DIR)/$@ seed$$seed '^PASS tb_result_path' +seed=$$seed || exit 1; \
+	done
+
+unit-fill-dist:
+	$(call unit_build,$@,tb_fill_dist,tests/unit/top/fill_dist.f)
+	$(UNIT_RUN) $(UNIT_DIR)/$@ run '^TB_FILL_DIST PASS'
+
+unit-op-input:
+	$(call unit_build,$@,tb_op_input,tests/unit/top/op_input.f)
+	$(UNIT_RUN) $(UNIT_DIR)/$@ run '^TB_OP_INPUT PASS'
+
+unit-reg-block:
+	$(call unit_build,$@,tb_reg_block,tests/unit/top/reg_block.f)
+	$(UNIT_RUN) $(UNIT_DIR)/$@ run '^TB_REG_BLOCK PASS'
+
+# ----------------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------------
 model:
@@ -114,7 +180,7 @@ $(addprefix check-lock-,$(LEVELS)): check-lock-%:
 # ----------------------------------------------------------------------------
 # The flow include adds synthesis, placement and its checks, and appends its
 # steps to CI_STEPS.
-CI_STEPS := lint $(addprefix check-lock-,$(LEVELS)) bench-bad-ahb
+CI_STEPS := lint $(addprefix check-lock-,$(LEVELS)) bench-bad-ahb $(UNIT_RUNS)
 
 -include tools/tools.mk
 

@@ -7,3 +7,5 @@ rtl/ahb_slave.v
 rtl/sync_2ff.v
 rtl/reset_sync.v
 models/DFFASRHQNx1_ASAP7_75t_R.v
+models/INVx1_ASAP7_75t_R.v
+models/OA22x2_ASAP7_75t_R.v
