@@ -336,17 +336,26 @@ endif
 # Every step runs even after a failure, and the result file feeds the count
 # that .ci/run prints.
 CI_RESULTS := $(BUILD)/ci/results.txt
+CI_LOGS    := $(BUILD)/ci/logs
+
+# Three lanes run side by side. The two source lanes touch no layout file and
+# run at four threads; the layout lane builds both levels at the pinned eight
+# threads and runs every check that reads them.
+CI_SOURCE_A := lint check-lock-lane_group bench-bad-ahb $(UNIT_RUNS) \
+               check-route-faults check-ir-sum-faults check-gds-faults
+CI_SOURCE_B := check-lock-stack_vpu bench-sim xprop
+CI_LAYOUT    = $(filter-out $(CI_SOURCE_A) $(CI_SOURCE_B),$(CI_STEPS))
 
 ci:
 	mkdir -p $(dir $(CI_RESULTS))
 	: > $(CI_RESULTS)
+	scripts/ci_lane.sh $(BUILD)/ci/source_a.txt $(CI_LOGS) 4 $(filter $(CI_SOURCE_A),$(CI_STEPS)) & a=$$!; \
+	scripts/ci_lane.sh $(BUILD)/ci/source_b.txt $(CI_LOGS) 4 $(filter $(CI_SOURCE_B),$(CI_STEPS)) & b=$$!; \
+	scripts/ci_lane.sh $(BUILD)/ci/layout.txt $(CI_LOGS) 8 $(CI_LAYOUT) & c=$$!; \
+	wait $$a; wait $$b; wait $$c
 	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        echo "PASS $$step" >> $(CI_RESULTS); \
-	    else \
-	        echo "FAIL $$step" >> $(CI_RESULTS); \
-	    fi; \
-	done
+	    grep -h -x -e "PASS $$step" -e "FAIL $$step" $(BUILD)/ci/source_a.txt $(BUILD)/ci/source_b.txt $(BUILD)/ci/layout.txt \
+	        || echo "FAIL $$step (no result)"; \
+	done > $(CI_RESULTS)
 	cat $(CI_RESULTS)
 	if grep -q '^FAIL' $(CI_RESULTS); then exit 1; fi
