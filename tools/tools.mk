@@ -22,10 +22,11 @@ FORCE:
 # ----------------------------------------------------------------------------
 # A stamp holds the sum of its inputs and is rewritten only when that sum
 # changes, so a stage reruns on a change of content and not of a file's time.
+# The scratch file is named by the make process, as CI runs several at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new.$$$$PPID
+	@if cmp -s $@.new.$$$$PPID $@; then rm $@.new.$$$$PPID; else mv $@.new.$$$$PPID $@; fi
 endef
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/views.tcl
