@@ -339,22 +339,29 @@ CI_RESULTS := $(BUILD)/ci/results.txt
 CI_LOGS    := $(BUILD)/ci/logs
 
 # Three lanes run side by side. The two source lanes touch no layout file and
-# run at four threads; the layout lane builds both levels at the pinned eight
-# threads and runs every check that reads them.
+# run at four threads. The layout lane builds both levels at the pinned eight
+# threads first, and then splits in two: the early sign-off runs, and every
+# other check that reads the layouts.
 CI_SOURCE_A := lint check-lock-lane_group bench-bad-ahb $(UNIT_RUNS) \
                check-route-faults check-ir-sum-faults check-gds-faults
 CI_SOURCE_B := check-lock-stack_vpu bench-sim xprop
-CI_LAYOUT    = $(filter-out $(CI_SOURCE_A) $(CI_SOURCE_B),$(CI_STEPS))
+CI_BUILDS   := $(addsuffix /layout/final.gds,$(addprefix $(BUILD)/,$(LEVELS)))
+CI_EARLY    := $(addprefix early-,$(LEVELS))
+CI_LAYOUT    = $(filter-out $(CI_SOURCE_A) $(CI_SOURCE_B) $(CI_BUILDS) $(CI_EARLY),$(CI_STEPS))
+CI_LANE     := scripts/ci_lane.sh
 
 ci:
 	mkdir -p $(dir $(CI_RESULTS))
 	: > $(CI_RESULTS)
-	scripts/ci_lane.sh $(BUILD)/ci/source_a.txt $(CI_LOGS) 4 $(filter $(CI_SOURCE_A),$(CI_STEPS)) & a=$$!; \
-	scripts/ci_lane.sh $(BUILD)/ci/source_b.txt $(CI_LOGS) 4 $(filter $(CI_SOURCE_B),$(CI_STEPS)) & b=$$!; \
-	scripts/ci_lane.sh $(BUILD)/ci/layout.txt $(CI_LOGS) 8 $(CI_LAYOUT) & c=$$!; \
+	$(CI_LANE) $(BUILD)/ci/source_a.txt $(CI_LOGS) 4 $(filter $(CI_SOURCE_A),$(CI_STEPS)) & a=$$!; \
+	$(CI_LANE) $(BUILD)/ci/source_b.txt $(CI_LOGS) 4 $(filter $(CI_SOURCE_B),$(CI_STEPS)) & b=$$!; \
+	{ $(CI_LANE) $(BUILD)/ci/builds.txt $(CI_LOGS) 8 $(CI_BUILDS); \
+	  $(CI_LANE) $(BUILD)/ci/early.txt $(CI_LOGS) 6 $(filter $(CI_EARLY),$(CI_STEPS)) & e=$$!; \
+	  $(CI_LANE) $(BUILD)/ci/layout.txt $(CI_LOGS) 8 $(CI_LAYOUT); \
+	  wait $$e; } & c=$$!; \
 	wait $$a; wait $$b; wait $$c
 	for step in $(CI_STEPS); do \
-	    grep -h -x -e "PASS $$step" -e "FAIL $$step" $(BUILD)/ci/source_a.txt $(BUILD)/ci/source_b.txt $(BUILD)/ci/layout.txt \
+	    cat $(addprefix $(BUILD)/ci/,source_a.txt source_b.txt builds.txt early.txt layout.txt) | grep -x -e "PASS $$step" -e "FAIL $$step" \
 	        || echo "FAIL $$step (no result)"; \
 	done > $(CI_RESULTS)
 	cat $(CI_RESULTS)
