@@ -543,6 +543,7 @@ module tb_stack_vpu;
     logic [63:0] block_pairs [LANES][256];
     int block_entries [LANES];
     int lane_line [LANES];
+    int lane_carry [LANES];
 
     // ------------------------------------------------------------------------
     // Tests
@@ -1072,22 +1073,123 @@ module tb_stack_vpu;
             end
         endfunction
 
-        // Blocks streamed through the fill, from the first beat after the x load
+        // Blocks streamed through the fill, from the first beat after the x load.
+        // Only real entries count, not the padding slots of the shorter lanes.
         static task stream_rate(input int shortest, input int longest, input int blocks, output real rate);
+            longint entries_before;
+
             load_x();
             wait_done(20000, "x load");
             fill_first_cycle = -1;
             pair_beats = 0;
             fill_wait_cycles = '{0, 0, 0, 0};
+            entries_before = model.entries_retired;
             for (int block = 0; block < blocks; block++) begin
                 random_block(block % 2, shortest, longest, 0);
             end
             send_op(op_flush());
             wait_done(40000, "stream");
-            rate = 8.0 * real'(pair_beats) / real'(pair_last_cycle - fill_first_cycle + 1);
-            $display("stream rows %0d to %0d: %0d pair beats in %0d cycles, fill_tready low %0d cycles at count beats and %0d at pair beats",
-                     shortest, longest, pair_beats, pair_last_cycle - fill_first_cycle + 1, fill_wait_cycles[BEAT_COUNT],
-                     fill_wait_cycles[BEAT_PAIR]);
+            rate = real'(model.entries_retired - entries_before) / real'(pair_last_cycle - fill_first_cycle + 1);
+            $display("stream rows %0d to %0d: %0d entries, %0d pair beats in %0d cycles, fill_tready low %0d cycles at count beats and %0d at pair beats",
+                     shortest, longest, model.entries_retired - entries_before, pair_beats,
+                     pair_last_cycle - fill_first_cycle + 1, fill_wait_cycles[BEAT_COUNT], fill_wait_cycles[BEAT_PAIR]);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Packed blocks
+        // ------------------------------------------------------------------------
+
+        // Rows of shortest to longest entries until the lane's bank holds
+        // exactly 256. A row that does not fit is cut, and with continued set
+        // its rest opens the lane's next block under the same line index.
+        // A row is lengthened where needed so that the block keeps to 32 counts.
+        static function void block_packed_rows(input int lane, input int shortest, input int longest,
+                                                  input logic continued);
+            int length;
+            int room;
+            int least;
+
+            if (lane_carry[lane] > 0) begin
+                block_row(lane, lane_line[lane], lane_carry[lane]);
+                lane_line[lane]++;
+                lane_carry[lane] = 0;
+            end
+            while (block_entries[lane] < 256) begin
+                room = 256 - block_entries[lane];
+                least = room - longest * (max_rows - block_rows[lane] - 1);
+                length = pick(shortest, longest);
+                length = length < least ? least : length;
+                if (length > room) begin
+                    block_row(lane, lane_line[lane], room);
+                    if (continued) begin
+                        lane_carry[lane] = length - room;
+                    end else begin
+                        lane_line[lane]++;
+                    end
+                end else begin
+                    block_row(lane, lane_line[lane], length);
+                    lane_line[lane]++;
+                end
+            end
+        endfunction
+
+        static function void packed_block(input int shortest, input int longest, input logic continued);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_packed_rows(lane, shortest, longest, continued);
+                if (block_entries[lane] != 256 || block_rows[lane] > max_rows) begin
+                    fail($sformatf("packed block of lane %0d holds %0d entries in %0d rows", lane,
+                                   block_entries[lane], block_rows[lane]));
+                end
+            end
+        endfunction
+
+        // Two resident blocks of 256 entries in every lane, every lane
+        // starting at the same line as at the start of a slice
+        static task packed_resident_rate(input int shortest, input int longest, input longint latency,
+                                         output real rate);
+            int rows_first;
+            int rows_second;
+            longint entries_before;
+            longint span;
+
+            align_lines();
+            packed_block(shortest, longest, 1'b1);
+            rows_first = block_fill(0);
+            packed_block(shortest, longest, 1'b0);
+            rows_second = block_fill(1);
+            wait_fill(20000, "packed resident fill");
+
+            entries_before = model.entries_retired;
+            timed_compute(rows_first, rows_second, span);
+            rate = real'(model.entries_retired - entries_before) / real'(span - latency + 1);
+            $display("packed resident rows %0d to %0d: %0d entries, %0d cycles from COMPUTE to res_tlast",
+                     shortest, longest, model.entries_retired - entries_before, span);
+        endtask
+
+        // Streamed packed blocks, every pair slot a real entry
+        static task packed_stream_rate(input int shortest, input int longest, input int blocks, output real rate);
+            longint entries_before;
+            longint window;
+
+            align_lines();
+            load_x();
+            wait_done(20000, "x load");
+            fill_first_cycle = -1;
+            pair_beats = 0;
+            fill_wait_cycles = '{0, 0, 0, 0};
+            entries_before = model.entries_retired;
+            for (int block = 0; block < blocks; block++) begin
+                packed_block(shortest, longest, block < blocks - 1);
+                block_send(block % 2);
+            end
+            send_op(op_flush());
+            wait_done(40000, "packed stream");
+            window = pair_last_cycle - fill_first_cycle + 1;
+            rate = real'(model.entries_retired - entries_before) / real'(window);
+            $display("packed stream rows %0d to %0d: %0d entries, %0d pair beats in %0d cycles, fill_tready low %0d cycles at count beats and %0d at pair beats",
+                     shortest, longest, model.entries_retired - entries_before, pair_beats, window,
+                     fill_wait_cycles[BEAT_COUNT], fill_wait_cycles[BEAT_PAIR]);
         endtask
 
         // ------------------------------------------------------------------------
@@ -1097,11 +1199,13 @@ module tb_stack_vpu;
         static task test_workload();
             longint latency;
             real resident;
+            real resident_whole;
             real resident_one;
             real resident_two;
             real resident_one_aligned;
             real resident_two_aligned;
             real stream;
+            real stream_whole;
             real stream_one;
             real stream_two;
 
@@ -1119,20 +1223,29 @@ module tb_stack_vpu;
             timed_compute(1, 0, latency);
             $display("fixed latency %0d cycles from COMPUTE to res_tlast", latency);
 
-            resident_rate(1, 32, latency, resident);
+            resident_rate(1, 32, latency, resident_whole);
             resident_rate(1, 1, latency, resident_one);
             resident_rate(2, 2, latency, resident_two);
-            stream_rate(1, 31, 4, stream);
+            stream_rate(1, 31, 4, stream_whole);
             stream_rate(1, 1, 4, stream_one);
             stream_rate(2, 2, 4, stream_two);
             align_lines();
             resident_rate(1, 1, latency, resident_one_aligned);
             align_lines();
             resident_rate(2, 2, latency, resident_two_aligned);
+            packed_resident_rate(1, 32, latency, resident);
+            packed_stream_rate(1, 32, 4, stream);
             end_of_test(20000);
 
+            // Throughput of the requirements, on blocks of 256 entries in every lane
             $display("FIGURE resident_nnz_per_cycle %0.2f", resident);
             $display("FIGURE stream_nnz_per_cycle %0.2f", stream);
+
+            // Blocks of whole rows leave the lanes' banks unequally full. The
+            // busiest lane then sets the resident window, and the stream pads
+            // the shorter lanes' slots.
+            $display("FIGURE resident_nnz_per_cycle_whole_rows %0.2f", resident_whole);
+            $display("FIGURE stream_nnz_per_cycle_whole_rows %0.2f", stream_whole);
             $display("FIGURE resident_nnz_per_cycle_rows_of_1 %0.2f", resident_one);
             $display("FIGURE resident_nnz_per_cycle_rows_of_2 %0.2f", resident_two);
             // Rows of 1 and of 2 with every lane starting at the same line, as
