@@ -242,13 +242,17 @@ unanswered, and the grant arrives 4 cycles after the request. The tag unit
 follows section 3.1 with 16 lanes and 8 lines, and the drain takes one line a
 cycle with res_tready high.
 
-Each lane's rows are packed greedily into blocks of at most 256 entries and 32
-rows, and every block is padded to the largest row count among the lanes. A
-block starts after its fill is complete, and a bank is refilled only after
-every lane has released it. The resident figure runs two blocks already in
-both banks, from the first issue to the last retire (8 cycles after issue).
-The stream figure takes count and pair beats at the fill port, counts only
-real entries, and excludes the x load. Rows of 1 to 31 entries average 16.
+The throughput figures are taken on packed blocks, in which every lane's bank
+holds exactly 256 entries. A lane's rows have 1 to 32 entries, and a row that
+does not fit is cut, its rest opening the lane's next block under the same
+line index. For the whole-row figures, each lane's rows are packed greedily
+into blocks of at most 256 entries and 32 rows. Every block is padded to the
+largest row count among the lanes. A block starts after its fill is complete,
+and a bank is refilled only after every lane has released it. The resident
+figure runs two blocks already in both banks, from the first issue to the
+last retire (8 cycles after issue). The stream figure takes count and pair
+beats at the fill port, counts only real entries, and excludes the x load.
+Whole rows of 1 to 31 entries average 16.
 
 7.2 Result-queue depth
 ----------------------
@@ -287,17 +291,25 @@ following table.
 ======================================  ======  ======
 Figure                                  Model   Goal
 ======================================  ======  ======
-resident_nnz_per_cycle, rows 1 to 32    15.09   15.5
+resident_nnz_per_cycle, packed          15.52   15.5
+stream_nnz_per_cycle, packed            7.69    7.5
+resident, whole rows of 1 to 32         15.09
 resident, rows of 1 entry               8.68
 resident, rows of 2 entries             15.06
-stream_nnz_per_cycle, rows average 16   7.44    7.5
+stream, whole rows averaging 16         7.44
 stream, rows of 1 entry                 5.33
 stream, rows of 2 entries               6.40
 ======================================  ======  ======
 
-The resident figure falls short because the lanes' blocks differ in length. A
-two-block run ends when the longest lane ends, and greedy packing leaves each
-lane's block a part of a row below 256 entries. Seeds 2 to 4 give 15.03 to
-15.17. The stream figure falls short by the padding slots of the pair beats,
-which carry the largest lane's entry count, and by one count beat per row.
-Rows of one entry are limited by one grant every two cycles for each lane.
+On packed blocks every lane issues 512 entries, and the resident figure
+loses only the 10 cycles from issue to retire and one cycle for each padding
+count at the end of a lane's first block. The packed stream figure is set by
+the fill port, which takes 8 entries in each pair beat and one count beat for
+each row of the block.
+
+The whole-row figures fall short because the lanes' blocks differ in length.
+A two-block run ends when the longest lane ends, and greedy packing leaves
+each lane's block a part of a row below 256 entries. Seeds 2 to 4 give 15.03
+to 15.17. The whole-row stream figure falls short by the padding slots of the
+pair beats, which carry the largest lane's entry count. Rows of one entry are
+limited by one grant every two cycles for each lane.

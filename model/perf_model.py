@@ -59,6 +59,48 @@ def make_blocks(rng, low, high, count):
     return lanes, shape
 
 
+def make_packed_blocks(rng, low, high, count):
+    """Fill every lane's block to exactly 256 entries and pad every block to N.
+
+    A row that does not fit is cut, and its rest opens the lane's next block
+    under the same line index; the last block's row is cut short instead. A
+    row is lengthened where needed to keep the block within 32 counts.
+    """
+    lanes = []
+    for _ in range(LANES):
+        blocks = []
+        line = 0
+        carry = 0
+        for b in range(count):
+            rows = []
+            entries = 0
+            if carry:
+                rows.append((line, carry))
+                entries = carry
+                line += 1
+                carry = 0
+            while entries < BLOCK_ENTRIES:
+                room = BLOCK_ENTRIES - entries
+                least = room - high * (BLOCK_ROWS - len(rows) - 1)
+                length = max(rng.randint(low, high), least)
+                rows.append((line, min(length, room)))
+                entries += min(length, room)
+                if length > room and b < count - 1:
+                    carry = length - room
+                else:
+                    line += 1
+            blocks.append(rows)
+        lanes.append(blocks)
+
+    shape = []
+    for b in range(count):
+        rows = max(len(lanes[k][b]) for k in range(LANES))
+        shape.append((rows, BLOCK_ENTRIES))
+        for k in range(LANES):
+            lanes[k][b] = lanes[k][b] + [(None, 0)] * (rows - len(lanes[k][b]))
+    return lanes, shape
+
+
 # ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------
@@ -237,9 +279,9 @@ class TagUnit:
 # Runs
 # ----------------------------------------------------------------------------
 
-def run(seed, low, high, blocks, depth, stream):
+def run(seed, low, high, blocks, depth, stream, packed=False):
     rng = random.Random(seed)
-    layout, shape = make_blocks(rng, low, high, blocks)
+    layout, shape = (make_packed_blocks if packed else make_blocks)(rng, low, high, blocks)
     lanes = [Lane(layout[k], depth) for k in range(LANES)]
     tags = TagUnit()
 
@@ -363,15 +405,20 @@ def main():
         print(line)
     print()
 
+    # Packed blocks of 256 entries in every lane, then blocks of whole rows
+    result = run(args.seed, 1, 32, 2, args.depth, stream=False, packed=True)
+    print(f"FIGURE resident_nnz_per_cycle {result['resident']:.2f}")
+    result = run(args.seed, 1, 32, args.blocks, args.depth, stream=True, packed=True)
+    print(f"FIGURE stream_nnz_per_cycle {result['stream']:.2f}")
     for name in ("1-32", "1", "2"):
         low, high = ROWS[name]
         result = run(args.seed, low, high, 2, args.depth, stream=False)
-        suffix = "" if name == "1-32" else f"_rows_{name}"
+        suffix = "_whole_rows" if name == "1-32" else f"_rows_{name}"
         print(f"FIGURE resident_nnz_per_cycle{suffix} {result['resident']:.2f}")
     for name in ("16", "1", "2"):
         low, high = ROWS[name]
         result = run(args.seed, low, high, args.blocks, args.depth, stream=True)
-        suffix = "" if name == "16" else f"_rows_{name}"
+        suffix = "_whole_rows" if name == "16" else f"_rows_{name}"
         print(f"FIGURE stream_nnz_per_cycle{suffix} {result['stream']:.2f}")
 
 
