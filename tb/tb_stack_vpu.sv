@@ -1925,7 +1925,112 @@ module tb_stack_vpu;
                 expect_op_taken(5, "idle core reset");
             join
             reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+            core_reset_windows();
             end_of_test(20000);
+        endtask
+
+        // One access of CONTROL against a core reset from fall_ns to rise_ns,
+        // both relative to the hclk edge that takes the address phase. The
+        // response must be ERROR exactly when the reset meets the span from
+        // two hclk cycles before that edge to the edge that decides the
+        // response, one cycle before the response shows.
+        static task core_reset_against_access(input logic write, input real fall_ns, input real rise_ns,
+                                              output int mismatches);
+            localparam real HCLK_NS = 2.5;
+            logic [31:0] read_data;
+            logic [31:0] control;
+            logic error;
+            logic aborted;
+            logic expected_error;
+            realtime start;
+            realtime address_edge;
+            realtime decision_edge;
+            int lead;
+
+            // CONTROL holds 0, which differs from its reset value
+            reg_write(REG_CONTROL, 32'd0);
+            repeat (3) @(posedge core_clk);
+            @(posedge hclk);
+            start = $realtime;
+            lead = 3;
+            while (lead * HCLK_NS + fall_ns < 0.5) begin
+                lead++;
+            end
+            address_edge = start + lead * HCLK_NS;
+            fork
+                begin
+                    repeat (lead - 1) @(posedge hclk);
+                    #(AHB_DRIVE_NS);
+                    drive.ahb_hsel = 1'b1;
+                    drive.ahb_haddr = REG_CONTROL;
+                    drive.ahb_htrans = 2'b10;
+                    drive.ahb_hwrite = write;
+                    drive.ahb_hsize = 3'd2;
+                    -> drive_changed;
+                    ahb_access(write, REG_CONTROL, 32'd0, 3'd2, 1'b0, read_data, error, aborted);
+                end
+                begin
+                    #(address_edge + fall_ns - start);
+                    drive.core_rst_n = 1'b0;
+                    -> drive_changed;
+                    core_traffic_lost();
+                    #(rise_ns - fall_ns);
+                    drive.core_rst_n = 1'b1;
+                    -> drive_changed;
+                end
+            join
+            decision_edge = $realtime - (error ? 2 : 1) * HCLK_NS;
+            expected_error = (address_edge + fall_ns < decision_edge) && (rise_ns > -2 * HCLK_NS);
+            repeat (8) @(posedge core_clk);
+
+            // an ERROR write never lands, an OKAY one lands after the reset only
+            reg_read(REG_CONTROL, control);
+            mismatches = 0;
+            if (aborted || error !== expected_error) begin
+                mismatches++;
+                $display("core reset from %0.2f to %0.2f ns against a %s taken at %0.3f ns: %s, expected %s",
+                         fall_ns, rise_ns, write ? "write" : "read", address_edge, error ? "ERROR" : "OKAY",
+                         expected_error ? "ERROR" : "OKAY");
+            end
+            if (!error && !write && read_data !== (rise_ns < 0.0 ? 32'd1 : 32'd0)) begin
+                mismatches++;
+                $display("core reset from %0.2f to %0.2f ns against a read: OKAY with data %h", fall_ns, rise_ns, read_data);
+            end
+            if (control !== ((!error && write && rise_ns < 0.0) ? 32'd0 : 32'd1)) begin
+                mismatches++;
+                $display("core reset from %0.2f to %0.2f ns against a %s answered %s: CONTROL %h",
+                         fall_ns, rise_ns, write ? "write" : "read", error ? "ERROR" : "OKAY", control);
+            end
+        endtask
+
+        // The reset's fall swept from before the address phase to after the
+        // response, then its rise swept from well before to after it.
+        static task core_reset_windows();
+            int mismatches;
+            int total;
+            real offset;
+
+            wait_done(20000, "traffic before the error windows");
+            total = 0;
+            for (int step = 0; step < 60; step++) begin
+                offset = -4.87 + 0.37 * step;
+                for (int write = 0; write < 2; write++) begin
+                    core_reset_against_access(1'(write), offset, offset + 25.0, mismatches);
+                    total += mismatches;
+                end
+            end
+            for (int step = 0; step < 52; step++) begin
+                offset = -13.13 + 0.37 * step;
+                for (int write = 0; write < 2; write++) begin
+                    core_reset_against_access(1'(write), offset - 25.0, offset, mismatches);
+                    total += mismatches;
+                end
+            end
+            $display("core reset windows: 224 accesses, %0d mismatches", total);
+            if (total != 0) begin
+                fail($sformatf("%0d responses or register values outside the core reset's error windows", total));
+            end
+            reg_write(REG_CONTROL, 32'd1);
         endtask
 
         // ------------------------------------------------------------------------
@@ -1988,7 +2093,94 @@ module tb_stack_vpu;
             end
             reg_expect(REG_CONTROL, control, 32'hFFFF_FFFF);
             reg_write(REG_CONTROL, 32'd1);
+            fabric_reset_first_accesses();
             end_of_test(40000);
+        endtask
+
+        // A fabric reset pulse released 0.4 ns after an hclk edge. The last
+        // access before it reads ID, so stale read data is told apart.
+        static task fabric_reset_pulse();
+            reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+            @(posedge hclk);
+            #0.4;
+            drive.hresetn = 1'b0;
+            -> drive_changed;
+            repeat (6) @(posedge hclk);
+            #0.4;
+            drive.hresetn = 1'b1;
+            -> drive_changed;
+        endtask
+
+        // The first access after the release, its address phase offered from
+        // hclk edge offered_edge on. Returns the edge that takes it.
+        static task fabric_first_access(input int offered_edge, input logic write, input logic [31:0] value,
+                                        output logic [31:0] read_data, output logic error, output int taken_edge);
+            logic aborted;
+            int edges;
+
+            edges = 0;
+            if (offered_edge > 1) begin
+                repeat (offered_edge - 1) @(posedge hclk);
+                edges = offered_edge - 1;
+                #(AHB_DRIVE_NS);
+            end
+            drive.ahb_hsel = 1'b1;
+            drive.ahb_haddr = REG_CONTROL;
+            drive.ahb_htrans = 2'b10;
+            drive.ahb_hwrite = write;
+            drive.ahb_hsize = 3'd2;
+            -> drive_changed;
+            fork
+                ahb_access(write, REG_CONTROL, value, 3'd2, 1'b0, read_data, error, aborted);
+                begin
+                    do begin
+                        @(posedge hclk);
+                        edges++;
+                    end while (!ahb_hreadyout && edges < 50);
+                end
+            join
+            taken_edge = edges;
+            if (aborted) begin
+                fail($sformatf("first access after fabric reset, offered at edge %0d, aborted", offered_edge));
+            end
+        endtask
+
+        // Address phases offered at hclk edges 1 to 3 after hresetn rises are
+        // held until the slave leaves reset and taken at edge 3.
+        static task fabric_reset_first_accesses();
+            logic [31:0] control;
+            logic [31:0] read_data;
+            logic error;
+            int taken_edge;
+            int expected_edge;
+
+            reg_read(REG_CONTROL, control);
+            for (int offered_edge = 1; offered_edge <= 3; offered_edge++) begin
+                expected_edge = offered_edge < 3 ? 3 : offered_edge;
+
+                // a write of CONTROL first, read back
+                control = control ^ 32'd1;
+                fabric_reset_pulse();
+                fabric_first_access(offered_edge, 1'b1, control, read_data, error, taken_edge);
+                $display("first access after fabric reset, write offered at hclk edge %0d: taken at edge %0d, %s",
+                         offered_edge, taken_edge, error ? "ERROR" : "OKAY");
+                if (error || taken_edge != expected_edge) begin
+                    fail($sformatf("write offered at edge %0d after fabric reset: taken at edge %0d, error %b",
+                                   offered_edge, taken_edge, error));
+                end
+                reg_expect(REG_CONTROL, control, 32'hFFFF_FFFF);
+
+                // a read of CONTROL first
+                fabric_reset_pulse();
+                fabric_first_access(offered_edge, 1'b0, '0, read_data, error, taken_edge);
+                $display("first access after fabric reset, read offered at hclk edge %0d: taken at edge %0d, %s, %h",
+                         offered_edge, taken_edge, error ? "ERROR" : "OKAY", read_data);
+                if (error || taken_edge != expected_edge || read_data !== control) begin
+                    fail($sformatf("read offered at edge %0d after fabric reset: taken at edge %0d, error %b, data %h, CONTROL %h",
+                                   offered_edge, taken_edge, error, read_data, control));
+                end
+            end
+            reg_write(REG_CONTROL, 32'd1);
         endtask
 
         // ------------------------------------------------------------------------
@@ -2154,7 +2346,8 @@ module tb_stack_vpu;
             span = tlast_cycle - first_op + 1;
             wait_cycles(20);
             reg_read(REG_ACTIVE_CYCLES, value);
-            if (longint'(value) < span - 8 || longint'(value) > span + 16) begin
+            $display("ACTIVE_CYCLES %0d for a busy span of %0d cycles", value, span);
+            if (longint'(value) < span - 4 || longint'(value) > span + 4) begin
                 fail($sformatf("ACTIVE_CYCLES %0d for a busy span of %0d cycles", value, span));
             end
 
