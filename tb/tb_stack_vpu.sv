@@ -1945,6 +1945,7 @@ module tb_stack_vpu;
             realtime start;
             realtime address_edge;
             realtime decision_edge;
+            realtime response_end;
             int lead;
 
             // CONTROL holds 0, which differs from its reset value
@@ -1968,6 +1969,7 @@ module tb_stack_vpu;
                     drive.ahb_hsize = 3'd2;
                     -> drive_changed;
                     ahb_access(write, REG_CONTROL, 32'd0, 3'd2, 1'b0, read_data, error, aborted);
+                    response_end = $realtime;
                 end
                 begin
                     #(address_edge + fall_ns - start);
@@ -1979,7 +1981,7 @@ module tb_stack_vpu;
                     -> drive_changed;
                 end
             join
-            decision_edge = $realtime - (error ? 2 : 1) * HCLK_NS;
+            decision_edge = response_end - (error ? 2 : 1) * HCLK_NS;
             expected_error = (address_edge + fall_ns < decision_edge) && (rise_ns > -2 * HCLK_NS);
             repeat (8) @(posedge core_clk);
 
