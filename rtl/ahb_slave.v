@@ -13,7 +13,7 @@ module ahb_slave (
     input  wire [2:0]  hsize,
     input  wire [31:0] hwdata,
     input  wire        hready,
-    output reg         hreadyout,
+    output wire        hreadyout,
     output reg         hresp,
     output reg  [31:0] hrdata,
 
@@ -23,7 +23,8 @@ module ahb_slave (
     output reg  [31:0] req_wdata,
     input  wire        ack,
     input  wire [31:0] ack_rdata,
-    input  wire        ack_err
+    input  wire        ack_err,
+    input  wire        core_up
 );
 
     localparam [1:0] STATE_IDLE  = 2'd0;
@@ -32,6 +33,8 @@ module ahb_slave (
     localparam [1:0] STATE_ERROR = 2'd3;
 
     reg [1:0] state;
+    reg       ready;
+    reg       core_lost;
 
     // Address phase
     wire select     = hsel & hready & htrans[1];
@@ -44,18 +47,22 @@ module ahb_slave (
     // cycle of the previous transfer, so a new address phase is taken there.
     // A request starts only once the previous acknowledge has been seen low,
     // so a handshake cut by reset on either side is never answered twice.
+    // core_up is sampled at every edge of an access, and an access that sees
+    // the core reset at any of them ends with ERROR. One that sees it before
+    // its request sends none, so no write can land after the reset.
     always @(posedge hclk) begin
         if (!rst_n) begin
-            state     <= STATE_IDLE;
-            hreadyout <= 1'b1;
-            hresp     <= 1'b0;
-            req       <= 1'b0;
+            state <= STATE_IDLE;
+            ready <= 1'b1;
+            hresp <= 1'b0;
+            req   <= 1'b0;
         end else begin
             case (state)
                 STATE_IDLE: begin
                     hresp <= 1'b0;
                     if (select) begin
-                        hreadyout <= 1'b0;
+                        ready     <= 1'b0;
+                        core_lost <= ~core_up;
                         if (size_error) begin
                             state <= STATE_ERROR;
                             hresp <= 1'b1;
@@ -66,32 +73,40 @@ module ahb_slave (
                 end
 
                 STATE_DATA: begin
-                    if (!ack) begin
+                    if (core_lost || !core_up) begin
+                        state <= STATE_ERROR;
+                        hresp <= 1'b1;
+                    end else if (!ack) begin
                         state <= STATE_WAIT;
                         req   <= 1'b1;
                     end
                 end
 
                 STATE_WAIT: begin
+                    core_lost <= core_lost | ~core_up;
                     if (ack) begin
                         req <= 1'b0;
-                        if (ack_err) begin
+                        if (ack_err || core_lost || !core_up) begin
                             state <= STATE_ERROR;
                             hresp <= 1'b1;
                         end else begin
-                            state     <= STATE_IDLE;
-                            hreadyout <= 1'b1;
+                            state <= STATE_IDLE;
+                            ready <= 1'b1;
                         end
                     end
                 end
 
                 default: begin
-                    state     <= STATE_IDLE;
-                    hreadyout <= 1'b1;
+                    state <= STATE_IDLE;
+                    ready <= 1'b1;
                 end
             endcase
         end
     end
+
+    // Low until the synchronized reset is released, so that an address phase
+    // offered in the synchronizer's two cycles waits instead of being lost.
+    assign hreadyout = ready & rst_n;
 
     // ------------------------------------------------------------------------
     // Request fields

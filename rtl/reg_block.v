@@ -12,6 +12,7 @@ module reg_block #(
     input  wire                    core_clk,
     input  wire                    core_rst_n,
     input  wire                    hs_rst_n,
+    input  wire                    core_hrst_n,
 
     input  wire                    ahb_hsel,
     input  wire [11:0]             ahb_haddr,
@@ -66,7 +67,8 @@ module reg_block #(
         .req_wdata (req_wdata),
         .ack       (ack_seen),
         .ack_rdata (ack_rdata),
-        .ack_err   (ack_err)
+        .ack_err   (ack_err),
+        .core_up   (core_hrst_n)
     );
 
     sync_2ff u_ack_sync (

@@ -50,6 +50,7 @@ module stack_vpu (
     wire core_rst_sync_n;
     wire hrst_sync_n;
     wire hs_rst_n;
+    wire core_hrst_sync_n;
 
     reset_sync u_core_rst_sync (
         .clk       (core_clk),
@@ -70,6 +71,14 @@ module stack_vpu (
         .rst_in_n  (hresetn),
         .scan_mode (scan_mode),
         .rst_out_n (hs_rst_n)
+    );
+
+    // core reset on hclk, for the AHB slave
+    reset_sync u_core_hrst_sync (
+        .clk       (hclk),
+        .rst_in_n  (core_rst_n),
+        .scan_mode (scan_mode),
+        .rst_out_n (core_hrst_sync_n)
     );
 
     // ========================================================================
@@ -422,6 +431,7 @@ module stack_vpu (
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_sync_n),
         .hs_rst_n      (hs_rst_n),
+        .core_hrst_n   (core_hrst_sync_n),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),

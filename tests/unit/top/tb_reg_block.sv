@@ -36,6 +36,7 @@ module tb_reg_block;
     wire core_rst_sync_n;
     wire hrst_sync_n;
     wire hs_rst_n;
+    wire core_hrst_sync_n;
 
     reset_sync u_core_rst_sync (
         .clk       (core_clk),
@@ -58,6 +59,13 @@ module tb_reg_block;
         .rst_out_n (hs_rst_n)
     );
 
+    reset_sync u_core_hrst_sync (
+        .clk       (hclk),
+        .rst_in_n  (core_rst_n),
+        .scan_mode (1'b0),
+        .rst_out_n (core_hrst_sync_n)
+    );
+
     // ========================================================================
     // DUT
     // ========================================================================
@@ -67,9 +75,13 @@ module tb_reg_block;
     reg         hwrite = 1'b0;
     reg  [2:0]  hsize  = 3'd2;
     reg  [31:0] hwdata = 32'd0;
-    wire        hreadyout;
-    wire        hresp;
+    wire        hreadyout_block;
+    wire        hresp_block;
     wire [31:0] hrdata;
+
+    // port gates of the top
+    wire        hreadyout = hreadyout_block | ~hresetn;
+    wire        hresp     = hresp_block & hresetn;
 
     reg             busy        = 1'b0;
     reg             fill_err    = 1'b0;
@@ -89,6 +101,7 @@ module tb_reg_block;
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_sync_n),
         .hs_rst_n      (hs_rst_n),
+        .core_hrst_n   (core_hrst_sync_n),
         .ahb_hsel      (hsel),
         .ahb_haddr     (haddr),
         .ahb_htrans    (htrans),
@@ -96,8 +109,8 @@ module tb_reg_block;
         .ahb_hsize     (hsize),
         .ahb_hwdata    (hwdata),
         .ahb_hready    (hreadyout),
-        .ahb_hreadyout (hreadyout),
-        .ahb_hresp     (hresp),
+        .ahb_hreadyout (hreadyout_block),
+        .ahb_hresp     (hresp_block),
         .ahb_hrdata    (hrdata),
         .busy          (busy),
         .fill_err      (fill_err),
@@ -413,10 +426,13 @@ module tb_reg_block;
             fail("write during core reset not refused");
         repeat (2) @(posedge hclk);
 
-        // First cycle after the core reset
+        // First cycle after the core reset: still ERROR, served from the third edge
         @(posedge hclk);
         #100;
         core_rst_n = 1'b1;
+        ahb_read(ADDR_CONTROL, data, resp);
+        if (resp !== 1'b1)
+            fail("access at the first hclk edge after core reset not refused");
         expect_read(ADDR_CONTROL, 32'h1, "first access after core reset");
         expect_read(ADDR_STATUS, 32'h0, "STATUS after core reset");
 
@@ -435,6 +451,7 @@ module tb_reg_block;
                 end
             join
             core_rst_n = 1'b1;
+            repeat (2) @(posedge hclk);
             expect_read(ADDR_CONTROL, 32'h1, "CONTROL after core reset in an access");
             if (delay < 4 && resp !== 1'b1)
                 fail($sformatf("access waiting at core reset (delay %0d) not refused", delay));
