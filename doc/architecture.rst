@@ -162,7 +162,9 @@ The registers sit behind an AHB-Lite slave on hclk. Each access crosses into
 core_clk by a four-phase request and acknowledge handshake through two-stage
 synchronizers, with address and data held stable, and the slave inserts wait
 states until the acknowledge. The acknowledge carries an error bit, held stable
-beside it.
+beside it. The slave also takes the core reset through a synchronizer of its own
+on hclk and ends an access with ERROR if it sees the reset at any edge of the
+access, sending no request once it has seen it.
 
 4 Clocks, resets and modes
 ==========================

@@ -68,7 +68,8 @@ The operation, fill and result ports follow the valid/ready rules of AXI4-Stream
 A transfer takes place on a rising edge of core_clk at which valid and ready are
 both high. Once asserted, valid and the data are held until the transfer. Ready
 may rise and fall at any time. Only the result port's data is driven by the block,
-and res_tvalid never falls before its transfer.
+and res_tvalid never falls before its transfer, except at a core reset, which pulls
+it low at once (section 7.1).
 
 3 Operations
 ============
@@ -258,9 +259,10 @@ turn, and no data is lost. Traffic resumes when res_tready rises.
 The registers sit behind an AHB-Lite slave in a 4 KB window. Only 32-bit
 accesses (ahb_hsize = 2) to word addresses are served. Every access waits for a
 handshake with the core_clk side, so it takes several hclk cycles of wait states
-(ahb_hreadyout low). Other sizes, and every access while core_clk's domain is in
-reset, end with an ERROR response and write nothing. Addresses without a register
-read as zero and ignore writes, with an OKAY response.
+(ahb_hreadyout low). Other sizes end with an ERROR response and write nothing,
+and so does every access that meets a core reset in the window of section 7.1.
+Addresses without a register read as zero and ignore writes, with an OKAY
+response.
 
 6.2 Register map
 ----------------
@@ -311,20 +313,46 @@ in the same cycle as core_rst_n, so no transfer completes on those ports. A core
 reset alone clears the lanes, the operation stores, the fill, the write buffer,
 the drain, the registers, the flags and the counters. Operations, fill beats and
 results in flight are lost. op_ready rises within four core_clk cycles after
-core_rst_n rises, and an operation offered then is executed normally. During a
-core reset every AHB access ends with an ERROR response and no write lands. An
-access that was waiting for the core side when the reset came ends the same way.
+core_rst_n rises, and an operation offered then is executed normally.
+
+The AHB slave takes core_rst_n through a two-stage synchronizer of its own on
+hclk, which asserts when core_rst_n falls and releases on the second hclk rising
+edge after core_rst_n rises. The slave samples it at every hclk rising edge of an
+access, from the edge that takes the address phase to the edge that decides the
+response. That edge is one hclk cycle before the response shows, on ahb_hreadyout
+for OKAY and on ahb_hresp for ERROR. An access ends with ERROR exactly when one
+of these samples finds the reset asserted, which gives two windows.
+
+* From the fall of core_rst_n, every access whose response is decided at a later
+  hclk edge ends with ERROR, including one that was waiting for the core side.
+* This lasts past the release. An access whose address phase is taken at the
+  first or second hclk rising edge after core_rst_n rises still ends with ERROR,
+  and from the third edge on accesses are served normally.
+
+In terms of the port, an access ends with ERROR when core_rst_n is low at any time
+between the hclk rising edge two cycles before its address phase and the edge that
+decides its response. A change of core_rst_n within a flip-flop's setup time of an
+edge may be taken at that edge or the next. A read that ends with OKAY returns the
+register's value, and a write that ends with OKAY has landed. A write that ends
+with ERROR leaves no trace, because either it never reaches the registers, or it
+reaches them before the reset and the reset clears them.
 
 7.2 Fabric reset
 ----------------
 
 hresetn is asserted asynchronously and released through a two-stage synchronizer
-on hclk. While hresetn is low the AHB slave takes no transfer and drives
-ahb_hreadyout high and ahb_hresp low. A fabric reset alone clears the AHB slave
-and leaves the core side running. An access in flight when it comes ends either
-complete or not started, never half written, and a register write is either
-done once or not at all. The first access after hresetn rises is served
-normally. hresetn must stay low for at least four hclk cycles.
+on hclk, so the AHB slave leaves reset on the second hclk rising edge after
+hresetn rises. While hresetn is low the slave takes no transfer and drives
+ahb_hreadyout high and ahb_hresp low. From the rise of hresetn until that second
+edge ahb_hreadyout is low, so an address phase offered at the first or second
+edge is held by the master and taken at the third. The first access is then
+served normally. Note that a master which starts at once sees these two cycles
+as wait states on the idle transfer before its own.
+
+A fabric reset alone clears the AHB slave and leaves the core side running. An
+access in flight when it comes ends either complete or not started, never half
+written, and a register write is either done once or not at all. hresetn must
+stay low for at least four hclk cycles.
 
 7.3 Both resets
 ---------------
