@@ -75,6 +75,14 @@ release comes at least two hclk cycles after core_rst_n rises and the core
 side takes the request later still. The core side's error bit is kept and
 can only agree.
 
+The run's read in the first hclk cycle after each of its two earlier core
+resets accepted either response. It must now end with ERROR, and on the
+unfixed RTL both ended OKAY:
+
+::
+
+    BENCH FAIL: [1049.0 ns] core_reset: ID read at the first hclk edge after core reset gave OKAY with 56505501
+
 The register unit bench (tests/unit/top) gets the same synchronizer and the
 top's port gates, and now expects ERROR for an access at the first hclk edge
 after a core reset and waits two edges before its checks after one.
@@ -106,13 +114,14 @@ Check                               Unfixed RTL         Fixed RTL
 ==================================  ==================  ==================
 fabric_reset, first accesses        5 failures          6 of 6 at edge 3
 core_reset, window mismatches       78 of 224           0 of 224
+core_reset, first access after      OKAY twice          ERROR twice
 regs, ACTIVE_CYCLES (span 806)      807, window -8/+16  807, window +/-4
 tb_reg_block                        PASS (old bench)    PASS
 make bench THREADS=2                n/a                 24 of 24 PASS
 ==================================  ==================  ==================
 
 ``make bench THREADS=2`` passed all twelve runs in Verilator and in the
-four-state simulator on the RTL and bench of commit 8baf03b. The core_reset
+four-state simulator on the RTL of commit 8baf03b and the final bench. The core_reset
 run now takes 1.1 s in Verilator. The register unit bench was built with
 ``-y models``, because its file list lacks two cells of reset_sync.v. No
 synthesis, timing or sign-off check was run for these changes. The new path

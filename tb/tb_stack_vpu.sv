@@ -1791,13 +1791,8 @@ module tb_stack_vpu;
             logic [31:0] value;
             logic error;
             first_access(REG_ID, value, error);
-            if (!error && value !== ID_VALUE) begin
-                fail($sformatf("ID read in the first hclk cycle after core reset gave %h", value));
-            end
-            if (error) begin
-                $display("access in the first hclk cycle after core reset: ERROR");
-            end else begin
-                $display("access in the first hclk cycle after core reset: OKAY");
+            if (!error) begin
+                fail($sformatf("ID read at the first hclk edge after core reset gave OKAY with %h", value));
             end
         endtask
 
