@@ -121,9 +121,9 @@ make bench THREADS=2                n/a                 24 of 24 PASS
 ==================================  ==================  ==================
 
 ``make bench THREADS=2`` passed all twelve runs in Verilator and in the
-four-state simulator on the RTL of commit 8baf03b and the final bench. The core_reset
-run now takes 1.1 s in Verilator. The register unit bench was built with
-``-y models``, because its file list lacks two cells of reset_sync.v. No
-synthesis, timing or sign-off check was run for these changes. The new path
-from core_rst_n to u_core_hrst_sync's set and clear pins is covered by the
-core_rst_n max delay of the constraints, which was not rerun.
+four-state simulator on commit a40f314. The core_reset run now takes 1.1 s
+in Verilator. The register unit bench was built with ``-y models``, because
+its file list lacks two cells of reset_sync.v. No synthesis, timing or
+sign-off check was run for these changes. The new path from core_rst_n to
+u_core_hrst_sync's set and clear pins is covered by the core_rst_n max delay
+of the constraints, which was not rerun.
