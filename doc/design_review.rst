@@ -121,12 +121,16 @@ yet.
      - Spares come to 0.4% of the cell area with a 30 um grid.
      - serious
      - A 20 um grid of clusters sized for 2% of the cell area.
-     - open: spares are placed in the first full pass
+     - layout check (spare share and distance); spares at 2.12% of the
+       cell area with every cell within 12.6 um of one in the partition
+       (runs record R08), 6.75% and 14.9 um at the top (R09)
    * - R14
      - The clock split uses the whole 650 ps.
      - minor
      - 320 ps top, 280 ps partition, 50 ps reserve.
-     - open: first clock tree
+     - flat-timing script (insertion delay and skew to every clock pin);
+       partition tree 241 to 254 ps (runs record R05), flat 388.4 to
+       464.5 ps with 76.2 ps of skew (R09)
    * - R15
      - Logic in channels under 14 um gets no taps.
      - minor
@@ -171,14 +175,15 @@ yet.
      - Results of operations after a FLUSH can leave before its last beat.
      - serious
      - Each lane stops at a FLUSH until the FLUSH has left the write buffer.
-     - wb_messages (no result passes a FLUSH); bench ``flush`` (two matrices
-       with the same x)
+     - wb_messages (no result passes a FLUSH); bench ``wbuf`` (two matrices
+       with the same x, a FLUSH between them)
    * - R22
      - Rows of one entry keep the count RAM busy, so fill counts are lost.
      - serious
      - A four-entry count buffer per lane with credits at the top;
        fill_tready stays low without a credit.
-     - bench ``wbuf`` (rows of one entry while the next block's counts fill)
+     - bench ``skew`` (rows of one entry at full rate while the next
+       block's counts arrive)
    * - R23
      - Requests one cycle apart can allocate one tag twice, or hit a line as
        it is chosen as victim.
