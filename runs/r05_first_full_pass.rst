@@ -51,8 +51,8 @@ fast         shift     +324.7 ps       +13.0 ps
 The flat insertion delay is 375.0 to 446.3 ps, so the skew is 71.3 ps, against
 650 ps and 120 ps. The scan shift runs passed every chain at both levels
 (partition chains of 2,507 and 2,508 flops and 88 on hclk, top chains of
-11,490 to 11,494 cycles and 702 on hclk), and the equivalence checker proved both routed
-netlists equal to the RTL.
+11,490 to 11,494 cycles and 702 on hclk), and the equivalence checker
+proved both routed netlists equal to the RTL.
 
 2 Diagnosis
 ===========
