@@ -36,21 +36,26 @@ rebuilt from 15d563d repeated exactly (record R10). The top's figures come from
 its whole sign-off run on the layout built from commit 16fcd2c (record R09),
 whose partition is the same GDS, and the flat, IR-sum, scan and layout
 figures from the project's scripts on those two layouts (R09). The
-partition's flow figures are those of R08.
+partition's flow figures are those of R08. Figures marked (e) are
+estimates: timing reads the SRAMs by their typical view alone, derated by
+10%, the top's own slack check times each partition by its timing view,
+and the IR drop counts the specification's estimated SRAM powers.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, sign-off       | 909 ps               | lane_group +42.4 ps; stack_vpu +14.4 ps; flat +9.1 ps; TNS 0 | R08, R09 |
-| Hold, sign-off, worst corner         | no violation         | lane_group +6.5 ps (FF); stack_vpu +9.5 ps (FF); flat +7.5 ps (FF) | R08, R09 |
-| hclk and shift modes                 | 2.5 ns, 10 ns        | met at both levels (flat shift setup +190.3 ps at SS) | R08, R09 |
+| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +42.4 ps; stack_vpu +14.4 ps; flat +9.1 ps; TNS 0 | R08, R09 |
+| Hold, sign-off, worst corner         | no violation         | (e) lane_group +6.5 ps (FF); stack_vpu +9.5 ps (FF); flat +7.5 ps (FF) | R08, R09 |
+| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (flat shift setup +190.3 ps at SS) | R08, R09 |
 | core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 464.5 ps, 76.2 ps                         | R09  |
 | SLVT share of cells                  | at most 35%          | lane_group 6.9%, stack_vpu 7.3%           | R08, R09 |
 | Partition utilization                | 62%                  | 61.7% routed                              | R08  |
 | Plain channels                       | at most 12 um        | met (layout check)                        | R08  |
 | Routing layers                       | M6 partition, M7 top | met, no wire above them (layout check)    | R08  |
-| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels; sign-off DRC and LVS passed at both | R08, R09 |
-| Static IR drop                       | 1.5% per level and rail | lane_group VDD 0.74%, VSS 0.67%; stack_vpu VDD 0.91%, VSS 1.10% | R08, R09 |
-| Static IR drop, levels added         | 3% per rail          | VDD 1.655%, VSS 1.767% (`make ir-sum`)    | R09  |
+| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels | R08, R09 |
+| Sign-off DRC                         | no violation         | none on the windows that the check draws: 73 of 364 (lane_group), 504 of 2,520 (stack_vpu) | R06, R09, R10 |
+| Sign-off LVS                         | pins on their nets   | passed at both levels, as far as the kit allows: it has no LVS deck, so metal and vias are traced to the cells' pins, with the SRAMs as black boxes | R06, R09, R10 |
+| Static IR drop                       | 1.5% per level and rail | (e) lane_group VDD 0.74%, VSS 0.67%; stack_vpu VDD 0.91%, VSS 1.10% | R08, R09 |
+| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.655%, VSS 1.767% (`make ir-sum`) | R09  |
 | Spare cells                          | 2% of area, 25 um    | lane_group 2.12%, 12.6 um; stack_vpu 6.75%, 14.9 um | R08, R09 |
 | Resident throughput                  | 15.5 entries/cycle   | 15.27 (missed, see open items)            | R07 |
 | Streamed throughput                  | 7.5 entries/cycle    | 7.55                                      | bench `workload` |
@@ -75,13 +80,16 @@ Closed in this revision:
   to the RTL, and flat timing met in every mode at both corners.
 - The partition's whole sign-off run passed (record R10, 27 checks): timing
   in every mode and corner, electrical limits, clocks, crossings, RTL and
-  equivalence, gate-level runs, IR drop, DRC, LVS and mutants among them.
+  equivalence, gate-level runs, IR drop, DRC on 73 of the 364 windows that
+  the check draws, LVS to the cells' pins with the SRAMs as black boxes,
+  and mutants among them.
   Its mutant check counts the partition bench's third part, which finds a
   zero-count row that does not wait for a result slot.
 - The top's whole sign-off run (record R09, layout built from 16fcd2c)
   passed 27 checks, with only levels and goals open: timing in every mode
   and corner (63 of 63 items), electrical limits, routing against the
-  partitions' abstracts, DRC, LVS, IR drop, clocks, crossings, RTL and
+  partitions' abstracts, DRC on 504 of the die's 2,520 windows, LVS to the
+  cells' pins, IR drop, clocks, crossings, RTL and
   equivalence, gate-level runs and mutants (28 of 30) among them. Its
   earlier run on the layout of cf774c7 (R08) had missed hold by 0.3 ps on
   one port path and found 3,000 end-of-line faults where the top's wires
