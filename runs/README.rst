@@ -57,7 +57,9 @@ record, and the flat timing, scan, equivalence and IR-sum checks on it.
 Record R10 gives the partition bench's third part, run by sign-off as an
 extra bench, the partition's whole run that then passed (on both levels
 rebuilt from 15d563d with the same GDS and DEF) and the top's levels check
-run alone on it.
+run alone on it. The top's whole run made beside the partition's read an
+emptied partition folder, so its levels check failed and its power figure
+(61.2 mW) left out the four partitions. None of its figures are of record.
 
 The RTL was frozen at commit 0f041de, and an RTL change after it names its
 reason (a report, a review item or a failing test) here and in its commit.

@@ -89,8 +89,14 @@ SIGNOFF FAIL: 27 checks passed, goals open, and its levels check failed with
 
 because the partition's run, started at the same time, had emptied its
 folder under build/signoff when the top's levels check read it. That run's
-power figure was 61.2 mW against 539 mW in R09, and its figures were not
-kept in the runs table.
+power figure was 61.2 mW against 539 mW in R09. The top's power check adds
+each partition copy with the power of that partition's own run, which it
+reads from the same folder, and 61.2 mW is the top's own share alone: the
+runs table gives 539.138 mW for the top (R09) and 119.488 mW for the
+partition, and 539.138 - 4 x 119.488 = 61.186 mW. The figure therefore
+left out the four partitions and is not a figure of the design. This
+diagnosis rests on those figures, and no run was made to show it. None of
+that run's figures were kept in the runs table.
 
 The machine was then replaced. Both levels were built again from the
 checkout of commit 15d563d with ``make gds-lane_group`` and
