@@ -2,25 +2,16 @@
 # scan_stitch.tcl : scan chains by location, lockup latches
 # ============================================================================
 
-# Sourced after the first global placement, with the design loaded.
-set block         [ord::get_db_block]
-set dbu           [$block getDbUnitsPerMicron]
-set core_chains   8
-set hclk_chain    8
-set band_height   4.32
-set lockup_cell   DLLx1_ASAP7_75t_R
-set tree_buffer   BUFx4_ASAP7_75t_R
-set tree_fanout   16
-set buffer_master [[ord::get_db] findMaster $tree_buffer]
-set latch_master  [[ord::get_db] findMaster $lockup_cell]
-set gap           [expr {int(1.08 * $dbu)}]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
-# Net tracing
+# Helpers
 # ----------------------------------------------------------------------------
-# Walks from a net back to the port that feeds it, through buffers,
-# inverters and clock gates. Returns {port parity}, parity 1 for an odd
-# count of inverters, or {} when the net starts anywhere else.
+# Returns {port parity} for the input port that feeds a net through buffers,
+# inverters and clock gates, parity 1 behind an odd count of inverters, or {}
+# for a net that starts anywhere else.
 proc scan_trace_root {net} {
     set parity 0
     for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
@@ -55,7 +46,7 @@ proc scan_trace_root {net} {
     return {}
 }
 
-# Removes a net that nothing reads, and the tie cell or buffers that drove it.
+# Removes a net that nothing reads, with the tie cell or buffers behind it.
 proc scan_remove_unread {net} {
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]] > 0} {
@@ -84,7 +75,7 @@ proc scan_remove_unread {net} {
     }
 }
 
-# Orders flops in horizontal bands, alternating east and west.
+# Orders {inst x y} flops in horizontal bands, alternating east and west.
 proc scan_serpentine {flops band northward} {
     set rows [dict create]
     foreach flop $flops {
@@ -107,80 +98,6 @@ proc scan_serpentine {flops band northward} {
         set eastward [expr {!$eastward}]
     }
     return $order
-}
-
-# Splits flops into equal groups by x. Each group runs north through its
-# west half and back south through its east half, so both ends of a chain
-# lie on the south side, where the scan pins are.
-proc scan_columns {flops count band} {
-    set flops [lsort -integer -index 1 $flops]
-    set total [llength $flops]
-    set columns {}
-    for {set index 0} {$index < $count} {incr index} {
-        set first [expr {$index * $total / $count}]
-        set last  [expr {($index + 1) * $total / $count - 1}]
-        set column [lrange $flops $first $last]
-        set middle [expr {[llength $column] / 2}]
-        set west [lrange $column 0 [expr {$middle - 1}]]
-        set east [lrange $column $middle end]
-        lappend columns [concat [scan_serpentine $west $band 1] [scan_serpentine $east $band 0]]
-    }
-    return $columns
-}
-
-# Splits located pins into groups of at most fanout, halving along the
-# longer side of their bounding box.
-proc scan_clusters {points fanout} {
-    if {[llength $points] <= $fanout} {
-        return [list $points]
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    return [concat [scan_clusters [lrange $points 0 [expr {$half - 1}]] $fanout] \
-                   [scan_clusters [lrange $points $half end] $fanout]]
-}
-
-proc scan_pin_point {iterm} {
-    set box [$iterm getBBox]
-    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Builds a tree of buffers by location from net to the given pins. Each
-# buffer stands at the centre of the pins it drives.
-proc scan_buffer_tree {block net points master fanout prefix} {
-    set level 0
-    while {[llength $points] > $fanout} {
-        set next {}
-        set index 0
-        foreach group [scan_clusters $points $fanout] {
-            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
-            set buffer [odb::dbInst_create $block $master ${prefix}_${level}_$index]
-            set output [odb::dbNet_create $block ${prefix}_${level}_${index}_out]
-            foreach point $group {
-                set iterm [lindex $point 0]
-                $iterm disconnect
-                $iterm connect $output
-            }
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            lappend next [list [$buffer findITerm A] $x $y]
-            incr index
-        }
-        set points $next
-        incr level
-    }
-    foreach point $points {
-        set iterm [lindex $point 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
 }
 
 # At the top the flops lie in the strips south, west and north of the
@@ -234,6 +151,23 @@ proc scan_corridor {flops count row die} {
     return $chains
 }
 
+# Splits {iterm x y} pins into groups of at most fanout, halving along the
+# longer side of their bounding box.
+proc scan_clusters {points fanout} {
+    if {[llength $points] <= $fanout} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    return [concat [scan_clusters [lrange $points 0 [expr {$half - 1}]] $fanout] \
+                   [scan_clusters [lrange $points $half end] $fanout]]
+}
+
 # ----------------------------------------------------------------------------
 # Scan flops by clock
 # ----------------------------------------------------------------------------
@@ -268,6 +202,9 @@ foreach inst [$block getInsts] {
         incr se_moved
     }
 }
+
+set core_chains 8
+set hclk_chain  8
 if {[llength $core_flops] < $core_chains || [llength $hclk_flops] == 0} {
     error "scan stitch: [llength $core_flops] core_clk and [llength $hclk_flops] hclk scan flops, too few for the chains"
 }
@@ -283,8 +220,8 @@ foreach inst [$block getInsts] {
 }
 set partitions [lmap entry [lsort -dictionary -index 0 $partitions] {lindex $entry 1}]
 
-set band [expr {int($band_height * $dbu)}]
 if {[llength $partitions] > 0} {
+    # top: two lanes of the corridor round the partition row for each chain
     set row_boxes [lmap partition $partitions {$partition getBBox}]
     set row [list \
         [tcl::mathfunc::min {*}[lmap box $row_boxes {$box xMin}]] \
@@ -296,7 +233,20 @@ if {[llength $partitions] > 0} {
     set chains [scan_corridor $core_flops $core_chains $row $die]
     lappend chains {*}[scan_corridor $hclk_flops 1 $row $die]
 } else {
-    set chains [scan_columns $core_flops $core_chains $band]
+    # Partition: the core_clk flops are split into equal columns by x. Each
+    # chain runs north through its column's west half and back south through
+    # the east half, so both ends lie by the scan pins on the south edge.
+    set band   [expr {int(4.32 * $dbu)}]
+    set sorted [lsort -integer -index 1 $core_flops]
+    set total  [llength $sorted]
+    set chains {}
+    for {set column 0} {$column < $core_chains} {incr column} {
+        set flops  [lrange $sorted [expr {$column * $total / $core_chains}] [expr {($column + 1) * $total / $core_chains - 1}]]
+        set middle [expr {[llength $flops] / 2}]
+        set west   [lrange $flops 0 [expr {$middle - 1}]]
+        set east   [lrange $flops $middle end]
+        lappend chains [concat [scan_serpentine $west $band 1] [scan_serpentine $east $band 0]]
+    }
     lappend chains [scan_serpentine $hclk_flops $band 1]
 }
 
@@ -356,8 +306,11 @@ set chains $ordered
 # A buffer at the corner south of the row then carries the bit to the
 # chain's first flop, and keeps both wires off the partitions so that repair
 # can buffer them.
-set chain_heads {}
-set latch_count 0
+set latch_master  [$db findMaster DLLx1_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set gap           [expr {int(1.08 * $dbu)}]
+set chain_heads   {}
+set latch_count   0
 for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
     if {[llength $partitions] == 0} {
         set head [$block findNet "scan_in\[$chain_index\]"]
@@ -368,6 +321,7 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
         continue
     }
 
+    # last partition's scan_out onto a net of its own
     set last        [lindex $partitions end]
     set name        [$last getName]
     set scan_output [$last findITerm "scan_out\[$chain_index\]"]
@@ -379,6 +333,7 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
     set segment_out [odb::dbNet_create $block scan_${name}_out_$chain_index]
     $scan_output connect $segment_out
 
+    # lockup latch outside the nearest partition edge
     set root    [expr {$chain_index == $hclk_chain ? "hclk" : "core_clk"}]
     set clock   [[$block findBTerm $root] getNet]
     set latch   [odb::dbInst_create $block $latch_master scan_lockup_top_$chain_index]
@@ -391,8 +346,7 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
         [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $gap}]] \
         [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $gap - [$latch_master getWidth]}] $y] \
         [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $gap}] $y]]
-    set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
-    $latch setLocation {*}$nearest
+    $latch setLocation {*}[lindex [lsort -integer -stride 2 -index 0 $edges] 1]
     $latch setPlacementStatus PLACED
     set latched [odb::dbNet_create $block scan_lockup_top_${chain_index}_q]
     [$latch findITerm D]   connect $segment_out
@@ -400,9 +354,9 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
     [$latch findITerm Q]   connect $latched
     incr latch_count
 
-    set port   [$block findBTerm "scan_out\[$chain_index\]"]
-    set edge   [[$port getBBox] xMin]
-    set core   [[$block getCoreArea] xMin]
+    # corner buffer south of the row, under the chain's scan_out port
+    set edge [[[$block findBTerm "scan_out\[$chain_index\]"] getBBox] xMin]
+    set core [[$block getCoreArea] xMin]
     set corner_buffer [odb::dbInst_create $block $buffer_master scan_head_corner_$chain_index]
     $corner_buffer setLocation [expr {max($edge, $core)}] [expr {[$pin yMin] - $gap - [$buffer_master getHeight]}]
     $corner_buffer setPlacementStatus PLACED
@@ -415,10 +369,9 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-set chain_index 0
 set chain_tails {}
-foreach chain $chains {
-    set previous [lindex $chain_heads $chain_index]
+foreach chain $chains head $chain_heads {
+    set previous $head
     foreach inst $chain {
         set input [$inst findITerm SI]
         $input disconnect
@@ -426,7 +379,6 @@ foreach chain $chains {
         set previous [[$inst findITerm QN] getNet]
     }
     lappend chain_tails $previous
-    incr chain_index
 }
 
 # ----------------------------------------------------------------------------
@@ -474,7 +426,9 @@ while {[llength $pending] > 0} {
                 lappend tree_cells $inst
                 lappend next [list [[$inst findITerm Y] getNet] [expr {$sense eq "even" ? "odd" : "even"}]]
             } else {
-                dict lappend tree_loads $sense [scan_pin_point $iterm]
+                set box [$iterm getBBox]
+                dict lappend tree_loads $sense \
+                    [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
     }
@@ -505,37 +459,67 @@ set odd_points [dict get $tree_loads odd]
 if {[llength $odd_points] > 0} {
     error "scan stitch: [llength $odd_points] pins take scan_en through an odd count of inverters"
 }
-set even_points [dict get $tree_loads even]
-scan_buffer_tree $block $root_net $even_points $buffer_master $tree_fanout scan_en_buffer
-puts "scan_en tree: [llength $tree_cells] buffers replaced, [llength $even_points] pins, fanout at most $tree_fanout"
+
+# Buffers of at most 16 loads, each at the centre of the pins it drives,
+# level by level until the root buffer's net takes 16 or fewer.
+set tree_fanout 16
+set points [dict get $tree_loads even]
+set depth  0
+while {[llength $points] > $tree_fanout} {
+    set next  {}
+    set index 0
+    foreach group [scan_clusters $points $tree_fanout] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+        set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${depth}_$index]
+        set output [odb::dbNet_create $block scan_en_buffer_${depth}_${index}_out]
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr index
+    }
+    set points $next
+    incr depth
+}
+foreach point $points {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $root_net
+}
+puts "scan_en tree: [llength $tree_cells] buffers replaced, [llength [dict get $tree_loads even]] pins, fanout at most $tree_fanout"
 
 # ----------------------------------------------------------------------------
 # Undriven buffers
 # ----------------------------------------------------------------------------
 # The placer may have buffered the nets that the stitching took apart, such
 # as a tied scan_out. Buffers left without a driver go with their nets.
-proc scan_net_driven {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return 1
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set dangling 0
-set removed 1
+set removed  1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL" || [scan_net_driven $net]} continue
+        if {$net eq "NULL"} continue
+        set driven 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driven 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driven 1
+            }
+        }
+        if {$driven} continue
+
         set output [[$inst findITerm Y] getNet]
         odb::dbInst_destroy $inst
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
