@@ -87,9 +87,10 @@ pdngen
 # ----------------------------------------------------------------------------
 # Each partition's M7 straps stand on the top's own pitch but end at the
 # partition's outer M6 pins, and the top's straps end short of the partition.
-# Each pair is joined in M7, or the partitions' supplies are islands.
+# Each partition strap is joined in M7 to the nearest strap end of its own
+# net at the same x on either side, or the partitions' supplies are islands.
 if {$level eq "stack_vpu"} {
-    set block [ord::get_db_block]
+    set block  [ord::get_db_block]
     set joined 0
     foreach net_name {VDD VSS} {
         set net [$block findNet $net_name]
@@ -106,16 +107,30 @@ if {$level eq "stack_vpu"} {
             foreach inner $boxes {
                 lassign $inner swire box x0 x1 y0 y1
                 if {$x0 < [$outline xMin] || $x1 > [$outline xMax] || $y0 < [$outline yMin] || $y1 > [$outline yMax]} continue
+
+                # nearest strap ends south and north, joined in the order
+                # that the grid lists them
+                set south {}
+                set north {}
+                set index 0
                 foreach outer $boxes {
                     lassign $outer - - ox0 ox1 oy0 oy1
-                    if {$ox0 != $x0 || $ox1 != $x1} continue
-                    if {$oy1 <= $y0 && $oy1 >= [$outline yMin] - 2000} {
-                        odb::dbSBox_create $swire [$box getTechLayer] $x0 $oy1 $x1 $y0 STRIPE
-                        incr joined
-                    } elseif {$oy0 >= $y1 && $oy0 <= [$outline yMax] + 2000} {
-                        odb::dbSBox_create $swire [$box getTechLayer] $x0 $y1 $x1 $oy0 STRIPE
-                        incr joined
+                    if {$ox0 == $x0 && $ox1 == $x1} {
+                        if {$oy1 <= $y0 && ($south eq {} || $oy1 > [lindex $south 1])} {
+                            set south [list $index $oy1 $y0]
+                        } elseif {$oy0 >= $y1 && ($north eq {} || $oy0 < [lindex $north 1])} {
+                            set north [list $index $oy0 $y1]
+                        }
                     }
+                    incr index
+                }
+                if {$south eq {} || $north eq {}} {
+                    error "grid: an M7 strap of $net_name in [$inst getName] has no top strap to join"
+                }
+                foreach join [lsort -integer -index 0 [list $south $north]] {
+                    lassign $join - from to
+                    odb::dbSBox_create $swire [$box getTechLayer] $x0 [expr {min($from, $to)}] $x1 [expr {max($from, $to)}] STRIPE
+                    incr joined
                 }
             }
         }
