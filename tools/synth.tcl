@@ -56,6 +56,11 @@ if {$level eq "stack_vpu"} {
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+# For a count by unit, the modules are optimized across their borders and
+# then kept apart, which leaves the netlist's cells as in the flat build.
+if {[info exists ::env(SYNTH_UNITS)]} {
+    set_keep_hierarchy -all -across
+}
 set sources [lsort [glob rtl/*.v]]
 if {$level eq "stack_vpu"} {
     read_rtl -top $level -blackbox lane_group {*}$sources

@@ -67,6 +67,13 @@ $(BUILD)/stack_vpu/place.inputs: $(LANE_GROUP_VIEWS)
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth.inputs
 	SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $* $(BUILD)/$*/synth > $(BUILD)/$*/synth.log 2>&1
 
+# The top's cells by unit, for the architecture document. Its netlist is not
+# used by the flow.
+.PHONY: synth-units
+synth-units: $(BUILD)/stack_vpu/synth.inputs
+	SYNTH_UNITS=1 SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl stack_vpu $(BUILD)/stack_vpu/synth_units > $(BUILD)/stack_vpu/synth_units.log 2>&1
+	awk '/^=== /{module = $$2} / cells$$/{print module, $$1, $$2}' $(BUILD)/stack_vpu/synth_units/cell_usage.rpt
+
 # ----------------------------------------------------------------------------
 # Floorplan, placement and the partition views
 # ----------------------------------------------------------------------------
