@@ -223,14 +223,18 @@ port budgets are derived in the Stack-VPU floorplan and flow document.
 6 Budgets
 =========
 
-The budgets are given in the following table. Cell counts are from the latest
-synthesis (runs record R01 and R02).
+6.1 Sizes and timing
+--------------------
+
+The budgets are given in the following table. Cell counts are those of
+synthesis at commit 29fb757 (``make synth-LEVEL``), SRAMs and partitions
+aside.
 
 =====================================  ================  ========================
 Item                                   Budget            Basis
 =====================================  ================  ========================
-Cells, lane_group                      91,804            140,000 limit
-Cells, stack_vpu own logic             45,844            40,000 limit x 1.5
+Cells, lane_group                      92,448            140,000 limit
+Cells, stack_vpu own logic             50,883            section 6.2
 core_clk insertion delay               280 ps partition  650 ps flat, 50 ps
                                        320 ps top        in reserve
 core_clk skew                          120 ps            flat, all sinks
@@ -241,6 +245,74 @@ Operation port to issue register      4 cycles          specification
 Bank address to operand register      4 cycles          5-cycle limit
 =====================================  ================  ========================
 
+6.2 Top logic by unit
+---------------------
+
+The top's own logic was estimated at 20,000 cells, and synthesis gives
+50,883, of which the result drain and the tag unit with its request queues
+hold 86%. The corrected planned size is the synthesized size, split by unit
+in the following table. The split comes from ``make synth-units`` at commit
+29fb757, a synthesis of the top that optimizes across the units and then
+groups the cells by module. It gives the same 50,891 cells and 13,508.3 um2
+as the flow's flat synthesis, which counts the four SRAMs and the four
+partitions among its cells.
+
+==========================================  ======  ========  ===========
+Unit                                        Cells   Share     Area (um2)
+==========================================  ======  ========  ===========
+Result drain (u_result.u_drain), SRAMs      22,409  44.0%     3,479.2
+aside, with its clock gate
+Tag unit (u_result.u_tag), queues aside     15,712  30.9%     1,993.8
+Request queues, 16 in the tag unit          5,446   10.7%     920.8
+Result path's own logic (u_result)          458     0.9%      57.8
+Fill distribution (u_fill)                  3,205   6.3%      570.9
+Registers and AHB slave (u_regs)            1,534   3.0%      234.1
+Operation input (u_op)                      675     1.3%      108.7
+Reset synchronizers and lockup latches      39      0.1%      8.7
+Buffers and inverters between the units     1,405   2.8%      64.5
+Total                                       50,883  100%      7,438.7
+==========================================  ======  ========  ===========
+
+The drain's 22,409 cells include 6,840 flip-flops. The drain keeps the
+word mask, line index and last flag of every buffered line in flip-flops
+(section 3.4), and selects the 512-bit read beat between its two ways bit
+by bit.
+
+6.3 Spares
+----------
+
+Every cell must lie within 25 um of a spare, and the spares must make up
+at least 2% of the cell area, with spare flip-flops on both clocks. The
+count follows from the 25 um rule first. The flow seats one cluster in
+every bin of a grid of at most 20 um that holds logic or free rows, and
+adds one wherever a cell lies more than 18 um from every cluster. The
+smallest cluster holds one flip-flop on each clock (0.729 um2) and one set
+of seven gates (0.904 um2), so the rule alone sets a floor of 1.633 um2 per
+cluster. The sets are then raised to reach 2.2% of the placed cell area
+where the floor is lower. The figures of each level are given in the
+following table, from the placement of the build at commit 29fb757
+(``make gds-LEVEL``) and the routed layouts of records R08 and R09.
+
+==============================  =====================  =====================
+Figure                          lane_group             stack_vpu
+==============================  =====================  =====================
+Grid                            19.4 x 19.3 um         19.5 x 19.5 um
+Clusters                        88                     293
+Floor set by the 25 um rule     143.7 um2, 0.94%       478.5 um2, 4.91%
+Sets placed                     306 (3 or 4 a cluster) 586 (2 a cluster)
+Gates and flops                 2,142 and 176          4,102 and 586
+Spare area at placement         340.8 um2, 2.20%       743.3 um2, 7.42%
+Share and reach after routing   2.12%, 12.6 um         6.75%, 14.9 um
+==============================  =====================  =====================
+
+The partition's share is set by the 2% bar and the top's by the 25 um
+rule. The top's logic lies in thin strips around the partitions, so it
+needs 293 clusters for 9,246 um2 of cells, where the 2% bar alone would
+need 189 um2. A disc of 25 um holds about five bins of the 19.5 um grid, so
+the second set in each of the top's clusters brings the gates within reach
+of a point in the strips from about 35 to about 70, against the 30 that a
+late change may use.
+
 7 Test and late change
 ======================
 
@@ -250,8 +322,8 @@ through chain k of u_group0 to u_group3 and then through the top's own flops
 to scan_out, with a lockup latch at each partition boundary. The three
 latches between partitions stand in the RTL (scan_lockup), so that the
 partitions' scan inputs are the same in the RTL and the netlist; the latch
-after u_group3 is added with the stitching. Spare cells stand in clusters on a grid of
-at most 20 um, at least 2% of each level's cell area. Late change 1 lets the
+after u_group3 is added with the stitching. Spare cells stand in clusters
+on a grid of at most 20 um (section 6.3). Late change 1 lets the
 row-end token of a zero count pass issue, so the reduction writes +0.0. Late
 change 2 adds a sticky partial-eviction flag in STATUS bit 10, from the event
 and the write-one-to-clear decode that revision A already has.
