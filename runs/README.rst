@@ -10,7 +10,9 @@ Each run that decided something has a record in this folder. The runs are
 given in the following table, with the stage reached and the figures at the
 slow corner (909 ps, 5% OCV, 27 ps uncertainty, ideal clocks before the clock
 tree). Hold (at the fast corner), overflow and router DRC are judged from
-routing on.
+routing on. The slacks are estimates, because the SRAMs are timed by their
+typical view alone, derated by 10%, and the top's sign-off rows time each
+partition by its timing view.
 
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 Record  Commit      Level       Stage      WNS ps  TNS ps  Hold    Overflow  DRC    Area

@@ -64,7 +64,9 @@ reaches its own registers at 419 ps (core_clk) and 435 ps (hclk) at the
 slow corner, with 66.9 ps of skew and 21.9 ps of port skew; the clock slew
 is at most 30.2 ps. The static drop is 0.91% on VDD and 1.10% on VSS, the
 latter at a leaf clock buffer by the south edge. The workload's power is
-539 mW, of which the SRAMs take 510 mW. The run wrote the top's 22 rows of
+539 mW, of which the SRAMs take 510 mW. The slacks, the power and the drop
+are estimates, because they rest on the SRAMs' typical-only models, and the
+slacks also on the partition's timing view. The run wrote the top's 22 rows of
 `runs/signoff.csv`.
 
 3 Project checks on the same layout
