@@ -10,7 +10,9 @@ Each run that decided something has a record in this folder. The runs are
 given in the following table, with the stage reached and the figures at the
 slow corner (909 ps, 5% OCV, 27 ps uncertainty, ideal clocks before the clock
 tree). Hold (at the fast corner), overflow and router DRC are judged from
-routing on.
+routing on. The slacks are estimates, because the SRAMs are timed by their
+typical view alone, derated by 10%, and the top's sign-off rows time each
+partition by its timing view.
 
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 Record  Commit      Level       Stage      WNS ps  TNS ps  Hold    Overflow  DRC    Area
@@ -57,7 +59,9 @@ record, and the flat timing, scan, equivalence and IR-sum checks on it.
 Record R10 gives the partition bench's third part, run by sign-off as an
 extra bench, the partition's whole run that then passed (on both levels
 rebuilt from 15d563d with the same GDS and DEF) and the top's levels check
-run alone on it.
+run alone on it. The top's whole run made beside the partition's read an
+emptied partition folder, so its levels check failed and its power figure
+(61.2 mW) left out the four partitions. None of its figures are of record.
 
 The RTL was frozen at commit 0f041de, and an RTL change after it names its
 reason (a report, a review item or a failing test) here and in its commit.
