@@ -338,7 +338,14 @@ module lane #(
   reg  [1:0]  token_a_select;
   reg  [31:0] token_payload;
 
+  // The row-end token and the result slot's reserve are kept as nets, so that
+  // a metal change can add the zero-count row to both.
+  (* keep *) wire row_end_token;
+  (* keep *) wire result_reserve;
+
   assign token_valid = entry_issue || register_issue;
+  assign row_end_token = entry_issue && entry_row_end;
+  assign result_reserve = (entry_issue && entry_row_start) || store_issue;
 
   always @(*) begin
     token_kind = KIND_ENTRY;
@@ -399,7 +406,7 @@ module lane #(
       .rst_n                (rst_n),
       .token_valid          (token_valid),
       .token_kind           (token_kind),
-      .token_row_end        (entry_issue && entry_row_end),
+      .token_row_end        (row_end_token),
       .token_bank_read      (entry_issue),
       .token_bank           (issue_bank),
       .token_address        (entry_address),
@@ -524,7 +531,7 @@ module lane #(
   lane_results u_results (
       .clk           (lane_clk),
       .rst_n         (rst_n),
-      .reserve       ((entry_issue && entry_row_start) || store_issue),
+      .reserve       (result_reserve),
       .reserve_ok    (reserve_ok),
       .idle          (results_idle),
       .result_valid  (out_res_valid),

@@ -72,13 +72,17 @@ module lane_gather (
   reg [4:0]  g1_dest;
   reg [31:0] g1_payload;
 
+  // A row end is a token of its own, valid with or without an entry, so
+  // its flag resets and moves every cycle and the line index moves with it.
   always @(posedge clk) begin
     if (!rst_n) begin
       g1_valid <= 1'b0;
+      g1_row_end <= 1'b0;
       g1_bank_read <= 1'b0;
       g1_x_read <= 1'b0;
     end else begin
       g1_valid <= token_valid;
+      g1_row_end <= token_row_end;
       g1_bank_read <= token_valid && token_bank_read;
       g1_x_read <= token_valid && token_x_read;
     end
@@ -87,7 +91,6 @@ module lane_gather (
   // Loaded every cycle, so the issue decision drives no enable here
   always @(posedge clk) begin
     g1_kind <= token_kind;
-    g1_row_end <= token_row_end;
     g1_bank <= token_bank;
     g1_address <= token_address;
     g1_x_from_payload <= token_x_from_payload;
@@ -162,9 +165,11 @@ module lane_gather (
   always @(posedge clk) begin
     if (!rst_n) begin
       g2_valid <= 1'b0;
+      g2_row_end <= 1'b0;
       g2_x_read <= 1'b0;
     end else begin
       g2_valid <= g1_valid;
+      g2_row_end <= g1_row_end;
       g2_x_read <= g1_x_read;
     end
   end
@@ -172,12 +177,13 @@ module lane_gather (
   always @(posedge clk) begin
     if (g1_valid) begin
       g2_kind <= g1_kind;
-      g2_row_end <= g1_row_end;
       g2_bank <= g1_bank;
       g2_x_from_payload <= g1_x_from_payload;
       g2_a_select <= g1_a_select;
       g2_b_select <= g1_b_select;
       g2_dest <= g1_dest;
+    end
+    if (g1_valid || g1_row_end) begin
       g2_payload <= g1_payload;
     end
   end
@@ -204,9 +210,11 @@ module lane_gather (
   always @(posedge clk) begin
     if (!rst_n) begin
       g3_valid <= 1'b0;
+      g3_row_end <= 1'b0;
       g3_x_read <= 1'b0;
     end else begin
       g3_valid <= g2_valid;
+      g3_row_end <= g2_row_end;
       g3_x_read <= g2_x_read;
     end
   end
@@ -214,12 +222,13 @@ module lane_gather (
   always @(posedge clk) begin
     if (g2_valid) begin
       g3_kind <= g2_kind;
-      g3_row_end <= g2_row_end;
       g3_column <= g2_x_from_payload ? g2_payload[7:0] : bank_word[39:32];
       g3_value <= bank_word[31:0];
       g3_a_select <= g2_a_select;
       g3_b_select <= g2_b_select;
       g3_dest <= g2_dest;
+    end
+    if (g2_valid || g2_row_end) begin
       g3_payload <= g2_payload;
     end
   end
@@ -262,19 +271,22 @@ module lane_gather (
   always @(posedge clk) begin
     if (!rst_n) begin
       g4_valid <= 1'b0;
+      g4_row_end <= 1'b0;
     end else begin
       g4_valid <= g3_valid;
+      g4_row_end <= g3_row_end;
     end
   end
 
   always @(posedge clk) begin
     if (g3_valid) begin
       g4_kind <= g3_kind;
-      g4_row_end <= g3_row_end;
       g4_value <= g3_value;
       g4_a_select <= g3_a_select;
       g4_b_select <= g3_b_select;
       g4_dest <= g3_dest;
+    end
+    if (g3_valid || g3_row_end) begin
       g4_payload <= g3_payload;
     end
   end
@@ -286,7 +298,7 @@ module lane_gather (
 
   assign math_valid = g4_valid;
   assign math_kind = g4_kind;
-  assign math_row_end = g4_valid && g4_row_end;
+  assign math_row_end = g4_row_end;
   assign math_line = g4_payload[18:0];
   assign math_rd = g4_dest;
   assign math_a = (g4_a_select == A_VALUE)   ? g4_value   :
@@ -296,6 +308,8 @@ module lane_gather (
   assign math_c = reg_data_c;
 
   assign x_read_pending = g1_x_read || g2_x_read || g3_x_read;
+  // A row end without an entry has already taken a result slot, which keeps
+  // the lane's clock running, so the clock enable needs no term for it.
   assign tokens = g1_valid || g2_valid || g3_valid || g4_valid;
 
   // ----------------------------------------------------------------------------

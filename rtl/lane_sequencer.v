@@ -200,7 +200,8 @@ module lane_sequencer (
   wire        run_active;
   wire        row_token;
   wire        row_hold;
-  wire        consume;
+  // kept as a net for the zero-count change
+  (* keep *) wire consume;
   wire        pad_drop;
   wire        current_load;
 

@@ -13,6 +13,7 @@ module reg_file #(
     input  wire                  write,
     input  wire [9:0]            addr,
     input  wire [31:0]           wdata,
+    (* keep *)
     output reg  [31:0]           rdata,
 
     input  wire [BUSY_WIDTH-1:0] busy,
@@ -151,7 +152,11 @@ module reg_file #(
     // CONTROL and STATUS
     // ------------------------------------------------------------------------
     wire control_write = write & (addr == ADDR_CONTROL);
-    wire status_write  = write & (addr == ADDR_STATUS);
+
+    // The STATUS decodes and the read word stay nets of their own, so that
+    // the partial-eviction flag of bit 10 can be added with a few gates.
+    (* keep *) wire status_select = addr == ADDR_STATUS;
+    (* keep *) wire status_write  = write & status_select;
     wire count_clear   = control_write & wdata[1];
 
     reg count_enable;
@@ -166,8 +171,8 @@ module reg_file #(
     end
 
     // A new error in the same cycle as its write-one-to-clear keeps the flag.
-    // Bit 10 is reserved for a sticky partial-eviction flag: partial_seen and
-    // the status_write decode are what a metal change connects to a spare flop.
+    // Bit 10 is reserved for a sticky partial-eviction flag, which a metal
+    // change builds from partial_seen, status_write and a spare flop.
     always @(posedge clk) begin
         if (!rst_n) begin
             fill_err_flag <= 1'b0;
