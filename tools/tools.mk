@@ -219,6 +219,22 @@ check-layout-faults: $(BUILD)/lane_group/place.odb scripts/check_layout.tcl test
 	grep -q '^FAIL  database' $(BUILD)/lane_group/check_layout_absent.log
 
 # ----------------------------------------------------------------------------
+# Late-change cones on the spare kinds
+# ----------------------------------------------------------------------------
+# Each cone is the logic that a late change adds, written on revision A's
+# nets, and is mapped onto the masters of the spare clusters alone.
+ECO_CONES := lane_group:zero_count_cone stack_vpu:partial_flag_hclk stack_vpu:partial_flag_core
+
+.PHONY: eco-cones
+eco-cones: $(wildcard eco/cones/*.v) tools/eco_cones.tcl
+	mkdir -p $(BUILD)/eco_cones
+	for cone in $(ECO_CONES); do \
+	    level=$${cone%%:*}; top=$${cone##*:}; \
+	    $(SYNTH) tools/eco_cones.tcl eco/cones/$$level.v $$top $(BUILD)/eco_cones > $(BUILD)/eco_cones/$$top.log 2>&1 || exit 1; \
+	    echo "$$level $$top"; grep -E '^ +[0-9]+ +[0-9.]+ +[A-Z]' $(BUILD)/eco_cones/$$top.cells.rpt; \
+	done
+
+# ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
 include tools/bench.mk
