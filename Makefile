@@ -225,6 +225,43 @@ check-gds-faults: flow/gds.py $(wildcard tests/cases/gds/*.def)
 CI_STEPS += check-gds-faults $(addsuffix /layout/final.gds,$(addprefix $(BUILD)/,$(LEVELS)))
 
 # ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+# The late changes are patches on a copy of the tracked files, so that
+# revision A stays buildable from the checkout. A patch that needs fuzz or
+# leaves a reject fails.
+ECO_PATCHES := eco/zero_count.patch eco/partial_flag.patch
+REV_B       := $(BUILD)/rev_b
+
+.PHONY: rev-b check-eco-faults
+rev-b: $(ECO_PATCHES)
+	rm -rf $(REV_B) && mkdir -p $(REV_B)
+	git ls-files -z | grep -zv '^build/' | xargs -0 tar -cf - | tar -xf - -C $(REV_B)
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(REV_B) < $$patch || exit 1; \
+	done
+	! find $(REV_B) -name '*.rej' | grep -q .
+
+# A patch applied a second time must fail.
+check-eco-faults: rev-b
+	! patch -p1 --batch --forward --fuzz=0 --dry-run -d $(REV_B) < eco/zero_count.patch > $(BUILD)/eco_faults.log 2>&1
+	grep -q 'previously applied' $(BUILD)/eco_faults.log
+
+# Spares within reach of each change, on the routed layouts. The check must
+# fail on a cone that needs more spares than lie near it.
+.PHONY: $(addprefix eco-reach-,$(LEVELS)) check-eco-reach-faults
+$(addprefix eco-reach-,$(LEVELS)): eco-reach-%: $(BUILD)/%/layout/final.def scripts/eco_reach.tcl
+	LEVEL=$* openroad -no_init -exit scripts/eco_reach.tcl > $(BUILD)/$*/eco_reach.log 2>&1 \
+	    || { grep -E '^(FAIL|REACH)' $(BUILD)/$*/eco_reach.log; exit 1; }
+
+check-eco-reach-faults: $(BUILD)/lane_group/layout/final.def scripts/eco_reach.tcl tests/cases/eco/far_spares.tcl
+	! LEVEL=lane_group ECO_EDIT=tests/cases/eco/far_spares.tcl openroad -no_init -exit scripts/eco_reach.tcl > $(BUILD)/eco_reach_faults.log 2>&1
+	grep -q '^FAIL  far lane 0 .*xor2 .*need 200' $(BUILD)/eco_reach_faults.log
+	grep -q '^REACH FAILED (1)$$' $(BUILD)/eco_reach_faults.log
+
+CI_STEPS += rev-b check-eco-faults check-eco-reach-faults $(addprefix eco-reach-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Outside CI. Every level is built from the checkout to GDS, the sign-off
