@@ -250,11 +250,11 @@ check-eco-faults: rev-b
 # Spares within reach of each change, on the routed layouts. The check must
 # fail on a cone that needs more spares than lie near it.
 .PHONY: $(addprefix eco-reach-,$(LEVELS)) check-eco-reach-faults
-$(addprefix eco-reach-,$(LEVELS)): eco-reach-%: $(BUILD)/%/layout/final.def scripts/eco_reach.tcl
+$(addprefix eco-reach-,$(LEVELS)): eco-reach-%: $(BUILD)/%/layout/final.odb scripts/eco_reach.tcl
 	LEVEL=$* openroad -no_init -exit scripts/eco_reach.tcl > $(BUILD)/$*/eco_reach.log 2>&1 \
 	    || { grep -E '^(FAIL|REACH)' $(BUILD)/$*/eco_reach.log; exit 1; }
 
-check-eco-reach-faults: $(BUILD)/lane_group/layout/final.def scripts/eco_reach.tcl tests/cases/eco/far_spares.tcl
+check-eco-reach-faults: $(BUILD)/lane_group/layout/final.odb scripts/eco_reach.tcl tests/cases/eco/far_spares.tcl
 	! LEVEL=lane_group ECO_EDIT=tests/cases/eco/far_spares.tcl openroad -no_init -exit scripts/eco_reach.tcl > $(BUILD)/eco_reach_faults.log 2>&1
 	grep -q '^FAIL  far lane 0 .*xor2 .*need 200' $(BUILD)/eco_reach_faults.log
 	grep -q '^REACH FAILED (1)$$' $(BUILD)/eco_reach_faults.log
