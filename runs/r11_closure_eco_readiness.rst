@@ -150,11 +150,13 @@ The figures come from the following commands, run in the worktree with
     LEVEL=stack_vpu FLOW_BUILD=/work/main/build/stack_vpu PARTITION_BUILD=/work/main/build/lane_group \
         openroad -no_init -exit scripts/eco_reach.tcl
     make bench THREADS=2
-    cd build/rev_b && make bench THREADS=2
+    make xprop
+    cd build/rev_b && make bench THREADS=2 && make xprop
     cd tests/unit/lane && make test
 
 The bench passed 12 of 12 runs in both simulators on revision A and on
-revision B, and the partition bench passed seeds 1 to 10 on revision A. The
+revision B, the reset X check (``make xprop``) passed on both, and the
+partition bench passed seeds 1 to 10 on revision A. The
 two faults of section 1 were built from the revision B copy with the G2
 stage of 29fb757 or without ``entry_zero_row`` in the reserve, and run with
 ``+test=backpressure`` and ``+test=random +seed=1``, which all failed.
