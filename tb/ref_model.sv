@@ -13,6 +13,7 @@ module ref_model;
     localparam int LANES = 16;
     localparam int WIDE = 448;
     localparam int COUNT_DEPTH = 256;
+    localparam int COUNT_QUEUE = 64;
 
     localparam logic [31:0] FP_NAN = 32'h7FC0_0000;
     localparam logic [31:0] FP_ONE = 32'h3F80_0000;
@@ -185,6 +186,7 @@ module ref_model;
 
     logic fill_error;
     logic op_error;
+    logic count_error;
     longint entries_retired;
     longint rows_produced;
     int model_errors;
@@ -228,6 +230,7 @@ module ref_model;
         end
         fill_error = 1'b0;
         op_error = 1'b0;
+        count_error = 1'b0;
         entries_retired = 0;
         rows_produced = 0;
         packets_closed = 0;
@@ -251,6 +254,10 @@ module ref_model;
         if (clear_op) begin
             op_error = 1'b0;
         end
+    endfunction
+
+    function automatic void clear_count_error();
+        count_error = 1'b0;
     endfunction
 
     function automatic int pending_ops();
@@ -437,6 +444,12 @@ module ref_model;
                     padding[32 * lane +: 32] = 32'd511;
                 end
                 take_fill(announced, padding, beats);
+
+                // counts beyond the queue are dropped with their beats
+                if (count_tail[0] - count_head[0] + announced > COUNT_QUEUE) begin
+                    count_error = 1'b1;
+                    return 1'b1;
+                end
                 for (int j = 0; j < announced; j++) begin
                     for (int lane = 0; lane < lanes; lane++) begin
                         if (count_tail[lane] - count_head[lane] >= COUNT_DEPTH) begin

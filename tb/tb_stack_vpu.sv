@@ -36,6 +36,7 @@ module tb_stack_vpu;
     localparam logic [31:0] STATUS_BUSY = 32'h0000_0001;
     localparam logic [31:0] STATUS_FILL_ERR = 32'h0000_0100;
     localparam logic [31:0] STATUS_OP_ERR = 32'h0000_0200;
+    localparam logic [31:0] STATUS_COUNT_ERR = 32'h0000_0800;
 
     localparam logic [1:0] BEAT_X = 2'd0;
     localparam logic [1:0] BEAT_COUNT = 2'd1;
@@ -533,6 +534,36 @@ module tb_stack_vpu;
     endtask
 
     // ------------------------------------------------------------------------
+    // AHB wait states
+    // ------------------------------------------------------------------------
+
+    // Sampled at the falling edge, where ahb_hreadyout is settled. An ERROR
+    // response's first cycle counts as a wait state.
+    localparam int AHB_WAIT_LIMIT = 9;
+
+    int ahb_waits;
+    int ahb_waits_most;
+
+    initial begin
+        ahb_waits = 0;
+        ahb_waits_most = 0;
+    end
+
+    always @(negedge hclk) begin
+        if (!hresetn || !ahb_in_data_phase) begin
+            ahb_waits = 0;
+        end else if (!ahb_hreadyout) begin
+            ahb_waits++;
+            if (ahb_waits > ahb_waits_most) begin
+                ahb_waits_most = ahb_waits;
+            end
+            if (ahb_waits == AHB_WAIT_LIMIT + 1) begin
+                fail($sformatf("AHB access at %h takes more than %0d wait states", ahb_haddr, AHB_WAIT_LIMIT));
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Stimulus state
     // ------------------------------------------------------------------------
 
@@ -650,7 +681,7 @@ module tb_stack_vpu;
         endtask
 
         static task check_flags();
-            reg_expect(REG_STATUS, {22'd0, model.op_error, model.fill_error, 8'd0}, 32'hFFFF_FFFF);
+            reg_expect(REG_STATUS, {20'd0, model.count_error, 1'b0, model.op_error, model.fill_error, 8'd0}, 32'hFFFF_FFFF);
         endtask
 
         // ------------------------------------------------------------------------
@@ -2222,6 +2253,131 @@ module tb_stack_vpu;
             end_of_test(80000);
         endtask
 
+        // ------------------------------------------------------------------------
+        // Test: count_queue
+        // ------------------------------------------------------------------------
+
+        static logic [63:0] held_pairs [2][LANES][256];
+        static int held_entries [2];
+
+        // Counts of the block under construction, padded to rows
+        static function void send_counts(input int rows);
+            logic [511:0] beat;
+            send_op(op_load_cnt(rows));
+            for (int j = 0; j < rows; j++) begin
+                for (int lane = 0; lane < lanes; lane++) begin
+                    beat[32 * lane +: 32] = 32'd511;
+                    if (j < block_rows[lane]) begin
+                        beat[32 * lane +: 28] = block_count[lane][j];
+                    end
+                end
+                send_beat(beat, j == rows - 1, BEAT_COUNT);
+            end
+        endfunction
+
+        static function void hold_pairs(input int slot);
+            held_entries[slot] = 1;
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int i = 0; i < block_entries[lane]; i++) begin
+                    held_pairs[slot][lane][i] = block_pairs[lane][i];
+                end
+                if (block_entries[lane] > held_entries[slot]) begin
+                    held_entries[slot] = block_entries[lane];
+                end
+            end
+        endfunction
+
+        static function void send_held_pairs(input int slot, input int bank_index);
+            logic [511:0] beat;
+            send_op(op_load_pair(bank_index, held_entries[slot]));
+            for (int i = 0; i < held_entries[slot]; i++) begin
+                for (int half = 0; half < 2; half++) begin
+                    for (int m = 0; m < lanes / 2; m++) begin
+                        beat[64 * m +: 64] = held_pairs[slot][8 * half + m][i];
+                    end
+                    send_beat(beat, i == held_entries[slot] - 1 && half == 1, BEAT_PAIR);
+                end
+            end
+        endfunction
+
+        // Counts of a block of 32 short rows in every lane, pairs held back
+        static function void counts_ahead(input int slot);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < 32; j++) begin
+                    block_row(lane, lane_line[lane], pick(1, 6));
+                    lane_line[lane]++;
+                end
+            end
+            hold_pairs(slot);
+            send_counts(32);
+        endfunction
+
+        static task test_count_queue();
+            op_gap_percent = 10;
+            fill_gap_percent = 10;
+            ready_percent = 90;
+            load_x();
+
+            // 65 counts ahead of the first COMPUTE
+            counts_ahead(0);
+            counts_ahead(1);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, lane_line[lane], 1);
+            end
+            send_counts(1);
+            send_held_pairs(0, 0);
+            send_op(op_compute(0, 32));
+            send_held_pairs(1, 1);
+            send_op(op_compute(1, 32));
+            send_op(op_flush());
+            wait_done(20000, "count queue overrun");
+            if (!model.count_error) begin
+                fail("the overrunning LOAD_CNT is not an error in the model");
+            end
+            check_flags();
+            reg_write(REG_STATUS, STATUS_COUNT_ERR);
+            model.clear_count_error();
+            check_flags();
+
+            // exactly 64 counts held at every LOAD_CNT
+            counts_ahead(0);
+            counts_ahead(1);
+            send_held_pairs(0, 0);
+            send_op(op_compute(0, 32));
+            counts_ahead(0);
+            send_held_pairs(1, 1);
+            send_op(op_compute(1, 32));
+            send_held_pairs(0, 0);
+            send_op(op_compute(0, 32));
+            send_op(op_flush());
+            end_of_test(30000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: ahb_rules
+        // ------------------------------------------------------------------------
+
+        static task test_ahb_rules();
+            logic [31:0] control;
+
+            reg_read(REG_CONTROL, control);
+            for (int offset = 1; offset < 4; offset++) begin
+                reg_expect_error(1'b1, REG_CONTROL + 12'(offset), ~control, 3'd2, "unaligned write");
+                reg_expect_error(1'b0, REG_ID + 12'(offset), '0, 3'd2, "unaligned read");
+            end
+            reg_expect_error(1'b1, REG_CONTROL, ~control, 3'd1, "halfword write");
+            reg_expect_error(1'b1, REG_CONTROL, ~control, 3'd0, "byte write");
+            reg_expect(REG_CONTROL, control, 32'hFFFF_FFFF);
+            reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+            $display("AHB wait states at most %0d, limit %0d", ahb_waits_most, AHB_WAIT_LIMIT);
+            if (ahb_waits_most == 0) begin
+                fail("no AHB wait state seen");
+            end
+        endtask
+
     endclass
 
     // ------------------------------------------------------------------------
@@ -2258,10 +2414,20 @@ module tb_stack_vpu;
             "flush": bench_tests::test_flush();
             "backpressure": bench_tests::test_backpressure();
             "skew": bench_tests::test_skew();
-            "fill_err": bench_tests::test_fill_err();
+            "fill_err": begin
+                bench_tests::test_fill_err();
+                bench_tests::test_count_queue();
+            end
+            "count_queue": begin
+                bench_tests::power_up();
+                bench_tests::test_count_queue();
+            end
             "core_reset": bench_tests::test_core_reset();
             "fabric_reset": bench_tests::test_fabric_reset();
-            "regs": bench_tests::test_regs();
+            "regs": begin
+                bench_tests::test_regs();
+                bench_tests::test_ahb_rules();
+            end
             "random": bench_tests::test_random();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
