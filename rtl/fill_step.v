@@ -42,6 +42,7 @@ module fill_step (
     output wire       ready_if_unwritten
 );
 
+    localparam [1:0] KIND_DROP  = 2'd0;
     localparam [1:0] KIND_X     = 2'd1;
     localparam [1:0] KIND_COUNT = 2'd2;
     localparam [1:0] KIND_PAIR  = 2'd3;
@@ -135,6 +136,7 @@ module fill_step (
             case (kind_next)
                 KIND_X:    ready_base = (index_next != 9'd0) | x_lanes_waiting;
                 KIND_PAIR: ready_base = (index_next != 9'd0) | released_next;
+                KIND_DROP: ready_base = 1'b1;
                 default:   ready_base = 1'b0;
             endcase
         end

@@ -26,6 +26,7 @@ module op_input #(
     output reg  [8:0]        ann_last,
 
     output reg               op_err,
+    output reg               count_err,
     output reg               op_stall,
     output wire              busy
 );
@@ -122,6 +123,32 @@ module op_input #(
         endcase
     end
 
+    // ------------------------------------------------------------------------
+    // Count queue room
+    // ------------------------------------------------------------------------
+    // counts_held is the number of count entries announced and not taken by
+    // an earlier COMPUTE, which bounds every lane's count queue. A LOAD_CNT
+    // that would take it past the queue goes to the fill as a drop
+    // announcement, so its beats are taken and nothing is written.
+    localparam [6:0] COUNT_QUEUE = 7'd64;
+    localparam [1:0] KIND_DROP   = 2'd0;
+
+    reg  [6:0] counts_held;
+    wire [6:0] counts_loaded = counts_held + {1'b0, field_n};
+    wire [6:0] counts_left   = (counts_held > {1'b0, field_n}) ? counts_held - {1'b0, field_n} : 7'd0;
+    wire       count_load    = port_valid & (opcode == OP_LOAD_CNT) & n_in_range;
+    wire       count_take    = port_valid & (opcode == OP_COMPUTE) & n_in_range;
+    wire       count_over    = counts_loaded > COUNT_QUEUE;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            counts_held <= 7'd0;
+        else if (count_load & ~count_over)
+            counts_held <= counts_loaded;
+        else if (count_take)
+            counts_held <= counts_left;
+    end
+
     wire send_lane = port_valid & decode_lane;
     wire send_ann  = port_valid & decode_ann;
     wire refund    = port_valid & ~decode_lane;
@@ -134,10 +161,12 @@ module op_input #(
             lane_valid <= 1'b0;
             ann_valid  <= 1'b0;
             op_err     <= 1'b0;
+            count_err  <= 1'b0;
         end else begin
             lane_valid <= send_lane;
             ann_valid  <= send_ann;
             op_err     <= port_valid & ~decode_lane & ~decode_ann;
+            count_err  <= count_load & count_over;
         end
     end
 
@@ -148,7 +177,7 @@ module op_input #(
 
     always @(posedge clk) begin
         if (send_ann) begin
-            ann_kind <= opcode[1:0];
+            ann_kind <= (count_load & count_over) ? KIND_DROP : opcode[1:0];
             ann_bank <= field_bank;
             ann_last <= decode_last;
         end

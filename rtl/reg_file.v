@@ -18,6 +18,7 @@ module reg_file #(
     input  wire [BUSY_WIDTH-1:0] busy,
     input  wire                  fill_err,
     input  wire                  op_err,
+    input  wire                  count_err,
     input  wire                  evt_partial,
     input  wire                  evt_drained,
     input  wire [LANES-1:0]      retire,
@@ -50,14 +51,17 @@ module reg_file #(
     // ------------------------------------------------------------------------
     reg fill_err_seen;
     reg op_err_seen;
+    reg count_err_seen;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fill_err_seen <= 1'b0;
-            op_err_seen   <= 1'b0;
+            fill_err_seen  <= 1'b0;
+            op_err_seen    <= 1'b0;
+            count_err_seen <= 1'b0;
         end else begin
-            fill_err_seen <= fill_err;
-            op_err_seen   <= op_err;
+            fill_err_seen  <= fill_err;
+            op_err_seen    <= op_err;
+            count_err_seen <= count_err;
         end
     end
 
@@ -157,6 +161,7 @@ module reg_file #(
     reg count_enable;
     reg fill_err_flag;
     reg op_err_flag;
+    reg count_err_flag;
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -170,11 +175,13 @@ module reg_file #(
     // the status_write decode are what a metal change connects to a spare flop.
     always @(posedge clk) begin
         if (!rst_n) begin
-            fill_err_flag <= 1'b0;
-            op_err_flag   <= 1'b0;
+            fill_err_flag  <= 1'b0;
+            op_err_flag    <= 1'b0;
+            count_err_flag <= 1'b0;
         end else begin
-            fill_err_flag <= (fill_err_flag & ~(status_write & wdata[8])) | fill_err_seen;
-            op_err_flag   <= (op_err_flag & ~(status_write & wdata[9])) | op_err_seen;
+            fill_err_flag  <= (fill_err_flag & ~(status_write & wdata[8])) | fill_err_seen;
+            op_err_flag    <= (op_err_flag & ~(status_write & wdata[9])) | op_err_seen;
+            count_err_flag <= (count_err_flag & ~(status_write & wdata[11])) | count_err_seen;
         end
     end
 
@@ -249,7 +256,7 @@ module reg_file #(
         case (addr)
             ADDR_ID:      rdata = ID_VALUE;
             ADDR_CONTROL: rdata = {31'd0, count_enable};
-            ADDR_STATUS:  rdata = {21'd0, 1'b0, op_err_flag, fill_err_flag, 7'd0, busy_seen};
+            ADDR_STATUS:  rdata = {20'd0, count_err_flag, 1'b0, op_err_flag, fill_err_flag, 7'd0, busy_seen};
             ADDR_ACTIVE:  rdata = active_cycles;
             ADDR_RETIRED: rdata = entries_retired;
             ADDR_ROWS:    rdata = rows;

@@ -86,6 +86,7 @@ module stack_vpu (
     wire        ann_bank;
     wire [8:0]  ann_last;
     wire        op_err;
+    wire        count_err;
     wire        op_stall;
     wire        op_busy;
 
@@ -104,6 +105,7 @@ module stack_vpu (
         .ann_bank   (ann_bank),
         .ann_last   (ann_last),
         .op_err     (op_err),
+        .count_err  (count_err),
         .op_stall   (op_stall),
         .busy       (op_busy)
     );
@@ -435,6 +437,7 @@ module stack_vpu (
         .busy          (busy),
         .fill_err      (fill_err),
         .op_err        (op_err),
+        .count_err     (count_err),
         .evt_partial   (evt_partial),
         .evt_drained   (evt_drained),
         .retire        (lane_retire),
