@@ -95,6 +95,23 @@ bench-bad-ahb:
 	-$(BAD_AHB_DIR)/verilator/V$(BENCH_TOP) +test=regs +period_ns=$$($(CORE_PERIOD)) > $(BAD_AHB_DIR)/regs.log 2>&1
 	grep -q '^BENCH FAIL: .*back to back' $(BAD_AHB_DIR)/regs.log
 
+# A drain that sends the newer of two held lines first must fail the
+# scoreboard's allocation-order check in the backpressure run.
+BAD_ORDER_DIR := $(BUILD)/bench_bad/drain_skid_newest_first
+
+.PHONY: bench-bad-order
+bench-bad-order:
+	rm -rf $(BAD_ORDER_DIR)
+	mkdir -p $(BAD_ORDER_DIR)
+	cp -r rtl $(BAD_ORDER_DIR)/
+	patch -s -d $(BAD_ORDER_DIR) -p1 < tests/cases/bench/drain_skid_newest_first.patch
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    -I$(BENCH_INC) --top-module $(BENCH_TOP) -Mdir $(BAD_ORDER_DIR)/verilator \
+	    $(BAD_ORDER_DIR)/rtl/*.v $(MODELS) $(BENCH_FILES) > $(BAD_ORDER_DIR)/verilator.log 2>&1
+	-$(BAD_ORDER_DIR)/verilator/V$(BENCH_TOP) +test=backpressure +period_ns=$$($(CORE_PERIOD)) > $(BAD_ORDER_DIR)/backpressure.log 2>&1
+	grep -q '^BENCH FAIL: .*was allocated before line' $(BAD_ORDER_DIR)/backpressure.log
+
 # ----------------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------------
@@ -114,7 +131,7 @@ $(addprefix check-lock-,$(LEVELS)): check-lock-%:
 # ----------------------------------------------------------------------------
 # The flow include adds synthesis, placement and its checks, and appends its
 # steps to CI_STEPS.
-CI_STEPS := lint $(addprefix check-lock-,$(LEVELS)) bench-bad-ahb
+CI_STEPS := lint $(addprefix check-lock-,$(LEVELS)) bench-bad-ahb bench-bad-order
 
 -include tools/tools.mk
 

@@ -204,6 +204,8 @@ module ref_model;
 
     // Key: {packet[8:0], line[18:0], lane[3:0], value[31:0]}
     int expected [logic [63:0]];
+    int expected_order [logic [63:0]][$];
+    int lane_order [LANES];
     int packet_total [512];
     int packets_closed;
 
@@ -235,6 +237,10 @@ module ref_model;
         rows_produced = 0;
         packets_closed = 0;
         expected.delete();
+        expected_order.delete();
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_order[lane] = 0;
+        end
         op_stream.delete();
         fill_stream.delete();
     endfunction
@@ -288,14 +294,24 @@ module ref_model;
             expected[key] = 1;
         end
         packet_total[packets_closed % 512]++;
+        expected_order[key].push_back(lane_order[lane]);
+        lane_order[lane]++;
     endfunction
 
-    // Returns 1 and removes the contribution when it was expected in the packet
-    function automatic logic take(input int packet, input logic [18:0] line, input int lane, input logic [31:0] value);
+    // Returns 1 and removes the contribution when it was expected in the
+    // packet. order is the word's place among its lane's results; of equal
+    // words the earliest is given.
+    function automatic logic take(input int packet, input logic [18:0] line, input int lane, input logic [31:0] value,
+                                  output int order);
         logic [63:0] key;
         key = {9'(packet), line, 4'(lane), value};
+        order = -1;
         if (!expected.exists(key)) begin
             return 1'b0;
+        end
+        order = expected_order[key].pop_front();
+        if (expected_order[key].size() == 0) begin
+            expected_order.delete(key);
         end
         if (expected[key] == 1) begin
             expected.delete(key);

@@ -394,17 +394,76 @@ module tb_stack_vpu;
         model.process();
     end
 
+    // Allocation order. A line is allocated no later than the grant of any of
+    // its words, and a lane's requests are granted in the lane's order. So
+    // when every word of an earlier beat comes after a word of a later beat
+    // in its own lane, the later beat's line was allocated first and left
+    // out of order.
+    typedef int beat_order_t [LANES];
+
+    beat_order_t packet_orders [$];
+    logic [18:0] packet_lines [$];
+
+    // Beats that a test expects next, in order, where it knows the order of
+    // allocation from its own timing
+    logic [18:0] order_lines [$];
+    logic [15:0] order_lanes [$];
+
+    function automatic void check_beat_order(input beat_order_t orders);
+        logic later_first;
+        logic any_word;
+        logic [15:0] lanes_seen;
+
+        for (int index = 0; index < packet_orders.size(); index++) begin
+            later_first = 1'b1;
+            any_word = 1'b0;
+            for (int lane = 0; lane < lanes; lane++) begin
+                if (packet_orders[index][lane] >= 0) begin
+                    any_word = 1'b1;
+                    if (orders[lane] < 0 || orders[lane] >= packet_orders[index][lane]) begin
+                        later_first = 1'b0;
+                    end
+                end
+            end
+            if (any_word && later_first) begin
+                fail($sformatf("packet %0d: line %0d (beat %0d) was allocated before line %0d (beat %0d) and left after it",
+                               packet, res_tuser, packet_beats, packet_lines[index], index));
+                break;
+            end
+        end
+        packet_orders.push_back(orders);
+        packet_lines.push_back(res_tuser);
+
+        if (order_lines.size() != 0) begin
+            for (int lane = 0; lane < lanes; lane++) begin
+                lanes_seen[lane] = orders[lane] >= 0;
+            end
+            if (res_tuser != order_lines[0] || lanes_seen != order_lanes[0]) begin
+                fail($sformatf("packet %0d: beat of line %0d with words %h, line %0d with words %h expected", packet,
+                               res_tuser, lanes_seen, order_lines[0], order_lanes[0]));
+            end
+            void'(order_lines.pop_front());
+            void'(order_lanes.pop_front());
+        end
+    endfunction
+
     function automatic void check_beat();
         int words;
         logic [3:0] keep;
         int expected_words;
+        beat_order_t orders;
 
+        if (packet_beats == 0) begin
+            packet_orders.delete();
+            packet_lines.delete();
+        end
         words = 0;
         for (int lane = 0; lane < lanes; lane++) begin
             keep = res_tkeep[4 * lane +: 4];
+            orders[lane] = -1;
             if (keep == 4'hF) begin
                 words++;
-                if (!model.take(packet, res_tuser, lane, res_tdata[32 * lane +: 32])) begin
+                if (!model.take(packet, res_tuser, lane, res_tdata[32 * lane +: 32], orders[lane])) begin
                     fail($sformatf("packet %0d: unexpected word line %0d lane %0d value %h", packet, res_tuser, lane,
                                    res_tdata[32 * lane +: 32]));
                 end
@@ -418,6 +477,7 @@ module tb_stack_vpu;
         if (words > 0 && words < 16) begin
             partial_beats++;
         end
+        check_beat_order(orders);
         beats_received++;
         packet_beats++;
         packet_words += words;
@@ -2378,6 +2438,41 @@ module tb_stack_vpu;
             end
         endtask
 
+        // ------------------------------------------------------------------------
+        // Test: allocation order
+        // ------------------------------------------------------------------------
+
+        // An older partial line and a younger full one, both left for FLUSH.
+        // The lane without a word in the older line has a 32-entry row in the
+        // younger, so the older line is allocated some 30 cycles first.
+        static task test_allocation_order();
+            int empty_lane;
+            int base;
+            int bank_index;
+
+            bank_index = 0;
+            for (int step = 0; step < 3; step++) begin
+                empty_lane = step == 0 ? 15 : (step == 1 ? 0 : 7);
+                base = 5000 + 2 * step;
+                block_begin();
+                for (int lane = 0; lane < lanes; lane++) begin
+                    block_row(lane, base, lane == empty_lane ? 0 : 1);
+                    block_row(lane, base + 1, lane == empty_lane ? 32 : 1);
+                end
+                order_lines.push_back(19'(base));
+                order_lanes.push_back(~(16'd1 << empty_lane));
+                order_lines.push_back(19'(base + 1));
+                order_lanes.push_back(16'hFFFF);
+                block_send(bank_index);
+                bank_index = 1 - bank_index;
+                send_op(op_flush());
+            end
+            end_of_test(20000);
+            if (order_lines.size() != 0) begin
+                fail($sformatf("%0d beats of the allocation-order case never arrived", order_lines.size()));
+            end
+        endtask
+
     endclass
 
     // ------------------------------------------------------------------------
@@ -2410,7 +2505,10 @@ module tb_stack_vpu;
         case (test_name)
             "workload": bench_tests::test_workload();
             "fp": bench_tests::test_fp();
-            "wbuf": bench_tests::test_wbuf();
+            "wbuf": begin
+                bench_tests::test_wbuf();
+                bench_tests::test_allocation_order();
+            end
             "flush": bench_tests::test_flush();
             "backpressure": bench_tests::test_backpressure();
             "skew": bench_tests::test_skew();
