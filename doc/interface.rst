@@ -115,11 +115,31 @@ been written, and at FLUSH until that FLUSH's last line has left the write
 buffer. Register operations complete in order, and one that reads a register
 sees every earlier write.
 
-The host must keep one rule: each COMPUTE of bank B is preceded by exactly one
-LOAD_PAIR of bank B since the previous COMPUTE of that bank, and the LOAD_CNT
-operations before a COMPUTE supply at least the N counts that it uses. Up to two
-blocks can be resident, one in each bank, and the counts of both fit the 64-entry
-count queue.
+The host must keep the following rules.
+
+1. Each COMPUTE of bank B is preceded by exactly one LOAD_PAIR of bank B since
+   the previous COMPUTE of that bank.
+2. The LOAD_CNT operations before a COMPUTE supply at least the N counts that it
+   uses.
+3. At each LOAD_CNT, its N plus the N of every earlier LOAD_CNT that was
+   executed, less the N of every earlier COMPUTE, is at most 64, the depth of
+   the count queue.
+4. The counts that one COMPUTE takes in a lane add up to at most 256 entries
+   (section 3.3).
+
+Up to two blocks can be resident, one in each bank, when the counts of both fit
+the count queue. Rule 3 counts only COMPUTE operations ahead of the LOAD_CNT in
+the operation stream, because a later COMPUTE may wait for a pair fill that
+stands behind the count beats in the fill (LOAD_CNT 32, LOAD_CNT 32, LOAD_CNT 1,
+LOAD_PAIR, COMPUTE would otherwise stop both ports for good).
+
+A LOAD_CNT that breaks rule 3 sets STATUS.COUNT_ERR and is discarded. Its N
+fill beats are still taken, with the checks of section 4.3, and nothing is
+written, so the fill stays in step with the host. The counts already queued
+are kept, and the following operations use them in order. For this check, a
+COMPUTE that breaks rule 2 takes only the counts still held. A block that breaks
+rule 4 is not detected. Its lane reads the bank from address 0 again after
+address 255, its results are undefined, and it completes the COMPUTE.
 
 3.3 Row computation
 -------------------
@@ -258,9 +278,19 @@ turn, and no data is lost. Traffic resumes when res_tready rises.
 The registers sit behind an AHB-Lite slave in a 4 KB window. Only 32-bit
 accesses (ahb_hsize = 2) to word addresses are served. Every access waits for a
 handshake with the core_clk side, so it takes several hclk cycles of wait states
-(ahb_hreadyout low). Other sizes, and every access while core_clk's domain is in
-reset, end with an ERROR response and write nothing. Addresses without a register
-read as zero and ignore writes, with an OKAY response.
+(ahb_hreadyout low). Other sizes, unaligned addresses (ahb_haddr[1:0] not 0),
+and every access while core_clk's domain is in reset, end with an ERROR response
+and write nothing. Addresses without a register read as zero and ignore writes,
+with an OKAY response.
+
+A wrong size or an unaligned address is answered by the slave alone, with one
+wait state before the second ERROR cycle. Every other access takes the
+handshake. Its request passes a two-stage synchronizer and a register on
+core_clk, and the acknowledge passes two stages on hclk, once as it rises and
+once as it falls. With k = ceil(3 Tcore / Thclk), an access has at most 3 + k
+wait states once the previous acknowledge has fallen, and at most 3 + 2k when
+its address phase directly follows the previous transfer. At 1.1 GHz and
+400 MHz k is 2, so the bounds are 5 and 7 wait states.
 
 6.2 Register map
 ----------------
@@ -275,7 +305,8 @@ Offset   Name                Access  Reset     Content
 0x004    CONTROL             RW      00000001  [0] COUNT_EN; [1] COUNT_CLEAR, write 1
                                                to clear every counter, reads 0
 0x008    STATUS              mixed   00000000  [0] BUSY (RO); [8] FILL_ERR (W1C);
-                                               [9] OP_ERR (W1C); [10] reserved, reads 0
+                                               [9] OP_ERR (W1C); [10] reserved, reads 0;
+                                               [11] COUNT_ERR (W1C)
 0x010    ACTIVE_CYCLES       RO      0         core_clk cycles with STATUS.BUSY set
 0x014    ENTRIES_RETIRED     RO      0         matrix entries retired by all lanes
 0x018    ROWS                RO      0         row results produced by all lanes

@@ -597,29 +597,38 @@ module tb_stack_vpu;
     // AHB wait states
     // ------------------------------------------------------------------------
 
-    // Sampled at the falling edge, where ahb_hreadyout is settled. An ERROR
-    // response's first cycle counts as a wait state.
-    localparam int AHB_WAIT_LIMIT = 9;
+    // Every transfer on the bus is followed, whoever drives it. Sampled at the
+    // falling edge, where the bus and ahb_hreadyout are settled for the next
+    // rising edge. An ERROR response's first cycle counts as a wait state.
+    localparam int AHB_WAIT_LIMIT = 7;
 
+    logic ahb_data_open;
     int ahb_waits;
     int ahb_waits_most;
 
     initial begin
+        ahb_data_open = 1'b0;
         ahb_waits = 0;
         ahb_waits_most = 0;
     end
 
     always @(negedge hclk) begin
-        if (!hresetn || !ahb_in_data_phase) begin
+        if (!hresetn) begin
+            ahb_data_open = 1'b0;
             ahb_waits = 0;
         end else if (!ahb_hreadyout) begin
-            ahb_waits++;
-            if (ahb_waits > ahb_waits_most) begin
-                ahb_waits_most = ahb_waits;
+            if (ahb_data_open) begin
+                ahb_waits++;
+                if (ahb_waits > ahb_waits_most) begin
+                    ahb_waits_most = ahb_waits;
+                end
+                if (ahb_waits == AHB_WAIT_LIMIT + 1) begin
+                    fail($sformatf("AHB transfer takes more than %0d wait states", AHB_WAIT_LIMIT));
+                end
             end
-            if (ahb_waits == AHB_WAIT_LIMIT + 1) begin
-                fail($sformatf("AHB access at %h takes more than %0d wait states", ahb_haddr, AHB_WAIT_LIMIT));
-            end
+        end else begin
+            ahb_data_open = ahb_hsel && ahb_htrans[1];
+            ahb_waits = 0;
         end
     end
 
