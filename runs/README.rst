@@ -67,3 +67,8 @@ checks), the reset bypass from kit cells (6d6ca61, for the crossings check)
 and the partition's checks armed after a reset (adead35, for the gate-level
 runs). The layouts of R05 and R06 are built from 0f041de, those of R08 from
 adead35.
+
+Record R11 (host rules) gives the count queue's overrun, which now sets
+STATUS.COUNT_ERR and drops the LOAD_CNT (RTL change c3c85b0, for the failing
+bench test count_queue), the AHB wait-state bounds and the scoreboard's check
+of beat order against allocation order.
