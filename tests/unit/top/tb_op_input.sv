@@ -26,6 +26,7 @@ module tb_op_input;
     wire        ann_bank;
     wire [8:0]  ann_last;
     wire        op_err;
+    wire        count_err;
     wire        op_stall;
     wire        busy;
 
@@ -44,6 +45,7 @@ module tb_op_input;
         .ann_bank   (ann_bank),
         .ann_last   (ann_last),
         .op_err     (op_err),
+        .count_err  (count_err),
         .op_stall   (op_stall),
         .busy       (busy)
     );
@@ -170,6 +172,22 @@ module tb_op_input;
     int        lane_ops = 0;
     int        anns = 0;
     int        errors = 0;
+    int        counts_held = 0;
+    int        count_drops = 0;
+
+    // Counts announced and not taken by an earlier COMPUTE, at most 64
+    function automatic logic count_over(input [95:0] data);
+        int n;
+        n = data[5:0];
+        if (data[95:92] == 4'd2 && ann_op(data)) begin
+            if (counts_held + n > 64)
+                return 1'b1;
+            counts_held += n;
+        end else if (data[95:92] == 4'd4 && lane_op(data)) begin
+            counts_held = counts_held > n ? counts_held - n : 0;
+        end
+        return 1'b0;
+    endfunction
 
     always @(posedge clk) begin
         if (rst_n && op_valid && op_ready) begin
@@ -184,7 +202,13 @@ module tb_op_input;
         if (rst_n) begin
             if (sent.size() != 0 && sent_cycle[0] == cycle - 2) begin
                 reg [95:0] data;
+                reg        over;
+                reg [11:0] fields;
                 data = sent.pop_front();
+                over = count_over(data);
+                fields = ann_fields(data);
+                if (over)
+                    fields[11:10] = 2'd0;
                 void'(sent_cycle.pop_front());
                 if (lane_valid !== lane_op(data))
                     fail($sformatf("op %h: lane_valid %b", data, lane_valid));
@@ -192,14 +216,17 @@ module tb_op_input;
                     fail($sformatf("op %h: lane_data %h", data, lane_data));
                 if (ann_valid !== ann_op(data))
                     fail($sformatf("op %h: ann_valid %b", data, ann_valid));
-                if (ann_valid && {ann_kind, ann_bank, ann_last} !== ann_fields(data))
-                    fail($sformatf("op %h: announcement %h, expected %h", data, {ann_kind, ann_bank, ann_last}, ann_fields(data)));
+                if (ann_valid && {ann_kind, ann_bank, ann_last} !== fields)
+                    fail($sformatf("op %h: announcement %h, expected %h", data, {ann_kind, ann_bank, ann_last}, fields));
+                if (count_err !== over)
+                    fail($sformatf("op %h: count_err %b", data, count_err));
+                count_drops += over;
                 if (op_err !== !(lane_op(data) || ann_op(data)))
                     fail($sformatf("op %h: op_err %b", data, op_err));
                 lane_ops += lane_op(data);
                 anns += ann_op(data);
                 errors += op_err;
-            end else if (lane_valid || ann_valid || op_err) begin
+            end else if (lane_valid || ann_valid || op_err || count_err) begin
                 fail("decode output without an operation two cycles before");
             end
         end
@@ -282,7 +309,10 @@ module tb_op_input;
         repeat (40) @(negedge clk);
         if (busy)
             fail("busy after every store entry was freed");
-        $display("%0d operations: %0d to the lanes, %0d announcements, %0d refused", taken, lane_ops, anns, errors);
+        $display("%0d operations: %0d to the lanes, %0d announcements, %0d refused, %0d count drops", taken, lane_ops,
+                 anns, errors, count_drops);
+        if (count_drops == 0)
+            fail("no LOAD_CNT went past the count queue");
         if (failures == 0)
             $display("TB_OP_INPUT PASS");
         else

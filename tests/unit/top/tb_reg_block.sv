@@ -74,6 +74,7 @@ module tb_reg_block;
     reg             busy        = 1'b0;
     reg             fill_err    = 1'b0;
     reg             op_err      = 1'b0;
+    reg             count_err   = 1'b0;
     reg             evt_partial = 1'b0;
     reg             evt_drained = 1'b0;
     reg [LANES-1:0] retire      = '0;
@@ -102,6 +103,7 @@ module tb_reg_block;
         .busy          (busy),
         .fill_err      (fill_err),
         .op_err        (op_err),
+        .count_err     (count_err),
         .evt_partial   (evt_partial),
         .evt_drained   (evt_drained),
         .retire        (retire),
@@ -400,6 +402,15 @@ module tb_reg_block;
         expect_read(ADDR_STATUS, 32'h0000_0100, "FILL_ERR kept");
         expect_write(ADDR_STATUS, 32'h0000_0300, 1'b0, "clear both");
         expect_read(ADDR_STATUS, 32'h0000_0000, "flags clear");
+        @(negedge core_clk);
+        count_err = 1'b1;
+        @(negedge core_clk);
+        count_err = 1'b0;
+        expect_read(ADDR_STATUS, 32'h0000_0800, "COUNT_ERR set");
+        expect_write(ADDR_STATUS, 32'h0000_0300, 1'b0, "clear the other flags");
+        expect_read(ADDR_STATUS, 32'h0000_0800, "COUNT_ERR kept");
+        expect_write(ADDR_STATUS, 32'h0000_0800, 1'b0, "clear COUNT_ERR");
+        expect_read(ADDR_STATUS, 32'h0000_0000, "COUNT_ERR cleared");
 
         // Core reset held: every access ends with ERROR
         @(negedge core_clk);
