@@ -13,6 +13,7 @@ module ref_model;
     localparam int LANES = 16;
     localparam int WIDE = 448;
     localparam int COUNT_DEPTH = 256;
+    localparam int COUNT_QUEUE = 64;
 
     localparam logic [31:0] FP_NAN = 32'h7FC0_0000;
     localparam logic [31:0] FP_ONE = 32'h3F80_0000;
@@ -185,6 +186,7 @@ module ref_model;
 
     logic fill_error;
     logic op_error;
+    logic count_error;
     longint entries_retired;
     longint rows_produced;
     int model_errors;
@@ -202,6 +204,8 @@ module ref_model;
 
     // Key: {packet[8:0], line[18:0], lane[3:0], value[31:0]}
     int expected [logic [63:0]];
+    int expected_order [logic [63:0]][$];
+    int lane_order [LANES];
     int packet_total [512];
     int packets_closed;
 
@@ -228,10 +232,15 @@ module ref_model;
         end
         fill_error = 1'b0;
         op_error = 1'b0;
+        count_error = 1'b0;
         entries_retired = 0;
         rows_produced = 0;
         packets_closed = 0;
         expected.delete();
+        expected_order.delete();
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_order[lane] = 0;
+        end
         op_stream.delete();
         fill_stream.delete();
     endfunction
@@ -251,6 +260,10 @@ module ref_model;
         if (clear_op) begin
             op_error = 1'b0;
         end
+    endfunction
+
+    function automatic void clear_count_error();
+        count_error = 1'b0;
     endfunction
 
     function automatic int pending_ops();
@@ -281,14 +294,24 @@ module ref_model;
             expected[key] = 1;
         end
         packet_total[packets_closed % 512]++;
+        expected_order[key].push_back(lane_order[lane]);
+        lane_order[lane]++;
     endfunction
 
-    // Returns 1 and removes the contribution when it was expected in the packet
-    function automatic logic take(input int packet, input logic [18:0] line, input int lane, input logic [31:0] value);
+    // Returns 1 and removes the contribution when it was expected in the
+    // packet. order is the word's place among its lane's results; of equal
+    // words the earliest is given.
+    function automatic logic take(input int packet, input logic [18:0] line, input int lane, input logic [31:0] value,
+                                  output int order);
         logic [63:0] key;
         key = {9'(packet), line, 4'(lane), value};
+        order = -1;
         if (!expected.exists(key)) begin
             return 1'b0;
+        end
+        order = expected_order[key].pop_front();
+        if (expected_order[key].size() == 0) begin
+            expected_order.delete(key);
         end
         if (expected[key] == 1) begin
             expected.delete(key);
@@ -437,6 +460,12 @@ module ref_model;
                     padding[32 * lane +: 32] = 32'd511;
                 end
                 take_fill(announced, padding, beats);
+
+                // counts beyond the queue are dropped with their beats
+                if (count_tail[0] - count_head[0] + announced > COUNT_QUEUE) begin
+                    count_error = 1'b1;
+                    return 1'b1;
+                end
                 for (int j = 0; j < announced; j++) begin
                     for (int lane = 0; lane < lanes; lane++) begin
                         if (count_tail[lane] - count_head[lane] >= COUNT_DEPTH) begin

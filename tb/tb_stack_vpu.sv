@@ -36,6 +36,7 @@ module tb_stack_vpu;
     localparam logic [31:0] STATUS_BUSY = 32'h0000_0001;
     localparam logic [31:0] STATUS_FILL_ERR = 32'h0000_0100;
     localparam logic [31:0] STATUS_OP_ERR = 32'h0000_0200;
+    localparam logic [31:0] STATUS_COUNT_ERR = 32'h0000_0800;
 
     localparam logic [1:0] BEAT_X = 2'd0;
     localparam logic [1:0] BEAT_COUNT = 2'd1;
@@ -393,17 +394,76 @@ module tb_stack_vpu;
         model.process();
     end
 
+    // Allocation order. A line is allocated no later than the grant of any of
+    // its words, and a lane's requests are granted in the lane's order. So
+    // when every word of an earlier beat comes after a word of a later beat
+    // in its own lane, the later beat's line was allocated first and left
+    // out of order.
+    typedef int beat_order_t [LANES];
+
+    beat_order_t packet_orders [$];
+    logic [18:0] packet_lines [$];
+
+    // Beats that a test expects next, in order, where it knows the order of
+    // allocation from its own timing
+    logic [18:0] order_lines [$];
+    logic [15:0] order_lanes [$];
+
+    function automatic void check_beat_order(input beat_order_t orders);
+        logic later_first;
+        logic any_word;
+        logic [15:0] lanes_seen;
+
+        for (int index = 0; index < packet_orders.size(); index++) begin
+            later_first = 1'b1;
+            any_word = 1'b0;
+            for (int lane = 0; lane < lanes; lane++) begin
+                if (packet_orders[index][lane] >= 0) begin
+                    any_word = 1'b1;
+                    if (orders[lane] < 0 || orders[lane] >= packet_orders[index][lane]) begin
+                        later_first = 1'b0;
+                    end
+                end
+            end
+            if (any_word && later_first) begin
+                fail($sformatf("packet %0d: line %0d (beat %0d) was allocated before line %0d (beat %0d) and left after it",
+                               packet, res_tuser, packet_beats, packet_lines[index], index));
+                break;
+            end
+        end
+        packet_orders.push_back(orders);
+        packet_lines.push_back(res_tuser);
+
+        if (order_lines.size() != 0) begin
+            for (int lane = 0; lane < lanes; lane++) begin
+                lanes_seen[lane] = orders[lane] >= 0;
+            end
+            if (res_tuser != order_lines[0] || lanes_seen != order_lanes[0]) begin
+                fail($sformatf("packet %0d: beat of line %0d with words %h, line %0d with words %h expected", packet,
+                               res_tuser, lanes_seen, order_lines[0], order_lanes[0]));
+            end
+            void'(order_lines.pop_front());
+            void'(order_lanes.pop_front());
+        end
+    endfunction
+
     function automatic void check_beat();
         int words;
         logic [3:0] keep;
         int expected_words;
+        beat_order_t orders;
 
+        if (packet_beats == 0) begin
+            packet_orders.delete();
+            packet_lines.delete();
+        end
         words = 0;
         for (int lane = 0; lane < lanes; lane++) begin
             keep = res_tkeep[4 * lane +: 4];
+            orders[lane] = -1;
             if (keep == 4'hF) begin
                 words++;
-                if (!model.take(packet, res_tuser, lane, res_tdata[32 * lane +: 32])) begin
+                if (!model.take(packet, res_tuser, lane, res_tdata[32 * lane +: 32], orders[lane])) begin
                     fail($sformatf("packet %0d: unexpected word line %0d lane %0d value %h", packet, res_tuser, lane,
                                    res_tdata[32 * lane +: 32]));
                 end
@@ -417,6 +477,7 @@ module tb_stack_vpu;
         if (words > 0 && words < 16) begin
             partial_beats++;
         end
+        check_beat_order(orders);
         beats_received++;
         packet_beats++;
         packet_words += words;
@@ -531,6 +592,45 @@ module tb_stack_vpu;
         end
         ahb_in_data_phase = 1'b0;
     endtask
+
+    // ------------------------------------------------------------------------
+    // AHB wait states
+    // ------------------------------------------------------------------------
+
+    // Every transfer on the bus is followed, whoever drives it. Sampled at the
+    // falling edge, where the bus and ahb_hreadyout are settled for the next
+    // rising edge. An ERROR response's first cycle counts as a wait state.
+    localparam int AHB_WAIT_LIMIT = 7;
+
+    logic ahb_data_open;
+    int ahb_waits;
+    int ahb_waits_most;
+
+    initial begin
+        ahb_data_open = 1'b0;
+        ahb_waits = 0;
+        ahb_waits_most = 0;
+    end
+
+    always @(negedge hclk) begin
+        if (!hresetn) begin
+            ahb_data_open = 1'b0;
+            ahb_waits = 0;
+        end else if (!ahb_hreadyout) begin
+            if (ahb_data_open) begin
+                ahb_waits++;
+                if (ahb_waits > ahb_waits_most) begin
+                    ahb_waits_most = ahb_waits;
+                end
+                if (ahb_waits == AHB_WAIT_LIMIT + 1) begin
+                    fail($sformatf("AHB transfer takes more than %0d wait states", AHB_WAIT_LIMIT));
+                end
+            end
+        end else begin
+            ahb_data_open = ahb_hsel && ahb_htrans[1];
+            ahb_waits = 0;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Stimulus state
@@ -651,7 +751,7 @@ module tb_stack_vpu;
         endtask
 
         static task check_flags();
-            reg_expect(REG_STATUS, {22'd0, model.op_error, model.fill_error, 8'd0}, 32'hFFFF_FFFF);
+            reg_expect(REG_STATUS, {20'd0, model.count_error, 1'b0, model.op_error, model.fill_error, 8'd0}, 32'hFFFF_FFFF);
         endtask
 
         // ------------------------------------------------------------------------
@@ -2525,6 +2625,166 @@ module tb_stack_vpu;
             end_of_test(80000);
         endtask
 
+        // ------------------------------------------------------------------------
+        // Test: count_queue
+        // ------------------------------------------------------------------------
+
+        static logic [63:0] held_pairs [2][LANES][256];
+        static int held_entries [2];
+
+        // Counts of the block under construction, padded to rows
+        static function void send_counts(input int rows);
+            logic [511:0] beat;
+            send_op(op_load_cnt(rows));
+            for (int j = 0; j < rows; j++) begin
+                for (int lane = 0; lane < lanes; lane++) begin
+                    beat[32 * lane +: 32] = 32'd511;
+                    if (j < block_rows[lane]) begin
+                        beat[32 * lane +: 28] = block_count[lane][j];
+                    end
+                end
+                send_beat(beat, j == rows - 1, BEAT_COUNT);
+            end
+        endfunction
+
+        static function void hold_pairs(input int slot);
+            held_entries[slot] = 1;
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int i = 0; i < block_entries[lane]; i++) begin
+                    held_pairs[slot][lane][i] = block_pairs[lane][i];
+                end
+                if (block_entries[lane] > held_entries[slot]) begin
+                    held_entries[slot] = block_entries[lane];
+                end
+            end
+        endfunction
+
+        static function void send_held_pairs(input int slot, input int bank_index);
+            logic [511:0] beat;
+            send_op(op_load_pair(bank_index, held_entries[slot]));
+            for (int i = 0; i < held_entries[slot]; i++) begin
+                for (int half = 0; half < 2; half++) begin
+                    for (int m = 0; m < lanes / 2; m++) begin
+                        beat[64 * m +: 64] = held_pairs[slot][8 * half + m][i];
+                    end
+                    send_beat(beat, i == held_entries[slot] - 1 && half == 1, BEAT_PAIR);
+                end
+            end
+        endfunction
+
+        // Counts of a block of 32 short rows in every lane, pairs held back
+        static function void counts_ahead(input int slot);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < 32; j++) begin
+                    block_row(lane, lane_line[lane], pick(1, 6));
+                    lane_line[lane]++;
+                end
+            end
+            hold_pairs(slot);
+            send_counts(32);
+        endfunction
+
+        static task test_count_queue();
+            op_gap_percent = 10;
+            fill_gap_percent = 10;
+            ready_percent = 90;
+            load_x();
+
+            // 65 counts ahead of the first COMPUTE
+            counts_ahead(0);
+            counts_ahead(1);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, lane_line[lane], 1);
+            end
+            send_counts(1);
+            send_held_pairs(0, 0);
+            send_op(op_compute(0, 32));
+            send_held_pairs(1, 1);
+            send_op(op_compute(1, 32));
+            send_op(op_flush());
+            wait_done(20000, "count queue overrun");
+            if (!model.count_error) begin
+                fail("the overrunning LOAD_CNT is not an error in the model");
+            end
+            check_flags();
+            reg_write(REG_STATUS, STATUS_COUNT_ERR);
+            model.clear_count_error();
+            check_flags();
+
+            // exactly 64 counts held at every LOAD_CNT
+            counts_ahead(0);
+            counts_ahead(1);
+            send_held_pairs(0, 0);
+            send_op(op_compute(0, 32));
+            counts_ahead(0);
+            send_held_pairs(1, 1);
+            send_op(op_compute(1, 32));
+            send_held_pairs(0, 0);
+            send_op(op_compute(0, 32));
+            send_op(op_flush());
+            end_of_test(30000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: ahb_rules
+        // ------------------------------------------------------------------------
+
+        static task test_ahb_rules();
+            logic [31:0] control;
+
+            reg_read(REG_CONTROL, control);
+            for (int offset = 1; offset < 4; offset++) begin
+                reg_expect_error(1'b1, REG_CONTROL + 12'(offset), ~control, 3'd2, "unaligned write");
+                reg_expect_error(1'b0, REG_ID + 12'(offset), '0, 3'd2, "unaligned read");
+            end
+            reg_expect_error(1'b1, REG_CONTROL, ~control, 3'd1, "halfword write");
+            reg_expect_error(1'b1, REG_CONTROL, ~control, 3'd0, "byte write");
+            reg_expect(REG_CONTROL, control, 32'hFFFF_FFFF);
+            reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+            $display("AHB wait states at most %0d, limit %0d", ahb_waits_most, AHB_WAIT_LIMIT);
+            if (ahb_waits_most == 0) begin
+                fail("no AHB wait state seen");
+            end
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: allocation order
+        // ------------------------------------------------------------------------
+
+        // An older partial line and a younger full one, both left for FLUSH.
+        // The lane without a word in the older line has a 32-entry row in the
+        // younger, so the older line is allocated some 30 cycles first.
+        static task test_allocation_order();
+            int empty_lane;
+            int base;
+            int bank_index;
+
+            bank_index = 0;
+            for (int step = 0; step < 3; step++) begin
+                empty_lane = step == 0 ? 15 : (step == 1 ? 0 : 7);
+                base = 5000 + 2 * step;
+                block_begin();
+                for (int lane = 0; lane < lanes; lane++) begin
+                    block_row(lane, base, lane == empty_lane ? 0 : 1);
+                    block_row(lane, base + 1, lane == empty_lane ? 32 : 1);
+                end
+                order_lines.push_back(19'(base));
+                order_lanes.push_back(~(16'd1 << empty_lane));
+                order_lines.push_back(19'(base + 1));
+                order_lanes.push_back(16'hFFFF);
+                block_send(bank_index);
+                bank_index = 1 - bank_index;
+                send_op(op_flush());
+            end
+            end_of_test(20000);
+            if (order_lines.size() != 0) begin
+                fail($sformatf("%0d beats of the allocation-order case never arrived", order_lines.size()));
+            end
+        endtask
+
     endclass
 
     // ------------------------------------------------------------------------
@@ -2557,14 +2817,27 @@ module tb_stack_vpu;
         case (test_name)
             "workload": bench_tests::test_workload();
             "fp": bench_tests::test_fp();
-            "wbuf": bench_tests::test_wbuf();
+            "wbuf": begin
+                bench_tests::test_wbuf();
+                bench_tests::test_allocation_order();
+            end
             "flush": bench_tests::test_flush();
             "backpressure": bench_tests::test_backpressure();
             "skew": bench_tests::test_skew();
-            "fill_err": bench_tests::test_fill_err();
+            "fill_err": begin
+                bench_tests::test_fill_err();
+                bench_tests::test_count_queue();
+            end
+            "count_queue": begin
+                bench_tests::power_up();
+                bench_tests::test_count_queue();
+            end
             "core_reset": bench_tests::test_core_reset();
             "fabric_reset": bench_tests::test_fabric_reset();
-            "regs": bench_tests::test_regs();
+            "regs": begin
+                bench_tests::test_regs();
+                bench_tests::test_ahb_rules();
+            end
             "random": bench_tests::test_random();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
