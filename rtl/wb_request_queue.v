@@ -16,7 +16,8 @@ module wb_request_queue #(
     output wire [LINE_WIDTH-1:0] compare_line,
     output wire [LINE_WIDTH-1:0] fresh_line,
     output reg                   decide_valid,
-    output reg  [LINE_WIDTH-1:0] decide_line
+    output reg  [LINE_WIDTH-1:0] decide_line,
+    output wire                  waiting
 );
 
     // ------------------------------------------------------------------------
@@ -49,6 +50,8 @@ module wb_request_queue #(
     reg                  popped;
 
     integer i;
+
+    assign waiting = in_valid || count != {2'b00, popped};
 
     always @(posedge clk) begin
         for (i = 0; i < DEPTH; i = i + 1) begin

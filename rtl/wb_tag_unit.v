@@ -7,7 +7,8 @@ module wb_tag_unit #(
     parameter LINE_WIDTH    = 19,
     parameter REQ_DEPTH     = 4,
     parameter EVICT_LATENCY = 2,
-    parameter FLUSH_HOLDOFF = 8
+    parameter FLUSH_HOLDOFF = 8,
+    parameter GRANT_WAIT    = 80
 ) (
     input  wire                        clk,
     input  wire                        rst_n,
@@ -57,19 +58,6 @@ module wb_tag_unit #(
         end
     endfunction
 
-    function [LANE_BITS-1:0] encode_lane;
-        input [LANES-1:0] onehot;
-        integer b;
-        begin
-            encode_lane = {LANE_BITS{1'b0}};
-            for (b = 0; b < LANES; b = b + 1) begin
-                if (onehot[b]) begin
-                    encode_lane = encode_lane | b[LANE_BITS-1:0];
-                end
-            end
-        end
-    endfunction
-
     // ------------------------------------------------------------------------
     // Line state
     // ------------------------------------------------------------------------
@@ -84,9 +72,6 @@ module wb_tag_unit #(
     reg [3:0]            line_count;
     reg [SLOTS-1:0]      granted_1;
     reg [SLOTS-1:0]      granted_2;
-    reg [LANE_BITS-1:0]  rotate;
-
-    wire can_alloc = !line_count[3];
 
     // ------------------------------------------------------------------------
     // Request queues
@@ -96,6 +81,7 @@ module wb_tag_unit #(
     wire [LANES*LINE_WIDTH-1:0] fresh_line;
     wire [LANES-1:0]            decide_valid;
     wire [LANES*LINE_WIDTH-1:0] decide_line;
+    wire [LANES-1:0]            lane_waiting;
     wire [LANES-1:0]            lane_grant;
 
     generate
@@ -112,7 +98,8 @@ module wb_tag_unit #(
                 .compare_line (compare_line[k*LINE_WIDTH +: LINE_WIDTH]),
                 .fresh_line   (fresh_line[k*LINE_WIDTH +: LINE_WIDTH]),
                 .decide_valid (decide_valid[k]),
-                .decide_line  (decide_line[k*LINE_WIDTH +: LINE_WIDTH])
+                .decide_line  (decide_line[k*LINE_WIDTH +: LINE_WIDTH]),
+                .waiting      (lane_waiting[k])
             );
         end
     endgenerate
@@ -200,6 +187,29 @@ module wb_tag_unit #(
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Line reservation
+    // ------------------------------------------------------------------------
+
+    // A refused request is decided again two cycles later, so the line that
+    // its eviction frees would go to whichever lane decides in between. The
+    // line is kept for the refused lane instead: reserve_1 holds the lane
+    // in the cycle after the eviction, and reserve_2 in its next decision,
+    // where it alone may allocate. Other lanes allocate only from lines
+    // beyond those reserved. The lane on turn comes first in both picks and
+    // keeps its turn until it is granted. A lane that shares the line
+    // allocated in this cycle is granted and needs no reservation.
+    reg [LANES-1:0]     reserve_1;
+    reg [LANES-1:0]     reserve_2;
+    reg [LANE_BITS-1:0] turn;
+
+    wire       owed_deciding = |reserve_2;
+    wire [4:0] lines_taken   = {1'b0, line_count} + {4'd0, |reserve_1} + {4'd0, owed_deciding};
+    wire       spare_line    = lines_taken < 5'd8;
+
+    wire [LANES-1:0] alloc_enable = reserve_2 | {LANES{spare_line && !owed_deciding}};
+    wire [LANES-1:0] short        = miss & ~alloc_enable;
+
+    // ------------------------------------------------------------------------
     // Cycle 2: allocation and grants
     // ------------------------------------------------------------------------
 
@@ -211,10 +221,23 @@ module wb_tag_unit #(
         .WIDTH       (LANES),
         .INDEX_WIDTH (LANE_BITS)
     ) u_pick (
-        .request (miss & {LANES{can_alloc}}),
-        .first   (rotate),
+        .request (miss & alloc_enable),
+        .first   (turn),
         .pick    (winner),
         .any     (alloc)
+    );
+
+    wire [LANES-1:0] owed_winner;
+    wire             owed_any;
+
+    wb_rotate_pick #(
+        .WIDTH       (LANES),
+        .INDEX_WIDTH (LANE_BITS)
+    ) u_owed_pick (
+        .request (short),
+        .first   (turn),
+        .pick    (owed_winner),
+        .any     (owed_any)
     );
 
     reg [LINE_WIDTH-1:0] winner_line;
@@ -308,7 +331,7 @@ module wb_tag_unit #(
 
     // A word conflict needs its line gone, and lines leave in allocation
     // order, so every line older than it is evicted first.
-    wire demand = |(conflict | (miss & {LANES{!can_alloc}}));
+    wire demand = |conflict || (owed_any && !spare_line);
 
     reg flushing;
 
@@ -361,7 +384,6 @@ module wb_tag_unit #(
             line_count <= 4'd0;
             granted_1  <= {SLOTS{1'b0}};
             granted_2  <= {SLOTS{1'b0}};
-            rotate     <= {LANE_BITS{1'b0}};
         end else begin
             for (n = 0; n < SLOTS; n = n + 1) begin
                 if (alloc && tail_hot[n]) begin
@@ -381,8 +403,20 @@ module wb_tag_unit #(
             line_count <= line_count + {3'b000, alloc} - {3'b000, evict};
             granted_1  <= slot_granted;
             granted_2  <= granted_1;
-            if (alloc) begin
-                rotate <= encode_lane(winner) + 1'b1;
+        end
+    end
+
+    // reservation and turn
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reserve_1 <= {LANES{1'b0}};
+            reserve_2 <= {LANES{1'b0}};
+            turn      <= {LANE_BITS{1'b0}};
+        end else begin
+            reserve_1 <= owed_winner & ~alloc_group & {LANES{evict || spare_line}};
+            reserve_2 <= reserve_1;
+            if (!lane_waiting[turn] || grant_valid[turn]) begin
+                turn <= turn + 1'b1;
             end
         end
     end
@@ -509,7 +543,30 @@ module wb_tag_unit #(
                 assert (!line_valid[tail])
                     else $error("wb_tag_unit: allocation into line %0d in use", tail);
             end
+            assert ((lane_grant & reserve_2) == reserve_2)
+                else $error("wb_tag_unit: lane with a reserved line not granted");
         end
     end
+
+`ifndef SYNTHESIS
+    // Grant wait. The bound assumes a drain with room, so the count starts
+    // again whenever the drain has none.
+    integer wait_cycles [0:LANES-1];
+    integer w;
+
+    always @(posedge clk) begin
+        for (w = 0; w < LANES; w = w + 1) begin
+            if (!rst_n || lane_grant[w] || !lane_waiting[w] || !drain_room) begin
+                wait_cycles[w] <= 0;
+            end else begin
+                wait_cycles[w] <= wait_cycles[w] + 1;
+            end
+            if (rst_n) begin
+                assert (wait_cycles[w] < GRANT_WAIT)
+                    else $error("wb_tag_unit: lane %0d waited %0d cycles for a grant", w, wait_cycles[w]);
+            end
+        end
+    end
+`endif
 
 endmodule
