@@ -95,6 +95,23 @@ bench-bad-ahb:
 	-$(BAD_AHB_DIR)/verilator/V$(BENCH_TOP) +test=regs +period_ns=$$($(CORE_PERIOD)) > $(BAD_AHB_DIR)/regs.log 2>&1
 	grep -q '^BENCH FAIL: .*back to back' $(BAD_AHB_DIR)/regs.log
 
+# A tag unit without the line reservation must exceed the grant wait bound in
+# the workload run.
+BAD_GRANT_DIR := $(BUILD)/bench_bad/tag_unit_no_reservation
+
+.PHONY: bench-bad-grant
+bench-bad-grant:
+	rm -rf $(BAD_GRANT_DIR)
+	mkdir -p $(BAD_GRANT_DIR)
+	cp -r rtl $(BAD_GRANT_DIR)/
+	patch -s -d $(BAD_GRANT_DIR) -p1 < tests/cases/bench/tag_unit_no_reservation.patch
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    -I$(BENCH_INC) --top-module $(BENCH_TOP) -Mdir $(BAD_GRANT_DIR)/verilator \
+	    $(BAD_GRANT_DIR)/rtl/*.v $(MODELS) $(BENCH_FILES) > $(BAD_GRANT_DIR)/verilator.log 2>&1
+	-$(BAD_GRANT_DIR)/verilator/V$(BENCH_TOP) +test=workload +period_ns=$$($(CORE_PERIOD)) > $(BAD_GRANT_DIR)/workload.log 2>&1
+	grep -q 'Assertion failed.*waited [0-9]* cycles for a grant' $(BAD_GRANT_DIR)/workload.log
+
 # ----------------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------------

@@ -47,10 +47,11 @@ yet.
      - serious
      - A four-entry request queue per lane at the tag unit, answered in order,
        four requests in flight and a 16-entry result queue.
-     - tag_pipeline (in-order grants with four in flight); bench
+     - tag_pipeline (in-order grants with three in flight); bench
        ``workload`` (rows of one and two entries). Open: lanes that start a
-       block of one-entry rows up to 14 lines apart retire 3.02 entries per
-       cycle, and 12.96 when they start on one line (R25)
+       block of one-entry rows up to 14 lines apart retire 4.63 entries per
+       cycle, and 12.96 when they start on one line, against bounds of 8
+       and 16 (interface specification, section 5.5)
    * - R4
      - Lanes drift apart by more than eight lines and most lines leave
        partial.
@@ -199,11 +200,16 @@ yet.
        lanes, so one lane can wait over 100 cycles for a grant. It is found
        with lanes whose line indices spread wider than the eight lines.
      - serious
-     - Open. Holding the freed line for the lane whose request caused the
-       eviction is the likely fix, to be checked in the pipeline model
-       first. A same-cycle retry was tried and lowered sharing.
-     - bench ``workload`` (rows of one entry after a skewed block); no pass
-       criterion yet
+     - Fixed: the freed line is reserved for a lane refused in that cycle,
+       and a turn puts one lane first in the allocation and reservation
+       picks until it is granted. A request waits at most 78 cycles while
+       the drain has room (interface specification, section 5.4). A
+       same-cycle retry was tried earlier and lowered sharing.
+     - grant-wait check in every bench run (below 80 cycles), which stops
+       ``workload`` and ``skew`` on the unfixed tag unit
+       (``make bench-bad-grant``); tag_pipeline (the reserved lane is
+       granted at its next decision). Open: the three-lane model runs did
+       not finish (runs record R11, write-buffer grant wait)
    * - R26
      - After a head is refused and then granted while the request behind it
        is compared from the queue, the request queue selects entry 1 for the

@@ -249,6 +249,84 @@ The result drain buffers 128 lines. When res_tready is held low and the drain is
 full, the write buffer, then the lanes, then op_ready and fill_tready stop in
 turn, and no data is lost. Traffic resumes when res_tready rises.
 
+5.4 Grant wait
+--------------
+
+Each lane's results wait at the write buffer in a queue of four requests, and
+the oldest is decided in one cycle. A request that is refused is decided again
+two cycles later. When a lane is refused because no line is free for it, the
+oldest line leaves and the line that it frees is reserved for one of the lanes
+refused in that cycle. That lane alone may take the line at its next decision,
+and the other lanes take only lines beyond the reserved ones. One lane at a
+time holds the turn, which puts it first both for a free line and for a
+reservation. The turn passes to the next lane one cycle after the grant of the
+lane that holds it, or at once when that lane has no request waiting.
+
+The grant wait of a request is the number of core_clk cycles from its arrival
+at the write buffer to its grant, counted while the drain has room. The lane
+on turn reaches a decision within one cycle of receiving the turn. There it is
+granted, or it takes a free line, or it is refused with a line reserved for it
+and is granted at its next decision. Each lane therefore holds the turn for at
+most five cycles, and the wait is bounded as the following table gives.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+turns of the other 15 lanes, 5 cycles each      75
+own decision after receiving the turn           1
+next decision, with the reserved line           2
+grant wait, at most                             78
+==============================================  ======
+
+The bound assumes that the eviction which the lane on turn needs is not held
+back. An eviction also waits for two cycles after a grant into the oldest
+line, which each of its 16 words can cause once, and a request whose word is
+already valid waits until its line and every older one have left, one
+eviction per decision. Every testbench run checks that no grant wait reaches
+80 cycles.
+
+5.5 Short rows
+--------------
+
+For rows of r entries each lane produces a result every r cycles, so the 16
+lanes produce 16/r results per cycle. Every line leaves as one beat, the
+result port takes one beat per cycle and the write buffer allocates at most
+one line per cycle. With w valid words per beat on average, the rate is
+therefore at most
+
+    min(16, r w) entries per cycle.
+
+Lanes that write the same line index in step fill every line (w = 16), so the
+bound is 16 for every r. Lanes that write different line indices share a line
+only while it is held. A line is evicted once eight newer lines are needed, so
+two lanes whose line indices lie eight or more apart never share one. If the
+lanes' line indices, taken as offsets from the lowest, are covered by no fewer
+than c windows of eight consecutive offsets, every line index gives at least c
+beats, w is at most 16/c, and the rate is at most min(16, 16 r / c).
+
+In the testbench's drifted runs the lanes start at offsets 0, 4, 5, 7, 8, 9,
+11 and 14 (lines 24 to 38), which two windows cover, so w is at most 8 while
+the lanes keep that spread. The bound and the figures of the workload run
+(``+test=workload``) are compared in the following table. The beats are those
+of the two blocks of each run.
+
+=======================  =====  ====================  ====================  ===========
+Rows                     Bound  Before the turn       With the turn         Beats, with
+                                and reservation       and reservation       the turn
+=======================  =====  ====================  ====================  ===========
+1 entry, drifted         8      3.02                  4.63                  138
+2 entries, drifted       16     5.99                  6.69                  138
+1 entry, aligned         16     12.96                 12.96                 65
+2 entries, aligned       16     16.00                 16.00                 65
+=======================  =====  ====================  ====================  ===========
+
+The beats of the drifted runs carry 7.4 words on average, close to the bound
+of 8, and take the result port in 0.62 (rows of one) and 0.45 (rows of two) of
+the cycles, so the drifted figures are not limited by the port. The cycles
+that they lose in the write buffer were not traced by lane. Rows of one entry
+with aligned lanes reach the bound only with a full line in every cycle, and
+reach 12.96.
+
 6 Registers
 ===========
 

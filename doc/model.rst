@@ -84,7 +84,7 @@ following table, counted from the cycle in which a request leaves the lane.
 Cycle      Register or action
 =========  ===================================================================
 0          lane request register (wb_req_valid, wb_req_line)
-1          per-lane request queue of 4, head compared in cycle 1
+1          per-lane request queue, head compared in cycle 1
 2          cycle-1 compare register, cycle-2 decision (grants, allocation,
            eviction)
 3          tag unit grant and eviction registers
@@ -93,11 +93,17 @@ Cycle      Register or action
 =========  ===================================================================
 
 Cycle 1 compares every lane's queue head with the tags, including the
-allocation and eviction decided by cycle 2 in the same cycle. Cycle 2 grants
-the hits, allocates one line to the first miss in rotating order, and grants
-every lane whose head holds that tag. It then evicts the oldest line when it is
+allocation and eviction decided by cycle 2 in the same cycle. After a grant
+the next request is compared at once, and a refused head leaves cycle 2 empty
+for one cycle and is compared again, as in the RTL. Cycle 2 grants the hits,
+allocates one line to the first miss from the lane on turn, and grants every
+lane whose head holds that tag. It then evicts the oldest line when it is
 full, when a waiting request needs a line, or during FLUSH, unless that line
-was granted in this cycle or the two before it. FLUSH starts from the
+was granted in this cycle or the two before it. The line that an eviction
+frees is reserved for the first refused lane from the lane on turn, which
+alone may allocate at its next decision, as in section 5.4 of the interface
+specification. RESERVE false gives the tag unit without the reservation and
+turn, which allocates to the first miss after the last winner. FLUSH starts from the
 registered AND of every lane's wb_flush_idle, and the flush-done pulse returns
 through one top register and the partition input register.
 
@@ -105,10 +111,12 @@ through one top register and the partition input register.
 ----------
 
 The model makes the checks of section 2.2. It also checks that a grant
-answers the lane's oldest request (four in flight, R3 of the design review),
-that a grant is never decided into a line holding another tag, and that a
-grant write and an eviction read of one line never reach a lane in the same
-cycle (R8).
+answers the lane's oldest request (R3 of the design review), that a grant is
+never decided into a line holding another tag, that a grant write and an
+eviction read of one line never reach a lane in the same cycle (R8), and that
+a lane with a reserved line is granted at its next decision. With WATCH_WAIT
+true it also counts each lane's grant wait while the drain has room and
+checks it against five cycles per lane (WAIT_BOUND).
 
 4 Sizes and results
 ===================
@@ -123,8 +131,8 @@ lanes                      2               2
 write-buffer lines         2               2
 line indices               2               2
 slices                     3               3
-result queue               2               4
-requests in flight         2               4
+result queue               2               3
+requests in flight         2               3
 drain lines                2               1
 =========================  ==============  ==============
 
@@ -146,8 +154,18 @@ The models leave the following out.
 * The drain's ways and line buffers, and the time from eviction read to
   res_tdata, which add latency but no order.
 * The operation store and the fill, which only delay the lanes.
-* More than two lanes and two lines. Rotating priority among three or more
-  misses is therefore not exercised.
+* More than two lanes and two lines. Priority among three or more misses is
+  therefore not exercised.
+* A fourth request in flight. With four, the pipeline model took 496 s on
+  two threads (5,805,466 states), so it runs with three.
+* The grant-wait bound. The model takes three lanes (LANES 3, with the third
+  lane's choice in the rule), the case in which a refused lane can lose its
+  freed line. Runs of the model without the reservation and with the wait
+  invariant, at three lanes, three line indices and two requests in flight,
+  found no counterexample within five minutes (3.55 million states), also
+  with res_tready held high and the program cut to one FLUSH (6.84 million
+  states) and with lanes that never idle (EAGER true). The bound is checked
+  by the testbench only.
 
 5 Counterexamples
 =================

@@ -11,10 +11,18 @@ const
   LINES      : 2;
   INDICES    : 2;
   SLICES     : 3;
-  QUEUE      : 4;
-  IN_FLIGHT  : 4;
+  QUEUE      : 3;
+  IN_FLIGHT  : 3;
   DRAIN      : 1;
   OPS        : 5;
+
+  -- res_tready may stay low for any number of cycles
+  HOST_STALLS : true;
+
+  -- A lane in a COMPUTE may also idle. EAGER false keeps every timing;
+  -- true leaves only lanes that deliver a result whenever they can, a
+  -- subset of the runs that finds a long wait in fewer states.
+  EAGER      : false;
 
   -- Cycle 2's allocation and eviction reach the compare of cycle 1.
   FORWARD    : true;
@@ -23,6 +31,16 @@ const
   -- never the victim. GUARD_NOW false lets the grant and eviction coincide.
   GUARD_NOW  : true;
   GUARD      : 2;
+
+  -- The line that an eviction frees is kept for a lane refused in that
+  -- cycle, and the lane on turn comes first in both picks.
+  RESERVE    : true;
+
+  -- Cycles that a request may wait for its grant while the drain has room,
+  -- five for each lane's turn. The count multiplies the states, so it is
+  -- kept only where asked for.
+  WATCH_WAIT : false;
+  WAIT_BOUND : 5 * LANES;
 
 type
   lane_t   : 0..LANES-1;
@@ -37,6 +55,8 @@ type
   nindex_t : 0..DRAIN-1;
   lcount_t : 0..LINES;
   choice_t : 0..INDICES+1;
+  owed_t   : 0..LANES;
+  wait_t   : 0..WAIT_BOUND+1;
 
   op_t     : enum { COMPUTE, FLUSH };
   score_t  : enum { ABSENT, PENDING, DELIVERED };
@@ -123,6 +143,10 @@ var
   buffered   : ncount_t;
   out_epoch  : epoch_t;
   score      : array [lane_t] of array [slice_t] of array [index_t] of score_t;
+  reserve_1  : owed_t;
+  reserve_2  : owed_t;
+  turn       : lane_t;
+  waited     : array [lane_t] of wait_t;
 
 -- ----------------------------------------------------------------------------
 -- Program and functions
@@ -165,7 +189,8 @@ end;
 function Allowed(l : lane_t; c : choice_t) : boolean;
 begin
   if c = 0 then
-    return true;
+    return !EAGER | lane[l].pc = OPS | Op(lane[l].pc) != COMPUTE
+           | lane[l].count = QUEUE;
   end;
   if lane[l].pc = OPS | Op(lane[l].pc) != COMPUTE then
     return false;
@@ -175,6 +200,15 @@ begin
   end;
   return lane[l].count < QUEUE
          & (isundefined(lane[l].last) | c - 1 > lane[l].last);
+end;
+
+-- The third lane's choice, which is always 0 in a model of two lanes
+function Third(c : choice_t) : boolean;
+begin
+  if LANES < 3 then
+    return c = 0;
+  end;
+  return Allowed(LANES - 1, c);
 end;
 
 procedure Append(s : slot_t);
@@ -237,6 +271,12 @@ begin
   end;
   occupied := 0;
   priority := 0;
+  reserve_1 := LANES;
+  reserve_2 := LANES;
+  turn := 0;
+  for l : lane_t do
+    waited[l] := 0;
+  end;
   idle_top := false;
   flush := RUNNING;
   done_top := false;
@@ -253,10 +293,10 @@ end;
 -- choice[l] is what lane l's arithmetic unit delivers this cycle: 0 nothing,
 -- 1..INDICES a row result for line index choice-1, INDICES+1 the end of its
 -- COMPUTE. ready is res_tready. There is one choice parameter per lane, so
--- LANES must stay 2 unless the ruleset grows with it.
-ruleset c0 : choice_t; c1 : choice_t; ready : boolean do
+-- LANES is 2 or 3.
+ruleset c0 : choice_t; c1 : choice_t; c2 : choice_t; ready : boolean do
 rule "cycle"
-  Allowed(0, c0) & Allowed(1, c1)
+  Allowed(0, c0) & Allowed(1, c1) & Third(c2) & (HOST_STALLS | ready)
 ==>
 var choice    : array [lane_t] of choice_t;
 var old_tag   : array [slot_t] of line_t;
@@ -264,7 +304,7 @@ var granted   : array [lane_t] of boolean;
 var grant_now : array [slot_t] of boolean;
 var new_grant : array [lane_t] of grant_t;
 var new_evict : evict_t;
-var winner    : lcount_t;
+var winner    : owed_t;
 var free      : lcount_t;
 var need      : boolean;
 var victim    : slot_t;
@@ -272,9 +312,27 @@ var last      : boolean;
 var w         : result_t;
 var view      : array [slot_t] of line_t;
 var state     : flush_t;
+var waiting   : array [lane_t] of boolean;
+var first     : lane_t;
+var deciding  : boolean;
+var spare     : boolean;
+var enable    : array [lane_t] of boolean;
+var short     : array [lane_t] of boolean;
+var owed      : owed_t;
+var evicted   : boolean;
+var group     : array [lane_t] of boolean;
+var room      : boolean;
 begin
-  choice[0] := c0;
-  choice[1] := c1;
+  for l : lane_t do
+    if l = 0 then
+      choice[l] := c0;
+    elsif l = 1 then
+      choice[l] := c1;
+    else
+      choice[l] := c2;
+    end;
+    waiting[l] := pending[l].count > 0;
+  end;
 
   -- Host takes a beat
   if ready & buffered > 0 & drain[0].written then
@@ -401,24 +459,47 @@ begin
     end;
   end;
 
-  winner := LANES;
-  for k : lane_t do
-    if winner = LANES then
-      if compare[(priority + k) % LANES].valid
-         & !compare[(priority + k) % LANES].hit then
-        winner := (priority + k) % LANES;
-      end;
-    end;
-  end;
+  -- Lines beyond the reserved ones go to any lane, a reserved line only
+  -- to its own lane
+  deciding := RESERVE & reserve_2 < LANES;
+  spare := occupied + (reserve_1 < LANES ? 1 : 0) + (deciding ? 1 : 0) < LINES;
   free := LINES;
   for s : slot_t do
     if free = LINES & !tag[s].valid then
       free := s;
     end;
   end;
+  for l : lane_t do
+    if RESERVE then
+      enable[l] := deciding ? reserve_2 = l : spare;
+    else
+      enable[l] := free < LINES;
+    end;
+    short[l] := compare[l].valid & !compare[l].hit & !enable[l];
+    group[l] := false;
+  end;
+  if RESERVE then
+    first := turn;
+  else
+    first := priority;
+  end;
+
+  winner := LANES;
+  for k : lane_t do
+    if winner = LANES then
+      if compare[(first + k) % LANES].valid
+         & !compare[(first + k) % LANES].hit
+         & enable[(first + k) % LANES] then
+        winner := (first + k) % LANES;
+      end;
+    end;
+  end;
+  if exists l : lane_t do short[l] end & !(RESERVE & spare) then
+    need := true;
+  end;
   if winner < LANES then
     if free = LINES then
-      need := true;
+      error "allocation without a free line";
     else
       tag[free].valid := true;
       tag[free].tag := compare[winner].line;
@@ -430,6 +511,7 @@ begin
       for l : lane_t do
         if compare[l].valid & !compare[l].hit
            & compare[l].line = compare[winner].line then
+          group[l] := true;
           granted[l] := true;
           new_grant[l].valid := true;
           new_grant[l].slot := free;
@@ -457,6 +539,8 @@ begin
     end;
   end;
 
+  evicted := false;
+  room := buffered < DRAIN;
   if occupied > 0 & buffered < DRAIN then
     victim := order[0];
     if (Full(victim) | need | flush = EVICTING)
@@ -466,6 +550,7 @@ begin
       drain[buffered].mask := tag[victim].mask;
       drain[buffered].written := false;
       drain[buffered].last := last;
+      evicted := true;
       new_evict.valid := true;
       new_evict.slot := victim;
       new_evict.entry := buffered;
@@ -483,6 +568,42 @@ begin
   for s : slot_t do
     tag[s].recent[2] := tag[s].recent[1];
     tag[s].recent[1] := grant_now[s];
+  end;
+
+  -- Reservation and turn
+  if RESERVE then
+    if deciding & !granted[reserve_2] then
+      error "reserved line not taken by its lane";
+    end;
+    owed := LANES;
+    if evicted | spare then
+      for k : lane_t do
+        if owed = LANES & short[(turn + k) % LANES] then
+          owed := (turn + k) % LANES;
+        end;
+      end;
+      if owed < LANES then
+        if group[owed] then
+          owed := LANES;
+        end;
+      end;
+    end;
+    reserve_2 := reserve_1;
+    reserve_1 := owed;
+    if !waiting[turn] | grant_top[turn].valid then
+      turn := (turn + 1) % LANES;
+    end;
+  end;
+
+  -- Grant wait, counted while the drain has room
+  if WATCH_WAIT then
+    for l : lane_t do
+      if granted[l] | !waiting[l] | !room then
+        waited[l] := 0;
+      elsif waited[l] <= WAIT_BOUND then
+        waited[l] := waited[l] + 1;
+      end;
+    end;
   end;
 
   -- FLUSH sequence
@@ -524,8 +645,10 @@ begin
   else
     view := old_tag;
   end;
+  -- A refused head leaves the compare register empty for one cycle and is
+  -- compared again. After a grant the next request is compared at once.
   for l : lane_t do
-    if pending[l].count > 0 & !granted[l] then
+    if pending[l].count > 0 & !(compare[l].valid & !granted[l]) then
       compare[l].valid := true;
       compare[l].line := pending[l].line[0];
       compare[l].hit := false;
@@ -609,7 +732,7 @@ end;
 
 -- The finished run toggles a flag, so it is not taken for a deadlock.
 rule "program finished"
-  out_epoch = 2 & buffered = 0 & occupied = 0 & flush = RUNNING
+  out_epoch = (OPS + 1) / 3 & buffered = 0 & occupied = 0 & flush = RUNNING
   & forall l : lane_t do lane[l].pc = OPS & !lane[l].done end
 ==>
 begin
@@ -624,6 +747,9 @@ invariant "no two valid lines hold one tag"
   forall a : slot_t do forall b : slot_t do
     (a != b & tag[a].valid & tag[b].valid) -> tag[a].tag != tag[b].tag
   end end;
+
+invariant "grant wait within its bound"
+  forall l : lane_t do waited[l] <= WAIT_BOUND end;
 
 invariant "allocation order lists exactly the valid lines"
   forall s : slot_t do
