@@ -96,7 +96,7 @@ bench-bad-ahb:
 	grep -q '^BENCH FAIL: .*back to back' $(BAD_AHB_DIR)/regs.log
 
 # A tag unit without the line reservation must exceed the grant wait bound in
-# the workload run.
+# the result path's unit testbench.
 BAD_GRANT_DIR := $(BUILD)/bench_bad/tag_unit_no_reservation
 
 .PHONY: bench-bad-grant
@@ -105,12 +105,13 @@ bench-bad-grant:
 	mkdir -p $(BAD_GRANT_DIR)
 	cp -r rtl $(BAD_GRANT_DIR)/
 	patch -s -d $(BAD_GRANT_DIR) -p1 < tests/cases/bench/tag_unit_no_reservation.patch
+	sed 's#^rtl/#$(BAD_GRANT_DIR)/rtl/#' tests/unit/result_path/result_path.f > $(BAD_GRANT_DIR)/files.f
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps --x-initial unique --x-assign unique \
-	    -I$(BENCH_INC) --top-module $(BENCH_TOP) -Mdir $(BAD_GRANT_DIR)/verilator \
-	    $(BAD_GRANT_DIR)/rtl/*.v $(MODELS) $(BENCH_FILES) > $(BAD_GRANT_DIR)/verilator.log 2>&1
-	-$(BAD_GRANT_DIR)/verilator/V$(BENCH_TOP) +test=workload +period_ns=$$($(CORE_PERIOD)) > $(BAD_GRANT_DIR)/workload.log 2>&1
-	grep -q 'Assertion failed.*waited [0-9]* cycles for a grant' $(BAD_GRANT_DIR)/workload.log
+	    --top-module tb_result_path -Mdir $(BAD_GRANT_DIR)/verilator \
+	    -f $(BAD_GRANT_DIR)/files.f > $(BAD_GRANT_DIR)/verilator.log 2>&1
+	-$(BAD_GRANT_DIR)/verilator/Vtb_result_path +seed=2 > $(BAD_GRANT_DIR)/result_path.log 2>&1
+	grep -q 'Assertion failed.*waited [0-9]* cycles for a grant' $(BAD_GRANT_DIR)/result_path.log
 
 # ----------------------------------------------------------------------------
 # Protocol models

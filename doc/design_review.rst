@@ -47,7 +47,7 @@ yet.
      - serious
      - A four-entry request queue per lane at the tag unit, answered in order,
        four requests in flight and a 16-entry result queue.
-     - tag_pipeline (in-order grants with three in flight); bench
+     - tag_pipeline (in-order grants with four in flight); bench
        ``workload`` (rows of one and two entries). Open: lanes that start a
        block of one-entry rows up to 14 lines apart retire 4.63 entries per
        cycle, and 12.96 when they start on one line, against bounds of 8
@@ -205,9 +205,9 @@ yet.
        picks until it is granted. A request waits at most 78 cycles while
        the drain has room (interface specification, section 5.4). A
        same-cycle retry was tried earlier and lowered sharing.
-     - grant-wait check in every bench run (below 80 cycles), which stops
-       ``workload`` and ``skew`` on the unfixed tag unit
-       (``make bench-bad-grant``); tag_pipeline (the reserved lane is
+     - result-path unit bench (grant wait checked at its ports in every
+       run, with lanes 14 lines apart; fails without the fix,
+       ``make bench-bad-grant``); tag_pipeline (the reserved lane is
        granted at its next decision). Open: the three-lane model runs did
        not finish (runs record R11, write-buffer grant wait)
    * - R26

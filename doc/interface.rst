@@ -282,8 +282,9 @@ The bound assumes that the eviction which the lane on turn needs is not held
 back. An eviction also waits for two cycles after a grant into the oldest
 line, which each of its 16 words can cause once, and a request whose word is
 already valid waits until its line and every older one have left, one
-eviction per decision. Every testbench run checks that no grant wait reaches
-80 cycles.
+eviction per decision. The unit testbench of the result path checks the bound
+in every run at its ports, where the request and grant registers add two
+cycles, so a wait above 80 cycles fails.
 
 5.5 Short rows
 --------------

@@ -111,12 +111,12 @@ through one top register and the partition input register.
 ----------
 
 The model makes the checks of section 2.2. It also checks that a grant
-answers the lane's oldest request (R3 of the design review), that a grant is
-never decided into a line holding another tag, that a grant write and an
-eviction read of one line never reach a lane in the same cycle (R8), and that
-a lane with a reserved line is granted at its next decision. With WATCH_WAIT
-true it also counts each lane's grant wait while the drain has room and
-checks it against five cycles per lane (WAIT_BOUND).
+answers the lane's oldest request (four in flight, R3 of the design review),
+that a grant is never decided into a line holding another tag, that a grant
+write and an eviction read of one line never reach a lane in the same cycle
+(R8), and that a lane with a reserved line is granted at its next decision.
+With WATCH_WAIT true it also counts each lane's grant wait while the drain
+has room and checks it against five cycles per lane (WAIT_BOUND).
 
 4 Sizes and results
 ===================
@@ -131,8 +131,8 @@ lanes                      2               2
 write-buffer lines         2               2
 line indices               2               2
 slices                     3               3
-result queue               2               3
-requests in flight         2               3
+result queue               2               4
+requests in flight         2               4
 drain lines                2               1
 =========================  ==============  ==============
 
@@ -156,8 +156,6 @@ The models leave the following out.
 * The operation store and the fill, which only delay the lanes.
 * More than two lanes and two lines. Priority among three or more misses is
   therefore not exercised.
-* A fourth request in flight. With four, the pipeline model took 496 s on
-  two threads (5,805,466 states), so it runs with three.
 * The grant-wait bound. The model takes three lanes (LANES 3, with the third
   lane's choice in the rule), the case in which a refused lane can lose its
   freed line. Runs of the model without the reservation and with the wait
@@ -165,7 +163,7 @@ The models leave the following out.
   found no counterexample within five minutes (3.55 million states), also
   with res_tready held high and the program cut to one FLUSH (6.84 million
   states) and with lanes that never idle (EAGER true). The bound is checked
-  by the testbench only.
+  by the result path's unit testbench only.
 
 5 Counterexamples
 =================

@@ -7,8 +7,7 @@ module wb_tag_unit #(
     parameter LINE_WIDTH    = 19,
     parameter REQ_DEPTH     = 4,
     parameter EVICT_LATENCY = 2,
-    parameter FLUSH_HOLDOFF = 8,
-    parameter GRANT_WAIT    = 80
+    parameter FLUSH_HOLDOFF = 8
 ) (
     input  wire                        clk,
     input  wire                        rst_n,
@@ -547,26 +546,5 @@ module wb_tag_unit #(
                 else $error("wb_tag_unit: lane with a reserved line not granted");
         end
     end
-
-`ifndef SYNTHESIS
-    // Grant wait. The bound assumes a drain with room, so the count starts
-    // again whenever the drain has none.
-    integer wait_cycles [0:LANES-1];
-    integer w;
-
-    always @(posedge clk) begin
-        for (w = 0; w < LANES; w = w + 1) begin
-            if (!rst_n || lane_grant[w] || !lane_waiting[w] || !drain_room) begin
-                wait_cycles[w] <= 0;
-            end else begin
-                wait_cycles[w] <= wait_cycles[w] + 1;
-            end
-            if (rst_n) begin
-                assert (wait_cycles[w] < GRANT_WAIT)
-                    else $error("wb_tag_unit: lane %0d waited %0d cycles for a grant", w, wait_cycles[w]);
-            end
-        end
-    end
-`endif
 
 endmodule

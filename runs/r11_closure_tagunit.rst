@@ -35,25 +35,32 @@ request. The reservation and the turn are registers, and they reach the
 picks only through the pick enables and the picks' first-lane input, so the
 compare stage and the fresh-compare path keep their logic depth. The
 interface specification, section 5.4, derives the bound of 78 cycles from the
-turn, and a check in the tag unit fails every bench run in which a grant
-wait reaches 80 cycles while the drain has room.
+turn. The tag unit asserts that a reserved lane is granted at its next
+decision.
 
-The check was run on the unfixed tag unit with the patch
-tests/cases/bench/tag_unit_no_reservation.patch. The workload run of ``make
-bench-bad-grant`` and the skew run of the same build stopped on it.
+The top-level bench sees only the ports, so the wait is checked by the
+result path's unit bench, which counts it at the tag unit's ports and fails a
+run in which a wait passes 80 cycles (78 and the request and grant
+registers). Its new stage ``spread`` sends rows of one entry from lanes at
+the line offsets of the workload's drifted runs (0 to 14). A first form of
+the check inside the tag unit, under a macro that hid it from synthesis, was
+dropped because sign-off bars a macro on a tool in the RTL. It had stopped the
+workload run at 2,220 ns (lane 14) and the skew run at 3,023 ns (lane 9) on
+the unfixed tag unit.
+
+The unit bench was built on the unfixed tag unit with the patch
+tests/cases/bench/tag_unit_no_reservation.patch (``make bench-bad-grant``).
+Seeds 2 to 8 failed, and seed 1 passed with a longest wait of 60 cycles.
 
 .. code-block:: text
 
-   workload: [2220.0 ns] %Error: wb_tag_unit.v:533: Assertion failed in
-             tb_stack_vpu.dut.u_result.u_tag: wb_tag_unit: lane 14 waited 80
-             cycles for a grant
-   skew:     [3023.0 ns] %Error: wb_tag_unit.v:533: Assertion failed in
-             tb_stack_vpu.dut.u_result.u_tag: wb_tag_unit: lane 9 waited 80
-             cycles for a grant
+   [12812000] %Error: tb_result_path.sv:147: Assertion failed in
+   tb_result_path.unnamedblk1: lane 14 waited 81 cycles for a grant
 
-With the fix, ``make bench THREADS=2`` passed all 12 runs. The same probe on
-the fixed RTL gave these longest waits: workload 39, skew 34, wbuf 33,
-core_reset 42, random (seed 1) 45 and backpressure 6 cycles.
+On the fix, seeds 1 to 8 passed with longest waits of 47 to 60 cycles, and
+``make bench THREADS=2`` passed all 12 runs. The probe on the fixed RTL gave
+these longest waits, counted from the request's arrival: workload 39, skew
+34, wbuf 33, core_reset 42, random (seed 1) 45 and backpressure 6 cycles.
 
 3 Figures
 =========
@@ -116,15 +123,16 @@ top (+14.4 ps in R09) is not known for this change.
 The pipeline model now decides a refused head again two cycles later, as
 the RTL does, and carries the reservation, the turn and a grant-wait counter.
 It takes up to three lanes. The two-lane run of ``make model`` checks the
-reservation (the reserved lane is always granted at its next decision). With
-four requests in flight it took 496 s on two threads (5,805,466 states), so
-it was cut to three, as the model document gives. Runs of the unfixed model
+reservation (the reserved lane is always granted at its next decision). It
+took 496 s on two threads (5,805,466 states) while other runs shared the
+machine, and with three requests in flight it still had 5,783,202 states, so
+the four in flight were kept. Runs of the unfixed model
 with three lanes and the grant-wait invariant found no counterexample within
 five minutes: 3.55 million states in 284 s with three line indices, and 6.84
 million in 230 s with the program cut to one FLUSH and res_tready held high.
 A run restricted to lanes that never idle found none in 150 s either, and
 the fixed three-lane model was not run to its end. The bound is therefore
-checked by the testbench only, and the model's three-lane case remains
+checked by the unit bench only, and the model's three-lane case remains
 open.
 
 6 Not run

@@ -121,6 +121,35 @@ module tb_result_path;
         cycle <= cycle + 1;
     end
 
+    // ------------------------------------------------------------------------
+    // Grant wait
+    // ------------------------------------------------------------------------
+
+    // Counted from the request at the port to grant_valid, which adds the
+    // input and grant registers to the 78 cycles of the specification. The
+    // count starts again while res_tready is low, when the drain can fill.
+    localparam GRANT_WAIT = 80;
+
+    int wait_cycles [LANES];
+    int wait_longest;
+
+    always @(posedge clk) begin
+        for (int k = 0; k < LANES; k++) begin
+            if (!rst_n || grant_valid[k] || send_ptr[k] == grant_ptr[k] || !res_tready) begin
+                wait_cycles[k] <= 0;
+            end else begin
+                wait_cycles[k] <= wait_cycles[k] + 1;
+            end
+            if (rst_n && wait_cycles[k] > wait_longest) begin
+                wait_longest <= wait_cycles[k];
+            end
+            if (rst_n && wait_cycles[k] > GRANT_WAIT) begin
+                $error("lane %0d waited %0d cycles for a grant", k, wait_cycles[k]);
+                errors++;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         bit [32*LANES-1:0] read_words;
         bit                all_ready;
@@ -583,6 +612,7 @@ module tb_result_path;
         int seed;
         int dummy;
         int rate;
+        int spread [LANES] = '{4, 5, 4, 8, 4, 7, 7, 4, 14, 4, 5, 7, 11, 9, 0, 4};
 
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
@@ -625,6 +655,21 @@ module tb_result_path;
         ready_mode    = 1;
         ready_percent = 90;
         run_streams("drift");
+
+        // lanes 14 lines apart at full rate, as after the mixed rows of the
+        // top-level workload, which held one lane for want of a line
+        clear_streams();
+        for (int k = 0; k < LANES; k++) begin
+            for (int i = 0; i < 256; i++) begin
+                r_line[k][i] = spread[k] + i;
+            end
+            r_count[k]  = 256;
+            f_pos[k][0] = 256;
+        end
+        f_count      = 1;
+        send_percent = 100;
+        ready_mode   = 0;
+        run_streams("spread");
 
         // second slice over resident lines: every word conflicts
         clear_streams();
@@ -707,6 +752,7 @@ module tb_result_path;
             $error("lockstep: %0d lines per 1000 cycles, below %0d", rate, MIN_RATE_PERMILLE);
             errors++;
         end
+        $display("longest grant wait %0d cycles", wait_longest);
 
         if (errors == 0) begin
             $display("PASS tb_result_path seed %0d", seed);
