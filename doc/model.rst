@@ -142,8 +142,8 @@ threads.
 ==============  ===========  ========  ========  ==========
 Model           States       Time      Memory    Result
 ==============  ===========  ========  ========  ==========
-wb_messages     14,556,702   125 s     0.8 GB    no error
-tag_pipeline    3,831,073    143 s     0.2 GB    no error
+wb_messages     14,556,702   149 s     0.8 GB    no error
+tag_pipeline    5,805,466    460 s     not read  no error
 ==============  ===========  ========  ========  ==========
 
 The models leave the following out.
@@ -156,6 +156,10 @@ The models leave the following out.
 * The operation store and the fill, which only delay the lanes.
 * More than two lanes and two lines. Priority among three or more misses is
   therefore not exercised.
+* A cut to the five minutes of a model run. With the reservation, the turn
+  and the RTL's decision two cycles after a refusal, the pipeline model grew
+  from 3,831,073 states in 143 s to the run above, and a cut to three
+  requests in flight still left 5,783,202 states.
 * The grant-wait bound. The model takes three lanes (LANES 3, with the third
   lane's choice in the rule), the case in which a refused lane can lose its
   freed line. Runs of the model without the reservation and with the wait

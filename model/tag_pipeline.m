@@ -11,8 +11,8 @@ const
   LINES      : 2;
   INDICES    : 2;
   SLICES     : 3;
-  QUEUE      : 3;
-  IN_FLIGHT  : 3;
+  QUEUE      : 4;
+  IN_FLIGHT  : 4;
   DRAIN      : 1;
   OPS        : 5;
 

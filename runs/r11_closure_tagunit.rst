@@ -123,10 +123,12 @@ top (+14.4 ps in R09) is not known for this change.
 The pipeline model now decides a refused head again two cycles later, as
 the RTL does, and carries the reservation, the turn and a grant-wait counter.
 It takes up to three lanes. The two-lane run of ``make model`` checks the
-reservation (the reserved lane is always granted at its next decision). It
-took 496 s on two threads (5,805,466 states) while other runs shared the
-machine, and with three requests in flight it still had 5,783,202 states, so
-the four in flight were kept. Runs of the unfixed model
+reservation (the reserved lane is always granted at its next decision).
+``make model THREADS=2`` passed: wb_messages 14,556,702 states in 149 s and
+tag_pipeline 5,805,466 states in 460 s, against 3,831,073 states in 143 s
+before. With three requests in flight the pipeline model still had 5,783,202
+states, so the four in flight were kept, and the run stays above the five
+minutes that a model run is allowed. Runs of the unfixed model
 with three lanes and the grant-wait invariant found no counterexample within
 five minutes: 3.55 million states in 284 s with three line indices, and 6.84
 million in 230 s with the program cut to one FLUSH and res_tready held high.
