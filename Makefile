@@ -112,6 +112,24 @@ bench-bad-order:
 	-$(BAD_ORDER_DIR)/verilator/V$(BENCH_TOP) +test=backpressure +period_ns=$$($(CORE_PERIOD)) > $(BAD_ORDER_DIR)/backpressure.log 2>&1
 	grep -q '^BENCH FAIL: .*was allocated before line' $(BAD_ORDER_DIR)/backpressure.log
 
+# A tag unit without the line reservation must exceed the grant wait bound in
+# the result path's unit testbench.
+BAD_GRANT_DIR := $(BUILD)/bench_bad/tag_unit_no_reservation
+
+.PHONY: bench-bad-grant
+bench-bad-grant:
+	rm -rf $(BAD_GRANT_DIR)
+	mkdir -p $(BAD_GRANT_DIR)
+	cp -r rtl $(BAD_GRANT_DIR)/
+	patch -s -d $(BAD_GRANT_DIR) -p1 < tests/cases/bench/tag_unit_no_reservation.patch
+	sed 's#^rtl/#$(BAD_GRANT_DIR)/rtl/#' tests/unit/result_path/result_path.f > $(BAD_GRANT_DIR)/files.f
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    --top-module tb_result_path -Mdir $(BAD_GRANT_DIR)/verilator \
+	    -f $(BAD_GRANT_DIR)/files.f > $(BAD_GRANT_DIR)/verilator.log 2>&1
+	-$(BAD_GRANT_DIR)/verilator/Vtb_result_path +seed=2 > $(BAD_GRANT_DIR)/result_path.log 2>&1
+	grep -q 'Assertion failed.*waited [0-9]* cycles for a grant' $(BAD_GRANT_DIR)/result_path.log
+
 # ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
@@ -197,7 +215,7 @@ $(addprefix check-lock-,$(LEVELS)): check-lock-%:
 # ----------------------------------------------------------------------------
 # The flow include adds synthesis, placement and its checks, and appends its
 # steps to CI_STEPS.
-CI_STEPS := lint $(addprefix check-lock-,$(LEVELS)) bench-bad-ahb bench-bad-order $(UNIT_RUNS)
+CI_STEPS := lint $(addprefix check-lock-,$(LEVELS)) bench-bad-ahb bench-bad-order bench-bad-grant $(UNIT_RUNS)
 
 -include tools/tools.mk
 
@@ -396,7 +414,7 @@ CI_LOGS    := $(BUILD)/ci/logs
 # run at four threads. The layout lane builds both levels at the pinned eight
 # threads first, and then splits in two: the early sign-off runs, and every
 # other check that reads the layouts.
-CI_SOURCE_A := lint check-lock-lane_group bench-bad-ahb $(UNIT_RUNS) \
+CI_SOURCE_A := lint check-lock-lane_group bench-bad-ahb bench-bad-order bench-bad-grant $(UNIT_RUNS) \
                check-route-faults check-ir-sum-faults check-gds-faults
 CI_SOURCE_B := check-lock-stack_vpu bench-sim xprop
 CI_BUILDS   := $(addsuffix /layout/final.gds,$(addprefix $(BUILD)/,$(LEVELS)))
