@@ -31,3 +31,11 @@ set logic_channel_min  18.0
 set slvt_share_limit   35.0
 # rows keep this far from macro edges
 set macro_halo         0.54
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+# post-route rounds on extracted wires, in ps and percent of the slew limit
+set eco_setup_margin 5
+set eco_hold_margin  5
+set eco_slew_margin  10
