@@ -18,6 +18,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # at-speed capture: flops take D, lane clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
+# The test program holds both resets high while scan_mode is high. Through
+# the bypassed synchronizers either reset port would otherwise reach every
+# control register's synchronous reset as data with no hold check.
+set_case_analysis 1 [get_ports {core_rst_n hresetn}]
+
 source [file join [file dirname [info script]] stack_vpu_common.sdc]
 
 # ----------------------------------------------------------------------------

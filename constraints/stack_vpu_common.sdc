@@ -63,38 +63,81 @@ set_output_delay {*}$fabric_outside -min 0    [get_ports {ahb_hreadyout ahb_hres
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# core_rst_n is asynchronous. Its assertion reaches the core registers
-# through the set pin of u_core_rst_sync's second stage, or through the scan
-# bypass, and must arrive within the four cycles for which the reset is held.
-# Bound it to two core_clk periods, so that at least two edges see it.
-set_max_delay 1818 -ignore_clock_latency -from [get_ports core_rst_n]
-# no hold relation exists for the asynchronous reset
-set_false_path -hold -from [get_ports core_rst_n]
+# Both resets are asynchronous. In func their assertion reaches only the set
+# and clear pins of the reset synchronizers and, through one gate each, the
+# port handshake outputs, since scan_mode closes the bypass. capture and shift
+# hold both resets high, so these bounds time nothing there.
+set core_reset_pins [get_pins {u_core_rst_sync.u_stage1/RESETN u_core_rst_sync.u_stage2/SETN}]
+set core_reset_outputs [get_ports {op_ready fill_tready res_tvalid}]
+set fabric_reset_pins [get_pins {u_hrst_sync.u_stage1/RESETN u_hrst_sync.u_stage2/SETN u_hs_rst_sync.u_stage1/RESETN u_hs_rst_sync.u_stage2/SETN}]
+set fabric_reset_outputs [get_ports {ahb_hreadyout ahb_hresp}]
 
-# Through one AND gate each, core_rst_n also pulls op_ready, fill_tready and
-# res_tvalid low in the cycle in which it falls. The timer adds the output
-# delay on these port-to-port paths, so one core_clk period includes the
-# receiver's budget.
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {op_ready fill_tready res_tvalid}]
-
-# hresetn is asynchronous. It clears u_hrst_sync and u_hs_rst_sync and holds
-# the AHB slave's outputs at ready and OKAY, within one hclk period including
-# the fabric's port budget.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+# core_rst_n is bounded to two core_clk periods. This assumes the pulse of at
+# least four core_clk cycles (3,636 ps) that the interface specification
+# requires: the synchronizer is then set within 1,818 ps, its output reaches
+# the core registers within one more period, and they see reset on at least
+# two rising edges before the release passes the synchronizer.
+set_max_delay 1818 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_pins
 # no hold relation exists for the asynchronous reset
-set_false_path -hold -from [get_ports hresetn]
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins
+
+# op_ready, fill_tready and res_tvalid fall in the cycle in which core_rst_n
+# falls. The timer adds the output delay on these port-to-port paths, so one
+# core_clk period includes the receiver's budget.
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_outputs
+# no hold relation exists for the asynchronous reset
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_outputs
+
+# hresetn is bounded to one hclk period. This assumes the pulse of at least
+# four hclk cycles (10,000 ps) that the interface specification requires, so
+# that the AHB slave sees reset on at least two hclk edges and the
+# handshake's core side on at least eight core_clk edges.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_pins
+# no hold relation exists for the asynchronous reset
+set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_pins
+
+# ahb_hreadyout and ahb_hresp go to ready and OKAY within one hclk period,
+# the fabric's port budget included.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_outputs
+# no hold relation exists for the asynchronous reset
+set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_outputs
 
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
-# The AHB handshake holds address, write data, read data and the error bit
-# stable while its request or acknowledge passes a two-flop synchronizer.
-# Bound each direction to one core_clk period, so that the held word settles
-# before the synchronized strobe can sample it.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# The AHB handshake holds the request word (address, write bit, write data)
+# from the rise of the request until its acknowledge, and the answer (read
+# data, error bit) from the rise of the acknowledge until the request falls.
+# Only the paths from these held registers into the synchronizers' first
+# stages and into the registers that take the word are bounded, each to one
+# core_clk period so that the word settles before the synchronized strobe can
+# sample it. Any other path between the clocks is timed as synchronous, so it
+# shows in the reports.
+set request_level  [get_cells {u_regs.u_ahb.req$*}]
+set request_word   [get_cells {u_regs.u_ahb.req_addr* u_regs.u_ahb.req_write* u_regs.u_ahb.req_wdata*}]
+set request_stage  [get_cells {u_regs.u_req_sync.stage1*}]
+set request_takers [get_cells {u_regs.u_handshake.ack_rdata* u_regs.u_file.*}]
+set answer_level   [get_cells {u_regs.u_handshake.ack$*}]
+set answer_word    [get_cells {u_regs.u_handshake.ack_rdata* u_regs.u_handshake.ack_err*}]
+set answer_stage   [get_cells {u_regs.u_ack_sync.stage1*}]
+set answer_takers  [get_cells {u_regs.u_ahb.hrdata* u_regs.u_ahb.hresp* u_regs.u_ahb.hreadyout* u_regs.u_ahb.state*}]
+
+# request level into u_regs.u_req_sync
+set_max_delay 909 -ignore_clock_latency -from $request_level -to $request_stage
 # no hold relation between the asynchronous clocks
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# acknowledge, read data and error bit back to the slave
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from $request_level -to $request_stage
+
+# request word into the read data and the register file
+set_max_delay 909 -ignore_clock_latency -from $request_word -to $request_takers
 # no hold relation between the asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from $request_word -to $request_takers
+
+# acknowledge level into u_regs.u_ack_sync
+set_max_delay 909 -ignore_clock_latency -from $answer_level -to $answer_stage
+# no hold relation between the asynchronous clocks
+set_false_path -hold -from $answer_level -to $answer_stage
+
+# read data and error bit into the slave's data, response and state
+set_max_delay 909 -ignore_clock_latency -from $answer_word -to $answer_takers
+# no hold relation between the asynchronous clocks
+set_false_path -hold -from $answer_word -to $answer_takers

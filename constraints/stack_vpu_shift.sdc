@@ -19,6 +19,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # shift: flops take SI, lane clock gates held open
 set_case_analysis 1 [get_ports scan_en]
 
+# The test program holds both resets high while scan_mode is high. Through
+# the bypassed synchronizers either reset port would otherwise reach every
+# control register's synchronous reset as data with no hold check.
+set_case_analysis 1 [get_ports {core_rst_n hresetn}]
+
 source [file join [file dirname [info script]] stack_vpu_common.sdc]
 
 # ----------------------------------------------------------------------------

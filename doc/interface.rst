@@ -337,4 +337,5 @@ order.
 
 In functional use scan_mode and scan_en are held low and scan_in is ignored.
 With scan_mode high the reset synchronizers are bypassed, so the reset inputs
-reach the registers directly.
+reach the registers directly. The test program must hold core_rst_n and hresetn
+high while scan_mode is high, in shift and in capture.

@@ -87,13 +87,13 @@ reason = "the writable register bits are CONTROL[1:0] and STATUS[9:8] (interface
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Test modes come first: scan_mode bypasses the reset synchronizers, so the
-# reset inputs reach the registers directly under tester control.
+# Test modes come first: scan_mode bypasses the reset synchronizers, and the
+# constraints hold both resets high there by case analysis.
 [[crossing]]
-scheme = "other"
+scheme = "static"
 from   = ["core_rst_n", "hresetn"]
 modes  = ["capture", "shift"]
-reason = "scan_mode bypasses the reset synchronizers and the tester drives both resets"
+reason = "the test program holds both resets high while scan_mode is high (interface specification, section 8)"
 
 # Functional resets
 [[crossing]]
