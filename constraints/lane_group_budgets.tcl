@@ -1,26 +1,47 @@
 # ============================================================================
-# lane_group_budgets.tcl : lane_group port budgets from the top floorplan
+# lane_group_budgets.tcl : lane_group port budgets from the routed top
 # ============================================================================
 
-# Each figure is the share of the cycle spent outside the partition, in ps,
-# counted from the mean clock arrival at the partition's own registers. The
-# share is the top flop's clock-to-output (55) for an input or its setup time
-# (25) for an output, the clock skew allowed between a top register and a
-# partition register (60), and the buffered wire from the farthest top
-# register to the farthest pin on the edge at 0.40 ps/um, rounded up to 50 ps. Distances are Manhattan, from the top floorplan in flow/README.rst
-# section 3, and give way to measured arrivals once the top is routed. Every
-# port has a register right behind its pin, so the rest of the cycle (at least
-# 480 ps) is far more than the partition needs.
+# Shares of the cycle outside the partition, in ps, counted from the mean
+# clock arrival at the partition's own registers. Each is the worst share
+# that scripts/partition_boundary.tcl measured on the routed top, late at the
+# slow and early at the fast corner, rounded outward to 10 ps. An early share
+# above 0 is taken as 0. The derivation, and why the 120 ps skew limit is
+# not used in place of the measured skew, is in flow/README.rst, section 5.
 
-# north edge, from the fill and operation registers mid north strip (336 um)
-set lane_group_budget(north_in)  250
-# north edge, to the credit and event counters in the west strip (600 um)
-set lane_group_budget(north_out) 350
-# south edge, from the tag unit at the centre of the south strip (336 um)
-set lane_group_budget(south_in)  250
-# south edge, to the tag unit and to the farther drain way (430 um)
-set lane_group_budget(south_out) 300
-# synchronized reset from the southwest corner to partition 3 (665 um)
-set lane_group_budget(reset_in)  400
-# scan ports, shift mode only
-set lane_group_budget(scan)      2000
+# north edge inputs
+set lane_group_budget(op_in)           450
+set lane_group_budget(op_in_min)       -10
+set lane_group_budget(fill_x)          460
+set lane_group_budget(fill_x_min)        0
+set lane_group_budget(fill_pair)       510
+set lane_group_budget(fill_pair_min)     0
+set lane_group_budget(fill_ctl)        450
+set lane_group_budget(fill_ctl_min)      0
+
+# north edge outputs
+set lane_group_budget(north_out)       450
+set lane_group_budget(north_out_min)   -10
+
+# south edge
+set lane_group_budget(south_in)        430
+set lane_group_budget(south_in_min)      0
+set lane_group_budget(south_out)       370
+set lane_group_budget(south_out_min)     0
+
+# synchronized core reset
+set lane_group_budget(reset_in)        430
+set lane_group_budget(reset_in_min)      0
+
+# chain ends in func and capture, core_clk chains and the hclk chain
+set lane_group_budget(scan_in)         580
+set lane_group_budget(scan_in_min)       0
+set lane_group_budget(scan_out)        580
+set lane_group_budget(scan_out_min)      0
+set lane_group_budget(scan8_in)       1440
+set lane_group_budget(scan8_in_min)      0
+set lane_group_budget(scan8_out)      1280
+set lane_group_budget(scan8_out_min)     0
+
+# chain ends in shift, at 100 MHz
+set lane_group_budget(shift)          2000

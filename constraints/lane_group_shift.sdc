@@ -27,14 +27,14 @@ source [file join [file dirname [info script]] lane_group_common.sdc]
 # core_clk chains 0 to 7
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay  {*}$core_outside -max $lane_group_budget(scan) $core_scan_in
+set_input_delay  {*}$core_outside -max $lane_group_budget(shift) $core_scan_in
 set_input_delay  {*}$core_outside -min 0                       $core_scan_in
-set_output_delay {*}$core_outside -max $lane_group_budget(scan) $core_scan_out
-set_output_delay {*}$core_outside -min 0                       $core_scan_out
+set_output_delay {*}$core_outside -max $lane_group_budget(shift) $core_scan_out
+set_output_delay {*}$core_outside -min $lane_group_budget(scan_out_min) $core_scan_out
 
 # hclk chain 8, through the spare flip-flops
 set fabric_outside [at_mean_arrival hclk]
-set_input_delay  {*}$fabric_outside -max $lane_group_budget(scan) [get_ports {scan_in[8]}]
+set_input_delay  {*}$fabric_outside -max $lane_group_budget(shift) [get_ports {scan_in[8]}]
 set_input_delay  {*}$fabric_outside -min 0                       [get_ports {scan_in[8]}]
-set_output_delay {*}$fabric_outside -max $lane_group_budget(scan) [get_ports {scan_out[8]}]
-set_output_delay {*}$fabric_outside -min 0                       [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_outside -max $lane_group_budget(shift) [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_outside -min $lane_group_budget(scan8_out_min) [get_ports {scan_out[8]}]

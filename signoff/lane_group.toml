@@ -89,31 +89,32 @@ reason = "the partition holds no reset synchronizer, so scan_mode selects nothin
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Shares outside the partition, derived from the top floorplan
+# Shares outside the partition, measured on the routed top; the SDC gives
+# each group of pins its own share, at least these
 [[timing.port]]
 name      = "op_*"
-input_ns  = [0.0, 0.25]
-output_ns = [0.0, 0.35]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name      = "fill_*"
-input_ns  = [0.0, 0.25]
-output_ns = [0.0, 0.35]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name      = "wb_*"
-input_ns  = [0.0, 0.25]
-output_ns = [0.0, 0.30]
+input_ns  = [0.0, 0.43]
+output_ns = [0.0, 0.37]
 
 [[timing.port]]
 name     = "core_rst_n"
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.43]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "capture"]
-input_ns  = [0.0, 0.25]
-output_ns = [0.0, 0.30]
+input_ns  = [0.0, 0.58]
+output_ns = [0.0, 0.58]
 
 [[timing.port]]
 name      = "scan_*"
