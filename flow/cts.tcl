@@ -5,7 +5,7 @@
 set hold_corners 1
 source flow/setup.tcl
 read_db $build/place.odb
-read_sdc constraints/${level}_func.sdc
+read_sdc constraints/${level}_merged.sdc
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set block [ord::get_db_block]
 
@@ -45,7 +45,7 @@ clock_tree_synthesis \
 # The constraints are read again with the tree built, so that the port delays
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
+read_sdc constraints/${level}_merged.sdc
 estimate_parasitics -placement
 # 10% of the slew limit is kept in hand for the routed wires
 repair_design -slew_margin 10

@@ -6,7 +6,7 @@ set hold_corners 1
 source flow/setup.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
+read_sdc constraints/${level}_merged.sdc
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set report_dir $build/reports
 file mkdir $report_dir

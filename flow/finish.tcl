@@ -6,7 +6,7 @@ set hold_corners 1
 source flow/setup.tcl
 read_db $build/eco.odb
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
+read_sdc constraints/${level}_merged.sdc
 set layout_dir $build/layout
 set report_dir $build/reports
 file mkdir $layout_dir $report_dir

@@ -32,8 +32,8 @@ read_db $build/layout/final.odb
 # ----------------------------------------------------------------------------
 # The timing model counts a port's driving cell into every arc from that port
 # (about 25 ps here), and the top drives the pins with its own cells. The
-# functional constraints are therefore copied with their set_driving_cell
-# lines left out and read from the copy.
+# constraints are therefore copied with their set_driving_cell lines left out
+# and read from the copy.
 set sdc_dir $build/views/sdc_$corner
 file mkdir $sdc_dir
 set dropped 0
@@ -60,8 +60,11 @@ foreach source [glob constraints/${level}_*] {
 }
 puts "views: $dropped set_driving_cell lines left out of the $corner constraints"
 
+# The top's sign-off reads one view a corner in all three modes, so the view
+# is written with the modes merged: scan_en left free gives it the arcs of
+# the scan enable and of the clock gates held open in shift.
 set ::clock_tree_built 1
-read_sdc $sdc_dir/${level}_func.sdc
+read_sdc $sdc_dir/${level}_merged.sdc
 
 # ----------------------------------------------------------------------------
 # Extracted wires
