@@ -139,6 +139,16 @@ flat-timing-faults: $(FLAT_INPUTS) scripts/flat_timing.tcl $(wildcard tests/case
 	grep -q '^FLAT slow FAIL unlinked instances (4): .*u_group0 (lane_group)' $(FLAT_FAULTS)_link.log
 
 # ----------------------------------------------------------------------------
+# Partition port shares on the routed top
+# ----------------------------------------------------------------------------
+.PHONY: partition-boundary $(addprefix partition-boundary-,$(FLAT_CORNERS))
+partition-boundary: $(addprefix partition-boundary-,$(FLAT_CORNERS))
+
+$(addprefix partition-boundary-,$(FLAT_CORNERS)): partition-boundary-%: $(FLAT_INPUTS) scripts/partition_boundary.tcl
+	LEVEL=stack_vpu CORNER=$* $(PNR) -log $(BUILD)/stack_vpu/boundary_$*.log scripts/partition_boundary.tcl > /dev/null
+	grep '^BOUNDARY' $(BUILD)/stack_vpu/boundary_$*.log
+
+# ----------------------------------------------------------------------------
 # Pictures and the floorplan check
 # ----------------------------------------------------------------------------
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/image.tcl
