@@ -80,3 +80,39 @@ skew limit in place of the measured skew (6 to 57 ps, top first), the
 routed partition of the main build missed setup by 283 ps and hold by
 114 ps. With the measured budgets it missed setup by 143 ps on
 fill_pair_data, before the rebuild.
+
+Both levels were then rebuilt from this branch (``make gds-lane_group``,
+then ``make gds-stack_vpu``, four threads) and timed by ``signoff run
+signoff/LEVEL.toml --only slack -j 4``. Worst slack in ps is given in the
+following table. The partition's figures before are the same check on the
+build before the change, and the top's are those of record R09.
+
+==========  ========  ===========  ===========  ===========  ===========
+Level       Mode      Setup SS     Setup FF     Hold SS      Hold FF
+==========  ========  ===========  ===========  ===========  ===========
+lane_group  func      42.4 / 23.4  339.3 / 186  35.9 / 30.4  6.5 / 12.5
+lane_group  capture   42.4 / 23.4  339.3 / 186  35.9 / 30.4  6.5 / 12.5
+lane_group  shift     7541 / 7535  7755 / 7756  35.9 / 30.4  6.5 / 12.5
+stack_vpu   func      14.4 / 0.8   182.9 / 178  37.2 / 39.5  9.5 / 11.3
+stack_vpu   capture   14.4 / 0.8   182.9 / 178  37.2 / 39.5  9.5 / 11.3
+stack_vpu   shift     200.8 / 211  308.4 / 568  37.2 / 39.5  9.5 / 11.3
+==========  ========  ===========  ===========  ===========  ===========
+
+Both slack checks passed (54 of 54 and 57 of 57 items). The top's worst
+setup path after the rebuild runs from fill_tdata[288] to
+u_fill.wr_data[288], inside the top, with 0.8 ps to spare. On the rebuilt
+partition check_setup finds no unconstrained endpoint in any mode, and its
+timing views carry setup and hold arcs on scan_en against both clocks.
+
+4 Open
+======
+
+The budgets were measured on the top before the rebuild. Measured again on
+the rebuilt top they are exceeded by up to 20 ps: the fill bank and count
+inputs take 467.9 ps (budget 450), the north outputs 469.8 ps (450) and
+core_rst_n 443.3 ps (430), and the wb\_ inputs arrive 0.9 ps early of their
+0 ps hold budget. Each rebuild of the top moves the shares by this much, so
+the budgets need a margin or per-pin shares. The 120 ps skew limit in place
+of the measured skew cannot be met by the partition as built (section 3).
+The crossings, sdc, constrained and exceptions checks were not run on these
+constraints, and the shift-mode chain budgets were not measured.
