@@ -67,7 +67,7 @@ set_output_delay {*}$fabric_outside -min 0    [get_ports {ahb_hreadyout ahb_hres
 # and clear pins of the reset synchronizers and, through one gate each, the
 # port handshake outputs, since scan_mode closes the bypass. capture and shift
 # hold both resets high, so these bounds time nothing there.
-set core_reset_pins [get_pins {u_core_rst_sync.u_stage1/RESETN u_core_rst_sync.u_stage2/SETN}]
+set core_reset_pins [get_pins {u_core_rst_sync.u_stage1/RESETN u_core_rst_sync.u_stage2/SETN u_core_hrst_sync.u_stage1/RESETN u_core_hrst_sync.u_stage2/SETN}]
 set core_reset_outputs [get_ports {op_ready fill_tready res_tvalid}]
 set fabric_reset_pins [get_pins {u_hrst_sync.u_stage1/RESETN u_hrst_sync.u_stage2/SETN u_hs_rst_sync.u_stage1/RESETN u_hs_rst_sync.u_stage2/SETN}]
 set fabric_reset_outputs [get_ports {ahb_hreadyout ahb_hresp}]

@@ -100,7 +100,7 @@ reason = "the test program holds both resets high while scan_mode is high (inter
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asynchronous core reset, released through u_core_rst_sync on core_clk"
+reason = "asynchronous core reset, released through u_core_rst_sync on core_clk and through u_core_hrst_sync on hclk, where the AHB slave answers ERROR while it is seen"
 
 [[crossing]]
 scheme = "reset"
