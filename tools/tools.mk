@@ -25,8 +25,8 @@ FORCE:
 # The scratch file is named by the make process, as CI runs several at once.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new.$$$$PPID
-	@if cmp -s $@.new.$$$$PPID $@; then rm $@.new.$$$$PPID; else mv $@.new.$$$$PPID $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/views.tcl
