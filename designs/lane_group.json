@@ -16,42 +16,18 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "tb_stack_vpu",
-    "instance": "dut.u_group0",
-    "files": [
-      "rtl/stack_vpu.v",
-      "rtl/op_input.v",
-      "rtl/fill_*.v",
-      "rtl/wb_*.v",
-      "rtl/result_path.v",
-      "rtl/drain.v",
-      "rtl/reg_*.v",
-      "rtl/ahb_slave.v",
-      "rtl/reset_sync.v",
-      "rtl/sync_2ff.v",
-      "rtl/sram_64x256.v",
-      "rtl/scan_lockup.v",
-      "models/DLLx1_ASAP7_75t_R.v",
-      "models/INVx1_ASAP7_75t_R.v",
-      "models/OA22x2_ASAP7_75t_R.v",
-      "tb/*.sv"
-    ],
+    "top": "tb_lane_group",
+    "files": ["tb/ref_model.sv", "tests/unit/lane/tb_lane_group.sv"],
     "inc": ["tests/cases/fp_vectors"],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=fp",
-      "+test=wbuf",
-      "+test=flush",
-      "+test=backpressure",
-      "+test=skew",
-      "+test=fill_err",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=regs",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +seed=1",
+      "+seed=1",
+      "+seed=2",
+      "+seed=3",
+      "+test=fp +seed=1",
+      "+test=fp +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

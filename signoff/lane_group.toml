@@ -26,17 +26,6 @@ name = "shift"
 sdc  = ["constraints/lane_group_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Partition bench
-# ----------------------------------------------------------------------------
-# Drives the partition's own ports, including the write-buffer grants that the
-# top's tag unit gives, so it can hold a lane's results back and time the
-# count and bank releases against them.
-[[extra_bench]]
-top      = "tb_lane_group"
-files    = ["tests/unit/lane/tb_lane_group.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -50,11 +39,6 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
-
-# Only the top's bench uses it, to run the partition where it stands.
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.v"]
 
 # ----------------------------------------------------------------------------
 # Scan

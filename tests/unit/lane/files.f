@@ -21,4 +21,5 @@ models/ICGx1_ASAP7_75t_R.v
 models/fakeram_256x64.v
 models/fakeram7_256x32.v
 models/fakeram7_64x28.v
+tb/ref_model.sv
 tests/unit/lane/tb_lane_group.sv

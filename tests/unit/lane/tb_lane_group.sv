@@ -10,8 +10,13 @@ module tb_lane_group;
   localparam GRANT_LATENCY = 4;
   localparam REQUEST_LIMIT = 4;
 
-  // Matrix values, x and register values are small integers, so every FP32
-  // sum and product in the bench is exact and its order does not matter.
+  // In the default run matrix values, x and register values are small
+  // integers, so every sum is exact. The fp and workload runs take any FP32
+  // values, and the reference model rounds each step as the lanes do.
+
+  `include "fma_vectors.svh"
+
+  ref_model model ();
 
   // ============================================================================
   // Clock, reset and cycle count
@@ -30,6 +35,11 @@ module tb_lane_group;
   end
 
   always #(half_period) clk = ~clk;
+
+  // Spare flops only
+  reg hclk = 1'b0;
+
+  always #1.25 hclk = ~hclk;
 
   always @(posedge clk) begin
     cyc <= cyc + 1;
@@ -73,7 +83,7 @@ module tb_lane_group;
 
   lane_group dut (
       .core_clk          (clk),
-      .hclk              (1'b0),
+      .hclk              (hclk),
       .core_rst_n        (rst_n),
       .op_valid          (op_valid),
       .op_data           (op_data),
@@ -162,6 +172,90 @@ module tb_lane_group;
     random_small = $signed($urandom % (2 * range + 1)) - range;
   endfunction
 
+  function automatic integer pick(input integer low, input integer high);
+    pick = low + $urandom % (high - low + 1);
+  endfunction
+
+  // Moderate magnitudes, so sums of 256 products stay far from overflow
+  function automatic [31:0] random_value();
+    random_value = {1'($urandom), 8'(pick(112, 139)), 23'($urandom)};
+  endfunction
+
+  localparam logic [31:0] SPECIALS [12] = '{
+      32'h7F80_0000, 32'hFF80_0000, 32'h7F81_2345, 32'h0000_0123, 32'h8000_0000, 32'h0000_0000,
+      32'h7F7F_FFFF, 32'h0080_0000, 32'h8080_0000, 32'h3F80_0000, 32'hBF80_0000, 32'h1F80_0000};
+
+  // Inverse of an odd number modulo 2^32, by Newton steps
+  function automatic [31:0] odd_inverse(input logic [31:0] value);
+    logic [31:0] inverse;
+    inverse = value;
+    for (int step = 0; step < 5; step++) inverse = inverse * (32'd2 - value * inverse);
+    odd_inverse = inverse;
+  endfunction
+
+  // c one binade above a x b with the opposite sign, where the only bit of
+  // the difference below its round bit is the last product bit, so that
+  // this bit alone decides the rounding
+  task automatic last_bit_sticky(output logic [31:0] a, output logic [31:0] b, output logic [31:0] c);
+    logic [23:0] mantissa_a;
+    logic [23:0] mantissa_b;
+    logic [23:0] mantissa_c;
+    logic [24:0] low_b;
+    logic [47:0] product;
+    logic [49:0] difference;
+    integer exponent_a;
+    integer exponent_b;
+    integer exponent_p;
+    logic sign_a;
+    logic sign_b;
+    bit found;
+    found = 0;
+    while (!found) begin
+      mantissa_a = {1'b1, 23'($urandom)} | 24'd1;
+      low_b = 25'(32'h00FF_FFFF * odd_inverse({8'd0, mantissa_a}));
+      if (!low_b[24] && low_b[23]) begin
+        mantissa_b = low_b[23:0];
+        product = {24'd0, mantissa_a} * {24'd0, mantissa_b};
+        if (product[47]) begin
+          mantissa_c = 24'(pick(32'h0080_0000 + 32'(product[47:25]) + 1, 32'h00FF_FFFF));
+          difference = {1'b0, mantissa_c, 25'd0} - {2'b00, product};
+          if (difference[25]) begin
+            mantissa_c = mantissa_c ^ 24'd1;
+            difference = {1'b0, mantissa_c, 25'd0} - {2'b00, product};
+          end
+          found = difference[48] && !difference[25] && difference[24:0] == 25'h100_0001;
+        end
+      end
+    end
+    exponent_a = pick(110, 140);
+    exponent_b = pick(110, 140);
+    exponent_p = exponent_a + exponent_b - 127 + 1;
+    sign_a = 1'($urandom);
+    sign_b = 1'($urandom);
+    a = {sign_a, 8'(exponent_a), mantissa_a[22:0]};
+    b = {sign_b, 8'(exponent_b), mantissa_b[22:0]};
+    c = {~(sign_a ^ sign_b), 8'(exponent_p + 1), mantissa_c[22:0]};
+  endtask
+
+  // An addend that cancels the rounded product: opposite sign, exponent
+  // moved by -1, 0 or +1 and low bits disturbed, so that the leading bit of
+  // the sum falls anywhere in the field
+  function automatic [31:0] cancelling_addend(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] rounded;
+    logic [31:0] addend;
+    integer shift;
+    rounded = model.fp_fma(a, b, 32'd0);
+    if (rounded[30:23] < 8'd2 || rounded[30:23] > 8'd253) begin
+      cancelling_addend = random_value();
+    end else begin
+      addend = rounded ^ 32'h8000_0000;
+      shift = pick(0, 23);
+      addend[22:0] = addend[22:0] ^ 23'($urandom & ((32'd1 << shift) - 1));
+      addend[30:23] = 8'(int'(addend[30:23]) + pick(0, 2) - 1);
+      cancelling_addend = addend;
+    end
+  endfunction
+
   // ============================================================================
   // Plan: operations, fill items and the expected results of each lane
   // ============================================================================
@@ -184,12 +278,21 @@ module tb_lane_group;
   logic [31:0]    expect_value[L][$];
   integer         flush_results[L][$];
 
-  integer         model_x[256];
+  logic [31:0]    model_x[256];
   integer         model_column[2][L][256];
-  integer         model_value[2][L][256];
-  integer         model_reg[L][32];
+  logic [31:0]    model_value[2][L][256];
+  logic [31:0]    model_reg[L][32];
 
   integer         entries_planned[L];
+  integer         rows_planned[L];
+
+  // Run kind, and pairs set by the scenario rather than drawn at random
+  string          test_name = "mixed";
+  bit             fp_values = 0;
+  bit             force_pairs = 0;
+  integer         forced_column[L][256];
+  logic [31:0]    forced_value[L][256];
+  logic [31:0]    x_values[256];
 
   task automatic add_op(input logic [95:0] op, input integer barrier);
     plan_op.push_back(op);
@@ -203,8 +306,8 @@ module tb_lane_group;
     fill_length.push_back(256);
     fill_start.push_back(x_pool.size());
     for (i = 0; i < 256; i = i + 1) begin
-      model_x[i] = random_small(4);
-      x_pool.push_back(to_fp(model_x[i]));
+      model_x[i] = fp_values ? x_values[i] : to_fp(random_small(4));
+      x_pool.push_back(model_x[i]);
     end
     add_op({4'd1, 92'd0}, 0);
   endtask
@@ -219,7 +322,7 @@ module tb_lane_group;
     integer total;
     integer longest;
     integer address;
-    integer sum;
+    logic [31:0] sum[2];
     logic [64*L-1:0] beat;
     logic [28*L-1:0] count_beat;
 
@@ -240,8 +343,14 @@ module tb_lane_group;
     for (i = 0; i < longest; i = i + 1) begin
       for (l = 0; l < L; l = l + 1) begin
         model_column[bank][l][i] = $urandom % 256 + 256 * ($urandom % 4);
-        model_value[bank][l][i] = random_small(4);
-        beat[64*l +: 64] = {model_column[bank][l][i][31:0], to_fp(model_value[bank][l][i])};
+        if (!fp_values) model_value[bank][l][i] = to_fp(random_small(4));
+        else if ($urandom % 8 == 0) model_value[bank][l][i] = SPECIALS[pick(0, 11)];
+        else model_value[bank][l][i] = random_value();
+        if (force_pairs) begin
+          model_column[bank][l][i] = forced_column[l][i];
+          model_value[bank][l][i] = forced_value[l][i];
+        end
+        beat[64*l +: 64] = {model_column[bank][l][i][31:0], model_value[bank][l][i]};
       end
       pair_pool.push_back(beat);
     end
@@ -263,13 +372,16 @@ module tb_lane_group;
       address = 0;
       for (j = 0; j < rows; j = j + 1) begin
         if (counts[l][j] >= 1 && counts[l][j] <= 256) begin
-          sum = 0;
+          sum[0] = 32'd0;
+          sum[1] = 32'd0;
           for (i = 0; i < counts[l][j]; i = i + 1) begin
-            sum = sum + model_value[bank][l][address] * model_x[model_column[bank][l][address] % 256];
+            sum[i % 2] = model.fp_fma(model_value[bank][l][address], model_x[model_column[bank][l][address] % 256],
+                                      sum[i % 2]);
             address = address + 1;
           end
           expect_line[l].push_back(lines[l][j][18:0]);
-          expect_value[l].push_back(to_fp(sum));
+          expect_value[l].push_back(model.fp_add(sum[0], sum[1]));
+          rows_planned[l] = rows_planned[l] + 1;
         end
       end
       entries_planned[l] = entries_planned[l] + address;
@@ -286,10 +398,14 @@ module tb_lane_group;
     add_op({4'd5, 92'd0}, 0);
   endtask
 
-  task automatic plan_seti(input integer d, input integer v);
+  task automatic plan_seti_bits(input integer d, input logic [31:0] v);
     integer l;
     for (l = 0; l < L; l = l + 1) model_reg[l][d] = v;
-    add_op({4'd8, 55'd0, d[4:0], to_fp(v)}, 0);
+    add_op({4'd8, 55'd0, d[4:0], v}, 0);
+  endtask
+
+  task automatic plan_seti(input integer d, input integer v);
+    plan_seti_bits(d, to_fp(v));
   endtask
 
   task automatic plan_loadx(input integer d, input integer a);
@@ -300,7 +416,7 @@ module tb_lane_group;
 
   task automatic plan_madd(input integer d, input integer p, input integer q, input integer r);
     integer l;
-    for (l = 0; l < L; l = l + 1) model_reg[l][d] = model_reg[l][p] * model_reg[l][q] + model_reg[l][r];
+    for (l = 0; l < L; l = l + 1) model_reg[l][d] = model.fp_fma(model_reg[l][p], model_reg[l][q], model_reg[l][r]);
     add_op({4'd10, 31'd0, r[4:0], 3'd0, q[4:0], 3'd0, p[4:0], 3'd0, d[4:0], 32'd0}, 0);
   endtask
 
@@ -308,7 +424,7 @@ module tb_lane_group;
     integer l;
     for (l = 0; l < L; l = l + 1) begin
       expect_line[l].push_back(line[18:0]);
-      expect_value[l].push_back(to_fp(model_reg[l][p]));
+      expect_value[l].push_back(model_reg[l][p]);
     end
     add_op({4'd11, 47'd0, p[4:0], 21'd0, line[18:0]}, 0);
   endtask
@@ -744,41 +860,14 @@ module tb_lane_group;
 
   integer held_op;
 
-  initial begin
+  // ============================================================================
+  // Scenarios
+  // ============================================================================
+
+  task automatic plan_mixed();
     integer l;
     integer j;
     integer b;
-    integer i;
-    integer timeout;
-    integer first_retire;
-
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
-    void'($urandom(seed));
-
-    for (l = 0; l < L; l = l + 1) begin
-      count_space[l] = 64;
-      count_buffer_credit[l] = 4;
-      bank_released[l][0] = 1;
-      bank_released[l][1] = 1;
-      requests_seen[l] = 0;
-      grants_seen[l] = 0;
-      words_checked[l] = 0;
-      max_outstanding[l] = 0;
-      retired[l] = 0;
-      rows_seen[l] = 0;
-      entries_planned[l] = 0;
-      frees_seen[l] = 0;
-      releases_seen[l][0] = 0;
-      releases_seen[l][1] = 0;
-      grant_budget[l] = -1;
-    end
-    for (i = 0; i < 8; i = i + 1) begin
-      slot_valid[i] = 0;
-      slot_evicting[i] = 0;
-      slot_last_grant[i] = -10;
-      slot_free_at[i] = 0;
-    end
 
     // ----------------------------------------------------------------------
     // Part 1: mixed blocks on both banks, two slices over the same lines,
@@ -854,18 +943,354 @@ module tb_lane_group;
     // ----------------------------------------------------------------------
 
     // Grants stop when the FLUSH above ends. Sixteen one-entry rows then take
-    // every result slot, and zero-count rows alternate with one-entry rows
-    // behind them.
+    // every result slot, a seventeenth waits for one, and zero-count rows
+    // alternate with one-entry rows behind it.
     hold_after_flush = flush_results[0].size();
     clear_block();
     for (l = 0; l < L; l = l + 1) begin
       for (j = 0; j < 32; j = j + 1) begin
-        counts[l][j] = (j >= 16 && j % 2 == 0) ? 0 : 1;
+        counts[l][j] = (j >= 17 && j % 2 == 1) ? 0 : 1;
         lines[l][j] = 400 + j;
       end
     end
     plan_block(0, 32, counts, lines, 0, 1);
     plan_flush();
+
+  endtask
+
+  // Blocks whose pairs the scenario places entry by entry
+  integer row_next[L];
+  integer entry_next[L];
+
+  task automatic forced_begin();
+    integer l;
+    integer i;
+    clear_block();
+    for (l = 0; l < L; l = l + 1) begin
+      row_next[l] = 0;
+      entry_next[l] = 0;
+      for (i = 0; i < 256; i = i + 1) begin
+        forced_column[l][i] = pick(12, 239);
+        forced_value[l][i] = random_value();
+      end
+    end
+    force_pairs = 1;
+  endtask
+
+  task automatic forced_row(input integer l, input integer line, input integer length, output integer base);
+    base = entry_next[l];
+    counts[l][row_next[l]] = length;
+    lines[l][row_next[l]] = line;
+    row_next[l] = row_next[l] + 1;
+    entry_next[l] = entry_next[l] + length;
+  endtask
+
+  task automatic set_pair(input integer l, input integer index, input integer column, input logic [31:0] value);
+    forced_column[l][index] = column;
+    forced_value[l][index] = value;
+  endtask
+
+  // Lanes with fewer rows are padded to the longest
+  task automatic forced_send(input integer bank);
+    integer l;
+    integer j;
+    integer rows;
+    rows = 1;
+    for (l = 0; l < L; l = l + 1) if (row_next[l] > rows) rows = row_next[l];
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = row_next[l]; j < rows; j = j + 1) begin
+        counts[l][j] = 257 + $urandom % 255;
+        lines[l][j] = 0;
+      end
+    end
+    plan_block(bank, rows, counts, lines, 0, 0);
+    force_pairs = 0;
+  endtask
+
+  // Rows of 8 to 32 entries until each lane's bank holds 256
+  task automatic packed_block(input integer base_line);
+    integer l;
+    integer j;
+    integer used;
+    integer lane_rows[L];
+    clear_block();
+    block_rows = 0;
+    for (l = 0; l < L; l = l + 1) begin
+      used = 0;
+      j = 0;
+      while (j < 32 && used < 256) begin
+        counts[l][j] = pick(8, 32);
+        if (used + counts[l][j] > 256) counts[l][j] = 256 - used;
+        lines[l][j] = base_line + j;
+        used = used + counts[l][j];
+        j = j + 1;
+      end
+      lane_rows[l] = j;
+      if (j > block_rows) block_rows = j;
+    end
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = lane_rows[l]; j < block_rows; j = j + 1) begin
+        counts[l][j] = 257 + $urandom % 255;
+        lines[l][j] = base_line + j;
+      end
+    end
+  endtask
+
+  task automatic plan_fp();
+    integer l;
+    integer i;
+    integer n;
+    integer row;
+    integer half;
+    integer line;
+    integer base;
+    integer column;
+    logic [31:0] a;
+    logic [31:0] c;
+    logic [31:0] sum;
+    logic [31:0] sticky_a[16];
+    logic [31:0] sticky_b[16];
+    logic [31:0] sticky_c[16];
+
+    fp_values = 1;
+    for (i = 0; i < 256; i = i + 1) x_values[i] = i < 12 ? SPECIALS[i] : random_value();
+    for (i = 0; i < 16; i = i + 1) begin
+      last_bit_sticky(sticky_a[i], sticky_b[i], sticky_c[i]);
+      x_values[240 + i] = sticky_b[i];
+    end
+    plan_load_x();
+
+    // Exact vectors through MADD, the model checked on the way
+    for (i = 0; i < FP_VECTOR_COUNT; i = i + 1) begin
+      sum = model.fp_fma(FP_VECTORS[i][127:96], FP_VECTORS[i][95:64], FP_VECTORS[i][63:32]);
+      if (sum !== FP_VECTORS[i][31:0]) begin
+        fail($sformatf("model: fma(%h, %h, %h) = %h, exact result %h", FP_VECTORS[i][127:96],
+                       FP_VECTORS[i][95:64], FP_VECTORS[i][63:32], sum, FP_VECTORS[i][31:0]));
+      end
+      plan_seti_bits(1, FP_VECTORS[i][127:96]);
+      plan_seti_bits(2, FP_VECTORS[i][95:64]);
+      plan_seti_bits(3, FP_VECTORS[i][63:32]);
+      plan_madd(4, 1, 2, 3);
+      plan_store(4, 1000 + i);
+      if (i % 16 == 15) plan_flush();
+    end
+    plan_flush();
+
+    // Products that round up to the smallest normal, or stay below it
+    for (i = 0; i < 8; i = i + 1) begin
+      plan_seti_bits(5, {i[0], i[1] ? 31'h3F7F_FFFF : 31'h3F7F_FFFE});
+      plan_seti_bits(6, i[1] ? 32'h0080_0000 : 32'h0080_0001);
+      plan_seti_bits(7, {i[2] ? ~i[0] : i[0], 31'd0});
+      plan_madd(8, 5, 6, 7);
+      plan_store(8, 1100 + i);
+    end
+
+    // Each STORE right behind the SETI of its register
+    for (i = 0; i < 32; i = i + 1) begin
+      plan_seti_bits(i, random_value());
+      plan_store(i, 1110 + i);
+      if (i % 8 == 7) plan_flush();
+    end
+
+    // Dependent register operations back to back
+    plan_seti_bits(10, 32'h3FC0_0000);
+    plan_seti_bits(11, 32'hBF00_0000);
+    for (i = 0; i < 6; i = i + 1) begin
+      plan_madd(10, 10, 11, 10);
+      plan_madd(12, 10, 10, 11);
+      plan_store(12, 1200 + i);
+    end
+    plan_seti_bits(24, 32'h3F40_0000);
+    plan_seti_bits(25, 32'h3E99_999A);
+    plan_seti_bits(26, 32'hBF20_0000);
+    plan_seti_bits(27, 32'h4010_0000);
+    plan_seti_bits(28, 32'h3F00_0000);
+    for (i = 0; i < 4; i = i + 1) begin
+      plan_madd(26, 28, 24, 25);
+      plan_madd(27, 24, 26, 25);
+      plan_madd(28, 24, 25, 27);
+    end
+    plan_store(26, 1212);
+    plan_store(27, 1213);
+    plan_store(28, 1214);
+
+    // LOADX of every special
+    for (i = 0; i < 12; i = i + 1) begin
+      plan_loadx(21, i);
+      plan_madd(22, 21, 21, 21);
+      plan_store(22, 1230 + i);
+    end
+    plan_flush();
+
+    // Near-path MADDs: the last product bit alone decides the rounding
+    for (i = 0; i < 16; i = i + 1) begin
+      plan_seti_bits(1, sticky_a[i]);
+      plan_seti_bits(2, sticky_b[i]);
+      plan_seti_bits(3, sticky_c[i]);
+      plan_madd(4, 1, 2, 3);
+      plan_store(4, 1260 + i);
+    end
+    plan_flush();
+
+    // Near-path MADDs that cancel a varying number of leading bits
+    for (i = 0; i < 96; i = i + 1) begin
+      a = random_value();
+      plan_seti_bits(1, a);
+      plan_seti_bits(2, x_values[12 + i]);
+      plan_seti_bits(3, cancelling_addend(a, x_values[12 + i]));
+      plan_madd(4, 1, 2, 3);
+      plan_store(4, 1400 + i);
+      if (i % 16 == 15) plan_flush();
+    end
+
+    // Rows of special values
+    forced_begin();
+    for (l = 0; l < L; l = l + 1) begin
+      line = 1300;
+      // tiny products flush to -0: one gives +0, two give -0
+      forced_row(l, line++, 1, base);
+      set_pair(l, base, 7, 32'h8080_0000);
+      forced_row(l, line++, 2, base);
+      set_pair(l, base, 7, 32'h8080_0000);
+      set_pair(l, base + 1, 8, 32'h0080_0000);
+      // inf in one partial sum and -inf in the other
+      forced_row(l, line++, 2, base);
+      set_pair(l, base, 0, 32'h3F80_0000);
+      set_pair(l, base + 1, 1, 32'h3F80_0000);
+      // NaN value, then subnormal value, then overflow
+      forced_row(l, line++, 3, base);
+      set_pair(l, base, 9, 32'h7FA0_0001);
+      set_pair(l, base + 1, 9, random_value());
+      set_pair(l, base + 2, 9, random_value());
+      forced_row(l, line++, 2, base);
+      set_pair(l, base, 6, 32'h0000_0001);
+      set_pair(l, base + 1, 3, 32'h3F80_0000);
+      forced_row(l, line++, 4, base);
+      set_pair(l, base, 6, 32'h7F7F_FFFF);
+      set_pair(l, base + 1, 6, 32'h4000_0000);
+      set_pair(l, base + 2, 6, 32'hFF7F_FFFF);
+      set_pair(l, base + 3, 9, 32'h3F80_0000);
+      // exact cancellation inside a partial sum, and between the two
+      forced_row(l, line++, 3, base);
+      set_pair(l, base, 9, 32'h4B80_0000);
+      set_pair(l, base + 1, 9, 32'h3F80_0000);
+      set_pair(l, base + 2, 10, 32'h4B80_0000);
+      forced_row(l, line++, 2, base);
+      set_pair(l, base, 9, x_values[200 + l]);
+      set_pair(l, base + 1, 9, x_values[200 + l] ^ 32'h8000_0000);
+      forced_row(l, line++, 4, base);
+      set_pair(l, base, 9, 32'h3F80_0000);
+      set_pair(l, base + 1, 9, 32'hBF80_0000);
+      set_pair(l, base + 2, 12, x_values[220 + l]);
+      set_pair(l, base + 3, 12, x_values[220 + l] ^ 32'h8000_0000);
+      // a random mix of specials
+      for (row = 0; row < 6; row = row + 1) begin
+        n = pick(1, 8);
+        forced_row(l, line++, n, base);
+        for (i = 0; i < n; i = i + 1) begin
+          if ($urandom % 3 == 0) set_pair(l, base + i, pick(0, 11), $urandom % 2 ? SPECIALS[pick(0, 11)] : random_value());
+        end
+      end
+    end
+    forced_send(0);
+    plan_flush();
+
+    // Accumulated near-path sums, each product against a partial sum that
+    // cancels it
+    forced_begin();
+    for (l = 0; l < L; l = l + 1) begin
+      for (row = 0; row < 20; row = row + 1) begin
+        forced_row(l, 1600 + row, 6, base);
+        for (half = 0; half < 2; half = half + 1) begin
+          column = pick(12, 199);
+          a = random_value();
+          c = cancelling_addend(a, x_values[column]);
+          sum = model.fp_fma(a, x_values[column], c);
+          set_pair(l, base + half, 9, c);
+          set_pair(l, base + 2 + half, column, a);
+          set_pair(l, base + 4 + half, 9, cancelling_addend(sum, 32'h3F80_0000));
+        end
+      end
+      for (row = 0; row < 4; row = row + 1) begin
+        forced_row(l, 1620 + row, 3, base);
+        column = 240 + (l + 5 * row) % 16;
+        set_pair(l, base, 9, sticky_c[column - 240]);
+        set_pair(l, base + 2, column, sticky_a[column - 240]);
+      end
+    end
+    forced_send(1);
+
+    // A block of one row, then random rows with zero counts and padding
+    clear_block();
+    for (l = 0; l < L; l = l + 1) begin
+      counts[l][0] = pick(1, 20);
+      lines[l][0] = 1700;
+    end
+    plan_block(0, 1, counts, lines, 0, 0);
+    random_block(20, 12, 1720);
+    plan_block(1, block_rows, counts, lines, 0, 0);
+    plan_flush();
+  endtask
+
+  // Dense blocks on both banks for activity
+  task automatic plan_workload();
+    integer i;
+    integer b;
+    fp_values = 1;
+    for (i = 0; i < 256; i = i + 1) x_values[i] = random_value();
+    plan_load_x();
+    for (b = 0; b < 6; b = b + 1) begin
+      packed_block(2000 + 40 * b);
+      plan_block(b % 2, block_rows, counts, lines, 0, 0);
+    end
+    plan_flush();
+  endtask
+
+
+
+  initial begin
+    integer l;
+    integer j;
+    integer b;
+    integer i;
+    integer timeout;
+    integer first_retire;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    void'($urandom(seed));
+
+    for (l = 0; l < L; l = l + 1) begin
+      count_space[l] = 64;
+      count_buffer_credit[l] = 4;
+      bank_released[l][0] = 1;
+      bank_released[l][1] = 1;
+      requests_seen[l] = 0;
+      grants_seen[l] = 0;
+      words_checked[l] = 0;
+      max_outstanding[l] = 0;
+      retired[l] = 0;
+      rows_seen[l] = 0;
+      entries_planned[l] = 0;
+      rows_planned[l] = 0;
+      frees_seen[l] = 0;
+      releases_seen[l][0] = 0;
+      releases_seen[l][1] = 0;
+      grant_budget[l] = -1;
+    end
+    for (i = 0; i < 8; i = i + 1) begin
+      slot_valid[i] = 0;
+      slot_evicting[i] = 0;
+      slot_last_grant[i] = -10;
+      slot_free_at[i] = 0;
+    end
+
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if (test_name == "mixed") plan_mixed();
+    else if (test_name == "fp") plan_fp();
+    else if (test_name == "workload") plan_workload();
+    else fail({"unknown test ", test_name});
 
     // ----------------------------------------------------------------------
     // Run
@@ -875,8 +1300,12 @@ module tb_lane_group;
     rst_n <= 1'b1;
     fork
       run_fill();
-      zero_row_steps();
     join_none
+    if (test_name == "mixed") begin
+      fork
+        zero_row_steps();
+      join_none
+    end
 
     timeout = 0;
     while ((ops_sent < plan_op.size() || flushes_done < flush_results[0].size() || op_busy)
@@ -898,18 +1327,21 @@ module tb_lane_group;
       if (retired[l] != entries_planned[l]) begin
         fail($sformatf("lane %0d: %0d entries retired, %0d planned", l, retired[l], entries_planned[l]));
       end
-      if (max_outstanding[l] != REQUEST_LIMIT) begin
+      if (test_name == "mixed" && max_outstanding[l] != REQUEST_LIMIT) begin
         fail($sformatf("lane %0d: at most %0d requests in flight", l, max_outstanding[l]));
       end
-      check_spans(l);
+      if (rows_seen[l] != rows_planned[l]) begin
+        fail($sformatf("lane %0d: %0d row results, %0d planned", l, rows_seen[l], rows_planned[l]));
+      end
+      if (test_name == "mixed") check_spans(l);
     end
-    if (conflict_evictions == 0) fail("no eviction for an already valid word");
+    if (test_name == "mixed" && conflict_evictions == 0) fail("no eviction for an already valid word");
     if (op_busy !== 1'b0 || wb_flush_idle !== {L{1'b0}} || fill_x_wait !== {L{1'b0}}) fail("partition not idle at the end");
 
-    if (zero_steps_done != 9) fail($sformatf("%0d of 9 zero-count row steps run", zero_steps_done));
+    if (test_name == "mixed" && zero_steps_done != 10) fail($sformatf("%0d of 10 zero-count row steps run", zero_steps_done));
 
-    $display("lane_group bench seed %0d: %0d words, %0d evictions (%0d for valid words), %0d flushes, %0d cycles",
-             seed, words_checked[0] + words_checked[1] + words_checked[2] + words_checked[3],
+    $display("lane_group bench %s seed %0d: %0d words, %0d evictions (%0d for valid words), %0d flushes, %0d cycles",
+             test_name, seed, words_checked[0] + words_checked[1] + words_checked[2] + words_checked[3],
              evictions, conflict_evictions, flushes_done, cyc);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -925,10 +1357,10 @@ module tb_lane_group;
   // ============================================================================
 
   // A zero-count row waits for a free result slot like a row with entries.
-  // With grants held, the lane must stop after the sixteen one-entry rows,
-  // and each single grant must then pass exactly one zero-count row and the
-  // one-entry row behind it. The block's bank is released only by its last
-  // row.
+  // With grants held, the lane must stop after the sixteen one-entry rows.
+  // The first single grant then passes the seventeenth alone, and each later
+  // one exactly one zero-count row and the one-entry row behind it. The
+  // block's bank is released only by its last row, a zero-count row.
   integer zero_steps_done = 0;
 
   task automatic check_frees(input integer base[L], input integer expected, input integer limit,
@@ -965,12 +1397,12 @@ module tb_lane_group;
     end
     check_frees(base, 16, 4000, "sixteen one-entry rows with grants held");
     zero_steps_done = 1;
-    for (step = 1; step <= 8; step = step + 1) begin
+    for (step = 1; step <= 9; step = step + 1) begin
       for (l = 0; l < L; l = l + 1) begin
         if (releases_seen[l][0] != released[l]) fail($sformatf("lane %0d released bank 0 before its last row", l));
         grant_budget[l] = 1;
       end
-      check_frees(base, 16 + 2 * step, 200, $sformatf("grant %0d", step));
+      check_frees(base, step < 9 ? 15 + 2 * step : 32, 200, $sformatf("grant %0d", step));
       zero_steps_done = zero_steps_done + 1;
     end
     for (l = 0; l < L; l = l + 1) begin
