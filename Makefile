@@ -96,6 +96,18 @@ bench-bad-ahb:
 	grep -q '^BENCH FAIL: .*back to back' $(BAD_AHB_DIR)/regs.log
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+# Partition mutants 20 and 29 against the fused-add pair, outside CI. A mutant
+# that the bench catches must fail the same proof.
+.PHONY: formal-mutants
+formal-mutants:
+	tests/formal/adder_proof.sh round_near_path > $(BUILD)/formal_round_near_path.log 2>&1
+	tests/formal/adder_proof.sh lzc_count_8 > $(BUILD)/formal_lzc_count_8.log 2>&1
+	! tests/formal/adder_proof.sh round_underflow > $(BUILD)/formal_round_underflow.log 2>&1
+	grep -q 'DONE (FAIL' $(BUILD)/formal_round_underflow.log
+
+# ----------------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------------
 model:
