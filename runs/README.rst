@@ -58,6 +58,8 @@ Record R10 gives the partition bench's third part, run by sign-off as an
 extra bench, the partition's whole run that then passed (on both levels
 rebuilt from 15d563d with the same GDS and DEF) and the top's levels check
 run alone on it.
+Record R11 mutants makes the partition bench the partition's own bench, so
+that its mutant and coverage checks count at a release.
 
 The RTL was frozen at commit 0f041de, and an RTL change after it names its
 reason (a report, a review item or a failing test) here and in its commit.

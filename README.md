@@ -58,8 +58,8 @@ partition's flow figures are those of R08.
 | Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,883 synthesized, 84,519 placed with taps at routing (73,946 without) | R09 |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion)                         | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion)                         | bench |
-| Coverage, lines and branches         | 90%                  | 100% and 99.1% (partition), 100% and 99.4% (top) | CI |
-| Mutants caught, partition            | sign-off's bars      | 26 of 30, 19 of 20 in control logic (24 and 19 by the top's bench alone) | R10 |
+| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 100% and 99.4% (top) | R11 mutants, CI |
+| Mutants caught, partition            | sign-off's bars      | 26 of 30, 19 of 20 in control logic, by the partition's own bench | R11 mutants |
 
 ## Closed and open
 
@@ -76,8 +76,10 @@ Closed in this revision:
 - The partition's whole sign-off run passed (record R10, 27 checks): timing
   in every mode and corner, electrical limits, clocks, crossings, RTL and
   equivalence, gate-level runs, IR drop, DRC, LVS and mutants among them.
-  Its mutant check counts the partition bench's third part, which finds a
-  zero-count row that does not wait for a result slot.
+  The partition has since been given its own bench (`tests/unit/lane`),
+  whose runs a release counts: it catches 26 of 30 mutants and 19 of 20 in
+  control logic, and covers 100% of lines and 99.2% of branches (record
+  R11 mutants). The top's bench still runs the partition where it stands.
 - The top's whole sign-off run (record R09, layout built from 16fcd2c)
   passed 27 checks, with only levels and goals open: timing in every mode
   and corner (63 of 63 items), electrical limits, routing against the
@@ -94,11 +96,10 @@ Closed in this revision:
 Open:
 
 - The resident throughput goal (the one row of `signoff/pending`).
-- Not in `signoff/pending`: the partition's mutant check passes only with
-  its extra bench, which does not count at a release. By the top's bench
-  alone it catches 24 of 30 (bar 26), so a release run of the partition
-  would fail it. Four survivors (5, 14, 20 and 29) change no output, but
-  the check's proofs of them do not finish (record R09).
+- The partition's four mutant survivors (5, 14, 20 and 29) are within the
+  bar. Sign-off's proofs of them do not finish; the project's own proofs of
+  survivors 5, 20 and 29 are given in record R11 mutants. The partition's
+  gate-level runs and power with its own bench have not been run yet.
 - The top's whole run has not been repeated with the partition's run
   passing, so its verdict of record is OPEN (R09).
 - The resident figure is 15.27 against 15.5, and no RTL change can reach it
