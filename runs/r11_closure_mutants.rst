@@ -133,7 +133,28 @@ every cycle. No test that shows it was found, and it was not proved.
 
 The bars are met without a pending row, so signoff/pending is unchanged.
 
-5 Not run
+5 The top
+=========
+
+``signoff run signoff/stack_vpu.toml --only bench,coverage,mutants -j 4
+--out build/check_mut_top`` on commit 04a9984 passed, with lines at 100%
+and branches at 99.6%:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1123 s
+    all       93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+    control   90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+Its two survivors of the all draw are 21, the count RAM's write enable
+stuck at 1 in lane 0 of ``u_group2`` (rtl/sram_64x28.v:14, at the macro's
+we_in), and 25, bit 1 of ``{1'b0, written} + 2'd1 + {1'b0, taken}``
+inverted in ``lane_ok_written`` of the fill unit (rtl/fill_lane_state.v:68).
+In control logic 95 (the arrival write of ``prefetch_zero`` stuck off in
+``u_group0``) and 99 (``ram_read_pending`` stuck at 0 in the sequencer's
+activity term in ``u_group1``) survive. None of these was examined further.
+
+6 Not run
 =========
 
 The partition's gate-level runs, power and IR drop now take the partition
