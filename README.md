@@ -97,9 +97,10 @@ Open:
 
 - The resident throughput goal (the one row of `signoff/pending`).
 - The partition's four mutant survivors (5, 14, 20 and 29) are within the
-  bar. Sign-off's proofs of them do not finish; the project's own proofs of
-  survivors 5, 20 and 29 are given in record R11 mutants. The partition's
-  gate-level runs and power with its own bench have not been run yet.
+  bar. Sign-off's proofs of them do not finish. Survivors 20 and 29 are
+  proved equivalent on the fused-add pair (`make formal-mutants`), and
+  record R11 mutants gives where survivor 5 acts. The partition's gate-level
+  runs and power with its own bench have not been run yet.
 - The top's whole run has not been repeated with the partition's run
   passing, so its verdict of record is OPEN (R09).
 - The resident figure is 15.27 against 15.5, and no RTL change can reach it
