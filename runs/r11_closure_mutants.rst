@@ -105,7 +105,12 @@ math_valid is low. A SETI followed at once by a STORE cannot show it,
 because the SETI's own G4 cycle has g3_valid high: the fp runs write every
 register with SETI and store it with the next operation, and the mutant
 survives them. lane_math carries the destination to out_reg_rd without an
-enable, and the register file writes only with out_reg_valid.
+enable, and the register file writes only with out_reg_valid. A proof of
+that step (``tests/formal/mutant_proof.sh idle_rd``: lane_math against a
+copy whose in_rd is free while in_valid is low, out_reg_rd compared only
+with out_reg_valid) reached its 40-minute limit under PDR without a result,
+so survivor 5 rests on this reading. Compared in every cycle, the same
+miter fails at step 6, because out_reg_rd follows an idle destination.
 
 Survivors 20 and 29 were proved equivalent on the fused-add pair
 (``make formal-mutants``). The miter holds ``fp_add_align`` and
