@@ -65,6 +65,8 @@ emptied partition folder, so its levels check failed and its power figure
 Record R11 gives the two late changes as patches, the spare gates and flops
 that each level needs for them, the revision A changes that brought the top
 from 27 gates to 15, and the spares within reach on the routed layouts.
+Record R11 mutants makes the partition bench the partition's own bench, so
+that its mutant and coverage checks count at a release.
 
 The RTL was frozen at commit 0f041de, and an RTL change after it names its
 reason (a report, a review item or a failing test) here and in its commit.
