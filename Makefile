@@ -166,9 +166,11 @@ unit-run-faults:
 	! $(UNIT_RUN) $(UNIT_DIR)/faults nonzero_exit '^TB_OP_INPUT PASS'
 
 unit-lane:
-	$(call unit_build,$@,tb_lane_group,tests/unit/lane/files.f)
-	for seed in 1 2 3 4 5 6 7 8 9 10; do \
-	    $(UNIT_RUN) $(UNIT_DIR)/$@ seed$$seed '^BENCH PASS' +seed=$$seed || exit 1; \
+	$(call unit_build,$@,tb_lane_group,tests/unit/lane/files.f -I$(BENCH_INC))
+	for test in mixed fp workload; do \
+	    for seed in 1 2 3 4 5 6 7 8 9 10; do \
+	        $(UNIT_RUN) $(UNIT_DIR)/$@ $${test}_$$seed '^BENCH PASS' +test=$$test +seed=$$seed || exit 1; \
+	    done; \
 	done
 
 unit-lane-math:
