@@ -120,7 +120,7 @@ set request_takers [get_cells {u_regs.u_handshake.ack_rdata* u_regs.u_file.*}]
 set answer_level   [get_cells {u_regs.u_handshake.ack$*}]
 set answer_word    [get_cells {u_regs.u_handshake.ack_rdata* u_regs.u_handshake.ack_err*}]
 set answer_stage   [get_cells {u_regs.u_ack_sync.stage1*}]
-set answer_takers  [get_cells {u_regs.u_ahb.hrdata* u_regs.u_ahb.hresp* u_regs.u_ahb.hreadyout* u_regs.u_ahb.state*}]
+set answer_takers  [get_cells {u_regs.u_ahb.hrdata* u_regs.u_ahb.hresp* u_regs.u_ahb.ready* u_regs.u_ahb.state*}]
 
 # request level into u_regs.u_req_sync
 set_max_delay 909 -ignore_clock_latency -from $request_level -to $request_stage
