@@ -11,7 +11,9 @@ Stack-VPU design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Findings R1 to R18 came from the first review, R19 to R24 from a later
-one, and R25 and R26 from probes of the RTL. Each row gives the failing case, its severity, the fix or the
+one, R25 and R26 from probes of the RTL, and R27 to R47 from a read of the
+implementation (RTL, bench, specification, constraints, flow and records)
+after the first sign-off runs. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument, the Murphi models and the throughput model are
 described in the model document, and "open" marks a cover that has not passed
@@ -230,3 +232,174 @@ yet.
      - result-path unit bench (every decision is of the lane's oldest
        ungranted request; fails on every seed without the fix); all top
        runs
+   * - R27
+     - The AHB slave leaves reset two hclk edges after hresetn rises while
+       ahb_hreadyout is already high, so an address phase at the first edge
+       is taken by nobody and completes OKAY with stale read data.
+     - serious
+     - Fixed: hreadyout is held low by the slave's own synchronized reset,
+       so the first access is taken at the third edge (interface
+       specification, section 7.2).
+     - bench ``fabric_reset`` (a CONTROL write and read back offered at hclk
+       edges 1 to 3 after the release; five failures before the fix,
+       runs record R11, resets)
+   * - R28
+     - The error response follows a synchronized copy of the core reset, so
+       an access in the two cycles after core_rst_n falls gets OKAY with
+       reset-state data, and ERROR lasts about four cycles after the release.
+     - serious
+     - Fixed: the slave takes core_rst_n through its own synchronizer on
+       hclk and answers ERROR while it is seen; both windows are stated in
+       sections 6.1 and 7.1.
+     - bench ``core_reset`` (the reset's fall and rise swept against a read
+       and a write in 224 cases with the exact response checked; 78
+       mismatches before the fix)
+   * - R29
+     - A refused lane can wait behind a full write buffer for as long as
+       other lanes have work (R25).
+     - serious
+     - Fixed as given under R25, with a grant-wait bound of 78 cycles.
+     - as R25
+   * - R30
+     - LOAD_CNT 32, LOAD_CNT 32, LOAD_CNT 1, LOAD_PAIR, COMPUTE hangs: the
+       65th count waits for room that only the COMPUTE frees.
+     - serious
+     - Fixed: the host rule is stated (section 3.2), and a LOAD_CNT that
+       breaks it is dropped with STATUS.COUNT_ERR set. An unaligned AHB
+       address ends with ERROR, and the wait-state bounds (5 and 7) are
+       derived in section 6.1. Open: a block whose counts exceed 256
+       entries is stated as undefined and is not detected.
+     - bench ``fill_err`` (its count-queue part hung before the fix),
+       ``regs`` (unaligned and narrow accesses), every run (wait-state
+       monitor); unit benches of the operation input and register block
+   * - R31
+     - Lines must leave in allocation order, but the scoreboard did not
+       check beat order.
+     - moderate
+     - No design change: the scoreboard now checks every beat against
+       allocation order, and the design passes.
+     - every bench run; ``wbuf`` (younger full line behind an older partial
+       one, in three placements); ``make bench-bad-order`` (a drain that
+       sends the newer line first fails ``backpressure``)
+   * - R32
+     - The unit benches were run by no make target.
+     - moderate
+     - ``make unit`` builds and runs each unit bench, and CI runs them.
+     - CI steps ``unit-*``; ``unit-run-faults`` (the judge fails three bad
+       logs)
+   * - R33
+     - Blocks of whole rows fill the lanes' banks unequally, which caps the
+       resident figure, and the stream figure counted padding slots.
+     - serious
+     - The figures are measured on packed blocks of 256 entries per lane,
+       counting real entries; the whole-row runs keep their own names.
+       Open: the resident figure is 15.46 against 15.5 (padding counts at
+       the block change, the write buffer's tail and the FLUSH inside the
+       bench's window).
+     - bench ``workload``; runs record R11, throughput
+   * - R34
+     - No bound was stated for rows of one and two entries.
+     - minor
+     - The bound min(16, r w) is derived in section 5.5 and compared with
+       the measured figures.
+     - bench ``workload`` (rows-of-one and rows-of-two figures)
+   * - R35
+     - A zero-count row's token dies in the gather stages, the slot count
+       would underflow, and STATUS bit 10's flops are gone, so the late
+       changes would not fit 30 spare gates.
+     - serious
+     - Fixed in revision A: the row end is carried as its own token and the
+       nets the changes tap are kept. The changes need 24 gates in the
+       partition and 15 gates and two flops at the top.
+     - ``make rev-b`` (both patches applied and benched); spare reach check;
+       runs record R11, late-change readiness
+   * - R36
+     - The reset bounds applied in every mode, and in capture and shift the
+       resets reached the control registers as untimed data.
+     - serious
+     - Fixed: both resets are held high in capture and shift, and in func
+       the bounds end at the synchronizers and the gated outputs, with a
+       minimum pulse of four cycles of the reset's clock.
+     - sign-off slack and crossing checks; runs record R11, constraints
+   * - R37
+     - The crossing bounds were written clock to clock, so a new path
+       between the domains would be bounded quietly.
+     - moderate
+     - Fixed: the bounds run from the handshake's held registers to the
+       first synchronizer stages and the capturing registers only.
+     - sign-off slack check (every inter-clock endpoint under a scoped
+       bound); runs record R11, constraints
+   * - R38
+     - The partition's port budgets assumed 60 ps of skew and no minimum
+       delays.
+     - moderate
+     - Partly fixed: the budgets are measured on the routed top at both
+       corners, with hold budgets. Open: three groups exceed their budget by
+       13 to 20 ps on the rebuilt top, and budgets from the 120 ps skew
+       limit are not met by the partition.
+     - ``make partition-boundary``; runs record R11, constraints
+   * - R39
+     - The partition's timing views carried the func arcs alone.
+     - moderate
+     - Fixed: repair and the views read merged constraints with scan_mode
+       and scan_en free, so post-route hold repair and the top's capture and
+       shift sign-off see every mode.
+     - sign-off slack check at both levels
+   * - R40
+     - The partition's mutant bar was met only with an extra bench, which a
+       release does not count.
+     - serious
+     - Fixed: the partition bench is the partition's own bench, and it
+       catches 26 of 30 mutants with 100% of lines and 99.2% of branches.
+       Mutants 20 and 29 are proved equivalent on the fused-add pair;
+       mutants 5 and 14 survive with their reasons stated.
+     - sign-off mutant and coverage checks; ``make formal-mutants``; runs
+       record R11, mutants
+   * - R41
+     - Neither level had passed a whole run and a release run on one build.
+     - serious
+     - See the runs record R11 and the README for the runs made on the
+       rebuilt levels.
+     - sign-off, both levels
+   * - R42
+     - The records claimed DRC and LVS without their limits and did not mark
+       estimates.
+     - moderate
+     - Fixed: the sampled DRC windows, the LVS extent and the estimates are
+       stated, and the R10 top power figure is explained.
+     - README, runs records
+   * - R43
+     - R13, R14, R21 and R22 named wrong runs or stale states, and the
+       ACTIVE_CYCLES check allowed a wider lag than the specification's.
+     - minor
+     - Fixed: the rows are corrected, section 2 gives the reset exception of
+       res_tvalid, and the check allows four cycles.
+     - bench ``regs`` (ACTIVE_CYCLES)
+   * - R44
+     - A record named a tool outside the tools folder, and the router hook
+       held the repair margins.
+     - minor
+     - Fixed: the margins stand in the flow settings.
+     - review of the tools folder
+   * - R45
+     - The flow document stopped at placement and the scan stitching script
+       was hard to read.
+     - minor
+     - Fixed: the stage table, clock-tree targets and repair margins are in
+       the flow document, and the stitching script is a sequence of
+       commands giving the same layout. Open: the grid's 7.58 um strap
+       inset is not derived.
+     - identical layouts before and after the rewrite
+   * - R46
+     - The top's own logic was 50,883 cells against a plan of 20,000, and
+       its spares 6.75% of its area.
+     - moderate
+     - The split by unit is given in the architecture document as the
+       corrected planned size, and the spare count is derived from the
+       25 um rule.
+     - ``make synth-units``
+   * - R47
+     - CI took 51 minutes against an aim of 30.
+     - minor
+     - CI runs in three lanes side by side, with every step kept.
+     - CI run time in the README
