@@ -377,6 +377,64 @@ check-eco-reach-faults: $(BUILD)/lane_group/layout/final.odb scripts/eco_reach.t
 CI_STEPS += rev-b check-eco-faults check-eco-reach-faults $(addprefix eco-reach-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each revision's views of both levels, taken from the build folder that
+# holds its routed layouts, go to build/handoff/REVISION/LEVEL/. The kit has
+# one set of extraction rules, so the three SPEF files of a level hold the
+# same extraction, which sign-off's flat timing reads at every corner.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func capture shift
+HANDOFF_SOURCE_rev_a := $(BUILD)
+
+HANDOFF_FILES = $(foreach l,$(LEVELS),$(addprefix $(HANDOFF)/$(1)/$(l)/$(l),\
+                  .gds .lef .v $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(HANDOFF_MODES),_$(m).sdc)))
+
+# $(1) revision, $(2) level, $(3) the revision's build folder
+define handoff_level_rules
+$(HANDOFF)/$(1)/$(2)/$(2).gds: $(3)/$(2)/layout/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2).v: $(3)/$(2)/layout/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.spef: $(3)/$(2)/layout/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2).lef: $(3)/$(2)/views/$(2).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib: $(3)/$(2)/views/$(2)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(3)/$(2)/views/$(2)_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# The final and view files of a level are written together by one session,
+# so a final.v or final.spef is as new as its database.
+$(BUILD)/%/layout/final.v $(BUILD)/%/layout/final.spef: $(BUILD)/%/layout/final.odb ;
+
+define handoff_rules
+$(foreach l,$(LEVELS),$(eval $(call handoff_level_rules,$(1),$(l),$(HANDOFF_SOURCE_$(1)))))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(call HANDOFF_FILES,$(1))
+	cd $(HANDOFF)/$(1) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views of $(1) in $(HANDOFF)/$(1)"
+endef
+
+HANDOFF_REVISIONS := rev_a
+$(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(r))))
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Outside CI. Every level is built from the checkout to GDS, the sign-off

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : partition abstract from the routed layout
+# abstract.tcl : level abstract from the routed layout
 # ============================================================================
 
 source flow/setup.tcl
@@ -7,7 +7,17 @@ read_db $build/layout/final.odb
 set block [ord::get_db_block]
 
 file mkdir $build/views
-set lef_path $build/views/lane_group.lef
+set lef_path $build/views/$level.lef
+
+# The supply pins are the straps of the grid's pin layer, M6 across the
+# partition and M7 up the top.
+if {$level eq "lane_group"} {
+    set strap_layer M6
+    set across      0
+} else {
+    set strap_layer M7
+    set across      1
+}
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -21,11 +31,12 @@ write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $lef_path.raw
 # ----------------------------------------------------------------------------
 # Supply pins
 # ----------------------------------------------------------------------------
-# The top reaches the partition's supplies only through its M6 straps. The
+# A parent reaches the level's supplies only through its top straps. The
 # abstract also gives the rail and strap ends at the edge as supply pins,
-# which the top's grid can never join, and its closed M6 covers the straps,
-# so that no M7 via may land on them. The supply pins keep their M6 shapes
-# alone, and the M6 blockage becomes the bands between the straps.
+# which the parent's grid can never join, and its closed strap layer covers
+# the straps, so that no via from above may land on them. The supply pins
+# keep their strap-layer shapes alone, and that layer's blockage becomes the
+# bands between the straps.
 set in [open $lef_path.raw]
 set lines [split [read $in] "\n"]
 close $in
@@ -48,27 +59,39 @@ foreach line $lines {
     }
     set supply [expr {$section eq "VDD" || $section eq "VSS"}]
     if {$first eq "RECT" && $supply} {
-        if {$layer ne "M6"} continue
+        if {$layer ne $strap_layer} continue
         lappend straps [lrange $words 1 4]
     }
-    if {$section eq "OBS" && $layer eq "M6" && $first in {RECT LAYER}} continue
-    if {$first eq "LAYER" && $supply && $layer ne "M6"} continue
+    if {$section eq "OBS" && $layer eq $strap_layer && $first in {RECT LAYER}} continue
+    if {$first eq "LAYER" && $supply && $layer ne $strap_layer} continue
     lappend kept $line
 }
 
+# Straps run along the width in the partition and up the height in the top,
+# whose straps stop at the core's edge and break at each partition. Bands are
+# worked out in strap coordinates, so that the top's are the partition's
+# turned.
 set width  [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
 set height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
+if {$across} {
+    lassign [list $width $height] height width
+}
 set spans {}
 foreach strap $straps {
     lassign $strap x0 y0 x1 y1
-    if {$x0 > 0.001 || $x1 < $width - 0.001} continue
+    if {$across} {
+        lassign [list $y0 $x0 $y1 $x1] x0 y0 x1 y1
+        if {$x1 - $x0 < 5.0} continue
+    } elseif {$x0 > 0.001 || $x1 < $width - 0.001} {
+        continue
+    }
     lappend spans [list $y0 $y1]
 }
 if {[llength $spans] < 2} {
-    error "abstract: [llength $spans] full-width M6 supply straps found"
+    error "abstract: [llength $spans] long $strap_layer supply straps found"
 }
 # The bands keep 0.15 um from each strap, room for a via's enclosure but not
-# for a wire of the top's.
+# for a wire of the parent's.
 set clearance 0.15
 set bands {}
 set bottom 0.0
@@ -76,13 +99,21 @@ foreach span [lsort -real -index 0 $spans] {
     lassign $span y0 y1
     set below [expr {$y0 - $clearance}]
     if {$below > $bottom} {
-        lappend bands [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $below]
+        lappend bands [list $bottom $below]
     }
     set bottom [expr {max($bottom, $y1 + $clearance)}]
 }
 if {$bottom < $height} {
-    lappend bands [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $height]
+    lappend bands [list $bottom $height]
 }
+set bands [lmap band $bands {
+    lassign $band low high
+    if {$across} {
+        format "     RECT  %.3f 0 %.3f %.3f ;" $low $high $width
+    } else {
+        format "     RECT  0 %.3f %.3f %.3f ;" $low $width $high
+    }
+}]
 
 # ----------------------------------------------------------------------------
 # Pin wires
@@ -186,7 +217,7 @@ foreach line $kept {
     puts $out $line
     set words [regexp -all -inline {\S+} $line]
     if {[lindex $words 0] eq "OBS"} {
-        puts $out "    LAYER M6 ;"
+        puts $out "    LAYER $strap_layer ;"
         foreach band $bands {
             puts $out $band
         }
@@ -194,4 +225,4 @@ foreach line $kept {
 }
 close $out
 file delete $lef_path.raw
-puts "abstract: [llength $spans] M6 supply straps, [llength $bands] M6 blockage bands"
+puts "abstract: [llength $spans] $strap_layer supply straps, [llength $bands] $strap_layer blockage bands"

@@ -1,5 +1,5 @@
 # ============================================================================
-# views_timing.tcl : partition Liberty view at one corner
+# views_timing.tcl : level Liberty view at one corner
 # ============================================================================
 
 source flow/settings.tcl
@@ -23,6 +23,10 @@ foreach vt {LVT RVT SLVT} {
 # the SRAMs have a typical view only, derated in the constraints
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
     read_liberty $kit_lib/$macro.lib
+}
+if {$level eq "stack_vpu"} {
+    read_liberty $kit_lib/fakeram7_64x256.lib
+    read_liberty $partition_build/views/lane_group_$corner.lib
 }
 
 read_db $build/layout/final.odb
@@ -60,7 +64,7 @@ foreach source [glob constraints/${level}_*] {
 }
 puts "views: $dropped set_driving_cell lines left out of the $corner constraints"
 
-# The top's sign-off reads one view a corner in all three modes, so the view
+# A parent's sign-off reads one view a corner in all three modes, so the view
 # is written with the modes merged: scan_en left free gives it the arcs of
 # the scan enable and of the clock gates held open in shift.
 set ::clock_tree_built 1

@@ -169,6 +169,7 @@ in `tools/README.rst`. Every output goes under `build/`.
 | `make flat-timing-faults` | the flat-timing script's six bad-input cases, each of which must fail |
 | `make ir-sum`       | the IR drop of both levels added, from the sign-off runs |
 | `make signoff`      | both levels to GDS, the sign-off command and the scripts |
+| `make handoff-rev_a` | the hand-off views of both levels in `build/handoff/rev_a/` (`doc/integration.rst`) |
 
 ## Tools
 
