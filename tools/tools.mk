@@ -14,7 +14,7 @@ VIEWER    := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 export FLOW_HOME
 
-.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) cts-$(l) route-$(l) finish-$(l) image-$(l) final-image-$(l) check-$(l)) views-lane_group FORCE
+.PHONY: $(foreach l,$(LEVELS),synth-$(l) floorplan-$(l) place-$(l) cts-$(l) route-$(l) finish-$(l) image-$(l) final-image-$(l) check-$(l) views-$(l)) FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -96,13 +96,32 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
 $(BUILD)/%/layout/final.odb: $(BUILD)/%/finish.inputs
 	LEVEL=$* $(PNR) -log $(BUILD)/$*/finish.log flow/finish.tcl > /dev/null
 
-# The views come from the routed partition with its extracted parasitics.
-$(BUILD)/lane_group/views/lane_group.lef: $(BUILD)/lane_group/layout/final.odb flow/settings.tcl flow/abstract.tcl
-	LEVEL=lane_group $(PNR) -log $(BUILD)/lane_group/abstract.log flow/abstract.tcl > /dev/null
+# The views come from the routed level with its extracted parasitics, in the
+# build folder of a revision (build/ for revision A). The top's views read
+# the partition's, as its layout does.
+define view_rules
+$(2)/$(1)/views/$(1).lef: $(2)/$(1)/layout/final.odb flow/settings.tcl flow/abstract.tcl
+	LEVEL=$(1) FLOW_BUILD=$(2)/$(1) PARTITION_BUILD=$(2)/lane_group $(PNR) -log $(2)/$(1)/abstract.log flow/abstract.tcl > /dev/null
 
 # one session for each corner, so that no view takes another corner's delays
-$(BUILD)/lane_group/views/lane_group_%.lib: $(BUILD)/lane_group/layout/final.odb flow/settings.tcl flow/views_timing.tcl $(wildcard constraints/lane_group_*)
-	LEVEL=lane_group CORNER=$* $(PNR) -log $(BUILD)/lane_group/views_$*.log flow/views_timing.tcl > /dev/null
+$(2)/$(1)/views/$(1)_%.lib: $(2)/$(1)/layout/final.odb flow/settings.tcl flow/views_timing.tcl $(wildcard constraints/$(1)_*)
+	LEVEL=$(1) CORNER=$$* FLOW_BUILD=$(2)/$(1) PARTITION_BUILD=$(2)/lane_group $(PNR) -log $(2)/$(1)/views_$$*.log flow/views_timing.tcl > /dev/null
+
+# one session for each mode
+$(2)/$(1)/views/$(1)_%.sdc: $(2)/$(1)/layout/final.odb $(FLOW_COMMON) flow/views_sdc.tcl $(wildcard constraints/$(1)_*)
+	LEVEL=$(1) MODE=$$* FLOW_BUILD=$(2)/$(1) PARTITION_BUILD=$(2)/lane_group $(PNR) -log $(2)/$(1)/views_sdc_$$*.log flow/views_sdc.tcl > /dev/null
+endef
+
+define top_view_rules
+$(1)/stack_vpu/views/stack_vpu.lef: $(1)/lane_group/views/lane_group.lef
+$(foreach c,$(VIEW_CORNERS),$(1)/stack_vpu/views/stack_vpu_$(c).lib: $(1)/lane_group/views/lane_group_$(c).lib
+)
+$(foreach m,func capture shift,$(1)/stack_vpu/views/stack_vpu_$(m).sdc: $(1)/lane_group/views/lane_group.lef $(1)/lane_group/views/lane_group_slow.lib
+)
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call view_rules,$(l),$(BUILD))))
+$(eval $(call top_view_rules,$(BUILD)))
 
 # ----------------------------------------------------------------------------
 # Flat timing of the top with its partitions
@@ -180,6 +199,7 @@ $(foreach l,$(LEVELS),$(eval cts-$(l): $(BUILD)/$(l)/cts.odb))
 $(foreach l,$(LEVELS),$(eval route-$(l): $(BUILD)/$(l)/route.odb))
 $(foreach l,$(LEVELS),$(eval finish-$(l): $(BUILD)/$(l)/layout/final.odb))
 views-lane_group: $(BUILD)/lane_group/views/lane_group.lef $(LANE_GROUP_VIEWS)
+views-stack_vpu: $(BUILD)/stack_vpu/views/stack_vpu.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/stack_vpu/views/stack_vpu_$(c).lib)
 
 # phony targets take no pattern rule, so each level gets its own
 define check_rule
