@@ -81,3 +81,7 @@ Record R11 (host rules) gives the count queue's overrun, which now sets
 STATUS.COUNT_ERR and drops the LOAD_CNT (RTL change c3c85b0, for the failing
 bench test count_queue), the AHB wait-state bounds and the scoreboard's check
 of beat order against allocation order.
+
+Record R12 gives the hand-off views of revision A (``make handoff-rev_a``),
+made from the layouts of commit 6cd7470, and the flat timing and clock
+figures of those layouts that the integration notes quote.
