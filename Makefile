@@ -380,12 +380,15 @@ CI_STEPS += rev-b check-eco-faults check-eco-reach-faults $(addprefix eco-reach-
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each revision's views of both levels, taken from the build folder that
-# holds its routed layouts, go to build/handoff/REVISION/LEVEL/. The kit has
+# holds its routed layouts, go to build/handoff/REVISION/LEVEL/. A revision
+# is listed in HANDOFF_REVISIONS, with that folder in HANDOFF_SOURCE_REVISION,
+# whose LEVEL/layout/ must hold final.odb, .gds, .v and .spef. The kit has
 # one set of extraction rules, so the three SPEF files of a level hold the
-# same extraction, which sign-off's flat timing reads at every corner.
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func capture shift
+# same extraction, which flat timing reads at both corners.
+HANDOFF              := $(BUILD)/handoff
+HANDOFF_CORNERS      := slow typical fast
+HANDOFF_MODES        := func capture shift
+HANDOFF_REVISIONS    := rev_a
 HANDOFF_SOURCE_rev_a := $(BUILD)
 
 HANDOFF_FILES = $(foreach l,$(LEVELS),$(addprefix $(HANDOFF)/$(1)/$(l)/$(l),\
@@ -418,12 +421,17 @@ $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(3)/$(2)/views/$(2)_%.sdc
 	cp $$< $$@
 endef
 
-# The final and view files of a level are written together by one session,
-# so a final.v or final.spef is as new as its database.
+# The finish stage writes the netlist and the SPEF in the session that
+# writes the final database, so they need no rule of their own.
 $(BUILD)/%/layout/final.v $(BUILD)/%/layout/final.spef: $(BUILD)/%/layout/final.odb ;
 
+# The views of build/ have their rules in the tool include. Another folder
+# gets the same rules here.
 define handoff_rules
 $(foreach l,$(LEVELS),$(eval $(call handoff_level_rules,$(1),$(l),$(HANDOFF_SOURCE_$(1)))))
+$(if $(filter-out $(BUILD),$(HANDOFF_SOURCE_$(1))),\
+    $(foreach l,$(LEVELS),$(eval $(call view_rules,$(l),$(HANDOFF_SOURCE_$(1)))))\
+    $(eval $(call top_view_rules,$(HANDOFF_SOURCE_$(1)))))
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(call HANDOFF_FILES,$(1))
@@ -431,7 +439,6 @@ handoff-$(1): $(call HANDOFF_FILES,$(1))
 	@echo "hand-off views of $(1) in $(HANDOFF)/$(1)"
 endef
 
-HANDOFF_REVISIONS := rev_a
 $(foreach r,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(r))))
 
 # ----------------------------------------------------------------------------
