@@ -20,13 +20,13 @@ This document describes revision A. Each figure names the run that gave it:
 a run record of ``runs/`` (R08 to R12) or a make target on the layouts of
 commit 6cd7470, which are the ones that ``make handoff-rev_a`` hands off
 (record R12). Figures from older records were measured on earlier layouts
-of the same floorplan and flow, and are marked with their record.
+of the same floorplan, and are marked with their record.
 
 2 Pins
 ======
 
 The pins are placed by the floorplan script of each level and read here from
-the routed DEF of commit 6cd7470. West and east pins are on M4, north and
+the routed DEF of commit 6cd7470. West pins are on M4, north and
 south pins on M5. The signal pins of the top are given in the following
 table, with their span along the edge, counted from the south-west corner.
 
@@ -133,7 +133,8 @@ specification, section 8).
 ==============
 
 Each port budget is the share of the cycle that the block leaves outside it,
-counted from the mean clock arrival at the block's registers. An input must
+counted from the mean clock arrival at the top's own registers of that
+clock (the partitions' registers are not counted). An input must
 arrive at its pin within the budget after that mean arrival, and an output
 is valid at its pin by the period less the budget. Every input is timed
 with a BUFx4_ASAP7_75t_R driving it and every output with a 10 fF load. The
@@ -151,7 +152,7 @@ scan_in, scan_out   core_clk   100          2000         0
                     hclk)
 ==================  =========  ===========  ===========  =======================
 
-capture mode takes the func budgets. The scan ports take only a token 100 ps
+The capture mode takes the func budgets. The scan ports take only a token 100 ps
 in func and capture, because the tester drives and reads them in shift
 alone. The hold budget of 0 ps means that an input may change at the mean
 clock arrival and an output holds until then. In the hand-off SDC of
@@ -176,9 +177,9 @@ core's M8 grid, which runs east to west over the block at 40 um for each
 net. Since the phase of the M8 lines is known only once the block is placed,
 the sign-off runs take VDD lines at 20 + 40 k um and VSS lines at
 40 + 40 k um above the south edge, with a source point on every M7 strap
-under each line (``signoff/stack_vpu_sources.toml``). The core's vias from
-M8 must land on the M7 straps at those crossings. In the LEF, the M7 layer
-between the straps is blocked.
+under each line (``signoff/stack_vpu_sources.toml``). The drops below hold
+for vias from M8 onto the M7 straps at those crossings. In the LEF, the M7
+layer between the straps is blocked.
 
 The specification's 3% static drop on each rail is shared out between the
 levels: 1.5% for the top from its M7 feed points to its cells and to the
