@@ -377,6 +377,63 @@ check-eco-reach-faults: $(BUILD)/lane_group/layout/final.odb scripts/eco_reach.t
 CI_STEPS += rev-b check-eco-faults check-eco-reach-faults $(addprefix eco-reach-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
+# Revision B against revision A
+# ----------------------------------------------------------------------------
+# REVISION_B names revision B's GDS or routed DEF of one level, and
+# REVISION_A is the level's own final layout unless given. Each late change touches one level.
+REVISIONS         := $(BUILD)/revisions
+CHANGE_lane_group := zero_count
+CHANGE_stack_vpu  := partial_flag
+
+.PHONY: $(addprefix xor-,$(LEVELS)) $(addprefix spares-,$(LEVELS)) check-xor-faults check-spares-faults
+$(addprefix xor-,$(LEVELS)): xor-%: scripts/gds_xor.py
+	@test -n "$(REVISION_B)" || { echo "xor-$*: give REVISION_B, the GDS of revision B"; exit 1; }
+	mkdir -p $(REVISIONS)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/gds_xor.py $(or $(REVISION_A),$(BUILD)/$*/layout/final.gds) $(REVISION_B) \
+	    > $(REVISIONS)/xor_$*.log 2>&1; status=$$?; tail -n 1 $(REVISIONS)/xor_$*.log; exit $$status
+
+$(addprefix spares-,$(LEVELS)): spares-%: scripts/spare_use.py
+	@test -n "$(REVISION_B)" || { echo "spares-$*: give REVISION_B, the routed DEF of revision B"; exit 1; }
+	mkdir -p $(REVISIONS)
+	python3 scripts/spare_use.py $(CHANGE_$*) $(or $(REVISION_A),$(BUILD)/$*/layout/final.def) $(REVISION_B) \
+	    > $(REVISIONS)/spares_$*.log 2>&1; status=$$?; cat $(REVISIONS)/spares_$*.log; exit $$status
+
+# The XOR must fail on a kit whose map names no layer below V1, on a file
+# that is not a layout and on one standard cell moved by a site, and a
+# layout against itself must come out empty.
+XOR_BASE ?= $(BUILD)/lane_group/layout/final.gds
+check-xor-faults: $(XOR_BASE) scripts/gds_xor.py tests/cases/xor/move_cell.py $(wildcard tests/cases/xor/upper_only/*/*/*/*)
+	mkdir -p $(REVISIONS)/faults
+	! FLOW_HOME=tests/cases/xor/upper_only python3 scripts/gds_xor.py $(XOR_BASE) $(XOR_BASE) > $(REVISIONS)/faults/xor_upper_only.log 2>&1
+	grep -q '^FAIL  layer list is empty: 0 layers below V1' $(REVISIONS)/faults/xor_upper_only.log
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/gds_xor.py tests/cases/xor/move_cell.py $(XOR_BASE) > $(REVISIONS)/faults/xor_unreadable.log 2>&1
+	grep -q '^FAIL  tests/cases/xor/move_cell.py cannot be read' $(REVISIONS)/faults/xor_unreadable.log
+	python3 tests/cases/xor/move_cell.py $(XOR_BASE) $(REVISIONS)/faults/moved.gds
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/gds_xor.py $(XOR_BASE) $(REVISIONS)/faults/moved.gds > $(REVISIONS)/faults/xor_moved.log 2>&1
+	grep -q '^XOR FAILED: .* M1 19/0 ([1-9]' $(REVISIONS)/faults/xor_moved.log
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/gds_xor.py $(XOR_BASE) $(XOR_BASE) > $(REVISIONS)/faults/xor_same.log 2>&1
+	grep -q '^XOR EMPTY$$' $(REVISIONS)/faults/xor_same.log
+	rm -f $(REVISIONS)/faults/moved.gds
+
+# The report must count one spare input moved onto a logic net, and fail on
+# 31, and a layout against itself must use none.
+SPARES_BASE ?= $(BUILD)/lane_group/layout/final.def
+check-spares-faults: $(SPARES_BASE) scripts/spare_use.py tests/cases/spares/use_spare.py
+	mkdir -p $(REVISIONS)/faults
+	python3 scripts/spare_use.py zero_count $(SPARES_BASE) $(SPARES_BASE) > $(REVISIONS)/faults/spares_same.log
+	grep -q '^used         0 of 30$$' $(REVISIONS)/faults/spares_same.log
+	python3 tests/cases/spares/use_spare.py $(SPARES_BASE) $(REVISIONS)/faults/one_spare.def 1
+	python3 scripts/spare_use.py zero_count $(SPARES_BASE) $(REVISIONS)/faults/one_spare.def > $(REVISIONS)/faults/spares_one.log
+	grep -q '^nand2 *spare_0_nand2_0 .* A$$' $(REVISIONS)/faults/spares_one.log
+	grep -q '^used         1 of 30$$' $(REVISIONS)/faults/spares_one.log
+	python3 tests/cases/spares/use_spare.py $(SPARES_BASE) $(REVISIONS)/faults/many_spares.def 31
+	! python3 scripts/spare_use.py zero_count $(SPARES_BASE) $(REVISIONS)/faults/many_spares.def > $(REVISIONS)/faults/spares_many.log
+	grep -q '^FAIL  31 spares used, limit 30$$' $(REVISIONS)/faults/spares_many.log
+	rm -f $(REVISIONS)/faults/*.def
+
+CI_STEPS += check-xor-faults check-spares-faults
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Outside CI. Every level is built from the checkout to GDS, the sign-off

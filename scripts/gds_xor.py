@@ -86,10 +86,8 @@ if tops[0].name != tops[1].name:
 # ----------------------------------------------------------------------------
 # XOR layer by layer
 # ----------------------------------------------------------------------------
-# Both layouts stay hierarchical in one shape store, so identical cells are
-# compared once.
+# Both layouts are kept hierarchical in one shape store, not flattened.
 store = db.DeepShapeStore()
-store.threads = int(os.environ.get("XOR_THREADS", "4"))
 differing = {}
 print(f"{'layer':<14} {'shapes A':>10} {'shapes B':>10} {'XOR':>8}")
 for layer, datatype in compared:

@@ -164,6 +164,8 @@ in `tools/README.rst`. Every output goes under `build/`.
 | `make early-LEVEL`  | sign-off's early checks on a placed level                |
 | `make finish-LEVEL` | the whole flow of one level to its final layout          |
 | `make gds-LEVEL`    | the GDS of one level                                     |
+| `make xor-LEVEL REVISION_B=FILE` | XOR of revision B's GDS against revision A's at M1 and below |
+| `make spares-LEVEL REVISION_B=FILE` | the spares that revision B's routed DEF uses, and those left |
 | `make check-layout-LEVEL` | the layout targets on a routed level               |
 | `make flat-timing`  | flat timing of the top with its four partitions          |
 | `make flat-timing-faults` | the flat-timing script's six bad-input cases, each of which must fail |
