@@ -21,7 +21,7 @@ bench-sim:
 	while read -r run; do \
 	    name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 	    log=$(BENCH_SIM_DIR)/$$name.log; \
-	    if $(BENCH_SIM) $(BENCH_SIM_FILES) -I tests/cases/fp_vectors --top tb_stack_vpu --timescale 1ns/1ps \
+	    if $(BENCH_SIM) $(BENCH_SIM_FILES) -I tests/cases/fp_vectors --top tb_stack_vpu --timescale 1ns/1ps $(BENCH_DEFINES) \
 	           --threads $(THREADS) --cache $(BENCH_SIM_DIR)/cache $$run +period_ns=$$period > $$log 2>&1 \
 	        && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	        echo "PASS $$name"; \
