@@ -154,7 +154,7 @@ sum n mod 2 by a fused multiply-add:
 
 Both partial sums start at +0.0. The row's result is round(p[0] + p[1]) and is
 written into word k of line L by lane k. A count of 0 consumes one count entry
-and writes nothing. A count from 257 to 511 is padding: it consumes one count
+and writes nothing (revision B writes +0.0, section 9.2). A count from 257 to 511 is padding: it consumes one count
 entry and writes nothing, so lanes with fewer rows in a block are padded to N.
 The counts of one block sum to at most 256.
 
@@ -385,7 +385,8 @@ Offset   Name                Access  Reset     Content
 0x004    CONTROL             RW      00000001  [0] COUNT_EN; [1] COUNT_CLEAR, write 1
                                                to clear every counter, reads 0
 0x008    STATUS              mixed   00000000  [0] BUSY (RO); [8] FILL_ERR (W1C);
-                                               [9] OP_ERR (W1C); [10] reserved, reads 0;
+                                               [9] OP_ERR (W1C); [10] reserved, reads 0
+                                               (PARTIAL in revision B, section 9.3);
                                                [11] COUNT_ERR (W1C)
 0x010    ACTIVE_CYCLES       RO      0         core_clk cycles with STATUS.BUSY set
 0x014    ENTRIES_RETIRED     RO      0         matrix entries retired by all lanes
@@ -476,3 +477,72 @@ In functional use scan_mode and scan_en are held low and scan_in is ignored.
 With scan_mode high the reset synchronizers are bypassed, so the reset inputs
 reach the registers directly. The test program must hold core_rst_n and hresetn
 high while scan_mode is high, in shift and in capture.
+
+9 Revision B
+============
+
+9.1 Changes
+-----------
+
+Revision B is revision A with two late changes, made by a metal-only change
+of the revision A layout. The ports, their timing, the operation encoding, the
+fill and the register map are those of revision A, and ID reads 56505501 in
+both. What differs is given in the following table.
+
+=====================  =====================================  ==========================================
+Item                   Revision A                             Revision B
+=====================  =====================================  ==========================================
+Row count of 0         consumes one count entry, writes       consumes one count entry, writes +0.0
+                       nothing                                into word k of line L (section 9.2)
+ROWS                   rows with a count from 1 to 256        also rows with a count of 0
+STATUS bit 10          reserved, reads 0, writes ignored      PARTIAL, sticky, W1C (section 9.3)
+=====================  =====================================  ==========================================
+
+9.2 Zero row count
+------------------
+
+A count entry with C = 0 is a row without entries. Its result is +0.0
+(00000000), the sum of the two cleared partial sums, and it is written into
+word k of line L like any other row result, so the rules of section 5.1 apply
+to it. A word that is already valid in its line makes the lines up to and
+including that one leave, and the zero starts a new line with the same index.
+
+The lane spends one cycle on such a row. In the cycle in which it takes the
+count entry, it takes the row's result slot and sends the row end, so a run of
+zero counts costs one cycle each, as rows of one entry do. Like the first
+entry of any row, it waits while no result slot is free. A zero row
+adds one to ROWS and nothing to ENTRIES_RETIRED. A padding count (257 to 511)
+still writes nothing.
+
+9.3 Partial-eviction flag
+-------------------------
+
+STATUS bit 10 (PARTIAL) is set when a line leaves the write buffer with fewer
+than 16 valid words, whatever the cause: a new line is needed and none is
+free, a result finds its own word already valid, or FLUSH. It is the event
+that PARTIAL_EVICTIONS counts, and reaches the flag with the same lag, but the
+flag is set whatever CONTROL.COUNT_EN holds and COUNT_CLEAR does not clear it.
+A line that leaves full does not set it, and neither does the beat of a FLUSH
+that finds no line. The flag is set when the line leaves the write buffer,
+which can be well before its beat leaves the result port, because the drain
+holds up to 128 lines.
+
+The value of the flag after each core_clk cycle is given in the following
+table. A write and an eviction meet when both reach the register block in the
+same cycle, which is not visible at the ports.
+
+==============================================  ==============
+Events in one core_clk cycle                    PARTIAL after
+==============================================  ==============
+partial eviction                                1
+STATUS write with bit 10 set                    0
+STATUS write with bit 10 set, partial eviction  1
+STATUS write with bit 10 clear                  unchanged
+core reset (section 7.1)                        0
+fabric reset alone (section 7.2)                unchanged
+==============================================  ==============
+
+A set therefore wins over a clear in the same cycle, as for the other W1C flags
+(section 6.2), so no partial eviction goes unrecorded. Software that clears the
+flag and reads it again while lines still leave can find it set at once.
+
