@@ -15,6 +15,12 @@ module ref_model;
     localparam int COUNT_DEPTH = 256;
     localparam int COUNT_QUEUE = 64;
 
+`ifdef REVISION_B
+    localparam bit REVISION_B = 1'b1;
+`else
+    localparam bit REVISION_B = 1'b0;
+`endif
+
     localparam logic [31:0] FP_NAN = 32'h7FC0_0000;
     localparam logic [31:0] FP_ONE = 32'h3F80_0000;
 
@@ -187,6 +193,7 @@ module ref_model;
     logic fill_error;
     logic op_error;
     logic count_error;
+    logic partial_flag;
     longint entries_retired;
     longint rows_produced;
     int model_errors;
@@ -233,6 +240,7 @@ module ref_model;
         fill_error = 1'b0;
         op_error = 1'b0;
         count_error = 1'b0;
+        partial_flag = 1'b0;
         entries_retired = 0;
         rows_produced = 0;
         packets_closed = 0;
@@ -264,6 +272,18 @@ module ref_model;
 
     function automatic void clear_count_error();
         count_error = 1'b0;
+    endfunction
+
+    // The bench reports every line that leaves partly valid. Revision A has
+    // no flag, and its STATUS bit 10 reads 0.
+    function automatic void partial_eviction();
+        if (REVISION_B) begin
+            partial_flag = 1'b1;
+        end
+    endfunction
+
+    function automatic void clear_partial();
+        partial_flag = 1'b0;
     endfunction
 
     function automatic int pending_ops();
@@ -411,6 +431,9 @@ module ref_model;
                     entries_retired += length;
                     rows_produced++;
                     expect_word(line, lane, result);
+                end else if (REVISION_B && length == 0) begin
+                    rows_produced++;
+                    expect_word(line, lane, 32'd0);
                 end
             end
         end

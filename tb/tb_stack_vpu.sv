@@ -12,6 +12,12 @@ module tb_stack_vpu;
 
     localparam int LANES = 16;
 
+`ifdef REVISION_B
+    localparam bit REVISION_B = 1'b1;
+`else
+    localparam bit REVISION_B = 1'b0;
+`endif
+
     localparam logic [3:0] OP_LOAD_X = 4'd1;
     localparam logic [3:0] OP_LOAD_CNT = 4'd2;
     localparam logic [3:0] OP_LOAD_PAIR = 4'd3;
@@ -36,6 +42,7 @@ module tb_stack_vpu;
     localparam logic [31:0] STATUS_BUSY = 32'h0000_0001;
     localparam logic [31:0] STATUS_FILL_ERR = 32'h0000_0100;
     localparam logic [31:0] STATUS_OP_ERR = 32'h0000_0200;
+    localparam logic [31:0] STATUS_PARTIAL = 32'h0000_0400;
     localparam logic [31:0] STATUS_COUNT_ERR = 32'h0000_0800;
 
     localparam logic [1:0] BEAT_X = 2'd0;
@@ -118,6 +125,12 @@ module tb_stack_vpu;
 
     initial begin
         cycle = 0;
+    end
+
+    realtime hclk_rise_ns;
+
+    always @(posedge hclk) begin
+        hclk_rise_ns = $realtime;
     end
 
     always @(posedge core_clk) begin
@@ -476,6 +489,7 @@ module tb_stack_vpu;
         end
         if (words > 0 && words < 16) begin
             partial_beats++;
+            model.partial_eviction();
         end
         check_beat_order(orders);
         beats_received++;
@@ -751,7 +765,8 @@ module tb_stack_vpu;
         endtask
 
         static task check_flags();
-            reg_expect(REG_STATUS, {20'd0, model.count_error, 1'b0, model.op_error, model.fill_error, 8'd0}, 32'hFFFF_FFFF);
+            reg_expect(REG_STATUS, {20'd0, model.count_error, model.partial_flag, model.op_error, model.fill_error, 8'd0},
+                       32'hFFFF_FFFF);
         endtask
 
         // ------------------------------------------------------------------------
@@ -2483,7 +2498,8 @@ module tb_stack_vpu;
             send_op(op_flush());
             wait_done(10000, "operation errors");
             check_flags();
-            reg_write(REG_STATUS, STATUS_FILL_ERR | STATUS_BUSY | 32'h400);
+            reg_write(REG_STATUS, STATUS_FILL_ERR | STATUS_BUSY | STATUS_PARTIAL);
+            model.clear_partial();
             check_flags();
             reg_write(REG_STATUS, STATUS_OP_ERR);
             model.clear_flags(1'b0, 1'b1);
@@ -2756,7 +2772,9 @@ module tb_stack_vpu;
 
         // An older partial line and a younger full one, both left for FLUSH.
         // The lane without a word in the older line has a 32-entry row in the
-        // younger, so the older line is allocated some 30 cycles first.
+        // younger, so the older line is allocated some 30 cycles first. In
+        // revision B a zero count writes a word, so that lane takes a padding
+        // count instead.
         static task test_allocation_order();
             int empty_lane;
             int base;
@@ -2768,7 +2786,7 @@ module tb_stack_vpu;
                 base = 5000 + 2 * step;
                 block_begin();
                 for (int lane = 0; lane < lanes; lane++) begin
-                    block_row(lane, base, lane == empty_lane ? 0 : 1);
+                    block_row(lane, base, lane == empty_lane ? (REVISION_B ? 300 : 0) : 1);
                     block_row(lane, base + 1, lane == empty_lane ? 32 : 1);
                 end
                 order_lines.push_back(19'(base));
@@ -2783,6 +2801,367 @@ module tb_stack_vpu;
             if (order_lines.size() != 0) begin
                 fail($sformatf("%0d beats of the allocation-order case never arrived", order_lines.size()));
             end
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Revision B: zero counts
+        // ------------------------------------------------------------------------
+
+        static int revision_b_bank;
+
+        static function void send_next_block();
+            block_send(revision_b_bank);
+            revision_b_bank = 1 - revision_b_bank;
+        endfunction
+
+        static task test_zero_rows();
+            int run_length;
+            int offset;
+            longint rows_before;
+            longint entries_before;
+            longint zero_span;
+            longint one_span;
+
+            load_x();
+            reg_write(REG_CONTROL, 32'd3);
+            rows_before = model.rows_produced;
+            entries_before = model.entries_retired;
+
+            // a zero at every position, lane k at row k of 16, then at rows k and k + 16 of 32
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < 16; j++) begin
+                    block_row(lane, 1000 + j, j == lane ? 0 : pick(1, 8));
+                end
+            end
+            send_next_block();
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < 32; j++) begin
+                    block_row(lane, 1100 + j, j % 16 == lane ? 0 : pick(1, 7));
+                end
+            end
+            send_next_block();
+            send_op(op_flush());
+
+            // runs of two to five zeros between one-entry and longer rows
+            block_begin();
+            for (int lane = 0; lane < lanes - 1; lane++) begin
+                run_length = 2 + lane % 4;
+                offset = lane % 3;
+                for (int j = 0; j < 32; j++) begin
+                    block_row(lane, 1200 + j, ((j + offset) / run_length) % 2 == 1 ? 0 : (lane % 2 == 0 ? 1 : pick(1, 3)));
+                end
+            end
+            for (int j = 0; j < 32; j++) begin
+                block_row(lanes - 1, 1200 + j, 0);
+            end
+            send_next_block();
+
+            // blocks of zero counts alone, and zeros before padding
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                block_row(lane, 1300, 0);
+            end
+            send_next_block();
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j <= lane % 4; j++) begin
+                    block_row(lane, 1310 + j, j % 2 == 0 ? 0 : 2);
+                end
+            end
+            send_next_block();
+            send_op(op_flush());
+            wait_done(20000, "zero counts");
+            reg_expect(REG_ROWS, 32'(model.rows_produced - rows_before), 32'hFFFF_FFFF);
+            reg_expect(REG_ENTRIES_RETIRED, 32'(model.entries_retired - entries_before), 32'hFFFF_FFFF);
+
+            // A resident block of zero counts must not take longer than one of
+            // one-entry rows, which issue one a cycle.
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < 32; j++) begin
+                    block_row(lane, 1400 + j, 0);
+                end
+            end
+            void'(block_fill(0));
+            wait_fill(4000, "zero-count block");
+            timed_compute(32, 0, zero_span);
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < 32; j++) begin
+                    block_row(lane, 1500 + j, 1);
+                end
+            end
+            void'(block_fill(0));
+            wait_fill(4000, "one-entry block");
+            timed_compute(32, 0, one_span);
+            $display("32 rows of zero counts in %0d cycles, of one entry in %0d", zero_span, one_span);
+            if (zero_span > one_span + 2) begin
+                fail($sformatf("32 zero-count rows take %0d cycles, one-entry rows %0d", zero_span, one_span));
+            end
+            end_of_test(20000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Revision B: partial-eviction flag
+        // ------------------------------------------------------------------------
+
+        static task expect_partial(input logic expected, input string what);
+            logic [31:0] value;
+            reg_read(REG_STATUS, value);
+            if (value[10] !== expected) begin
+                fail($sformatf("%s: STATUS bit 10 reads %b, expected %b", what, value[10], expected));
+            end
+            if (model.partial_flag !== expected) begin
+                fail($sformatf("%s: the model's flag is %b, expected %b", what, model.partial_flag, expected));
+            end
+        endtask
+
+        static task clear_partial();
+            reg_write(REG_STATUS, STATUS_PARTIAL);
+            model.clear_partial();
+        endtask
+
+        // Waits for the given number of partial beats beyond beats_before, or fails after 4000 cycles
+        static task wait_partial(input longint beats_before, input int count, input string what);
+            longint start;
+            start = cycle;
+            while (partial_beats < beats_before + count && cycle - start < 4000) begin
+                @(posedge core_clk);
+            end
+            wait_cycles(40);
+            if (partial_beats != beats_before + count) begin
+                fail($sformatf("%s: %0d partial beats, %0d expected", what, partial_beats - beats_before, count));
+            end
+        endtask
+
+        static task test_partial_causes();
+            longint beats_before;
+
+            load_x();
+            clear_partial();
+            expect_partial(1'b0, "after its clear");
+
+            // full lines only, some with zero counts, then STORE lines and an empty FLUSH
+            beats_before = partial_beats;
+            block_begin();
+            for (int lane = 0; lane < lanes; lane++) begin
+                for (int j = 0; j < 8; j++) begin
+                    block_row(lane, 1600 + j, j == lane % 8 ? 0 : 1 + j % 4);
+                end
+            end
+            send_next_block();
+            send_op(op_flush());
+            send_op(op_seti(2, 32'h3F80_0000));
+            send_op(op_store(2, 1610));
+            send_op(op_store(2, 1610));
+            send_op(op_flush());
+            send_op(op_flush());
+            wait_done(20000, "full lines");
+            if (partial_beats != beats_before) begin
+                fail($sformatf("full lines: %0d partial beats", partial_beats - beats_before));
+            end
+            expect_partial(1'b0, "full lines only");
+
+            // full buffer: lane 0 alone needs a ninth line
+            beats_before = partial_beats;
+            block_begin();
+            for (int j = 0; j < 9; j++) begin
+                block_row(0, 1700 + j, 1);
+            end
+            send_next_block();
+            wait_partial(beats_before, 1, "full buffer");
+            expect_partial(1'b1, "full buffer");
+            reg_write(REG_CONTROL, 32'd3);
+            expect_partial(1'b1, "after COUNT_CLEAR");
+            clear_partial();
+            expect_partial(1'b0, "lines held after the clear");
+
+            // own word already valid: lane 0 writes line 1701 again, its oldest
+            beats_before = partial_beats;
+            block_begin();
+            block_row(0, 1701, 2);
+            send_next_block();
+            wait_partial(beats_before, 1, "own word valid");
+            expect_partial(1'b1, "own word already valid");
+            clear_partial();
+            expect_partial(1'b0, "own word, after the clear");
+
+            // FLUSH of the eight lines held, with counting off
+            reg_write(REG_CONTROL, 32'd0);
+            beats_before = partial_beats;
+            send_op(op_flush());
+            wait_done(4000, "FLUSH of partial lines");
+            if (partial_beats != beats_before + 8) begin
+                fail($sformatf("FLUSH: %0d partial beats, 8 expected", partial_beats - beats_before));
+            end
+            expect_partial(1'b1, "FLUSH with counting off");
+            reg_expect(REG_PARTIAL_EVICTIONS, 32'd1, 32'hFFFF_FFFF);
+            reg_write(REG_CONTROL, 32'd1);
+            clear_partial();
+            end_of_test(4000);
+        endtask
+
+        // Waits for a core_clk edge at the given phase of hclk, taken from the
+        // first call, so that a register write started there reaches the core
+        // in the same cycle each time.
+        static task align_to_hclk(inout realtime phase_ns);
+            realtime phase;
+            int edges;
+            edges = 0;
+            forever begin
+                @(posedge core_clk);
+                phase = $realtime - hclk_rise_ns;
+                if (phase_ns < 0.0) begin
+                    phase_ns = phase;
+                    break;
+                end
+                if (phase > phase_ns - 0.0005 && phase < phase_ns + 0.0005) begin
+                    break;
+                end
+                edges++;
+                if (edges > 5000) begin
+                    fail("no core_clk edge at the hclk phase of the first trial");
+                    break;
+                end
+            end
+        endtask
+
+        // One line held with lane 0's word, then a FLUSH offered delay cycles
+        // after the aligned edge and a register write started 16 cycles after it
+        static task eviction_against_write(input logic [11:0] address, input logic [31:0] value, input int delay,
+                                           inout realtime phase_ns);
+            block_begin();
+            block_row(0, 1800, 1);
+            send_next_block();
+            wait_done(4000, "held line");
+            wait_cycles(40);
+            align_to_hclk(phase_ns);
+            fork
+                begin
+                    wait_cycles(16);
+                    reg_write(address, value);
+                end
+                begin
+                    wait_cycles(delay);
+                    send_op(op_flush());
+                end
+            join
+            wait_done(4000, "eviction against a write");
+        endtask
+
+        // A clear in the same cycle as a new partial eviction. The cycle is
+        // not seen at the ports, so it is found with COUNT_CLEAR, which takes
+        // the same path and loses to an event that meets it: PARTIAL_EVICTIONS
+        // reads 1 only for a FLUSH offered after the meeting delay. STATUS bit
+        // 10 must read 1 from the meeting delay on.
+        static task test_partial_clear();
+            localparam int DELAYS = 40;
+            realtime phase_ns;
+            logic [31:0] value;
+            logic counted [DELAYS];
+            logic flagged [DELAYS];
+            int meeting;
+            string order;
+
+            op_gap_percent = 0;
+            fill_gap_percent = 0;
+            ready_percent = 100;
+            load_x();
+            phase_ns = -1.0;
+            meeting = -1;
+
+            for (int delay = 0; delay < DELAYS; delay++) begin
+                reg_write(REG_CONTROL, 32'd3);
+                eviction_against_write(REG_CONTROL, 32'd3, delay, phase_ns);
+                reg_read(REG_PARTIAL_EVICTIONS, value);
+                if (value > 1) begin
+                    fail($sformatf("clear against eviction: PARTIAL_EVICTIONS reads %0d", value));
+                end
+                counted[delay] = value[0];
+                if (delay > 0 && counted[delay - 1] && !counted[delay]) begin
+                    fail($sformatf("clear against eviction: counter reads 1 at delay %0d and 0 at %0d", delay - 1,
+                                   delay));
+                end
+                if (delay > 0 && meeting < 0 && counted[delay]) begin
+                    meeting = delay - 1;
+                end
+                clear_partial();
+            end
+            if (meeting < 2 || meeting > DELAYS - 4) begin
+                fail($sformatf("clear against eviction: no meeting cycle found (%0d)", meeting));
+                return;
+            end
+
+            for (int delay = meeting - 2; delay <= meeting + 2; delay++) begin
+                eviction_against_write(REG_STATUS, STATUS_PARTIAL, delay, phase_ns);
+                reg_read(REG_STATUS, value);
+                flagged[delay] = value[10];
+                $display("delay %0d: PARTIAL_EVICTIONS after COUNT_CLEAR %b, STATUS bit 10 after its clear %b", delay,
+                         counted[delay], flagged[delay]);
+                if (flagged[delay] !== (delay >= meeting)) begin
+                    if (delay == meeting) begin
+                        order = "in the same cycle as";
+                    end else if (delay < meeting) begin
+                        order = "after";
+                    end else begin
+                        order = "before";
+                    end
+                    fail($sformatf("clear %s an eviction: STATUS bit 10 reads %b", order, value[10]));
+                end
+                clear_partial();
+            end
+            end_of_test(4000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Revision B: each reset alone with the flag set
+        // ------------------------------------------------------------------------
+
+        static task set_partial();
+            block_begin();
+            block_row(0, 1900, 1);
+            send_next_block();
+            send_op(op_flush());
+            wait_done(4000, "partial line for the flag");
+            expect_partial(1'b1, "partial line before the reset");
+        endtask
+
+        // The fabric reset leaves the flag, and the core reset clears it
+        static task test_flag_fabric_reset();
+            load_x();
+            set_partial();
+            fabric_reset_pulse();
+            expect_partial(1'b1, "after a fabric reset alone");
+            check_flags();
+            clear_partial();
+            expect_partial(1'b0, "cleared after a fabric reset");
+            end_of_test(4000);
+        endtask
+
+        static task test_flag_core_reset();
+            load_x();
+            set_partial();
+            @(posedge core_clk);
+            #(core_period_ns / 3.0);
+            drive.core_rst_n = 1'b0;
+            -> drive_changed;
+            core_traffic_lost();
+            wait_cycles(6);
+            @(posedge core_clk);
+            #(core_period_ns / 3.0);
+            drive.core_rst_n = 1'b1;
+            -> drive_changed;
+            first_core_access();
+            expect_partial(1'b0, "after a core reset alone");
+            check_flags();
+
+            // the flag works again after the reset
+            load_x();
+            set_partial();
+            clear_partial();
+            end_of_test(4000);
         endtask
 
     endclass
@@ -2820,8 +3199,16 @@ module tb_stack_vpu;
             "wbuf": begin
                 bench_tests::test_wbuf();
                 bench_tests::test_allocation_order();
+                if (REVISION_B) begin
+                    bench_tests::test_partial_causes();
+                end
             end
-            "flush": bench_tests::test_flush();
+            "flush": begin
+                bench_tests::test_flush();
+                if (REVISION_B) begin
+                    bench_tests::test_zero_rows();
+                end
+            end
             "backpressure": bench_tests::test_backpressure();
             "skew": bench_tests::test_skew();
             "fill_err": begin
@@ -2832,13 +3219,42 @@ module tb_stack_vpu;
                 bench_tests::power_up();
                 bench_tests::test_count_queue();
             end
-            "core_reset": bench_tests::test_core_reset();
-            "fabric_reset": bench_tests::test_fabric_reset();
+            "core_reset": begin
+                bench_tests::test_core_reset();
+                if (REVISION_B) begin
+                    bench_tests::test_flag_core_reset();
+                end
+            end
+            "fabric_reset": begin
+                bench_tests::test_fabric_reset();
+                if (REVISION_B) begin
+                    bench_tests::test_flag_fabric_reset();
+                end
+            end
             "regs": begin
                 bench_tests::test_regs();
                 bench_tests::test_ahb_rules();
+                if (REVISION_B) begin
+                    bench_tests::test_partial_clear();
+                end
             end
             "random": bench_tests::test_random();
+
+            // revision B alone, each also part of a run above
+            "zero_rows", "partial_causes", "partial_clear", "flag_core_reset", "flag_fabric_reset": begin
+                if (!REVISION_B) begin
+                    fail($sformatf("test %s needs the REVISION_B define", test_name));
+                end else begin
+                    bench_tests::power_up();
+                    case (test_name)
+                        "zero_rows": bench_tests::test_zero_rows();
+                        "partial_causes": bench_tests::test_partial_causes();
+                        "partial_clear": bench_tests::test_partial_clear();
+                        "flag_core_reset": bench_tests::test_flag_core_reset();
+                        default: bench_tests::test_flag_fabric_reset();
+                    endcase
+                end
+            end
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         bench_tests::finish();

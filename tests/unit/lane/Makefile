@@ -5,6 +5,7 @@
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/lane/unit
 SEEDS := 1 2 3 4 5 6 7 8 9 10
+DEFINES := $(shell python3 -c 'import json; print(" ".join("+define+" + name for name in json.load(open("$(ROOT)/designs/lane_group.json"))["bench"].get("defines", [])))')
 
 .PHONY: test
 test: $(BUILD)/obj/tb
@@ -16,7 +17,7 @@ test: $(BUILD)/obj/tb
 	    done; \
 	done
 
-$(BUILD)/obj/tb: files.f tb_lane_group.sv $(wildcard $(ROOT)/rtl/*.v)
+$(BUILD)/obj/tb: files.f tb_lane_group.sv $(wildcard $(ROOT)/rtl/*.v) $(ROOT)/designs/lane_group.json
 	mkdir -p $(BUILD)
 	cd $(ROOT) && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
-	    -Itests/cases/fp_vectors --top-module tb_lane_group -f tests/unit/lane/files.f --Mdir $(BUILD)/obj -o tb -j 2
+	    -Itests/cases/fp_vectors $(DEFINES) --top-module tb_lane_group -f tests/unit/lane/files.f --Mdir $(BUILD)/obj -o tb -j 2

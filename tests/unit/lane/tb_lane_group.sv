@@ -371,7 +371,7 @@ module tb_lane_group;
     for (l = 0; l < L; l = l + 1) begin
       address = 0;
       for (j = 0; j < rows; j = j + 1) begin
-        if (counts[l][j] >= 1 && counts[l][j] <= 256) begin
+        if ((counts[l][j] >= 1 && counts[l][j] <= 256) || (model.REVISION_B && counts[l][j] == 0)) begin
           sum[0] = 32'd0;
           sum[1] = 32'd0;
           for (i = 0; i < counts[l][j]; i = i + 1) begin
@@ -880,12 +880,13 @@ module tb_lane_group;
       plan_block(b % 2, block_rows, counts, lines, 0, 0);
     end
     // Two slices over lines 500 to 503 with lane 0 empty on line 500, so that
-    // line 500 stays partial and the second slice meets its valid words
+    // line 500 stays partial and the second slice meets its valid words. In
+    // revision B a zero count writes a word, so lane 0 takes padding there.
     for (b = 0; b < 2; b = b + 1) begin
       clear_block();
       for (l = 0; l < L; l = l + 1) begin
         for (j = 0; j < 4; j = j + 1) begin
-          counts[l][j] = (l == 0 && j == 0) ? 0 : 1 + $urandom % 5;
+          counts[l][j] = (l == 0 && j == 0) ? (model.REVISION_B ? 300 : 0) : 1 + $urandom % 5;
           lines[l][j] = 500 + j;
         end
       end
@@ -1338,7 +1339,9 @@ module tb_lane_group;
     if (test_name == "mixed" && conflict_evictions == 0) fail("no eviction for an already valid word");
     if (op_busy !== 1'b0 || wb_flush_idle !== {L{1'b0}} || fill_x_wait !== {L{1'b0}}) fail("partition not idle at the end");
 
-    if (test_name == "mixed" && zero_steps_done != 10) fail($sformatf("%0d of 10 zero-count row steps run", zero_steps_done));
+    if (test_name == "mixed" && zero_steps_done != zero_steps + 1) begin
+      fail($sformatf("%0d of %0d zero-count row steps run", zero_steps_done, zero_steps + 1));
+    end
 
     $display("lane_group bench %s seed %0d: %0d words, %0d evictions (%0d for valid words), %0d flushes, %0d cycles",
              test_name, seed, words_checked[0] + words_checked[1] + words_checked[2] + words_checked[3],
@@ -1360,8 +1363,10 @@ module tb_lane_group;
   // With grants held, the lane must stop after the sixteen one-entry rows.
   // The first single grant then passes the seventeenth alone, and each later
   // one exactly one zero-count row and the one-entry row behind it. The
-  // block's bank is released only by its last row, a zero-count row.
+  // block's bank is released only by its last row, a zero-count row. In
+  // revision B a zero-count row sends a result, so each grant passes one row.
   integer zero_steps_done = 0;
+  integer zero_steps = model.REVISION_B ? 16 : 9;
 
   task automatic check_frees(input integer base[L], input integer expected, input integer limit,
                              input string what);
@@ -1397,12 +1402,16 @@ module tb_lane_group;
     end
     check_frees(base, 16, 4000, "sixteen one-entry rows with grants held");
     zero_steps_done = 1;
-    for (step = 1; step <= 9; step = step + 1) begin
+    for (step = 1; step <= zero_steps; step = step + 1) begin
       for (l = 0; l < L; l = l + 1) begin
         if (releases_seen[l][0] != released[l]) fail($sformatf("lane %0d released bank 0 before its last row", l));
         grant_budget[l] = 1;
       end
-      check_frees(base, step < 9 ? 15 + 2 * step : 32, 200, $sformatf("grant %0d", step));
+      if (model.REVISION_B) begin
+        check_frees(base, 16 + step, 200, $sformatf("grant %0d", step));
+      end else begin
+        check_frees(base, step < 9 ? 15 + 2 * step : 32, 200, $sformatf("grant %0d", step));
+      end
       zero_steps_done = zero_steps_done + 1;
     end
     for (l = 0; l < L; l = l + 1) begin
