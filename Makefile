@@ -44,13 +44,15 @@ BENCH_DIR  := $(BUILD)/bench
 BENCH_BIN  := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 BENCH_RUNS  = python3 -c 'import json; print("\n".join(json.load(open("designs/$(TOP).json"))["bench"]["plusargs"]))'
 CORE_PERIOD = python3 -c 'import json; print(json.load(open("designs/$(TOP).json"))["clocks"][0]["period_ns"])'
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join("+define+" + name for name in json.load(open("designs/$(TOP).json"))["bench"].get("defines", [])))')
+LANE_DEFINES  := $(shell python3 -c 'import json; print(" ".join("+define+" + name for name in json.load(open("designs/lane_group.json"))["bench"].get("defines", [])))')
 
 bench: bench-verilator
 
-$(BENCH_BIN): $(RTL) $(MODELS) $(BENCH_FILES) $(wildcard $(BENCH_INC)/*)
+$(BENCH_BIN): $(RTL) $(MODELS) $(BENCH_FILES) $(wildcard $(BENCH_INC)/*) designs/$(TOP).json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	    --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    --timescale 1ns/1ps --x-initial unique --x-assign unique $(BENCH_DEFINES) \
 	    -I$(BENCH_INC) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
 	    $(RTL) $(MODELS) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
 	    || { tail -n 20 $(BENCH_DIR)/verilator.log; exit 1; }
@@ -166,7 +168,7 @@ unit-run-faults:
 	! $(UNIT_RUN) $(UNIT_DIR)/faults nonzero_exit '^TB_OP_INPUT PASS'
 
 unit-lane:
-	$(call unit_build,$@,tb_lane_group,tests/unit/lane/files.f -I$(BENCH_INC))
+	$(call unit_build,$@,tb_lane_group,tests/unit/lane/files.f -I$(BENCH_INC) $(LANE_DEFINES))
 	for test in mixed fp workload; do \
 	    for seed in 1 2 3 4 5 6 7 8 9 10; do \
 	        $(UNIT_RUN) $(UNIT_DIR)/$@ $${test}_$$seed '^BENCH PASS' +test=$$test +seed=$$seed || exit 1; \
@@ -345,7 +347,7 @@ CI_STEPS += check-gds-faults $(addsuffix /layout/final.gds,$(addprefix $(BUILD)/
 # The late changes are patches on a copy of the tracked files, so that
 # revision A stays buildable from the checkout. A patch that needs fuzz or
 # leaves a reject fails.
-ECO_PATCHES := eco/zero_count.patch eco/partial_flag.patch
+ECO_PATCHES := eco/zero_count.patch eco/partial_flag.patch eco/revision_b_bench.patch
 REV_B       := $(BUILD)/rev_b
 
 .PHONY: rev-b check-eco-faults
@@ -362,6 +364,53 @@ check-eco-faults: rev-b
 	! patch -p1 --batch --forward --fuzz=0 --dry-run -d $(REV_B) < eco/zero_count.patch > $(BUILD)/eco_faults.log 2>&1
 	grep -q 'previously applied' $(BUILD)/eco_faults.log
 
+# The benches of revision B on its copy, the top's in both simulators
+.PHONY: bench-rev-b check-rev-b-tests
+bench-rev-b: rev-b
+	$(MAKE) -C $(REV_B) bench unit-lane THREADS=$(THREADS)
+
+# Every test that revision B adds must fail on the RTL of revision A.
+REV_B_TESTS  := zero_rows partial_causes partial_clear flag_core_reset flag_fabric_reset
+REV_B_ON_A   := $(BUILD)/bench_rev_b_on_a
+
+check-rev-b-tests: $(RTL) $(MODELS) $(BENCH_FILES)
+	mkdir -p $(REV_B_ON_A)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps --x-initial unique --x-assign unique +define+REVISION_B \
+	    -I$(BENCH_INC) --top-module $(BENCH_TOP) -Mdir $(REV_B_ON_A)/verilator \
+	    $(RTL) $(MODELS) $(BENCH_FILES) > $(REV_B_ON_A)/verilator.log 2>&1 \
+	    || { tail -n 20 $(REV_B_ON_A)/verilator.log; exit 1; }
+	period=$$($(CORE_PERIOD)); \
+	passed=0; \
+	for test in $(REV_B_TESTS); do \
+	    log=$(REV_B_ON_A)/$$test.log; \
+	    $(REV_B_ON_A)/verilator/V$(BENCH_TOP) +test=$$test +period_ns=$$period > $$log 2>&1; \
+	    if grep -q 'BENCH FAIL' $$log && ! grep -q 'needs the REVISION_B define' $$log; then \
+	        echo "FAILS on revision A: $$test: $$(grep -m 1 'BENCH FAIL' $$log | cut -c 1-150)"; \
+	    else \
+	        echo "PASSES on revision A: $$test (see $$log)"; \
+	        passed=1; \
+	    fi; \
+	done; \
+	exit $$passed
+
+# A flag whose clear wins over a partial eviction in the same cycle must fail
+# the revision B test of that meeting.
+BAD_CLEAR_DIR := $(BUILD)/bench_bad/partial_flag_clear_wins
+
+.PHONY: bench-bad-clear
+bench-bad-clear: rev-b
+	rm -rf $(BAD_CLEAR_DIR)
+	mkdir -p $(BAD_CLEAR_DIR)
+	cp -r $(REV_B)/rtl $(BAD_CLEAR_DIR)/
+	patch -s -d $(BAD_CLEAR_DIR) -p1 < tests/cases/eco/partial_flag_clear_wins.patch
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps --x-initial unique --x-assign unique +define+REVISION_B \
+	    -I$(BENCH_INC) --top-module $(BENCH_TOP) -Mdir $(BAD_CLEAR_DIR)/verilator \
+	    $(BAD_CLEAR_DIR)/rtl/*.v $(MODELS) $(BENCH_FILES) > $(BAD_CLEAR_DIR)/verilator.log 2>&1
+	-$(BAD_CLEAR_DIR)/verilator/V$(BENCH_TOP) +test=partial_clear +period_ns=$$($(CORE_PERIOD)) > $(BAD_CLEAR_DIR)/partial_clear.log 2>&1
+	grep -q '^BENCH FAIL: .*clear in the same cycle as an eviction' $(BAD_CLEAR_DIR)/partial_clear.log
+
 # Spares within reach of each change, on the routed layouts. The check must
 # fail on a cone that needs more spares than lie near it.
 .PHONY: $(addprefix eco-reach-,$(LEVELS)) check-eco-reach-faults
@@ -375,6 +424,9 @@ check-eco-reach-faults: $(BUILD)/lane_group/layout/final.odb scripts/eco_reach.t
 	grep -q '^REACH FAILED (1)$$' $(BUILD)/eco_reach_faults.log
 
 CI_STEPS += rev-b check-eco-faults check-eco-reach-faults $(addprefix eco-reach-,$(LEVELS))
+
+# Each remakes the copy, so they run in the lane of rev-b, one after another
+CI_STEPS += bench-rev-b bench-bad-clear check-rev-b-tests
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -428,7 +480,7 @@ CI_LOGS    := $(BUILD)/ci/logs
 # run at four threads. The layout lane builds both levels at the pinned eight
 # threads first, and then splits in two: the early sign-off runs, and every
 # other check that reads the layouts.
-CI_SOURCE_A := lint check-lock-lane_group bench-bad-ahb bench-bad-order bench-bad-grant $(UNIT_RUNS) \
+CI_SOURCE_A := lint check-lock-lane_group bench-bad-ahb bench-bad-order bench-bad-grant check-rev-b-tests $(UNIT_RUNS) \
                check-route-faults check-ir-sum-faults check-gds-faults
 CI_SOURCE_B := check-lock-stack_vpu bench-sim xprop
 CI_BUILDS   := $(addsuffix /layout/final.gds,$(addprefix $(BUILD)/,$(LEVELS)))

@@ -89,15 +89,3 @@ zero_count.patch : revision B, a zero row count writes +0.0 in one cycle
  
    // The top sends fill_x_done and op_flush_done only to a waiting lane
    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
---- a/tb/ref_model.sv
-+++ b/tb/ref_model.sv
-@@ -388,6 +388,9 @@
-                     entries_retired += length;
-                     rows_produced++;
-                     expect_word(line, lane, result);
-+                end else if (length == 0) begin
-+                    rows_produced++;
-+                    expect_word(line, lane, 32'd0);
-                 end
-             end
-         end
