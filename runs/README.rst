@@ -81,3 +81,9 @@ Record R11 (host rules) gives the count queue's overrun, which now sets
 STATUS.COUNT_ERR and drops the LOAD_CNT (RTL change c3c85b0, for the failing
 bench test count_queue), the AHB wait-state bounds and the scoreboard's check
 of beat order against allocation order.
+
+Record R12 (revision B function) gives revision B in the interface
+specification, the reference model and both benches under the define
+``REVISION_B``, the directed tests of the late changes, which fail on revision
+A's RTL and pass on revision B, and the patches brought up to date with
+STATUS.COUNT_ERR.
