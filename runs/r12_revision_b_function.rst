@@ -97,6 +97,8 @@ top bench, Verilator, 12 runs                 12 pass               12 pass
 top bench, four-state simulator, 12 runs      12 pass               12 pass
 partition bench, 3 tests x 10 seeds           30 pass               30 pass
 new tests, built with REVISION_B              5 of 5 fail           5 of 5 pass
+new tests alone, four-state simulator         not run               5 of 5 pass
+reset X check (``make xprop``)                not rerun             pass
 partial_clear on a flag whose clear wins      n/a                   fails
 ============================================  ====================  ====================
 
@@ -137,16 +139,19 @@ The figures come from the following commands, run in the worktree.
     make check-rev-b-tests THREADS=2
     make bench-bad-clear THREADS=2
     build/bench_rev_b_on_a/verilator/Vtb_stack_vpu +test=partial_causes +period_ns=0.909 +verilator+error+limit+1000
-    cd build/rev_b && make lint
+    cd build/rev_b && make lint && make xprop THREADS=2
+
+The new tests alone in the four-state simulator were run in ``build/rev_b``
+with the command of ``tools/bench.mk``, ``+define+REVISION_B`` and
+``+test=NAME`` for each of the five names.
 
 5 Not checked
 =============
 
 The sign-off command was not run on revision B, so its coverage, mutant and
-gate-level checks have not seen the new tests or the define. The new tests
-were not run in the four-state simulator alone by name, only inside the twelve
-runs. The one-cycle cost of a zero row is checked only as a block's span
+gate-level checks have not seen the new tests or the define. The one-cycle cost of a zero row is checked only as a block's span
 against one-entry rows, at the ports. The partial flag's model follows the
 result port, so a check made while lines wait in the drain would not be exact,
-and the tests read the flag only once traffic has stopped. The xprop check was
-not run on the new patches.
+and the tests read the flag only once traffic has stopped. The four-state
+runs of the new tests alone, and the reset X check, were made on revision B
+only (revision A's RTL is unchanged).
