@@ -599,12 +599,14 @@ CI_RESULTS := $(BUILD)/ci/results.txt
 CI_LOGS    := $(BUILD)/ci/logs
 
 # Three lanes run side by side. The two source lanes touch no layout file and
-# run at four threads. The layout lane builds both levels at the pinned eight
+# run at four threads, and revision B's copy is made and used in one of them
+# alone. The layout lane builds both levels at the pinned eight
 # threads first, and then splits in two: the early sign-off runs, and every
 # other check that reads the layouts.
 CI_SOURCE_A := lint check-lock-lane_group bench-bad-ahb bench-bad-order bench-bad-grant check-rev-b-tests $(UNIT_RUNS) \
                check-route-faults check-ir-sum-faults check-gds-faults
-CI_SOURCE_B := check-lock-stack_vpu bench-sim xprop
+CI_SOURCE_B := check-lock-stack_vpu bench-sim xprop \
+               rev-b check-eco-faults bench-rev-b bench-bad-clear
 CI_BUILDS   := $(addsuffix /layout/final.gds,$(addprefix $(BUILD)/,$(LEVELS)))
 CI_EARLY    := $(addprefix early-,$(LEVELS))
 CI_LAYOUT    = $(filter-out $(CI_SOURCE_A) $(CI_SOURCE_B) $(CI_BUILDS) $(CI_EARLY),$(CI_STEPS))
