@@ -38,6 +38,8 @@ R08     cf774c7     stack_vpu   sign-off   +35.1   0       -0.3    0         3,0
 R08     1f3917b     stack_vpu   sign-off   +14.4   0       +9.5    0         0      n/a
 R09     16fcd2c     stack_vpu   sign-off   +14.4   0       +9.5    0         0      n/a
 R10     15d563d     lane_group  sign-off   +42.4   0       +6.5    0         0      23,444 um2
+R11     6cd7470     lane_group  sign-off   +37.0   0       +8.9    0         0      23,319 um2
+R11     6cd7470     stack_vpu   sign-off   +10.4   0       +13.6   0         0      n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -82,6 +84,8 @@ STATUS.COUNT_ERR and drops the LOAD_CNT (RTL change c3c85b0, for the failing
 bench test count_queue), the AHB wait-state bounds and the scoreboard's check
 of beat order against allocation order.
 
+Record R11 (sign-off) gives the whole runs and the project's scripts on both
+levels rebuilt with the RTL, bench and constraint changes of the R11 records.
 Record R12 (hand-off views) gives the hand-off views of revision A (``make handoff-rev_a``),
 made from the layouts of commit 6cd7470, and the flat timing and clock
 figures of those layouts that the integration notes quote.
