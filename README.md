@@ -16,137 +16,149 @@ their abstracts; the routed partition is in `doc/images/lane_group_final.png`.
 
 The design is not signed off at the top. Both levels are built at full size
 from synthesis through scan stitching, spares, clock trees, routing,
-post-route repair, fill and GDS, and the whole sign-off command has been run
-on them. The partition's verdict is PASS (record R10). The top's last whole
-run (record R09) was OPEN on its levels check and the resident throughput
-goal; its levels check, run alone after the partition's run passed, now
-passes (R10), and the goal stays open. What the command and the project's
-own scripts leave open stands in `signoff/pending` and below. The RTL was
-frozen at commit 0f041de and has had three changes since, each for a
-sign-off report (see RTL freeze). The figures below come from commits
-cf774c7 to 15d563d, whose layouts are the same (same partition GDS, same
-top DEF).
+post-route repair, fill and GDS. After the closure changes (record R11) both
+levels were rebuilt, and the partition's whole sign-off run on that build
+passed (28 checks). On the same layouts the top's slack check and the
+project's scripts (flat timing at both corners in every mode, scan shift,
+layout, route and floorplan checks) pass; the top's whole run on them is
+given in record R11 (sign-off), and its last whole verdict of record is
+still OPEN (record R09). Neither level has been run with `--release`. What
+the command and the project's own scripts leave open stands in
+`signoff/pending` and below. The figures come from the layouts built from
+commits 9cb222e (partition) and 6cd7470 (top), whose inputs the later
+commits do not change.
 
 ## Targets and results
 
 The targets of the specification and the results measured are given in the
 following table. The partition's figures come from its whole sign-off run
-on the layout of commit cf774c7 (record R08), which its run on the same GDS
-rebuilt from 15d563d repeated exactly (record R10). The top's figures come from
-its whole sign-off run on the layout built from commit 16fcd2c (record R09),
-whose partition is the same GDS, and the flat, IR-sum, scan and layout
-figures from the project's scripts on those two layouts (R09). The
-partition's flow figures are those of R08. Figures marked (e) are
-estimates: timing reads the SRAMs by their typical view alone, derated by
-10%, the top's own slack check times each partition by its timing view,
-and the IR drop counts the specification's estimated SRAM powers.
+(record R11, sign-off), the top's slack from its slack check on the same
+build (R11), and the flat, scan and layout figures from the project's
+scripts on those two layouts (R11). Rows marked R08 or R09 were not
+measured again. Figures marked (e) are estimates: timing reads the SRAMs by
+their typical view alone, derated by 10%, the top's own slack check times
+each partition by its timing view, and power and IR drop count the
+specification's estimated SRAM powers.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +42.4 ps; stack_vpu +14.4 ps; flat +9.1 ps; TNS 0 | R08, R09 |
-| Hold, sign-off, worst corner         | no violation         | (e) lane_group +6.5 ps (FF); stack_vpu +9.5 ps (FF); flat +7.5 ps (FF) | R08, R09 |
-| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (flat shift setup +190.3 ps at SS) | R08, R09 |
-| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 464.5 ps, 76.2 ps                         | R09  |
+| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +37.0 ps; stack_vpu +10.4 ps; flat +9.2 ps; TNS 0 | R11 |
+| Hold, sign-off, worst corner         | no violation         | (e) lane_group +8.9 ps (FF); stack_vpu +13.6 ps; flat +13.2 ps (FF) | R11 |
+| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (flat shift setup +180.1 ps at SS) | R11 |
+| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 529.9 ps, 32.7 ps                         | R11  |
+| Partition clock latency, skew        | sign-off's bars      | 228 ps, 16 ps                             | R11  |
 | SLVT share of cells                  | at most 35%          | lane_group 6.9%, stack_vpu 7.3%           | R08, R09 |
-| Partition utilization                | 62%                  | 61.7% routed                              | R08  |
-| Plain channels                       | at most 12 um        | met (layout check)                        | R08  |
-| Routing layers                       | M6 partition, M7 top | met, no wire above them (layout check)    | R08  |
-| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels | R08, R09 |
-| Sign-off DRC                         | no violation         | none on the windows that the check draws: 73 of 364 (lane_group), 504 of 2,520 (stack_vpu) | R06, R09, R10 |
-| Sign-off LVS                         | pins on their nets   | passed at both levels, as far as the kit allows: it has no LVS deck, so metal and vias are traced to the cells' pins, with the SRAMs as black boxes | R06, R09, R10 |
-| Static IR drop                       | 1.5% per level and rail | (e) lane_group VDD 0.74%, VSS 0.67%; stack_vpu VDD 0.91%, VSS 1.10% | R08, R09 |
+| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,559 um2               | R11  |
+| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R11 |
+| Sign-off DRC                         | no violation         | none on the windows that the check draws: 73 of 364 (lane_group, R11), 504 of 2,520 (stack_vpu, R09) | R09, R11 |
+| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows: it has no LVS deck, so metal and vias are traced to the cells' pins, with the SRAMs as black boxes | R09, R11 |
+| Static IR drop                       | 1.5% per level and rail | (e) lane_group VDD 0.82%, VSS 0.76% (R11); stack_vpu VDD 0.91%, VSS 1.10% (R09) | R09, R11 |
 | Static IR drop, levels added         | 3% per rail          | (e) VDD 1.655%, VSS 1.767% (`make ir-sum`) | R09  |
+| Power, partition                     | none                 | (e) 138.0 mW with the partition bench's workload | R11 |
 | Spare cells                          | 2% of area, 25 um    | lane_group 2.12%, 12.6 um; stack_vpu 6.75%, 14.9 um | R08, R09 |
-| Resident throughput                  | 15.5 entries/cycle   | 15.27 (missed, see open items)            | R07 |
-| Streamed throughput                  | 7.5 entries/cycle    | 7.55                                      | bench `workload` |
-| Cells, lane_group                    | 140,000              | 92,448 synthesized, 105,396 placed at routing | R08 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,883 synthesized, 84,519 placed with taps at routing (73,946 without) | R09 |
-| Operation port to issue register     | 4 cycles             | 4 (RTL assertion)                         | bench |
-| Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion)                         | bench |
-| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 100% and 99.4% (top) | R11 mutants, CI |
-| Mutants caught, partition            | sign-off's bars      | 26 of 30, 19 of 20 in control logic, by the partition's own bench | R11 mutants |
+| Late changes in spares               | 30 gates per level   | lane_group 24 gates; stack_vpu 15 gates and 2 flops | R11 late-change readiness |
+| Resident throughput, packed blocks   | 15.5 entries/cycle   | 15.46 (missed, see open items)            | bench `workload`, R11 throughput |
+| Streamed throughput, packed blocks   | 7.5 entries/cycle    | 7.51                                      | bench `workload`, R11 throughput |
+| Whole-row blocks (not a target)      | none                 | resident 15.18, stream 7.24 (the lanes' banks fill unequally) | bench `workload` |
+| Grant wait at the write buffer       | 78 cycles            | at most 60 in the result path's unit bench | R11 tag unit |
+| Cells, lane_group                    | 140,000              | 92,156 synthesized, 105,417 placed        | R11 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,883 synthesized (R09)           | R09 |
+| Operation port to issue register     | 4 cycles             | 4 (RTL assertion, every bench run)        | bench |
+| Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion, every bench run)        | bench |
+| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 100% and 99.6% (top bench) | R11 sign-off, R11 mutants |
+| Mutants caught                       | sign-off's bars      | partition 26 of 30, 19 of 20 in control logic, by its own bench; top 28 of 30 | R11 sign-off, R11 mutants |
 
 ## Closed and open
 
-Closed in this revision:
+Closed:
 
 - Specification (`doc/interface.rst`, `doc/architecture.rst`, `doc/partition.rst`),
-  review table (`doc/design_review.rst`), Murphi models and throughput model
+  review table (`doc/design_review.rst`, with a row for each item of the
+  closure read, R27 to R47), Murphi models and throughput model
   (`doc/model.rst`, `make model`, outside CI).
 - Full RTL with all 68 SRAMs, the reference model and the self-checking
-  testbench: all twelve runs pass in Verilator and in the four-state simulator.
+  testbench: all twelve runs pass in Verilator and in the four-state
+  simulator, and the unit benches run in CI (`make unit`).
+- The first AHB access after a fabric reset is taken at the third hclk edge,
+  and every access that meets a core reset ends with ERROR in the windows of
+  the interface specification, section 7.1 (R11 resets).
+- A refused lane is granted within 78 cycles while the drain has room (R11
+  tag unit). A count-queue overrun sets STATUS.COUNT_ERR instead of hanging
+  (R11 host rules). Beats are checked against allocation order.
 - Both levels routed with no router violation, overflow or antenna fault,
   the scan shift runs passing every chain, the routed netlists proved equal
-  to the RTL, and flat timing met in every mode at both corners.
-- The partition's whole sign-off run passed (record R10, 27 checks): timing
-  in every mode and corner, electrical limits, clocks, crossings, RTL and
-  equivalence, gate-level runs, IR drop, DRC on 73 of the 364 windows that
-  the check draws, LVS to the cells' pins with the SRAMs as black boxes,
-  and mutants among them.
-  The partition has since been given its own bench (`tests/unit/lane`),
-  whose runs a release counts: it catches 26 of 30 mutants and 19 of 20 in
-  control logic, and covers 100% of lines and 99.2% of branches (record
-  R11 mutants). The top's bench still runs the partition where it stands.
-- The top's whole sign-off run (record R09, layout built from 16fcd2c)
-  passed 27 checks, with only levels and goals open: timing in every mode
-  and corner (63 of 63 items), electrical limits, routing against the
-  partitions' abstracts, DRC on 504 of the die's 2,520 windows, LVS to the
-  cells' pins, IR drop, clocks, crossings, RTL and
-  equivalence, gate-level runs and mutants (28 of 30) among them. Its
-  earlier run on the layout of cf774c7 (R08) had missed hold by 0.3 ps on
-  one port path and found 3,000 end-of-line faults where the top's wires
-  met the abstract's blockage at the partitions' pins; the abstract now
-  gives those wire pieces to their pins. Its levels check, open in R09,
-  passed when run alone after the partition's run (R10); the top's whole
-  run has not been made again since.
-- The IR drop of the two levels added passes on both rails (`make ir-sum`).
+  to the RTL, and flat timing met in every mode at both corners (R11).
+- The partition's whole sign-off run passed on the rebuilt levels (R11
+  sign-off, 28 checks): timing in every mode and corner, electrical limits,
+  clocks, crossings, RTL and equivalence, gate-level runs, IR drop, DRC on
+  73 of the 364 windows that the check draws, LVS to the cells' pins with
+  the SRAMs as black boxes, and mutants among them. Its bench is its own
+  (`tests/unit/lane`), which a release counts.
+- Both late changes are written as patches (`eco/`, `make rev-b`), specified
+  as revision B and tested by directed tests that fail on revision A
+  (`make bench-rev-b`, `make check-rev-b-tests`). The XOR and spare-use
+  scripts and the hand-off views (`make handoff-rev_a`) are in place.
 
 Open:
 
-- The resident throughput goal (the one row of `signoff/pending`).
-- The partition's four mutant survivors (5, 14, 20 and 29) are within the
-  bar. Sign-off's proofs of them do not finish. Survivors 20 and 29 are
-  proved equivalent on the fused-add pair (`make formal-mutants`), and
-  record R11 mutants gives where survivor 5 acts. The partition's gate-level
-  runs and power with its own bench have not been run yet.
-- The top's whole run has not been repeated with the partition's run
-  passing, so its verdict of record is OPEN (R09).
-- The resident figure is 15.27 against 15.5, and no RTL change can reach it
-  on the bench's blocks (record R07). The busiest lane holds 507 of the 7,881
-  entries, against a mean of 492.6, and issues them in 507 cycles without a
-  stall, and its last entry retires 10 cycles later. From the first issue to
-  the last retire the run takes 517 cycles (15.24), where 15.5 allows 508.
-  The write buffer holds no lane in this run. The bench's window ends at the
-  FLUSH's last beat, so it differs from that span by a few cycles.
-- Rows of one entry retire at 3.02 entries per cycle (rows of two at 5.99)
-  when the lanes start a block up to 14 lines apart, and at 12.96 (16.00) when
-  they start on one line. Behind a full write buffer a refused lane can wait
-  over 100 cycles for a grant (review item R25), which is not fixed.
+- The resident throughput goal (the one row of `signoff/pending`): 15.46 on
+  packed blocks against 15.5. Padding counts at the block change cost one
+  lane six issue cycles, and the write buffer's tail (5 cycles) and the
+  FLUSH of eight held lines (7) fall in the bench's window, which ends at
+  the FLUSH's last beat because the last retire is not seen at the ports.
+  From the first issue to the last retire the same run takes 528 cycles
+  (15.52), and seeds 1 to 8 give 15.23 to 15.54 in the bench's window
+  (R11 throughput).
+- The top's whole run on the rebuilt layouts (see R11 sign-off), and the
+  release runs of both levels.
+- A block whose counts exceed 256 entries is stated as undefined and is not
+  detected (R11 host rules).
+- The partition's port budgets are measured on the routed top, but three
+  groups exceed them by 13 to 20 ps on the rebuilt top, and budgets from the
+  120 ps skew limit are not met by the partition (R11 constraints).
+- The grid's 7.58 um strap inset is not derived (flow document).
+- The three-lane tag pipeline model runs did not finish, so the grant-wait
+  bound is shown by the unit bench alone (R11 tag unit).
+- The partition's mutant survivors 5 and 14 are argued, not proved;
+  survivors 20 and 29 are proved on the fused-add pair
+  (`make formal-mutants`). The top's survivors are 21 and 25.
+- The ECO stage on the layout, revision B's sign-off, the XOR of the two
+  revisions and release 1.0.
 
 ## RTL freeze
 
 The RTL was frozen at commit 0f041de. From there on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit and in
-`runs/`. Three changes followed, each for a miss of the sign-off runs of
-record R06 (record R08):
+`runs/`. Three changes followed for misses of the sign-off runs of record
+R06 (record R08), and five for the closure read (records R11):
 
 | Commit  | Change                                                    | Report |
 |---------|-----------------------------------------------------------|--------|
 | 59f4325 | lockup latches between partitions in the top's RTL        | top RTL and equivalence checks |
 | 6d6ca61 | reset synchronizers' scan bypass from kit cells            | top crossings check |
 | adead35 | partition checks armed only after a reset has been seen   | top gate-level runs |
+| c3c85b0 | count-queue overrun dropped with STATUS.COUNT_ERR         | closure item 1.4, bench `fill_err` hang |
+| 8baf03b | AHB slave: first access after hresetn, core-reset ERROR on hclk | closure items 1.1 and 1.2, bench `fabric_reset` and `core_reset` |
+| bf6b98a | tag unit: freed line reserved for a refused lane, with a turn | closure item 1.3 (review item R25) |
+| fce407a | row end carried as its own token; nets of the late changes kept | closure item 3.9 |
+| 4ae79ea | tag unit assertion moved to the result path's unit bench   | closure item 1.3 |
 
 ## Running
 
 The test command is `make ci`. It lints the RTL, runs sign-off's lock, design,
-bench, coverage and mutant checks at both levels, runs the bench in the
-four-state simulator and the reset X check, and builds both levels through
+bench, coverage and mutant checks at both levels, the unit benches and the
+bench's bad-input cases, runs the bench in the four-state simulator and the
+reset X check, applies the late changes to a copy and runs revision B's
+benches there, and builds both levels through
 detailed routing, post-route repair, fill, extraction and GDS. It then runs the
 floorplan, layout, route and GDS checks with their fault cases, the scan shift
 runs, sign-off's early checks on the placed layouts, and proves the routed
-netlists equal to the RTL. A router violation or negative slack that
-`signoff/pending` does not list fails it. `.ci/run` installs what it needs and
-prints the count of passed and failed steps. `make signoff` builds every level
+netlists equal to the RTL, and runs the XOR, spare-use and spare-reach
+scripts with their fault cases. A router violation or negative slack that
+`signoff/pending` does not list fails it. The steps run in three lanes side
+by side (two for the sources at four threads, one for the layouts at eight),
+and each step's log and time go to `build/ci/logs/`. `.ci/run` installs what
+it needs and prints the count of passed and failed steps. `make signoff` builds every level
 from the checkout to GDS and runs the sign-off command on each, then the flat
 timing, layout, route, scan and IR-sum scripts; it runs outside CI.
 
@@ -158,6 +170,11 @@ in `tools/README.rst`. Every output goes under `build/`.
 | `make lint`         | lint of the RTL                                          |
 | `make bench`        | the twelve bench runs in Verilator and the simulator     |
 | `make model`        | the two Murphi models (needs the `rumur` package)         |
+| `make unit`         | the unit benches, each on its own                        |
+| `make rev-b`        | revision B's copy with both late changes, in `build/rev_b` |
+| `make bench-rev-b`  | the top and partition benches on revision B              |
+| `make formal-mutants` | the proofs of partition mutants 20 and 29 (outside CI) |
+| `make partition-boundary` | the partition's port shares measured on the routed levels |
 | `make check-lock`   | sign-off's lock, design, bench and mutant checks, both levels |
 | `make place-LEVEL`  | synthesis, floorplan and placement of one level          |
 | `make check-LEVEL`  | the floorplan check on a placed level                    |
