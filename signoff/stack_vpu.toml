@@ -77,12 +77,12 @@ what   = "unread_input"
 names  = [
     "ahb_htrans[0]",
     "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
-    "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+    "ahb_hwdata[10]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
     "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
     "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
     "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
 ]
-reason = "the writable register bits are CONTROL[1:0] and STATUS[9:8] (interface specification, register map), so no other write data bit is stored, and a transfer is told from idle by htrans[1] alone"
+reason = "the writable register bits are CONTROL[1:0], STATUS[9:8] and STATUS[11] (interface specification, register map), so no other write data bit is stored, and a transfer is told from idle by htrans[1] alone"
 
 # ----------------------------------------------------------------------------
 # Crossings
