@@ -100,7 +100,18 @@ core_clk tree, flat (slow)            insertion 497.2 to 529.9 ps, skew 32.7 ps
 
 ``make ir-sum`` needs both whole runs and is given with section 5.
 
-5 Top whole run
+5 CI
+====
+
+A clean clone of commit f111354 ran ``.ci/run`` with an empty HOME: 49 of
+49 steps passed in 2,016 s (33.6 minutes), while the partition's and the
+top's sign-off runs shared the machine. The longest steps were the top's
+source checks (1,026 s), the partition's early check (744 s), the
+partition's source checks (518 s) and the two layout builds (336 s and
+500 s). Earlier on this machine the same steps in one sequence, before the
+unit benches, revision B and the XOR were added, took 2,396 s for 37 steps.
+
+6 Top whole run
 ===============
 
 The top's whole run (``signoff run signoff/stack_vpu.toml -j 10 --record``)
