@@ -121,7 +121,10 @@ Open:
   bound is shown by the unit bench alone (R11 tag unit).
 - The partition's mutant survivors 5 and 14 are argued, not proved;
   survivors 20 and 29 are proved on the fused-add pair
-  (`make formal-mutants`). The top's survivors are 21 and 25.
+  (`make formal-mutants`). The top's two survivors are the count RAM's
+  write enable stuck at 1 in one lane of `u_group2`, and bit 1 of the fill's
+  `lane_ok_written` sum inverted (`rtl/fill_lane_state.v`); neither has a
+  test or a proof yet (R11 sign-off).
 - The ECO stage on the layout, revision B's sign-off, the XOR of the two
   revisions and release 1.0.
 
