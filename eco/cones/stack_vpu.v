@@ -20,9 +20,11 @@ module partial_flag_hclk (
 
 endmodule
 
-// STATUS reads 0 in bit 10 in revision A, so the flag is added to the read word
+// STATUS reads 0 in bit 10 in revision A, so the flag is added to the read
+// word. The reset is the register file's buffered core reset, which is active
+// high after synthesis.
 module partial_flag_core (
-    input  wire core_rst_n,
+    input  wire core_reset,
     input  wire status_select,
     input  wire status_write,
     input  wire wdata_10_n,
@@ -34,7 +36,7 @@ module partial_flag_core (
     output wire rdata_10_b
 );
 
-  assign flag_d = core_rst_n && ((!flag_n && !(status_write && !wdata_10_n)) || !partial_seen_n);
+  assign flag_d = !core_reset && ((!flag_n && !(status_write && !wdata_10_n)) || !partial_seen_n);
   assign rdata_10_b = rdata_10 || (status_select && !flag_n);
 
 endmodule
