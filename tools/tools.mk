@@ -273,6 +273,30 @@ eco-cones: $(wildcard eco/cones/*.v) tools/eco_cones.tcl
 	done
 
 # ----------------------------------------------------------------------------
+# Revision B layout by spare rewiring
+# ----------------------------------------------------------------------------
+# The cones are placed on the nearest free spares of revision A's routed
+# level, and only the touched nets are routed again. REVISION_A_BUILD names
+# the build folder that holds revision A's LEVEL/layout/final.odb, and the
+# top reads the partition's abstract from there too. Not a CI step, since it
+# needs the signed-off layouts.
+REVISION_A_BUILD ?= $(BUILD)
+REV_B_LAYOUT     := $(BUILD)/rev_b_layout
+
+.PHONY: $(addprefix eco-,$(LEVELS))
+$(addprefix eco-,$(LEVELS)): eco-%: eco-cones eco/cones/%.ports flow/eco_map.tcl flow/eco_route.tcl
+	test -f $(REVISION_A_BUILD)/$*/layout/final.odb
+	mkdir -p $(REV_B_LAYOUT)/$*
+	LEVEL=$* FLOW_BUILD=$(REV_B_LAYOUT)/$* PARTITION_BUILD=$(REVISION_A_BUILD)/lane_group \
+	    ECO_SOURCE_DB=$(REVISION_A_BUILD)/$*/layout/final.odb ECO_CONE_DIR=$(BUILD)/eco_cones ECO_PLAN=$(REV_B_LAYOUT)/$*/eco_plan.tcl \
+	    $(PNR) -log $(REV_B_LAYOUT)/$*/eco_map.log flow/eco_map.tcl > /dev/null
+	LEVEL=$* FLOW_BUILD=$(REV_B_LAYOUT)/$* PARTITION_BUILD=$(REVISION_A_BUILD)/lane_group \
+	    ECO_SOURCE_DB=$(REVISION_A_BUILD)/$*/layout/final.odb ECO_PLAN=$(REV_B_LAYOUT)/$*/eco_plan.tcl \
+	    $(PNR) -log $(REV_B_LAYOUT)/$*/eco_route.log flow/eco_route.tcl > /dev/null
+	grep '^eco_map: .* spares' $(REV_B_LAYOUT)/$*/eco_map.log
+	grep 'Number of violations' $(REV_B_LAYOUT)/$*/eco_route.log | tail -n 1
+
+# ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
 include tools/bench.mk
