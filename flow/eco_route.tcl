@@ -93,6 +93,10 @@ proc connect {spare pin net_name} {
 
 set used {}
 source $plan_file
+# a fault case can edit the layout here, which the check below must catch
+if {[info exists ::env(ECO_EDIT)]} {
+    source $::env(ECO_EDIT)
+}
 puts "eco_route: [llength $used] spares rewired, [array size touched] nets touched"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_route_congestion.rpt
