@@ -296,6 +296,17 @@ $(addprefix eco-,$(LEVELS)): eco-%: eco-cones eco/cones/%.ports flow/eco_map.tcl
 	grep '^eco_map: .* spares' $(REV_B_LAYOUT)/$*/eco_map.log
 	grep 'Number of violations' $(REV_B_LAYOUT)/$*/eco_route.log | tail -n 1
 
+# The stage must stop on a rewired spare that is moved.
+.PHONY: check-eco-stage-faults
+check-eco-stage-faults: eco-lane_group tests/cases/eco/moved_spare.tcl
+	mkdir -p $(REV_B_LAYOUT)/faults
+	! LEVEL=lane_group FLOW_BUILD=$(REV_B_LAYOUT)/faults ECO_SOURCE_DB=$(REVISION_A_BUILD)/lane_group/layout/final.odb \
+	    ECO_PLAN=$(REV_B_LAYOUT)/lane_group/eco_plan.tcl ECO_EDIT=tests/cases/eco/moved_spare.tcl \
+	    $(PNR) -log $(REV_B_LAYOUT)/faults/moved_spare.log flow/eco_route.tcl > /dev/null 2>&1
+	grep -q '^eco_route: spare_[0-9]*_[a-z0-9]*_[0-9]* changed from' $(REV_B_LAYOUT)/faults/moved_spare.log
+	grep -q 'eco_route: 1 instances added, moved or resized' $(REV_B_LAYOUT)/faults/moved_spare.log
+	! test -f $(REV_B_LAYOUT)/faults/layout/final.odb
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
