@@ -35,8 +35,13 @@ proc find_net {name} {
 # output. A cone output takes over the loads of a net, which keeps its driver
 # and feeds the cone, or drives a spare flop's data pin.
 set bindings [dict create]
+set delays {}
 proc bind {cone port kind args} {
     dict set ::bindings $cone $port [list $kind {*}$args]
+}
+# spare buffers in front of a cone input, for hold
+proc delay {cone port buffers} {
+    lappend ::delays $cone $port $buffers
 }
 source $ports
 if {[dict size $bindings] == 0} {
@@ -74,6 +79,40 @@ foreach cone [dict keys $bindings] {
         error "eco_map: $path holds no cells"
     }
     puts [format "eco_map: cone %-20s %3d cells" $cone $count]
+}
+
+# A delayed input reaches the cone's gates through a chain of spare buffers,
+# whose nets are new.
+set buffer_master ""
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_buf_[0-9]+$} [$inst getName]]} {
+        set buffer_master [[$inst getMaster] getName]
+        break
+    }
+}
+foreach {cone port buffers} $delays {
+    if {$buffer_master eq ""} {
+        error "eco_map: $level has no spare buffers"
+    }
+    set delayed "$port@$buffers"
+    set rewired {}
+    foreach gate $gates {
+        lassign $gate gate_cone name master connections
+        if {$gate_cone eq $cone} {
+            set renamed {}
+            foreach {pin cone_net} $connections {
+                lappend renamed $pin [expr {$cone_net eq $port ? $delayed : $cone_net}]
+            }
+            set connections $renamed
+        }
+        lappend rewired [list $gate_cone $name $master $connections]
+    }
+    set gates $rewired
+    set input $port
+    for {set stage 1} {$stage <= $buffers} {incr stage} {
+        lappend gates [list $cone "hold_${port}_$stage" $buffer_master [list A $input Y "$port@$stage"]]
+        set input "$port@$stage"
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -20,3 +20,7 @@ bind partial_flag_core flag_n         flop  partial_flag ff_core QN
 bind partial_flag_core flag_d         flop  partial_flag ff_core D
 bind partial_flag_core rdata_10       net   {u_regs.u_file.rdata[10]}
 bind partial_flag_core rdata_10_b     loads {u_regs.u_file.rdata[10]}
+
+# The other write-data bits have hold buffers from the port, and bit 10 missed
+# hold by 27 ps at the slow corner without them.
+delay partial_flag_hclk hwdata_10 3
