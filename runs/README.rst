@@ -40,6 +40,8 @@ R09     16fcd2c     stack_vpu   sign-off   +14.4   0       +9.5    0         0  
 R10     15d563d     lane_group  sign-off   +42.4   0       +6.5    0         0      23,444 um2
 R11     6cd7470     lane_group  sign-off   +37.0   0       +8.9    0         0      23,319 um2
 R11     6cd7470     stack_vpu   sign-off   +10.4   0       +13.6   0         0      n/a
+R12     eecc39f     lane_group  ECO route  +31.7   0       +10.3   n/a       0      n/a
+R12     eecc39f     stack_vpu   ECO route  -487.5  -487.5  -9.1    n/a       0      n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -69,6 +71,9 @@ that each level needs for them, the revision A changes that brought the top
 from 27 gates to 15, and the spares within reach on the routed layouts.
 Record R11 mutants makes the partition bench the partition's own bench, so
 that its mutant and coverage checks count at a release.
+Record R12 ECO stage makes revision B from revision A's routed levels with
+spares alone. Its rows are revision B timed with revision A's constraints,
+under which the top's new clock crossing into the flag flop is unconstrained.
 
 The RTL was frozen at commit 0f041de, and an RTL change after it names its
 reason (a report, a review item or a failing test) here and in its commit.
