@@ -147,8 +147,9 @@ The figures come from the following commands, run in the worktree with
 
 The XOR of the top did not run: revision A's top GDS holds 12 boxes on layer
 31/0 around the partitions, which the kit's layer map does not name, so the
-XOR script stops on it before comparing. Revision B's GDS of the top has the
-same boxes. The sign-off of either revision B level was not run, and the
+XOR script stops on it before comparing. They are the top DEF's 12 placement
+blockages at the partition channels, which the GDS merge streams on a layer
+of their own, and revision B's GDS of the top has the same boxes. The sign-off of either revision B level was not run, and the
 top's timing with the two exceptions was run from a scratch script, not from
 a revision B constraint file. The equivalence of revision B's netlists against the patched RTL is
 given in section 6.
