@@ -29,10 +29,10 @@ if {$level eq "lane_group"} {
 } else {
     lappend cones "partial_flag core_clk" \
         {u_regs.u_file.op_err_flag* u_regs.u_file.fill_err_flag* u_regs.u_handshake.ack_rdata10* u_regs.u_file.partial_seen*} \
-        {nand2 6 inv 4 ff_core 1}
+        {nand2 2 nor2 4 inv 4 ff_core 1}
     lappend cones "partial_flag hclk" \
         {u_regs.u_ahb.req_wdata9* u_regs.u_ahb.state*} \
-        {nand2 1 nor2 1 inv 2 oai22 1 ff_hclk 1}
+        {nand2 1 nor2 1 inv 2 oai22 1 buf 3 ff_hclk 1}
 }
 if {[info exists ::env(ECO_EDIT)]} {
     source $::env(ECO_EDIT)
