@@ -197,6 +197,14 @@ some unreached state, with no trace from reset.
 
     Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 847 s
 
-The top's revision B netlist was neither simulated nor checked for
-equivalence.
+The top's revision B netlist against the patched RTL, in the top's own job
+with the hints of a revision A synthesis made in the worktree, also gave no
+answer: 633 registers found no partner (the lockup latches among them), and
+the checker asked for the resets to be named. Its revision A baseline was not
+run in the same set-up, and the top's netlist was not simulated.
+
+::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset,
+        which may be core_rst_n=0, hresetn=0
 
