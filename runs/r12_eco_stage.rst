@@ -172,6 +172,15 @@ All 30 runs passed (``mixed``, ``fp`` and ``workload``, seeds 1 to 10), the
     lane_group bench mixed seed 1: 663 words, 219 evictions (1 for valid words), 6 flushes, 2471 cycles
     BENCH PASS
 
+Revision A's routed netlist of the main build, built and run the same way,
+fails the same bench from the first zero-count row, so the bench tells the
+two netlists apart (``mixed`` seeds 1 and 2, both stopped at 20 errors).
+
+::
+
+    ERROR cycle 488: lane 1 request line 1, expected 0
+    [526000] %Fatal: tb_lane_group.sv:128: Assertion failed in tb_lane_group.fail: too many errors
+
 The netlist run was built and run in ``build/rev_b`` as follows, with
 ``CELLS`` the folder of cell models and ``FILES.f`` the partition bench's file
 list without its RTL lines.
