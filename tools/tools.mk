@@ -273,6 +273,41 @@ eco-cones: $(wildcard eco/cones/*.v) tools/eco_cones.tcl
 	done
 
 # ----------------------------------------------------------------------------
+# Revision B layout by spare rewiring
+# ----------------------------------------------------------------------------
+# The cones are placed on the nearest free spares of revision A's routed
+# level, and only the touched nets are routed again. REVISION_A_BUILD names
+# the build folder that holds revision A's LEVEL/layout/final.odb, and the
+# top reads the partition's abstract from there too. Not a CI step, since it
+# needs the signed-off layouts.
+REVISION_A_BUILD ?= $(BUILD)
+REV_B_LAYOUT     := $(BUILD)/rev_b_layout
+
+.PHONY: $(addprefix eco-,$(LEVELS))
+$(addprefix eco-,$(LEVELS)): eco-%: eco-cones eco/cones/%.ports flow/eco_map.tcl flow/eco_route.tcl
+	test -f $(REVISION_A_BUILD)/$*/layout/final.odb
+	mkdir -p $(REV_B_LAYOUT)/$*
+	LEVEL=$* FLOW_BUILD=$(REV_B_LAYOUT)/$* PARTITION_BUILD=$(REVISION_A_BUILD)/lane_group \
+	    ECO_SOURCE_DB=$(REVISION_A_BUILD)/$*/layout/final.odb ECO_CONE_DIR=$(BUILD)/eco_cones ECO_PLAN=$(REV_B_LAYOUT)/$*/eco_plan.tcl \
+	    $(PNR) -log $(REV_B_LAYOUT)/$*/eco_map.log flow/eco_map.tcl > /dev/null
+	LEVEL=$* FLOW_BUILD=$(REV_B_LAYOUT)/$* PARTITION_BUILD=$(REVISION_A_BUILD)/lane_group \
+	    ECO_SOURCE_DB=$(REVISION_A_BUILD)/$*/layout/final.odb ECO_PLAN=$(REV_B_LAYOUT)/$*/eco_plan.tcl \
+	    $(PNR) -log $(REV_B_LAYOUT)/$*/eco_route.log flow/eco_route.tcl > /dev/null
+	grep '^eco_map: .* spares' $(REV_B_LAYOUT)/$*/eco_map.log
+	grep 'Number of violations' $(REV_B_LAYOUT)/$*/eco_route.log | tail -n 1
+
+# The stage must stop on a rewired spare that is moved.
+.PHONY: check-eco-stage-faults
+check-eco-stage-faults: eco-lane_group tests/cases/eco/moved_spare.tcl
+	mkdir -p $(REV_B_LAYOUT)/faults
+	! LEVEL=lane_group FLOW_BUILD=$(REV_B_LAYOUT)/faults ECO_SOURCE_DB=$(REVISION_A_BUILD)/lane_group/layout/final.odb \
+	    ECO_PLAN=$(REV_B_LAYOUT)/lane_group/eco_plan.tcl ECO_EDIT=tests/cases/eco/moved_spare.tcl \
+	    $(PNR) -log $(REV_B_LAYOUT)/faults/moved_spare.log flow/eco_route.tcl > /dev/null 2>&1
+	grep -q '^eco_route: spare_[0-9]*_[a-z0-9]*_[0-9]* changed from' $(REV_B_LAYOUT)/faults/moved_spare.log
+	grep -q 'eco_route: 1 instances added, moved or resized' $(REV_B_LAYOUT)/faults/moved_spare.log
+	! test -f $(REV_B_LAYOUT)/faults/layout/final.odb
+
+# ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
 include tools/bench.mk
