@@ -11,25 +11,27 @@ lane_group,setup_slack_ns,0.036978
 lane_group,synth_cells,92156
 lane_group,timed_endpoints,121845
 lane_group,wire_length_um,618172
-stack_vpu,bench_cycles,10205
-stack_vpu,bench_resident_nnz_per_cycle,15.27
-stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,3.02
+stack_vpu,bench_cycles,14194
+stack_vpu,bench_resident_nnz_per_cycle,15.46
+stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,4.63
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1_aligned,12.96
-stack_vpu,bench_resident_nnz_per_cycle_rows_of_2,5.99
+stack_vpu,bench_resident_nnz_per_cycle_rows_of_2,6.69
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_2_aligned,16
-stack_vpu,bench_stream_nnz_per_cycle,7.55
-stack_vpu,bench_stream_nnz_per_cycle_rows_of_1,2.14
-stack_vpu,bench_stream_nnz_per_cycle_rows_of_2,4.85
-stack_vpu,cell_area_um2,10706.1
+stack_vpu,bench_resident_nnz_per_cycle_whole_rows,15.18
+stack_vpu,bench_stream_nnz_per_cycle,7.51
+stack_vpu,bench_stream_nnz_per_cycle_rows_of_1,2.36
+stack_vpu,bench_stream_nnz_per_cycle_rows_of_2,5.51
+stack_vpu,bench_stream_nnz_per_cycle_whole_rows,7.24
+stack_vpu,cell_area_um2,10744.3
 stack_vpu,core_area_um2,244560
 stack_vpu,die_area_um2,244560
-stack_vpu,excepted_endpoints,6359
-stack_vpu,exceptions,15
-stack_vpu,hold_slack_ns,0.009459
+stack_vpu,excepted_endpoints,2234
+stack_vpu,exceptions,24
+stack_vpu,hold_slack_ns,0.01358
 stack_vpu,max_delays_ns,5.227
 stack_vpu,period_ns,0.909
-stack_vpu,power_mw,539.138
-stack_vpu,setup_slack_ns,0.0144
-stack_vpu,synth_cells,50883
-stack_vpu,timed_endpoints,81825
-stack_vpu,wire_length_um,893306
+stack_vpu,power_mw,614.353
+stack_vpu,setup_slack_ns,0.010359
+stack_vpu,synth_cells,51193
+stack_vpu,timed_endpoints,82099
+stack_vpu,wire_length_um,920196
