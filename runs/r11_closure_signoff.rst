@@ -114,5 +114,54 @@ unit benches, revision B and the XOR were added, took 2,396 s for 37 steps.
 6 Top whole run
 ===============
 
-The top's whole run (``signoff run signoff/stack_vpu.toml -j 10 --record``)
-was started after the partition's had passed, on the same layouts.
+``signoff run signoff/stack_vpu.toml -j 10 --record`` started after the
+partition's run had passed, on the same layouts, and took 92 minutes:
+
+::
+
+    PASS  slack        57 of 57 items passed, 1246 s
+    PASS  mutants      2 of 2 items passed, 1800 s
+    FAIL  ir           1 of 2 items passed, 2577 s
+            fail drop/VSS: 1.6757 % (at most 1.5), 11.7 mV at clkbuf_15_22__f_core_clk (238.356, 10.26)
+    PASS  drc          3 of 3 items passed, 5501 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL stack_vpu (not signed off): 27 passed; failed: ir; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first attempt failed its structure check on a stale entry of the
+unread-input list (``ahb_hwdata[11]``, now written to STATUS.COUNT_ERR). The
+entry was removed, ``--only structure`` passed, and the whole run above was
+started again.
+
+==============================  ==========  ==========
+Figure                          R09         R11
+==============================  ==========  ==========
+Setup SS / TT / FF (ps)         +14.4 / +131.7 / +182.9  +10.4 / +146.9 / +198.2
+Hold SS / TT / FF (ps)          +37.2 / +23.1 / +9.5     +35.8 / +23.6 / +13.6
+Shift setup SS (ps)             +200.8      +193.2
+IR drop VDD / VSS               0.91% / 1.10%  1.05% / 1.68% (fails)
+Power (mW)                      539.1       614.4
+Mutants, control mutants        28/30, n/a  28/30, 18/20
+Lines, branches                 100%, 99.4%  100%, 99.6%
+Clock latency, skew (ps)        419, 66.9   534, 33.9
+==============================  ==========  ==========
+
+The VSS drop peaks over a few microns at the east end of two standard-cell
+rows in the south strip, where they stop against the drain's SRAMs
+(x 236 to 239 um, y 10.3 um). Two clock buffers and several hold buffers
+were placed there in this build, at the far end of a rail segment that the
+grid feeds from the west only. The whole top counts each partition with the
+138 mW of its own run (119.5 mW in R09), which adds 74 mW. The drop is a
+layout fault of this build and is not listed in ``signoff/pending``; the fix
+(a strap or keep-out at row ends beside the drain's SRAMs) needs a top
+rebuild. ``make ir-sum`` gives 2.436% for VSS (limit 3%) and passes, but
+the top's share is over its 1.5%. Power and IR drop are estimates, because
+the SRAMs have typical views and estimated powers only. DRC ran on 504 of
+the die's 2,520 windows.
+
+7 Open
+======
+
+The top fails its VSS drop, and its resident goal stays open. Neither
+level has been run with ``--release``: a release run of the partition was
+started beside the top's run and stopped when the two runs came within 7 GB
+of the machine's memory.
