@@ -17,24 +17,23 @@ their abstracts; the routed partition is in `doc/images/lane_group_final.png`.
 The design is not signed off at the top. Both levels are built at full size
 from synthesis through scan stitching, spares, clock trees, routing,
 post-route repair, fill and GDS. After the closure changes (record R11) both
-levels were rebuilt, and the partition's whole sign-off run on that build
-passed (28 checks). On the same layouts the top's slack check and the
-project's scripts (flat timing at both corners in every mode, scan shift,
-layout, route and floorplan checks) pass; the top's whole run on them is
-given in record R11 (sign-off), and its last whole verdict of record is
-still OPEN (record R09). Neither level has been run with `--release`. What
-the command and the project's own scripts leave open stands in
-`signoff/pending` and below. The figures come from the layouts built from
-commits 9cb222e (partition) and 6cd7470 (top), whose inputs the later
-commits do not change.
+levels were rebuilt, and the whole sign-off command was run on that build,
+the partition first: the partition's verdict is PASS (28 checks), and the
+top's is FAIL (27 passed) on its VSS drop of 1.68% against 1.5%, with the
+resident throughput goal open. On the same layouts the project's scripts
+(flat timing at both corners in every mode, scan shift, layout, route,
+floorplan checks and the IR sum) pass. Neither level has been run with
+`--release`. What the command and the project's own scripts leave open
+stands in `signoff/pending` and below. The figures come from the layouts
+built from commits 9cb222e (partition) and 6cd7470 (top), whose inputs the
+later commits do not change.
 
 ## Targets and results
 
 The targets of the specification and the results measured are given in the
-following table. The partition's figures come from its whole sign-off run
-(record R11, sign-off), the top's slack from its slack check on the same
-build (R11), and the flat, scan and layout figures from the project's
-scripts on those two layouts (R11). Rows marked R08 or R09 were not
+following table. The figures come from the whole sign-off runs of both
+levels on one build (record R11, sign-off), and the flat, scan and layout
+figures from the project's scripts on those two layouts (R11). Rows marked R08 or R09 were not
 measured again. Figures marked (e) are estimates: timing reads the SRAMs by
 their typical view alone, derated by 10%, the top's own slack check times
 each partition by its timing view, and power and IR drop count the
@@ -43,18 +42,19 @@ specification's estimated SRAM powers.
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
 | core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +37.0 ps; stack_vpu +10.4 ps; flat +9.2 ps; TNS 0 | R11 |
-| Hold, sign-off, worst corner         | no violation         | (e) lane_group +8.9 ps (FF); stack_vpu +13.6 ps; flat +13.2 ps (FF) | R11 |
-| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (flat shift setup +180.1 ps at SS) | R11 |
+| Hold, sign-off, worst corner         | no violation         | (e) lane_group +8.9 ps (FF); stack_vpu +13.6 ps (FF); flat +13.2 ps (FF) | R11 |
+| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (top shift setup +193.2 ps, flat +180.1 ps at SS) | R11 |
 | core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 529.9 ps, 32.7 ps                         | R11  |
 | Partition clock latency, skew        | sign-off's bars      | 228 ps, 16 ps                             | R11  |
 | SLVT share of cells                  | at most 35%          | lane_group 6.9%, stack_vpu 7.3%           | R08, R09 |
-| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,559 um2               | R11  |
+| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,560 um2               | R11  |
+| Top clock latency, skew (sign-off)   | sign-off's bars      | 534 ps, 33.9 ps                           | R11  |
 | Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R11 |
-| Sign-off DRC                         | no violation         | none on the windows that the check draws: 73 of 364 (lane_group, R11), 504 of 2,520 (stack_vpu, R09) | R09, R11 |
-| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows: it has no LVS deck, so metal and vias are traced to the cells' pins, with the SRAMs as black boxes | R09, R11 |
-| Static IR drop                       | 1.5% per level and rail | (e) lane_group VDD 0.82%, VSS 0.76% (R11); stack_vpu VDD 0.91%, VSS 1.10% (R09) | R09, R11 |
-| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.655%, VSS 1.767% (`make ir-sum`) | R09  |
-| Power, partition                     | none                 | (e) 138.0 mW with the partition bench's workload | R11 |
+| Sign-off DRC                         | no violation         | none on the windows that the check draws: 73 of 364 (lane_group), 504 of 2,520 (stack_vpu) | R11 |
+| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows: it has no LVS deck, so metal and vias are traced to the cells' pins, with the SRAMs as black boxes | R11 |
+| Static IR drop                       | 1.5% per level and rail | (e) lane_group VDD 0.82%, VSS 0.76%; stack_vpu VDD 1.05%, VSS 1.68% (fails) | R11 |
+| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.871%, VSS 2.436% (`make ir-sum`) | R11  |
+| Power                                | none                 | (e) partition 138.0 mW with its own bench's workload; top 614.4 mW with the four partitions | R11 |
 | Spare cells                          | 2% of area, 25 um    | lane_group 2.12%, 12.6 um; stack_vpu 6.75%, 14.9 um | R08, R09 |
 | Late changes in spares               | 30 gates per level   | lane_group 24 gates; stack_vpu 15 gates and 2 flops | R11 late-change readiness |
 | Resident throughput, packed blocks   | 15.5 entries/cycle   | 15.46 (missed, see open items)            | bench `workload`, R11 throughput |
@@ -62,11 +62,11 @@ specification's estimated SRAM powers.
 | Whole-row blocks (not a target)      | none                 | resident 15.18, stream 7.24 (the lanes' banks fill unequally) | bench `workload` |
 | Grant wait at the write buffer       | 78 cycles            | at most 60 in the result path's unit bench | R11 tag unit |
 | Cells, lane_group                    | 140,000              | 92,156 synthesized, 105,417 placed        | R11 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 50,883 synthesized (R09)           | R09 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 51,193 synthesized, 74,517 placed | R11 |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion, every bench run)        | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion, every bench run)        | bench |
 | Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 100% and 99.6% (top bench) | R11 sign-off, R11 mutants |
-| Mutants caught                       | sign-off's bars      | partition 26 of 30, 19 of 20 in control logic, by its own bench; top 28 of 30 | R11 sign-off, R11 mutants |
+| Mutants caught                       | sign-off's bars      | partition 26 of 30, 19 of 20 in control logic, by its own bench; top 28 of 30, 18 of 20 | R11 sign-off |
 
 ## Closed and open
 
@@ -109,8 +109,14 @@ Open:
   From the first issue to the last retire the same run takes 528 cycles
   (15.52), and seeds 1 to 8 give 15.23 to 15.54 in the bench's window
   (R11 throughput).
-- The top's whole run on the rebuilt layouts (see R11 sign-off), and the
-  release runs of both levels.
+- The top's VSS drop is 1.68% against 1.5% (R11 sign-off). It peaks at the
+  east end of two rows in the south strip that stop against the drain's
+  SRAMs, where two clock buffers and hold buffers were placed in this build;
+  the fix needs a strap or keep-out there and a top rebuild. It is not
+  listed in `signoff/pending`, so the top's verdict is FAIL.
+- The release runs of both levels. A release run of the partition was
+  stopped when it and the top's run came within 7 GB of the machine's
+  memory.
 - A block whose counts exceed 256 entries is stated as undefined and is not
   detected (R11 host rules).
 - The partition's port budgets are measured on the routed top, but three
@@ -125,8 +131,13 @@ Open:
   write enable stuck at 1 in one lane of `u_group2`, and bit 1 of the fill's
   `lane_ok_written` sum inverted (`rtl/fill_lane_state.v`); neither has a
   test or a proof yet (R11 sign-off).
-- The ECO stage on the layout, revision B's sign-off, the XOR of the two
-  revisions and release 1.0.
+- The ECO stage (`make eco-LEVEL`, outside CI) maps both changes onto
+  spares on copies of revision A (24 spares in the partition, 20 at the
+  top, router DRC 0, partition XOR at M1 and below empty, record R12 ECO
+  stage), but equivalence to the patched RTL gave no answer, the top's
+  new flag flop needs its crossing named, the top's XOR stops on the
+  blockage layer of its GDS, and revision B has no sign-off configuration
+  yet. Release 1.0 is not made.
 
 ## RTL freeze
 
