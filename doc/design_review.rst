@@ -358,9 +358,12 @@ yet.
    * - R41
      - Neither level had passed a whole run and a release run on one build.
      - serious
-     - See the runs record R11 and the README for the runs made on the
-       rebuilt levels.
-     - sign-off, both levels
+     - Partly fixed: both levels were rebuilt and run in turn on one build.
+       The partition passes; the top fails its VSS drop (1.68% against
+       1.5%) and keeps its resident goal open. Open: the drop, and the
+       release runs of both levels.
+     - sign-off, both levels, and the project's scripts on the same
+       layouts (runs record R11, sign-off)
    * - R42
      - The records claimed DRC and LVS without their limits and did not mark
        estimates.
