@@ -18,7 +18,7 @@ placed a cone on real spares or routed it, so no revision B layout existed.
 2 Stage
 =======
 
-The stage has two laypnr sessions per level, run by ``make eco-LEVEL``.
+The stage has two router sessions per level, run by ``make eco-LEVEL``.
 
 ``flow/eco_map.tcl`` reads revision A's routed database and the cone netlists
 of ``make eco-cones``, which synthesis maps onto the spare masters alone. Each
@@ -132,8 +132,10 @@ The figures come from the following commands, run in the worktree with
     LEVEL=lane_group FLOW_BUILD=build/rev_b_layout/lane_group python3 flow/gds.py
     python3 scripts/gds_xor.py REVISION_A/lane_group/layout/final.gds \
         build/rev_b_layout/lane_group/layout/final.gds
-    LEVEL=lane_group ECO_TIMING_DB=... ECO_TIMING_REPORT=... laypnr flow/eco_timing.tcl
     make check-eco-stage-faults REVISION_A_BUILD=build/rev_a THREADS=4
+
+The timing session runs ``flow/eco_timing.tcl`` with ``ECO_TIMING_DB`` and
+``ECO_TIMING_REPORT`` set, in the router's shell (``tools/README.rst``).
 
 ``check-eco-stage-faults`` moves one rewired spare by a site before routing
 (``tests/cases/eco/moved_spare.tcl``), and the stage stops as it must::
