@@ -405,5 +405,5 @@ yet.
      - CI took 51 minutes against an aim of 30.
      - minor
      - CI runs in three lanes side by side, with every step kept.
-     - a clean clone ran 49 of 49 steps in 33.6 minutes with sign-off runs
-       sharing the machine (runs record R11, sign-off)
+     - a clean clone ran 49 of 49 steps in 30.8 minutes (runs record R11,
+       sign-off)

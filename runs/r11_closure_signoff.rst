@@ -110,6 +110,8 @@ source checks (1,026 s), the partition's early check (744 s), the
 partition's source checks (518 s) and the two layout builds (336 s and
 500 s). Earlier on this machine the same steps in one sequence, before the
 unit benches, revision B and the XOR were added, took 2,396 s for 37 steps.
+A clean clone of commit 0f7760f, with no sign-off run beside it, passed 49
+of 49 steps in 1,848 s (30.8 minutes).
 
 6 Top whole run
 ===============
