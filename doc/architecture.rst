@@ -97,6 +97,14 @@ fill, whose counts wait in a four-entry buffer. The top counts the buffer's free
 places for every lane and sends a count only against one of them, so no count
 is lost when rows of one entry keep the port busy.
 
+Padding counts that follow each other are written as one entry, a run whose
+length (1 to 64) takes the place of the line index, as long as the run's entry
+has not been read. The sequencer drops a run of its running block as the run
+arrives from the RAM, behind a row that is still issuing, so the run takes no
+issue cycle and no prefetch place. A run that cannot be dropped there is
+dropped from the head of the prefetch, or takes one cycle as the current count.
+The queue's frees for the counts of a run return to the top one a cycle.
+
 3 Top
 =====
 

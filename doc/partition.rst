@@ -42,7 +42,7 @@ fill_bank_release[2L-1:0]       out   pulse: lane l released bank b (bit 2 l + b
 fill_count_valid                in    count write, one count for each lane
 fill_count_data[28L-1:0]        in    {line[18:0], count[8:0]} for each lane
 fill_count_credit[L-1:0]        out   pulse per lane: a count left the small buffer for the RAM
-fill_count_free[L-1:0]          out   pulse per lane: a count queue entry was consumed
+fill_count_free[L-1:0]          out   pulse per lane: one count queue entry freed, one a cycle
 wb_req_valid[L-1:0]             out   write-buffer request per lane
 wb_req_line[19L-1:0]            out   line index of each request
 wb_grant_valid[L-1:0]           in    grant per lane, in request order

@@ -12,7 +12,7 @@ zero_count.patch : revision B, a zero row count writes +0.0 in one cycle
      output wire [18:0] entry_line,
      output wire [7:0]  entry_address,
      output wire        compute_done,
-@@ -200,7 +201,6 @@
+@@ -251,7 +252,6 @@
    wire        run_active;
    wire        row_token;
    wire        row_hold;
@@ -20,7 +20,7 @@ zero_count.patch : revision B, a zero row count writes +0.0 in one cycle
    (* keep *) wire consume;
    wire        pad_drop;
    wire        current_load;
-@@ -208,9 +208,8 @@
+@@ -262,9 +262,8 @@
    assign run_active = run && current_valid;
  
    // A row takes its result slot before its first entry, so that once started
@@ -32,13 +32,13 @@ zero_count.patch : revision B, a zero row count writes +0.0 in one cycle
    assign row_token = run_active && (current_zero || (!current_skip && current_first));
    assign row_hold = row_token && !reserve_ok;
    assign entry_issue = run_active && !current_skip && !row_hold;
-@@ -227,6 +226,7 @@
+@@ -282,6 +281,7 @@
  
    assign entry_row_start = current_first;
    assign entry_row_end = current_last;
 +  assign entry_zero_row = consume && current_zero;
    assign entry_line = current_line;
-   assign fill_count_free = consume || pad_drop;
+   assign fill_count_free = consume || pad_drop || free_owed != 7'd0;
  
 --- a/rtl/lane.v
 +++ b/rtl/lane.v

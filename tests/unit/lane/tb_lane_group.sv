@@ -1427,7 +1427,11 @@ module tb_lane_group;
     integer cycles;
     integer entries;
     integer stretch;
-    integer drops;
+    integer count;
+    integer previous;
+    integer exposed;
+    integer exposed_open;
+    integer measured;
     // Sixteen one-entry rows
     start = span_start[lane];
     if (retire_cycle[lane][start + 15] - retire_cycle[lane][start] != 15) begin
@@ -1439,27 +1443,33 @@ module tb_lane_group;
     cycles = 0;
     entries = 0;
     stretch = 0;
-    drops = 0;
-    // Padding right after a row of C entries is dropped during the row's
-    // first C - 1 cycles, and costs a cycle of its own after that
+    previous = 0;
+    exposed = 0;
+    exposed_open = 0;
+    // A zero count costs one cycle. A padding run behind a row of at least
+    // five entries costs none, because the row hides the run's read of the
+    // count RAM, and any other run costs at most one.
     for (i = 16; i < span_counts[lane].size(); i = i + 1) begin
-      if (span_counts[lane][i] >= 1 && span_counts[lane][i] <= 256) begin
+      count = span_counts[lane][i];
+      if (count >= 1 && count <= 256) begin
         if (first < 0) first = cycles;
-        cycles = cycles + span_counts[lane][i];
+        cycles = cycles + count;
         stretch = cycles - first;
-        entries = entries + span_counts[lane][i];
-        drops = span_counts[lane][i] - 1;
-      end else if (span_counts[lane][i] > 256 && drops > 0) begin
-        drops = drops - 1;
-      end else begin
+        entries = entries + count;
+        exposed = exposed + exposed_open;
+        exposed_open = 0;
+      end else if (count == 0) begin
         cycles = cycles + 1;
-        drops = 0;
+      end else if (previous < 5) begin
+        exposed_open = exposed_open + 1;
       end
+      previous = count;
     end
     start = span_start[lane] + 16;
-    if (retire_cycle[lane][start + entries - 1] - retire_cycle[lane][start] + 1 != stretch) begin
-      fail($sformatf("lane %0d: %0d entries over %0d cycles, expected %0d", lane, entries,
-                     retire_cycle[lane][start + entries - 1] - retire_cycle[lane][start] + 1, stretch));
+    measured = retire_cycle[lane][start + entries - 1] - retire_cycle[lane][start] + 1;
+    if (measured < stretch || measured > stretch + exposed) begin
+      fail($sformatf("lane %0d: %0d entries over %0d cycles, expected %0d to %0d", lane, entries,
+                     measured, stretch, stretch + exposed));
     end
   endtask
 
