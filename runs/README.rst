@@ -99,3 +99,7 @@ specification, the reference model and both benches under the define
 ``REVISION_B``, the directed tests of the late changes, which fail on revision
 A's RTL and pass on revision B, and the patches brought up to date with
 STATUS.COUNT_ERR.
+Record R13 (resident throughput) gives the sequencer's padding runs (RTL
+change 9d6851a, for the padding loss of record R11, throughput) and the
+resident and stream figures of seeds 1 to 8 before and after. Neither level
+has been rebuilt with that change.
