@@ -1237,6 +1237,8 @@ module tb_lane_group;
   task automatic plan_workload();
     integer i;
     integer b;
+    integer l;
+    integer j;
     fp_values = 1;
     for (i = 0; i < 256; i = i + 1) x_values[i] = random_value();
     plan_load_x();
@@ -1244,6 +1246,31 @@ module tb_lane_group;
       packed_block(2000 + 40 * b);
       plan_block(b % 2, block_rows, counts, lines, 0, 0);
     end
+    plan_flush();
+
+    // Padding across a block boundary. Both blocks' counts are written before
+    // the first COMPUTE is sent, and the first block's padding lies beyond
+    // the three counts that a lane reads ahead, so the padding that ends the
+    // first block and opens the second is one run in each lane, which the
+    // first block must split.
+    clear_block();
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = 0; j < 6; j = j + 1) begin
+        counts[l][j] = j < 3 + l % 3 ? 1 + $urandom % 24 : 257 + $urandom % 255;
+        lines[l][j] = 2400 + j;
+      end
+    end
+    plan_block(0, 6, counts, lines, 0, 0);
+    held_op = plan_op.size() - 1;
+    clear_block();
+    for (l = 0; l < L; l = l + 1) begin
+      for (j = 0; j < 3; j = j + 1) begin
+        counts[l][j] = j <= l % 2 ? 257 + $urandom % 255 : 1 + $urandom % 24;
+        lines[l][j] = 2410 + j;
+      end
+    end
+    plan_block(1, 3, counts, lines, 0, 1);
+    plan_op_barrier[held_op] = plan_op_barrier[held_op + 1];
     plan_flush();
   endtask
 
