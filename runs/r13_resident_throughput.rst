@@ -55,6 +55,20 @@ for any other run. Built against the unfixed sequencer, the same bench fails
 
     ERROR cycle 2302: lane 0: 139 entries over 145 cycles, expected 142 to 144
 
+The top bench never gives a run that reaches past its block's end, because
+its blocks' padding is read before the next block's counts are written. The
+partition bench's ``workload`` test therefore ends with two blocks whose
+counts are all written before the first COMPUTE is sent, the first ending and
+the second opening with padding, and with the first block's padding beyond
+the three counts that a lane reads ahead. Every lane then holds one run
+across the boundary and splits it, in each of seeds 1 to 3 as a copy of the
+sequencer with a display showed. A copy with the split taken out hangs on it:
+
+::
+
+    ERROR cycle 200014: timeout
+    ERROR cycle 200014: lane 0: 81 words evicted, 82 expected
+
 3 Figures
 =========
 
@@ -126,8 +140,11 @@ every seed, before and after the change.
 ========================
 
 ``make lint``, ``make bench THREADS=2`` (12 runs in each simulator), ``make
-unit``, ``make rev-b``, ``make check-eco-faults`` and ``make bench-rev-b``
-passed on commit 9d6851a. A copy of the sequencer without the block check of
+rev-b`` and ``make check-eco-faults`` passed on commit 9d6851a, and ``make
+unit`` and ``make bench-rev-b`` (the top bench in both simulators and the
+partition bench, 54 runs) on commit 768f6e0, which adds the run across a
+block boundary to the partition bench. The top bench's ``random`` run also
+passed with seeds 3 to 24. A copy of the sequencer without the block check of
 the arrival drop fails the new assertion in the ``skew`` and ``flush`` runs
 (``lane_sequencer.v:430: Assertion failed``).
 
