@@ -6,6 +6,12 @@
 R13 Resident throughput: padding at the block change
 ====================================================
 
+The change of this record is an attempt that was not merged. Its commits
+(9d6851a to acac701) stand on the branch ``resident`` of this repository, and
+main keeps the revision A sequencer of record R11, because the bench's figure
+still misses 15.5 at six of eight seeds and any RTL change needs both levels
+rebuilt and signed off again.
+
 1 Cause
 =======
 
