@@ -114,16 +114,17 @@ bench-bad-order:
 	-$(BAD_ORDER_DIR)/verilator/V$(BENCH_TOP) +test=backpressure +period_ns=$$($(CORE_PERIOD)) > $(BAD_ORDER_DIR)/backpressure.log 2>&1
 	grep -q '^BENCH FAIL: .*was allocated before line' $(BAD_ORDER_DIR)/backpressure.log
 
-# A tag unit without the line reservation must exceed the grant wait bound in
-# the result path's unit testbench.
-BAD_GRANT_DIR := $(BUILD)/bench_bad/tag_unit_no_reservation
+# A tag unit without the line reservation and the turn, whose allocation pick
+# always starts at lane 0, must exceed the grant wait bound in the result
+# path's unit testbench.
+BAD_GRANT_DIR := $(BUILD)/bench_bad/tag_unit_fixed_priority
 
 .PHONY: bench-bad-grant
 bench-bad-grant:
 	rm -rf $(BAD_GRANT_DIR)
 	mkdir -p $(BAD_GRANT_DIR)
 	cp -r rtl $(BAD_GRANT_DIR)/
-	patch -s -d $(BAD_GRANT_DIR) -p1 < tests/cases/bench/tag_unit_no_reservation.patch
+	patch -s -d $(BAD_GRANT_DIR) -p1 < tests/cases/bench/tag_unit_fixed_priority.patch
 	sed 's#^rtl/#$(BAD_GRANT_DIR)/rtl/#' tests/unit/result_path/result_path.f > $(BAD_GRANT_DIR)/files.f
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --timescale 1ns/1ps --x-initial unique --x-assign unique \

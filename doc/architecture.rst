@@ -141,18 +141,22 @@ the tag unit in the south strip between ``u_group1`` and ``u_group2``. The data
 words are in the lanes. A lane with a row result queues it and sends {valid,
 line index}, with at most four requests unanswered. The tag unit keeps a
 four-entry request queue for each lane and works on each queue's head. Its first
-cycle compares the heads with the eight tags and with each other, and its second
-grants the hits, allocates one line among the misses and grants every lane that
-asked for that tag. Allocations and evictions of the second cycle are forwarded
-to the requests in the first, so no two lines hold one tag and no request hits
-a line that is leaving. A grant reaches its lane 4 cycles after the request left
-it.
+cycle compares the heads with the eight tags, and its second compares the heads
+in decision with each other, grants the hits, allocates one line among the
+misses and grants every lane that asked for that tag. Allocations and evictions
+of the second cycle are forwarded to the requests in the first, so no two lines
+hold one tag and no request hits a line that is leaving. A refused head stays
+in the second cycle and is decided again in the next one, from its own compare
+less the line just evicted. A grant reaches its lane 4 cycles after the request
+left it.
 
 A result for a word that is already valid evicts that line first, so no word is
 overwritten. A miss takes a free line, or else evicts the oldest line, whole or
-partial. A line also leaves when its mask is full and at FLUSH. An eviction read
-starts at least one cycle after the line's last grant, and a line granted in
-the last two cycles is never the victim.
+partial, also in the cycle in which the last free line goes to one line index
+while misses of another wait. A line also leaves when its mask is full and at
+FLUSH. A line granted in the same cycle is never the victim, so an eviction
+read reaches the lanes at least one cycle after the line's last grant write,
+because grants and evictions pass the same two registers to the lanes.
 
 3.4 Result drain
 ----------------

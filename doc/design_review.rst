@@ -90,7 +90,8 @@ yet.
      - An eviction reads a word before its last grant has written it.
      - serious
      - Eviction at least one cycle after the last grant; a line granted in
-       the last two cycles is never the victim.
+       the same cycle is never the victim (two cycles before runs record
+       R14, resident tail).
      - tag_pipeline (kept counterexample without the guard); bench ``wbuf``
        (last word meets its eviction)
    * - R9
@@ -209,12 +210,15 @@ yet.
      - serious
      - Fixed: the freed line is reserved for a lane refused in that cycle,
        and a turn puts one lane first in the allocation and reservation
-       picks until it is granted. A request waits at most 78 cycles while
-       the drain has room (interface specification, section 5.4). A
-       same-cycle retry was tried earlier and lowered sharing.
+       picks until it is granted. A request waits at most 62 cycles while
+       the drain has room (interface specification, section 5.4), since a
+       refused request is decided again in the next cycle (runs record
+       R14, resident tail; 78 cycles before). A same-cycle retry was tried
+       earlier and lowered sharing.
      - result-path unit bench (grant wait checked at its ports in every
-       run, with lanes 14 lines apart; fails without the fix,
-       ``make bench-bad-grant``); tag_pipeline (the reserved lane is
+       run, with lanes 14 lines apart and with lanes on lines of their
+       own; a tag unit without the reservation and turn and with a fixed
+       pick fails, ``make bench-bad-grant``); tag_pipeline (the reserved lane is
        granted at its next decision). Open: the three-lane model runs did
        not finish (runs record R11, write-buffer grant wait)
    * - R26
@@ -258,7 +262,7 @@ yet.
      - A refused lane can wait behind a full write buffer for as long as
        other lanes have work (R25).
      - serious
-     - Fixed as given under R25, with a grant-wait bound of 78 cycles.
+     - Fixed as given under R25, with a grant-wait bound of 62 cycles.
      - as R25
    * - R30
      - LOAD_CNT 32, LOAD_CNT 32, LOAD_CNT 1, LOAD_PAIR, COMPUTE hangs: the

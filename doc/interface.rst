@@ -235,8 +235,10 @@ with the beat after it.
 Row results and STORE words are gathered into lines of 16 words, one word for
 each lane, in an eight-line write buffer. Lines leave as one beat each on the
 result port, in the order in which they were allocated. The oldest line leaves
-when all its 16 words are valid, when a new line is needed and none is free,
-when a result finds its own word of a line already valid, and at FLUSH. A
+when all its 16 words are valid, when a new line is needed and none is free
+(also when the last free line is allocated in the same cycle to another line
+index), when a result finds its own word of a line already valid, and at
+FLUSH. A
 younger full line waits for the older ones. A line that leaves partly valid
 gives a beat with the other words' keep bits low, and the data in those words
 is undefined. Beats with equal line index carry partial results, which the
@@ -275,37 +277,40 @@ turn, and no data is lost. Traffic resumes when res_tready rises.
 
 Each lane's results wait at the write buffer in a queue of four requests, and
 the oldest is decided in one cycle. A request that is refused is decided again
-two cycles later. When a lane is refused because no line is free for it, the
+in the next cycle. When a lane is refused because no line is free for it, the
 oldest line leaves and the line that it frees is reserved for one of the lanes
-refused in that cycle. That lane alone may take the line at its next decision,
-and the other lanes take only lines beyond the reserved ones. One lane at a
-time holds the turn, which puts it first both for a free line and for a
-reservation. The turn passes to the next lane one cycle after the grant of the
-lane that holds it, or at once when that lane has no request waiting.
+refused in that cycle. The same holds when one lane takes the last free line
+and lanes that need other line indices are refused. The lane with the
+reservation alone may take the line at its next decision, and the other lanes
+take only lines beyond the reserved one. One lane at a time holds the turn,
+which puts it first both for a free line and for a reservation. The turn
+passes to the next lane one cycle after the grant of the lane that holds it,
+or at once when that lane has no request waiting.
 
 The grant wait of a request is the number of core_clk cycles from its arrival
 at the write buffer to its grant, counted while the drain has room. The lane
 on turn reaches a decision within one cycle of receiving the turn. There it is
 granted, or it takes a free line, or it is refused with a line reserved for it
-and is granted at its next decision. Each lane therefore holds the turn for at
-most five cycles, and the wait is bounded as the following table gives.
+and is granted at its next decision, one cycle later. Each lane therefore
+holds the turn for at most four cycles, and the wait is bounded as the
+following table gives.
 
 ==============================================  ======
 Step                                            Cycles
 ==============================================  ======
-turns of the other 15 lanes, 5 cycles each      75
+turns of the other 15 lanes, 4 cycles each      60
 own decision after receiving the turn           1
-next decision, with the reserved line           2
-grant wait, at most                             78
+next decision, with the reserved line           1
+grant wait, at most                             62
 ==============================================  ======
 
 The bound assumes that the eviction which the lane on turn needs is not held
-back. An eviction also waits for two cycles after a grant into the oldest
-line, which each of its 16 words can cause once, and a request whose word is
+back. An eviction also waits in a cycle with a grant into the oldest line,
+which each of its 16 words can cause once, and a request whose word is
 already valid waits until its line and every older one have left, one
-eviction per decision. The unit testbench of the result path checks the bound
-in every run at its ports, where the request and grant registers add two
-cycles, so a wait above 80 cycles fails.
+eviction per cycle. The unit testbench of the result path checks the bound in
+every run at its ports, where the request and grant registers add two cycles,
+so a wait above 64 cycles fails.
 
 5.5 Short rows
 --------------

@@ -94,15 +94,16 @@ Cycle      Register or action
 
 Cycle 1 compares every lane's queue head with the tags, including the
 allocation and eviction decided by cycle 2 in the same cycle. After a grant
-the next request is compared at once, and a refused head leaves cycle 2 empty
-for one cycle and is compared again, as in the RTL. Cycle 2 grants the hits,
+the next request is compared at once, and a refused head stays in cycle 2 and is
+compared again with the tags that its cycle leaves, as in the RTL. Cycle 2 grants the hits,
 allocates one line to the first miss from the lane on turn, and grants every
 lane whose head holds that tag. It then evicts the oldest line when it is
-full, when a waiting request needs a line, or during FLUSH, unless that line
-was granted in this cycle or the two before it. The line that an eviction
+full, when a waiting request needs a line (also when the last free line goes
+to one line index while a miss of another waits), or during FLUSH, unless
+that line was granted in this cycle (GUARD 0). The line that an eviction
 frees is reserved for the first refused lane from the lane on turn, which
-alone may allocate at its next decision, as in section 5.4 of the interface
-specification. RESERVE false gives the tag unit without the reservation and
+alone may allocate at its next decision, one cycle later, as in section 5.4
+of the interface specification. RESERVE false gives the tag unit without the reservation and
 turn, which allocates to the first miss after the last winner. FLUSH starts from the
 registered AND of every lane's wb_flush_idle, and the flush-done pulse returns
 through one top register and the partition input register.
@@ -116,7 +117,7 @@ that a grant is never decided into a line holding another tag, that a grant
 write and an eviction read of one line never reach a lane in the same cycle
 (R8), and that a lane with a reserved line is granted at its next decision.
 With WATCH_WAIT true it also counts each lane's grant wait while the drain
-has room and checks it against five cycles per lane (WAIT_BOUND).
+has room and checks it against four cycles per lane (WAIT_BOUND).
 
 4 Sizes and results
 ===================

@@ -55,7 +55,7 @@ evidence: | $(BUILD)
 	  -e 's/FORWARD    : true/FORWARD    : false/',\
 	  no two valid lines hold one tag)
 	$(call variant,no_victim_guard,tag_pipeline,stuttering,\
-	  -e 's/GUARD_NOW  : true/GUARD_NOW  : false/' -e 's/GUARD      : 2/GUARD      : 0/',\
+	  -e 's/GUARD_NOW  : true/GUARD_NOW  : false/',\
 	  grant write meets eviction read)
 	$(call variant,full_line_first,wb_messages,stuck,\
 	  -e 's/VARIANT    : 0/VARIANT    : 1/',\

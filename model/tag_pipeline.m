@@ -30,17 +30,17 @@ const
   -- A line granted in this cycle, or in the GUARD cycles before it, is
   -- never the victim. GUARD_NOW false lets the grant and eviction coincide.
   GUARD_NOW  : true;
-  GUARD      : 2;
+  GUARD      : 0;
 
   -- The line that an eviction frees is kept for a lane refused in that
   -- cycle, and the lane on turn comes first in both picks.
   RESERVE    : true;
 
   -- Cycles that a request may wait for its grant while the drain has room,
-  -- five for each lane's turn. The count multiplies the states, so it is
+  -- four for each lane's turn. The count multiplies the states, so it is
   -- kept only where asked for.
   WATCH_WAIT : false;
-  WAIT_BOUND : 5 * LANES;
+  WAIT_BOUND : 4 * LANES;
 
 type
   lane_t   : 0..LANES-1;
@@ -91,6 +91,7 @@ type
     hit      : boolean;
     slot     : slot_t;
     conflict : boolean;
+    held     : boolean;
   end;
 
   -- line is not in the hardware. It lets the lane check that the grant
@@ -143,8 +144,7 @@ var
   buffered   : ncount_t;
   out_epoch  : epoch_t;
   score      : array [lane_t] of array [slice_t] of array [index_t] of score_t;
-  reserve_1  : owed_t;
-  reserve_2  : owed_t;
+  reserve    : owed_t;
   turn       : lane_t;
   waited     : array [lane_t] of wait_t;
 
@@ -271,8 +271,7 @@ begin
   end;
   occupied := 0;
   priority := 0;
-  reserve_1 := LANES;
-  reserve_2 := LANES;
+  reserve := LANES;
   turn := 0;
   for l : lane_t do
     waited[l] := 0;
@@ -322,6 +321,7 @@ var owed      : owed_t;
 var evicted   : boolean;
 var group     : array [lane_t] of boolean;
 var room      : boolean;
+var lastfree  : boolean;
 begin
   for l : lane_t do
     if l = 0 then
@@ -459,10 +459,10 @@ begin
     end;
   end;
 
-  -- Lines beyond the reserved ones go to any lane, a reserved line only
+  -- Lines beyond the reserved one go to any lane, a reserved line only
   -- to its own lane
-  deciding := RESERVE & reserve_2 < LANES;
-  spare := occupied + (reserve_1 < LANES ? 1 : 0) + (deciding ? 1 : 0) < LINES;
+  deciding := RESERVE & reserve < LANES;
+  spare := occupied + (deciding ? 1 : 0) < LINES;
   free := LINES;
   for s : slot_t do
     if free = LINES & !tag[s].valid then
@@ -471,7 +471,7 @@ begin
   end;
   for l : lane_t do
     if RESERVE then
-      enable[l] := deciding ? reserve_2 = l : spare;
+      enable[l] := deciding ? reserve = l : spare;
     else
       enable[l] := free < LINES;
     end;
@@ -495,6 +495,17 @@ begin
     end;
   end;
   if exists l : lane_t do short[l] end & !(RESERVE & spare) then
+    need := true;
+  end;
+
+  -- The last free line is taken and the misses ask for more than one line.
+  -- As in the RTL, two misses that were both new in this cycle are not
+  -- compared.
+  lastfree := RESERVE & spare & !deciding & occupied = LINES - 1;
+  if lastfree & exists a : lane_t do exists b : lane_t do
+       compare[a].valid & !compare[a].hit & compare[b].valid & !compare[b].hit
+       & compare[a].line != compare[b].line & (compare[a].held | compare[b].held)
+     end end then
     need := true;
   end;
   if winner < LANES then
@@ -566,19 +577,22 @@ begin
   end;
 
   for s : slot_t do
-    tag[s].recent[2] := tag[s].recent[1];
-    tag[s].recent[1] := grant_now[s];
+    tag[s].recent[2] := GUARD >= 2 & tag[s].recent[1];
+    tag[s].recent[1] := GUARD >= 1 & grant_now[s];
   end;
 
   -- Reservation and turn
   if RESERVE then
-    if deciding & !granted[reserve_2] then
+    if deciding & !granted[reserve] then
       error "reserved line not taken by its lane";
     end;
     owed := LANES;
-    if evicted | spare then
+    if evicted | (spare & !lastfree) then
       for k : lane_t do
-        if owed = LANES & short[(turn + k) % LANES] then
+        if owed = LANES
+           & (short[(turn + k) % LANES]
+              | (lastfree & compare[(turn + k) % LANES].valid
+                 & !compare[(turn + k) % LANES].hit & !group[(turn + k) % LANES])) then
           owed := (turn + k) % LANES;
         end;
       end;
@@ -588,8 +602,7 @@ begin
         end;
       end;
     end;
-    reserve_2 := reserve_1;
-    reserve_1 := owed;
+    reserve := owed;
     if !waiting[turn] | grant_top[turn].valid then
       turn := (turn + 1) % LANES;
     end;
@@ -645,10 +658,12 @@ begin
   else
     view := old_tag;
   end;
-  -- A refused head leaves the compare register empty for one cycle and is
-  -- compared again. After a grant the next request is compared at once.
+  -- A refused head stays in decision and is compared again with the tags
+  -- that this cycle leaves. After a grant the next request is compared at
+  -- once.
   for l : lane_t do
-    if pending[l].count > 0 & !(compare[l].valid & !granted[l]) then
+    if pending[l].count > 0 then
+      compare[l].held := compare[l].valid & !granted[l];
       compare[l].valid := true;
       compare[l].line := pending[l].line[0];
       compare[l].hit := false;
@@ -667,6 +682,7 @@ begin
       undefine compare[l].hit;
       undefine compare[l].slot;
       undefine compare[l].conflict;
+      undefine compare[l].held;
     end;
   end;
   grant_top := new_grant;

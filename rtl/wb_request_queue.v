@@ -16,7 +16,7 @@ module wb_request_queue #(
     output wire [LINE_WIDTH-1:0] compare_line,
     output wire [LINE_WIDTH-1:0] fresh_line,
     output reg                   decide_valid,
-    output reg  [LINE_WIDTH-1:0] decide_line,
+    output wire [LINE_WIDTH-1:0] decide_line,
     output wire                  waiting
 );
 
@@ -68,12 +68,13 @@ module wb_request_queue #(
     // ------------------------------------------------------------------------
 
     // While the head is being decided, the request behind it is compared
-    // speculatively. A head that is not granted squashes it, and the head
-    // itself is compared again in the next cycle. Which entry that is, is
-    // worked out a cycle ahead into compare_select.
+    // speculatively. A head that is not granted stays in decision for the
+    // next cycle, and the request behind it is compared again. Which entry
+    // that is, is worked out a cycle ahead into compare_select.
     reg       from_queue;
     reg       from_queue_fresh;
     reg [2:0] compare_select;
+    reg       held;
 
     wire from_input  = !from_queue && in_valid;
     wire compare_valid = from_queue || from_input;
@@ -92,7 +93,7 @@ module wb_request_queue #(
     // late in the decision cycle, picks one at the flip-flops.
     wire [2:0] count_next      = count + {2'b00, in_valid} - {2'b00, popped};
     wire       decide_if_grant = compare_valid;
-    wire       decide_if_hold  = compare_valid && !decide_valid;
+    wire       decide_if_hold  = compare_valid || decide_valid;
     wire [2:0] index_if_grant  = 3'd1 + {2'b00, decide_if_grant};
     wire [2:0] index_if_hold   = {2'b00, decide_if_hold};
     wire       queue_next      = grant ? index_if_grant < count_next : index_if_hold < count_next;
@@ -105,6 +106,7 @@ module wb_request_queue #(
             from_queue       <= 1'b0;
             from_queue_fresh <= 1'b0;
             compare_select   <= 3'b001;
+            held             <= 1'b0;
         end else begin
             count            <= count_next;
             popped           <= grant;
@@ -113,13 +115,20 @@ module wb_request_queue #(
             from_queue_fresh <= queue_next;
             compare_select   <= grant ? {decide_if_grant, !decide_if_grant, 1'b0}
                                       : {1'b0, decide_if_hold, !decide_if_hold};
+            held             <= decide_valid && !grant;
         end
     end
 
-    // The decision cycle reads its line from this copy, not through the
-    // queue's late-pop multiplexer.
+    // The decision cycle reads a new request from this copy, not through the
+    // queue's late-pop multiplexer. A held request is the oldest one, which
+    // no pop has moved from entry 0, so the grant reaches the line only
+    // through held, one cycle later.
+    reg [LINE_WIDTH-1:0] compared_line;
+
+    assign decide_line = held ? entry[0] : compared_line;
+
     always @(posedge clk) begin
-        decide_line <= compare_line;
+        compared_line <= compare_line;
     end
 
     // ------------------------------------------------------------------------

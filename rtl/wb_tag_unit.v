@@ -69,8 +69,6 @@ module wb_tag_unit #(
     reg [SLOTS-1:0]      head_hot;
     reg [SLOTS-1:0]      tail_hot;
     reg [3:0]            line_count;
-    reg [SLOTS-1:0]      granted_1;
-    reg [SLOTS-1:0]      granted_2;
 
     // ------------------------------------------------------------------------
     // Request queues
@@ -104,11 +102,10 @@ module wb_tag_unit #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Cycle 1: compare with the tags and with each other
+    // Cycle 1: compare with the tags
     // ------------------------------------------------------------------------
 
     reg [LANES*SLOTS-1:0] stage_hit;
-    reg [LANES*LANES-1:0] stage_pair;
 
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_compare
@@ -119,15 +116,16 @@ module wb_tag_unit #(
                     stage_hit[k*SLOTS+s] <= line_valid[s] && line_tag[s] == line;
                 end
             end
-
-            for (j = k + 1; j < LANES; j = j + 1) begin : g_pair
-                always @(posedge clk) begin
-                    stage_pair[k*LANES+j] <= line == compare_line[j*LINE_WIDTH +: LINE_WIDTH];
-                end
-            end
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Cycle 2: lines in decision compared with each other
+    // ------------------------------------------------------------------------
+
+    // A held request is not in cycle 1, so the lines are compared here, from
+    // the decision registers. Only the allocation's grant group reads the
+    // result, after the pick.
     wire [LANES*LANES-1:0] same_line;
 
     generate
@@ -136,9 +134,10 @@ module wb_tag_unit #(
                 if (j == k) begin : g_self
                     assign same_line[k*LANES+j] = 1'b1;
                 end else if (j > k) begin : g_upper
-                    assign same_line[k*LANES+j] = stage_pair[k*LANES+j];
+                    assign same_line[k*LANES+j] = decide_line[k*LINE_WIDTH +: LINE_WIDTH]
+                                               == decide_line[j*LINE_WIDTH +: LINE_WIDTH];
                 end else begin : g_lower
-                    assign same_line[k*LANES+j] = stage_pair[j*LANES+k];
+                    assign same_line[k*LANES+j] = same_line[j*LANES+k];
                 end
             end
         end
@@ -155,8 +154,18 @@ module wb_tag_unit #(
     // here. Cycle 1 compares each lane's next line with every line in
     // decision and keeps the winner's column in fresh, so no tag compare
     // stands ahead of the pick.
-    reg [LANES-1:0]      fresh;
-    reg [SLOTS-1:0]      last_alloc_slot;
+    //
+    // A refused request is decided again in the next cycle from held_slots,
+    // its own lines of this cycle. The tags that this cycle's decision
+    // changes cannot add a line to them, because a lane that asks for the
+    // line allocated here is granted, so only the evicted line is taken out,
+    // by line_valid.
+    reg [LANES-1:0]       fresh_compared;
+    reg [SLOTS-1:0]       last_alloc_slot;
+    reg [LANES*SLOTS-1:0] held_slots;
+    reg [LANES-1:0]       refused;
+
+    wire [LANES-1:0] fresh = fresh_compared & ~refused;
 
     wire [LANES*SLOTS-1:0] hit_slots;
     wire [LANES-1:0]       ok_hit;
@@ -166,8 +175,9 @@ module wb_tag_unit #(
 
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_classify
-            wire [SLOTS-1:0] slots = (stage_hit[k*SLOTS +: SLOTS] & line_valid)
-                                   | (last_alloc_slot & {SLOTS{fresh[k]}});
+            wire [SLOTS-1:0] compared = refused[k] ? held_slots[k*SLOTS +: SLOTS] : stage_hit[k*SLOTS +: SLOTS];
+            wire [SLOTS-1:0] slots    = (compared & line_valid)
+                                      | (last_alloc_slot & {SLOTS{fresh[k]}});
             wire [SLOTS-1:0] word_column;
 
             for (s = 0; s < SLOTS; s = s + 1) begin : g_column
@@ -189,24 +199,22 @@ module wb_tag_unit #(
     // Line reservation
     // ------------------------------------------------------------------------
 
-    // A refused request is decided again two cycles later, so the line that
-    // its eviction frees would go to whichever lane decides in between. The
-    // line is kept for the refused lane instead: reserve_1 holds the lane
-    // in the cycle after the eviction, and reserve_2 in its next decision,
-    // where it alone may allocate. Other lanes allocate only from lines
-    // beyond those reserved. The lane on turn comes first in both picks and
-    // keeps its turn until it is granted. A lane that shares the line
-    // allocated in this cycle is granted and needs no reservation.
-    reg [LANES-1:0]     reserve_1;
-    reg [LANES-1:0]     reserve_2;
+    // The line that a refused lane's eviction frees is kept for that lane,
+    // which alone may allocate at its next decision, one cycle later. Other
+    // lanes allocate only from lines beyond the reserved one. The lane on
+    // turn comes first in both picks and keeps its turn until it is granted.
+    // A lane that shares the line allocated in this cycle is granted and
+    // needs no reservation.
+    reg [LANES-1:0]     reserve;
     reg [LANE_BITS-1:0] turn;
 
-    wire       owed_deciding = |reserve_2;
-    wire [4:0] lines_taken   = {1'b0, line_count} + {4'd0, |reserve_1} + {4'd0, owed_deciding};
+    wire       owed_deciding = |reserve;
+    wire [4:0] lines_taken   = {1'b0, line_count} + {4'd0, owed_deciding};
     wire       spare_line    = lines_taken < 5'd8;
 
-    wire [LANES-1:0] alloc_enable = reserve_2 | {LANES{spare_line && !owed_deciding}};
+    wire [LANES-1:0] alloc_enable = reserve | {LANES{spare_line && !owed_deciding}};
     wire [LANES-1:0] short        = miss & ~alloc_enable;
+    wire             last_line    = spare_line && !owed_deciding && line_count == 4'd7;
 
     // ------------------------------------------------------------------------
     // Cycle 2: allocation and grants
@@ -227,7 +235,6 @@ module wb_tag_unit #(
     );
 
     wire [LANES-1:0] owed_winner;
-    wire             owed_any;
 
     wb_rotate_pick #(
         .WIDTH       (LANES),
@@ -236,7 +243,7 @@ module wb_tag_unit #(
         .request (short),
         .first   (turn),
         .pick    (owed_winner),
-        .any     (owed_any)
+        .any     ()
     );
 
     reg [LINE_WIDTH-1:0] winner_line;
@@ -285,10 +292,10 @@ module wb_tag_unit #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fresh <= {LANES{1'b0}};
+            fresh_compared <= {LANES{1'b0}};
         end else begin
             for (c = 0; c < LANES; c = c + 1) begin
-                fresh[c] <= alloc && |(winner & decided_match[c*LANES +: LANES]);
+                fresh_compared[c] <= alloc && |(winner & decided_match[c*LANES +: LANES]);
             end
         end
     end
@@ -325,17 +332,53 @@ module wb_tag_unit #(
         end
     end
 
-    wire head_full   = &head_mask;
-    wire head_recent = |(head_hot & (granted_1 | granted_2));
+    wire head_full = &head_mask;
 
     // A word conflict needs its line gone, and lines leave in allocation
-    // order, so every line older than it is evicted first.
-    wire demand = |conflict || (owed_any && !spare_line);
+    // order, so every line older than it is evicted first. When the last
+    // free line is allocated and refused misses ask for more than one line,
+    // the lanes left out need a line in the next cycle, so the oldest line
+    // leaves now. The pairs are taken from the last cycle's compares, to
+    // keep the line compare off the eviction path: two refused lanes from
+    // their compare in decision, a refused and a new lane from the new
+    // lane's compare with the lines in decision. Two new lanes are not
+    // tested, and their eviction comes one cycle later.
+    reg [LANES*LANES-1:0] same_line_held;
+    reg [LANES*LANES-1:0] decided_match_held;
+    reg [LANES-1:0]       refused_pair;
+    reg                   distinct_misses;
+
+    always @(posedge clk) begin
+        same_line_held     <= same_line;
+        decided_match_held <= decided_match;
+    end
+
+    always @(*) begin
+        distinct_misses = 1'b0;
+        for (m = 0; m < LANES; m = m + 1) begin
+            for (n = 0; n < LANES; n = n + 1) begin
+                if (n > m) begin
+                    distinct_misses = distinct_misses
+                                    | (miss[m] & miss[n] & refused_pair[m] & refused_pair[n] & !same_line_held[m*LANES+n]);
+                end
+                if (n != m) begin
+                    distinct_misses = distinct_misses
+                                    | (miss[m] & miss[n] & refused_pair[m] & !refused_pair[n] & !decided_match_held[n*LANES+m]);
+                end
+            end
+        end
+    end
+
+    wire demand = |conflict || (|short && !spare_line) || (last_line && distinct_misses);
 
     reg flushing;
 
-    wire evict_allowed = line_count != 4'd0 && !head_recent && !head_target && drain_room;
+    wire evict_allowed = line_count != 4'd0 && !head_target && drain_room;
     wire evict         = evict_allowed && (head_full || flushing || demand);
+
+    // The reservation reads the eviction without its last-line term. With
+    // the last line free no lane is short, so nothing is reserved then.
+    wire evict_for_owed = evict_allowed && (head_full || flushing || |conflict || (|short && !spare_line));
 
     // ------------------------------------------------------------------------
     // FLUSH
@@ -381,8 +424,6 @@ module wb_tag_unit #(
             head_hot   <= {{(SLOTS-1){1'b0}}, 1'b1};
             tail_hot   <= {{(SLOTS-1){1'b0}}, 1'b1};
             line_count <= 4'd0;
-            granted_1  <= {SLOTS{1'b0}};
-            granted_2  <= {SLOTS{1'b0}};
         end else begin
             for (n = 0; n < SLOTS; n = n + 1) begin
                 if (alloc && tail_hot[n]) begin
@@ -400,20 +441,22 @@ module wb_tag_unit #(
                 tail_hot <= {tail_hot[SLOTS-2:0], tail_hot[SLOTS-1]};
             end
             line_count <= line_count + {3'b000, alloc} - {3'b000, evict};
-            granted_1  <= slot_granted;
-            granted_2  <= granted_1;
         end
     end
 
-    // reservation and turn
+    // Reservation, turn and refusals. refused_pair copies refused for the
+    // pair terms of the eviction, to halve the load on the flag that selects
+    // a held request's compare.
     always @(posedge clk) begin
         if (!rst_n) begin
-            reserve_1 <= {LANES{1'b0}};
-            reserve_2 <= {LANES{1'b0}};
-            turn      <= {LANE_BITS{1'b0}};
+            reserve      <= {LANES{1'b0}};
+            refused      <= {LANES{1'b0}};
+            refused_pair <= {LANES{1'b0}};
+            turn         <= {LANE_BITS{1'b0}};
         end else begin
-            reserve_1 <= owed_winner & ~alloc_group & {LANES{evict || spare_line}};
-            reserve_2 <= reserve_1;
+            refused      <= decide_valid & ~lane_grant;
+            refused_pair <= decide_valid & ~lane_grant;
+            reserve      <= owed_winner & ~alloc_group & {LANES{evict_for_owed || spare_line}};
             if (!lane_waiting[turn] || grant_valid[turn]) begin
                 turn <= turn + 1'b1;
             end
@@ -422,6 +465,7 @@ module wb_tag_unit #(
 
     always @(posedge clk) begin
         last_alloc_slot <= tail_hot;
+        held_slots      <= hit_slots;
     end
 
     always @(posedge clk) begin
@@ -533,8 +577,8 @@ module wb_tag_unit #(
                 end
             end
             if (evict) begin
-                assert (line_valid[head] && !granted_1[head] && !granted_2[head] && !slot_granted[head])
-                    else $error("wb_tag_unit: line %0d evicted within two cycles of a grant", head);
+                assert (line_valid[head] && !slot_granted[head])
+                    else $error("wb_tag_unit: line %0d evicted in the cycle of a grant", head);
             end
             assert (head_hot == (8'd1 << head) && tail_hot == (8'd1 << tail))
                 else $error("wb_tag_unit: line pointers disagree");
@@ -542,7 +586,7 @@ module wb_tag_unit #(
                 assert (!line_valid[tail])
                     else $error("wb_tag_unit: allocation into line %0d in use", tail);
             end
-            assert ((lane_grant & reserve_2) == reserve_2)
+            assert ((lane_grant & reserve) == reserve)
                 else $error("wb_tag_unit: lane with a reserved line not granted");
         end
     end

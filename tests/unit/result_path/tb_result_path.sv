@@ -126,9 +126,9 @@ module tb_result_path;
     // ------------------------------------------------------------------------
 
     // Counted from the request at the port to grant_valid, which adds the
-    // input and grant registers to the 78 cycles of the specification. The
+    // input and grant registers to the 62 cycles of the specification. The
     // count starts again while res_tready is low, when the drain can fill.
-    localparam GRANT_WAIT = 80;
+    localparam GRANT_WAIT = 64;
 
     int wait_cycles [LANES];
     int wait_longest;
@@ -670,6 +670,21 @@ module tb_result_path;
         send_percent = 100;
         ready_mode   = 0;
         run_streams("spread");
+
+        // every lane on lines of its own at full rate, so every result takes
+        // a line and the lanes meet the grant-wait bound through the turn
+        clear_streams();
+        for (int k = 0; k < LANES; k++) begin
+            for (int i = 0; i < 256; i++) begin
+                r_line[k][i] = 512 * k + i;
+            end
+            r_count[k]  = 256;
+            f_pos[k][0] = 256;
+        end
+        f_count      = 1;
+        send_percent = 100;
+        ready_mode   = 0;
+        run_streams("apart");
 
         // second slice over resident lines: every word conflicts
         clear_streams();
