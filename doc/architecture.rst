@@ -152,8 +152,8 @@ left it.
 
 A result for a word that is already valid evicts that line first, so no word is
 overwritten. A miss takes a free line, or else evicts the oldest line, whole or
-partial, also in the cycle in which the last free line goes to one line index
-while misses of another wait. A line also leaves when its mask is full and at
+partial, also in the cycle in which the last free line is allocated while
+misses of two line indices wait, one of them refused in the cycle before. A line also leaves when its mask is full and at
 FLUSH. A line granted in the same cycle is never the victim, so an eviction
 read reaches the lanes at least one cycle after the line's last grant write,
 because grants and evictions pass the same two registers to the lanes.

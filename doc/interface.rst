@@ -235,10 +235,10 @@ with the beat after it.
 Row results and STORE words are gathered into lines of 16 words, one word for
 each lane, in an eight-line write buffer. Lines leave as one beat each on the
 result port, in the order in which they were allocated. The oldest line leaves
-when all its 16 words are valid, when a new line is needed and none is free
-(also when the last free line is allocated in the same cycle to another line
-index), when a result finds its own word of a line already valid, and at
-FLUSH. A
+when all its 16 words are valid, when a new line is needed and none is free,
+when the last free line is allocated in a cycle in which two requests of
+different line indices miss and one of them was refused in the cycle before,
+when a result finds its own word of a line already valid, and at FLUSH. A
 younger full line waits for the older ones. A line that leaves partly valid
 gives a beat with the other words' keep bits low, and the data in those words
 is undefined. Beats with equal line index carry partial results, which the
@@ -279,10 +279,11 @@ Each lane's results wait at the write buffer in a queue of four requests, and
 the oldest is decided in one cycle. A request that is refused is decided again
 in the next cycle. When a lane is refused because no line is free for it, the
 oldest line leaves and the line that it frees is reserved for one of the lanes
-refused in that cycle. The same holds when one lane takes the last free line
-and lanes that need other line indices are refused. The lane with the
-reservation alone may take the line at its next decision, and the other lanes
-take only lines beyond the reserved one. One lane at a time holds the turn,
+refused in that cycle. That lane alone may take the line at its next
+decision, and the other lanes take only lines beyond the reserved one. A lane
+left out when another takes the last free line gets no reservation, because
+no line is reserved in that cycle and the line that the same cycle's eviction
+frees is open to every lane. One lane at a time holds the turn,
 which puts it first both for a free line and for a reservation. The turn
 passes to the next lane one cycle after the grant of the lane that holds it,
 or at once when that lane has no request waiting.

@@ -98,8 +98,9 @@ the next request is compared at once, and a refused head stays in cycle 2 and is
 compared again with the tags that its cycle leaves, as in the RTL. Cycle 2 grants the hits,
 allocates one line to the first miss from the lane on turn, and grants every
 lane whose head holds that tag. It then evicts the oldest line when it is
-full, when a waiting request needs a line (also when the last free line goes
-to one line index while a miss of another waits), or during FLUSH, unless
+full, when a waiting request needs a line (also when the last free line is
+allocated while two misses of different line indices wait, one of them
+refused in the cycle before), or during FLUSH, unless
 that line was granted in this cycle (GUARD 0). The line that an eviction
 frees is reserved for the first refused lane from the lane on turn, which
 alone may allocate at its next decision, one cycle later, as in section 5.4
@@ -144,7 +145,7 @@ threads.
 Model           States       Time      Memory    Result
 ==============  ===========  ========  ========  ==========
 wb_messages     14,556,702   149 s     0.8 GB    no error
-tag_pipeline    5,805,466    460 s     not read  no error
+tag_pipeline    5,614,626    620 s     0.3 GB    no error
 ==============  ===========  ========  ========  ==========
 
 The models leave the following out.
@@ -158,17 +159,22 @@ The models leave the following out.
 * More than two lanes and two lines. Priority among three or more misses is
   therefore not exercised.
 * A cut to the five minutes of a model run. With the reservation, the turn
-  and the RTL's decision two cycles after a refusal, the pipeline model grew
-  from 3,831,073 states in 143 s to the run above, and a cut to three
-  requests in flight still left 5,783,202 states.
+  and the RTL's decision of a refused request in the next cycle, the
+  pipeline model takes the run above, past the five minutes, and was not cut.
+  A cut to three requests in flight had left 5,783,202 states with the
+  decision two cycles after a refusal.
 * The grant-wait bound. The model takes three lanes (LANES 3, with the third
   lane's choice in the rule), the case in which a refused lane can lose its
   freed line. Runs of the model without the reservation and with the wait
   invariant, at three lanes, three line indices and two requests in flight,
   found no counterexample within five minutes (3.55 million states), also
   with res_tready held high and the program cut to one FLUSH (6.84 million
-  states) and with lanes that never idle (EAGER true). The bound is checked
-  by the result path's unit testbench only.
+  states) and with lanes that never idle (EAGER true). With the decision of
+  a refused request in the next cycle, one run of the model with three
+  lanes, lanes that never idle and the wait invariant (LANES 3, EAGER true,
+  WATCH_WAIT true) found no error in 7,163,068 states in 572 s. It is not
+  part of ``make model``, and the bound is checked there only by the result
+  path's unit testbench.
 
 5 Counterexamples
 =================

@@ -587,12 +587,9 @@ begin
       error "reserved line not taken by its lane";
     end;
     owed := LANES;
-    if evicted | (spare & !lastfree) then
+    if evicted | spare then
       for k : lane_t do
-        if owed = LANES
-           & (short[(turn + k) % LANES]
-              | (lastfree & compare[(turn + k) % LANES].valid
-                 & !compare[(turn + k) % LANES].hit & !group[(turn + k) % LANES])) then
+        if owed = LANES & short[(turn + k) % LANES] then
           owed := (turn + k) % LANES;
         end;
       end;
