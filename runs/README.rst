@@ -114,3 +114,10 @@ survivors 20, 95 and 99 are argued to be equivalent at the ports.
 Record R13 (revision B sign-off) gives revision B's sign-off configurations of both levels and the
 partition's whole run on the ECO stage's layout, which passed every check but
 the frozen M1 item, and the top's revision B constraints for the flag flops.
+
+Record R14 (resident tail) gives an RTL attempt at the write buffer's tail
+after the last retire (commit c384b07, not merged): a refused request is
+decided again in the next cycle, an eviction waits only for a grant in its own
+cycle, and the last free line starts an eviction for the lanes left out. The
+packed resident figure meets 15.5 in seeds 1 to 8, and the grant-wait bound
+falls to 62 cycles.
