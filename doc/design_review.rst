@@ -90,8 +90,8 @@ yet.
      - An eviction reads a word before its last grant has written it.
      - serious
      - Eviction at least one cycle after the last grant; a line granted in
-       the same cycle is never the victim (two cycles before runs record
-       R14, resident tail).
+       the same cycle is never the victim (the last two cycles until runs
+       record R14, resident tail).
      - tag_pipeline (kept counterexample without the guard); bench ``wbuf``
        (last word meets its eviction)
    * - R9
