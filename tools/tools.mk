@@ -297,15 +297,34 @@ $(addprefix eco-,$(LEVELS)): eco-%: eco-cones eco/cones/%.ports flow/eco_map.tcl
 	grep 'Number of violations' $(REV_B_LAYOUT)/$*/eco_route.log | tail -n 1
 
 # The stage writes no parasitics, so each revision B level is extracted by
-# the timing session, whose report stands beside them. The partition's views
-# of revision B then come from the same rules as revision A's.
+# the timing session, whose report stands beside them. It runs in the
+# patched copy, whose top constraints name the flag's spare flops. The
+# partition's constraints are not patched, so its views of revision B come
+# from the same rules as revision A's.
+REV_B_ROOT := $(abspath $(REV_B_LAYOUT))
 $(REV_B_LAYOUT)/%/layout/final.spef: $(REV_B_LAYOUT)/%/layout/final.odb flow/eco_timing.tcl
-	LEVEL=$* FLOW_BUILD=$(REV_B_LAYOUT)/$* PARTITION_BUILD=$(REV_B_LAYOUT)/lane_group \
-	    ECO_TIMING_DB=$< ECO_TIMING_REPORT=$(REV_B_LAYOUT)/$*/layout/final.rpt \
-	    $(PNR) -log $(REV_B_LAYOUT)/$*/eco_timing.log flow/eco_timing.tcl > /dev/null
+	cd $(REV_B) && LEVEL=$* FLOW_BUILD=$(REV_B_ROOT)/$* PARTITION_BUILD=$(REV_B_ROOT)/lane_group \
+	    ECO_TIMING_DB=$(REV_B_ROOT)/$*/layout/final.odb ECO_TIMING_REPORT=$(REV_B_ROOT)/$*/layout/final.rpt \
+	    $(PNR) -log $(REV_B_ROOT)/$*/eco_timing.log flow/eco_timing.tcl > /dev/null
 
 $(foreach c,$(VIEW_CORNERS),$(REV_B_LAYOUT)/lane_group/views/lane_group_$(c).lib): $(REV_B_LAYOUT)/lane_group/layout/final.spef
 $(eval $(call view_rules,lane_group,$(REV_B_LAYOUT)))
+
+# The top's revision B views read the patched constraints in the copy.
+$(REV_B_LAYOUT)/stack_vpu/views/stack_vpu.lef: $(REV_B_LAYOUT)/stack_vpu/layout/final.odb flow/settings.tcl flow/abstract.tcl \
+    $(REV_B_LAYOUT)/lane_group/views/lane_group.lef
+	LEVEL=stack_vpu FLOW_BUILD=$(REV_B_LAYOUT)/stack_vpu PARTITION_BUILD=$(REV_B_LAYOUT)/lane_group \
+	    $(PNR) -log $(REV_B_LAYOUT)/stack_vpu/abstract.log flow/abstract.tcl > /dev/null
+
+$(REV_B_LAYOUT)/stack_vpu/views/stack_vpu_%.lib: $(REV_B_LAYOUT)/stack_vpu/layout/final.spef flow/views_timing.tcl \
+    $(REV_B_LAYOUT)/lane_group/views/lane_group_%.lib
+	cd $(REV_B) && LEVEL=stack_vpu CORNER=$* FLOW_BUILD=$(REV_B_ROOT)/stack_vpu PARTITION_BUILD=$(REV_B_ROOT)/lane_group \
+	    $(PNR) -log $(REV_B_ROOT)/stack_vpu/views_$*.log flow/views_timing.tcl > /dev/null
+
+$(REV_B_LAYOUT)/stack_vpu/views/stack_vpu_%.sdc: $(REV_B_LAYOUT)/stack_vpu/layout/final.odb flow/views_sdc.tcl \
+    $(REV_B_LAYOUT)/lane_group/views/lane_group.lef $(REV_B_LAYOUT)/lane_group/views/lane_group_slow.lib
+	cd $(REV_B) && LEVEL=stack_vpu MODE=$* FLOW_BUILD=$(REV_B_ROOT)/stack_vpu PARTITION_BUILD=$(REV_B_ROOT)/lane_group \
+	    $(PNR) -log $(REV_B_ROOT)/stack_vpu/views_sdc_$*.log flow/views_sdc.tcl > /dev/null
 
 # The stage must stop on a rewired spare that is moved.
 .PHONY: check-eco-stage-faults
