@@ -477,8 +477,9 @@ $(REV_B_LAYOUT)/stack_vpu/layout/final.gds: $(REV_B_LAYOUT)/lane_group/layout/fi
 HANDOFF              := $(BUILD)/handoff
 HANDOFF_CORNERS      := slow typical fast
 HANDOFF_MODES        := func capture shift
-HANDOFF_REVISIONS    := rev_a
+HANDOFF_REVISIONS    := rev_a rev_b
 HANDOFF_SOURCE_rev_a := $(BUILD)
+HANDOFF_SOURCE_rev_b := $(REV_B_LAYOUT)
 
 HANDOFF_FILES = $(foreach l,$(LEVELS),$(addprefix $(HANDOFF)/$(1)/$(l)/$(l),\
                   .gds .lef .v $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(HANDOFF_MODES),_$(m).sdc)))
@@ -514,11 +515,11 @@ endef
 # writes the final database, so they need no rule of their own.
 $(BUILD)/%/layout/final.v $(BUILD)/%/layout/final.spef: $(BUILD)/%/layout/final.odb ;
 
-# The views of build/ have their rules in the tool include. Another folder
-# gets the same rules here.
+# The views of build/ and of revision B's layouts have their rules in the
+# tool include. Another folder gets the same rules here.
 define handoff_rules
 $(foreach l,$(LEVELS),$(eval $(call handoff_level_rules,$(1),$(l),$(HANDOFF_SOURCE_$(1)))))
-$(if $(filter-out $(BUILD),$(HANDOFF_SOURCE_$(1))),\
+$(if $(filter-out $(BUILD) $(REV_B_LAYOUT),$(HANDOFF_SOURCE_$(1))),\
     $(foreach l,$(LEVELS),$(eval $(call view_rules,$(l),$(HANDOFF_SOURCE_$(1)))))\
     $(eval $(call top_view_rules,$(HANDOFF_SOURCE_$(1)))))
 
