@@ -10,25 +10,52 @@ Stack-VPU integration notes
 =======
 
 ``stack_vpu`` is a hard block of 625.536 x 390.96 um in ASAP7. It holds four
-``lane_group`` partitions of 136.08 x 250.56 um each, placed west to east at
-x = 33.216 + 148.08 i um and y = 70.2 um, and the top's own logic and four
-fakeram7_64x256 SRAMs in the strips around them. The block routes on M1 to
-M7 and brings its supplies on M7 straps. Its signal pins lie on the west,
-north and south edges. The east edge abuts the next core and has no pins.
+``lane_group`` partitions of 136.08 x 250.56 um each, placed in R0 west to
+east at x = 33.216 + 148.08 i um and y = 70.2 um, and the top's own logic and
+four fakeram7_64x256 SRAMs in the strips around them. The top routes on M1 to
+M7 and the partition on M1 to M6. The block brings its supplies on M7 straps.
+Its signal pins lie on the west, north and south edges. The east edge abuts
+the next core and has no pins.
 
-This document describes revision A. Each figure names the run that gave it:
-a run record of ``runs/`` (R08 to R12) or a make target on the layouts of
-commit 6cd7470, which are the ones that ``make handoff-rev_a`` hands off
-(record R12). Figures from older records were measured on earlier layouts
-of the same floorplan, and are marked with their record.
+Two revisions are handed off. Revision A is the design of record. Revision B
+is revision A with the two late changes (interface specification, section 9),
+made by the ECO stage on revision A's routed databases with spare cells alone.
+Both revisions have the same outline, pins and placement, and every layer at M1
+and below is the same (section 8).
+
+The figures of this document come from the layouts of record. The partition
+is built from layout inputs that are unchanged since commit 9cb222e (record
+R11 sign-off), and the top was rebuilt from commit e4ab6bc with drain
+channels of 22.28 um (record R13 top drop). Each figure names the run that
+gave it. Pins, outlines and supply straps are read from the routed DEFs of
+those layouts.
+
+The sign-off verdicts recorded on these layouts are given in the following
+table. DRC runs on the windows that the check draws (73 of the partition's
+364, 504 of the top's 2,520), and LVS traces metal and vias to the cells'
+pins with the SRAMs as black boxes, because the kit has no LVS deck.
+
+==========  ========  ========================================  ===============  ==============
+Level       Revision  Whole sign-off run                        Release run      Run
+==========  ========  ========================================  ===============  ==============
+lane_group  A         SIGNOFF PASS, 28 checks                   SIGNOFF PASS,    R11 sign-off,
+                                                                29 checks        R13 top drop
+stack_vpu   A         SIGNOFF OPEN, 28 passed, the resident     not run          R13 top drop
+                      throughput goal open
+lane_group  B         SIGNOFF FAIL, 28 passed, failed on the    not run          R13 revision B
+                      frozen M1 item and the record check
+stack_vpu   B         not completed                             not run          R13 revision B
+==========  ========  ========================================  ===============  ==============
+
+The state of revision B's runs is given in section 10.
 
 2 Pins
 ======
 
-The pins are placed by the floorplan script of each level and read here from
-the routed DEF of commit 6cd7470. West pins are on M4, north and
-south pins on M5. The signal pins of the top are given in the following
-table, with their span along the edge, counted from the south-west corner.
+The pins are placed by the floorplan script of each level, and both revisions
+have the same. West pins are on M4, north and south pins on M5. The signal pins of the top are given in the
+following table, with their span along the edge, counted from the south-west
+corner.
 
 =====  ====================================  =====  =====  =================
 Edge   Ports                                 Pins   Layer  Span (um)
@@ -39,24 +66,27 @@ west   scan_mode                             1      M4     y = 114.1
 west   core_rst_n                            1      M4     y = 157.1
 west   hresetn                               1      M4     y = 190.0
 west   scan_out[8:0]                         9      M4     y = 196.3 to 197.1
-west   op_valid, op_ready, op_data[95:0]     98     M4     y = 322.4 to 331.7
-west   AHB-Lite slave (ahb\_), bits read      57     M4     y = 331.8 to 346.6
-west   hclk                                  1      M4     y = 341.5
+west   op_data[95:0], op_ready, op_valid     98     M4     y = 322.4 to 331.7
+west   AHB-Lite slave (ahb\_), bits read      58     M4     y = 331.8 to 346.5
+west   hclk                                  1      M4     y = 341.6
 west   scan_en                               1      M4     y = 344.6
-north  fill_tready                           1      M5     x = 98.6
-north  fill_tvalid, fill_tlast               2      M5     x = 224.9 to 231.5
-north  fill_tdata[511:0]                     512    M5     x = 239.4 to 293.7
+west   AHB bits not read                     28     M4     y = 2.0, 386.1 to 388.9
+north  fill_tready                           1      M5     x = 98.4
+north  fill_tvalid, fill_tlast               2      M5     x = 225.1 to 232.3
+north  fill_tdata[511:0]                     512    M5     x = 239.7 to 293.0
 south  res_tvalid, res_tready, res_tlast     3      M5     x = 27.8 to 27.9
-south  res_tuser[18:0]                       19     M5     x = 175.6 to 181.5
-south  res_tkeep[63:0]                       64     M5     x = 175.8 to 276.3
-south  res_tdata[511:0]                      512    M5     x = 181.6 to 442.0
+south  res_tkeep[63:0]                       64     M5     x = 174.4 to 275.1
+south  res_tuser[18:0]                       19     M5     x = 177.1 to 181.8
+south  res_tdata[511:0]                      512    M5     x = 179.1 to 442.9
 east   none                                  0
 =====  ====================================  =====  =====  =================
 
-The top has 1,321 signal pins and the two supply pins of section 6. The 28
-write-data bits and ahb_htrans[0] that the block does not read (interface
-specification, section 6.2) are spread by the pin placer along the whole west
-edge, from y = 2.0 to 388.9 um, outside the AHB span above.
+The top has 1,321 signal pins and the two supply pins of section 6. The AHB
+bits that revision A does not read are ahb_htrans[0] and ahb_hwdata[31:12],
+[10] and [7:2] (interface specification, section 6.2). The pin placer put
+them at the north end of the west edge, and ahb_hwdata[7] at its south end.
+Revision B reads ahb_hwdata[10] for the partial-eviction flag, at the same
+pin (y = 388.8 um).
 
 The partition is placed by the top only, but its views are handed off too.
 Its pins are given in the following table.
@@ -65,8 +95,9 @@ Its pins are given in the following table.
 Edge   Ports                                                  Pins   Layer
 =====  =====================================================  =====  =====
 north  operation broadcast, fill, row counts and credits      551    M5
-south  write-buffer requests, grants and evictions            232    M5
-south  core_clk, hclk, core_rst_n, scan_en, scan_mode, scan   23     M5
+south  write-buffer requests, grants and evictions (wb\_)      232    M5
+south  clocks, core_rst_n, scan_en, scan_mode, scan_in,        23     M5
+       scan_out
 west   none                                                   0
 east   none                                                   0
 =====  =====================================================  =====  =====
@@ -75,32 +106,31 @@ east   none                                                   0
 ========
 
 Both clocks enter on the west edge, core_clk within 10 um of the south-west
-corner. They are asynchronous to each other, and both run at 100 MHz in
-scan shift. The clock trees are built inside the block, so the core's tree
-ends at the clock pins. The clocks are given in the following table, with
-the insertion delay from the pin to the registers at the slow corner.
+corner. They are asynchronous to each other, and both run at 100 MHz in scan
+shift. The clock trees are built inside the block, so the core's tree ends at
+the clock pins. The partitions take hclk only for their spare flops. The
+core_clk figures measured on the layouts of record are given in the
+following table, at the slow corner.
 
-=========  =======  =============================  ============  ====================  =====
-Clock      Period   Insertion delay (SS)           Skew (SS)     Measured by           Run
-=========  =======  =============================  ============  ====================  =====
-core_clk   909 ps   497.2 to 529.9 ps              32.7 ps       flat timing           R12
-core_clk   909 ps   388.4 to 464.5 ps              76.2 ps       flat timing           R09
-core_clk   909 ps   419 ps at the top registers    66.9 ps       sign-off, top         R09
-hclk       2.5 ns   419.9 ps at the top registers  not measured  flat timing           R12
-hclk       2.5 ns   435 ps at the top registers    66.9 ps       sign-off, top         R09
-=========  =======  =============================  ============  ====================  =====
+=========================================  ==============  =========  ===================  ============
+Clock pins                                 Insertion       Skew       Measured by          Run
+=========================================  ==============  =========  ===================  ============
+every core_clk pin of the block            407.6 to        71.5 ps    flat timing          R13 top drop
+                                           479.1 ps
+the top's own core_clk registers           434 ps (mean)   40.9 ps    sign-off, top        R13 top drop
+the top's registers on port paths                          28.2 ps    sign-off, top        R13 top drop
+a partition's registers, from its pin      228 ps (mean)   16 ps      sign-off, partition  R11 sign-off
+=========================================  ==============  =========  ===================  ============
 
-Flat timing (``make flat-timing``) reads the top and its four partitions
-with their netlists and parasitics. Its core_clk rows span every clock pin
-of the block, 92,072 pins in R12 and 92,017 in R09, and it measures no hclk
-skew. Sign-off's clock check of the top times the partitions by their
-Liberty views and gives one skew figure for the top's registers. The
-specification's limits are 650 ps of insertion delay and 120 ps of skew.
+Flat timing (``make flat-timing``) reads the top and its four partitions with
+their netlists and parasitics, and its earliest pin is a lockup latch.
+Sign-off's clock check of the top times the partitions by their Liberty
+views, and its limit on the port-path skew is 45.5 ps. The
+specification's limits are 650 ps of insertion delay and 120 ps of skew. No
+hclk insertion delay or skew is recorded on the layouts of record.
 
-The mean arrival at the top's 11,776 core_clk registers is 522.2 ps at the
-slow corner and 332.9 ps at the fast corner, and at its 362 hclk registers
-419.9 ps and 281.8 ps (R12). Sign-off also read 21.9 ps of skew between the
-registers on port paths, and a clock slew of at most 30.2 ps (R09).
+The ECO stage adds, moves and resizes no cell, so revision B has revision A's
+clock trees. No clock figure of revision B is recorded.
 
 4 Resets
 ========
@@ -108,8 +138,8 @@ registers on port paths, and a clock slew of at most 30.2 ps (R09).
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers inside the block. The resets are given in the
 following table. The pulse widths are those of the interface specification,
-section 7, which the reset constraints assume (Stack-VPU floorplan and flow,
-section 6).
+section 7, which the reset bounds of the constraints assume (Stack-VPU
+floorplan and flow, section 6).
 
 ===========  =========  ======================  ==================  ======================================
 Reset        Clock      Minimum low             Released after      Bound in the constraints
@@ -120,29 +150,40 @@ hresetn      hclk       4 cycles (10,000 ps)    2nd hclk edge       2,500 ps to 
                                                                     ahb_hreadyout, ahb_hresp
 ===========  =========  ======================  ==================  ======================================
 
-Each clock must run while its reset is low. Both resets must be asserted at
-power-up and may be released in either order, and each may be asserted
-alone. op_ready, fill_tready and res_tvalid fall in the cycle in which
-core_rst_n falls, and ahb_hreadyout is driven high and ahb_hresp low while
-hresetn is low, through one gate each. These are port-to-port paths with no
-register. While scan_mode is high the synchronizers are bypassed, so the
-test program must hold both resets high in shift and capture (interface
-specification, section 8).
+core_clk must run while core_rst_n is low, and each reset is released on the
+edges of its own clock. Both resets must be asserted at power-up and may be
+released in either order, and each may be asserted alone. op_ready,
+fill_tready and res_tvalid fall in the cycle in which core_rst_n falls, and
+ahb_hreadyout is driven high and ahb_hresp low while hresetn is low, through
+one gate each. These are port-to-port paths with no register.
+
+After hresetn rises, an AHB address phase at the first or second hclk edge is
+held by wait states and taken at the third. An access that meets a core reset
+ends with ERROR in the windows of the interface specification, section 7.1.
+While scan_mode is high the synchronizers are bypassed, so the test program
+must hold both resets high in shift and capture (interface specification,
+section 8).
+
+In revision B the core reset clears the partial-eviction flag, and a fabric
+reset alone leaves it as it is.
 
 5 Port budgets
 ==============
 
-Each port budget is the share of the cycle that the block leaves outside it,
-counted from the mean clock arrival at the top's own registers of that
-clock (the partitions' registers are not counted). An input must
-arrive at its pin within the budget after that mean arrival, and an output
-is valid at its pin by the period less the budget. Every input is timed
-with a BUFx4_ASAP7_75t_R driving it and every output with a 10 fF load. The
-budgets of the top's constraints are given in the following table.
+5.1 Top
+-------
 
-==================  =========  ===========  ===========  =======================
+Each port budget is the share of the cycle that the block leaves outside it,
+counted from the mean clock arrival at the top's own registers of that clock
+(the partitions' registers are not counted). An input must arrive at its pin
+within the budget after that mean arrival, and an output is valid at its pin
+by the period less the budget. Every input is timed with a BUFx4_ASAP7_75t_R
+driving it and every output with a 10 fF load. The budgets of the top's
+constraints are given in the following table. Both revisions have the same.
+
+==================  =========  ===========  ===========  ===========
 Ports               Clock      func (ps)    shift (ps)   Hold (ps)
-==================  =========  ===========  ===========  =======================
+==================  =========  ===========  ===========  ===========
 op\_                core_clk   360          360          0
 fill\_              core_clk   450          450          0
 res\_               core_clk   450          450          0
@@ -150,75 +191,116 @@ ahb\_               hclk       1100         1100         0
 scan_in, scan_out   core_clk   100          2000         0
                     (bit 8 on
                     hclk)
-==================  =========  ===========  ===========  =======================
+==================  =========  ===========  ===========  ===========
 
-The capture mode takes the func budgets. The scan ports take only a token 100 ps
-in func and capture, because the tester drives and reads them in shift
+The capture mode takes the func budgets. The scan ports take only a token
+100 ps in func and capture, because the tester drives and reads them in shift
 alone. The hold budget of 0 ps means that an input may change at the mean
-clock arrival and an output holds until then. In the hand-off SDC of
-section 7 each budget is written against one register clock pin whose
-arrival equals the mean (-reference_pin), so it stays right at every
-corner. Sign-off's slack check of the top met these budgets in every mode
-and corner (R09). Flat timing of the layouts of 6cd7470 passed in every
-mode at both corners, with a worst setup slack of +9.2 ps (slow) and a
-worst hold slack of +13.2 ps (fast) over all paths (R12).
+clock arrival and an output holds until then. In the hand-off SDC of section
+7 each budget is written against one register clock pin whose arrival equals
+the mean (-reference_pin), so it stays right at every corner.
 
-The partition's budgets, which only the top uses, are derived in the
-Stack-VPU floorplan and flow document, section 5.
+On the layouts of record, sign-off's slack check of the top passed in every
+mode and corner, with a worst setup slack of +10.2 ps (slow), a worst hold
+slack of +13.3 ps (fast) and a shift setup slack of +175.3 ps (R13 top drop).
+Flat timing passed at both corners in every mode, with setup +4.9 ps, hold
++34.5 ps and shift +167.7 ps at the slow corner and setup +205.5 ps and hold
++13.2 ps at the fast corner (``make flat-timing``, R13 top drop).
+
+5.2 Partition
+-------------
+
+The partition's budgets count from the mean clock arrival at the partition's
+own registers. They are the worst shares over both corners and all four
+copies that ``make partition-boundary`` measured on the routed top, rounded
+outward to 10 ps, and are derived in the Stack-VPU floorplan and flow
+document, section 5. They are given in the following table.
+
+=========================================  =====  ==========  ==========
+Ports                                      Edge   Max (ps)    Min (ps)
+=========================================  =====  ==========  ==========
+op\_ inputs                                north  450         -10
+fill_x\_ inputs                            north  460         0
+fill_pair\_ inputs                         north  510         0
+fill bank and count inputs                 north  450         0
+credits, releases and counter pulses out   north  450         -10
+wb\_ inputs                                south  430         0
+wb\_ outputs                               south  370         0
+core_rst_n                                 south  430         0
+scan_in[7:0], func and capture             south  580         0
+scan_out[7:0], func and capture            south  580         0
+scan_in[8], func and capture               south  1440        0
+scan_out[8], func and capture              south  1280        0
+scan\_, shift                              south  2000        0
+=========================================  =====  ==========  ==========
+
+The budgets were measured on the top before the rebuild of record R11, and
+not again on the layouts of record (section 10). Flat timing, which times
+these paths through the partitions' own netlists, passes on the layouts of
+record (section 5.1).
 
 6 Power
 =======
 
 The block has one supply, VDD and VSS at 0.63 V to 0.77 V over the kit's
 corners, with no power domain or switch. Its supply pins are the top's M7
-straps, 0.544 um wide and 4.936 um apart for each net, which run over the
-core area and the partitions. The straps are meant to be fed from the
-core's M8 grid, which runs east to west over the block at 40 um for each
-net. Since the phase of the M8 lines is known only once the block is placed,
-the sign-off runs take VDD lines at 20 + 40 k um and VSS lines at
-40 + 40 k um above the south edge, with a source point on every M7 strap
-under each line (``signoff/stack_vpu_sources.toml``). The drops below hold
-for vias from M8 onto the M7 straps at those crossings. In the LEF, the M7
-layer between the straps is blocked.
+straps, 126 of each net, 0.544 um wide on a 4.936 um pitch, with each VSS
+strap 1.544 um west of a VDD strap. The straps run over the strips and the
+partitions. They are meant to be fed from the core's M8 grid, which runs east
+to west over the block at 40 um for each net. Since the phase of the M8 lines
+is known only once the block is placed, the sign-off runs take VDD lines at
+20 + 40 k um and VSS lines at 40 + 40 k um above the south edge, with a source
+point on each M7 strap under each line, 1,236 for VDD and 1,106 for VSS
+(``signoff/stack_vpu_sources.toml``). The drops below hold for vias from M8
+onto the M7 straps at those crossings. In the LEF, the M7 layer between the
+straps is blocked.
+
+A partition's supply pins are its M6 straps, 77 of each net, 0.288 um wide on
+a 3.24 um pitch, which run east to west across its whole width. Inside the
+top, 27 M7 straps of each net cross them, and the partition's sign-off feeds
+it at those 2,079 crossings for each net (``signoff/lane_group_sources.toml``).
 
 The specification's 3% static drop on each rail is shared out between the
-levels: 1.5% for the top from its M7 feed points to its cells and to the
-partitions' M6 pins, and 1.5% for the partition from its M6 pins to its
-cells. The drops measured are given in the following table.
+levels, because their drops add. The top takes 1.5% from its M7 feed points
+to its cells and to the partitions' M6 pins, and the partition 1.5% from its
+M6 pins to its cells. The drops and power measured on the layouts of record
+are given in the following table.
 
-============================  ===========  ===========  ========  =====
-Level                         VDD          VSS          Limit     Run
-============================  ===========  ===========  ========  =====
-lane_group                    0.74%        0.67%        1.5%      R08
-stack_vpu                     0.91%        1.10%        1.5%      R09
-both added (``make ir-sum``)  1.655%       1.767%       3%        R09
-============================  ===========  ===========  ========  =====
+============================  ===========  ===========  ========  ==============  ===================
+Level                         VDD          VSS          Limit     Power           Run
+============================  ===========  ===========  ========  ==============  ===================
+lane_group                    0.82%        0.76%        1.5%      138.0 mW        R11 sign-off
+stack_vpu                     1.05%        1.04%        1.5%      613.4 mW        R13 top drop
+both added (``make ir-sum``)  1.871%       1.803%       3%                        R13 top drop
+============================  ===========  ===========  ========  ==============  ===================
 
-The drop in the core's own grid above M7 is not counted in these figures.
-The workload's power at the typical corner is 539 mW for the block, of
-which the 68 SRAMs take 510 mW (R09), and 119.5 mW for one partition (R10).
-The drops and the power rest on the specification's estimated SRAM powers.
-No drop was measured on the layouts of 6cd7470.
+The power is that of the level's bench workload in func mode at the typical
+corner. The partition's comes from its own bench, and the top's counts each
+partition at the 138.0 mW of the partition's run. The drop in the core's own
+grid above M7 is not counted in these figures. Revision B's partition gave
+138.0 mW and passed its drop check (R13 revision B). No drop figure of
+revision B is recorded, and no power figure of its top.
 
 7 Views
 =======
 
-``make handoff-rev_a`` builds the views of both levels from the routed
-layouts into ``build/handoff/rev_a/LEVEL/``, with a ``SHA256SUMS`` file for
-the revision. The corners are the kit's SS (slow, 0.63 V, 100 C), TT
-(typical, 0.70 V, 25 C) and FF (fast, 0.77 V, 0 C). The views are given in
-the following table.
+``make handoff-rev_a`` builds the views of both levels of revision A from the
+routed layouts into ``build/handoff/rev_a/LEVEL/``, and ``make handoff-rev_b``
+builds the same set of files for revision B into ``build/handoff/rev_b/LEVEL/``
+(section 8). Each revision's folder has a ``SHA256SUMS`` file. The corners are
+the kit's SS (slow, 0.63 V, 100 C), TT (typical, 0.70 V, 25 C) and FF (fast,
+0.77 V, 0 C). The views are given in the following table.
 
-==========================  ===================  =====================================
-File                        Corners or modes     Contents
-==========================  ===================  =====================================
-LEVEL.gds                   all                  layout, cells and partition merged
-LEVEL.lef                   all                  abstract with pins and blockages
-LEVEL_CORNER.lib            slow, typical, fast  timing model, one session a corner
-LEVEL.v                     all                  netlist from the final database
-LEVEL_CORNER.spef           slow, typical, fast  extracted parasitics
-LEVEL_MODE.sdc              func, capture, shift constraints written flat
-==========================  ===================  =====================================
+==================  ====================  ==================================
+File                Corners or modes      Contents
+==================  ====================  ==================================
+LEVEL.gds           all                   layout, cells and partition merged
+LEVEL.lef           all                   abstract with pins and blockages
+LEVEL_CORNER.lib    slow, typical, fast   timing model, one session a corner
+LEVEL.v             all                   netlist from the final database
+LEVEL_CORNER.spef   slow, typical, fast   extracted parasitics
+LEVEL_MODE.sdc      func, capture, shift  constraints written flat
+==================  ====================  ==================================
 
 The GDS holds the four SRAM kinds as empty cells named after their masters,
 because the kit gives them as LEF only. The SRAM layouts must be merged in
@@ -234,64 +316,145 @@ Each Liberty view times the block from the merged constraints (scan_mode and
 scan_en free), so one view covers all three modes, with the input drivers
 left out because the parent drives the pins with its own cells. The top's
 views read the partition's views of the same corner. Note that the timing
-model leaves out the exceptions given with -to or -through, which at the
-top are the reset bounds of section 4 and the bounds of the AHB crossing,
-so the model may be tighter than the block on those paths. Those paths are timed by the SDC. The
-partition's constraints have no such exception.
+model leaves out the exceptions given with -to or -through, which at the top
+are the reset bounds of section 4 and the bounds of the AHB crossing, so the
+model may be tighter than the block on those paths (R12 hand-off views).
+Those paths are timed by the SDC. The partition's constraints have no such
+exception.
 
-The netlist contains no taps, fillers or decaps. It keeps the scan ports,
-and its partitions are instances of ``lane_group``, whose own netlist is in
-its folder.
+The netlist contains no taps, fillers or decaps. It keeps the scan ports, and
+its partitions are instances of ``lane_group``, whose own netlist is in its
+folder.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction, which flat timing also reads at both corners.
 
 Each SDC is the level's constraints for one mode, read on the routed layout
 with its clock tree and written back as plain SDC commands, with the port
-delays against their reference pins. Read back on the routed layouts at the
-slow corner, the func SDC of each level gave the same worst slacks as the
-constraints it came from (R12). The comments and reasons of the exceptions
-stand in the constraints files in ``constraints/``.
+delays against their reference pins. The comments and reasons of the
+exceptions stand in the constraints files in ``constraints/``. Read back on
+the routed layouts at the slow corner, the func SDC of each level gave the
+same worst slacks as the constraints it came from (R12 hand-off views). That
+comparison was made on the earlier top of commit 6cd7470 and not repeated on
+the layouts of record.
 
-8 Estimates
+8 Revision B
+============
+
+8.1 Function
+------------
+
+Revision B has the ports, port timing, operation encoding, fill and register
+map of revision A, and ID reads 56505501 in both. What differs is given in
+the following table, from the interface specification, section 9.
+
+=====================  =====================================  ==========================================
+Item                   Revision A                             Revision B
+=====================  =====================================  ==========================================
+Row count of 0         consumes one count entry, writes       consumes one count entry in one cycle,
+                       nothing                                writes +0.0 into the row's word
+ROWS                   rows with a count from 1 to 256        also rows with a count of 0
+STATUS bit 10          reserved, reads 0, writes ignored      PARTIAL, sticky, write 1 to clear, set by
+                                                              every line that leaves the write buffer
+                                                              with fewer than 16 valid words
+ahb_hwdata[10]         not read                               read as STATUS bit 10 (write 1 to clear)
+=====================  =====================================  ==========================================
+
+PARTIAL is set whatever CONTROL.COUNT_EN holds, and COUNT_CLEAR leaves it
+alone. When a write that clears it meets a new partial eviction in one cycle,
+the flag stays set. The directed tests of both changes fail on revision A's
+RTL and pass on revision B's (R12 revision B function), and the partition
+bench passes on revision B's routed netlist of the partition (R13 revision B).
+
+8.2 Layout
+----------
+
+The ECO stage reads revision A's routed database of each level and connects
+spare cells by new wiring and vias above M1. Placement, pins, outline and base
+layers passed the frozen check against revision A at both levels, and the
+partition's run found no cell added, moved or resized. The XOR of the two
+revisions' GDS found no difference on the 42 layers below V1 of the partition
+and the 43 of the top (``make xor-LEVEL``, R13 revision B). The spares that each level
+used, from its spare report (``make spares-LEVEL``), are given in the
+following table.
+
+==========  ============  ============================================  ===========  =========
+Level       Change        Spares used                                   Clusters     Count
+==========  ============  ============================================  ===========  =========
+lane_group  zero count    12 NAND2, 12 INV                              54, 58, 59,  24 of 30
+                                                                        60, 70, 72,
+                                                                        73
+stack_vpu   partial flag  3 NAND2, 5 NOR2, 6 INV, 1 OAI22, 3 buffers,   15, 34, 35   20 of 30
+                          flops spare_35_ff_hclk and spare_35_ff_core
+==========  ============  ============================================  ===========  =========
+
+The partial flag uses no spare in the partition, and the zero count none at
+the top. The hclk flop holds write data bit 10 and the core_clk flop holds
+the flag. The three buffers delay write data bit 10 for hold, as the other
+bits are delayed by hold buffers of their own (R12 ECO stage). The partition keeps 2,277 free spares (AOI22 303, buffer 303,
+core_clk flop 90, hclk flop 90, INV 291, NAND2 291, NOR2 303, OAI22 303, XOR2
+303). The top's free spares are not given in its record.
+
+8.3 Views
+---------
+
+``make handoff-rev_b`` takes revision B's layouts from the ECO stage in
+``build/rev_b_layout/``. Its GDS of the top holds the partition's revision B.
+The stage writes no parasitics, so each level is extracted by the ECO stage's
+timing session. The partition's constraints are the same in both revisions,
+so its revision B views are made as revision A's are. The top's revision B
+Liberty views and SDC are written from the patched constraints of the
+revision B copy, in which spare_35_ff_hclk joins the AHB request word and
+spare_35_ff_core its takers, so that the flag's crossing gets the request
+word's 909 ps bound and no hold check. No record compares revision B's views
+with its layouts.
+
+9 Estimates
 ===========
 
 The following figures are estimates, and are marked so in the records.
 
 * Every timing figure, slack and Liberty view, because the kit's SRAMs have a
-  typical view only. It is used at every corner, derated by 10% both ways on
-  delays and checks.
-* The top's own sign-off timing and routing, because they take each
-  partition by its Liberty view and its abstract. Flat timing (section 3)
-  reads the partitions' netlists and parasitics instead.
-* The static drop and the power, which count the specification's SRAM
-  powers of 3 mW per 256x64, 2 mW per 256x32, 1 mW per 64x28 and 5 mW per
-  64x256.
-* The pin positions of the AHB bits that the block does not read, which the
-  pin placer may move on any rebuild.
+  typical view only (0.7 V, 25 C). It is used at every corner, derated by 10%
+  both ways on delays and checks.
+* The top's own sign-off timing, clock figures and routing, because they take
+  each partition by its Liberty view and its abstract. Flat timing (section
+  3) reads the partitions' netlists and parasitics instead.
+* The static drop and the power, which count the specification's SRAM powers
+  of 3 mW per 256x64, 2 mW per 256x32, 1 mW per 64x28 and 5 mW per 64x256.
+* The pin positions of the AHB bits that revision A does not read, which the
+  pin placer may move on any rebuild of revision A.
 
-9 Open
-======
+10 Open
+=======
 
 The block is not signed off. The following items are open.
 
-* The top's verdict of record is OPEN (R09): levels, since passed when run
-  alone (R10), and the resident throughput goal. No whole sign-off run is
-  recorded on the layouts of 6cd7470.
-* The resident throughput goal stands in ``signoff/pending``. The workload
-  run gives 15.46 entries per cycle on packed blocks against 15.5.
-* The partition's port budgets were exceeded by up to 20 ps when measured
-  again on a rebuilt top (fill bank and count inputs 467.9 ps against 450,
-  record R11 constraints, section 4). The budgets follow each rebuild of
-  the top.
-* The partition's four mutant survivors (5, 14, 20 and 29) are within the
-  bar, but sign-off's proofs of them do not finish. The partition's
-  gate-level runs and power with its own bench have not been run.
-* Behind a full write buffer a refused lane can wait over 100 cycles for a
-  grant (review item R25).
-* DRC runs on a sample of windows (504 of the top's 2,520, 73 of the
-  partition's 364), and LVS traces metal to the cells' pins with the SRAMs
-  as black boxes, since the kit has no LVS deck (R09, R10).
-* Revision B, the two late changes as a metal-only change, is not in the
-  layout yet. Its views will come from ``make handoff-rev_b`` once its
-  layouts exist.
+* The resident throughput goal, the one row of ``signoff/pending``. The
+  bench gives 15.46 entries per cycle on packed blocks against 15.5 (R11
+  throughput), and the top's verdict is OPEN on it alone (R13 top drop).
+* The top's release run, which cannot pass while the resident goal is open.
+* Revision B's sign-off is not complete, and release 1.0 is not made. The
+  partition's whole run failed only on the frozen M1 item, which counts the V1
+  vias on the rewired M1 pins as M1 changes and stands in ``signoff/pending``
+  with the XOR in its place, and on its record check. The top's whole run has
+  not been completed. Its equivalence with the patched RTL, slack (setup
+  +10.9 ps, hold +13.3 ps), electrical and crossing checks pass, and its
+  frozen M1 item fails as the partition's does (R13 revision B).
+* A block whose counts add up to more than 256 entries in a lane is undefined
+  and not detected (interface specification, section 3.2).
+* The partition's port budgets were exceeded by 13 to 20 ps on the top
+  rebuilt in record R11 (fill bank and count inputs 467.9 ps against 450,
+  north outputs 469.8 ps against 450, core_rst_n 443.3 ps against 430), and
+  were not measured on the layouts of record. Budgets from the 120 ps skew
+  limit are not met by the partition (R11 constraints).
+* The grid's 7.58 um strap inset is not derived in the Stack-VPU floorplan
+  and flow document.
+* The three-lane tag pipeline model runs did not finish, so the grant-wait
+  bound is shown by the result path's unit bench alone (R11 tag unit).
+* Mutant survivors 5 and 14 of the partition, and 20, 95 and 99 of the top,
+  are argued, not proved. The top's mutant check was not run again after
+  the bench gained the part that catches survivor 24 (R13 top mutants).
+* The ECO's cones are written by hand from the patches and mapped onto spares
+  by synthesis, not cut from the patched RTL's synthesis, and the top's
+  bindings name synthesis nets (R13 revision B).
