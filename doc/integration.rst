@@ -11,7 +11,7 @@ Stack-VPU integration notes
 
 ``stack_vpu`` is a hard block of 625.536 x 390.96 um in ASAP7. It holds four
 ``lane_group`` partitions of 136.08 x 250.56 um each, placed in R0 west to
-east at x = 33.216 + 148.08 i um and y = 70.2 um, and the top's own logic and
+east at x = 33.216 + 148.08 i um and y = 70.2 um, and the top's logic and
 four fakeram7_64x256 SRAMs in the strips around them. The top routes on M1 to
 M7 and the partition on M1 to M6. The block brings its supplies on M7 straps.
 Its signal pins lie on the west, north and south edges. The east edge abuts
@@ -20,8 +20,8 @@ the next core and has no pins.
 Two revisions are handed off. Revision A is the design of record. Revision B
 is revision A with the two late changes (interface specification, section 9),
 made by the ECO stage on revision A's routed databases with spare cells alone.
-Both revisions have the same outline, pins and placement, and every layer at M1
-and below is the same (section 8).
+Both revisions have the same outline, pins and placement, and every layer at
+M1 and below is the same (section 8).
 
 The figures of this document come from the layouts of record. The partition
 is built from layout inputs that are unchanged since commit 9cb222e (record
@@ -53,9 +53,9 @@ The state of revision B's runs is given in section 10.
 ======
 
 The pins are placed by the floorplan script of each level, and both revisions
-have the same. West pins are on M4, north and south pins on M5. The signal pins of the top are given in the
-following table, with their span along the edge, counted from the south-west
-corner.
+have the same. West pins are on M4, north and south pins on M5. The signal
+pins of the top are given in the following table, with their span along the
+edge, counted from the south-west corner.
 
 =====  ====================================  =====  =====  =================
 Edge   Ports                                 Pins   Layer  Span (um)
@@ -117,7 +117,7 @@ Clock pins                                 Insertion       Skew       Measured b
 =========================================  ==============  =========  ===================  ============
 every core_clk pin of the block            407.6 to        71.5 ps    flat timing          R13 top drop
                                            479.1 ps
-the top's own core_clk registers           434 ps (mean)   40.9 ps    sign-off, top        R13 top drop
+the top's core_clk registers               434 ps (mean)   40.9 ps    sign-off, top        R13 top drop
 the top's registers on port paths                          28.2 ps    sign-off, top        R13 top drop
 a partition's registers, from its pin      228 ps (mean)   16 ps      sign-off, partition  R11 sign-off
 =========================================  ==============  =========  ===================  ============
@@ -151,7 +151,7 @@ hresetn      hclk       4 cycles (10,000 ps)    2nd hclk edge       2,500 ps to 
 ===========  =========  ======================  ==================  ======================================
 
 core_clk must run while core_rst_n is low, and each reset is released on the
-edges of its own clock. Both resets must be asserted at power-up and may be
+edges of its clock. Both resets must be asserted at power-up and may be
 released in either order, and each may be asserted alone. op_ready,
 fill_tready and res_tvalid fall in the cycle in which core_rst_n falls, and
 ahb_hreadyout is driven high and ahb_hresp low while hresetn is low, through
@@ -236,7 +236,7 @@ scan\_, shift                              south  2000        0
 
 The budgets were measured on the top before the rebuild of record R11, and
 not again on the layouts of record (section 10). Flat timing, which times
-these paths through the partitions' own netlists, passes on the layouts of
+these paths through the partitions' netlists, passes on the layouts of
 record (section 5.1).
 
 6 Power
@@ -258,7 +258,8 @@ straps is blocked.
 A partition's supply pins are its M6 straps, 77 of each net, 0.288 um wide on
 a 3.24 um pitch, which run east to west across its whole width. Inside the
 top, 27 M7 straps of each net cross them, and the partition's sign-off feeds
-it at those 2,079 crossings for each net (``signoff/lane_group_sources.toml``).
+it at those 2,079 crossings for each net
+(``signoff/lane_group_sources.toml``).
 
 The specification's 3% static drop on each rail is shared out between the
 levels, because their drops add. The top takes 1.5% from its M7 feed points
@@ -276,8 +277,8 @@ both added (``make ir-sum``)  1.871%       1.803%       3%                      
 
 The power is that of the level's bench workload in func mode at the typical
 corner. The partition's comes from its own bench, and the top's counts each
-partition at the 138.0 mW of the partition's run. The drop in the core's own
-grid above M7 is not counted in these figures. Revision B's partition gave
+partition at the 138.0 mW of the partition's run. The drop in the core's grid
+above M7 is not counted in these figures. Revision B's partition gave
 138.0 mW and passed its drop check (R13 revision B). No drop figure of
 revision B is recorded, and no power figure of its top.
 
@@ -304,7 +305,7 @@ LEVEL_MODE.sdc      func, capture, shift  constraints written flat
 
 The GDS holds the four SRAM kinds as empty cells named after their masters,
 because the kit gives them as LEF only. The SRAM layouts must be merged in
-by the chip's own stream-out.
+by the chip's stream-out.
 
 The LEF closes every layer inside the block and keeps the shapes within 1 um
 of the edge as drawn. Its supply pins are the M7 straps alone, and its M7
@@ -314,7 +315,7 @@ on M6.
 
 Each Liberty view times the block from the merged constraints (scan_mode and
 scan_en free), so one view covers all three modes, with the input drivers
-left out because the parent drives the pins with its own cells. The top's
+left out because the parent drives the pins with its cells. The top's
 views read the partition's views of the same corner. Note that the timing
 model leaves out the exceptions given with -to or -through, which at the top
 are the reset bounds of section 4 and the bounds of the AHB crossing, so the
@@ -323,7 +324,7 @@ Those paths are timed by the SDC. The partition's constraints have no such
 exception.
 
 The netlist contains no taps, fillers or decaps. It keeps the scan ports, and
-its partitions are instances of ``lane_group``, whose own netlist is in its
+its partitions are instances of ``lane_group``, whose netlist is in its
 folder.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -374,9 +375,9 @@ spare cells by new wiring and vias above M1. Placement, pins, outline and base
 layers passed the frozen check against revision A at both levels, and the
 partition's run found no cell added, moved or resized. The XOR of the two
 revisions' GDS found no difference on the 42 layers below V1 of the partition
-and the 43 of the top (``make xor-LEVEL``, R13 revision B). The spares that each level
-used, from its spare report (``make spares-LEVEL``), are given in the
-following table.
+and the 43 of the top (``make xor-LEVEL``, R13 revision B). The spares that
+each level used, from its spare report (``make spares-LEVEL``), are given in
+the following table.
 
 ==========  ============  ============================================  ===========  =========
 Level       Change        Spares used                                   Clusters     Count
@@ -389,11 +390,12 @@ stack_vpu   partial flag  3 NAND2, 5 NOR2, 6 INV, 1 OAI22, 3 buffers,   15, 34, 
 ==========  ============  ============================================  ===========  =========
 
 The partial flag uses no spare in the partition, and the zero count none at
-the top. The hclk flop holds write data bit 10 and the core_clk flop holds
-the flag. The three buffers delay write data bit 10 for hold, as the other
-bits are delayed by hold buffers of their own (R12 ECO stage). The partition keeps 2,277 free spares (AOI22 303, buffer 303,
-core_clk flop 90, hclk flop 90, INV 291, NAND2 291, NOR2 303, OAI22 303, XOR2
-303). The top's free spares are not given in its record.
+the top. The hclk flop holds write data bit 10 and the core_clk flop holds the
+flag. The three buffers delay write data bit 10 for hold, as the hold buffers
+of the other bits delay them (R12 ECO stage). The partition keeps 2,277 free
+spares (AOI22 303, buffer 303, core_clk flop 90, hclk flop 90, INV 291, NAND2
+291, NOR2 303, OAI22 303, XOR2 303). The top's free spares are not given in
+its record.
 
 8.3 Views
 ---------
@@ -417,7 +419,7 @@ The following figures are estimates, and are marked so in the records.
 * Every timing figure, slack and Liberty view, because the kit's SRAMs have a
   typical view only (0.7 V, 25 C). It is used at every corner, derated by 10%
   both ways on delays and checks.
-* The top's own sign-off timing, clock figures and routing, because they take
+* The top's sign-off timing, clock figures and routing, because they take
   each partition by its Liberty view and its abstract. Flat timing (section
   3) reads the partitions' netlists and parasitics instead.
 * The static drop and the power, which count the specification's SRAM powers
