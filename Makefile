@@ -367,6 +367,34 @@ check-eco-faults: rev-b
 	! patch -p1 --batch --forward --fuzz=0 --dry-run -d $(REV_B) < eco/zero_count.patch > $(BUILD)/eco_faults.log 2>&1
 	grep -q 'previously applied' $(BUILD)/eco_faults.log
 
+# The cones of the late changes are cut from the patched RTL's synthesis at
+# the objects that each ports file binds to revision A's layout, and then
+# mapped onto the spare masters (eco-cones-LEVEL).
+ECO_CUTS    := $(BUILD)/eco_cones/cut
+KIT_LIB      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY  = $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(addprefix $(KIT_LIB)/,$(addsuffix .lib,fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeram7_64x256))
+
+.PHONY: $(addprefix eco-cut-,$(LEVELS)) check-eco-cones-faults
+$(addprefix eco-cut-,$(LEVELS)): eco-cut-%: rev-b scripts/eco_cones.py eco/cones/%.ports
+	$(MAKE) -C $(REV_B) -f tools/tools.mk synth-$* THREADS=$(THREADS)
+	python3 scripts/eco_cones.py eco/cones/$*.ports $(REV_B_BUILD)/$*/synth/synth.v $(ECO_CUTS) $(ECO_LIBERTY)
+
+# The cut must fail on an input or a register that is no cut point, on a cone
+# of more than 30 cells and on a synthesis name of revision A alone.
+ECO_CONE_FAULTS := $(BUILD)/eco_cones/faults
+
+check-eco-cones-faults: scripts/eco_cones.py $(wildcard tests/cases/eco/cones/*)
+	rm -rf $(ECO_CONE_FAULTS)
+	! python3 scripts/eco_cones.py tests/cases/eco/cones/bad_cones.ports tests/cases/eco/cones/bad_cones.v \
+	    $(ECO_CONE_FAULTS) $(ECO_LIBERTY) > $(ECO_CONE_FAULTS).log 2>&1
+	grep -q '^FAIL  stray_cone reaches the input stray, which is no cut point$$' $(ECO_CONE_FAULTS).log
+	grep -q '^FAIL  register_cone reaches loose_register/QN .* a register or macro that is no cut point$$' $(ECO_CONE_FAULTS).log
+	grep -q '^FAIL  chain_cone has more than 30 cells$$' $(ECO_CONE_FAULTS).log
+	grep -q '^FAIL  reset_cone reset is bound to _0123_' $(ECO_CONE_FAULTS).log
+	grep -q '^CONES FAILED$$' $(ECO_CONE_FAULTS).log
+	test "$$(grep -c '^FAIL' $(ECO_CONE_FAULTS).log)" -eq 4
+	test -f $(ECO_CONE_FAULTS)/good_cone.v
+
 # The benches of revision B on its copy, the top's in both simulators
 .PHONY: bench-rev-b check-rev-b-tests
 bench-rev-b: rev-b
@@ -426,7 +454,7 @@ check-eco-reach-faults: $(BUILD)/lane_group/layout/final.odb scripts/eco_reach.t
 	grep -q '^FAIL  far lane 0 .*xor2 .*need 200' $(BUILD)/eco_reach_faults.log
 	grep -q '^REACH FAILED (1)$$' $(BUILD)/eco_reach_faults.log
 
-CI_STEPS += rev-b check-eco-faults check-eco-reach-faults $(addprefix eco-reach-,$(LEVELS))
+CI_STEPS += rev-b check-eco-faults check-eco-cones-faults check-eco-reach-faults $(addprefix eco-reach-,$(LEVELS))
 
 # Each remakes the copy, so they run in the lane of rev-b, one after another
 CI_STEPS += bench-rev-b bench-bad-clear check-rev-b-tests
@@ -647,7 +675,7 @@ CI_LOGS    := $(BUILD)/ci/logs
 CI_SOURCE_A := lint check-lock-lane_group bench-bad-ahb bench-bad-order bench-bad-grant check-rev-b-tests $(UNIT_RUNS) \
                check-route-faults check-ir-sum-faults check-gds-faults
 CI_SOURCE_B := check-lock-stack_vpu bench-sim xprop \
-               rev-b check-eco-faults bench-rev-b bench-bad-clear
+               rev-b check-eco-faults check-eco-cones-faults bench-rev-b bench-bad-clear
 CI_BUILDS   := $(addsuffix /layout/final.gds,$(addprefix $(BUILD)/,$(LEVELS)))
 CI_EARLY    := $(addprefix early-,$(LEVELS))
 CI_LAYOUT    = $(filter-out $(CI_SOURCE_A) $(CI_SOURCE_B) $(CI_BUILDS) $(CI_EARLY),$(CI_STEPS))

@@ -4,7 +4,17 @@ partial_flag.patch : revision B, sticky partial-eviction flag in STATUS bit 10
 
 --- a/rtl/reg_file.v
 +++ b/rtl/reg_file.v
-@@ -167,6 +167,7 @@
+@@ -13,8 +13,7 @@
+     input  wire                  write,
+     input  wire [9:0]            addr,
+     input  wire [31:0]           wdata,
+-    (* keep *)
+-    output reg  [31:0]           rdata,
++    output wire [31:0]           read_word,
+ 
+     input  wire [BUSY_WIDTH-1:0] busy,
+     input  wire                  fill_err,
+@@ -167,6 +166,7 @@
      reg fill_err_flag;
      reg op_err_flag;
      reg count_err_flag;
@@ -12,7 +22,7 @@ partial_flag.patch : revision B, sticky partial-eviction flag in STATUS bit 10
  
      always @(posedge clk) begin
          if (!rst_n)
-@@ -175,18 +176,19 @@
+@@ -175,18 +175,19 @@
              count_enable <= wdata[0];
      end
  
@@ -35,12 +45,34 @@ partial_flag.patch : revision B, sticky partial-eviction flag in STATUS bit 10
          end
      end
  
-@@ -261,7 +263,7 @@
+@@ -257,6 +258,11 @@
+     // ------------------------------------------------------------------------
+     // Read
+     // ------------------------------------------------------------------------
++    // The flag joins bit 10 on a kept net of its own, after revision A's read
++    // word, so that the change is cut from synthesis at that word's net.
++    (* keep *) reg  [31:0] rdata;
++    (* keep *) wire        status_bit_10;
++
+     always @(*) begin
          case (addr)
              ADDR_ID:      rdata = ID_VALUE;
-             ADDR_CONTROL: rdata = {31'd0, count_enable};
--            ADDR_STATUS:  rdata = {20'd0, count_err_flag, 1'b0, op_err_flag, fill_err_flag, 7'd0, busy_seen};
-+            ADDR_STATUS:  rdata = {20'd0, count_err_flag, partial_flag, op_err_flag, fill_err_flag, 7'd0, busy_seen};
-             ADDR_ACTIVE:  rdata = active_cycles;
-             ADDR_RETIRED: rdata = entries_retired;
-             ADDR_ROWS:    rdata = rows;
+@@ -272,4 +278,7 @@
+         endcase
+     end
+ 
++    assign status_bit_10 = rdata[10] | (status_select & partial_flag);
++    assign read_word = {rdata[31:11], status_bit_10, rdata[9:0]};
++
+ endmodule
+--- a/rtl/reg_block.v
++++ b/rtl/reg_block.v
+@@ -128,7 +128,7 @@
+         .write       (reg_write),
+         .addr        (req_addr),
+         .wdata       (req_wdata),
+-        .rdata       (reg_rdata),
++        .read_word   (reg_rdata),
+         .busy        (busy),
+         .fill_err    (fill_err),
+         .op_err      (op_err),

@@ -58,7 +58,7 @@ zero_count.patch : revision B, a zero row count writes +0.0 in one cycle
        .entry_line        (entry_line),
        .entry_address     (entry_address),
        .compute_done      (compute_done),
-@@ -338,14 +340,14 @@
+@@ -338,14 +340,21 @@
    reg  [1:0]  token_a_select;
    reg  [31:0] token_payload;
  
@@ -66,18 +66,41 @@ zero_count.patch : revision B, a zero row count writes +0.0 in one cycle
 -  // a metal change can add the zero-count row to both.
 +  // A zero-count row sends a row-end token without an entry, which the
 +  // reduction turns into +0.0, and takes its result slot in the same cycle.
++  // The token and reserve of entries keep their nets, and the zero-count row
++  // joins them on nets of its own, so that the change is cut from synthesis
++  // at nets that revision A's layout holds.
    (* keep *) wire row_end_token;
    (* keep *) wire result_reserve;
++  (* keep *) wire row_end_with_zero;
++  (* keep *) wire reserve_with_zero;
  
    assign token_valid = entry_issue || register_issue;
--  assign row_end_token = entry_issue && entry_row_end;
--  assign result_reserve = (entry_issue && entry_row_start) || store_issue;
-+  assign row_end_token = (entry_issue && entry_row_end) || entry_zero_row;
-+  assign result_reserve = (entry_issue && entry_row_start) || store_issue || entry_zero_row;
+   assign row_end_token = entry_issue && entry_row_end;
+   assign result_reserve = (entry_issue && entry_row_start) || store_issue;
++  assign row_end_with_zero = row_end_token || entry_zero_row;
++  assign reserve_with_zero = result_reserve || entry_zero_row;
  
    always @(*) begin
      token_kind = KIND_ENTRY;
-@@ -594,9 +596,9 @@
+@@ -406,7 +415,7 @@
+       .rst_n                (rst_n),
+       .token_valid          (token_valid),
+       .token_kind           (token_kind),
+-      .token_row_end        (row_end_token),
++      .token_row_end        (row_end_with_zero),
+       .token_bank_read      (entry_issue),
+       .token_bank           (issue_bank),
+       .token_address        (entry_address),
+@@ -531,7 +540,7 @@
+   lane_results u_results (
+       .clk           (lane_clk),
+       .rst_n         (rst_n),
+-      .reserve       (result_reserve),
++      .reserve       (reserve_with_zero),
+       .reserve_ok    (reserve_ok),
+       .idle          (results_idle),
+       .result_valid  (out_res_valid),
+@@ -594,9 +603,9 @@
    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
        $past(op_take && !issue_valid) && $past(rst_n) |-> issue_word == $past(op_data));
  

@@ -43,6 +43,8 @@ proc bind {cone port kind args} {
 proc delay {cone port buffers} {
     lappend ::delays $cone $port $buffers
 }
+# objects of the patched netlist, read by the cone cut alone
+proc patched {cone port kind args} {}
 source $ports
 if {[dict size $bindings] == 0} {
     error "eco_map: $ports binds no cone"

@@ -12,3 +12,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
     bind zero_count_cone row_end_token_b\[$lane\]  loads $prefix.row_end_token
     bind zero_count_cone result_reserve_b\[$lane\] loads $prefix.result_reserve
 }
+
+# cone outputs in the patched netlist
+for {set lane 0} {$lane < 4} {incr lane} {
+    set prefix "g_lane\[$lane\].u_lane"
+    patched zero_count_cone row_end_token_b\[$lane\]  net $prefix.row_end_with_zero
+    patched zero_count_cone result_reserve_b\[$lane\] net $prefix.reserve_with_zero
+}

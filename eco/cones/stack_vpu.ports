@@ -27,3 +27,17 @@ bind partial_flag_core rdata_10_b     loads {u_regs.u_file.rdata[10]}
 # The other write-data bits have hold buffers from the port, and bit 10 missed
 # hold by 27 ps at the slow corner without them.
 delay partial_flag_hclk hwdata_10 3
+
+# cone ends in the patched netlist, where the two flops are registers
+set wdata_10 {u_regs.u_ahb.req_wdata[10]$_DFFE_PP_}
+set flag     {u_regs.u_file.partial_flag$_SDFF_PP0_}
+patched partial_flag_hclk wdata_10_n     pin      $wdata_10 QN
+patched partial_flag_hclk wdata_10_d     pin      $wdata_10 D
+patched partial_flag_core wdata_10_n     pin      $wdata_10 QN
+patched partial_flag_core flag_n         pin      $flag QN
+patched partial_flag_core flag_d         pin      $flag D
+patched partial_flag_core rdata_10_b     net      u_regs.u_file.status_bit_10
+
+# Synthesis names the inverted reset anew in each build, so the patched
+# netlist's is found as the inverse of the bypass output.
+patched partial_flag_core core_reset     inverted u_core_rst_sync.u_bypass Y
