@@ -259,17 +259,69 @@ check-layout-faults: $(BUILD)/lane_group/place.odb scripts/check_layout.tcl test
 # ----------------------------------------------------------------------------
 # Late-change cones on the spare kinds
 # ----------------------------------------------------------------------------
-# Each cone is the logic that a late change adds, written on revision A's
-# nets, and is mapped onto the masters of the spare clusters alone.
+# Each cone is the logic that a late change adds, cut from the patched RTL's
+# synthesis at revision A's nets (eco-cut-LEVEL in the Makefile), and is
+# mapped onto the masters of the spare clusters alone.
 ECO_CONES := lane_group:zero_count_cone stack_vpu:partial_flag_hclk stack_vpu:partial_flag_core
 
-.PHONY: eco-cones
-eco-cones: $(wildcard eco/cones/*.v) tools/eco_cones.tcl
-	mkdir -p $(BUILD)/eco_cones
+.PHONY: eco-cones $(addprefix eco-cones-,$(LEVELS))
+eco-cones: $(addprefix eco-cones-,$(LEVELS))
+
+$(addprefix eco-cones-,$(LEVELS)): eco-cones-%: eco-cut-% tools/eco_cones.tcl
+	for cone in $(filter $*:%,$(ECO_CONES)); do \
+	    top=$${cone##*:}; \
+	    $(SYNTH) tools/eco_cones.tcl $(ECO_CUTS)/$$top.v $$top $(BUILD)/eco_cones > $(BUILD)/eco_cones/$$top.log 2>&1 || exit 1; \
+	    echo "$* $$top"; grep -E '^ +[0-9]+ +[0-9.]+ +[A-Z]' $(BUILD)/eco_cones/$$top.cells.rpt; \
+	done
+
+# The mapped cones against those of the hand-written cone sources of
+# 15d5d57, mapped alike. The checker refuses a path through the build link.
+ECO_HAND_CONES := 15d5d57
+ECO_EQUIV       = $(realpath $(BUILD))/eco_cones/equiv
+ECO_MASTER_LIBS = $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz,--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
+
+.PHONY: eco-cones-equiv
+eco-cones-equiv: eco-cones
+	rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/source $(ECO_EQUIV)/hand $(ECO_EQUIV)/cut
 	for cone in $(ECO_CONES); do \
 	    level=$${cone%%:*}; top=$${cone##*:}; \
-	    $(SYNTH) tools/eco_cones.tcl eco/cones/$$level.v $$top $(BUILD)/eco_cones > $(BUILD)/eco_cones/$$top.log 2>&1 || exit 1; \
-	    echo "$$level $$top"; grep -E '^ +[0-9]+ +[0-9.]+ +[A-Z]' $(BUILD)/eco_cones/$$top.cells.rpt; \
+	    git show $(ECO_HAND_CONES):eco/cones/$$level.v > $(ECO_EQUIV)/source/$$level.v || exit 1; \
+	    $(SYNTH) tools/eco_cones.tcl $(ECO_EQUIV)/source/$$level.v $$top $(ECO_EQUIV)/hand > $(ECO_EQUIV)/hand_$$top.log 2>&1 || exit 1; \
+	    cp $(BUILD)/eco_cones/$$top.v $(ECO_EQUIV)/cut/; \
+	    ( cd $(ECO_EQUIV) && eqcheck hand/$$top.v cut/$$top.v --top $$top $(ECO_MASTER_LIBS) --report $$top.json ) > $(ECO_EQUIV)/$$top.log 2>&1; \
+	    status=$$?; echo "$$top: $$(grep -m 1 -E '^[A-Z][A-Z-]+ \(' $(ECO_EQUIV)/$$top.log) (exit $$status)"; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# The patches of 15d5d57 against those of the checkout, on the two units
+# that the cut points changed, register by register. EQUIV_OLD takes the
+# other side (a folder holding rtl/) for a run that must fail.
+ECO_PATCH_EQUIV = $(realpath $(BUILD))/eco_patches/equiv
+ECO_UNIT_LIBS   = $(foreach group,SEQ_RVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz,--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)) \
+                  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,--lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+ECO_UNITS      := lane:clk reg_block:core_clk,hclk
+
+.PHONY: eco-patches-equiv
+eco-patches-equiv: rev-b
+	rm -rf $(ECO_PATCH_EQUIV) && mkdir -p $(ECO_PATCH_EQUIV)/source $(ECO_PATCH_EQUIV)/old $(ECO_PATCH_EQUIV)/new
+	if [ -n "$(EQUIV_OLD)" ]; then \
+	    cp -r $(EQUIV_OLD)/rtl $(ECO_PATCH_EQUIV)/source/; \
+	else \
+	    git archive $(ECO_HAND_CONES) rtl | tar -xf - -C $(ECO_PATCH_EQUIV)/source; \
+	    for patch in zero_count partial_flag; do \
+	        git show $(ECO_HAND_CONES):eco/$$patch.patch | patch -s -p1 --fuzz=0 -d $(ECO_PATCH_EQUIV)/source || exit 1; \
+	    done; \
+	fi
+	for unit in $(ECO_UNITS); do \
+	    top=$${unit%%:*}; clocks=$$(echo $${unit##*:} | sed 's/,/ --clock /g'); \
+	    $(SYNTH) --top $$top $(ECO_UNIT_LIBS) --same-polarity --threads $(THREADS) -o $(ECO_PATCH_EQUIV)/old/$$top.v \
+	        $(ECO_PATCH_EQUIV)/source/rtl/*.v > $(ECO_PATCH_EQUIV)/old_$$top.log 2>&1 || exit 1; \
+	    $(SYNTH) --top $$top $(ECO_UNIT_LIBS) --same-polarity --threads $(THREADS) -o $(ECO_PATCH_EQUIV)/new/$$top.v \
+	        $(REV_B)/rtl/*.v > $(ECO_PATCH_EQUIV)/new_$$top.log 2>&1 || exit 1; \
+	    ( cd $(ECO_PATCH_EQUIV) && eqcheck old/$$top.v new/$$top.v --top $$top $(ECO_UNIT_LIBS) --paired --clock $$clocks \
+	        --report $$top.json ) > $(ECO_PATCH_EQUIV)/$$top.log 2>&1; \
+	    status=$$?; echo "$$top: $$(grep -m 1 -E '^[A-Z][A-Z-]+ \(' $(ECO_PATCH_EQUIV)/$$top.log) (exit $$status)"; \
+	    test $$status -eq 0 || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -284,7 +336,7 @@ REVISION_A_BUILD ?= $(BUILD)
 REV_B_LAYOUT     := $(BUILD)/rev_b_layout
 
 .PHONY: $(addprefix eco-,$(LEVELS))
-$(addprefix eco-,$(LEVELS)): eco-%: eco-cones eco/cones/%.ports flow/eco_map.tcl flow/eco_route.tcl
+$(addprefix eco-,$(LEVELS)): eco-%: eco-cones-% eco/cones/%.ports flow/eco_map.tcl flow/eco_route.tcl
 	test -f $(REVISION_A_BUILD)/$*/layout/final.odb
 	mkdir -p $(REV_B_LAYOUT)/$*
 	LEVEL=$* FLOW_BUILD=$(REV_B_LAYOUT)/$* PARTITION_BUILD=$(REVISION_A_BUILD)/lane_group \
