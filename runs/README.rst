@@ -43,6 +43,7 @@ R11     6cd7470     stack_vpu   sign-off   +10.4   0       +13.6   0         0  
 R12     eecc39f     lane_group  ECO route  +31.7   0       +10.3   n/a       0      n/a
 R12     eecc39f     stack_vpu   ECO route  -487.5  -487.5  -9.1    n/a       0      n/a
 R13     e4ab6bc     stack_vpu   sign-off   +10.2   0       +13.3   0         0      n/a
+R14     8d03415     stack_vpu   ECO route  +5.4    0       +13.6   n/a       0      n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -114,3 +115,10 @@ survivors 20, 95 and 99 are argued to be equivalent at the ports.
 Record R13 (revision B sign-off) gives revision B's sign-off configurations of both levels and the
 partition's whole run on the ECO stage's layout, which passed every check but
 the frozen M1 item, and the top's revision B constraints for the flag flops.
+
+Record R14 cuts the ECO cones from the patched RTL's synthesis instead of
+writing them by hand, with the patches changed to keep revision A's nets
+(RTL change of revision B for the respin's rule that the functional patch
+comes from synthesis, with its function proved unchanged). Its row is the
+top's revision B layout timed with revision B's constraints. The partition's
+layout is the same file as before, and the top's takes the same spares.

@@ -155,10 +155,11 @@ Open:
   `--record`. The top's whole run was ended by the machine's memory limit;
   its equivalence with the patched RTL, slack, electrical and crossing
   checks pass on its layout, and its frozen M1 item fails the same way
-  (R13 revision B sign-off). The ECO's cones are written by hand from the
-  patches and mapped onto spares by synthesis, not cut from the patched
-  RTL's synthesis, and the top's bindings name synthesis nets. Release 1.0
-  is not made.
+  (R13 revision B sign-off). The ECO's cones are now cut from the patched
+  RTL's synthesis (R14 ECO cones), which gives the same partition layout and
+  a top layout on the same spares that has not been signed off, and the
+  top's reset binding names a synthesis net of revision A. Release 1.0 is
+  not made.
 
 ## RTL freeze
 
