@@ -127,7 +127,7 @@ bench-bad-grant:
 	patch -s -d $(BAD_GRANT_DIR) -p1 < tests/cases/bench/tag_unit_fixed_priority.patch
 	sed 's#^rtl/#$(BAD_GRANT_DIR)/rtl/#' tests/unit/result_path/result_path.f > $(BAD_GRANT_DIR)/files.f
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	    --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    --timescale 1ns/1ps --x-initial unique --x-assign unique +define+NO_RESERVATION \
 	    --top-module tb_result_path -Mdir $(BAD_GRANT_DIR)/verilator \
 	    -f $(BAD_GRANT_DIR)/files.f > $(BAD_GRANT_DIR)/verilator.log 2>&1
 	-$(BAD_GRANT_DIR)/verilator/Vtb_result_path +seed=2 > $(BAD_GRANT_DIR)/result_path.log 2>&1
@@ -183,11 +183,18 @@ unit-lane-math:
 	    $(UNIT_RUN) $(UNIT_DIR)/$@ $$set 'checks: [0-9]* passed, 0 failed' +vectors=$(UNIT_DIR)/$@/$$set.hex || exit 1; \
 	done
 
+# The directed tests run after the random stages, and every run is judged
+# before the target fails.
 unit-result-path:
 	$(call unit_build,$@,tb_result_path,tests/unit/result_path/result_path.f)
+	status=0; \
 	for seed in 1 2 3; do \
-	    $(UNIT_RUN) $(UNIT_DIR)/$@ seed$$seed '^PASS tb_result_path' +seed=$$seed || exit 1; \
-	done
+	    $(UNIT_RUN) $(UNIT_DIR)/$@ seed$$seed '^PASS tb_result_path' +seed=$$seed || status=1; \
+	done; \
+	for test in shared other; do \
+	    $(UNIT_RUN) $(UNIT_DIR)/$@ $$test '^PASS tb_result_path' +test=$$test || status=1; \
+	done; \
+	exit $$status
 
 unit-fill-dist:
 	$(call unit_build,$@,tb_fill_dist,tests/unit/top/fill_dist.f)

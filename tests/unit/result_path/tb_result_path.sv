@@ -90,6 +90,7 @@ module tb_result_path;
     int         send_ptr  [LANES];
     int         grant_ptr [LANES];
     int         flush_ptr [LANES];
+    int         start_cycle [LANES];
     reg [31:0]  word       [LANES][8];
     bit         word_valid [LANES][8];
 
@@ -112,6 +113,7 @@ module tb_result_path;
 
     function automatic bit can_send(int k);
         return lanes_on
+            && cycle >= start_cycle[k]
             && !at_flush(k)
             && send_ptr[k] < r_count[k]
             && send_ptr[k] - grant_ptr[k] < CREDITS;
@@ -125,9 +127,10 @@ module tb_result_path;
     // Grant wait
     // ------------------------------------------------------------------------
 
-    // Counted from the request at the port to grant_valid, which adds the
-    // input and grant registers to the 62 cycles of the specification. The
-    // count starts again while res_tready is low, when the drain can fill.
+    // Counted to grant_valid from the request at the port, or from the
+    // lane's last grant if that is later, which adds the input and grant
+    // registers to the 62 cycles of the specification. The count starts
+    // again while res_tready is low, when the drain can fill.
     localparam GRANT_WAIT = 64;
 
     int wait_cycles [LANES];
@@ -146,6 +149,35 @@ module tb_result_path;
             if (rst_n && wait_cycles[k] > GRANT_WAIT) begin
                 $error("lane %0d waited %0d cycles for a grant", k, wait_cycles[k]);
                 errors++;
+            end
+        end
+    end
+
+    // Longest wait of a request from its own arrival, which the count above
+    // does not give for a request queued behind others of its lane. Cycles
+    // in which the drain has no room are not counted.
+    int room_cycles;
+    int sent_room   [LANES][MAXRES];
+    int arrival_ptr [LANES];
+    int arrival_longest;
+
+    always @(posedge clk) begin
+        int wait_from_arrival;
+
+        if (!rst_n) begin
+            room_cycles <= 0;
+        end else begin
+            if (u_dut.drain_room) begin
+                room_cycles <= room_cycles + 1;
+            end
+            for (int k = 0; k < LANES; k++) begin
+                if (grant_valid[k] && arrival_ptr[k] < send_ptr[k]) begin
+                    wait_from_arrival = room_cycles - sent_room[k][arrival_ptr[k]];
+                    if (wait_from_arrival > arrival_longest) begin
+                        arrival_longest = wait_from_arrival;
+                    end
+                    arrival_ptr[k]++;
+                end
             end
         end
     end
@@ -223,6 +255,7 @@ module tb_result_path;
                 if (lock_step ? all_ready : (can_send(k) && $urandom_range(99) < send_percent)) begin
                     req_valid[k] <= 1'b1;
                     req_line[LW*k +: LW] <= r_line[k][send_ptr[k]][LW-1:0];
+                    sent_room[k][send_ptr[k]] = room_cycles;
                     send_ptr[k] = send_ptr[k] + 1;
                     if (first_request_cycle < 0) begin
                         first_request_cycle = cycle;
@@ -340,6 +373,40 @@ module tb_result_path;
             end
         end
     end
+
+    // Lines evicted outside FLUSH
+    int evictions;
+
+    always @(posedge clk) begin
+        if (rst_n && u_dut.u_tag.evict && !u_dut.u_tag.flushing) begin
+            evictions++;
+        end
+    end
+
+    // The bad tag unit of tests/cases has no reservation and no turn, so the
+    // checks that read them are left out of its build.
+`ifndef NO_RESERVATION
+    // A lane refused for want of a line in a cycle with an eviction must
+    // hold the freed line's reservation, or share it with the lane that does
+    bit             reserve_checked;
+    bit [LANES-1:0] line_wanted;
+
+    always @(posedge clk) begin
+        bit [LANES-1:0] refused_short;
+
+        if (!rst_n) begin
+            line_wanted <= '0;
+        end else begin
+            if (reserve_checked && line_wanted != '0 && (u_dut.u_tag.reserve & line_wanted) == '0) begin
+                $error("lanes %b refused for want of a line at an eviction, none holds the reservation",
+                       line_wanted);
+                errors++;
+            end
+            refused_short = u_dut.u_tag.short & ~u_dut.u_tag.lane_grant;
+            line_wanted <= u_dut.u_tag.evict ? refused_short : '0;
+        end
+    end
+`endif
 
     // Deepest the line buffers went
     int           most_used;
@@ -484,6 +551,8 @@ module tb_result_path;
             flush_ptr[k]     = 0;
             checked[k]       = 0;
             queue_granted[k] = 0;
+            start_cycle[k]   = 0;
+            arrival_ptr[k]   = 0;
             for (int i = 0; i < MAXRES; i++) begin
                 seen[k][i] = 1'b0;
             end
@@ -500,6 +569,11 @@ module tb_result_path;
         drained_events      = 0;
         flush_events        = 0;
         seen_total          = 0;
+        evictions           = 0;
+`ifndef NO_RESERVATION
+        reserve_checked     = 1'b0;
+`endif
+        arrival_longest     = 0;
         first_request_cycle = -1;
     endtask
 
@@ -606,6 +680,8 @@ module tb_result_path;
         end
         $display("%s results %0d beats %0d full %0d partial %0d empty %0d cycles %0d buffered %0d",
                  name, total, beats, full_beats, partial_beats, empty_beats, cycle - start, most_used);
+        $display("%s longest wait from arrival %0d cycles, %0d evictions outside FLUSH",
+                 name, arrival_longest, evictions);
     endtask
 
     initial begin
@@ -613,9 +689,13 @@ module tb_result_path;
         int dummy;
         int rate;
         int spread [LANES] = '{4, 5, 4, 8, 4, 7, 7, 4, 14, 4, 5, 7, 11, 9, 0, 4};
+        string test;
 
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
+        end
+        if (!$value$plusargs("test=%s", test)) begin
+            test = "stages";
         end
         dummy = $urandom(seed);
         errors       = 0;
@@ -632,147 +712,220 @@ module tb_result_path;
         rst_n = 1'b1;
         repeat (5) @(posedge clk);
 
-        // random lines, repeats and FLUSH, random back-pressure
-        clear_streams();
-        make_random(600, 6, 10, 5);
-        send_percent  = 70;
-        ready_mode    = 1;
-        ready_percent = 80;
-        run_streams("random");
+        if (test == "stages") begin
+            // random lines, repeats and FLUSH, random back-pressure
+            clear_streams();
+            make_random(600, 6, 10, 5);
+            send_percent  = 70;
+            ready_mode    = 1;
+            ready_percent = 80;
+            run_streams("random");
 
-        // one row a line in every lane, lanes at random rates
-        clear_streams();
-        for (int k = 0; k < LANES; k++) begin
-            for (int i = 0; i < 400; i++) begin
-                r_line[k][i] = i;
+            // one row a line in every lane, lanes at random rates
+            clear_streams();
+            for (int k = 0; k < LANES; k++) begin
+                for (int i = 0; i < 400; i++) begin
+                    r_line[k][i] = i;
+                end
+                r_count[k]  = 400;
+                f_pos[k][0] = 200;
+                f_pos[k][1] = 400;
             end
-            r_count[k]  = 400;
-            f_pos[k][0] = 200;
-            f_pos[k][1] = 400;
-        end
-        f_count       = 2;
-        send_percent  = 85;
-        ready_mode    = 1;
-        ready_percent = 90;
-        run_streams("drift");
+            f_count       = 2;
+            send_percent  = 85;
+            ready_mode    = 1;
+            ready_percent = 90;
+            run_streams("drift");
 
-        // lanes 14 lines apart at full rate, as after the mixed rows of the
-        // top-level workload, which held one lane for want of a line
-        clear_streams();
-        for (int k = 0; k < LANES; k++) begin
-            for (int i = 0; i < 256; i++) begin
-                r_line[k][i] = spread[k] + i;
+            // lanes 14 lines apart at full rate, as after the mixed rows of the
+            // top-level workload, which held one lane for want of a line
+            clear_streams();
+            for (int k = 0; k < LANES; k++) begin
+                for (int i = 0; i < 256; i++) begin
+                    r_line[k][i] = spread[k] + i;
+                end
+                r_count[k]  = 256;
+                f_pos[k][0] = 256;
             end
-            r_count[k]  = 256;
-            f_pos[k][0] = 256;
-        end
-        f_count      = 1;
-        send_percent = 100;
-        ready_mode   = 0;
-        run_streams("spread");
+            f_count      = 1;
+            send_percent = 100;
+            ready_mode   = 0;
+            run_streams("spread");
 
-        // every lane on lines of its own at full rate, so every result takes
-        // a line and the lanes meet the grant-wait bound through the turn
-        clear_streams();
-        for (int k = 0; k < LANES; k++) begin
-            for (int i = 0; i < 256; i++) begin
-                r_line[k][i] = 512 * k + i;
+            // every lane on lines of its own at full rate, so every result takes
+            // a line and the lanes meet the grant-wait bound through the turn
+            clear_streams();
+            for (int k = 0; k < LANES; k++) begin
+                for (int i = 0; i < 256; i++) begin
+                    r_line[k][i] = 512 * k + i;
+                end
+                r_count[k]  = 256;
+                f_pos[k][0] = 256;
             end
-            r_count[k]  = 256;
-            f_pos[k][0] = 256;
-        end
-        f_count      = 1;
-        send_percent = 100;
-        ready_mode   = 0;
-        run_streams("apart");
+            f_count      = 1;
+            send_percent = 100;
+            ready_mode   = 0;
+            run_streams("apart");
 
-        // second slice over resident lines: every word conflicts
-        clear_streams();
-        for (int k = 0; k < LANES; k++) begin
-            for (int i = 0; i < 64; i++) begin
-                r_line[k][i]      = i % 32;
-                r_line[k][64 + i] = i % 32;
+            // second slice over resident lines: every word conflicts
+            clear_streams();
+            for (int k = 0; k < LANES; k++) begin
+                for (int i = 0; i < 64; i++) begin
+                    r_line[k][i]      = i % 32;
+                    r_line[k][64 + i] = i % 32;
+                end
+                r_count[k]  = 128;
+                f_pos[k][0] = 128;
             end
-            r_count[k]  = 128;
-            f_pos[k][0] = 128;
-        end
-        f_count       = 1;
-        send_percent  = 90;
-        ready_mode    = 0;
-        run_streams("repeat");
+            f_count       = 1;
+            send_percent  = 90;
+            ready_mode    = 0;
+            run_streams("repeat");
 
-        // FLUSH with no line, FLUSH after FLUSH, FLUSH after full lines only,
-        // each giving one empty beat
-        clear_streams();
-        for (int k = 0; k < LANES; k++) begin
-            r_line[k][0] = 7;
-            r_line[k][1] = 8;
-            r_count[k]  = 2;
-            f_pos[k][0] = 0;
-            f_pos[k][1] = 0;
-            f_pos[k][2] = 2;
-            f_pos[k][3] = 2;
-        end
-        f_count      = 4;
-        send_percent = 100;
-        run_streams("flush");
-        if (empty_beats != 4) begin
-            $error("flush: %0d empty beats, expected 4", empty_beats);
-            errors++;
-        end
-
-        // long stretches of res_tready low
-        clear_streams();
-        make_random(900, 4, 5, 3);
-        send_percent = 100;
-        ready_mode   = 2;
-        run_streams("stall");
-        if (most_used != 128) begin
-            $error("stall: line buffers reached %0d of 128 lines", most_used);
-            errors++;
-        end
-
-        // reset between tests, then everything idle
-        rst_n = 1'b0;
-        repeat (5) @(posedge clk);
-        rst_n = 1'b1;
-        @(posedge clk);
-        if (busy || res_tvalid || evict_valid || grant_valid != '0) begin
-            $error("reset: outputs active after reset");
-            errors++;
-        end
-        repeat (5) @(posedge clk);
-
-        // one-entry rows in lock-step, one line per cycle
-        clear_streams();
-        for (int k = 0; k < LANES; k++) begin
-            for (int i = 0; i < 2000; i++) begin
-                r_line[k][i] = i;
+            // FLUSH with no line, FLUSH after FLUSH, FLUSH after full lines only,
+            // each giving one empty beat
+            clear_streams();
+            for (int k = 0; k < LANES; k++) begin
+                r_line[k][0] = 7;
+                r_line[k][1] = 8;
+                r_count[k]  = 2;
+                f_pos[k][0] = 0;
+                f_pos[k][1] = 0;
+                f_pos[k][2] = 2;
+                f_pos[k][3] = 2;
             end
-            r_count[k]  = 2000;
-            f_pos[k][0] = 2000;
+            f_count      = 4;
+            send_percent = 100;
+            run_streams("flush");
+            if (empty_beats != 4) begin
+                $error("flush: %0d empty beats, expected 4", empty_beats);
+                errors++;
+            end
+
+            // long stretches of res_tready low
+            clear_streams();
+            make_random(900, 4, 5, 3);
+            send_percent = 100;
+            ready_mode   = 2;
+            run_streams("stall");
+            if (most_used != 128) begin
+                $error("stall: line buffers reached %0d of 128 lines", most_used);
+                errors++;
+            end
+
+            // reset between tests, then everything idle
+            rst_n = 1'b0;
+            repeat (5) @(posedge clk);
+            rst_n = 1'b1;
+            @(posedge clk);
+            if (busy || res_tvalid || evict_valid || grant_valid != '0) begin
+                $error("reset: outputs active after reset");
+                errors++;
+            end
+            repeat (5) @(posedge clk);
+
+            // one-entry rows in lock-step, one line per cycle
+            clear_streams();
+            for (int k = 0; k < LANES; k++) begin
+                for (int i = 0; i < 2000; i++) begin
+                    r_line[k][i] = i;
+                end
+                r_count[k]  = 2000;
+                f_pos[k][0] = 2000;
+            end
+            f_count    = 1;
+            lock_step  = 1'b1;
+            ready_mode = 0;
+            run_streams("lockstep");
+            lock_step = 1'b0;
+            rate = 1000 * (1800 - 200) / (full_beat_cycle[1800] - full_beat_cycle[200]);
+            $display("FIGURE lockstep_lines_per_cycle %0d.%03d (lane credits %0d)", rate / 1000, rate % 1000, CREDITS);
+            if (full_beats != 2000 || partial_beats != 0) begin
+                $error("lockstep: %0d full and %0d partial beats, expected 2000 full", full_beats, partial_beats);
+                errors++;
+            end
+            if (rate < MIN_RATE_PERMILLE) begin
+                $error("lockstep: %0d lines per 1000 cycles, below %0d", rate, MIN_RATE_PERMILLE);
+                errors++;
+            end
+            $display("longest grant wait %0d cycles", wait_longest);
         end
-        f_count    = 1;
-        lock_step  = 1'b1;
-        ready_mode = 0;
-        run_streams("lockstep");
-        lock_step = 1'b0;
-        rate = 1000 * (1800 - 200) / (full_beat_cycle[1800] - full_beat_cycle[200]);
-        $display("FIGURE lockstep_lines_per_cycle %0d.%03d (lane credits %0d)", rate / 1000, rate % 1000, CREDITS);
-        if (full_beats != 2000 || partial_beats != 0) begin
-            $error("lockstep: %0d full and %0d partial beats, expected 2000 full", full_beats, partial_beats);
-            errors++;
+
+        if (test == "shared") begin
+            // Eight lanes take the eight lines, then two lanes ask for one new
+            // line together. One line must leave to make room, and no second
+            // one, because both lanes share the line that it frees.
+            clear_streams();
+            for (int k = 0; k < LANES; k++) begin
+                r_count[k]  = 0;
+                f_pos[k][0] = 0;
+            end
+            for (int k = 0; k < 8; k++) begin
+                r_line[k][0] = 100 + k;
+                r_count[k]   = 1;
+                f_pos[k][0]  = 1;
+            end
+            for (int k = 8; k < 10; k++) begin
+                r_line[k][0]   = 200;
+                r_count[k]     = 1;
+                f_pos[k][0]    = 1;
+                start_cycle[k] = cycle + 40;
+            end
+            f_count      = 1;
+            send_percent = 100;
+            ready_mode   = 0;
+            run_streams("shared");
+            if (evictions != 1) begin
+                $error("shared: %0d lines evicted before the FLUSH, expected 1", evictions);
+                errors++;
+            end
         end
-        if (rate < MIN_RATE_PERMILLE) begin
-            $error("lockstep: %0d lines per 1000 cycles, below %0d", rate, MIN_RATE_PERMILLE);
-            errors++;
+
+        if (test == "other") begin
+            // As above with a third lane on a line of its own. Its refusal makes
+            // the second eviction, and the line that it frees is reserved for it.
+            // The lanes start when the turn is at lane 11, so that the two
+            // lanes of one line come first in the picks.
+            clear_streams();
+            for (int k = 0; k < LANES; k++) begin
+                r_count[k]  = 0;
+                f_pos[k][0] = 0;
+            end
+            for (int k = 0; k < 8; k++) begin
+                r_line[k][0] = 100 + k;
+                r_count[k]   = 1;
+                f_pos[k][0]  = 1;
+            end
+            for (int k = 8; k < 11; k++) begin
+                r_line[k][0]   = k == 10 ? 300 : 200;
+                r_count[k]     = 1;
+                f_pos[k][0]    = 1;
+                start_cycle[k] = TIMEOUT;
+            end
+            f_count         = 1;
+            send_percent    = 100;
+            ready_mode      = 0;
+`ifndef NO_RESERVATION
+            reserve_checked = 1'b1;
+            fork
+                begin
+                    wait (u_dut.u_tag.line_count == 4'd8);
+                    wait (u_dut.u_tag.turn == 4'd11);
+                    for (int k = 8; k < 11; k++) begin
+                        start_cycle[k] = cycle;
+                    end
+                end
+            join_none
+            run_streams("other");
+            disable fork;
+            reserve_checked = 1'b0;
+`endif
         end
-        $display("longest grant wait %0d cycles", wait_longest);
 
         if (errors == 0) begin
-            $display("PASS tb_result_path seed %0d", seed);
+            $display("PASS tb_result_path %s seed %0d", test, seed);
         end else begin
-            $display("FAIL tb_result_path seed %0d: %0d errors", seed, errors);
+            $display("FAIL tb_result_path %s seed %0d: %0d errors", test, seed, errors);
         end
         $finish;
     end
