@@ -11,9 +11,12 @@ Stack-VPU design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Findings R1 to R18 came from the first review, R19 to R24 from a later
-one, R25 and R26 from probes of the RTL, and R27 to R47 from a read of the
+one, R25 and R26 from probes of the RTL, R27 to R47 from a read of the
 implementation (RTL, bench, specification, constraints, flow and records)
-after the first sign-off runs. Each row gives the failing case, its severity, the fix or the
+after the first sign-off runs, and R48 to R55 from a review of the tag unit's
+next-cycle decision (runs record R14, resident tail), whose cases were worked
+through the RTL cycle by cycle. Cases of that review that hold have the
+severity none. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument, the Murphi models and the throughput model are
 described in the model document, and "open" marks a cover that has not passed
@@ -413,3 +416,91 @@ yet.
      - CI runs in three lanes side by side, with every step kept.
      - a clean clone ran 49 of 49 steps in 30.8 minutes (runs record R11,
        sign-off)
+   * - R48
+     - Eight lanes hold the eight lines, and two lanes ask together for one
+       new line index. The first eviction frees a line that is reserved for
+       one of them. In the next cycle that lane takes the line and the other
+       is granted with it, but the other still counts as short of a line, so
+       a second line leaves although none is needed.
+     - minor
+     - Open: a lane granted with the allocation must not count as short.
+       With short masked by the allocation group in a copy of the RTL, the
+       tests ``shared`` and ``other`` and the random stages of seeds 1 to 3
+       pass, but the mask adds the pick to the eviction path. The registered
+       pair compares of the last-line eviction would keep it off.
+     - result-path unit bench, test ``shared`` (two lines evicted before
+       the FLUSH, one expected; fails on the design)
+   * - R49
+     - As R48 with a third lane on another line index, the three lanes
+       started when the turn is at lane 11, so that the two lanes of one
+       line index come first in the picks. In the cycle in which the reserved
+       line is taken, the third lane is short and the oldest line leaves for
+       it, but the reservation pick chooses the lane granted with the
+       allocation and is then cleared, so no lane holds the freed line
+       (interface specification, section 5.4). The pick starts at the lane
+       on turn, so that lane is never passed over and the grant-wait bound
+       stands.
+     - minor
+     - Open: as R48, the reservation pick must leave out the lanes granted
+       with the allocation.
+     - result-path unit bench, test ``other`` (no lane holds the
+       reservation after lane 10 is refused at an eviction; fails on the
+       design)
+   * - R50
+     - A grant into the oldest line in one cycle and its eviction in the
+       next, now that only a grant in the same cycle holds an eviction back.
+     - none
+     - Holds. The grant and the eviction pass the same two registers, the
+       tag unit's output and the partition's input. The lane writes the word
+       at the edge at which the grant arrives and reads the line at the
+       next edge, and the beat's mask is the line mask that the grant set at
+       its own edge.
+     - bench ``wbuf`` (last word meets its eviction); tag_pipeline (kept
+       counterexample with the same-cycle guard off); the unit bench's lane
+       model, which reads before it writes at one edge as the lanes do
+   * - R51
+     - A refused head held in decision while its line is evicted, or while a
+       line with its index is allocated.
+     - none
+     - Holds. The held hit vector is masked by the valid bits, which the
+       eviction clears before the next decision, so a freed line that is
+       allocated again is never taken as a hit. A line allocated in the
+       refusing cycle with the head's index grants the head with the
+       allocation, so the held vector misses no line.
+     - tag unit assertions (one tag per line, no grant into a valid word)
+       and the unit bench's check that every decision is of the lane's
+       oldest request, in all stages
+   * - R52
+     - FLUSH while a refused head is held.
+     - none
+     - Cannot occur. The FLUSH starts only when every lane reports
+       flush_idle, which needs all its results granted, and the lanes send
+       nothing more until flush_done.
+     - bench ``flush``; unit bench stages ``random`` and ``flush``
+   * - R53
+     - Core reset while refused heads are held and a line is reserved.
+     - none
+     - Holds. The refused flags, the queues' held flags, the reservation and
+       the fresh flags reset synchronously, and the held hit vectors and pair
+       compares, which have no reset, are read only through them.
+     - bench ``core_reset`` (passed on the change, runs record R14)
+   * - R54
+     - Allocation order with the last-line eviction.
+     - none
+     - Holds. The last-line eviction takes the oldest line as every eviction
+       does, at most one a cycle, and its condition (two misses of different
+       line indices, one of them refused in the cycle before) is the one
+       that section 5.1 states.
+     - scoreboard of every bench run (beat order, R31)
+   * - R55
+     - The grant-wait bound of 62 cycles.
+     - none
+     - Holds for a lane's oldest request. The lane on turn decides within a
+       cycle, is refused with a reservation at most once, is granted in the
+       next cycle, and keeps the turn one cycle more, so four cycles a lane.
+       A request queued behind others of its lane is not covered by that
+       derivation, although section 5.4 counts from its arrival. In stage
+       ``apart`` such requests waited at most 64 cycles from their arrival
+       at the ports in seeds 1 to 3, which is exactly the check's limit.
+     - result-path unit bench (grant wait in every stage, and the longest
+       wait from arrival that each stage prints)
