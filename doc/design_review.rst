@@ -421,13 +421,17 @@ yet.
        new line index. The first eviction frees a line that is reserved for
        one of them. In the next cycle that lane takes the line and the other
        is granted with it, but the other still counts as short of a line, so
-       a second line leaves although none is needed.
-     - minor
+       a second line leaves although none is needed. In the unit bench's
+       stage ``drift`` (400 lines shared by all lanes) the design sent 531,
+       433 and 578 beats with seeds 1 to 3, of which 262, 64 and 354
+       partial.
+     - moderate
      - Open: a lane granted with the allocation must not count as short.
        With short masked by the allocation group in a copy of the RTL, the
        tests ``shared`` and ``other`` and the random stages of seeds 1 to 3
-       pass, but the mask adds the pick to the eviction path. The registered
-       pair compares of the last-line eviction would keep it off.
+       pass, and stage ``drift`` sent 507, 402 and 402 beats, of which 212,
+       0 and 0 partial. The mask adds the pick to the eviction path, and the
+       registered pair compares of the last-line eviction would keep it off.
      - result-path unit bench, test ``shared`` (two lines evicted before
        the FLUSH, one expected; fails on the design)
    * - R49
