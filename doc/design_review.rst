@@ -424,7 +424,8 @@ yet.
        a second line leaves although none is needed. In the unit bench's
        stage ``drift`` (400 lines shared by all lanes) the design sent 531,
        433 and 578 beats with seeds 1 to 3, of which 262, 64 and 354
-       partial.
+       partial. The fault predates the next-cycle decision, because the tag
+       unit before it fails the same test.
      - moderate
      - Open: a lane granted with the allocation must not count as short.
        With short masked by the allocation group in a copy of the RTL, the
