@@ -212,8 +212,28 @@ module wb_tag_unit #(
     wire [4:0] lines_taken   = {1'b0, line_count} + {4'd0, owed_deciding};
     wire       spare_line    = lines_taken < 5'd8;
 
-    wire [LANES-1:0] alloc_enable = reserve | {LANES{spare_line && !owed_deciding}};
-    wire [LANES-1:0] short        = miss & ~alloc_enable;
+    wire [LANES-1:0] alloc_enable  = reserve | {LANES{spare_line && !owed_deciding}};
+    wire [LANES-1:0] alloc_request = miss & alloc_enable;
+
+    // A lane whose line is the one that an enabled lane allocates is granted
+    // with it, so it is not short of a line. The pair compares stand in for
+    // the pick, which allocates for one enabled lane at most while a line is
+    // reserved, and keep the pick off the eviction path.
+    wire [LANES-1:0] shares_alloc;
+
+    generate
+        for (k = 0; k < LANES; k = k + 1) begin : g_share
+            wire [LANES-1:0] same_row;
+
+            for (j = 0; j < LANES; j = j + 1) begin : g_row
+                assign same_row[j] = same_line[k*LANES+j];
+            end
+
+            assign shares_alloc[k] = |(same_row & alloc_request);
+        end
+    endgenerate
+
+    wire [LANES-1:0] short = miss & ~alloc_enable & ~shares_alloc;
     wire             last_line    = spare_line && !owed_deciding && line_count == 4'd7;
 
     // ------------------------------------------------------------------------
@@ -228,7 +248,7 @@ module wb_tag_unit #(
         .WIDTH       (LANES),
         .INDEX_WIDTH (LANE_BITS)
     ) u_pick (
-        .request (miss & alloc_enable),
+        .request (alloc_request),
         .first   (turn),
         .pick    (winner),
         .any     (alloc)
