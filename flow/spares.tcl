@@ -27,11 +27,12 @@ set tie_masters {low TIELOx1_ASAP7_75t_R high TIEHIx1_ASAP7_75t_R}
 set minimum_sets [expr {$level eq "stack_vpu" ? 2 : 3}]
 
 # Repair, the clock tree and hold buffers add cells after this point (6.5%
-# of area up to the tree in the partition), so the share is set at 2.2% to
-# stay above the 2% bar at the end (2.12% after routing). At 2.5% the
-# partition came out at 62.2% utilization against its 62% target. Ties are
-# not counted as spare area.
-set spare_share  2.2
+# of area up to the tree in the partition), so the share falls by about 4%
+# of itself by the end (2.2% set gave 2.12% after routing). It is set at
+# 2.1% for about 2.02% at the end. The partition's cells grew by 93 um2 with
+# the sequencer's padding runs, and at 2.2% it came out just over its 62%
+# utilization target, at 2.5% at 62.2%. Ties are not counted as spare area.
+set spare_share  2.1
 set grid_pitch   20.0
 # Clusters are kept within 18 um of every cell and row point, which leaves
 # the rest of the 25 um limit to the row sampling, the cluster's own spread
