@@ -475,8 +475,14 @@ begin
     else
       enable[l] := free < LINES;
     end;
-    short[l] := compare[l].valid & !compare[l].hit & !enable[l];
     group[l] := false;
+  end;
+  -- A lane that shares the line of an enabled miss is granted with it
+  for l : lane_t do
+    short[l] := compare[l].valid & !compare[l].hit & !enable[l]
+              & !exists j : lane_t do
+                   compare[j].valid & !compare[j].hit & enable[j] & compare[j].line = compare[l].line
+                 end;
   end;
   if RESERVE then
     first := turn;
