@@ -1,16 +1,16 @@
 name,figure,value
-lane_group,cell_area_um2,15945.3
+lane_group,cell_area_um2,15964.7
 lane_group,core_area_um2,34096.2
 lane_group,die_area_um2,34096.2
 lane_group,excepted_endpoints,0
 lane_group,exceptions,6
-lane_group,hold_slack_ns,0.008879
+lane_group,hold_slack_ns,0.007883
 lane_group,period_ns,0.909
-lane_group,power_mw,138.007
-lane_group,setup_slack_ns,0.036978
-lane_group,synth_cells,92156
-lane_group,timed_endpoints,121845
-lane_group,wire_length_um,618172
+lane_group,power_mw,137.326
+lane_group,setup_slack_ns,0.027515
+lane_group,synth_cells,92679
+lane_group,timed_endpoints,122199
+lane_group,wire_length_um,611291
 stack_vpu,bench_cycles,14194
 stack_vpu,bench_resident_nnz_per_cycle,15.46
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,4.63
