@@ -11,6 +11,18 @@ lane_group,setup_slack_ns,0.036978
 lane_group,synth_cells,92156
 lane_group,timed_endpoints,121845
 lane_group,wire_length_um,618172
+lane_group_rev_b,cell_area_um2,15945.3
+lane_group_rev_b,core_area_um2,34096.2
+lane_group_rev_b,die_area_um2,34096.2
+lane_group_rev_b,excepted_endpoints,0
+lane_group_rev_b,exceptions,6
+lane_group_rev_b,hold_slack_ns,0.008721
+lane_group_rev_b,period_ns,0.909
+lane_group_rev_b,power_mw,138.01
+lane_group_rev_b,setup_slack_ns,0.036979
+lane_group_rev_b,synth_cells,91858
+lane_group_rev_b,timed_endpoints,121845
+lane_group_rev_b,wire_length_um,618612
 stack_vpu,bench_cycles,14194
 stack_vpu,bench_resident_nnz_per_cycle,15.46
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,4.63
