@@ -385,6 +385,7 @@ ECO_CONE_FAULTS := $(BUILD)/eco_cones/faults
 
 check-eco-cones-faults: scripts/eco_cones.py $(wildcard tests/cases/eco/cones/*)
 	rm -rf $(ECO_CONE_FAULTS)
+	mkdir -p $(dir $(ECO_CONE_FAULTS))
 	! python3 scripts/eco_cones.py tests/cases/eco/cones/bad_cones.ports tests/cases/eco/cones/bad_cones.v \
 	    $(ECO_CONE_FAULTS) $(ECO_LIBERTY) > $(ECO_CONE_FAULTS).log 2>&1
 	grep -q '^FAIL  stray_cone reaches the input stray, which is no cut point$$' $(ECO_CONE_FAULTS).log
