@@ -427,14 +427,14 @@ yet.
        partial. The fault predates the next-cycle decision, because the tag
        unit before it fails the same test.
      - moderate
-     - Open: a lane granted with the allocation must not count as short.
-       With short masked by the allocation group in a copy of the RTL, the
-       tests ``shared`` and ``other`` and the random stages of seeds 1 to 3
-       pass, and stage ``drift`` sent 507, 402 and 402 beats, of which 212,
-       0 and 0 partial. The mask adds the pick to the eviction path, and the
-       registered pair compares of the last-line eviction would keep it off.
+     - Fixed (commit 4109545): a lane that shares the line of an enabled
+       miss is not short. The mask is taken from the pair compares of the
+       lines in decision, not from the pick, so the pick stays off the
+       eviction path. Stage ``drift`` now sends 507, 402 and 402 beats with
+       seeds 1 to 3, of which 212, 0 and 0 partial. The tag pipeline model
+       takes the same rule.
      - result-path unit bench, test ``shared`` (two lines evicted before
-       the FLUSH, one expected; fails on the design)
+       the FLUSH, one expected, before the fix; passes since)
    * - R49
      - As R48 with a third lane on another line index, the three lanes
        started when the turn is at lane 11, so that the two lanes of one
@@ -446,11 +446,11 @@ yet.
        on turn, so that lane is never passed over and the grant-wait bound
        stands.
      - minor
-     - Open: as R48, the reservation pick must leave out the lanes granted
-       with the allocation.
+     - Fixed with R48 (commit 4109545), since a lane granted with the
+       allocation is no longer a candidate of the reservation pick.
      - result-path unit bench, test ``other`` (no lane holds the
-       reservation after lane 10 is refused at an eviction; fails on the
-       design)
+       reservation after lane 10 is refused at an eviction, before the fix;
+       passes since)
    * - R50
      - A grant into the oldest line in one cycle and its eviction in the
        next, now that only a grant in the same cycle holds an eviction back.

@@ -44,6 +44,8 @@ R12     eecc39f     lane_group  ECO route  +31.7   0       +10.3   n/a       0  
 R12     eecc39f     stack_vpu   ECO route  -487.5  -487.5  -9.1    n/a       0      n/a
 R13     e4ab6bc     stack_vpu   sign-off   +10.2   0       +13.3   0         0      n/a
 R14     8d03415     stack_vpu   ECO route  +5.4    0       +13.6   n/a       0      n/a
+R14     c9938f5     lane_group  sign-off   +27.5   0       +7.9    0         0      23,470 um2
+R14     c9938f5     stack_vpu   sign-off   +4.4    0       +11.8   0         0      n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -123,9 +125,18 @@ comes from synthesis, with its function proved unchanged). Its row is the
 top's revision B layout timed with revision B's constraints. The partition's
 layout is the same file as before, and the top's takes the same spares.
 
-Record R14 (resident tail) gives an RTL attempt at the write buffer's tail
-after the last retire (commit c384b07, not merged): a refused request is
-decided again in the next cycle, an eviction waits only for a grant in its own
-cycle, and the last free line starts an eviction for the lanes left out. The
-packed resident figure meets 15.5 in seeds 1 to 8, and the grant-wait bound
-falls to 62 cycles.
+Record R14 (resident tail) gives the write buffer's tail after the last
+retire and its fix (commit c384b07): a refused request is decided again in
+the next cycle, an eviction waits only for a grant in its own cycle, and the
+last free line starts an eviction for the lanes left out. A review of it
+found two reservation faults (R48, R49), fixed in commit 4109545. The packed
+resident figure meets 15.5 in seeds 1 to 8, and the grant-wait bound falls
+to 62 cycles. Both levels were rebuilt at commit c9938f5, with the
+partition's spare share cut to stay under 62% utilization. Its rows are the
+whole runs: the partition passed, and the top met the resident goal and
+failed on an input buffer lost on fill_tlast. Revision B could not be laid
+out on that build, because the layout lost three nets that its ECO binds.
+
+Record R14 (revision B partition) gives the partition's revision B whole
+run on the previous build (OPEN on the frozen M1 tool row alone), the frozen
+item under version 1.6d, the revision B views and the top's mutants again.

@@ -23,27 +23,27 @@ lane_group_rev_b,setup_slack_ns,0.036979
 lane_group_rev_b,synth_cells,91858
 lane_group_rev_b,timed_endpoints,121845
 lane_group_rev_b,wire_length_um,618612
-stack_vpu,bench_cycles,14194
-stack_vpu,bench_resident_nnz_per_cycle,15.46
-stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,4.63
+stack_vpu,bench_cycles,13617
+stack_vpu,bench_resident_nnz_per_cycle,15.72
+stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,6.74
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1_aligned,12.96
-stack_vpu,bench_resident_nnz_per_cycle_rows_of_2,6.69
+stack_vpu,bench_resident_nnz_per_cycle_rows_of_2,12.96
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_2_aligned,16
-stack_vpu,bench_resident_nnz_per_cycle_whole_rows,15.18
+stack_vpu,bench_resident_nnz_per_cycle_whole_rows,15.3
 stack_vpu,bench_stream_nnz_per_cycle,7.51
-stack_vpu,bench_stream_nnz_per_cycle_rows_of_1,2.36
-stack_vpu,bench_stream_nnz_per_cycle_rows_of_2,5.51
+stack_vpu,bench_stream_nnz_per_cycle_rows_of_1,2.72
+stack_vpu,bench_stream_nnz_per_cycle_rows_of_2,5.52
 stack_vpu,bench_stream_nnz_per_cycle_whole_rows,7.24
-stack_vpu,cell_area_um2,10813.8
+stack_vpu,cell_area_um2,10990.7
 stack_vpu,core_area_um2,244560
 stack_vpu,die_area_um2,244560
 stack_vpu,excepted_endpoints,2234
 stack_vpu,exceptions,24
-stack_vpu,hold_slack_ns,0.013318
+stack_vpu,hold_slack_ns,0.01183
 stack_vpu,max_delays_ns,5.227
 stack_vpu,period_ns,0.909
-stack_vpu,power_mw,613.421
-stack_vpu,setup_slack_ns,0.010168
-stack_vpu,synth_cells,51193
-stack_vpu,timed_endpoints,82117
-stack_vpu,wire_length_um,907858
+stack_vpu,power_mw,611.064
+stack_vpu,setup_slack_ns,0.004364
+stack_vpu,synth_cells,52942
+stack_vpu,timed_endpoints,84397
+stack_vpu,wire_length_um,937557
