@@ -29,6 +29,43 @@ source flow/scan_stitch.tcl
 # sees the same load in the level's run and in the other level's.
 buffer_ports
 
+# Repair may neither remove nor merge these buffers, which sign-off's
+# electrical check asks for at every port that switches: an input's buffer
+# was lost to repair in an earlier build of the top.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "place: $port_buffers port buffers kept"
+
+# The nets that the late changes' cones bind by name stay as synthesis left
+# them, so that the ECO stage finds them on this layout: repair removed
+# three of them in an earlier build. Only the net and load bindings of the
+# ports file name nets; the others name pins and spare flops.
+proc bind {cone port kind args} {
+    if {$kind in {net loads}} {
+        set net [[ord::get_db_block] findNet [lindex $args 0]]
+        if {$net eq "NULL"} {
+            error "place: the late changes bind the net [lindex $args 0], which $::level lacks"
+        }
+        $net setDoNotTouch 1
+        incr ::kept_nets
+    }
+}
+proc delay {args} {}
+proc patched {args} {}
+set kept_nets 0
+source eco/cones/$level.ports
+puts "place: $kept_nets nets of the late changes kept"
+
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------

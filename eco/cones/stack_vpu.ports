@@ -11,10 +11,10 @@ bind partial_flag_hclk wdata_10_n     flop  wdata_10 ff_hclk QN
 bind partial_flag_hclk wdata_10_d     flop  wdata_10 ff_hclk D
 
 # flag on a spare core_clk flop, and its read path
-# The active-high core reset is the synthesized inverter's output behind the
-# synchronizer's bypass. Its name comes from synthesis, so it holds across
-# layouts of the same RTL, where the repair buffers' net names do not.
-bind partial_flag_core core_reset     net   _014536_
+# The active-high core reset is the inverse of the synchronizer's bypass
+# output. Synthesis names that net anew in each build, and its number passed
+# to another gate in a later one, so it is found by structure.
+bind partial_flag_core core_reset     inverted u_core_rst_sync.u_bypass Y
 bind partial_flag_core status_select  net   u_regs.u_file.status_select
 bind partial_flag_core status_write   net   u_regs.u_file.status_write
 bind partial_flag_core wdata_10_n     flop  wdata_10 ff_hclk QN
