@@ -16,6 +16,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # scan_mode and scan_en are left free, so that repair and the timing views
 # cover the paths of func, capture and shift at once. Shift differs from
 # capture only in its 100 MHz clocks, which the functional periods cover.
+# scan_en has no input delay in this mode: its own paths are timed in shift,
+# against the shift budget.
 
 source [file join [file dirname [info script]] lane_group_common.sdc]
 

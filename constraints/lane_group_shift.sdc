@@ -16,8 +16,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 # test mode on
 set_case_analysis 1 [get_ports scan_mode]
-# shift: flops take SI, lane clock gates held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in shift and timed from its port below, so that its
+# paths to every scan flop's SE pin and to the lane clock gates' test enables
+# are checked against the shift budget.
 
 source [file join [file dirname [info script]] lane_group_common.sdc]
 
@@ -38,3 +39,8 @@ set_input_delay  {*}$fabric_outside -max $lane_group_budget(shift) [get_ports {s
 set_input_delay  {*}$fabric_outside -min 0                       [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric_outside -max $lane_group_budget(shift) [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min $lane_group_budget(scan8_out_min) [get_ports {scan_out[8]}]
+
+# scan_en, to the SE pins and clock-gate test enables of both clocks' flops.
+# It is timed from core_clk, which the tester runs in phase with hclk in shift.
+set_input_delay  {*}$core_outside -max $lane_group_budget(shift) [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0                       [get_ports scan_en]

@@ -18,6 +18,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # their paths through the synchronizers' scan bypass stay untimed here, as
 # in sign-off, where scan_mode closes the bypass in func and the resets are
 # held high in capture and shift.
+# scan_en has no input delay in this mode: its own paths are timed in shift,
+# against the shift budget.
 
 source [file join [file dirname [info script]] stack_vpu_common.sdc]
 

@@ -16,8 +16,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 # test mode: reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_mode]
-# shift: flops take SI, lane clock gates held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in shift and timed from its port below, so that its
+# paths to every scan flop's SE pin and to the lane clock gates' test enables
+# are checked against the shift budget.
 
 # The test program holds both resets high while scan_mode is high. Through
 # the bypassed synchronizers either reset port would otherwise reach every
@@ -42,3 +43,9 @@ set_input_delay  {*}$fabric_outside -max 2000 [get_ports {scan_in[8]}]
 set_input_delay  {*}$fabric_outside -min 0    [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric_outside -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0    [get_ports {scan_out[8]}]
+
+# scan_en, to the SE pins and clock-gate test enables of both clocks' flops,
+# here and in the partitions. It is timed from core_clk, which the tester
+# runs in phase with hclk in shift.
+set_input_delay  {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
