@@ -81,6 +81,13 @@ set_max_delay 1818 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_
 # no hold relation exists for the asynchronous reset
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins
 
+# u_regs.u_up_hsync takes the hclk-side synchronizer's output, which falls
+# with core_rst_n, and is bounded like that synchronizer's own pins.
+set up_stage [get_cells {u_regs.u_up_hsync.stage1*}]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports core_rst_n] -to $up_stage
+# no hold relation exists for the asynchronous reset
+set_false_path -hold -from [get_ports core_rst_n] -to $up_stage
+
 # op_ready, fill_tready and res_tvalid fall in the cycle in which core_rst_n
 # falls. The timer adds the output delay on these port-to-port paths, so one
 # core_clk period includes the receiver's budget.

@@ -21,6 +21,15 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] stack_vpu_common.sdc]
 
 # ----------------------------------------------------------------------------
+# Fabric reset release
+# ----------------------------------------------------------------------------
+# The bus releases hresetn synchronously to hclk, and u_hrst_release lets the
+# AHB slave out of reset at the next edge, so its set pin is timed from hclk
+# with the AHB ports' budget. The synchronizers keep their bounds above.
+set_input_delay {*}$fabric_outside -max 1100 [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0    [get_ports hresetn]
+
+# ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 # The kit's SDFH setup check on SI does not depend on SE, so the chain ends

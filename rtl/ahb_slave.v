@@ -14,7 +14,7 @@ module ahb_slave (
     input  wire [31:0] hwdata,
     input  wire        hready,
     output wire        hreadyout,
-    output reg         hresp,
+    output wire        hresp,
     output reg  [31:0] hrdata,
 
     output reg         req,
@@ -34,11 +34,23 @@ module ahb_slave (
 
     reg [1:0] state;
     reg       ready;
+    reg       hresp_state;
     reg       core_lost;
 
     // Address phase
     wire select     = hsel & hready & htrans[1];
     wire size_error = (hsize != 3'd2) | (haddr[1:0] != 2'b00);
+
+    // ------------------------------------------------------------------------
+    // State after a fabric reset
+    // ------------------------------------------------------------------------
+    // The registers have no reset of their own, because hclk may stop while
+    // hresetn is low. rst_n is low from the fall of hresetn until the first
+    // hclk edge after its rise, and while it is low the slave reads as idle
+    // and ready, so the address phase at that first edge is taken.
+    wire [1:0] state_now   = rst_n ? state : STATE_IDLE;
+    wire       ready_now   = ready | ~rst_n;
+    wire       req_now     = req & rst_n;
 
     // ------------------------------------------------------------------------
     // Transfer state
@@ -51,62 +63,58 @@ module ahb_slave (
     // the core reset at any of them ends with ERROR. One that sees it before
     // its request sends none, so no write can land after the reset.
     always @(posedge hclk) begin
-        if (!rst_n) begin
-            state <= STATE_IDLE;
-            ready <= 1'b1;
-            hresp <= 1'b0;
-            req   <= 1'b0;
-        end else begin
-            case (state)
-                STATE_IDLE: begin
-                    hresp <= 1'b0;
-                    if (select) begin
-                        ready     <= 1'b0;
-                        core_lost <= ~core_up;
-                        if (size_error) begin
-                            state <= STATE_ERROR;
-                            hresp <= 1'b1;
-                        end else begin
-                            state <= STATE_DATA;
-                        end
+        state       <= state_now;
+        ready       <= ready_now;
+        hresp_state <= hresp_state & rst_n;
+        req         <= req_now;
+        case (state_now)
+            STATE_IDLE: begin
+                hresp_state <= 1'b0;
+                if (select) begin
+                    ready     <= 1'b0;
+                    core_lost <= ~core_up;
+                    if (size_error) begin
+                        state       <= STATE_ERROR;
+                        hresp_state <= 1'b1;
+                    end else begin
+                        state <= STATE_DATA;
                     end
                 end
+            end
 
-                STATE_DATA: begin
-                    if (core_lost || !core_up) begin
-                        state <= STATE_ERROR;
-                        hresp <= 1'b1;
-                    end else if (!ack) begin
-                        state <= STATE_WAIT;
-                        req   <= 1'b1;
+            STATE_DATA: begin
+                if (core_lost || !core_up) begin
+                    state       <= STATE_ERROR;
+                    hresp_state <= 1'b1;
+                end else if (!ack) begin
+                    state <= STATE_WAIT;
+                    req   <= 1'b1;
+                end
+            end
+
+            STATE_WAIT: begin
+                core_lost <= core_lost | ~core_up;
+                if (ack) begin
+                    req <= 1'b0;
+                    if (ack_err || core_lost || !core_up) begin
+                        state       <= STATE_ERROR;
+                        hresp_state <= 1'b1;
+                    end else begin
+                        state <= STATE_IDLE;
+                        ready <= 1'b1;
                     end
                 end
+            end
 
-                STATE_WAIT: begin
-                    core_lost <= core_lost | ~core_up;
-                    if (ack) begin
-                        req <= 1'b0;
-                        if (ack_err || core_lost || !core_up) begin
-                            state <= STATE_ERROR;
-                            hresp <= 1'b1;
-                        end else begin
-                            state <= STATE_IDLE;
-                            ready <= 1'b1;
-                        end
-                    end
-                end
-
-                default: begin
-                    state <= STATE_IDLE;
-                    ready <= 1'b1;
-                end
-            endcase
-        end
+            default: begin
+                state <= STATE_IDLE;
+                ready <= 1'b1;
+            end
+        endcase
     end
 
-    // Low until the synchronized reset is released, so that an address phase
-    // offered in the synchronizer's two cycles waits instead of being lost.
-    assign hreadyout = ready & rst_n;
+    assign hreadyout = ready_now;
+    assign hresp     = hresp_state & rst_n;
 
     // ------------------------------------------------------------------------
     // Request fields
@@ -114,20 +122,20 @@ module ahb_slave (
     // Held stable from the request's rise until its fall, so they cross to
     // core_clk unsynchronized.
     always @(posedge hclk) begin
-        if (state == STATE_IDLE && select) begin
+        if (state_now == STATE_IDLE && select) begin
             req_addr  <= haddr[11:2];
             req_write <= hwrite;
         end
     end
 
     always @(posedge hclk) begin
-        if (state == STATE_DATA && !ack)
+        if (state_now == STATE_DATA && !ack)
             req_wdata <= hwdata;
     end
 
     // Read data
     always @(posedge hclk) begin
-        if (state == STATE_WAIT && ack)
+        if (state_now == STATE_WAIT && ack)
             hrdata <= ack_rdata;
     end
 

@@ -9,6 +9,7 @@ module reg_block #(
 ) (
     input  wire                    hclk,
     input  wire                    hrst_n,
+    input  wire                    slave_rst_n,
     input  wire                    core_clk,
     input  wire                    core_rst_n,
     input  wire                    hs_rst_n,
@@ -48,10 +49,11 @@ module reg_block #(
     wire        ack_seen;
     wire [31:0] ack_rdata;
     wire        ack_err;
+    wire        core_seen;
 
     ahb_slave u_ahb (
         .hclk      (hclk),
-        .rst_n     (hrst_n),
+        .rst_n     (slave_rst_n),
         .hsel      (ahb_hsel),
         .haddr     (ahb_haddr),
         .htrans    (ahb_htrans),
@@ -69,7 +71,16 @@ module reg_block #(
         .ack       (ack_seen),
         .ack_rdata (ack_rdata),
         .ack_err   (ack_err),
-        .core_up   (core_hrst_n)
+        .core_up   (core_seen)
+    );
+
+    // The hclk-side core reset asserts asynchronously, so the slave takes it
+    // through two more stages and no state register samples it directly.
+    sync_2ff u_up_hsync (
+        .clk   (hclk),
+        .rst_n (1'b1),
+        .d     (core_hrst_n),
+        .q     (core_seen)
     );
 
     sync_2ff u_ack_sync (

@@ -49,6 +49,7 @@ module stack_vpu (
     // ========================================================================
     wire core_rst_sync_n;
     wire hrst_sync_n;
+    wire hrst_release_n;
     wire hs_rst_n;
     wire core_hrst_sync_n;
 
@@ -64,6 +65,16 @@ module stack_vpu (
         .rst_in_n  (hresetn),
         .scan_mode (scan_mode),
         .rst_out_n (hrst_sync_n)
+    );
+
+    // The AHB slave leaves reset at the first hclk edge after hresetn rises,
+    // so that an address phase at that edge is taken. The bus releases
+    // hresetn synchronously to hclk.
+    reset_release u_hrst_release (
+        .clk       (hclk),
+        .rst_in_n  (hresetn),
+        .scan_mode (scan_mode),
+        .rst_out_n (hrst_release_n)
     );
 
     reset_sync u_hs_rst_sync (
@@ -430,6 +441,7 @@ module stack_vpu (
     ) u_regs (
         .hclk          (hclk),
         .hrst_n        (hrst_sync_n),
+        .slave_rst_n   (hrst_release_n),
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_sync_n),
         .hs_rst_n      (hs_rst_n),

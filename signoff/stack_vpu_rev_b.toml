@@ -128,13 +128,22 @@ reason = "the test program holds both resets high while scan_mode is high (inter
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asynchronous core reset, released through u_core_rst_sync on core_clk and through u_core_hrst_sync on hclk, where the AHB slave answers ERROR while it is seen"
+reason = "asynchronous core reset, released through u_core_rst_sync on core_clk and through u_core_hrst_sync on hclk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
 modes  = ["func"]
-reason = "asynchronous fabric reset, released through u_hrst_sync on hclk and u_hs_rst_sync on core_clk"
+reason = "fabric reset, asserted asynchronously and released synchronously to hclk by the bus: through u_hrst_release (one stage) and u_hrst_sync on hclk, and u_hs_rst_sync on core_clk"
+
+# The hclk-side core reset falls with core_rst_n, between hclk edges, so it is
+# taken as an asynchronous signal: only u_regs.u_up_hsync may sample it, and
+# the AHB slave reads the core's state from that synchronizer alone.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_hrst_sync.u_stage2"]
+modes  = ["func"]
+reason = "core reset on hclk, asserted with core_rst_n, taken by u_regs.u_up_hsync"
 
 # The raw resets also reach op_ready, fill_tready, res_tvalid, ahb_hreadyout
 # and ahb_hresp through one gate each. No register lies on those paths, so
