@@ -28,55 +28,6 @@ proc find_net {name} {
     return $net
 }
 
-# The inverse of a pin's net, through repair's buffers and inverters: the
-# first net of opposite polarity in breadth-first order, loads by name.
-# Synthesis names such a net anew in each build, so it is found by structure.
-proc inverse_net {inst_name pin_name} {
-    set inst [$::block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-        error "eco_map: no pin $inst_name/$pin_name"
-    }
-    set start [[$inst findITerm $pin_name] getNet]
-    if {$start eq "NULL"} {
-        error "eco_map: $inst_name/$pin_name is on no net"
-    }
-    set pending [list [list $start 0]]
-    set seen [dict create [$start getName] 1]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending item]
-        lassign $item net inverse
-        if {$inverse} {
-            return [$net getName]
-        }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [$iterm getInst]
-            }
-        }
-        foreach load [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $loads] {
-            set master [[$load getMaster] getName]
-            if {[string match BUF* $master]} {
-                set flip 0
-            } elseif {[string match INV* $master]} {
-                set flip 1
-            } else {
-                continue
-            }
-            foreach iterm [$load getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    set out [$iterm getNet]
-                    if {![dict exists $seen [$out getName]]} {
-                        dict set seen [$out getName] 1
-                        lappend pending [list $out [expr {$inverse ^ $flip}]]
-                    }
-                }
-            }
-        }
-    }
-    error "eco_map: no inverse of $inst_name/$pin_name"
-}
-
 # ----------------------------------------------------------------------------
 # Port bindings
 # ----------------------------------------------------------------------------
@@ -205,10 +156,6 @@ foreach gate $gates {
                     error "eco_map: $inst_name/$pin_name is on no net"
                 }
                 set design_net [$net getName]
-            }
-            inverted {
-                lassign $binding kind inst_name pin_name
-                set design_net [inverse_net $inst_name $pin_name]
             }
             loads {
                 set old [find_net [lindex $binding 1]]

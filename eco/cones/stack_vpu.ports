@@ -4,17 +4,17 @@
 
 # write data bit 10 on a spare hclk flop
 bind partial_flag_hclk hwdata_10      net   {ahb_hwdata[10]}
-bind partial_flag_hclk state_n\[1\]   pin   {u_regs.u_ahb.state[1]$_SDFFE_PP0P_} QN
-bind partial_flag_hclk state_n\[0\]   pin   {u_regs.u_ahb.state[0]$_SDFFE_PP0P_} QN
+bind partial_flag_hclk state_n\[1\]   pin   {u_regs.u_ahb.state[1]$_DFF_P_} QN
+bind partial_flag_hclk state_n\[0\]   pin   {u_regs.u_ahb.state[0]$_DFF_P_} QN
+bind partial_flag_hclk slave_rst_n    pin   u_hrst_release.u_bypass Y
 bind partial_flag_hclk ack_seen_n     pin   {u_regs.u_ack_sync.stage2$_SDFF_PP0_} QN
 bind partial_flag_hclk wdata_10_n     flop  wdata_10 ff_hclk QN
 bind partial_flag_hclk wdata_10_d     flop  wdata_10 ff_hclk D
 
 # flag on a spare core_clk flop, and its read path
-# The active-high core reset is the inverse of the synchronizer's bypass
-# output. Synthesis names that net anew in each build, and its number passed
-# to another gate in a later one, so it is found by structure.
-bind partial_flag_core core_reset     inverted u_core_rst_sync.u_bypass Y
+# The core reset is taken as the synchronizer's bypass output, a kit cell
+# whose name holds across builds, and the cone holds its own inversion.
+bind partial_flag_core core_rst_n     pin   u_core_rst_sync.u_bypass Y
 bind partial_flag_core status_select  net   u_regs.u_file.status_select
 bind partial_flag_core status_write   net   u_regs.u_file.status_write
 bind partial_flag_core wdata_10_n     flop  wdata_10 ff_hclk QN
@@ -37,7 +37,3 @@ patched partial_flag_core wdata_10_n     pin      $wdata_10 QN
 patched partial_flag_core flag_n         pin      $flag QN
 patched partial_flag_core flag_d         pin      $flag D
 patched partial_flag_core rdata_10_b     net      u_regs.u_file.status_bit_10
-
-# Synthesis names the inverted reset anew in each build, so the patched
-# netlist's is found as the inverse of the bypass output.
-patched partial_flag_core core_reset     inverted u_core_rst_sync.u_bypass Y
