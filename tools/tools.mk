@@ -41,7 +41,7 @@ $(BUILD)/%/synth.inputs: $(wildcard rtl/*.v) $(LEVEL_SDC) tools/synth.tcl FORCE
 $(BUILD)/%/floorplan.inputs: $(BUILD)/%/synth/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/%_floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(LEVEL_SDC) FORCE
 	$(stamp)
 
-$(BUILD)/%/place.inputs: $(BUILD)/%/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(LEVEL_SDC) FORCE
+$(BUILD)/%/place.inputs: $(BUILD)/%/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl eco/cones/%.ports $(LEVEL_SDC) FORCE
 	$(stamp)
 
 $(BUILD)/%/cts.inputs: $(BUILD)/%/place.odb $(FLOW_COMMON) flow/cts.tcl $(LEVEL_SDC) FORCE
