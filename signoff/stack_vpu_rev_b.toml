@@ -124,26 +124,40 @@ modes  = ["capture", "shift"]
 reason = "the test program holds both resets high while scan_mode is high (interface specification, section 8)"
 
 # Functional resets
+# The AHB slave reads the core reset on hclk only behind u_regs.u_up_hsync,
+# so that chain is held to four stages: a flop that took the hclk-side
+# synchronizer's output as data would fail it.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_hrst_sync.u_stage1", "u_core_hrst_sync.u_stage2"]
+modes  = ["func"]
+stages = 4
+reason = "asynchronous core reset on hclk, released through u_core_hrst_sync and taken by u_regs.u_up_hsync, whose output alone reaches the AHB slave"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asynchronous core reset, released through u_core_rst_sync on core_clk and through u_core_hrst_sync on hclk"
+reason = "asynchronous core reset, released through u_core_rst_sync on core_clk"
+
+# The bus releases hresetn synchronously to hclk, as AHB-Lite requires, and
+# the func constraints time that release from hclk (recovery and removal at
+# u_hrst_release.u_stage), so one stage lets the slave take an address phase
+# at the first edge after the release. A reset chain is judged at two stages
+# or more, so this one is listed on its reason.
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_hrst_release.u_stage"]
+modes  = ["func"]
+reason = "fabric reset, asserted asynchronously and released synchronously to hclk by the bus, through the one stage of u_hrst_release, whose release the func constraints time from hclk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
 modes  = ["func"]
-reason = "fabric reset, asserted asynchronously and released synchronously to hclk by the bus: through u_hrst_release (one stage) and u_hrst_sync on hclk, and u_hs_rst_sync on core_clk"
-
-# The hclk-side core reset falls with core_rst_n, between hclk edges, so it is
-# taken as an asynchronous signal: only u_regs.u_up_hsync may sample it, and
-# the AHB slave reads the core's state from that synchronizer alone.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_hrst_sync.u_stage2"]
-modes  = ["func"]
-reason = "core reset on hclk, asserted with core_rst_n, taken by u_regs.u_up_hsync"
+reason = "asynchronous fabric reset, released through u_hrst_sync on hclk and u_hs_rst_sync on core_clk"
 
 # The raw resets also reach op_ready, fill_tready, res_tvalid, ahb_hreadyout
 # and ahb_hresp through one gate each. No register lies on those paths, so
