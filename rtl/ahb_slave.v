@@ -48,9 +48,8 @@ module ahb_slave (
     // hresetn is low. rst_n is low from the fall of hresetn until the first
     // hclk edge after its rise, and while it is low the slave reads as idle
     // and ready, so the address phase at that first edge is taken.
-    wire [1:0] state_now   = rst_n ? state : STATE_IDLE;
-    wire       ready_now   = ready | ~rst_n;
-    wire       req_now     = req & rst_n;
+    wire [1:0] state_now = rst_n ? state : STATE_IDLE;
+    wire       ready_now = ready | ~rst_n;
 
     // ------------------------------------------------------------------------
     // Transfer state
@@ -66,7 +65,6 @@ module ahb_slave (
         state       <= state_now;
         ready       <= ready_now;
         hresp_state <= hresp_state & rst_n;
-        req         <= req_now;
         case (state_now)
             STATE_IDLE: begin
                 hresp_state <= 1'b0;
@@ -88,14 +86,12 @@ module ahb_slave (
                     hresp_state <= 1'b1;
                 end else if (!ack) begin
                     state <= STATE_WAIT;
-                    req   <= 1'b1;
                 end
             end
 
             STATE_WAIT: begin
                 core_lost <= core_lost | ~core_up;
                 if (ack) begin
-                    req <= 1'b0;
                     if (ack_err || core_lost || !core_up) begin
                         state       <= STATE_ERROR;
                         hresp_state <= 1'b1;
@@ -111,6 +107,21 @@ module ahb_slave (
                 ready <= 1'b1;
             end
         endcase
+    end
+
+    // The request alone is cleared as the reset asserts. The core side leaves
+    // reset on core_clk, so a request cut by a fabric reset in which hclk
+    // stopped would otherwise be run a second time before the next hclk edge.
+    wire start = (state_now == STATE_DATA) & ~core_lost & core_up & ~ack;
+    wire done  = (state_now == STATE_WAIT) & ack;
+
+    always @(posedge hclk or negedge rst_n) begin
+        if (!rst_n)
+            req <= 1'b0;
+        else if (start)
+            req <= 1'b1;
+        else if (done)
+            req <= 1'b0;
     end
 
     assign hreadyout = ready_now;

@@ -49,7 +49,11 @@ module stack_vpu (
     // ========================================================================
     wire core_rst_sync_n;
     wire hrst_sync_n;
+    // The AHB slave clears its request with this reset and holds its state
+    // idle with it, so it is used both ways.
+    // verilator lint_off SYNCASYNCNET
     wire hrst_release_n;
+    // verilator lint_on SYNCASYNCNET
     wire hs_rst_n;
     wire core_hrst_sync_n;
 
