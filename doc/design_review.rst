@@ -68,8 +68,8 @@ yet.
      - throughput model (queue depth and figures); bench ``workload``
        (resident figure, rows of 1 to 32). Open: 15.27 against 15.5. No
        lane is held by the write buffer in that run, and the busiest lane's
-       507 entries and the 10 cycles from issue to retire set the figure
-       (runs record R07)
+       507 entries and the write buffer's tail after its last retire set the
+       figure (runs record R07)
    * - R5
      - x loads through the fill port cut the stream figure to about 5.3.
      - serious

@@ -64,6 +64,8 @@ scan_in[8:0]                  in     both    scan chain inputs
 scan_out[8:0]                 out    both    scan chain outputs
 ============================  =====  ======  ===========================================
 
+Either clock may run at any frequency up to its rated one, at any ratio.
+
 The operation, fill and result ports follow the valid/ready rules of AXI4-Stream.
 A transfer takes place on a rising edge of core_clk at which valid and ready are
 both high. Once asserted, valid and the data are held until the transfer. Ready
@@ -156,7 +158,8 @@ Both partial sums start at +0.0. The row's result is round(p[0] + p[1]) and is
 written into word k of line L by lane k. A count of 0 consumes one count entry
 and writes nothing (revision B writes +0.0, section 9.2). A count from 257 to 511 is padding: it consumes one count
 entry and writes nothing, so lanes with fewer rows in a block are padded to N.
-The counts of one block sum to at most 256.
+The counts of one block sum to at most 256. Entries past the E of the block's
+LOAD_PAIR are undefined, and so are the results of rows that read them.
 
 3.4 Arithmetic
 --------------
@@ -182,7 +185,8 @@ infinities of opposite sign, give NaN. No flag is raised for any of these.
 
 Fill beats are taken in the order of the announcements (LOAD_X, LOAD_CNT,
 LOAD_PAIR) in the operation stream. fill_tready is low while no announcement is
-open. The content of each kind of beat is given in the following table.
+open, except while the beats after a long fill are dropped (section 4.3). The
+content of each kind of beat is given in the following table.
 
 ==========  ===========  ======================================================
 Kind        Beats        Content of beat j
@@ -371,12 +375,12 @@ with an OKAY response.
 
 A wrong size or an unaligned address is answered by the slave alone, with one
 wait state before the second ERROR cycle. Every other access takes the
-handshake. Its request passes a two-stage synchronizer and a register on
-core_clk, and the acknowledge passes two stages on hclk, once as it rises and
-once as it falls. With k = ceil(3 Tcore / Thclk), an access has at most 3 + k
-wait states once the previous acknowledge has fallen, and at most 3 + 2k when
-its address phase directly follows the previous transfer. At 1.1 GHz and
-400 MHz k is 2, so the bounds are 5 and 7 wait states.
+handshake, and waits while core_clk is stopped. Its request passes a two-stage
+synchronizer and a register on core_clk, and the acknowledge passes two stages
+on hclk, once as it rises and once as it falls. With k = ceil(3 Tcore / Thclk),
+an access has at most 3 + k wait states once the previous acknowledge has
+fallen, and at most 3 + 2k when its address phase directly follows the previous
+transfer. At 1.1 GHz and 400 MHz k is 2, so the bounds are 5 and 7 wait states.
 
 6.2 Register map
 ----------------
@@ -405,11 +409,14 @@ Offset   Name                Access  Reset     Content
                                                low
 =======  ==================  ======  ========  ==========================================
 
+Bits not listed read 0 and ignore writes.
+
 STATUS.BUSY is set while an accepted operation has not completed, a fill
-announcement is open, or a line is held in the write buffer or the drain.
-Events reach the counters and STATUS.BUSY through registers, so both lag the
-ports by up to four core_clk cycles. The counts are exact once traffic has
-stopped for that long. When a
+announcement is open, or a line is held in the write buffer or the drain. An
+operation has completed once every lane has executed it and its results have
+entered the write buffer. Events reach the counters, the flags and STATUS.BUSY
+through registers, so they lag the ports by up to four core_clk cycles. The
+counts are exact once traffic has stopped for that long. When a
 write of 1 to a W1C flag meets a new error in the same cycle, the flag stays set.
 When COUNT_CLEAR meets a counted event as it reaches the counter, the counter reads 0.
 

@@ -277,9 +277,18 @@ into blocks of at most 256 entries and 32 rows. Every block is padded to the
 largest row count among the lanes. A block starts after its fill is complete,
 and a bank is refilled only after every lane has released it. The resident
 figure runs two blocks already in both banks, from the first issue to the
-last retire (8 cycles after issue). The stream figure takes count and pair
-beats at the fill port, counts only real entries, and excludes the x load.
-Whole rows of 1 to 31 entries average 16.
+last retire, which is 8 cycles after the last issue. The stream figure takes
+count and pair beats at the fill port, counts only real entries, and excludes
+the x load. Whole rows of 1 to 31 entries average 16.
+
+Neither the first issue nor the last retire is seen at the ports. The
+testbench's workload run counts the resident window as the cycles from the
+acceptance of the first COMPUTE to the transfer of the res_tlast beat of the
+FLUSH behind the two blocks, less the same span for a block of one entry in
+every lane, plus one. The subtraction removes the latency from the COMPUTE to
+the first issue, so the window at the ports is the model's less its 8 cycles
+from issue to retire, plus the amount by which the time from the last issue
+to res_tlast exceeds the one-entry block's.
 
 7.2 Result-queue depth
 ----------------------
@@ -329,7 +338,7 @@ stream, rows of 2 entries               6.40
 ======================================  ======  ======
 
 On packed blocks every lane issues 512 entries, and the resident figure
-loses only the 10 cycles from issue to retire and one cycle for each padding
+loses only the 8 cycles from issue to retire and one cycle for each padding
 count at the end of a lane's first block. The packed stream figure is set by
 the fill port, which takes 8 entries in each pair beat and one count beat for
 each row of the block.

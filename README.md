@@ -128,7 +128,7 @@ Open:
   take, and was not cut.
 - A block whose counts exceed 256 entries is stated as undefined and is not
   detected (R11 host rules).
-- The partition's port budgets exceed the rebuilt top's arrivals by 13 to 20
+- The rebuilt top's arrivals exceed the partition's port budgets by 13 to 20
   ps (R11 constraints, on the previous build), and the grid's 7.58 um strap
   inset is not derived.
 - The interface specification's short-row figures (section 5.5) and the
