@@ -174,9 +174,10 @@ The registers sit behind an AHB-Lite slave on hclk. Each access crosses into
 core_clk by a four-phase request and acknowledge handshake through two-stage
 synchronizers, with address and data held stable, and the slave inserts wait
 states until the acknowledge. The acknowledge carries an error bit, held stable
-beside it. The slave also takes the core reset through a synchronizer of its own
-on hclk and ends an access with ERROR if it sees the reset at any edge of the
-access, sending no request once it has seen it.
+beside it. The slave also takes the core reset on hclk, through the reset's
+synchronizer and two more flip-flop stages, and ends an access with ERROR if it
+sees the reset at any edge of the access, sending no request once it has seen
+it.
 
 4 Clocks, resets and modes
 ==========================
@@ -195,12 +196,15 @@ shift     1          1        both at 10 ns
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of DFFASRHQNx1 flip-flops, which stays out of the scan chains and
-is bypassed in scan_mode. op_ready, fill_tready and res_tvalid are gated by the
-raw core reset, so they fall with it. Control registers reset synchronously,
-because ASAP7's scan flip-flops have no asynchronous reset, and datapath
-registers have no reset. The core side of the AHB handshake is reset by hresetn
-through its own synchronizer on core_clk and not by the core reset. The only
-crossings are the handshake and the reset synchronizers.
+is bypassed in scan_mode. The AHB slave alone leaves the fabric reset through
+one such flip-flop, at the first hclk edge after hresetn rises, because the bus
+releases hresetn synchronously to hclk. Its registers have no reset and read as
+idle while that flip-flop holds the reset. op_ready, fill_tready and res_tvalid
+are gated by the raw core reset, so they fall with it. Control registers reset
+synchronously, because ASAP7's scan flip-flops have no asynchronous reset, and
+datapath registers have no reset. The core side of the AHB handshake is reset
+by hresetn through its own synchronizer on core_clk and not by the core reset.
+The only crossings are the handshake and the reset synchronizers.
 
 Each lane has its own clock gate, the kit's ICG behind a wrapper with its test
 enable on scan_en. It is enabled while reset is asserted, while the lane holds

@@ -16,11 +16,12 @@ implementation (RTL, bench, specification, constraints, flow and records)
 after the first sign-off runs, and R48 to R55 from a review of the tag unit's
 next-cycle decision (runs record R14, resident tail), whose cases were worked
 through the RTL cycle by cycle. Cases of that review that hold have the
-severity none. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Bench runs are named by
-their ``+test`` argument, the Murphi models and the throughput model are
-described in the model document, and "open" marks a cover that has not passed
-yet.
+severity none. R56 and R57 came from a read of the AHB slave's handling of
+both resets against the AHB-Lite rules. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument, the Murphi models and the
+throughput model are described in the model document, and "open" marks a
+cover that has not passed yet.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +245,8 @@ yet.
        ahb_hreadyout is already high, so an address phase at the first edge
        is taken by nobody and completes OKAY with stale read data.
      - serious
-     - Fixed: hreadyout is held low by the slave's own synchronized reset,
-       so the first access is taken at the third edge (interface
+     - Fixed as given under R56: the slave takes the address phase at the
+       first hclk edge after hresetn rises and serves it (interface
        specification, section 7.2).
      - bench ``fabric_reset`` (a CONTROL write and read back offered at hclk
        edges 1 to 3 after the release; five failures before the fix,
@@ -255,9 +256,10 @@ yet.
        an access in the two cycles after core_rst_n falls gets OKAY with
        reset-state data, and ERROR lasts about four cycles after the release.
      - serious
-     - Fixed: the slave takes core_rst_n through its own synchronizer on
-       hclk and answers ERROR while it is seen; both windows are stated in
-       sections 6.1 and 7.1.
+     - Fixed: the slave takes core_rst_n on hclk, through the reset's
+       synchronizer and two more stages (R57), and answers ERROR when a
+       sample at any edge of the access finds it. Both windows are stated in
+       section 7.1 of the interface specification.
      - bench ``core_reset`` (the reset's fall and rise swept against a read
        and a write in 224 cases with the exact response checked; 78
        mismatches before the fix)
@@ -509,3 +511,42 @@ yet.
        at the ports in seeds 1 to 3, which is exactly the check's limit.
      - result-path unit bench (grant wait in every stage, and the longest
        wait from arrival that each stage prints)
+   * - R56
+     - On a bus with a second slave, ahb_hready is high from that slave when
+       hresetn rises, so an address phase of this block at the first or
+       second hclk edge after the rise completes on the bus while the slave
+       is still held in reset by its two-stage synchronizer. The slave drops
+       it: a CONTROL write is lost, and a read of ID ends OKAY with stale
+       ahb_hrdata. With this slave alone on the bus, the IDLE transfers at
+       those edges get two wait states, although AHB-Lite requires OKAY
+       with no wait state for IDLE.
+     - serious
+     - Fixed: the slave's registers have no reset, and a one-stage release
+       on hclk, set while hresetn is low, makes the slave read as idle and
+       ready until the first hclk edge after hresetn rises, so it takes the
+       address phase at that edge. The bus must release hresetn
+       synchronously to hclk, and the constraints time that release with
+       the AHB input budget (interface specification, section 7.2).
+     - bench ``fabric_reset`` (a CONTROL write at hclk edges 1 to 3 after
+       the release, each read back, a read of ID and IDLE with ahb_hsel high
+       at edges 1 and 2, on a bus with a second slave, also with hclk
+       stopped through the reset)
+   * - R57
+     - The hclk-side core reset falls asynchronously with core_rst_n, and
+       the slave samples it as data in several flip-flops at one edge
+       (state, hresp, req, ready and core_lost). A fall close to that edge
+       can split them into a state with no exit, for example the wait for
+       an acknowledge with no request sent, and ahb_hreadyout then stays low
+       until the next fabric reset, which stalls the whole fabric.
+     - serious
+     - Fixed: the slave takes it through a two-stage synchronizer on hclk,
+       and only that synchronizer's output reaches its state. The ERROR
+       windows move by two hclk edges (interface specification, section
+       7.1), the wait-state bounds of section 6.1 are unchanged, and the
+       crossing check fails any other flip-flop that samples the hclk-side
+       core reset. The two stages have no reset, so hclk must run for two
+       cycles of the core reset at power-up (section 7.3).
+     - bench ``core_reset`` (the windows swept against a read and a write,
+       and the synchronizer's first stage given the other value at the edge
+       of the reset's fall, with every access ending within the wait-state
+       bound); sign-off crossing check

@@ -135,34 +135,45 @@ clock trees. No clock figure of revision B is recorded.
 4 Resets
 ========
 
-Both resets are active low, asserted asynchronously and released through
-two-stage synchronizers inside the block. The resets are given in the
-following table. The pulse widths are those of the interface specification,
-section 7, which the reset bounds of the constraints assume (Stack-VPU
-floorplan and flow, section 6).
+Both resets are active low and asserted asynchronously. core_rst_n passes
+two-stage synchronizers inside the block, while hresetn is released by the bus
+synchronously to hclk, as AHB requires. The resets are given in the following
+table. The pulse widths are those of the interface specification, section 7,
+which the reset bounds of the constraints assume (Stack-VPU floorplan and
+flow, section 6).
 
-===========  =========  ======================  ==================  ======================================
-Reset        Clock      Minimum low             Released after      Bound in the constraints
-===========  =========  ======================  ==================  ======================================
-core_rst_n   core_clk   4 cycles (3,636 ps)     2nd core_clk edge   1,818 ps to its synchronizers, 909 ps
-                                                                    to op_ready, fill_tready, res_tvalid
-hresetn      hclk       4 cycles (10,000 ps)    2nd hclk edge       2,500 ps to its synchronizers and to
-                                                                    ahb_hreadyout, ahb_hresp
-===========  =========  ======================  ==================  ======================================
+===========  =========  ====================  ==================  ==========================================
+Reset        Clock      Minimum low           Release             Bound in the constraints
+===========  =========  ====================  ==================  ==========================================
+core_rst_n   core_clk   4 cycles (3,636 ps)   at any time         1,818 ps to its synchronizers, 2,500 ps to
+                                                                  the AHB slave's first stage on hclk,
+                                                                  909 ps to op_ready, fill_tready, res_tvalid
+hresetn      hclk       4 cycles (10,000 ps)  synchronous to      1,100 ps input budget from hclk to the AHB
+                                              hclk                slave's release, 2,500 ps to its
+                                                                  synchronizers and to ahb_hreadyout,
+                                                                  ahb_hresp
+===========  =========  ====================  ==================  ==========================================
 
-core_clk must run while core_rst_n is low, and each reset is released on the
-edges of its clock. Both resets must be asserted at power-up and may be
-released in either order, and each may be asserted alone. op_ready,
+The integrator must provide the following.
+
+* hresetn released synchronously to hclk, within the AHB input budget of
+  section 5.1.
+* core_rst_n low for at least four core_clk cycles, with core_clk running.
+* At power-up, both resets asserted and hclk running for at least two cycles
+  while core_rst_n is low, before the first access.
+* During a fabric reset, hclk stopped only after at least one rising edge
+  since hresetn fell.
+
+The AHB slave leaves the fabric reset at the first hclk edge after hresetn
+rises and serves an access whose address phase is taken at that edge (interface
+specification, section 7.2). An access that meets a core reset ends with ERROR
+in the windows of the interface specification, section 7.1. Each reset may be
+asserted alone, and the two may be released in either order. op_ready,
 fill_tready and res_tvalid fall in the cycle in which core_rst_n falls, and
 ahb_hreadyout is driven high and ahb_hresp low while hresetn is low, through
-one gate each. These are port-to-port paths with no register.
-
-After hresetn rises, an AHB address phase at the first or second hclk edge is
-held by wait states and taken at the third. An access that meets a core reset
-ends with ERROR in the windows of the interface specification, section 7.1.
-While scan_mode is high the synchronizers are bypassed, so the test program
-must hold both resets high in shift and capture (interface specification,
-section 8).
+one gate each. These are port-to-port paths with no register. While scan_mode
+is high the synchronizers are bypassed, so the test program must hold both
+resets high in shift and capture (interface specification, section 8).
 
 In revision B the core reset clears the partial-eviction flag, and a fabric
 reset alone leaves it as it is.

@@ -438,50 +438,60 @@ the drain, the registers, the flags and the counters. Operations, fill beats and
 results in flight are lost. op_ready rises within four core_clk cycles after
 core_rst_n rises, and an operation offered then is executed normally.
 
-The AHB slave takes core_rst_n through a two-stage synchronizer of its own on
-hclk, which asserts when core_rst_n falls and releases on the second hclk rising
-edge after core_rst_n rises. The slave samples it at every hclk rising edge of an
-access, from the edge that takes the address phase to the edge that decides the
-response. That edge is one hclk cycle before the response shows, on ahb_hreadyout
-for OKAY and on ahb_hresp for ERROR. An access ends with ERROR exactly when one
-of these samples finds the reset asserted, which gives two windows.
+The AHB slave takes core_rst_n on hclk through a reset synchronizer, which
+asserts when core_rst_n falls and releases on the second hclk rising edge after
+core_rst_n rises, and then through two more flip-flop stages. The slave samples
+the result at every hclk rising edge of an access, from the edge that takes the
+address phase to the edge that decides the response. From that edge the slave
+drives the response, ahb_hreadyout high for OKAY or ahb_hresp high for ERROR.
+An access ends with ERROR exactly when one of these samples finds the reset,
+which gives two windows.
 
-* From the fall of core_rst_n, every access whose response is decided at a later
-  hclk edge ends with ERROR, including one that was waiting for the core side.
-* This lasts past the release. An access whose address phase is taken at the
-  first or second hclk rising edge after core_rst_n rises still ends with ERROR,
-  and from the third edge on accesses are served normally.
+* From the fall of core_rst_n, every access whose response is decided at the
+  third or a later hclk edge after the fall ends with ERROR, including one that
+  was waiting for the core side.
+* An access whose address phase is taken at the first to fourth hclk rising
+  edge after core_rst_n rises still ends with ERROR, and from the fifth edge on
+  accesses are served normally.
 
-In terms of the port, an access ends with ERROR when core_rst_n is low at any time
-between the hclk rising edge two cycles before its address phase and the edge that
-decides its response. A change of core_rst_n within a flip-flop's setup time of an
-edge may be taken at that edge or the next. A read that ends with OKAY returns the
-register's value, and a write that ends with OKAY has landed. A write that ends
-with ERROR leaves no trace, because either it never reaches the registers, or it
-reaches them before the reset and the reset clears them.
+In terms of the port, an access ends with ERROR when core_rst_n is low at any
+time between the hclk rising edge four cycles before its address phase and the
+edge two cycles before the edge that decides its response. A change of
+core_rst_n within a flip-flop's setup time of an edge may be taken at that edge
+or the next. These windows hold while core_clk runs at no less than 0.4 times
+the frequency of hclk. With a slower core_clk, an access whose address phase is
+taken at the fifth edge or later can also end with ERROR, because its request
+can reach the core_clk side before that side has seen the release. A read that
+ends with OKAY returns the register's value, and a write that ends with OKAY
+has landed. A write that ends with ERROR leaves no trace, because either it
+never reaches the registers, or it reaches them before the reset and the reset
+clears them.
 
 7.2 Fabric reset
 ----------------
 
-hresetn is asserted asynchronously and released through a two-stage synchronizer
-on hclk, so the AHB slave leaves reset on the second hclk rising edge after
-hresetn rises. While hresetn is low the slave takes no transfer and drives
-ahb_hreadyout high and ahb_hresp low. From the rise of hresetn until that second
-edge ahb_hreadyout is low, so an address phase offered at the first or second
-edge is held by the master and taken at the third. The first access is then
-served normally. Note that a master which starts at once sees these two cycles
-as wait states on the idle transfer before its own.
+hresetn is asserted asynchronously and must be released synchronously to hclk,
+as AHB requires. The AHB slave leaves reset at the first hclk rising edge after
+hresetn rises and takes an address phase at that edge. A write then lands, a
+read returns the register's value, and wait states fall only in that access's
+own data phase. IDLE transfers get OKAY with no wait state. While hresetn is low
+the slave takes no transfer and drives ahb_hreadyout high and ahb_hresp low.
+The core_clk side of the handshake leaves reset on the second core_clk rising
+edge after hresetn rises.
 
-A fabric reset alone clears the AHB slave and leaves the core side running. An
-access in flight when it comes ends either complete or not started, never half
-written, and a register write is either done once or not at all. hresetn must
-stay low for at least four hclk cycles.
+hclk may stop while hresetn is low, once it has had one rising edge since
+hresetn fell. A fabric reset alone clears the AHB slave and leaves the core
+side running. An access in flight when it comes ends either complete or not
+started, never half written, and a register write is either done once or not
+at all. hresetn must stay low for at least four hclk cycles.
 
 7.3 Both resets
 ---------------
 
-At power-up both resets must be asserted. The two may be released in either
-order.
+At power-up both resets must be asserted, and hclk must run for at least two
+cycles while core_rst_n is low before the first access, because the AHB
+slave's last two stages on the core reset have no reset of their own. The two
+resets may be released in either order.
 
 8 Test
 ======
