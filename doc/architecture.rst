@@ -199,7 +199,9 @@ synchronizer of DFFASRHQNx1 flip-flops, which stays out of the scan chains and
 is bypassed in scan_mode. The AHB slave alone leaves the fabric reset through
 one such flip-flop, at the first hclk edge after hresetn rises, because the bus
 releases hresetn synchronously to hclk. Its registers have no reset and read as
-idle while that flip-flop holds the reset. op_ready, fill_tready and res_tvalid
+idle while that flip-flop holds the reset, except the request to the core side,
+which the flip-flop clears asynchronously and which is therefore a
+DFFASRHQNx1 outside the scan chains too. op_ready, fill_tready and res_tvalid
 are gated by the raw core reset, so they fall with it. Control registers reset
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset, and
 datapath registers have no reset. The core side of the AHB handshake is reset

@@ -524,7 +524,9 @@ cover that has not passed yet.
      - Fixed: the slave's registers have no reset, and a one-stage release
        on hclk, set while hresetn is low, makes the slave read as idle and
        ready until the first hclk edge after hresetn rises, so it takes the
-       address phase at that edge. The bus must release hresetn
+       address phase at that edge. The release clears the request to the
+       core side at once, so a request cut by a reset in which hclk stopped
+       is not run a second time. The bus must release hresetn
        synchronously to hclk, and the constraints time that release with
        the AHB input budget (interface specification, section 7.2).
      - bench ``fabric_reset`` (a CONTROL write at hclk edges 1 to 3 after

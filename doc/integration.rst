@@ -161,8 +161,6 @@ The integrator must provide the following.
 * core_rst_n low for at least four core_clk cycles, with core_clk running.
 * At power-up, both resets asserted and hclk running for at least two cycles
   while core_rst_n is low, before the first access.
-* During a fabric reset, hclk stopped only after at least one rising edge
-  since hresetn fell.
 
 The AHB slave leaves the fabric reset at the first hclk edge after hresetn
 rises and serves an access whose address phase is taken at that edge (interface
