@@ -120,7 +120,7 @@ set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_outputs
 # core_clk period so that the word settles before the synchronized strobe can
 # sample it. Any other path between the clocks is timed as synchronous, so it
 # shows in the reports.
-set request_level  [get_cells {u_regs.u_ahb.req$*}]
+set request_level  [get_cells {u_regs.u_ahb.u_request}]
 set request_word   [get_cells {u_regs.u_ahb.req_addr* u_regs.u_ahb.req_write* u_regs.u_ahb.req_wdata*}]
 set request_stage  [get_cells {u_regs.u_req_sync.stage1*}]
 set request_takers [get_cells {u_regs.u_handshake.ack_rdata* u_regs.u_file.*}]

@@ -17,7 +17,7 @@ module ahb_slave (
     output wire        hresp,
     output reg  [31:0] hrdata,
 
-    output reg         req,
+    output wire        req,
     output reg  [9:0]  req_addr,
     output reg         req_write,
     output reg  [31:0] req_wdata,
@@ -112,17 +112,19 @@ module ahb_slave (
     // The request alone is cleared as the reset asserts. The core side leaves
     // reset on core_clk, so a request cut by a fabric reset in which hclk
     // stopped would otherwise be run a second time before the next hclk edge.
+    // Synthesis has no flip-flop with a clear, so the kit cell is placed here,
+    // set by the reset and holding the request inverted (QN is the request).
     wire start = (state_now == STATE_DATA) & ~core_lost & core_up & ~ack;
     wire done  = (state_now == STATE_WAIT) & ack;
+    wire req_next = start | (req & ~done);
 
-    always @(posedge hclk or negedge rst_n) begin
-        if (!rst_n)
-            req <= 1'b0;
-        else if (start)
-            req <= 1'b1;
-        else if (done)
-            req <= 1'b0;
-    end
+    DFFASRHQNx1_ASAP7_75t_R u_request (
+        .CLK    (hclk),
+        .D      (~req_next),
+        .RESETN (1'b1),
+        .SETN   (rst_n),
+        .QN     (req)
+    );
 
     assign hreadyout = ready_now;
     assign hresp     = hresp_state & rst_n;
