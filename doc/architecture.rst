@@ -261,8 +261,8 @@ core_clk skew                          120 ps            flat, all sinks
 Static IR drop                         1.5% each level   3% shared, drops add
 SLVT share                             35% each level    specification
 Write-buffer request to grant          4 cycles          two decision cycles
-Operation port to issue register      4 cycles          specification
-Bank address to operand register      4 cycles          5-cycle limit
+Operation port to issue register       4 cycles          specification
+Bank address to operand register       4 cycles          5-cycle limit
 =====================================  ================  ========================
 
 6.2 Top logic by unit
@@ -313,17 +313,17 @@ where the floor is lower. The figures of each level are given in the
 following table, from the placement of the build at commit 29fb757
 (``make gds-LEVEL``) and the routed layouts of records R08 and R09.
 
-==============================  =====================  =====================
-Figure                          lane_group             stack_vpu
-==============================  =====================  =====================
-Grid                            19.4 x 19.3 um         19.5 x 19.5 um
-Clusters                        88                     293
-Floor set by the 25 um rule     143.7 um2, 0.94%       478.5 um2, 4.91%
-Sets placed                     306 (3 or 4 a cluster) 586 (2 a cluster)
-Gates and flops                 2,142 and 176          4,102 and 586
-Spare area at placement         340.8 um2, 2.20%       743.3 um2, 7.42%
-Share and reach after routing   2.12%, 12.6 um         6.75%, 14.9 um
-==============================  =====================  =====================
+==============================  =======================  =====================
+Figure                          lane_group               stack_vpu
+==============================  =======================  =====================
+Grid                            19.4 x 19.3 um           19.5 x 19.5 um
+Clusters                        88                       293
+Floor set by the 25 um rule     143.7 um2, 0.94%         478.5 um2, 4.91%
+Sets placed                     306 (3 or 4 a cluster)   586 (2 a cluster)
+Gates and flops                 2,142 and 176            4,102 and 586
+Spare area at placement         340.8 um2, 2.20%         743.3 um2, 7.42%
+Share and reach after routing   2.12%, 12.6 um           6.75%, 14.9 um
+==============================  =======================  =====================
 
 The partition's share is set by the 2% bar and the top's by the 25 um
 rule. The top's logic lies in thin strips around the partitions, so it

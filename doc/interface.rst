@@ -82,27 +82,27 @@ it low at once (section 7.1).
 An operation is one 96-bit word. Bits [95:92] hold the opcode. The fields of each
 operation are given in the following table. Bits not listed are ignored.
 
-========  ======  ============  =================================================
-Opcode    Value   Fields        Action
-========  ======  ============  =================================================
-LOAD_X    1                     next 16 fill beats are an x sub-vector
-LOAD_CNT  2       [5:0] N       next N fill beats are row counts, N = 1 to 32
-LOAD_PAIR 3       [16] B,       next 2 E fill beats are pairs for bank B,
-                  [8:0] E       E = 1 to 256
-COMPUTE   4       [16] B,       every lane computes N rows of its count queue
-                  [5:0] N       against bank B, N = 1 to 32
-FLUSH     5                     drain every result line, end with res_tlast
-SETI      8       [36:32] D,    r[D] = immediate, in every lane
-                  [31:0] I
-LOADX     9       [36:32] D,    r[D] = x[A], in every lane
-                  [7:0] A
-MADD      10      [36:32] D,    r[D] = r[P] x r[Q] + r[R], rounded once
-                  [44:40] P,
-                  [52:48] Q,
-                  [60:56] R
-STORE     11      [44:40] P,    word k of line L = r[P] of lane k
-                  [18:0] L
-========  ======  ============  =================================================
+==========  ======  ============  =================================================
+Opcode      Value   Fields        Action
+==========  ======  ============  =================================================
+LOAD_X      1                     next 16 fill beats are an x sub-vector
+LOAD_CNT    2       [5:0] N       next N fill beats are row counts, N = 1 to 32
+LOAD_PAIR   3       [16] B,       next 2 E fill beats are pairs for bank B,
+                    [8:0] E       E = 1 to 256
+COMPUTE     4       [16] B,       every lane computes N rows of its count queue
+                    [5:0] N       against bank B, N = 1 to 32
+FLUSH       5                     drain every result line, end with res_tlast
+SETI        8       [36:32] D,    r[D] = immediate, in every lane
+                    [31:0] I
+LOADX       9       [36:32] D,    r[D] = x[A], in every lane
+                    [7:0] A
+MADD        10      [36:32] D,    r[D] = r[P] x r[Q] + r[R], rounded once
+                    [44:40] P,
+                    [52:48] Q,
+                    [60:56] R
+STORE       11      [44:40] P,    word k of line L = r[P] of lane k
+                    [18:0] L
+==========  ======  ============  =================================================
 
 Any other opcode, and a field outside its range (N of 0 or above 32, E of 0 or
 above 256), sets STATUS.OP_ERR. Such an operation is accepted and then discarded.

@@ -2,9 +2,9 @@
 .. partition.rst : lane_group ports, lane units and wrappers
 .. ============================================================================
 
-=================================
+==================================
 Stack-VPU partition and lane units
-=================================
+==================================
 
 1 Partition ports
 =================
