@@ -139,7 +139,7 @@ reason = "asynchronous fabric reset, released through u_hrst_sync on hclk and u_
 # AHB handshake
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.u_ahb.req"]
+from   = ["u_regs.u_ahb.u_request"]
 reason = "request level from hclk, taken by u_regs.u_req_sync"
 
 [[crossing]]
