@@ -42,18 +42,22 @@ proc create {name} {
     touch [odb::dbNet_create $::block $name]
 }
 
-# The old net keeps its driver and loses its loads to the new one.
+# The old net keeps its driver and loses its loads to the new one. Placement
+# marks the bound nets dont_touch, so that mark is lifted for the move.
 proc loads {from to} {
     set old [find_net $from]
     set new [find_net $to]
     if {[llength [$old getBTerms]] > 0} {
         error "eco_route: $from reaches a port"
     }
+    set keep_net [$old isDoNotTouch]
+    $old setDoNotTouch 0
     foreach iterm [$old getITerms] {
         if {[$iterm isOutputSignal]} continue
         $iterm disconnect
         $iterm connect $new
     }
+    $old setDoNotTouch $keep_net
     touch $old
     touch $new
 }
@@ -66,9 +70,9 @@ proc use {spare cone gate master distance} {
     lappend ::used $spare
 }
 
-# A spare's tie net loses the pin, so it is routed again too. Spare gates
-# carry dont_touch, which odb honours on connect, so it is lifted for the
-# change and set again after.
+# A spare's tie net loses the pin, so it is routed again too. Spare gates and
+# the bound nets carry dont_touch, which odb honours on connect, so it is
+# lifted for the change and set again after.
 proc connect {spare pin net_name} {
     set inst [$::block findInst $spare]
     set iterm [$inst findITerm $pin]
@@ -86,7 +90,10 @@ proc connect {spare pin net_name} {
         touch $old
     }
     set net [find_net $net_name]
+    set keep_new [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $keep_new
     touch $net
     $inst setDoNotTouch $keep
 }
