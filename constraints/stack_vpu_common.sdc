@@ -103,9 +103,9 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_r
 # no hold relation exists for the asynchronous reset
 set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_pins
 
-# ahb_hreadyout and ahb_hresp go to ready and OKAY within one hclk period,
-# the fabric's port budget included.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_outputs
+# ahb_hreadyout and ahb_hresp go to ready and OKAY within one hclk period of
+# the fall of hresetn, the fabric's port budget included.
+set_max_delay 2500 -ignore_clock_latency -fall_from [get_ports hresetn] -to $fabric_reset_outputs
 # no hold relation exists for the asynchronous reset
 set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_outputs
 

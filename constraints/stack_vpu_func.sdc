@@ -24,10 +24,16 @@ source [file join [file dirname [info script]] stack_vpu_common.sdc]
 # Fabric reset release
 # ----------------------------------------------------------------------------
 # The bus releases hresetn synchronously to hclk, and u_hrst_release lets the
-# AHB slave out of reset at the next edge, so its set pin is timed from hclk
-# with the AHB ports' budget. The synchronizers keep their bounds above.
-set_input_delay {*}$fabric_outside -max 1100 [get_ports hresetn]
-set_input_delay {*}$fabric_outside -min 0    [get_ports hresetn]
+# AHB slave out of reset at the next edge, so the release (the rise) is timed
+# from hclk with the AHB ports' budget. The assertion stays asynchronous, and
+# the synchronizers keep their bounds from the common file.
+set_input_delay {*}$fabric_outside -rise -max 1100 [get_ports hresetn]
+set_input_delay {*}$fabric_outside -rise -min 0    [get_ports hresetn]
+
+# The release changes neither ahb_hreadyout nor ahb_hresp: the slave shows
+# ready and OKAY until u_hrst_release lets it go at the next hclk edge, which
+# an assertion of the top checks at every release in the bench.
+set_false_path -setup -rise_from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # ----------------------------------------------------------------------------
 # Scan ports

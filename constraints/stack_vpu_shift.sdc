@@ -45,7 +45,12 @@ set_output_delay {*}$fabric_outside -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0    [get_ports {scan_out[8]}]
 
 # scan_en, to the SE pins and clock-gate test enables of both clocks' flops,
-# here and in the partitions. It is timed from core_clk, which the tester
-# runs in phase with hclk in shift.
-set_input_delay  {*}$core_outside -max 2000 [get_ports scan_en]
-set_input_delay  {*}$core_outside -min 0    [get_ports scan_en]
+# here and in the partitions. The two trees differ in insertion delay, so
+# scan_en is timed against the clock of each flop that it reaches.
+set_input_delay  {*}$core_outside   -max 2000            [get_ports scan_en]
+set_input_delay  {*}$core_outside   -min 0               [get_ports scan_en]
+set_input_delay  {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$fabric_outside -min 0    -add_delay [get_ports scan_en]
+# a core_clk flop is not timed from hclk's arrival, nor the reverse
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -497,4 +497,9 @@ module stack_vpu (
                      lane_op_valid |-> lane_op_data == $past(op_data, 2))
         else $error("stack_vpu: lane operation at the partitions differs from the one accepted");
 
+    // The release of hresetn changes neither AHB output, so the constraints
+    // take no timing from it to those ports.
+    assert property (@(posedge hresetn) scan_mode || (hreadyout_reg && !hresp_reg))
+        else $error("stack_vpu: an AHB output changes as hresetn rises");
+
 endmodule
