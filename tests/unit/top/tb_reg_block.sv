@@ -35,6 +35,7 @@ module tb_reg_block;
 
     wire core_rst_sync_n;
     wire hrst_sync_n;
+    wire hrst_release_n;
     wire hs_rst_n;
     wire core_hrst_sync_n;
 
@@ -50,6 +51,13 @@ module tb_reg_block;
         .rst_in_n  (hresetn),
         .scan_mode (1'b0),
         .rst_out_n (hrst_sync_n)
+    );
+
+    reset_release u_hrst_release (
+        .clk       (hclk),
+        .rst_in_n  (hresetn),
+        .scan_mode (1'b0),
+        .rst_out_n (hrst_release_n)
     );
 
     reset_sync u_hs_rst_sync (
@@ -99,6 +107,7 @@ module tb_reg_block;
     ) dut (
         .hclk          (hclk),
         .hrst_n        (hrst_sync_n),
+        .slave_rst_n   (hrst_release_n),
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_sync_n),
         .hs_rst_n      (hs_rst_n),
@@ -437,14 +446,22 @@ module tb_reg_block;
             fail("write during core reset not refused");
         repeat (2) @(posedge hclk);
 
-        // First cycle after the core reset: still ERROR, served from the third edge
-        @(posedge hclk);
-        #100;
-        core_rst_n = 1'b1;
-        ahb_read(ADDR_CONTROL, data, resp);
-        if (resp !== 1'b1)
-            fail("access at the first hclk edge after core reset not refused");
-        expect_read(ADDR_CONTROL, 32'h1, "first access after core reset");
+        // After the core reset: ERROR to the fourth hclk edge, served from the fifth
+        for (int taken_edge = 1; taken_edge <= 5; taken_edge++) begin
+            if (taken_edge > 1) begin
+                core_rst_n = 1'b0;
+                repeat (4) @(posedge hclk);
+            end
+            @(posedge hclk);
+            #100;
+            core_rst_n = 1'b1;
+            repeat (taken_edge - 1) @(posedge hclk);
+            ahb_read(ADDR_CONTROL, data, resp);
+            if (taken_edge < 5 && resp !== 1'b1)
+                fail($sformatf("access at hclk edge %0d after core reset not refused", taken_edge));
+            if (taken_edge == 5 && (resp !== 1'b0 || data !== 32'h1))
+                fail($sformatf("access at hclk edge 5 after core reset: response %b, data %h", resp, data));
+        end
         expect_read(ADDR_STATUS, 32'h0, "STATUS after core reset");
 
         // Core reset during an access: ERROR, or served before the reset
@@ -462,7 +479,7 @@ module tb_reg_block;
                 end
             join
             core_rst_n = 1'b1;
-            repeat (2) @(posedge hclk);
+            repeat (4) @(posedge hclk);
             expect_read(ADDR_CONTROL, 32'h1, "CONTROL after core reset in an access");
             if (delay < 4 && resp !== 1'b1)
                 fail($sformatf("access waiting at core reset (delay %0d) not refused", delay));
