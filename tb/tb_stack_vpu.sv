@@ -137,6 +137,17 @@ module tb_stack_vpu;
         cycle <= cycle + 1;
     end
 
+    // hclk rising edges since core_rst_n last rose
+    int core_release_edges;
+
+    initial begin
+        core_release_edges = 0;
+    end
+
+    always @(posedge hclk) begin
+        core_release_edges <= core_rst_n ? core_release_edges + 1 : 0;
+    end
+
     // ------------------------------------------------------------------------
     // Device under test
     // ------------------------------------------------------------------------
@@ -160,6 +171,7 @@ module tb_stack_vpu;
     logic ahb_hwrite;
     logic [2:0] ahb_hsize;
     logic [31:0] ahb_hwdata;
+    logic ahb_hready;
     logic ahb_hreadyout;
     logic ahb_hresp;
     logic [31:0] ahb_hrdata;
@@ -189,7 +201,7 @@ module tb_stack_vpu;
         .ahb_hwrite    (ahb_hwrite),
         .ahb_hsize     (ahb_hsize),
         .ahb_hwdata    (ahb_hwdata),
-        .ahb_hready    (ahb_hreadyout),
+        .ahb_hready    (ahb_hready),
         .ahb_hreadyout (ahb_hreadyout),
         .ahb_hresp     (ahb_hresp),
         .ahb_hrdata    (ahb_hrdata),
@@ -242,6 +254,25 @@ module tb_stack_vpu;
             @(drive_changed);
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Shared bus
+    // ------------------------------------------------------------------------
+
+    // A second slave on the bus, always ready, owns every data phase whose
+    // address phase did not select this block. ahb_hready is the bus HREADY,
+    // taken from the slave that owns the current data phase.
+    logic data_phase_here;
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            data_phase_here <= 1'b0;
+        end else if (ahb_hready) begin
+            data_phase_here <= ahb_hsel;
+        end
+    end
+
+    assign ahb_hready = data_phase_here ? ahb_hreadyout : 1'b1;
 
     ref_model model ();
 
@@ -559,7 +590,7 @@ module tb_stack_vpu;
         do begin
             @(posedge hclk);
             waits++;
-        end while (hresetn && !ahb_hreadyout && waits < 200);
+        end while (hresetn && !ahb_hready && waits < 200);
         #(AHB_DRIVE_NS);
         drive.ahb_hsel = 1'b0;
         drive.ahb_htrans = 2'b00;
@@ -587,7 +618,7 @@ module tb_stack_vpu;
                 aborted = 1'b1;
                 break;
             end
-            if (ahb_hreadyout) begin
+            if (ahb_hready) begin
                 read_data = ahb_hrdata;
                 error = ahb_hresp;
                 if (error && !(previous_resp && !previous_ready)) begin
@@ -595,7 +626,7 @@ module tb_stack_vpu;
                 end
                 break;
             end
-            previous_ready = ahb_hreadyout;
+            previous_ready = ahb_hready;
             previous_resp = ahb_hresp;
             waits++;
             if (waits > 400) begin
@@ -612,7 +643,7 @@ module tb_stack_vpu;
     // ------------------------------------------------------------------------
 
     // Every transfer on the bus is followed, whoever drives it. Sampled at the
-    // falling edge, where the bus and ahb_hreadyout are settled for the next
+    // falling edge, where the bus and ahb_hready are settled for the next
     // rising edge. An ERROR response's first cycle counts as a wait state.
     localparam int AHB_WAIT_LIMIT = 7;
 
@@ -630,7 +661,7 @@ module tb_stack_vpu;
         if (!hresetn) begin
             ahb_data_open = 1'b0;
             ahb_waits = 0;
-        end else if (!ahb_hreadyout) begin
+        end else if (!ahb_hready) begin
             if (ahb_data_open) begin
                 ahb_waits++;
                 if (ahb_waits > ahb_waits_most) begin
@@ -727,7 +758,7 @@ module tb_stack_vpu;
             do begin
                 @(posedge hclk);
                 waits++;
-            end while (!ahb_hreadyout && waits < 200);
+            end while (!ahb_hready && waits < 200);
             if (waits >= 200) begin
                 fail($sformatf("address phase at %h never taken", first_address));
             end
@@ -742,7 +773,7 @@ module tb_stack_vpu;
             do begin
                 @(posedge hclk);
                 waits++;
-            end while (!ahb_hreadyout && waits < 400);
+            end while (!ahb_hready && waits < 400);
             first_data = ahb_hrdata;
             if (waits >= 400 || ahb_hresp) begin
                 fail($sformatf("first of two transfers at %h: waits %0d, hresp %b", first_address, waits, ahb_hresp));
@@ -757,7 +788,7 @@ module tb_stack_vpu;
             do begin
                 @(posedge hclk);
                 waits++;
-            end while (!ahb_hreadyout && waits < 400);
+            end while (!ahb_hready && waits < 400);
             second_data = ahb_hrdata;
             if (waits >= 400 || ahb_hresp) begin
                 fail($sformatf("second of two transfers at %h: waits %0d, hresp %b", second_address, waits, ahb_hresp));
@@ -1044,6 +1075,15 @@ module tb_stack_vpu;
                 -> drive_changed;
             end
             repeat (8) @(posedge core_clk);
+            wait_core_release();
+        endtask
+
+        // Returns once four hclk edges have passed since core_rst_n rose, so
+        // that the register port serves the next access.
+        static task wait_core_release();
+            while (!(core_rst_n && core_release_edges >= 4)) begin
+                @(negedge hclk);
+            end
         endtask
 
         // ------------------------------------------------------------------------
@@ -2015,12 +2055,26 @@ module tb_stack_vpu;
             end
         endtask
 
+        // Reads of ID with their address phase at the first hclk edge after
+        // core_rst_n rises, refused, and at the fifth, served
         static task first_core_access();
             logic [31:0] value;
             logic error;
             first_access(REG_ID, value, error);
             if (!error) begin
                 fail($sformatf("ID read at the first hclk edge after core reset gave OKAY with %h", value));
+            end
+            @(negedge hclk);
+            while (core_release_edges < 4) begin
+                @(negedge hclk);
+            end
+            if (core_release_edges != 4) begin
+                fail($sformatf("no access at the fifth hclk edge after core reset: the first ended at edge %0d",
+                               core_release_edges));
+            end
+            first_access(REG_ID, value, error);
+            if (error || value !== ID_VALUE) begin
+                fail($sformatf("ID read at the fifth hclk edge after core reset: error %b, data %h", error, value));
             end
         endtask
 
@@ -2155,16 +2209,19 @@ module tb_stack_vpu;
         // One access of CONTROL against a core reset from fall_ns to rise_ns,
         // both relative to the hclk edge that takes the address phase. The
         // response must be ERROR exactly when the reset meets the span from
-        // two hclk cycles before that edge to the edge that decides the
-        // response, one cycle before the response shows.
+        // four hclk cycles before that edge to two cycles before the edge that
+        // decides the response, which is one cycle before the response shows.
+        // A change within SETUP_NS of an edge may count at the next edge.
         static task core_reset_against_access(input logic write, input real fall_ns, input real rise_ns,
                                               output int mismatches);
             localparam real HCLK_NS = 2.5;
+            localparam real SETUP_NS = 0.05;
             logic [31:0] read_data;
             logic [31:0] control;
             logic error;
             logic aborted;
-            logic expected_error;
+            logic error_allowed;
+            logic okay_allowed;
             realtime start;
             realtime address_edge;
             realtime decision_edge;
@@ -2199,23 +2256,28 @@ module tb_stack_vpu;
                     drive.core_rst_n = 1'b0;
                     -> drive_changed;
                     core_traffic_lost();
-                    #(rise_ns - fall_ns);
+                    #(address_edge + rise_ns - $realtime);
                     drive.core_rst_n = 1'b1;
                     -> drive_changed;
                 end
             join
             decision_edge = response_end - (error ? 2 : 1) * HCLK_NS;
-            expected_error = (address_edge + fall_ns < decision_edge) && (rise_ns > -2 * HCLK_NS);
+            error_allowed = (address_edge + fall_ns < decision_edge - 2 * HCLK_NS) && (rise_ns + SETUP_NS > -4 * HCLK_NS);
+            okay_allowed = !((address_edge + fall_ns + SETUP_NS < decision_edge - 2 * HCLK_NS) && (rise_ns > -4 * HCLK_NS));
             repeat (8) @(posedge core_clk);
+            wait_core_release();
+            if (!ahb_hreadyout) begin
+                fail($sformatf("ahb_hreadyout low %0d hclk edges after the core reset's release", core_release_edges));
+            end
 
             // an ERROR write never lands, an OKAY one lands after the reset only
             reg_read(REG_CONTROL, control);
             mismatches = 0;
-            if (aborted || error !== expected_error) begin
+            if (aborted || (error ? !error_allowed : !okay_allowed)) begin
                 mismatches++;
                 $display("core reset from %0.2f to %0.2f ns against a %s taken at %0.3f ns: %s, expected %s",
                          fall_ns, rise_ns, write ? "write" : "read", address_edge, error ? "ERROR" : "OKAY",
-                         expected_error ? "ERROR" : "OKAY");
+                         error ? "OKAY" : "ERROR");
             end
             if (!error && !write && read_data !== (rise_ns < 0.0 ? 32'd1 : 32'd0)) begin
                 mismatches++;
@@ -2361,7 +2423,7 @@ module tb_stack_vpu;
                     do begin
                         @(posedge hclk);
                         edges++;
-                    end while (!ahb_hreadyout && edges < 50);
+                    end while (!ahb_hready && edges < 50);
                 end
             join
             taken_edge = edges;
@@ -2371,7 +2433,7 @@ module tb_stack_vpu;
         endtask
 
         // Address phases offered at hclk edges 1 to 3 after hresetn rises are
-        // held until the slave leaves reset and taken at edge 3.
+        // taken at the edge offered.
         static task fabric_reset_first_accesses();
             logic [31:0] control;
             logic [31:0] read_data;
@@ -2381,7 +2443,7 @@ module tb_stack_vpu;
 
             reg_read(REG_CONTROL, control);
             for (int offered_edge = 1; offered_edge <= 3; offered_edge++) begin
-                expected_edge = offered_edge < 3 ? 3 : offered_edge;
+                expected_edge = offered_edge;
 
                 // a write of CONTROL first, read back
                 control = control ^ 32'd1;
