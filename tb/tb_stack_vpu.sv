@@ -113,13 +113,19 @@ module tb_stack_vpu;
         end
     end
 
-    // hclk starts at a phase unrelated to core_clk
+    // hclk starts at a phase unrelated to core_clk. A test may stop it, and
+    // it then stays low until released, on the same grid.
+    logic hclk_stopped;
+
     initial begin
         hclk = 1'b0;
+        hclk_stopped = 1'b0;
         #0.613;
         forever begin
             #1.25;
-            hclk = ~hclk;
+            if (hclk || !hclk_stopped) begin
+                hclk = ~hclk;
+            end
         end
     end
 
@@ -146,6 +152,17 @@ module tb_stack_vpu;
 
     always @(posedge hclk) begin
         core_release_edges <= core_rst_n ? core_release_edges + 1 : 0;
+    end
+
+    // hclk rising edges since hresetn last rose, also with hclk stopped
+    int fabric_release_edges;
+
+    always @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            fabric_release_edges <= 0;
+        end else begin
+            fabric_release_edges <= fabric_release_edges + 1;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -273,6 +290,29 @@ module tb_stack_vpu;
     end
 
     assign ahb_hready = data_phase_here ? ahb_hreadyout : 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Late core reset path
+    // ------------------------------------------------------------------------
+
+    // One flop that takes the hclk-side core reset, and the value it takes at
+    // an edge with the reset still high. late_path_taken gives the flop that
+    // value just after the edge, as a path to it alone slower than the
+    // others would when the reset falls just before the edge.
+`ifndef CORE_RESET_LATE_FLOP
+`define CORE_RESET_LATE_FLOP dut.u_regs.u_up_hsync.stage1
+`define CORE_RESET_LATE_VALUE 1'b1
+`endif
+
+    event late_path_taken;
+
+    initial begin
+        forever begin
+            @(late_path_taken);
+            force `CORE_RESET_LATE_FLOP = `CORE_RESET_LATE_VALUE;
+            release `CORE_RESET_LATE_FLOP;
+        end
+    end
 
     ref_model model ();
 
@@ -2211,9 +2251,11 @@ module tb_stack_vpu;
         // response must be ERROR exactly when the reset meets the span from
         // four hclk cycles before that edge to two cycles before the edge that
         // decides the response, which is one cycle before the response shows.
-        // A change within SETUP_NS of an edge may count at the next edge.
+        // A change within SETUP_NS of an edge may count at the next edge. With
+        // late_path set, one flop that takes the hclk-side core reset takes
+        // the value of a high reset at the first hclk edge after the fall.
         static task core_reset_against_access(input logic write, input real fall_ns, input real rise_ns,
-                                              output int mismatches);
+                                              input logic late_path, output int mismatches);
             localparam real HCLK_NS = 2.5;
             localparam real SETUP_NS = 0.05;
             logic [31:0] read_data;
@@ -2256,12 +2298,22 @@ module tb_stack_vpu;
                     drive.core_rst_n = 1'b0;
                     -> drive_changed;
                     core_traffic_lost();
+                    if (late_path) begin
+                        @(posedge hclk);
+                        #0.001;
+                        -> late_path_taken;
+                    end
                     #(address_edge + rise_ns - $realtime);
                     drive.core_rst_n = 1'b1;
                     -> drive_changed;
                 end
             join
             decision_edge = response_end - (error ? 2 : 1) * HCLK_NS;
+            if (late_path) begin
+                $display("  %s, decided at edge A+%0d, response at edge A+%0d", error ? "ERROR" : "OKAY",
+                         $rtoi((decision_edge - address_edge) / HCLK_NS + 0.5),
+                         $rtoi((response_end - address_edge) / HCLK_NS + 0.5));
+            end
             error_allowed = (address_edge + fall_ns < decision_edge - 2 * HCLK_NS) && (rise_ns + SETUP_NS > -4 * HCLK_NS);
             okay_allowed = !((address_edge + fall_ns + SETUP_NS < decision_edge - 2 * HCLK_NS) && (rise_ns > -4 * HCLK_NS));
             repeat (8) @(posedge core_clk);
@@ -2302,14 +2354,14 @@ module tb_stack_vpu;
             for (int step = 0; step < 60; step++) begin
                 offset = -4.87 + 0.37 * step;
                 for (int write = 0; write < 2; write++) begin
-                    core_reset_against_access(1'(write), offset, offset + 25.0, mismatches);
+                    core_reset_against_access(1'(write), offset, offset + 25.0, 1'b0, mismatches);
                     total += mismatches;
                 end
             end
             for (int step = 0; step < 52; step++) begin
                 offset = -13.13 + 0.37 * step;
                 for (int write = 0; write < 2; write++) begin
-                    core_reset_against_access(1'(write), offset - 25.0, offset, mismatches);
+                    core_reset_against_access(1'(write), offset - 25.0, offset, 1'b0, mismatches);
                     total += mismatches;
                 end
             end
@@ -2468,6 +2520,180 @@ module tb_stack_vpu;
                 end
             end
             reg_write(REG_CONTROL, 32'd1);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: fabric_reset_first
+        // ------------------------------------------------------------------------
+
+        // A fabric reset of six hclk cycles with the bus idle and CONTROL at 1.
+        // The last access before it reads CONTROL, so that stale read data
+        // differs from ID. With clock_stopped, hclk stops before hresetn falls
+        // and stays stopped after hresetn rises, until start_hclk.
+        static task idle_fabric_reset(input logic clock_stopped);
+            reg_expect(REG_CONTROL, 32'd1, 32'hFFFF_FFFF);
+            @(posedge hclk);
+            #0.4;
+            if (clock_stopped) begin
+                hclk_stopped = 1'b1;
+                #2.0;
+            end
+            drive.hresetn = 1'b0;
+            -> drive_changed;
+            if (clock_stopped) begin
+                #15.0;
+            end else begin
+                repeat (6) @(posedge hclk);
+                #0.4;
+            end
+            drive.hresetn = 1'b1;
+            -> drive_changed;
+        endtask
+
+        // Lets a stopped hclk run again, its first rising edge a little over
+        // one ns from now
+        static task start_hclk();
+            if (hclk_stopped) begin
+                #1.0;
+                hclk_stopped = 1'b0;
+            end
+        endtask
+
+        // An access with its address phase at hclk edge taken_edge after
+        // hresetn rose. The bus's other slave is ready, so the address phase
+        // completes at that edge whatever this block drives.
+        static task fabric_edge_access(input int taken_edge, input logic write, input logic [11:0] address,
+                                       input logic [31:0] value, output logic [31:0] read_data, output logic error);
+            logic aborted;
+            int edges;
+
+            if (taken_edge > 1) begin
+                start_hclk();
+                repeat (taken_edge - 1) @(posedge hclk);
+                #(AHB_DRIVE_NS);
+            end
+            drive.ahb_hsel = 1'b1;
+            drive.ahb_haddr = address;
+            drive.ahb_htrans = 2'b10;
+            drive.ahb_hwrite = write;
+            drive.ahb_hsize = 3'd2;
+            -> drive_changed;
+            start_hclk();
+            edges = 0;
+            fork
+                ahb_access(write, address, value, 3'd2, 1'b0, read_data, error, aborted);
+                begin
+                    do begin
+                        @(posedge hclk);
+                        #(2.0 * AHB_DRIVE_NS);
+                        edges = fabric_release_edges;
+                    end while (ahb_hsel && edges < 50);
+                end
+            join
+            if (aborted || edges != taken_edge) begin
+                fail($sformatf("access to %h offered at hclk edge %0d after fabric reset: taken at edge %0d, aborted %b",
+                               address, taken_edge, edges, aborted));
+            end
+        endtask
+
+        // IDLE transfers that select this block at hclk edges 1 and 2 after
+        // hresetn rises, each answered OKAY with no wait state
+        static task fabric_idle_phases();
+            drive.ahb_hsel = 1'b1;
+            drive.ahb_haddr = REG_ID;
+            drive.ahb_htrans = 2'b00;
+            drive.ahb_hwrite = 1'b0;
+            drive.ahb_hsize = 3'd2;
+            -> drive_changed;
+            start_hclk();
+            for (int taken_edge = 1; taken_edge <= 2; taken_edge++) begin
+                @(posedge hclk);
+                if (taken_edge == 2) begin
+                    #(AHB_DRIVE_NS);
+                    drive.ahb_hsel = 1'b0;
+                    -> drive_changed;
+                end
+                @(negedge hclk);
+                $display("IDLE selected at hclk edge %0d after fabric reset: ahb_hreadyout %b, ahb_hresp %b",
+                         fabric_release_edges, ahb_hreadyout, ahb_hresp);
+                if (fabric_release_edges != taken_edge || !data_phase_here || ahb_hreadyout !== 1'b1
+                    || ahb_hresp !== 1'b0) begin
+                    fail($sformatf("IDLE data phase from hclk edge %0d after fabric reset: ahb_hreadyout %b, ahb_hresp %b",
+                                   fabric_release_edges, ahb_hreadyout, ahb_hresp));
+                end
+            end
+        endtask
+
+        // On a bus whose other slave is ready when the reset ends: writes of
+        // CONTROL at hclk edges 1 to 3 after hresetn rises, reads of ID at
+        // edges 1 and 2, and IDLE at edges 1 and 2, with hclk running through
+        // the reset and then stopped through it
+        static task test_fabric_reset_first();
+            logic [31:0] read_data;
+            logic [31:0] control;
+            logic error;
+            string clock;
+
+            power_up();
+            for (int stopped = 0; stopped < 2; stopped++) begin
+                clock = stopped ? "stopped" : "running";
+                for (int taken_edge = 1; taken_edge <= 3; taken_edge++) begin
+                    idle_fabric_reset(1'(stopped));
+                    fabric_edge_access(taken_edge, 1'b1, REG_CONTROL, 32'd0, read_data, error);
+                    reg_read(REG_CONTROL, control);
+                    $display("fabric reset, hclk %s: write of 0 to CONTROL at edge %0d: %s, CONTROL reads %h", clock,
+                             taken_edge, error ? "ERROR" : "OKAY", control);
+                    if (error || control !== 32'd0) begin
+                        fail($sformatf("write of CONTROL at hclk edge %0d after fabric reset (hclk %s): error %b, reads %h",
+                                       taken_edge, clock, error, control));
+                    end
+                    reg_write(REG_CONTROL, 32'd1);
+                end
+                for (int taken_edge = 1; taken_edge <= 2; taken_edge++) begin
+                    idle_fabric_reset(1'(stopped));
+                    fabric_edge_access(taken_edge, 1'b0, REG_ID, '0, read_data, error);
+                    $display("fabric reset, hclk %s: read of ID at edge %0d: %s, data %h", clock, taken_edge,
+                             error ? "ERROR" : "OKAY", read_data);
+                    if (error || read_data !== ID_VALUE) begin
+                        fail($sformatf("read of ID at hclk edge %0d after fabric reset (hclk %s): error %b, data %h",
+                                       taken_edge, clock, error, read_data));
+                    end
+                end
+                idle_fabric_reset(1'(stopped));
+                fabric_idle_phases();
+                reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+            end
+            end_of_test(4000);
+        endtask
+
+        // ------------------------------------------------------------------------
+        // Test: core_reset_skew
+        // ------------------------------------------------------------------------
+
+        // The core reset falls 0.03 ns before each hclk edge from the one
+        // before the address phase to well after the response, with the path
+        // to one flop that takes it late at that edge.
+        static task test_core_reset_skew();
+            int mismatches;
+            int total;
+
+            power_up();
+            total = 0;
+            for (int edge_index = -1; edge_index <= 9; edge_index++) begin
+                for (int write = 0; write < 2; write++) begin
+                    $display("core reset 0.03 ns before hclk edge A%s%0d, late flop, %s", edge_index < 0 ? "-" : "+",
+                             edge_index < 0 ? -edge_index : edge_index, write ? "write" : "read");
+                    core_reset_against_access(1'(write), 2.5 * edge_index - 0.03, 2.5 * edge_index + 25.0, 1'b1, mismatches);
+                    total += mismatches;
+                end
+            end
+            $display("core reset with a late path: 22 accesses, %0d mismatches", total);
+            if (total != 0) begin
+                fail($sformatf("%0d responses or register values outside the core reset's error windows with a late path",
+                               total));
+            end
+            reg_write(REG_CONTROL, 32'd1);
+            end_of_test(4000);
         endtask
 
         // ------------------------------------------------------------------------
@@ -3339,6 +3565,8 @@ module tb_stack_vpu;
                     bench_tests::test_flag_fabric_reset();
                 end
             end
+            "fabric_reset_first": bench_tests::test_fabric_reset_first();
+            "core_reset_skew": bench_tests::test_core_reset_skew();
             "regs": begin
                 bench_tests::test_regs();
                 bench_tests::test_ahb_rules();
