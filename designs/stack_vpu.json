@@ -26,8 +26,6 @@
       "+test=fill_err",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=fabric_reset_first",
-      "+test=core_reset_skew",
       "+test=regs",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -291,29 +291,6 @@ module tb_stack_vpu;
 
     assign ahb_hready = data_phase_here ? ahb_hreadyout : 1'b1;
 
-    // ------------------------------------------------------------------------
-    // Late core reset path
-    // ------------------------------------------------------------------------
-
-    // One flop that takes the hclk-side core reset, and the value it takes at
-    // an edge with the reset still high. late_path_taken gives the flop that
-    // value just after the edge, as a path to it alone slower than the
-    // others would when the reset falls just before the edge.
-`ifndef CORE_RESET_LATE_FLOP
-`define CORE_RESET_LATE_FLOP dut.u_regs.u_up_hsync.stage1
-`define CORE_RESET_LATE_VALUE 1'b1
-`endif
-
-    event late_path_taken;
-
-    initial begin
-        forever begin
-            @(late_path_taken);
-            force `CORE_RESET_LATE_FLOP = `CORE_RESET_LATE_VALUE;
-            release `CORE_RESET_LATE_FLOP;
-        end
-    end
-
     ref_model model ();
 
     int protocol_violations;
@@ -2251,11 +2228,9 @@ module tb_stack_vpu;
         // response must be ERROR exactly when the reset meets the span from
         // four hclk cycles before that edge to two cycles before the edge that
         // decides the response, which is one cycle before the response shows.
-        // A change within SETUP_NS of an edge may count at the next edge. With
-        // late_path set, one flop that takes the hclk-side core reset takes
-        // the value of a high reset at the first hclk edge after the fall.
+        // A change within SETUP_NS of an edge may count at the next edge.
         static task core_reset_against_access(input logic write, input real fall_ns, input real rise_ns,
-                                              input logic late_path, output int mismatches);
+                                              output int mismatches);
             localparam real HCLK_NS = 2.5;
             localparam real SETUP_NS = 0.05;
             logic [31:0] read_data;
@@ -2298,22 +2273,12 @@ module tb_stack_vpu;
                     drive.core_rst_n = 1'b0;
                     -> drive_changed;
                     core_traffic_lost();
-                    if (late_path) begin
-                        @(posedge hclk);
-                        #0.001;
-                        -> late_path_taken;
-                    end
                     #(address_edge + rise_ns - $realtime);
                     drive.core_rst_n = 1'b1;
                     -> drive_changed;
                 end
             join
             decision_edge = response_end - (error ? 2 : 1) * HCLK_NS;
-            if (late_path) begin
-                $display("  %s, decided at edge A+%0d, response at edge A+%0d", error ? "ERROR" : "OKAY",
-                         $rtoi((decision_edge - address_edge) / HCLK_NS + 0.5),
-                         $rtoi((response_end - address_edge) / HCLK_NS + 0.5));
-            end
             error_allowed = (address_edge + fall_ns < decision_edge - 2 * HCLK_NS) && (rise_ns + SETUP_NS > -4 * HCLK_NS);
             okay_allowed = !((address_edge + fall_ns + SETUP_NS < decision_edge - 2 * HCLK_NS) && (rise_ns > -4 * HCLK_NS));
             repeat (8) @(posedge core_clk);
@@ -2354,14 +2319,14 @@ module tb_stack_vpu;
             for (int step = 0; step < 60; step++) begin
                 offset = -4.87 + 0.37 * step;
                 for (int write = 0; write < 2; write++) begin
-                    core_reset_against_access(1'(write), offset, offset + 25.0, 1'b0, mismatches);
+                    core_reset_against_access(1'(write), offset, offset + 25.0, mismatches);
                     total += mismatches;
                 end
             end
             for (int step = 0; step < 52; step++) begin
                 offset = -13.13 + 0.37 * step;
                 for (int write = 0; write < 2; write++) begin
-                    core_reset_against_access(1'(write), offset - 25.0, offset, 1'b0, mismatches);
+                    core_reset_against_access(1'(write), offset - 25.0, offset, mismatches);
                     total += mismatches;
                 end
             end
@@ -2634,7 +2599,6 @@ module tb_stack_vpu;
             logic error;
             string clock;
 
-            power_up();
             for (int stopped = 0; stopped < 2; stopped++) begin
                 clock = stopped ? "stopped" : "running";
                 for (int taken_edge = 1; taken_edge <= 3; taken_edge++) begin
@@ -2663,36 +2627,6 @@ module tb_stack_vpu;
                 fabric_idle_phases();
                 reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
             end
-            end_of_test(4000);
-        endtask
-
-        // ------------------------------------------------------------------------
-        // Test: core_reset_skew
-        // ------------------------------------------------------------------------
-
-        // The core reset falls 0.03 ns before each hclk edge from the one
-        // before the address phase to well after the response, with the path
-        // to one flop that takes it late at that edge.
-        static task test_core_reset_skew();
-            int mismatches;
-            int total;
-
-            power_up();
-            total = 0;
-            for (int edge_index = -1; edge_index <= 9; edge_index++) begin
-                for (int write = 0; write < 2; write++) begin
-                    $display("core reset 0.03 ns before hclk edge A%s%0d, late flop, %s", edge_index < 0 ? "-" : "+",
-                             edge_index < 0 ? -edge_index : edge_index, write ? "write" : "read");
-                    core_reset_against_access(1'(write), 2.5 * edge_index - 0.03, 2.5 * edge_index + 25.0, 1'b1, mismatches);
-                    total += mismatches;
-                end
-            end
-            $display("core reset with a late path: 22 accesses, %0d mismatches", total);
-            if (total != 0) begin
-                fail($sformatf("%0d responses or register values outside the core reset's error windows with a late path",
-                               total));
-            end
-            reg_write(REG_CONTROL, 32'd1);
             end_of_test(4000);
         endtask
 
@@ -3561,12 +3495,15 @@ module tb_stack_vpu;
             end
             "fabric_reset": begin
                 bench_tests::test_fabric_reset();
+                bench_tests::test_fabric_reset_first();
                 if (REVISION_B) begin
                     bench_tests::test_flag_fabric_reset();
                 end
             end
-            "fabric_reset_first": bench_tests::test_fabric_reset_first();
-            "core_reset_skew": bench_tests::test_core_reset_skew();
+            "fabric_reset_first": begin
+                bench_tests::power_up();
+                bench_tests::test_fabric_reset_first();
+            end
             "regs": begin
                 bench_tests::test_regs();
                 bench_tests::test_ahb_rules();

@@ -255,6 +255,109 @@ module tb_reg_block;
     endtask
 
     // ========================================================================
+    // Late flop on the hclk-side core reset
+    // ========================================================================
+    // One flop that takes the hclk-side core reset, and the value it takes
+    // with the reset still high. late_flop_taken gives the flop that value
+    // just after an edge, as a path to it alone slower than the others would
+    // when the reset falls just before the edge.
+`ifndef CORE_RESET_LATE_FLOP
+`define CORE_RESET_LATE_FLOP dut.u_up_hsync.stage1
+`define CORE_RESET_LATE_VALUE 1'b1
+`endif
+
+    event late_flop_taken;
+
+    initial begin
+        forever begin
+            @(late_flop_taken);
+            force `CORE_RESET_LATE_FLOP = `CORE_RESET_LATE_VALUE;
+            release `CORE_RESET_LATE_FLOP;
+        end
+    end
+
+    localparam int HCLK_PS   = 2500;
+    localparam int SETUP_PS  = 50;
+    localparam int WAIT_LIMIT = 7;
+
+    // An access of CONTROL, which holds 0, with its address phase at hclk edge
+    // A and a core reset that falls 30 ps before edge A + fall_edge and rises
+    // 25 ns later, the late flop taking the old value at the first edge. The
+    // access must end with ERROR exactly when the fall comes before the edge
+    // two cycles before its decision, where a fall within SETUP_PS of an edge
+    // may count at the next edge.
+    task automatic late_flop_access(input logic write, input int fall_edge);
+        realtime   address_edge;
+        realtime   fall_time;
+        realtime   decision_edge;
+        int        waits;
+        reg        error;
+        reg [31:0] read_data;
+        reg        error_allowed;
+        reg        okay_allowed;
+        string     edge_name;
+
+        expect_write(ADDR_CONTROL, 32'h0, 1'b0, "CONTROL 0 before a core reset");
+        @(negedge hclk);
+        address_edge = $realtime + HCLK_PS / 2 + 2 * HCLK_PS;
+        fall_time    = address_edge + fall_edge * HCLK_PS - 30;
+        edge_name    = $sformatf("A%s%0d", fall_edge < 0 ? "-" : "+", fall_edge < 0 ? -fall_edge : fall_edge);
+        fork
+            begin
+                repeat (2) @(negedge hclk);
+                hsel   = 1'b1;
+                htrans = 2'b10;
+                haddr  = ADDR_CONTROL;
+                hwrite = write;
+                hsize  = 3'd2;
+                @(negedge hclk);
+                hwdata = 32'h0;
+                idle_phase();
+                waits = 0;
+                while (!hreadyout && waits < 400) begin
+                    @(negedge hclk);
+                    waits++;
+                end
+                error     = hresp;
+                read_data = hrdata;
+            end
+            begin
+                #(fall_time - $realtime);
+                core_rst_n = 1'b0;
+                @(posedge hclk);
+                #1;
+                -> late_flop_taken;
+                #(fall_time + 25000 - $realtime);
+                core_rst_n = 1'b1;
+            end
+        join
+
+        // The response shows after edge A + waits, an ERROR one cycle earlier
+        decision_edge = address_edge + (waits - (error ? 1 : 0)) * HCLK_PS;
+        error_allowed = fall_time < decision_edge - 2 * HCLK_PS;
+        okay_allowed  = !(fall_time + SETUP_PS < decision_edge - 2 * HCLK_PS);
+        $display("core reset 30 ps before hclk edge %s, late flop, %s: %s after %0d wait states", edge_name,
+                 write ? "write" : "read", error ? "ERROR" : "OKAY", waits);
+        if (waits >= 400)
+            fail($sformatf("core reset before edge %s: ahb_hreadyout still low 400 hclk cycles into the data phase",
+                           edge_name));
+        else if (waits > WAIT_LIMIT)
+            fail($sformatf("core reset before edge %s: %0d wait states", edge_name, waits));
+        if (error ? !error_allowed : !okay_allowed)
+            fail($sformatf("core reset before edge %s: %s decided at edge A+%0d", edge_name,
+                           error ? "ERROR" : "OKAY", waits - (error ? 1 : 0)));
+        if (!error && !write && read_data !== 32'h0)
+            fail($sformatf("core reset before edge %s: read OKAY with %h", edge_name, read_data));
+
+        // served from the fifth hclk edge after the release
+        repeat (4) @(posedge hclk);
+        @(negedge hclk);
+        if (!hreadyout)
+            fail($sformatf("core reset before edge %s: ahb_hreadyout low 4 hclk edges after the release", edge_name));
+        expect_read(ADDR_CONTROL, 32'h1, "CONTROL after a core reset with a late flop");
+    endtask
+
+    // ========================================================================
     // Core-side events
     // ========================================================================
     task automatic pulse_events(input int cycles, input [LANES-1:0] retire_mask, input [LANES-1:0] row_mask);
@@ -483,6 +586,12 @@ module tb_reg_block;
             expect_read(ADDR_CONTROL, 32'h1, "CONTROL after core reset in an access");
             if (delay < 4 && resp !== 1'b1)
                 fail($sformatf("access waiting at core reset (delay %0d) not refused", delay));
+        end
+
+        // Core reset falling just before each edge of an access, one flop late
+        for (int fall_edge = -1; fall_edge <= 9; fall_edge++) begin
+            late_flop_access(1'b0, fall_edge);
+            late_flop_access(1'b1, fall_edge);
         end
 
         // Fabric reset during an access: done once or not at all
