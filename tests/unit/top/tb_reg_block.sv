@@ -276,8 +276,8 @@ module tb_reg_block;
         end
     end
 
-    localparam int HCLK_PS   = 2500;
-    localparam int SETUP_PS  = 50;
+    localparam int HCLK_PS    = 2500;
+    localparam int SETUP_PS   = 50;
     localparam int WAIT_LIMIT = 7;
 
     // An access of CONTROL, which holds 0, with its address phase at hclk edge
