@@ -140,3 +140,10 @@ out on that build, because the layout lost three nets that its ECO binds.
 Record R14 (revision B partition) gives the partition's revision B whole
 run on the previous build (OPEN on the frozen M1 tool row alone), the frozen
 item under version 1.6d, the revision B views and the top's mutants again.
+
+Record R15 (AHB resets) gives the bench tests of the AHB slave's repairs
+after each reset (RTL commit 19421bb): the fabric_reset run's new part, on a
+bus with a second slave and with hclk running or stopped through the fabric
+reset, and the register unit bench's core resets with one flop late at the
+edge of the fall. Both fail on the RTL of b1577c1 and pass on the repair. It
+has no row, because no layout was built for it.
