@@ -1,28 +1,28 @@
 name,figure,value
-lane_group,cell_area_um2,15964.7
+lane_group,cell_area_um2,16013.2
 lane_group,core_area_um2,34096.2
 lane_group,die_area_um2,34096.2
 lane_group,excepted_endpoints,0
-lane_group,exceptions,6
-lane_group,hold_slack_ns,0.007883
+lane_group,exceptions,5
+lane_group,hold_slack_ns,0.006595
 lane_group,period_ns,0.909
-lane_group,power_mw,137.326
-lane_group,setup_slack_ns,0.027515
+lane_group,power_mw,137.329
+lane_group,setup_slack_ns,0.031206
 lane_group,synth_cells,92679
-lane_group,timed_endpoints,122199
-lane_group,wire_length_um,611291
-lane_group_rev_b,cell_area_um2,15945.3
+lane_group,timed_endpoints,142409
+lane_group,wire_length_um,613330
+lane_group_rev_b,cell_area_um2,16013.2
 lane_group_rev_b,core_area_um2,34096.2
 lane_group_rev_b,die_area_um2,34096.2
 lane_group_rev_b,excepted_endpoints,0
-lane_group_rev_b,exceptions,6
-lane_group_rev_b,hold_slack_ns,0.008721
+lane_group_rev_b,exceptions,5
+lane_group_rev_b,hold_slack_ns,0.006592
 lane_group_rev_b,period_ns,0.909
-lane_group_rev_b,power_mw,138.01
-lane_group_rev_b,setup_slack_ns,0.036979
-lane_group_rev_b,synth_cells,91858
-lane_group_rev_b,timed_endpoints,121845
-lane_group_rev_b,wire_length_um,618612
+lane_group_rev_b,power_mw,137.332
+lane_group_rev_b,setup_slack_ns,0.017326
+lane_group_rev_b,synth_cells,92756
+lane_group_rev_b,timed_endpoints,142409
+lane_group_rev_b,wire_length_um,613803
 stack_vpu,bench_cycles,13617
 stack_vpu,bench_resident_nnz_per_cycle,15.72
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,6.74
