@@ -209,6 +209,18 @@ clock arrival and an output holds until then. In the hand-off SDC of section
 7 each budget is written against one register clock pin whose arrival equals
 the mean (-reference_pin), so it stays right at every corner.
 
+scan_en is held at 0 in func and capture and timed in shift alone, from both
+clocks with the 2,000 ps budget, to every SE pin and clock-gate test enable of
+both levels. Its slowest path (port to an SE pin of the tag unit) takes
+2,412 ps at the slow corner, and its worst shift setup slack is +5,442 ps
+(hold +72 ps). The tester must therefore let scan_en fall at least 2.2 ns
+(2,122 ps at the slow corner) before the launch edge of a capture at the
+core_clk pin, and at least 1.7 ns before it at the hclk pin. A tester that
+changes scan_en within the budget after a shift edge and launches the capture
+one shift period after that edge meets this. The figures come from flat timing
+of the shift mode with a report of scan_en's paths added (record R15, resets
+sign-off).
+
 On the layouts of record, sign-off's slack check of the top passed in every
 mode and corner, with a worst setup slack of +10.2 ps (slow), a worst hold
 slack of +13.3 ps (fast) and a shift setup slack of +175.3 ps (R13 top drop).
