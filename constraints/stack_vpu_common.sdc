@@ -81,13 +81,6 @@ set_max_delay 1818 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_
 # no hold relation exists for the asynchronous reset
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins
 
-# u_regs.u_up_hsync takes the hclk-side synchronizer's output, which falls
-# with core_rst_n, and is bounded like that synchronizer's own pins.
-set up_stage [get_cells {u_regs.u_up_hsync.stage1*}]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports core_rst_n] -to $up_stage
-# no hold relation exists for the asynchronous reset
-set_false_path -hold -from [get_ports core_rst_n] -to $up_stage
-
 # op_ready, fill_tready and res_tvalid fall in the cycle in which core_rst_n
 # falls. The timer adds the output delay on these port-to-port paths, so one
 # core_clk period includes the receiver's budget.
@@ -95,17 +88,22 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_r
 # no hold relation exists for the asynchronous reset
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_outputs
 
-# hresetn is bounded to one hclk period. This assumes the pulse of at least
-# four hclk cycles (10,000 ps) that the interface specification requires, so
-# that the AHB slave sees reset on at least two hclk edges and the
-# handshake's core side on at least eight core_clk edges.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_pins
+# hresetn is bounded to one hclk period after it changes at the pin, which
+# func places up to fabric_reset_input after the clock (the bus's budget for
+# the release). This assumes the pulse of at least four hclk cycles
+# (10,000 ps) that the interface specification requires, so that the
+# handshake's core side sees reset on at least eight core_clk edges.
+if {![info exists fabric_reset_input]} {
+    set fabric_reset_input 0
+}
+set fabric_reset_bound [expr {2500 + $fabric_reset_input}]
+set_max_delay $fabric_reset_bound -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_pins
 # no hold relation exists for the asynchronous reset
 set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_pins
 
 # ahb_hreadyout and ahb_hresp go to ready and OKAY within one hclk period of
 # the fall of hresetn, the fabric's port budget included.
-set_max_delay 2500 -ignore_clock_latency -fall_from [get_ports hresetn] -to $fabric_reset_outputs
+set_max_delay $fabric_reset_bound -ignore_clock_latency -fall_from [get_ports hresetn] -to $fabric_reset_outputs
 # no hold relation exists for the asynchronous reset
 set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_outputs
 

@@ -18,17 +18,20 @@ set_case_analysis 0 [get_ports scan_mode]
 # functional use: flops take D, lane clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
+# hresetn changes up to 1100 ps after hclk, the AHB ports' budget
+set fabric_reset_input 1100
+
 source [file join [file dirname [info script]] stack_vpu_common.sdc]
 
 # ----------------------------------------------------------------------------
 # Fabric reset release
 # ----------------------------------------------------------------------------
 # The bus releases hresetn synchronously to hclk, and u_hrst_release lets the
-# AHB slave out of reset at the next edge, so the release (the rise) is timed
-# from hclk with the AHB ports' budget. The assertion stays asynchronous, and
-# the synchronizers keep their bounds from the common file.
-set_input_delay {*}$fabric_outside -rise -max 1100 [get_ports hresetn]
-set_input_delay {*}$fabric_outside -rise -min 0    [get_ports hresetn]
+# AHB slave out of reset at the next edge, so hresetn is timed from hclk with
+# the AHB ports' budget. Its asynchronous fall keeps the bounds of the common
+# file, which count from this delay.
+set_input_delay {*}$fabric_outside -max $fabric_reset_input [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0                   [get_ports hresetn]
 
 # The release changes neither ahb_hreadyout nor ahb_hresp: the slave shows
 # ready and OKAY until u_hrst_release lets it go at the next hclk edge, which

@@ -51,6 +51,11 @@ set_input_delay  {*}$core_outside   -max 2000            [get_ports scan_en]
 set_input_delay  {*}$core_outside   -min 0               [get_ports scan_en]
 set_input_delay  {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay  {*}$fabric_outside -min 0    -add_delay [get_ports scan_en]
-# a core_clk flop is not timed from hclk's arrival, nor the reverse
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+
+# The two trees arrive at different times, so scan_en timed from one clock's
+# arrival would meet the other clock's flops with a hold margin that the
+# tester never gives. Each flop's hold is checked from its own clock alone.
+set hclk_scan_enables [get_pins -of_objects [all_registers -clock hclk] -filter "lib_pin_name == SE"]
+set core_scan_enables [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SE"]
+set_false_path -hold -from [get_clocks core_clk] -to $hclk_scan_enables
+set_false_path -hold -from [get_clocks hclk] -to $core_scan_enables

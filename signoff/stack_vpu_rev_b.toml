@@ -186,6 +186,16 @@ from   = ["u_regs.u_handshake.ack_rdata", "u_regs.u_handshake.ack_err"]
 reason = "held from the rise of the acknowledge until the request falls, and read only after u_regs.u_ack_sync"
 
 # ----------------------------------------------------------------------------
+# Fabric reset port
+# ----------------------------------------------------------------------------
+# hresetn falls asynchronously and rises synchronously to hclk, within the
+# AHB ports' budget (interface specification, section 7.2).
+[[timing.port]]
+name      = "hresetn"
+modes     = ["func"]
+input_ns  = [0.0, 1.1]
+
+# ----------------------------------------------------------------------------
 # Port budgets outside the specification's modes
 # ----------------------------------------------------------------------------
 # Shift mode keeps the functional budgets on the functional ports.
