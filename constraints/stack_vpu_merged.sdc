@@ -18,8 +18,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # their paths through the synchronizers' scan bypass stay untimed here, as
 # in sign-off, where scan_mode closes the bypass in func and the resets are
 # held high in capture and shift.
-# scan_en has no input delay in this mode: its own paths are timed in shift,
-# against the shift budget.
+# scan_en has only its early input delay here, so that repair mends its hold
+# as shift times it, while its setup is timed in shift alone.
 
 source [file join [file dirname [info script]] stack_vpu_common.sdc]
 
@@ -40,3 +40,12 @@ set_input_delay  {*}$fabric_outside -max 100 [get_ports {scan_in[8]}]
 set_input_delay  {*}$fabric_outside -min 0   [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric_outside -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0   [get_ports {scan_out[8]}]
+
+# scan_en's hold, from each clock to that clock's flops, as in shift
+set_input_delay {*}$core_outside   -min 0            [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+set hclk_scan_enables [get_pins -of_objects [all_registers -clock hclk] -filter "lib_pin_name == SE"]
+set core_scan_enables [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == SE"]
+# each clock's flops are held from their own clock's arrival alone
+set_false_path -hold -from [get_clocks core_clk] -to $hclk_scan_enables
+set_false_path -hold -from [get_clocks hclk] -to $core_scan_enables

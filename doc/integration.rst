@@ -145,13 +145,12 @@ flow, section 6).
 ===========  =========  ====================  ==================  ==========================================
 Reset        Clock      Minimum low           Release             Bound in the constraints
 ===========  =========  ====================  ==================  ==========================================
-core_rst_n   core_clk   4 cycles (3,636 ps)   at any time         1,818 ps to its synchronizers, 2,500 ps to
-                                                                  the AHB slave's first stage on hclk,
+core_rst_n   core_clk   4 cycles (3,636 ps)   at any time         1,818 ps to its synchronizers,
                                                                   909 ps to op_ready, fill_tready, res_tvalid
-hresetn      hclk       4 cycles (10,000 ps)  synchronous to      1,100 ps input budget from hclk to the AHB
-                                              hclk                slave's release, 2,500 ps to its
-                                                                  synchronizers and to ahb_hreadyout,
-                                                                  ahb_hresp
+hresetn      hclk       4 cycles (10,000 ps)  synchronous to      1,100 ps input budget from hclk, which times
+                                              hclk                the AHB slave's release, then 2,500 ps to
+                                                                  its synchronizers and, as it falls, to
+                                                                  ahb_hreadyout and ahb_hresp
 ===========  =========  ====================  ==================  ==========================================
 
 The integrator must provide the following.
