@@ -406,7 +406,7 @@ lane_group  zero count    12 NAND2, 12 INV                              54, 58, 
                                                                         60, 70, 72,
                                                                         73
 stack_vpu   partial flag  3 NAND2, 5 NOR2, 6 INV, 1 OAI22, 3 buffers,   15, 34, 35   20 of 30
-                          flops spare_36_ff_hclk and spare_36_ff_core
+                          flops spare_44_ff_hclk and spare_44_ff_core
 ==========  ============  ============================================  ===========  =========
 
 The partial flag uses no spare in the partition, and the zero count none at
@@ -426,8 +426,8 @@ The stage writes no parasitics, so each level is extracted by the ECO stage's
 timing session. The partition's constraints are the same in both revisions,
 so its revision B views are made as revision A's are. The top's revision B
 Liberty views and SDC are written from the patched constraints of the
-revision B copy, in which spare_36_ff_hclk joins the AHB request word and
-spare_36_ff_core its takers, so that the flag's crossing gets the request
+revision B copy, in which spare_44_ff_hclk joins the AHB request word and
+spare_44_ff_core its takers, so that the flag's crossing gets the request
 word's 909 ps bound and no hold check. No record compares revision B's views
 with its layouts.
 
