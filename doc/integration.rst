@@ -210,15 +210,15 @@ the mean (-reference_pin), so it stays right at every corner.
 
 scan_en is held at 0 in func and capture and timed in shift alone, from both
 clocks with the 2,000 ps budget, to every SE pin and clock-gate test enable of
-both levels. Its slowest path (port to an SE pin of the tag unit) takes
-2,412 ps at the slow corner, and its worst shift setup slack is +5,442 ps
-(hold +72 ps). The tester must therefore let scan_en fall at least 2.2 ns
-(2,122 ps at the slow corner) before the launch edge of a capture at the
-core_clk pin, and at least 1.7 ns before it at the hclk pin. A tester that
-changes scan_en within the budget after a shift edge and launches the capture
-one shift period after that edge meets this. The figures come from flat timing
-of the shift mode with a report of scan_en's paths added (record R15, resets
-sign-off).
+both levels. Its slowest paths (port to SE pins of the tag unit and of the
+spare hclk flops) take 2,397 ps at the slow corner, its worst shift setup
+slack is +5,391 ps and its worst hold slack +258 ps. The tester must
+therefore let scan_en fall at least 2.2 ns before the launch edge of a
+capture at either clock pin (2,085 ps at core_clk and 2,138 ps at hclk at the
+slow corner). A tester that changes scan_en within the budget after a shift
+edge and launches the capture one shift period after that edge meets this.
+The figures come from flat timing of the shift mode with a report of
+scan_en's paths added (record R15, resets sign-off).
 
 On the layouts of record, sign-off's slack check of the top passed in every
 mode and corner, with a worst setup slack of +10.2 ps (slow), a worst hold
@@ -391,31 +391,32 @@ bench passes on revision B's routed netlist of the partition (R13 revision B).
 ----------
 
 The ECO stage reads revision A's routed database of each level and connects
-spare cells by new wiring and vias above M1. Placement, pins, outline and base
-layers passed the frozen check against revision A at both levels, and the
-partition's run found no cell added, moved or resized. The XOR of the two
+spare cells by new wiring and vias above M1, and stops if any instance is
+added, moved or resized. In the partition's whole run, placement, pins,
+outline and base layers passed the frozen check against revision A, with no
+cell added, moved or resized (R15 resets sign-off). The XOR of the two
 revisions' GDS found no difference on the 42 layers below V1 of the partition
-and the 43 of the top (``make xor-LEVEL``, R13 revision B). The spares that
-each level used, from its spare report (``make spares-LEVEL``), are given in
-the following table.
+and the 43 of the top (``make xor-LEVEL``, R15 resets sign-off). The spares
+that each level used, from its spare report (``make spares-LEVEL``), are given
+in the following table.
 
 ==========  ============  ============================================  ===========  =========
 Level       Change        Spares used                                   Clusters     Count
 ==========  ============  ============================================  ===========  =========
-lane_group  zero count    12 NAND2, 12 INV                              54, 58, 59,  24 of 30
-                                                                        60, 70, 72,
-                                                                        73
-stack_vpu   partial flag  3 NAND2, 5 NOR2, 6 INV, 1 OAI22, 3 buffers,   15, 34, 35   20 of 30
-                          flops spare_44_ff_hclk and spare_44_ff_core
+lane_group  zero count    12 NAND2, 12 INV                              54, 57, 69,  24 of 30
+                                                                        70, 72
+stack_vpu   partial flag  8 NAND2, 1 NOR2, 7 INV, 1 OAI22, 3 buffers,   36, 37, 44,  22 of 30
+                          flops spare_44_ff_hclk and spare_44_ff_core   45
 ==========  ============  ============================================  ===========  =========
 
 The partial flag uses no spare in the partition, and the zero count none at
 the top. The hclk flop holds write data bit 10 and the core_clk flop holds the
-flag. The three buffers delay write data bit 10 for hold, as the hold buffers
-of the other bits delay them (R12 ECO stage). The partition keeps 2,277 free
-spares (AOI22 303, buffer 303, core_clk flop 90, hclk flop 90, INV 291, NAND2
-291, NOR2 303, OAI22 303, XOR2 303). The top's free spares are not given in
-its record.
+flag. The buffers delay write data bit 10 for hold, as the hold buffers of the
+other bits delay them (R12 ECO stage). The partition keeps 2,177 free spares
+(AOI22 289, buffer 289, core_clk flop 89, hclk flop 89, INV 277, NAND2 277,
+NOR2 289, OAI22 289, XOR2 289) and the top 4,634 (AOI22 582, buffer 579,
+core_clk flop 290, hclk flop 290, INV 575, NAND2 574, NOR2 581, OAI22 581,
+XOR2 582).
 
 8.3 Views
 ---------

@@ -479,10 +479,11 @@ the slave takes no transfer and drives ahb_hreadyout high and ahb_hresp low.
 The core_clk side of the handshake leaves reset on the second core_clk rising
 edge after hresetn rises.
 
-hclk may stop while hresetn is low. A fabric reset alone clears the AHB slave and leaves the core
-side running. An access in flight when it comes ends either complete or not
-started, never half written, and a register write is either done once or not
-at all. hresetn must stay low for at least four hclk cycles.
+hclk may stop while hresetn is low. A fabric reset alone clears the AHB slave
+and leaves the core side running. An access in flight when it comes ends
+either complete or not started, never half written, and a register write is
+either done once or not at all. hresetn must stay low for at least four hclk
+cycles.
 
 7.3 Both resets
 ---------------
