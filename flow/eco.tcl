@@ -16,7 +16,33 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # The router's own rounds of repair, routing and extraction. Each round is
 # kept only if it gains, so a clean layout passes through unchanged.
+set block [ord::get_db_block]
+set kept_buffers {}
+if {$eco_resize_port_buffers} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend kept_buffers [$inst getName]
+                $inst setDoNotTouch 0
+            }
+        }
+    }
+    puts "eco: [llength $kept_buffers] port buffers may be resized"
+}
+
 source tools/hooks/eco_repair.tcl
+
+# Every port keeps its buffer through the rounds.
+foreach name $kept_buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: port buffer $name was removed"
+    }
+    $inst setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Reports

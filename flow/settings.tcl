@@ -36,6 +36,16 @@ set macro_halo         0.54
 # Repair margins
 # ----------------------------------------------------------------------------
 # post-route rounds on extracted wires, in ps and percent of the slew limit
-set eco_setup_margin 5
+# The top's port paths take 15 ps more, because sign-off's mean clock
+# arrival and extraction put them up to 12 ps later than the router's. The
+# top's rounds may also resize the port buffers, which placement keeps from
+# repair: a kept LVT buffer on res_tready missed sign-off's setup by 6 ps.
+if {$level eq "stack_vpu"} {
+    set eco_setup_margin 20
+    set eco_resize_port_buffers 1
+} else {
+    set eco_setup_margin 5
+    set eco_resize_port_buffers 0
+}
 set eco_hold_margin  5
 set eco_slew_margin  10
