@@ -24,27 +24,29 @@ Both revisions have the same outline, pins and placement, and every layer at
 M1 and below is the same (section 8).
 
 The figures of this document come from the layouts of record. The partition
-is built from layout inputs that are unchanged since commit 9cb222e (record
-R11 sign-off), and the top was rebuilt from commit e4ab6bc with drain
-channels of 22.28 um (record R13 top drop). Each figure names the run that
-gave it. Pins, outlines and supply straps are read from the routed DEFs of
-those layouts.
+is built from layout inputs that are unchanged since commit 53739ba, and the
+top from commit 382f0b6 (record R15, resets sign-off). Sections 1, 5.1, 6
+and 8.2 give the figures of those layouts. Each other figure names the run
+that gave it, which for some is an earlier build with the same outline, pins
+and supply straps. Pins, outlines and supply straps are read from the routed
+DEFs.
 
 The sign-off verdicts recorded on these layouts are given in the following
-table. DRC runs on the windows that the check draws (73 of the partition's
-364, 504 of the top's 2,520), and LVS traces metal and vias to the cells'
-pins with the SRAMs as black boxes, because the kit has no LVS deck.
+table. DRC runs on the windows that the check draws, and LVS traces metal and
+vias to the cells' pins with the SRAMs as black boxes, because the kit has no
+LVS deck.
 
 ==========  ========  ========================================  ===============  ==============
 Level       Revision  Whole sign-off run                        Release run      Run
 ==========  ========  ========================================  ===============  ==============
-lane_group  A         SIGNOFF PASS, 28 checks                   SIGNOFF PASS,    R11 sign-off,
-                                                                29 checks        R13 top drop
-stack_vpu   A         SIGNOFF OPEN, 28 passed, the resident     not run          R13 top drop
-                      throughput goal open
-lane_group  B         SIGNOFF FAIL, 28 passed, failed on the    not run          R13 revision B
-                      frozen M1 item and the record check
-stack_vpu   B         not completed                             not run          R13 revision B
+lane_group  A         SIGNOFF PASS, 28 checks                   not run          R15 resets
+                                                                                 sign-off
+stack_vpu   A         SIGNOFF PASS, 29 checks                   not run          R15 resets
+                                                                                 sign-off
+lane_group  B         SIGNOFF OPEN, 28 passed, the frozen M1    not run          R15 resets
+                      item open (a fault of the check)                           sign-off
+stack_vpu   B         not complete: equivalence, crossings and  not run          R15 resets
+                      slack passed, the frozen M1 item open                      sign-off
 ==========  ========  ========================================  ===============  ==============
 
 The state of revision B's runs is given in section 10.
@@ -221,11 +223,11 @@ The figures come from flat timing of the shift mode with a report of
 scan_en's paths added (record R15, resets sign-off).
 
 On the layouts of record, sign-off's slack check of the top passed in every
-mode and corner, with a worst setup slack of +10.2 ps (slow), a worst hold
-slack of +13.3 ps (fast) and a shift setup slack of +175.3 ps (R13 top drop).
-Flat timing passed at both corners in every mode, with setup +4.9 ps, hold
-+34.5 ps and shift +167.7 ps at the slow corner and setup +205.5 ps and hold
-+13.2 ps at the fast corner (``make flat-timing``, R13 top drop).
+mode and corner, with a worst setup slack of +4.9 ps (slow), a worst hold
+slack of +13.0 ps (fast) and a shift setup slack of +177.0 ps. Flat timing
+passed at both corners in every mode, with setup +13.6 ps, hold +33.4 ps and
+shift +187.0 ps at the slow corner and setup +170.7 ps and hold +8.4 ps at
+the fast corner (``make flat-timing``, R15 resets sign-off).
 
 5.2 Partition
 -------------
@@ -290,17 +292,17 @@ are given in the following table.
 ============================  ===========  ===========  ========  ==============  ===================
 Level                         VDD          VSS          Limit     Power           Run
 ============================  ===========  ===========  ========  ==============  ===================
-lane_group                    0.82%        0.76%        1.5%      138.0 mW        R11 sign-off
-stack_vpu                     1.05%        1.04%        1.5%      613.4 mW        R13 top drop
-both added (``make ir-sum``)  1.871%       1.803%       3%                        R13 top drop
+lane_group                    0.82%        0.73%        1.5%      137.3 mW        R15 resets sign-off
+stack_vpu                     1.05%        1.08%        1.5%      612.2 mW        R15 resets sign-off
+both added (``make ir-sum``)  1.864%       1.810%       3%                        R15 resets sign-off
 ============================  ===========  ===========  ========  ==============  ===================
 
 The power is that of the level's bench workload in func mode at the typical
 corner. The partition's comes from its own bench, and the top's counts each
-partition at the 138.0 mW of the partition's run. The drop in the core's grid
+partition at the 137.3 mW of the partition's run. The drop in the core's grid
 above M7 is not counted in these figures. Revision B's partition gave
-138.0 mW and passed its drop check (R13 revision B). No drop figure of
-revision B is recorded, and no power figure of its top.
+137.3 mW and passed its drop check (R15 resets sign-off). No drop or power
+figure of the top's revision B is recorded.
 
 7 Views
 =======
@@ -453,31 +455,29 @@ The following figures are estimates, and are marked so in the records.
 
 The block is not signed off. The following items are open.
 
-* The resident throughput goal, the one row of ``signoff/pending``. The
-  bench gives 15.46 entries per cycle on packed blocks against 15.5 (R11
-  throughput), and the top's verdict is OPEN on it alone (R13 top drop).
-* The top's release run, which cannot pass while the resident goal is open.
-* Revision B's sign-off is not complete, and release 1.0 is not made. The
-  partition's whole run failed only on the frozen M1 item, which counts the V1
-  vias on the rewired M1 pins as M1 changes and stands in ``signoff/pending``
-  with the XOR in its place, and on its record check. The top's whole run has
-  not been completed. Its equivalence with the patched RTL, slack (setup
-  +10.9 ps, hold +13.3 ps), electrical and crossing checks pass, and its
-  frozen M1 item fails as the partition's does (R13 revision B).
+* Revision B's sign-off. The partition's whole run is OPEN on the frozen M1
+  item alone, which counts the V1 vias on the rewired M1 pins as M1 changes
+  and stands in ``signoff/pending`` with the XOR in its place (R15 resets
+  sign-off). The top's whole run of revision B is not complete: its equivalence, crossing and slack checks passed (setup +4.7 ps, hold +13.0 ps), and its bench, gate simulation, power, IR, DRC, LVS and the other timing checks were not run on this build (R15 resets sign-off).
+* The release runs, and release 1.0.
 * A block whose counts add up to more than 256 entries in a lane is undefined
-  and not detected (interface specification, section 3.2).
-* The partition's port budgets were exceeded by 13 to 20 ps on the top
-  rebuilt in record R11 (fill bank and count inputs 467.9 ps against 450,
-  north outputs 469.8 ps against 450, core_rst_n 443.3 ps against 430), and
-  were not measured on the layouts of record. Budgets from the 120 ps skew
-  limit are not met by the partition (R11 constraints).
+  and not detected (interface specification, section 3.3).
+* The top's arrivals exceeded the partition's port budgets by 13 to 20 ps on
+  the top rebuilt in record R11 (fill bank and count inputs 467.9 ps against
+  450, north outputs 469.8 ps against 450, core_rst_n 443.3 ps against 430),
+  and were not measured on the layouts of record. Budgets from the 120 ps
+  skew limit are not met by the partition (R11 constraints).
 * The grid's 7.58 um strap inset is not derived in the Stack-VPU floorplan
   and flow document.
-* The three-lane tag pipeline model runs did not finish, so the grant-wait
-  bound is shown by the result path's unit bench alone (R11 tag unit).
-* Mutant survivors 5 and 14 of the partition, and 20, 95 and 99 of the top,
-  are argued, not proved. The top's mutant check was not run again after
-  the bench gained the part that catches survivor 24 (R13 top mutants).
-* The ECO's cones are written by hand from the patches and mapped onto spares
-  by synthesis, not cut from the patched RTL's synthesis, and the top's
-  bindings name synthesis nets (R13 revision B).
+* The tag pipeline model runs 569 s, past the five minutes that a model may
+  take (R14 resident tail).
+* Mutant survivors 4, 14, 20, 29, 92, 94, 98 and 105 of the partition and
+  20 and 97 of the top are not caught by the benches (R15 resets sign-off).
+  The control survivors 92, 94, 98 (the sequencer's padding runs), 105 (the
+  x RAM's chip enable) and 97 (the sequencer's skip condition) need better
+  tests.
+* The wait-state bound of the interface specification, section 6.1, is not
+  checked for the first access after a fabric reset at clock ratios other
+  than the bench's (R15 resets sign-off).
+* The crossing check takes u_hrst_release, the AHB slave's one-stage reset
+  release, on its reason, and its release is timed by the constraints alone.

@@ -46,6 +46,8 @@ R13     e4ab6bc     stack_vpu   sign-off   +10.2   0       +13.3   0         0  
 R14     8d03415     stack_vpu   ECO route  +5.4    0       +13.6   n/a       0      n/a
 R14     c9938f5     lane_group  sign-off   +27.5   0       +7.9    0         0      23,470 um2
 R14     c9938f5     stack_vpu   sign-off   +4.4    0       +11.8   0         0      n/a
+R15     53739ba     lane_group  sign-off   +31.2   0       +6.6    0         0      23,138 um2
+R15     382f0b6     stack_vpu   sign-off   +4.9    0       +13.0   0         0      n/a
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -147,3 +149,9 @@ bus with a second slave and with hclk running or stopped through the fabric
 reset, and the register unit bench's core resets with one flop late at the
 edge of the fall. Both fail on the RTL of b1577c1 and pass on the repair. It
 has no row, because no layout was built for it.
+
+Record R15 (resets sign-off) gives the constraint, flow and ECO changes that
+went with the AHB slave's repairs and scan_en's timing, the rebuild of both
+levels and their whole sign-off runs: SIGNOFF PASS at both levels in
+revision A, the partition's revision B OPEN on the frozen M1 item alone, and
+the top's revision B run not complete.

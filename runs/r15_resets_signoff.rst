@@ -44,9 +44,9 @@ through FLAT_EDIT (a trial run, which prints no PASS):
 ====================================  ==========  ==========
 Path from scan_en                     Setup (ps)  Hold (ps)
 ====================================  ==========  ==========
-to u_result.u_tag SE pins             +5,443.1    n/a
-to spare hclk flops (from core_clk)   +5,390.6    n/a
-worst hold (spare_32_ff_core)         n/a         +257.9
+to u_result.u_tag SE pins             +5,443.4    n/a
+to spare hclk flops (from core_clk)   +5,390.9    n/a
+worst hold (spare_32_ff_core)         n/a         +258.1
 ====================================  ==========  ==========
 
 The slowest paths take 2,397 ps from the port to the SE pin, through a buffer
@@ -122,6 +122,19 @@ inverse into a complex gate, and the write-data cone takes the slave's
 release as an input. The cones cut to 12 cells in the partition and 7 and 6
 at the top.
 
+The first whole run of the top on this build failed one setup check by
+6.9 ps at SS, from res_tready to the drain's output clock gate enable
+(u_result.u_drain.u_out_gate.u_icg/ENA), in func and capture. The first cell
+of that path was the kept port buffer, an LVT BUFx2 (rebuffer7586, 33 ps),
+which the dont_touch mark kept the repair rounds from resizing, and the
+clock gate takes its clock 170 ps before the mean arrival that the port's
+budget counts from. A larger setup margin alone (20 ps) left the router's
+slack at +7.3 ps and sign-off's at -5.9 ps. The top's post-route rounds now
+lift the mark from the port buffers, stop if one was removed, and set it
+again, with the 20 ps margin; the router's slack after them is +17.3 ps and
+the whole run passes its slack check. The partition's stage is unchanged,
+and its final DEF and GDS are the same as before.
+
 The ECO stage took the spare flops of cluster 44 at the top, so the revision
 B constraint patch and crossing entry name spare_44_ff_hclk and
 spare_44_ff_core.
@@ -129,34 +142,57 @@ spare_44_ff_core.
 5 Results
 =========
 
-The top was built from commit a103b3d and the partition from layout inputs
+The top was built from commit 382f0b6 and the partition from layout inputs
 unchanged since commit 53739ba. The results are given in the following
 table.
 
 =====================================  =============  =============
 Figure                                 lane_group     stack_vpu
 =====================================  =============  =============
-Flow setup, hold (ps, merged)          +25.3, +8.0    +5.3, +13.2
-Sign-off setup SS (ps)                 +31.2          TOP_SETUP
-Sign-off hold FF (ps)                  +6.6           TOP_HOLD
-Sign-off shift setup SS (ps)           +7,184.6       TOP_SHIFT
-Power (mW)                             137.3          TOP_POWER
-IR drop                                0.82%          TOP_IR
-Mutants, control mutants               26/30, 16/20   TOP_MUTANTS
-Verdict                                SIGNOFF PASS,  TOP_VERDICT
-                                       28 checks
-Revision B verdict                     OPEN, 28       TOP_REVB
-                                       passed
+Flow setup, hold (ps, merged)          +25.3, +8.0    +17.3, +13.2
+Sign-off setup SS (ps)                 +31.2          +4.9
+Sign-off hold FF (ps)                  +6.6           +13.0
+Sign-off shift setup SS (ps)           +7,184.6       +177.0
+Power (mW)                             137.3          612.2
+IR drop                                0.82%          1.08%
+Mutants, control mutants               26/30, 16/20   29/30, 19/20
+Verdict                                SIGNOFF PASS,  SIGNOFF PASS,
+                                       28 checks      29 checks
+Revision B verdict                     OPEN, 28       not complete
+                                       passed         (section 5)
 =====================================  =============  =============
 
 Flat timing (``make flat-timing``) passed in every mode: at the slow corner
-setup +1.4 ps, hold +33.4 ps and shift +186.5 ps, at the fast corner setup
-+167.2 ps and hold +8.4 ps; core_clk insertion 416.4 to 484.0 ps, skew
+setup +13.6 ps, hold +33.4 ps and shift +187.0 ps, at the fast corner setup
++170.7 ps and hold +8.4 ps; core_clk insertion 416.4 to 484.0 ps, skew
 67.6 ps. Revision B's partition routes its cone on 24 spares with 0
 violations and its top on 22 spares; the XOR of every layer under V1 is
 empty at both levels (42 and 43 layers), and the spare-use script passes.
 The partition's revision B run is OPEN on the frozen M1 item alone, whose
-``tool:`` row stays (44 V1 vias counted as M1 changes).
+``tool:`` row stays (44 V1 vias counted as M1 changes). The top's revision B
+whole run was started beside the top's revision A run with a raised
+out-of-memory score, and the kernel stopped it after lock, size, structure,
+design and placement had passed and frozen was OPEN on the same M1 item (38
+changes). A run of its equivalence, crossing, slack and frozen checks alone
+(``--only``, 2 jobs) then passed equiv (6 of 6), crossings (15 of 15) and
+slack (60 of 60, setup +4.7 ps, hold +13.0 ps), with frozen OPEN on that item.
+Its other checks (bench, gate simulation, power, IR, DRC, LVS, clocks and the
+timing checks besides slack) were not run on revision B of this build.
+
+The top's whole run of revision A gave, besides the table: clock latency
+446 ps (mean arrival), skew 53.3 ps, port skew 30.9 ps; coverage 99.86% of
+lines and 99.30% of branches; goals resident 15.72 and stream 7.51 entries
+per cycle and die area 244,560 um2; 52,759 cells synthesized and 76,897
+placed; the IR sum (``make ir-sum``) VDD 1.864%, VSS 1.810%. The mutant
+survivors are 20 (all) and 97 (control, rtl/lane_sequencer.v:330, new in
+this draw); the partition's are 4, 14, 20 and 29, and 92, 94, 98 and 105 in
+control logic.
+
+::
+
+    SIGNOFF PASS lane_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS stack_vpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN lane_group_rev_b (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 
 6 Not checked
 =============

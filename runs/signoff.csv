@@ -23,7 +23,7 @@ lane_group_rev_b,setup_slack_ns,0.017326
 lane_group_rev_b,synth_cells,92756
 lane_group_rev_b,timed_endpoints,142409
 lane_group_rev_b,wire_length_um,613803
-stack_vpu,bench_cycles,13617
+stack_vpu,bench_cycles,13620
 stack_vpu,bench_resident_nnz_per_cycle,15.72
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,6.74
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1_aligned,12.96
@@ -34,16 +34,16 @@ stack_vpu,bench_stream_nnz_per_cycle,7.51
 stack_vpu,bench_stream_nnz_per_cycle_rows_of_1,2.72
 stack_vpu,bench_stream_nnz_per_cycle_rows_of_2,5.52
 stack_vpu,bench_stream_nnz_per_cycle_whole_rows,7.24
-stack_vpu,cell_area_um2,10990.7
+stack_vpu,cell_area_um2,11088.6
 stack_vpu,core_area_um2,244560
 stack_vpu,die_area_um2,244560
-stack_vpu,excepted_endpoints,2234
-stack_vpu,exceptions,24
-stack_vpu,hold_slack_ns,0.01183
-stack_vpu,max_delays_ns,5.227
+stack_vpu,excepted_endpoints,14697
+stack_vpu,exceptions,26
+stack_vpu,hold_slack_ns,0.012959
+stack_vpu,max_delays_ns,8.827
 stack_vpu,period_ns,0.909
-stack_vpu,power_mw,611.064
-stack_vpu,setup_slack_ns,0.004364
-stack_vpu,synth_cells,52942
-stack_vpu,timed_endpoints,84397
-stack_vpu,wire_length_um,937557
+stack_vpu,power_mw,612.207
+stack_vpu,setup_slack_ns,0.004935
+stack_vpu,synth_cells,52759
+stack_vpu,timed_endpoints,96836
+stack_vpu,wire_length_um,931496

@@ -14,31 +14,35 @@ so on, and every lane holds its own copy of the x sub-vector.
 The top routed at full size (625.5 x 391.0 um), with the four partitions as
 their abstracts; the routed partition is in `doc/images/lane_group_final.png`.
 
-The design is not signed off. Both levels are built at full size from
-synthesis through scan stitching, spares, clock trees, routing, post-route
-repair, fill and GDS, and the whole sign-off command was run on one build of
-commit c9938f5, the partition first (record R14, resident tail). The
-partition's verdict is SIGNOFF PASS (28 checks). The top's is FAIL with 27
-checks passed: the resident throughput goal is met now (15.72 entries per
-cycle), and the one item that stays open is an input buffer that the
-layout lost on fill_tlast, which stands in `signoff/pending` (the other
-failed item was the goal's pending row, removed since). On the same layouts
-the project's scripts (flat timing at both corners in every mode, scan
-shift, layout and floorplan checks and the IR sum) pass. Revision B is not
-yet laid out on this build, because the layout lost three nets that its ECO
-binds (record R14, resident tail). Its runs of record are on the previous
-build (partition 9cb222e, top e4ab6bc): the partition's is OPEN on a fault
-of the sign-off command alone (record R14, revision B partition), and the
-top's whole run was not completed. No release run was made on this build,
-and release 1.0 is not made.
+Revision A is signed off at both levels: the whole sign-off command gives
+SIGNOFF PASS for the partition (28 checks) and for the top (29 checks). Both
+levels are built at full size from synthesis through scan stitching, spares,
+clock trees, routing, post-route repair, fill and GDS, and were rebuilt after
+the repairs of the AHB slave's handling of both resets and of scan_en's
+timing (records R15). The runs were made on that build, the partition first
+(layout inputs of commit 53739ba) and then the top (commit 382f0b6). On the
+same layouts the project's scripts (flat timing at both corners in every
+mode, scan shift of every chain, layout, floorplan and route checks and the
+IR sum) pass.
+
+Revision B is laid out on this build at both levels by the ECO stage, with
+its XOR at M1 and below empty. Its partition's whole run is OPEN on the
+frozen M1 item alone, which the sign-off command gets wrong (a `tool:` row of
+`signoff/pending`). The top's revision B whole run is not complete: run
+beside the top's revision A run, it was stopped by the memory limit after
+its lock, size, structure, design and placement checks had passed, and a run
+of its equivalence, crossing, slack and frozen checks alone passed the first
+three (setup +4.7 ps, hold +13.0 ps) with the same frozen M1 item open
+(record R15, resets sign-off). No release run was made on this build, and
+release 1.0 is not made.
 
 ## Targets and results
 
 The targets of the specification and the results measured are given in the
 following table. The figures come from the whole sign-off runs of both
-levels on one build of commit c9938f5 (record R14, resident tail), and the
-flat, scan and layout figures from the project's scripts on those two
-layouts. Rows marked R08 or R09 were not measured again. Figures marked (e)
+levels on the build of record R15 (resets sign-off), and the flat, scan and
+layout figures from the project's scripts on those two layouts. Rows marked
+R14 or earlier were not measured again. Figures marked (e)
 are estimates: timing reads the SRAMs by their typical view alone, derated by
 10%, the top's own slack check times each partition by its timing view, and
 power and IR drop count the specification's estimated SRAM powers. DRC runs
@@ -47,34 +51,34 @@ cells' pins with the SRAMs as black boxes, because the kit has no LVS deck.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +27.5 ps; stack_vpu +4.4 ps; flat +0.6 ps; TNS 0 | R14 |
-| Hold, sign-off, worst corner         | no violation         | (e) lane_group +7.9 ps (FF); stack_vpu +11.8 ps (FF); flat +9.6 ps (FF) | R14 |
-| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (top shift setup +225.1 ps, flat +217.1 ps at SS) | R14 |
-| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 453.0 ps, 55.4 ps (earliest pin a spare flop) | R14 |
-| Partition clock latency, skew        | sign-off's bars      | 220 ps, 14 ps                             | R14 |
-| Top clock latency, skew (sign-off)   | sign-off's bars      | 432 ps mean arrival, 34.8 ps; port skew 16.4 ps | R14 |
-| SLVT share of cells                  | at most 35%          | lane_group 5.8%, stack_vpu 11.8% (layout check) | R14 |
-| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,560 um2               | R14 |
-| Partition utilization                | 62%                  | 61.8% (layout check)                      | R14 |
-| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R14 |
-| Sign-off DRC                         | no violation         | none on the windows that the check draws: 73 of 364 (lane_group), 504 of 2,520 (stack_vpu) | R14 |
-| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows (metal and vias traced to the cells' pins, SRAMs as black boxes) | R14 |
-| Port buffers (sign-off electrical)   | a buffer on every port | fill_tlast has none (open, `signoff/pending`) | R14 |
-| Static IR drop                       | 1.5% per level and rail | (e) lane_group 0.82%; stack_vpu 1.05%  | R14 |
-| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.864%, VSS 1.783% (`make ir-sum`) | R14 |
-| Power                                | none                 | (e) partition 137.3 mW with its own bench's workload; top 611.1 mW with the four partitions | R14 |
-| Spare cells                          | 2% of area, 25 um    | lane_group 2.03%, 12.8 um; stack_vpu 6.67%, 16.2 um | R14 |
-| Late changes in spares               | 30 gates per level   | on the previous build: lane_group 24 gates, stack_vpu 18 gates and 2 flops | R13, R14 ECO cones |
+| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +31.2 ps; stack_vpu +4.9 ps; flat +1.4 ps; TNS 0 | R15 |
+| Hold, sign-off, worst corner         | no violation         | (e) lane_group +6.6 ps (FF); stack_vpu +13.0 ps (FF); flat +8.4 ps (FF) | R15 |
+| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (partition shift setup +7,184.6 ps, top +177.0 ps, flat +186.5 ps at SS) | R15 |
+| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 484.0 ps, 67.6 ps                         | R15 |
+| Partition clock latency, skew        | sign-off's bars      | 224 ps, 19 ps                             | R15 |
+| Top clock latency, skew (sign-off)   | sign-off's bars      | 446 ps mean arrival, 53.3 ps; port skew 30.9 ps | R15 |
+| SLVT share of cells                  | at most 35%          | lane_group 5.9%, stack_vpu 11.4% (layout check) | R15 |
+| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,560 um2               | R15 |
+| Partition utilization                | 62%                  | 62.0% (layout check)                      | R15 |
+| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R15 |
+| Sign-off DRC                         | no violation         | none on the windows that the check draws at both levels | R15 |
+| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows (metal and vias traced to the cells' pins, SRAMs as black boxes) | R15 |
+| Port buffers (sign-off electrical)   | a buffer on every port | a buffer on every port that switches, kept through repair | R15 |
+| Static IR drop                       | 1.5% per level and rail | (e) lane_group 0.82%; stack_vpu 1.08% | R15 |
+| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.864%, VSS 1.810% (`make ir-sum`) | R15 |
+| Power                                | none                 | (e) partition 137.3 mW with its own bench's workload; top 612.2 mW with the four partitions | R15 |
+| Spare cells                          | 2% of area, 25 um    | lane_group 2.02%, 13.0 um; stack_vpu 6.47%, 14.7 um | R15 |
+| Late changes in spares               | 30 gates per level   | lane_group 24 gates; stack_vpu 20 gates and 2 flops (ECO stage) | R15 |
 | Resident throughput, packed blocks   | 15.5 entries/cycle   | 15.72 (seed 1; 15.52 to 15.72 over seeds 1 to 8) | bench `workload`, R14 |
 | Streamed throughput, packed blocks   | 7.5 entries/cycle    | 7.51 (seed 1; 7.46 to 7.53 over seeds 1 to 8) | bench `workload`, R14 |
 | Whole-row blocks (not a target)      | none                 | resident 15.30, stream 7.24 (the lanes' banks fill unequally) | bench `workload` |
 | Grant wait at the write buffer       | 62 cycles            | at most 48 in the result path's unit bench, seeds 1 to 3 (checked at 64 at its ports) | R14 |
-| Cells, lane_group                    | 140,000              | 92,679 synthesized, 105,253 placed        | R14 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 52,942 synthesized, 75,691 placed | R14 |
+| Cells, lane_group                    | 140,000              | 92,679 synthesized, 105,848 placed        | R15 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 52,759 synthesized, 76,897 placed | R15 |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion, every bench run)        | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion, every bench run)        | bench |
-| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 99.9% and 99.3% (top bench) | R14 |
-| Mutants caught                       | sign-off's bars      | partition 26 of 30, 16 of 20 in control logic; top 29 of 30, 18 of 20 | R14 |
+| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 99.86% and 99.30% (top bench) | R15 |
+| Mutants caught                       | sign-off's bars      | partition 26 of 30, 16 of 20 in control logic; top 29 of 30, 19 of 20 | R15 |
 
 ## Closed and open
 
@@ -82,20 +86,31 @@ Closed:
 
 - Specification (`doc/interface.rst`, `doc/architecture.rst`, `doc/partition.rst`),
   integration notes (`doc/integration.rst`), review table
-  (`doc/design_review.rst`, R1 to R55), Murphi models and throughput model
+  (`doc/design_review.rst`, R1 to R57), Murphi models and throughput model
   (`doc/model.rst`, `make model`, outside CI).
 - Full RTL with all 68 SRAMs, the reference model and the self-checking
   testbench: every run passes in Verilator and in the four-state simulator,
   and the unit benches run in CI (`make unit`).
-- The first AHB access after a fabric reset, the core-reset ERROR windows,
-  the count-queue overrun flag and beat order (records R11).
+- The AHB slave after each reset (review items R56 and R57, records R15): an
+  address phase at the first hclk edge after hresetn rises is taken and
+  served, IDLE transfers get OKAY with no wait state, hclk may stop in a
+  fabric reset, and the hclk-side core reset reaches the slave through a
+  two-stage synchronizer alone, which sign-off's crossing check now holds.
+  The bench's `fabric_reset` run (on a bus with a second slave) and the
+  register unit bench's late-flop test fail on the RTL of b1577c1 and pass.
+- scan_en is timed in shift at both levels against the 2.0 ns budget, and the
+  integration notes give the tester's gap before a capture (section 5.1).
+- The count-queue overrun flag and beat order (records R11).
 - The resident throughput goal, after three attempts: the packed-block
   measurement (R11), the sequencer's padding runs (R13) and the tag unit's
   next-cycle decision (R14). The workload gives 15.52 to 15.72 over seeds 1
-  to 8, and the top's sign-off goal reads 15.72.
+  to 8, and the top's sign-off goal reads 15.72 and the stream goal 7.51.
 - A refused lane is granted within 62 cycles while the drain has room, and
   the review faults R48 and R49 of the line reservation are fixed (R14).
-- The partition's whole sign-off run on this build: SIGNOFF PASS, 28 checks.
+- The whole sign-off runs of revision A on this build: SIGNOFF PASS at both
+  levels (28 and 29 checks), with the port buffer on fill_tlast kept.
+- Port buffers and the nets that the late changes bind are kept through
+  repair, and the late changes' ECO stage runs on this build at both levels.
 - Both late changes as patches (`eco/`, `make rev-b`), specified as revision
   B and tested by directed tests that fail on revision A; their cones are cut
   from the patched RTL's synthesis (`scripts/eco_cones.py`, R14 ECO cones).
@@ -104,24 +119,19 @@ Closed:
 
 Open:
 
-- The top's port buffer on fill_tlast (`signoff/pending`), lost in the
-  layout of this build. The flow must keep the port buffers, and the top be
-  rebuilt and signed off again.
-- Revision B on this build. The layout lost the kept nets `row_end_token`
-  of lanes 1 and 3 and `result_reserve` of lane 2, and the top's reset
-  binding names a synthesis net (`_014536_`) that is now another gate's
-  output, so the ECO stage stops. The flow must keep those nets and the
-  reset be bound by its structure. On the previous build revision B is
-  laid out at both levels with its XOR empty, and its partition's whole run
-  is OPEN on the frozen M1 item alone, which the sign-off command gets wrong
-  (a `tool:` row of `signoff/pending`, still failing under version 1.6d). The
-  top's revision B whole run was not completed.
-- The release runs and release 1.0. The partition's release run passed on
-  the previous build (29 checks, record R13).
-- The partition's control mutants 92, 94 and 98 in the sequencer's padding
-  runs survive (16 of 20, bar 70%) and need better tests. Survivors 5, 14,
-  20 and 29 and the top's 20, 95 and 99 are argued or proved as before
-  (records R11 and R13).
+- Revision B's sign-off: the partition's whole run is OPEN on the frozen M1
+  item alone, which the sign-off command gets wrong (it counts the V1 vias on
+  the rewired M1 pins as M1 changes; a `tool:` row of `signoff/pending`,
+  still failing under version 1.6d), with the XOR of every layer under V1
+  standing in, empty at both levels. The top's revision B whole run is not
+  complete (only its equivalence, crossing, slack and frozen checks and the
+  first five of the others were run, R15 resets sign-off).
+- The release runs and release 1.0.
+- Mutant survivors need better tests: the partition's control mutants 92,
+  94 and 98 (the sequencer's padding runs) and 105 (the x RAM's chip enable),
+  caught 16 of 20 against a bar of 14, and the top's control mutant 97 (the
+  sequencer's skip condition). The partition's survivors 4, 14, 20 and 29 and
+  the top's 20 are not caught either (R15 resets sign-off).
 - The stream figure is under 7.5 at seeds 5, 6 and 8 (7.46 to 7.48), while
   the goal reads seed 1.
 - The tag pipeline model runs 569 s, past the five minutes that a model may
@@ -129,22 +139,31 @@ Open:
 - A block whose counts exceed 256 entries is stated as undefined and is not
   detected (R11 host rules).
 - The rebuilt top's arrivals exceed the partition's port budgets by 13 to 20
-  ps (R11 constraints, on the previous build), and the grid's 7.58 um strap
-  inset is not derived.
+  ps (R11 constraints, on an earlier build, not measured again), and the
+  grid's 7.58 um strap inset is not derived.
+- The wait-state bound of the interface specification, section 6.1, is not
+  checked for the first access after a fabric reset at clock ratios other
+  than the bench's (R15 resets sign-off).
+- u_hrst_release, the slave's one-stage release, is taken by the crossing
+  check on its reason (scheme other), since the check judges reset chains
+  of two stages or more; the constraints time its release instead.
 - The interface specification's short-row figures (section 5.5) and the
-  architecture document's size table are from earlier builds.
-- The integration notes (`doc/integration.rst`) give the figures of the
-  previous build (partition R11, top R13), not of this one.
+  architecture document's size table are from earlier builds, and the
+  integration notes give this build's figures only in sections 1, 4 and 5.
 - `make signoff` has not been run as one target.
+
+Outside CI, `tests/cases/bench/reg_block_late_flop_names.patch` gives the RTL
+of commit b1577c1 the names that the register unit bench's late-flop test
+drives, and runs at that commit only (record R15, AHB resets).
 
 ## RTL freeze
 
 The RTL was frozen at commit 0f041de. From there on, an RTL change needs a
 reason from a report, a review or a failing test, named in its commit and in
 `runs/`. Three changes followed for misses of the sign-off runs of record
-R06 (record R08), five for the closure read (records R11), and three for
-the resident throughput goal and the review of the last (records R13 and
-R14):
+R06 (record R08), five for the closure read (records R11), three for the
+resident throughput goal and the review of the last (records R13 and R14),
+and four for the AHB slave's handling of both resets (records R15):
 
 | Commit  | Change                                                    | Report |
 |---------|-----------------------------------------------------------|--------|
@@ -159,6 +178,10 @@ R14):
 | 9d6851a | sequencer: padding runs merged in the count RAM            | closure item 2.7, R11 throughput record's padding loss |
 | c384b07 | tag unit: a refused request decided again in the next cycle | closure item 2.7, R13 resident throughput record's tail |
 | 4109545 | tag unit: a lane granted with the allocation is not short  | review items R48 and R49, unit bench tests `shared` and `other` |
+| 19421bb | AHB slave: address phase taken at the first hclk edge after hresetn rises; core reset through two more stages on hclk | review items R56 and R57, bench `fabric_reset` (its `fabric_reset_first` part) and the register unit bench's late-flop test |
+| 7c28cde | AHB slave: the request cleared as the fabric reset asserts  | a cut request run twice with hclk stopped (R15 resets sign-off) |
+| 687bd32 | AHB slave: that request register as a kit flip-flop        | synthesis maps no flip-flop with a clear |
+| d7d5520 | top: assertion that the release of hresetn changes no AHB output | the false path of that release in the constraints |
 
 ## Running
 
