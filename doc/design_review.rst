@@ -529,10 +529,10 @@ cover that has not passed yet.
        is not run a second time. The bus must release hresetn
        synchronously to hclk, and the constraints time that release with
        the AHB input budget (interface specification, section 7.2).
-     - bench ``fabric_reset`` (a CONTROL write at hclk edges 1 to 3 after
-       the release, each read back, a read of ID and IDLE with ahb_hsel high
-       at edges 1 and 2, on a bus with a second slave, also with hclk
-       stopped through the reset)
+     - bench ``fabric_reset``, its part ``fabric_reset_first`` (a CONTROL
+       write at hclk edges 1 to 3 after the release, each read back, a read
+       of ID and IDLE with ahb_hsel high at edges 1 and 2, on a bus with a
+       second slave, also with hclk stopped through the reset)
    * - R57
      - The hclk-side core reset falls asynchronously with core_rst_n, and
        the slave samples it as data in several flip-flops at one edge
@@ -548,7 +548,7 @@ cover that has not passed yet.
        crossing check fails any other flip-flop that samples the hclk-side
        core reset. The two stages have no reset, so hclk must run for two
        cycles of the core reset at power-up (section 7.3).
-     - bench ``core_reset`` (the windows swept against a read and a write,
-       and the synchronizer's first stage given the other value at the edge
-       of the reset's fall, with every access ending within the wait-state
-       bound); sign-off crossing check
+     - bench ``core_reset`` (the windows swept against a read and a write);
+       the register block's unit bench (u_regs.u_up_hsync's first stage given
+       the other value at the edge of the reset's fall, with every access
+       ending within the wait-state bound); sign-off crossing check
