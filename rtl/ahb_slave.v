@@ -35,7 +35,6 @@ module ahb_slave (
     reg [1:0] state;
     reg       ready;
     reg       hresp_state;
-    reg       core_lost;
 
     // Address phase
     wire select     = hsel & hready & htrans[1];
@@ -58,9 +57,16 @@ module ahb_slave (
     // cycle of the previous transfer, so a new address phase is taken there.
     // A request starts only once the previous acknowledge has been seen low,
     // so a handshake cut by reset on either side is never answered twice.
-    // core_up is sampled at every edge of an access, and an access that sees
-    // the core reset at any of them ends with ERROR. One that sees it before
-    // its request sends none, so no write can land after the reset.
+    //
+    // The core side performs the access or refuses it, and its error bit says
+    // which. The slave adds a core reset only at the edge that decides the
+    // response: core_up is sampled there alone, and it has passed the same
+    // two stages as the acknowledge, so a low sample is a reset that reached
+    // the hclk side no earlier than the acknowledge did. A reset that the
+    // core side met before its access keeps the hclk side in reset, and the
+    // core side refuses the access while it sees that, so the slave never
+    // answers ERROR for an access that the core side performed after the
+    // reset had ended.
     always @(posedge hclk) begin
         state       <= state_now;
         ready       <= ready_now;
@@ -69,8 +75,7 @@ module ahb_slave (
             STATE_IDLE: begin
                 hresp_state <= 1'b0;
                 if (select) begin
-                    ready     <= 1'b0;
-                    core_lost <= ~core_up;
+                    ready <= 1'b0;
                     if (size_error) begin
                         state       <= STATE_ERROR;
                         hresp_state <= 1'b1;
@@ -81,18 +86,13 @@ module ahb_slave (
             end
 
             STATE_DATA: begin
-                if (core_lost || !core_up) begin
-                    state       <= STATE_ERROR;
-                    hresp_state <= 1'b1;
-                end else if (!ack) begin
+                if (!ack)
                     state <= STATE_WAIT;
-                end
             end
 
             STATE_WAIT: begin
-                core_lost <= core_lost | ~core_up;
                 if (ack) begin
-                    if (ack_err || core_lost || !core_up) begin
+                    if (ack_err || !core_up) begin
                         state       <= STATE_ERROR;
                         hresp_state <= 1'b1;
                     end else begin
@@ -114,7 +114,7 @@ module ahb_slave (
     // stopped would otherwise be run a second time before the next hclk edge.
     // Synthesis has no flip-flop with a clear, so the kit cell is placed here,
     // set by the reset and holding the request inverted (QN is the request).
-    wire start = (state_now == STATE_DATA) & ~core_lost & core_up & ~ack;
+    wire start = (state_now == STATE_DATA) & ~ack;
     wire done  = (state_now == STATE_WAIT) & ack;
     wire req_next = start | (req & ~done);
 

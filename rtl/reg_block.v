@@ -75,7 +75,9 @@ module reg_block #(
     );
 
     // The hclk-side core reset asserts asynchronously, so the slave takes it
-    // through two more stages and no state register samples it directly.
+    // through two more stages and no state register samples it directly. The
+    // slave samples the result only at the edge that decides a response,
+    // alongside the acknowledge, which has passed two stages as well.
     sync_2ff u_up_hsync (
         .clk   (hclk),
         .rst_n (1'b1),
@@ -97,6 +99,7 @@ module reg_block #(
     // reset alone still answers every request (with the error bit).
     wire        req_seen;
     wire        core_up;
+    wire        hclk_up;
     wire        reg_write;
     wire [31:0] reg_rdata;
 
@@ -116,11 +119,23 @@ module reg_block #(
         .q     (core_up)
     );
 
+    // The hclk-side core reset, taken on core_clk. The slave finds a core
+    // reset until two hclk edges after core_rst_n rises, later than the core
+    // logic may leave it, so the core side refuses an access while this
+    // shows the reset.
+    sync_2ff u_hup_sync (
+        .clk   (core_clk),
+        .rst_n (hs_rst_n),
+        .d     (core_hrst_n),
+        .q     (hclk_up)
+    );
+
     reg_handshake u_handshake (
         .clk       (core_clk),
         .rst_n     (hs_rst_n),
         .req       (req_seen),
         .core_up   (core_up),
+        .hclk_up   (hclk_up),
         .req_write (req_write),
         .reg_rdata (reg_rdata),
         .reg_write (reg_write),

@@ -8,6 +8,7 @@ module reg_handshake (
 
     input  wire        req,
     input  wire        core_up,
+    input  wire        hclk_up,
     input  wire        req_write,
     input  wire [31:0] reg_rdata,
 
@@ -17,19 +18,30 @@ module reg_handshake (
     output reg         ack_err
 );
 
-    // One access for each rise of the request. While the core is in reset the
-    // request is answered with the error bit and nothing is written.
-    wire start = req & ~ack;
+    // One access for each rise of the request, performed in the cycle that
+    // sees it and acknowledged one cycle later. The access is refused, with
+    // the error bit and nothing written, while either view of the core reset
+    // shows it: core_up is the core logic's own reset, hclk_up the AHB
+    // slave's. A reset seen in the cycle after the access sets the error bit
+    // too, since it had reached the registers by the access's edge.
+    reg  held;
+    wire up    = core_up & hclk_up;
+    wire start = req & ~ack & ~held;
 
-    assign reg_write = start & core_up & req_write;
+    assign reg_write = start & up & req_write;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            held    <= 1'b0;
             ack     <= 1'b0;
             ack_err <= 1'b0;
         end else if (start) begin
+            held    <= 1'b1;
+            ack_err <= ~up;
+        end else if (held) begin
+            held    <= 1'b0;
             ack     <= 1'b1;
-            ack_err <= ~core_up;
+            ack_err <= ack_err | ~up;
         end else if (!req) begin
             ack     <= 1'b0;
         end
@@ -37,7 +49,7 @@ module reg_handshake (
 
     always @(posedge clk) begin
         if (start)
-            ack_rdata <= core_up ? reg_rdata : 32'd0;
+            ack_rdata <= up ? reg_rdata : 32'd0;
     end
 
 endmodule

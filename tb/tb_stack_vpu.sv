@@ -1095,10 +1095,10 @@ module tb_stack_vpu;
             wait_core_release();
         endtask
 
-        // Returns once four hclk edges have passed since core_rst_n rose, so
-        // that the register port serves the next access.
+        // Returns once an hclk edge has passed since core_rst_n rose, so that
+        // the register port serves the next access.
         static task wait_core_release();
-            while (!(core_rst_n && core_release_edges >= 4)) begin
+            while (!(core_rst_n && core_release_edges >= 1)) begin
                 @(negedge hclk);
             end
         endtask
@@ -2072,26 +2072,19 @@ module tb_stack_vpu;
             end
         endtask
 
-        // Reads of ID with their address phase at the first hclk edge after
-        // core_rst_n rises, refused, and at the fifth, served
+        // A read of ID with its address phase at the first hclk edge after
+        // core_rst_n rises, which may end with either response, then one
+        // that follows it, served
         static task first_core_access();
             logic [31:0] value;
             logic error;
             first_access(REG_ID, value, error);
-            if (!error) begin
+            if (!error && value !== ID_VALUE) begin
                 fail($sformatf("ID read at the first hclk edge after core reset gave OKAY with %h", value));
-            end
-            @(negedge hclk);
-            while (core_release_edges < 4) begin
-                @(negedge hclk);
-            end
-            if (core_release_edges != 4) begin
-                fail($sformatf("no access at the fifth hclk edge after core reset: the first ended at edge %0d",
-                               core_release_edges));
             end
             first_access(REG_ID, value, error);
             if (error || value !== ID_VALUE) begin
-                fail($sformatf("ID read at the fifth hclk edge after core reset: error %b, data %h", error, value));
+                fail($sformatf("ID read after the first access after core reset: error %b, data %h", error, value));
             end
         endtask
 
@@ -2225,10 +2218,11 @@ module tb_stack_vpu;
 
         // One access of CONTROL against a core reset from fall_ns to rise_ns,
         // both relative to the hclk edge that takes the address phase. The
-        // response must be ERROR exactly when the reset meets the span from
-        // four hclk cycles before that edge to two cycles before the edge that
-        // decides the response, which is one cycle before the response shows.
-        // A change within SETUP_NS of an edge may count at the next edge.
+        // response must be ERROR when the reset meets the span from that edge
+        // to two cycles before the edge that decides the response, which is
+        // one cycle before the response shows, and OKAY when it misses the
+        // span from the edge before. A change within SETUP_NS of an edge may
+        // count at the next edge.
         static task core_reset_against_access(input logic write, input real fall_ns, input real rise_ns,
                                               output int mismatches);
             localparam real HCLK_NS = 2.5;
@@ -2279,8 +2273,8 @@ module tb_stack_vpu;
                 end
             join
             decision_edge = response_end - (error ? 2 : 1) * HCLK_NS;
-            error_allowed = (address_edge + fall_ns < decision_edge - 2 * HCLK_NS) && (rise_ns + SETUP_NS > -4 * HCLK_NS);
-            okay_allowed = !((address_edge + fall_ns + SETUP_NS < decision_edge - 2 * HCLK_NS) && (rise_ns > -4 * HCLK_NS));
+            error_allowed = (address_edge + fall_ns < decision_edge - 2 * HCLK_NS) && (rise_ns + SETUP_NS > -HCLK_NS);
+            okay_allowed = !((address_edge + fall_ns + SETUP_NS < decision_edge - 2 * HCLK_NS) && (rise_ns > SETUP_NS));
             repeat (8) @(posedge core_clk);
             wait_core_release();
             if (!ahb_hreadyout) begin

@@ -26,11 +26,25 @@ module tb_reg_block;
     reg core_rst_n = 1'b0;
     reg hresetn    = 1'b0;
 
-    always #455 core_clk = ~core_clk;
+    // Half periods, changed between tests. hclk stops low while hclk_run is
+    // low, and starts again on the same grid of half periods.
+    int core_half = 455;
+    int hclk_half = 1250;
+    bit hclk_run  = 1'b1;
+
+    initial begin
+        forever #(core_half) core_clk = ~core_clk;
+    end
 
     initial begin
         #333;
-        forever #1250 hclk = ~hclk;
+        forever begin
+            #(hclk_half);
+            if (hclk_run)
+                hclk = ~hclk;
+            else
+                hclk = 1'b0;
+        end
     end
 
     wire core_rst_sync_n;
@@ -358,6 +372,217 @@ module tb_reg_block;
     endtask
 
     // ========================================================================
+    // Short core reset against a write of CONTROL
+    // ========================================================================
+    // CONTROL holds 1. A write of 0 has its address phase at hclk edge A, and
+    // core_rst_n falls at A + fall_ps and stays low for four core_clk cycles.
+    // Once both sides are out of reset, CONTROL is read. A write that ended
+    // with ERROR must have left CONTROL at 1, and one that ended with OKAY
+    // must have set it to 0. Where check_windows is set, the response must
+    // also follow the windows of the interface specification: ERROR when
+    // core_rst_n is low at any time between the edge before A and the edge
+    // two cycles before the edge that decides the response, OKAY when it is
+    // high from edge A on up to that edge, and either when it rises between
+    // the edge before A and A, or a change falls within SETUP_PS of an edge.
+    int short_errors;
+    int short_okays;
+    int short_late;
+
+    task automatic short_reset_write(input int fall_ps, input bit check_windows, input string clocks);
+        realtime   address_edge;
+        realtime   fall_time;
+        realtime   rise_time;
+        realtime   decision_edge;
+        int        hclk_ps;
+        int        lead;
+        int        waits;
+        int        wait_bound;
+        reg        error;
+        reg        resp;
+        reg [31:0] control;
+        reg        error_allowed;
+        reg        okay_allowed;
+        reg        late;
+
+        hclk_ps = 2 * hclk_half;
+        expect_write(ADDR_CONTROL, 32'h1, 1'b0, "CONTROL 1 before a short core reset");
+        lead = 2;
+        while (lead * hclk_ps + hclk_half + fall_ps < 100)
+            lead++;
+        @(negedge hclk);
+        address_edge = $realtime + lead * hclk_ps + hclk_half;
+        fall_time    = address_edge + fall_ps;
+        rise_time    = fall_time + 8 * core_half;
+        fork
+            begin
+                repeat (lead) @(negedge hclk);
+                hsel   = 1'b1;
+                htrans = 2'b10;
+                haddr  = ADDR_CONTROL;
+                hwrite = 1'b1;
+                hsize  = 3'd2;
+                @(negedge hclk);
+                hwdata = 32'h0;
+                idle_phase();
+                waits = 0;
+                while (!hreadyout && waits < 400) begin
+                    @(negedge hclk);
+                    waits++;
+                end
+                error = hresp;
+            end
+            begin
+                #(fall_time - $realtime);
+                core_rst_n = 1'b0;
+                #(rise_time - $realtime);
+                core_rst_n = 1'b1;
+            end
+        join
+
+        // both sides out of reset before the read
+        repeat (4) @(posedge hclk);
+        repeat (4) @(posedge core_clk);
+        ahb_read(ADDR_CONTROL, control, resp);
+
+        // A reset that falls after the edge two cycles before the decision
+        // reaches the slave too late for the response, and may clear a write
+        // that ends with OKAY.
+        decision_edge = address_edge + (waits - (error ? 1 : 0)) * hclk_ps;
+        late = fall_time + SETUP_PS > decision_edge - 2 * hclk_ps;
+        if (error)
+            short_errors++;
+        else if (control === 32'h1 && late)
+            short_late++;
+        else
+            short_okays++;
+        // at most 3 + 2k wait states, k = floor(4 Tcore / Thclk) + 1, since
+        // the previous acknowledge may not have fallen yet, and one more for
+        // the first cycle of an ERROR response
+        wait_bound = 3 + 2 * ((8 * core_half) / hclk_ps + 1) + (error ? 1 : 0);
+        if (waits >= 400) begin
+            fail($sformatf("%s, core reset at A %0d ps: ahb_hreadyout still low 400 hclk cycles into the data phase",
+                           clocks, fall_ps));
+        end else if (waits > wait_bound) begin
+            fail($sformatf("%s, core reset at A %0d ps: %0d wait states, bound %0d", clocks, fall_ps, waits, wait_bound));
+        end else if (resp !== 1'b0) begin
+            fail($sformatf("%s, core reset at A %0d ps: read of CONTROL after the reset refused", clocks, fall_ps));
+        end else if (error ? control !== 32'h1 : !(control === 32'h0 || (control === 32'h1 && late))) begin
+            fail($sformatf("%s, core reset at A %0d ps: write of 0 ended with %s after %0d wait states, CONTROL reads %h",
+                           clocks, fall_ps, error ? "ERROR" : "OKAY", waits, control));
+        end
+        if (check_windows) begin
+            error_allowed = fall_time < decision_edge - 2 * hclk_ps && rise_time + SETUP_PS > address_edge - hclk_ps;
+            okay_allowed  = !(fall_time + SETUP_PS < decision_edge - 2 * hclk_ps && rise_time > address_edge + SETUP_PS);
+            if (error ? !error_allowed : !okay_allowed)
+                fail($sformatf("%s, core reset at A %0d ps: %s decided at edge A+%0d, outside the windows",
+                               clocks, fall_ps, error ? "ERROR" : "OKAY", waits - (error ? 1 : 0)));
+        end
+    endtask
+
+    task automatic set_clocks(input int new_core_half, input int new_hclk_half);
+        @(negedge hclk);
+        core_half = new_core_half;
+        hclk_half = new_hclk_half;
+        repeat (4) @(posedge hclk);
+    endtask
+
+    // The fall swept in steps of step_ps from span_ps before edge A to span_ps
+    // after it, at the given half periods.
+    task automatic short_reset_sweep(input int new_core_half, input int new_hclk_half, input int step_ps,
+                                     input int span_ps, input bit check_windows);
+        string clocks;
+        int    cases;
+
+        set_clocks(new_core_half, new_hclk_half);
+        clocks = $sformatf("core_clk %0d ps, hclk %0d ps", 2 * core_half, 2 * hclk_half);
+        short_errors = 0;
+        short_okays  = 0;
+        short_late   = 0;
+        cases = 0;
+        for (int fall_ps = -span_ps; fall_ps < span_ps; fall_ps += step_ps) begin
+            short_reset_write(fall_ps, check_windows, clocks);
+            cases++;
+        end
+        $display("short core reset, %s: %0d writes, %0d ERROR, %0d OKAY, %0d OKAY cleared by a later reset",
+                 clocks, cases, short_errors, short_okays, short_late);
+        if (short_errors == 0 || short_okays == 0)
+            fail($sformatf("short core reset sweep at %s did not reach both responses", clocks));
+    endtask
+
+    // hclk stops low and hresetn falls. With hclk still stopped, core_rst_n is
+    // low for width core_clk cycles, then hresetn rises. hclk then starts, and
+    // a write of 0 to CONTROL has its address phase at the given edge after
+    // the start. The response must agree with CONTROL read afterwards.
+    int stopped_errors;
+    int stopped_okays;
+
+    task automatic stopped_hclk_write(input int width, input int taken_edge);
+        reg        error;
+        reg        resp;
+        reg [31:0] control;
+        int        waits;
+
+        expect_write(ADDR_CONTROL, 32'h1, 1'b0, "CONTROL 1 before a stopped hclk");
+        repeat (2) @(posedge hclk);
+        @(negedge hclk);
+        hclk_run = 1'b0;
+        #(3 * hclk_half);
+        hresetn = 1'b0;
+        #3000;
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (width) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        #5000;
+        hresetn = 1'b1;
+        #2000;
+        if (taken_edge == 1) begin
+            hsel   = 1'b1;
+            htrans = 2'b10;
+            haddr  = ADDR_CONTROL;
+            hwrite = 1'b1;
+            hsize  = 3'd2;
+        end
+        hclk_run = 1'b1;
+        if (taken_edge > 1) begin
+            repeat (taken_edge - 1) @(posedge hclk);
+            @(negedge hclk);
+            hsel   = 1'b1;
+            htrans = 2'b10;
+            haddr  = ADDR_CONTROL;
+            hwrite = 1'b1;
+            hsize  = 3'd2;
+        end
+        @(negedge hclk);
+        hwdata = 32'h0;
+        idle_phase();
+        waits = 0;
+        while (!hreadyout && waits < 400) begin
+            @(negedge hclk);
+            waits++;
+        end
+        error = hresp;
+        repeat (4) @(posedge hclk);
+        ahb_read(ADDR_CONTROL, control, resp);
+
+        if (error)
+            stopped_errors++;
+        else
+            stopped_okays++;
+        $display("core reset of %0d cycles with hclk stopped, write at edge %0d: %s after %0d wait states, CONTROL %h",
+                 width, taken_edge, error ? "ERROR" : "OKAY", waits, control);
+        if (waits >= 400)
+            fail($sformatf("stopped hclk, core reset of %0d cycles, write at edge %0d: ahb_hreadyout still low",
+                           width, taken_edge));
+        else if (resp !== 1'b0)
+            fail($sformatf("stopped hclk, core reset of %0d cycles, write at edge %0d: read of CONTROL refused",
+                           width, taken_edge));
+        else if (control !== (error ? 32'h1 : 32'h0))
+            fail($sformatf("stopped hclk, core reset of %0d cycles, write at edge %0d: %s, CONTROL reads %h",
+                           width, taken_edge, error ? "ERROR" : "OKAY", control));
+    endtask
+
+    // ========================================================================
     // Core-side events
     // ========================================================================
     task automatic pulse_events(input int cycles, input [LANES-1:0] retire_mask, input [LANES-1:0] row_mask);
@@ -549,21 +774,20 @@ module tb_reg_block;
             fail("write during core reset not refused");
         repeat (2) @(posedge hclk);
 
-        // After the core reset: ERROR to the fourth hclk edge, served from the fifth
-        for (int taken_edge = 1; taken_edge <= 5; taken_edge++) begin
-            if (taken_edge > 1) begin
-                core_rst_n = 1'b0;
-                repeat (4) @(posedge hclk);
-            end
+        // After the core reset: an access at the first hclk edge may end with
+        // either response, and from the second edge on accesses are served
+        for (int taken_edge = 1; taken_edge <= 3; taken_edge++) begin
+            core_rst_n = 1'b0;
+            repeat (4) @(posedge hclk);
             @(posedge hclk);
             #100;
             core_rst_n = 1'b1;
             repeat (taken_edge - 1) @(posedge hclk);
             ahb_read(ADDR_CONTROL, data, resp);
-            if (taken_edge < 5 && resp !== 1'b1)
-                fail($sformatf("access at hclk edge %0d after core reset not refused", taken_edge));
-            if (taken_edge == 5 && (resp !== 1'b0 || data !== 32'h1))
-                fail($sformatf("access at hclk edge 5 after core reset: response %b, data %h", resp, data));
+            if (taken_edge > 1 && resp !== 1'b0)
+                fail($sformatf("access at hclk edge %0d after core reset refused", taken_edge));
+            if (resp === 1'b0 && data !== 32'h1)
+                fail($sformatf("access at hclk edge %0d after core reset: data %h", taken_edge, data));
         end
         expect_read(ADDR_STATUS, 32'h0, "STATUS after core reset");
 
@@ -632,6 +856,25 @@ module tb_reg_block;
         if (served == 0 || refused == 0)
             fail("fabric reset sweep did not reach both outcomes");
 
+        // Short core resets against a write, the fall swept over the two
+        // hclk periods before the address phase and the two after it at the
+        // rated clocks, at hclk 100 MHz and at 25 MHz; then with core_clk
+        // slower than hclk, over a span that reaches both responses.
+        short_reset_sweep(455, 1250, 100, 5000, 1'b1);
+        short_reset_sweep(455, 5000, 100, 20000, 1'b1);
+        short_reset_sweep(455, 20000, 500, 80000, 1'b1);
+        short_reset_sweep(2000, 1250, 100, 30000, 1'b0);
+        short_reset_sweep(5000, 1250, 200, 70000, 1'b0);
+
+        // Core resets with hclk stopped in a fabric reset
+        set_clocks(455, 1250);
+        stopped_errors = 0;
+        stopped_okays  = 0;
+        for (int width = 4; width <= 11; width++)
+            for (int taken_edge = 1; taken_edge <= 5; taken_edge++)
+                stopped_hclk_write(width, taken_edge);
+        $display("core reset with hclk stopped: %0d ERROR, %0d OKAY", stopped_errors, stopped_okays);
+
         if (failures == 0)
             $display("TB_REG_BLOCK PASS");
         else
@@ -641,7 +884,7 @@ module tb_reg_block;
 
     // Watchdog
     initial begin
-        #50000000;
+        repeat (40) #50000000;
         $fatal(1, "TB_REG_BLOCK FAIL: watchdog");
     end
 
