@@ -127,10 +127,22 @@ set answer_word    [get_cells {u_regs.u_handshake.ack_rdata* u_regs.u_handshake.
 set answer_stage   [get_cells {u_regs.u_ack_sync.stage1*}]
 set answer_takers  [get_cells {u_regs.u_ahb.hrdata* u_regs.u_ahb.hresp* u_regs.u_ahb.ready* u_regs.u_ahb.state*}]
 
+# The hclk-side core reset synchronizer's output is also taken on core_clk by
+# u_regs.u_hup_sync, so that the handshake's core side refuses an access
+# while the AHB slave may still find the reset. Its release is bounded like
+# the request level.
+set hclk_reset_level [get_cells {u_core_hrst_sync.u_stage2}]
+set hclk_reset_stage [get_cells {u_regs.u_hup_sync.stage1*}]
+
 # request level into u_regs.u_req_sync
 set_max_delay 909 -ignore_clock_latency -from $request_level -to $request_stage
 # no hold relation between the asynchronous clocks
 set_false_path -hold -from $request_level -to $request_stage
+
+# hclk-side core reset into u_regs.u_hup_sync
+set_max_delay 909 -ignore_clock_latency -from $hclk_reset_level -to $hclk_reset_stage
+# no hold relation between the asynchronous clocks
+set_false_path -hold -from $hclk_reset_level -to $hclk_reset_stage
 
 # request word into the read data and the register file
 set_max_delay 909 -ignore_clock_latency -from $request_word -to $request_takers
