@@ -124,16 +124,22 @@ modes  = ["capture", "shift"]
 reason = "the test program holds both resets high while scan_mode is high (interface specification, section 8)"
 
 # Functional resets
-# The AHB slave reads the core reset on hclk only behind u_regs.u_up_hsync,
-# so that chain is held to four stages: a flop that took the hclk-side
-# synchronizer's output as data would fail it.
+# The hclk-side synchronizer's output is taken as data by one flip-flop in
+# each clock: u_regs.u_up_hsync on hclk, whose output alone reaches the AHB
+# slave, and u_regs.u_hup_sync on core_clk, for the handshake's core side.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_hrst_sync.u_stage1", "u_core_hrst_sync.u_stage2"]
 modes  = ["func"]
-stages = 4
 reason = "asynchronous core reset on hclk, released through u_core_hrst_sync and taken by u_regs.u_up_hsync, whose output alone reaches the AHB slave"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_hrst_sync.u_stage2"]
+to     = ["u_regs.u_hup_sync.stage1"]
+modes  = ["func"]
+reason = "hclk-side core reset level, taken on core_clk by u_regs.u_hup_sync, so that the handshake's core side refuses an access while the AHB slave may still find the reset"
 
 [[crossing]]
 scheme = "reset"
