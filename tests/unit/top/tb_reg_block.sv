@@ -858,11 +858,13 @@ module tb_reg_block;
 
         // Short core resets against a write, the fall swept over the two
         // hclk periods before the address phase and the two after it at the
-        // rated clocks, at hclk 100 MHz and at 25 MHz; then with core_clk
+        // rated clocks, at hclk 100 MHz and at 25 MHz, and with core_clk at
+        // 1.5 times hclk, the least ratio for the windows; then with core_clk
         // slower than hclk, over a span that reaches both responses.
         short_reset_sweep(455, 1250, 100, 5000, 1'b1);
         short_reset_sweep(455, 5000, 100, 20000, 1'b1);
         short_reset_sweep(455, 20000, 500, 80000, 1'b1);
+        short_reset_sweep(833, 1250, 100, 15000, 1'b1);
         short_reset_sweep(2000, 1250, 100, 30000, 1'b0);
         short_reset_sweep(5000, 1250, 200, 70000, 1'b0);
 
