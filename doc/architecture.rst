@@ -174,10 +174,10 @@ The registers sit behind an AHB-Lite slave on hclk. Each access crosses into
 core_clk by a four-phase request and acknowledge handshake through two-stage
 synchronizers, with address and data held stable, and the slave inserts wait
 states until the acknowledge. The acknowledge carries an error bit, held stable
-beside it. The slave also takes the core reset on hclk, through the reset's
-synchronizer and two more flip-flop stages, and ends an access with ERROR if it
-sees the reset at any edge of the access, sending no request once it has seen
-it.
+beside it, which the core side sets when it refuses an access during a core
+reset. The slave adds a core reset only where it reaches the hclk side with or
+after the acknowledge, so that a response always agrees with what the core side
+did (interface specification, section 7.1).
 
 4 Clocks, resets and modes
 ==========================

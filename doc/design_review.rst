@@ -17,7 +17,8 @@ after the first sign-off runs, and R48 to R55 from a review of the tag unit's
 next-cycle decision (runs record R14, resident tail), whose cases were worked
 through the RTL cycle by cycle. Cases of that review that hold have the
 severity none. R56 and R57 came from a read of the AHB slave's handling of
-both resets against the AHB-Lite rules. Each row gives the failing case, its
+both resets against the AHB-Lite rules, and R58 from short core resets worked
+against a register write at several clock ratios. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument, the Murphi models and the
 throughput model are described in the model document, and "open" marks a
@@ -257,9 +258,9 @@ cover that has not passed yet.
        reset-state data, and ERROR lasts about four cycles after the release.
      - serious
      - Fixed: the slave takes core_rst_n on hclk, through the reset's
-       synchronizer and two more stages (R57), and answers ERROR when a
-       sample at any edge of the access finds it. Both windows are stated in
-       section 7.1 of the interface specification.
+       synchronizer and two more stages (R57), and the core side refuses an
+       access during the reset (R58). The windows are stated in section 7.1
+       of the interface specification.
      - bench ``core_reset`` (the reset's fall and rise swept against a read
        and a write in 224 cases with the exact response checked; 78
        mismatches before the fix)
@@ -542,13 +543,32 @@ cover that has not passed yet.
        until the next fabric reset, which stalls the whole fabric.
      - serious
      - Fixed: the slave takes it through a two-stage synchronizer on hclk,
-       and only that synchronizer's output reaches its state. The ERROR
-       windows move by two hclk edges (interface specification, section
-       7.1), the wait-state bounds of section 6.1 are unchanged, and the
-       crossing check fails any other flip-flop that samples the hclk-side
-       core reset. The two stages have no reset, so hclk must run for two
-       cycles of the core reset at power-up (section 7.3).
+       and only that synchronizer's output reaches its state, sampled at the
+       edge that decides the response (R58). Each asynchronous signal is
+       taken by one flip-flop in each clock domain.
      - bench ``core_reset`` (the windows swept against a read and a write);
        the register block's unit bench (u_regs.u_up_hsync's first stage given
        the other value at the edge of the reset's fall, with every access
        ending within the wait-state bound); sign-off crossing check
+   * - R58
+     - After the R57 fix the slave found a short core reset two hclk edges
+       later than before, at any edge of the access. A reset that ended on
+       the core side before the request arrived was still found there, so
+       the core side wrote and the slave answered ERROR: CONTROL read 0
+       after an ERROR write at 400 MHz and at 100 MHz hclk, and at the first
+       edge after hclk had been stopped through the reset.
+     - serious
+     - Fixed: the core side takes the hclk-side synchronizer's output on
+       core_clk as well as its own reset, refuses an access while either
+       shows the reset, and acknowledges one cycle after the access with
+       the error bit also set by a reset seen in that cycle. The slave
+       samples the core reset only at the edge that decides the response.
+       The windows of section 7.1 of the interface specification now start
+       at the address phase, and the power-up rule of section 7.3 on hclk
+       is gone.
+     - the register block's unit bench (a write of 0 to CONTROL against a
+       core reset of four core_clk cycles, its fall swept in 100 ps steps
+       over two hclk periods either side of the address phase at 400 MHz
+       and 100 MHz hclk and at other ratios, each read back; core resets
+       with hclk stopped and the write at edges 1 to 5; 453 failed checks before
+       the fix); bench ``core_reset``

@@ -368,19 +368,22 @@ reach 12.96.
 The registers sit behind an AHB-Lite slave in a 4 KB window. Only 32-bit
 accesses (ahb_hsize = 2) to word addresses are served. Every access waits for a
 handshake with the core_clk side, so it takes several hclk cycles of wait states
-(ahb_hreadyout low). Other sizes, unaligned addresses (ahb_haddr[1:0] not 0),
-and every access that meets a core reset in the window of section 7.1 end with
-an ERROR response and write nothing. Addresses without a register read as zero and ignore writes,
-with an OKAY response.
+(ahb_hreadyout low). Other sizes and unaligned addresses (ahb_haddr[1:0] not 0)
+end with an ERROR response and write nothing, and so does an access that meets
+a core reset in the windows of section 7.1. Addresses without a register read
+as zero and ignore writes, with an OKAY response.
 
 A wrong size or an unaligned address is answered by the slave alone, with one
 wait state before the second ERROR cycle. Every other access takes the
 handshake, and waits while core_clk is stopped. Its request passes a two-stage
-synchronizer and a register on core_clk, and the acknowledge passes two stages
-on hclk, once as it rises and once as it falls. With k = ceil(3 Tcore / Thclk),
-an access has at most 3 + k wait states once the previous acknowledge has
-fallen, and at most 3 + 2k when its address phase directly follows the previous
-transfer. At 1.1 GHz and 400 MHz k is 2, so the bounds are 5 and 7 wait states.
+synchronizer on core_clk, the core side performs the access in the next cycle
+and raises the acknowledge in the cycle after, and the acknowledge passes two
+stages on hclk, once as it rises and once as it falls. With
+k = floor(4 Tcore / Thclk) + 1, an access has at most 3 + k wait states once the
+previous acknowledge has fallen, and at most 3 + 2k when its address phase
+directly follows the previous transfer. An access that ends with ERROR has one
+more, the first cycle of the response. At 1.1 GHz and 400 MHz k is 2, so the
+bounds are 5 and 7 wait states.
 
 6.2 Register map
 ----------------
@@ -440,32 +443,43 @@ core_rst_n rises, and an operation offered then is executed normally.
 
 The AHB slave takes core_rst_n on hclk through a reset synchronizer, which
 asserts when core_rst_n falls and releases on the second hclk rising edge after
-core_rst_n rises, and then through two more flip-flop stages. The slave samples
-the result at every hclk rising edge of an access, from the edge that takes the
-address phase to the edge that decides the response. From that edge the slave
-drives the response, ahb_hreadyout high for OKAY or ahb_hresp high for ERROR.
-An access ends with ERROR exactly when one of these samples finds the reset,
-which gives two windows.
+core_rst_n rises. The core side of the register handshake takes both the core
+logic's reset and the output of that synchronizer on core_clk, each through two
+flip-flop stages. It refuses an access, writing nothing and answering with its
+error bit, while either of them shows the reset, and it also sets the error bit
+when either shows the reset in the cycle after the access. The slave takes the
+synchronizer's output through two more stages on hclk and samples the result at
+one edge only, the edge that decides the response, where the acknowledge has
+passed two stages as well. It ends the access with ERROR when the core side
+refused it or that sample finds the reset. From that edge the slave drives the
+response, ahb_hreadyout high for OKAY or ahb_hresp high for ERROR.
 
-* From the fall of core_rst_n, every access whose response is decided at the
-  third or a later hclk edge after the fall ends with ERROR, including one that
-  was waiting for the core side.
-* An access whose address phase is taken at the first to fourth hclk rising
-  edge after core_rst_n rises still ends with ERROR, and from the fifth edge on
-  accesses are served normally.
+In terms of the port, this gives the following windows.
 
-In terms of the port, an access ends with ERROR when core_rst_n is low at any
-time between the hclk rising edge four cycles before its address phase and the
-edge two cycles before the edge that decides its response. A change of
-core_rst_n within a flip-flop's setup time of an edge may be taken at that edge
-or the next. These windows hold while core_clk runs at no less than 0.4 times
-the frequency of hclk. With a slower core_clk, an access whose address phase is
-taken at the fifth edge or later can also end with ERROR, because its request
-can reach the core_clk side before that side has seen the release. A read that
+* An access ends with ERROR when core_rst_n is low at any time between the
+  hclk rising edge that takes its address phase and the edge two cycles before
+  the edge that decides its response, including one that was waiting for the
+  core side.
+* It ends with OKAY when core_rst_n is high from the edge before its address
+  phase to that second edge. An access whose address phase is taken at the
+  first hclk edge after core_rst_n rises may end with either response, and
+  from the second edge on accesses are served normally.
+
+A change of core_rst_n within a flip-flop's setup time of an edge may be taken
+at that edge or the next. These windows hold while core_clk runs at no less
+than 1.5 times the frequency of hclk. With a slower core_clk, an access whose
+address phase is taken at the second edge or later can also end with ERROR,
+because its request can reach the core_clk side before the core logic has left
+reset.
+
+The response always agrees with what the core side did with the access, at any
+clock ratio and also when hclk was stopped during the core reset. A read that
 ends with OKAY returns the register's value, and a write that ends with OKAY
-has landed. A write that ends with ERROR leaves no trace, because either it
-never reaches the registers, or it reaches them before the reset and the reset
-clears them.
+has landed. A write that ends with ERROR leaves no trace, because either the
+core side refused it, or it reached the registers before the reset and the
+reset cleared them. A core reset that falls after the edge two cycles before
+the deciding edge reaches the slave too late to change the response, so it can
+clear a write that still ends with OKAY.
 
 7.2 Fabric reset
 ----------------
@@ -488,10 +502,8 @@ cycles.
 7.3 Both resets
 ---------------
 
-At power-up both resets must be asserted, and hclk must run for at least two
-cycles while core_rst_n is low before the first access, because the AHB
-slave's last two stages on the core reset have no reset of their own. The two
-resets may be released in either order.
+At power-up both resets must be asserted. The two resets may be released in
+either order, and either may be asserted alone.
 
 8 Test
 ======
