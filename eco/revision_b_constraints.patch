@@ -4,7 +4,7 @@ revision_b_constraints.patch : revision B's flag flops in the top's crossing
 
 --- a/constraints/stack_vpu_common.sdc
 +++ b/constraints/stack_vpu_common.sdc
-@@ -122,6 +122,14 @@
+@@ -127,6 +127,14 @@
  set answer_stage   [get_cells {u_regs.u_ack_sync.stage1*}]
  set answer_takers  [get_cells {u_regs.u_ahb.hrdata* u_regs.u_ahb.hresp* u_regs.u_ahb.ready* u_regs.u_ahb.state*}]
  
@@ -16,6 +16,6 @@ revision_b_constraints.patch : revision B's flag flops in the top's crossing
 +set request_word   [concat $request_word [get_cells -quiet spare_44_ff_hclk]]
 +set request_takers [concat $request_takers [get_cells -quiet spare_44_ff_core]]
 +
- # request level into u_regs.u_req_sync
- set_max_delay 909 -ignore_clock_latency -from $request_level -to $request_stage
- # no hold relation between the asynchronous clocks
+ # The hclk-side core reset synchronizer's output is also taken on core_clk by
+ # u_regs.u_hup_sync, so that the handshake's core side refuses an access
+ # while the AHB slave may still find the reset. Its release is bounded like
