@@ -25,8 +25,8 @@ M1 and below is the same (section 8).
 
 The figures of this document come from the layouts of record. The partition
 is built from layout inputs that are unchanged since commit 53739ba, and the
-top from commit 382f0b6 (record R15, resets sign-off). Sections 1, 5.1, 6
-and 8.2 give the figures of those layouts. Each other figure names the run
+top from commit 68fa573 (record R16). Sections 1, 5.1, 6 and 8.2 give the
+figures of those layouts. Each other figure names the run
 that gave it, which for some is an earlier build with the same outline, pins
 and supply straps. Pins, outlines and supply straps are read from the routed
 DEFs.
@@ -39,14 +39,13 @@ LVS deck.
 ==========  ========  ========================================  ===============  ==============
 Level       Revision  Whole sign-off run                        Release run      Run
 ==========  ========  ========================================  ===============  ==============
-lane_group  A         SIGNOFF PASS, 28 checks                   not run          R15 resets
-                                                                                 sign-off
-stack_vpu   A         SIGNOFF PASS, 29 checks                   not run          R15 resets
-                                                                                 sign-off
-lane_group  B         SIGNOFF OPEN, 28 passed, the frozen M1    not run          R15 resets
-                      item open (a fault of the check)                           sign-off
-stack_vpu   B         not complete: equivalence, crossings and  not run          R15 resets
-                      slack passed, the frozen M1 item open                      sign-off
+lane_group  A         SIGNOFF PASS, 28 checks                   not run          R16
+stack_vpu   A         SIGNOFF PASS, 29 checks                   not run          R16
+lane_group  B         SIGNOFF OPEN, 28 passed, the frozen M1    not run          R16
+                      item open (a fault of the check)
+stack_vpu   B         SIGNOFF OPEN, 28 passed, the frozen M1    not run          R16
+                      item open and the levels item reading
+                      the partition's revision B as open
 ==========  ========  ========================================  ===============  ==============
 
 The state of revision B's runs is given in section 10.
@@ -223,14 +222,16 @@ capture at either clock pin (2,085 ps at core_clk and 2,138 ps at hclk at the
 slow corner). A tester that changes scan_en within the budget after a shift
 edge and launches the capture one shift period after that edge meets this.
 The figures come from flat timing of the shift mode with a report of
-scan_en's paths added (record R15, resets sign-off).
+scan_en's paths added, on the top of record R15 (resets sign-off); they were
+not measured again on the top of record R16, whose shift setup slack is
+larger (+230.8 ps against +177.0 ps in sign-off).
 
 On the layouts of record, sign-off's slack check of the top passed in every
-mode and corner, with a worst setup slack of +4.9 ps (slow), a worst hold
-slack of +13.0 ps (fast) and a shift setup slack of +177.0 ps. Flat timing
-passed at both corners in every mode, with setup +13.6 ps, hold +33.4 ps and
-shift +187.0 ps at the slow corner and setup +170.7 ps and hold +8.4 ps at
-the fast corner (``make flat-timing``, R15 resets sign-off).
+mode and corner, with a worst setup slack of +35.7 ps (slow), a worst hold
+slack of +6.8 ps (fast, scan_en in shift) and a shift setup slack of
++230.8 ps. Flat timing passed at both corners in every mode, with setup
++24.8 ps, hold +36.7 ps and shift +222.5 ps at the slow corner and setup
++200.2 ps and hold +8.4 ps at the fast corner (``make flat-timing``, R16).
 
 5.2 Partition
 -------------
@@ -295,17 +296,17 @@ are given in the following table.
 ============================  ===========  ===========  ========  ==============  ===================
 Level                         VDD          VSS          Limit     Power           Run
 ============================  ===========  ===========  ========  ==============  ===================
-lane_group                    0.82%        0.73%        1.5%      137.3 mW        R15 resets sign-off
-stack_vpu                     1.05%        1.08%        1.5%      612.2 mW        R15 resets sign-off
-both added (``make ir-sum``)  1.864%       1.810%       3%                        R15 resets sign-off
+lane_group                    0.82%        0.73%        1.5%      137.3 mW        R16
+stack_vpu                     1.05%        1.19%        1.5%      612.1 mW        R16
+both added (``make ir-sum``)  1.864%       1.923%       3%                        R16
 ============================  ===========  ===========  ========  ==============  ===================
 
 The power is that of the level's bench workload in func mode at the typical
 corner. The partition's comes from its own bench, and the top's counts each
 partition at the 137.3 mW of the partition's run. The drop in the core's grid
 above M7 is not counted in these figures. Revision B's partition gave
-137.3 mW and passed its drop check (R15 resets sign-off). No drop or power
-figure of the top's revision B is recorded.
+137.3 mW and passed its drop check, and the top's revision B 612.1 mW with
+VDD 1.05% and VSS 1.19% (R16).
 
 7 Views
 =======
@@ -399,9 +400,9 @@ The ECO stage reads revision A's routed database of each level and connects
 spare cells by new wiring and vias above M1, and stops if any instance is
 added, moved or resized. In the partition's whole run, placement, pins,
 outline and base layers passed the frozen check against revision A, with no
-cell added, moved or resized (R15 resets sign-off). The XOR of the two
+cell added, moved or resized, and so did the top's (R16). The XOR of the two
 revisions' GDS found no difference on the 42 layers below V1 of the partition
-and the 43 of the top (``make xor-LEVEL``, R15 resets sign-off). The spares
+and the 43 of the top (``make xor-LEVEL``, R16). The spares
 that each level used, from its spare report (``make spares-LEVEL``), are given
 in the following table.
 
@@ -458,10 +459,11 @@ The following figures are estimates, and are marked so in the records.
 
 The block is not signed off. The following items are open.
 
-* Revision B's sign-off. The partition's whole run is OPEN on the frozen M1
+* Revision B's sign-off. Both levels' whole runs are OPEN on the frozen M1
   item alone, which counts the V1 vias on the rewired M1 pins as M1 changes
-  and stands in ``signoff/pending`` with the XOR in its place (R15 resets
-  sign-off). The top's whole run of revision B is not complete: its equivalence, crossing and slack checks passed (setup +4.7 ps, hold +13.0 ps), and its bench, gate simulation, power, IR, DRC, LVS and the other timing checks were not run on this build (R15 resets sign-off).
+  and stands in ``signoff/pending`` with the XOR in its place; the top's
+  levels item reads the partition's revision B run as open on that item
+  (R16). The top's other checks passed (setup +35.5 ps, hold +6.7 ps).
 * The release runs, and release 1.0.
 * A block whose counts add up to more than 256 entries in a lane is undefined
   and not detected (interface specification, section 3.3).
@@ -475,10 +477,10 @@ The block is not signed off. The following items are open.
 * The tag pipeline model runs 569 s, past the five minutes that a model may
   take (R14 resident tail).
 * Mutant survivors 4, 14, 20, 29, 92, 94, 98 and 105 of the partition and
-  20 and 97 of the top are not caught by the benches (R15 resets sign-off).
-  The control survivors 92, 94, 98 (the sequencer's padding runs), 105 (the
-  x RAM's chip enable) and 97 (the sequencer's skip condition) need better
-  tests.
+  20, 97 and 110 of the top are not caught by the benches (R16). The control
+  survivors 92, 94, 98 (the sequencer's padding runs), 105 (the x RAM's chip
+  enable), 97 (the sequencer's skip condition) and 110 (the sequencer's
+  active term, new in the top's draw on the RTL of R16) need better tests.
 * The wait-state bound of the interface specification, section 6.1, is not
   checked for the first access after a fabric reset at clock ratios other
   than the bench's (R15 resets sign-off).

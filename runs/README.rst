@@ -48,6 +48,8 @@ R14     c9938f5     lane_group  sign-off   +27.5   0       +7.9    0         0  
 R14     c9938f5     stack_vpu   sign-off   +4.4    0       +11.8   0         0      n/a
 R15     53739ba     lane_group  sign-off   +31.2   0       +6.6    0         0      23,138 um2
 R15     382f0b6     stack_vpu   sign-off   +4.9    0       +13.0   0         0      n/a
+R16     68fa573     stack_vpu   sign-off   +35.7   0       +6.8    0         0      n/a
+R16     53739ba     lane_group  sign-off   +31.2   0       +6.6    0         0      23,138 um2
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -155,3 +157,11 @@ went with the AHB slave's repairs and scan_en's timing, the rebuild of both
 levels and their whole sign-off runs: SIGNOFF PASS at both levels in
 revision A, the partition's revision B OPEN on the frozen M1 item alone, and
 the top's revision B run not complete.
+
+Record R16 (core reset response) gives the repair of the register
+handshake's response to a short core reset (RTL commit 6cbb172), the unit
+bench's sweeps that fail on the earlier RTL, the constraint and crossing
+entries that went with it, the top's rebuild and the whole runs of both
+levels in both revisions on that build: SIGNOFF PASS at both levels in
+revision A, and OPEN in revision B on the frozen M1 item alone. Its
+partition row is a new run on the unchanged partition layout of R15.

@@ -17,32 +17,33 @@ their abstracts; the routed partition is in `doc/images/lane_group_final.png`.
 Revision A is signed off at both levels: the whole sign-off command gives
 SIGNOFF PASS for the partition (28 checks) and for the top (29 checks). Both
 levels are built at full size from synthesis through scan stitching, spares,
-clock trees, routing, post-route repair, fill and GDS, and were rebuilt after
-the repairs of the AHB slave's handling of both resets and of scan_en's
-timing (records R15). The runs were made on that build, the partition first
-(layout inputs of commit 53739ba) and then the top (commit 382f0b6). On the
-same layouts the project's scripts (flat timing at both corners in every
-mode, scan shift of every chain, layout, floorplan and route checks and the
-IR sum) pass.
+clock trees, routing, post-route repair, fill and GDS. The top was rebuilt
+after the repair of the register handshake's response to a short core reset
+(record R16, layout inputs of commit 68fa573); the partition's layout is that
+of record R15 (layout inputs of commit 53739ba), since no partition input
+changed. A new whole run of the partition on this build repeated its
+figures of record R15. On the same layouts the project's scripts (flat
+timing at both corners in every mode, scan shift of every chain, layout and
+route checks and the IR sum) pass, and CI's floorplan checks pass on its own
+build of the same inputs.
 
 Revision B is laid out on this build at both levels by the ECO stage, with
-its XOR at M1 and below empty. Its partition's whole run is OPEN on the
-frozen M1 item alone, which the sign-off command gets wrong (a `tool:` row of
-`signoff/pending`). The top's revision B whole run is not complete: run
-beside the top's revision A run, it was stopped by the memory limit after
-its lock, size, structure, design and placement checks had passed, and a run
-of its equivalence, crossing, slack and frozen checks alone passed the first
-three (setup +4.7 ps, hold +13.0 ps) with the same frozen M1 item open
-(record R15, resets sign-off). No release run was made on this build, and
-release 1.0 is not made.
+its XOR at M1 and below empty. Both levels' whole runs are OPEN on the frozen
+M1 item alone, which the sign-off command gets wrong (a `tool:` row of
+`signoff/pending` for each level), and the top's levels item reads the
+partition's revision B run as open on that item. The partition's run passed
+its other 28 checks (setup +17.3 ps, hold +6.6 ps) and so did the top's
+(setup +35.5 ps, hold +6.7 ps), record R16. No release run was made on this
+build, and release 1.0 is not made.
 
 ## Targets and results
 
 The targets of the specification and the results measured are given in the
-following table. The figures come from the whole sign-off runs of both
-levels on the build of record R15 (resets sign-off), and the flat, scan and
-layout figures from the project's scripts on those two layouts. Rows marked
-R14 or earlier were not measured again. Figures marked (e)
+following table. The top's figures come from its whole sign-off run on the
+build of record R16 (layout inputs of commit 68fa573), the partition's from
+its whole run on the same build (record R16, partition layout inputs of
+commit 53739ba), and the flat, scan and layout figures from the project's
+scripts on the two layouts. Rows marked R14 or earlier were not measured again. Figures marked (e)
 are estimates: timing reads the SRAMs by their typical view alone, derated by
 10%, the top's own slack check times each partition by its timing view, and
 power and IR drop count the specification's estimated SRAM powers. DRC runs
@@ -51,34 +52,34 @@ cells' pins with the SRAMs as black boxes, because the kit has no LVS deck.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +31.2 ps; stack_vpu +4.9 ps; flat +1.4 ps; TNS 0 | R15 |
-| Hold, sign-off, worst corner         | no violation         | (e) lane_group +6.6 ps (FF); stack_vpu +13.0 ps (FF); flat +8.4 ps (FF) | R15 |
-| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (partition shift setup +7,184.6 ps, top +177.0 ps, flat +186.5 ps at SS) | R15 |
-| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 484.0 ps, 67.6 ps                         | R15 |
-| Partition clock latency, skew        | sign-off's bars      | 224 ps, 19 ps                             | R15 |
-| Top clock latency, skew (sign-off)   | sign-off's bars      | 446 ps mean arrival, 53.3 ps; port skew 30.9 ps | R15 |
-| SLVT share of cells                  | at most 35%          | lane_group 5.9%, stack_vpu 11.4% (layout check) | R15 |
-| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,560 um2               | R15 |
-| Partition utilization                | 62%                  | 62.0% (layout check)                      | R15 |
-| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R15 |
-| Sign-off DRC                         | no violation         | none on the windows that the check draws at both levels | R15 |
-| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows (metal and vias traced to the cells' pins, SRAMs as black boxes) | R15 |
-| Port buffers (sign-off electrical)   | a buffer on every port | a buffer on every port that switches, kept through repair | R15 |
-| Static IR drop                       | 1.5% per level and rail | (e) lane_group 0.82%; stack_vpu 1.08% | R15 |
-| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.864%, VSS 1.810% (`make ir-sum`) | R15 |
-| Power                                | none                 | (e) partition 137.3 mW with its own bench's workload; top 612.2 mW with the four partitions | R15 |
-| Spare cells                          | 2% of area, 25 um    | lane_group 2.02%, 13.0 um; stack_vpu 6.47%, 14.7 um | R15 |
-| Late changes in spares               | 30 gates per level   | lane_group 24 gates; stack_vpu 20 gates and 2 flops (ECO stage) | R15 |
+| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +31.2 ps; stack_vpu +35.7 ps; flat +24.8 ps; TNS 0 | R16 |
+| Hold, sign-off, worst corner         | no violation         | (e) lane_group +6.6 ps (FF); stack_vpu +6.8 ps (FF, scan_en in shift; +9.9 ps in func); flat +8.4 ps (FF) | R16 |
+| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (partition shift setup +7,184.6 ps, top +230.8 ps, flat +222.5 ps at SS) | R16 |
+| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 461.1 ps, 67.2 ps                         | R16 |
+| Partition clock latency, skew        | sign-off's bars      | 224 ps, 19 ps                             | R16 |
+| Top clock latency, skew (sign-off)   | sign-off's bars      | 459 ps mean arrival, 30.9 ps; port skew 18.2 ps | R16 |
+| SLVT share of cells                  | at most 35%          | lane_group 5.9%, stack_vpu 12.7% (layout check) | R16 |
+| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,560 um2               | R16 |
+| Partition utilization                | 62%                  | 62.0% (layout check)                      | R16 |
+| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R16 |
+| Sign-off DRC                         | no violation         | none on the windows that the check draws at both levels | R16 |
+| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows (metal and vias traced to the cells' pins, SRAMs as black boxes) | R16 |
+| Port buffers (sign-off electrical)   | a buffer on every port | a buffer on every port that switches, kept through repair | R16 |
+| Static IR drop                       | 1.5% per level and rail | (e) lane_group 0.82%; stack_vpu 1.19% (VSS) | R16 |
+| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.864%, VSS 1.923% (`make ir-sum`) | R16 |
+| Power                                | none                 | (e) partition 137.3 mW with its own bench's workload; top 612.1 mW with the four partitions | R16 |
+| Spare cells                          | 2% of area, 25 um    | lane_group 2.02%, 13.0 um; stack_vpu 6.62%, 15.8 um | R16 |
+| Late changes in spares               | 30 gates per level   | lane_group 24 gates; stack_vpu 20 gates and 2 flops (ECO stage) | R16 |
 | Resident throughput, packed blocks   | 15.5 entries/cycle   | 15.72 (seed 1; 15.52 to 15.72 over seeds 1 to 8) | bench `workload`, R14 |
 | Streamed throughput, packed blocks   | 7.5 entries/cycle    | 7.51 (seed 1; 7.46 to 7.53 over seeds 1 to 8) | bench `workload`, R14 |
 | Whole-row blocks (not a target)      | none                 | resident 15.30, stream 7.24 (the lanes' banks fill unequally) | bench `workload` |
 | Grant wait at the write buffer       | 62 cycles            | at most 48 in the result path's unit bench, seeds 1 to 3 (checked at 64 at its ports) | R14 |
-| Cells, lane_group                    | 140,000              | 92,679 synthesized, 105,848 placed        | R15 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 52,759 synthesized, 76,897 placed | R15 |
+| Cells, lane_group                    | 140,000              | 92,679 synthesized, 105,848 placed        | R16 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 52,773 synthesized, 76,377 placed | R16 |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion, every bench run)        | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion, every bench run)        | bench |
-| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 99.86% and 99.30% (top bench) | R15 |
-| Mutants caught                       | sign-off's bars      | partition 26 of 30, 16 of 20 in control logic; top 29 of 30, 19 of 20 | R15 |
+| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 99.86% and 99.30% (top bench) | R16 |
+| Mutants caught                       | sign-off's bars      | partition 26 of 30, 16 of 20 in control logic; top 29 of 30, 18 of 20 | R16 |
 
 ## Closed and open
 
@@ -86,7 +87,7 @@ Closed:
 
 - Specification (`doc/interface.rst`, `doc/architecture.rst`, `doc/partition.rst`),
   integration notes (`doc/integration.rst`), review table
-  (`doc/design_review.rst`, R1 to R57), Murphi models and throughput model
+  (`doc/design_review.rst`, R1 to R58), Murphi models and throughput model
   (`doc/model.rst`, `make model`, outside CI).
 - Full RTL with all 68 SRAMs, the reference model and the self-checking
   testbench: every run passes in Verilator and in the four-state simulator,
@@ -95,9 +96,20 @@ Closed:
   address phase at the first hclk edge after hresetn rises is taken and
   served, IDLE transfers get OKAY with no wait state, hclk may stop in a
   fabric reset, and the hclk-side core reset reaches the slave through a
-  two-stage synchronizer alone, which sign-off's crossing check now holds.
+  two-stage synchronizer alone.
   The bench's `fabric_reset` run (on a bus with a second slave) and the
   register unit bench's late-flop test fail on the RTL of b1577c1 and pass.
+- The register response against a core reset (review item R58, record R16):
+  the core side refuses an access while its own or the slave's view of the
+  core reset shows it and acknowledges one cycle after the access, and the
+  slave reads the core reset only at the edge that decides the response, so
+  an ERROR write never lands after a core reset and an OKAY write has landed,
+  at any clock ratio and with hclk stopped in a fabric reset. The register
+  unit bench sweeps a four-cycle core reset's fall in 100 ps steps over two
+  hclk periods either side of a write's address phase at 400 MHz and 100 MHz
+  hclk and at four other ratios, and writes at edges 1 to 5 after a stopped
+  hclk, each read back; it fails 453 checks on the RTL of commit 24470db and
+  passes.
 - scan_en is timed in shift at both levels against the 2.0 ns budget, and the
   integration notes give the tester's gap before a capture (section 5.1).
 - The count-queue overrun flag and beat order (records R11).
@@ -108,7 +120,7 @@ Closed:
 - A refused lane is granted within 62 cycles while the drain has room, and
   the review faults R48 and R49 of the line reservation are fixed (R14).
 - The whole sign-off runs of revision A on this build: SIGNOFF PASS at both
-  levels (28 and 29 checks), with the port buffer on fill_tlast kept.
+  levels (28 and 29 checks).
 - Port buffers and the nets that the late changes bind are kept through
   repair, and the late changes' ECO stage runs on this build at both levels.
 - Both late changes as patches (`eco/`, `make rev-b`), specified as revision
@@ -119,19 +131,19 @@ Closed:
 
 Open:
 
-- Revision B's sign-off: the partition's whole run is OPEN on the frozen M1
+- Revision B's sign-off: both levels' whole runs are OPEN on the frozen M1
   item alone, which the sign-off command gets wrong (it counts the V1 vias on
-  the rewired M1 pins as M1 changes; a `tool:` row of `signoff/pending`,
-  still failing under version 1.6d), with the XOR of every layer under V1
-  standing in, empty at both levels. The top's revision B whole run is not
-  complete (only its equivalence, crossing, slack and frozen checks and the
-  first five of the others were run, R15 resets sign-off).
+  the rewired M1 pins as M1 changes; a `tool:` row of `signoff/pending` for
+  each level, still failing under version 1.6d), with the XOR of every layer
+  under V1 standing in, empty at both levels (R16).
 - The release runs and release 1.0.
 - Mutant survivors need better tests: the partition's control mutants 92,
   94 and 98 (the sequencer's padding runs) and 105 (the x RAM's chip enable),
-  caught 16 of 20 against a bar of 14, and the top's control mutant 97 (the
-  sequencer's skip condition). The partition's survivors 4, 14, 20 and 29 and
-  the top's 20 are not caught either (R15 resets sign-off).
+  caught 16 of 20 against a bar of 14 (R15 resets sign-off), and the top's
+  control mutants 97 (the sequencer's skip condition) and 110 (the
+  sequencer's active term with ram_read_pending stuck at 0, new in the draw
+  on the RTL of R16), caught 18 of 20. The partition's survivors 4, 14, 20
+  and 29 and the top's 20 are not caught either.
 - The stream figure is under 7.5 at seeds 5, 6 and 8 (7.46 to 7.48), while
   the goal reads seed 1.
 - The tag pipeline model runs 569 s, past the five minutes that a model may
@@ -147,6 +159,14 @@ Open:
 - u_hrst_release, the slave's one-stage release, is taken by the crossing
   check on its reason (scheme other), since the check judges reset chains
   of two stages or more; the constraints time its release instead.
+- The crossing check judges the hclk-side core reset's chain at two stages
+  again, since its output now feeds one first stage in each clock, so it no
+  longer fails a further hclk flip-flop that would take that output as data
+  (R16); the register unit bench's late-flop test covers u_up_hsync alone.
+- The register response's agreement with the core side is argued from the
+  RTL and tested by the unit bench's sweeps in RTL simulation, and not proved
+  (R16). In simulation the stopped-hclk writes all ended with OKAY, so the
+  refusal at the first edge after hclk starts is not exercised there.
 - The interface specification's short-row figures (section 5.5) and the
   architecture document's size table are from earlier builds, and the
   integration notes give this build's figures only in sections 1, 4 and 5.
@@ -163,7 +183,8 @@ reason from a report, a review or a failing test, named in its commit and in
 `runs/`. Three changes followed for misses of the sign-off runs of record
 R06 (record R08), five for the closure read (records R11), three for the
 resident throughput goal and the review of the last (records R13 and R14),
-and four for the AHB slave's handling of both resets (records R15):
+four for the AHB slave's handling of both resets (records R15), and one for
+the register response against a short core reset (record R16):
 
 | Commit  | Change                                                    | Report |
 |---------|-----------------------------------------------------------|--------|
@@ -182,6 +203,7 @@ and four for the AHB slave's handling of both resets (records R15):
 | 7c28cde | AHB slave: the request cleared as the fabric reset asserts  | a cut request run twice with hclk stopped (R15 resets sign-off) |
 | 687bd32 | AHB slave: that request register as a kit flip-flop        | synthesis maps no flip-flop with a clear |
 | d7d5520 | top: assertion that the release of hresetn changes no AHB output | the false path of that release in the constraints |
+| 6cbb172 | register handshake: the core side refuses an access during either view of the core reset; the slave samples it only at its decision | review item R58, the register unit bench's short-reset sweeps and stopped-hclk writes |
 
 ## Running
 
