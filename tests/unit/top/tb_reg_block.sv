@@ -363,7 +363,7 @@ module tb_reg_block;
         if (!error && !write && read_data !== 32'h0)
             fail($sformatf("core reset before edge %s: read OKAY with %h", edge_name, read_data));
 
-        // served from the fifth hclk edge after the release
+        // ready four hclk edges after the release, and the next access served
         repeat (4) @(posedge hclk);
         @(negedge hclk);
         if (!hreadyout)
