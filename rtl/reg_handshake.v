@@ -18,30 +18,27 @@ module reg_handshake (
     output reg         ack_err
 );
 
-    // One access for each rise of the request, performed in the cycle that
-    // sees it and acknowledged one cycle later. The access is refused, with
-    // the error bit and nothing written, while either view of the core reset
+    // One access for each rise of the request, performed and acknowledged
+    // at the end of the cycle that sees it. The access is refused, with the
+    // error bit and nothing written, while either view of the core reset
     // shows it: core_up is the core logic's own reset, hclk_up the AHB
-    // slave's. A reset seen in the cycle after the access sets the error bit
-    // too, since it had reached the registers by the access's edge.
-    reg  held;
+    // slave's. A reset that reaches the registers before the access without
+    // showing in either view fell less than two cycles before it and lasts
+    // four, so the hclk side still holds it when the slave takes the
+    // acknowledge, or it fell so close to that edge that it came after the
+    // hclk edge two cycles before the one that decides the response.
     wire up    = core_up & hclk_up;
-    wire start = req & ~ack & ~held;
+    wire start = req & ~ack;
 
     assign reg_write = start & up & req_write;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            held    <= 1'b0;
             ack     <= 1'b0;
             ack_err <= 1'b0;
         end else if (start) begin
-            held    <= 1'b1;
-            ack_err <= ~up;
-        end else if (held) begin
-            held    <= 1'b0;
             ack     <= 1'b1;
-            ack_err <= ack_err | ~up;
+            ack_err <= ~up;
         end else if (!req) begin
             ack     <= 1'b0;
         end
