@@ -32,8 +32,19 @@ module tb_reg_block;
     int hclk_half = 1250;
     bit hclk_run  = 1'b1;
 
+    // core_shift, when set, delays the next core_clk edge by that many ps
+    // once, which moves core_clk's phase against hclk.
+    int core_shift = 0;
+
     initial begin
-        forever #(core_half) core_clk = ~core_clk;
+        forever begin
+            #(core_half);
+            if (core_shift != 0) begin
+                #(core_shift);
+                core_shift = 0;
+            end
+            core_clk = ~core_clk;
+        end
     end
 
     initial begin
@@ -193,6 +204,7 @@ module tb_reg_block;
     reg [31:0] seq_wdata [MAX_SEQ];
     reg [31:0] seq_rdata [MAX_SEQ];
     reg        seq_resp  [MAX_SEQ];
+    int        seq_waits [MAX_SEQ];
 
     task automatic seq_add(input write, input [11:0] addr, input [2:0] size, input [31:0] wdata);
         seq_write[seq_length] = write;
@@ -227,8 +239,10 @@ module tb_reg_block;
                 address_phase(i + 1);
             else
                 idle_phase();
+            seq_waits[i] = 0;
             while (!hreadyout) begin
                 @(negedge hclk);
+                seq_waits[i]++;
             end
             seq_rdata[i] = hrdata;
             seq_resp[i]  = hresp;
@@ -388,6 +402,12 @@ module tb_reg_block;
     int short_okays;
     int short_late;
 
+    // k of the interface specification's wait-state bound, ceil(3 Tcore /
+    // Thclk), at the current half periods
+    function automatic int wait_k();
+        return (6 * core_half + 2 * hclk_half - 1) / (2 * hclk_half);
+    endfunction
+
     task automatic short_reset_write(input int fall_ps, input bit check_windows, input string clocks);
         realtime   address_edge;
         realtime   fall_time;
@@ -455,10 +475,10 @@ module tb_reg_block;
             short_late++;
         else
             short_okays++;
-        // at most 3 + 2k wait states, k = floor(4 Tcore / Thclk) + 1, since
-        // the previous acknowledge may not have fallen yet, and one more for
-        // the first cycle of an ERROR response
-        wait_bound = 3 + 2 * ((8 * core_half) / hclk_ps + 1) + (error ? 1 : 0);
+        // at most 3 + 2k wait states, k = ceil(3 Tcore / Thclk), since the
+        // previous acknowledge may not have fallen yet, and one more for the
+        // first cycle of an ERROR response
+        wait_bound = 3 + 2 * wait_k() + (error ? 1 : 0);
         if (waits >= 400) begin
             fail($sformatf("%s, core reset at A %0d ps: ahb_hreadyout still low 400 hclk cycles into the data phase",
                            clocks, fall_ps));
@@ -477,6 +497,63 @@ module tb_reg_block;
                 fail($sformatf("%s, core reset at A %0d ps: %s decided at edge A+%0d, outside the windows",
                                clocks, fall_ps, error ? "ERROR" : "OKAY", waits - (error ? 1 : 0)));
         end
+    endtask
+
+    // ========================================================================
+    // Wait-state bound
+    // ========================================================================
+    // Reads of ID at the given half periods, each at a random core_clk phase.
+    // A single read is offered 20 to 27 hclk cycles after the previous
+    // transfer ended, so that its acknowledge has fallen: at most 3 + k wait
+    // states. Then groups of three reads back to back, the address phase of
+    // each in the last cycle of the previous one: the first at most 3 + k,
+    // the others at most 3 + 2k. k = ceil(3 Tcore / Thclk).
+    task automatic wait_bound_reads(input int new_core_half, input int new_hclk_half, input int reads);
+        string clocks;
+        int    k;
+        int    most_single;
+        int    most_following;
+        int    bound;
+
+        set_clocks(new_core_half, new_hclk_half);
+        clocks = $sformatf("core_clk %0d ps, hclk %0d ps", 2 * core_half, 2 * hclk_half);
+        k = wait_k();
+        most_single    = 0;
+        most_following = 0;
+        for (int i = 0; i < reads; i++) begin
+            core_shift = 1 + $urandom_range(2 * core_half - 1);
+            repeat (20 + $urandom_range(7)) @(negedge hclk);
+            seq_add(1'b0, ADDR_ID, 3'd2, 32'h0);
+            seq_run();
+            if (seq_resp[0] !== 1'b0 || seq_rdata[0] !== 32'h5650_5501)
+                fail($sformatf("%s: single read of ID gave %b, %h", clocks, seq_resp[0], seq_rdata[0]));
+            if (seq_waits[0] > 3 + k)
+                fail($sformatf("%s: single read of ID with %0d wait states, bound 3 + k = %0d",
+                               clocks, seq_waits[0], 3 + k));
+            if (seq_waits[0] > most_single)
+                most_single = seq_waits[0];
+        end
+        for (int i = 0; i < reads; i++) begin
+            core_shift = 1 + $urandom_range(2 * core_half - 1);
+            repeat (20 + $urandom_range(7)) @(negedge hclk);
+            for (int j = 0; j < 3; j++)
+                seq_add(1'b0, ADDR_ID, 3'd2, 32'h0);
+            seq_run();
+            for (int j = 0; j < 3; j++) begin
+                bound = j == 0 ? 3 + k : 3 + 2 * k;
+                if (seq_resp[j] !== 1'b0 || seq_rdata[j] !== 32'h5650_5501)
+                    fail($sformatf("%s: read %0d of three of ID gave %b, %h", clocks, j + 1, seq_resp[j], seq_rdata[j]));
+                if (seq_waits[j] > bound)
+                    fail($sformatf("%s: read %0d of three of ID with %0d wait states, bound %0d",
+                                   clocks, j + 1, seq_waits[j], bound));
+                if (j == 0 && seq_waits[j] > most_single)
+                    most_single = seq_waits[j];
+                if (j > 0 && seq_waits[j] > most_following)
+                    most_following = seq_waits[j];
+            end
+        end
+        $display("wait states, %s, k %0d: %0d reads with the acknowledge fallen, most %0d (bound %0d); %0d back to back, most %0d (bound %0d)",
+                 clocks, k, 2 * reads, most_single, 3 + k, 2 * reads, most_following, 3 + 2 * k);
     endtask
 
     task automatic set_clocks(input int new_core_half, input int new_hclk_half);
@@ -855,6 +932,13 @@ module tb_reg_block;
         $display("fabric reset in a write: %0d written, %0d not started", served, refused);
         if (served == 0 || refused == 0)
             fail("fabric reset sweep did not reach both outcomes");
+
+        // Wait-state bound at core_clk 400, 500 and 333 MHz against hclk at
+        // 400 MHz, and at the rated clocks
+        wait_bound_reads(1250, 1250, 60);
+        wait_bound_reads(1000, 1250, 60);
+        wait_bound_reads(1500, 1250, 60);
+        wait_bound_reads(455, 1250, 60);
 
         // Short core resets against a write, the fall swept over the two
         // hclk periods before the address phase and the two after it at the
