@@ -17,8 +17,9 @@ after the first sign-off runs, and R48 to R55 from a review of the tag unit's
 next-cycle decision (runs record R14, resident tail), whose cases were worked
 through the RTL cycle by cycle. Cases of that review that hold have the
 severity none. R56 and R57 came from a read of the AHB slave's handling of
-both resets against the AHB-Lite rules, and R58 from short core resets worked
-against a register write at several clock ratios. Each row gives the failing case, its
+both resets against the AHB-Lite rules, R58 from short core resets worked
+against a register write at several clock ratios, and R59 from reads of ID
+timed against the wait-state bound at other clock ratios. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument, the Murphi models and the
 throughput model are described in the model document, and "open" marks a
@@ -559,16 +560,30 @@ cover that has not passed yet.
        edge after hclk had been stopped through the reset.
      - serious
      - Fixed: the core side takes the hclk-side synchronizer's output on
-       core_clk as well as its own reset, refuses an access while either
-       shows the reset, and acknowledges one cycle after the access with
-       the error bit also set by a reset seen in that cycle. The slave
-       samples the core reset only at the edge that decides the response.
-       The windows of section 7.1 of the interface specification now start
-       at the address phase, and the power-up rule of section 7.3 on hclk
-       is gone.
+       core_clk as well as its own reset and refuses an access while either
+       shows the reset. The slave samples the core reset only at the edge
+       that decides the response. The windows of section 7.1 of the
+       interface specification now start at the address phase, and the
+       power-up rule of section 7.3 on hclk is gone.
      - the register block's unit bench (a write of 0 to CONTROL against a
        core reset of four core_clk cycles, its fall swept in 100 ps steps
        over two hclk periods either side of the address phase at 400 MHz
        and 100 MHz hclk and at other ratios, each read back; core resets
        with hclk stopped and the write at edges 1 to 5; 453 failed checks before
        the fix); bench ``core_reset``
+   * - R59
+     - The R58 fix first raised the acknowledge one core_clk cycle after
+       the access. Where that cycle crossed an hclk edge it added a wait
+       state beyond the bound of section 6.1 of the interface
+       specification: 7 and 10 wait states at core_clk and hclk both at
+       400 MHz against 6 and 9, 8 and 12 at core_clk 333 MHz against 7
+       and 11.
+     - moderate
+     - Fixed: the core side acknowledges at the edge of the access. A reset
+       that reaches the registers before the access without showing on the
+       core side still holds the hclk side when the slave takes the
+       acknowledge, or falls after the edge two cycles before the decision.
+     - the register block's unit bench (reads of ID at a random core_clk
+       phase at core_clk 400, 500 and 333 MHz against hclk 400 MHz and at
+       the rated clocks, single and three back to back, each held to
+       3 + k or 3 + 2k wait states; 417 failed checks before the fix)

@@ -376,14 +376,13 @@ as zero and ignore writes, with an OKAY response.
 A wrong size or an unaligned address is answered by the slave alone, with one
 wait state before the second ERROR cycle. Every other access takes the
 handshake, and waits while core_clk is stopped. Its request passes a two-stage
-synchronizer on core_clk, the core side performs the access in the next cycle
-and raises the acknowledge in the cycle after, and the acknowledge passes two
-stages on hclk, once as it rises and once as it falls. With
-k = floor(4 Tcore / Thclk) + 1, an access has at most 3 + k wait states once the
-previous acknowledge has fallen, and at most 3 + 2k when its address phase
-directly follows the previous transfer. An access that ends with ERROR has one
-more, the first cycle of the response. At 1.1 GHz and 400 MHz k is 2, so the
-bounds are 5 and 7 wait states.
+synchronizer on core_clk, the core side performs the access and raises the
+acknowledge at the end of the next cycle, and the acknowledge passes two stages
+on hclk, once as it rises and once as it falls. With k = ceil(3 Tcore / Thclk),
+an access has at most 3 + k wait states once the previous acknowledge has
+fallen, and at most 3 + 2k when its address phase directly follows the previous
+transfer. An access that ends with ERROR has one more, the first cycle of the
+response. At 1.1 GHz and 400 MHz k is 2, so the bounds are 5 and 7 wait states.
 
 6.2 Register map
 ----------------
@@ -446,8 +445,7 @@ asserts when core_rst_n falls and releases on the second hclk rising edge after
 core_rst_n rises. The core side of the register handshake takes both the core
 logic's reset and the output of that synchronizer on core_clk, each through two
 flip-flop stages. It refuses an access, writing nothing and answering with its
-error bit, while either of them shows the reset, and it also sets the error bit
-when either shows the reset in the cycle after the access. The slave takes the
+error bit, while either of them shows the reset. The slave takes the
 synchronizer's output through two more stages on hclk and samples the result at
 one edge only, the edge that decides the response, where the acknowledge has
 passed two stages as well. It ends the access with ERROR when the core side
