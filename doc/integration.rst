@@ -164,15 +164,11 @@ The integrator must provide the following.
 The AHB slave leaves the fabric reset at the first hclk edge after hresetn
 rises and serves an access whose address phase is taken at that edge (interface
 specification, section 7.2). An access that meets a core reset ends with ERROR
-in the windows of the interface specification, section 7.1: from the edge that
-takes its address phase to two edges before the edge that decides its
-response, while core_clk runs at no less than 1.5 times the frequency of hclk.
-At any clock ratio its response agrees with what the core side did, so an
-ERROR write never lands after the reset and an OKAY write has landed. Each
-reset may be asserted alone, and the two may be released in either order. op_ready,
-fill_tready and res_tvalid fall in the cycle in which core_rst_n falls, and
-ahb_hreadyout is driven high and ahb_hresp low while hresetn is low, through
-one gate each. These are port-to-port paths with no register. While scan_mode
+in the windows of the interface specification, section 7.1, and its response
+agrees with what the core side did with it. Each reset may be asserted alone,
+and the two may be released in either order. op_ready, fill_tready and
+res_tvalid fall in the cycle in which core_rst_n falls, and ahb_hreadyout is
+driven high and ahb_hresp low while hresetn is low, through one gate each. These are port-to-port paths with no register. While scan_mode
 is high the synchronizers are bypassed, so the test program must hold both
 resets high in shift and capture (interface specification, section 8).
 

@@ -455,9 +455,9 @@ response, ahb_hreadyout high for OKAY or ahb_hresp high for ERROR.
 In terms of the port, this gives the following windows.
 
 * An access ends with ERROR when core_rst_n is low at any time between the
-  hclk rising edge that takes its address phase and the edge two cycles before
-  the edge that decides its response, including one that was waiting for the
-  core side.
+  later of the hclk rising edge that takes its address phase and the edge k
+  cycles after the previous transfer ended (section 6.1), and the edge two
+  cycles before the edge that decides its response.
 * It ends with OKAY when core_rst_n is high from the edge before its address
   phase to that second edge. An access whose address phase is taken at the
   first hclk edge after core_rst_n rises may end with either response, and
@@ -465,10 +465,10 @@ In terms of the port, this gives the following windows.
 
 A change of core_rst_n within a flip-flop's setup time of an edge may be taken
 at that edge or the next. These windows hold while core_clk runs at no less
-than 1.5 times the frequency of hclk. With a slower core_clk, an access whose
-address phase is taken at the second edge or later can also end with ERROR,
-because its request can reach the core_clk side before the core logic has left
-reset.
+than 1.5 times the frequency of hclk. With a slower core_clk, an access can
+also end with ERROR when core_rst_n rises less than 2 Tcore - Thclk before the
+edge that takes its address phase, because its request can reach the core_clk
+side before the core logic has left reset.
 
 The response always agrees with what the core side did with the access, at any
 clock ratio and also when hclk was stopped during the core reset. A read that
@@ -501,7 +501,10 @@ cycles.
 ---------------
 
 At power-up both resets must be asserted. The two resets may be released in
-either order, and either may be asserted alone.
+either order, and either may be asserted alone. Where the first hclk edge after
+hresetn rises is also the first after core_rst_n rises, as when hclk is stopped
+through both releases, an access taken there may end with either response
+(section 7.1).
 
 8 Test
 ======
