@@ -157,7 +157,7 @@ IR drop                                VDD 1.05%, VSS 1.19%
 Mutants                                29 of 30; control 18 of 20
 Coverage                               lines 99.86%, branches 99.30%
 Goals                                  resident 15.72, stream 7.51, die 244,560 um2
-Cells                                  52,773 synthesized, 76,377 placed
+Cells                                  52,991 synthesized, 76,377 placed
 =====================================  =============================================
 
 The control draw on the new RTL holds mutant 110 (rtl/lane_sequencer.v:369,

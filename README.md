@@ -75,7 +75,7 @@ cells' pins with the SRAMs as black boxes, because the kit has no LVS deck.
 | Whole-row blocks (not a target)      | none                 | resident 15.30, stream 7.24 (the lanes' banks fill unequally) | bench `workload` |
 | Grant wait at the write buffer       | 62 cycles            | at most 48 in the result path's unit bench, seeds 1 to 3 (checked at 64 at its ports) | R14 |
 | Cells, lane_group                    | 140,000              | 92,679 synthesized, 105,848 placed        | R16 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 52,773 synthesized, 76,377 placed | R16 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 52,991 synthesized, 76,377 placed | R16 |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion, every bench run)        | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion, every bench run)        | bench |
 | Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 99.86% and 99.30% (top bench) | R16 |
