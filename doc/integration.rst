@@ -407,8 +407,8 @@ Level       Change        Spares used                                   Clusters
 ==========  ============  ============================================  ===========  =========
 lane_group  zero count    12 NAND2, 12 INV                              54, 57, 69,  24 of 30
                                                                         70, 72
-stack_vpu   partial flag  8 NAND2, 1 NOR2, 7 INV, 1 OAI22, 3 buffers,   37, 48, 49,  22 of 30
-                          flops spare_48_ff_hclk and spare_48_ff_core   60
+stack_vpu   partial flag  8 NAND2, 1 NOR2, 7 INV, 1 OAI22, 3 buffers,   36, 37, 44,  22 of 30
+                          flops spare_45_ff_hclk and spare_45_ff_core   45
 ==========  ============  ============================================  ===========  =========
 
 The partial flag uses no spare in the partition, and the zero count none at
@@ -416,9 +416,9 @@ the top. The hclk flop holds write data bit 10 and the core_clk flop holds the
 flag. The buffers delay write data bit 10 for hold, as the hold buffers of the
 other bits delay them (R12 ECO stage). The partition keeps 2,177 free spares
 (AOI22 289, buffer 289, core_clk flop 89, hclk flop 89, INV 277, NAND2 277,
-NOR2 289, OAI22 289, XOR2 289) and the top 4,714 (AOI22 592, buffer 589,
-core_clk flop 295, hclk flop 295, INV 585, NAND2 584, NOR2 591, OAI22 591,
-XOR2 592).
+NOR2 289, OAI22 289, XOR2 289) and the top 4,570 (AOI22 574, buffer 571,
+core_clk flop 286, hclk flop 286, INV 567, NAND2 566, NOR2 573, OAI22 573,
+XOR2 574).
 
 8.3 Views
 ---------
@@ -429,8 +429,8 @@ The stage writes no parasitics, so each level is extracted by the ECO stage's
 timing session. The partition's constraints are the same in both revisions,
 so its revision B views are made as revision A's are. The top's revision B
 Liberty views and SDC are written from the patched constraints of the
-revision B copy, in which spare_48_ff_hclk joins the AHB request word and
-spare_48_ff_core its takers, so that the flag's crossing gets the request
+revision B copy, in which spare_45_ff_hclk joins the AHB request word and
+spare_45_ff_core its takers, so that the flag's crossing gets the request
 word's 909 ps bound and no hold check. No record compares revision B's views
 with its layouts.
 

@@ -183,8 +183,8 @@ reason = "acknowledge level from core_clk, taken by u_regs.u_ack_sync"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.u_ahb.req_addr", "u_regs.u_ahb.req_write", "u_regs.u_ahb.req_wdata", "spare_48_ff_hclk"]
-reason = "held from the rise of the request until its acknowledge, and read only after u_regs.u_req_sync; the spare flop spare_48_ff_hclk holds write data bit 10 in revision B"
+from   = ["u_regs.u_ahb.req_addr", "u_regs.u_ahb.req_write", "u_regs.u_ahb.req_wdata", "spare_45_ff_hclk"]
+reason = "held from the rise of the request until its acknowledge, and read only after u_regs.u_req_sync; the spare flop spare_45_ff_hclk holds write data bit 10 in revision B"
 
 [[crossing]]
 scheme = "qualified"
