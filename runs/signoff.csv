@@ -23,7 +23,7 @@ lane_group_rev_b,setup_slack_ns,0.017326
 lane_group_rev_b,synth_cells,92756
 lane_group_rev_b,timed_endpoints,142409
 lane_group_rev_b,wire_length_um,613803
-stack_vpu,bench_cycles,13623
+stack_vpu,bench_cycles,13617
 stack_vpu,bench_resident_nnz_per_cycle,15.72
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1,6.74
 stack_vpu,bench_resident_nnz_per_cycle_rows_of_1_aligned,12.96
@@ -34,19 +34,19 @@ stack_vpu,bench_stream_nnz_per_cycle,7.51
 stack_vpu,bench_stream_nnz_per_cycle_rows_of_1,2.72
 stack_vpu,bench_stream_nnz_per_cycle_rows_of_2,5.52
 stack_vpu,bench_stream_nnz_per_cycle_whole_rows,7.24
-stack_vpu,cell_area_um2,11035.2
+stack_vpu,cell_area_um2,10885.4
 stack_vpu,core_area_um2,244560
 stack_vpu,die_area_um2,244560
-stack_vpu,excepted_endpoints,14711
+stack_vpu,excepted_endpoints,14692
 stack_vpu,exceptions,28
-stack_vpu,hold_slack_ns,0.006794
+stack_vpu,hold_slack_ns,0.001881
 stack_vpu,max_delays_ns,8.827
 stack_vpu,period_ns,0.909
-stack_vpu,power_mw,612.078
-stack_vpu,setup_slack_ns,0.035719
-stack_vpu,synth_cells,52991
-stack_vpu,timed_endpoints,96888
-stack_vpu,wire_length_um,957847
+stack_vpu,power_mw,611.943
+stack_vpu,setup_slack_ns,0.019637
+stack_vpu,synth_cells,52948
+stack_vpu,timed_endpoints,96809
+stack_vpu,wire_length_um,948733
 stack_vpu_rev_b,bench_cycles,13623
 stack_vpu_rev_b,bench_resident_nnz_per_cycle,15.72
 stack_vpu_rev_b,bench_resident_nnz_per_cycle_rows_of_1,6.74
