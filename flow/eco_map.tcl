@@ -117,6 +117,47 @@ foreach {cone port buffers} $delays {
     }
 }
 
+# A bound input whose driver is far from the cone's spares reaches the cone
+# through a chain of spare buffers, placed on the line from the driver to the
+# cone, so that no stretch of the new wiring is longer than its share.
+set repeats {}
+set repeat_stage [dict create]
+proc repeat {cone port buffers} {
+    lappend ::repeats $cone $port $buffers
+}
+if {[file exists eco/cones/$level.repeat]} {
+    source eco/cones/$level.repeat
+}
+foreach {cone port buffers} $repeats {
+    if {$buffer_master eq ""} {
+        error "eco_map: $level has no spare buffers"
+    }
+    if {![dict exists $bindings $cone $port]} {
+        error "eco_map: $cone has no bound input $port to repeat"
+    }
+    set repeated "$port@r$buffers"
+    set rewired {}
+    foreach gate $gates {
+        lassign $gate gate_cone name master connections
+        if {$gate_cone eq $cone} {
+            set renamed {}
+            foreach {pin cone_net} $connections {
+                lappend renamed $pin [expr {$cone_net eq $port ? $repeated : $cone_net}]
+            }
+            set connections $renamed
+        }
+        lappend rewired [list $gate_cone $name $master $connections]
+    }
+    set gates $rewired
+    set input $port
+    for {set stage 1} {$stage <= $buffers} {incr stage} {
+        set name "repeat_${port}_$stage"
+        lappend gates [list $cone $name $buffer_master [list A $input Y "$port@r$stage"]]
+        dict set repeat_stage $cone $name [list $port $stage $buffers]
+        set input "$port@r$stage"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Design nets of the cone nets
 # ----------------------------------------------------------------------------
@@ -316,6 +357,23 @@ foreach gate $gates {
     set x [expr {$x / $points}]
     set y [expr {$y / $points}]
     set group_center($group) [list $x $y]
+    if {[dict exists $repeat_stage $cone $name]} {
+        lassign [dict get $repeat_stage $cone $name] port stage buffers
+        set net [find_net [dict get $net_of $cone $port]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "eco_map: the repeated net [$net getName] has no cell driver"
+        }
+        lassign [center $driver] driver_x driver_y
+        set fraction [expr {double($stage) / ($buffers + 1)}]
+        set x [expr {$driver_x + ($x - $driver_x) * $fraction}]
+        set y [expr {$driver_y + ($y - $driver_y) * $fraction}]
+    }
     lassign [take_nearest free_gates $master $x $y] spare distance
     incr used
     lappend plan [list use $spare $cone $name $master [format %.1f $distance]]
