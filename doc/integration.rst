@@ -25,7 +25,7 @@ M1 and below is the same (section 8).
 
 The figures of this document come from the layouts of record. The partition
 is built from layout inputs that are unchanged since commit 53739ba, and the
-top from commit 68fa573 (record R16). Sections 1, 5.1, 6 and 8.2 give the
+top from commit dcae3c7 (record R17). Sections 1, 5.1, 6 and 8.2 give the
 figures of those layouts. Each other figure names the run
 that gave it, which for some is an earlier build with the same outline, pins
 and supply straps. Pins, outlines and supply straps are read from the routed
@@ -39,11 +39,11 @@ LVS deck.
 ==========  ========  ========================================  ===============  ==============
 Level       Revision  Whole sign-off run                        Release run      Run
 ==========  ========  ========================================  ===============  ==============
-lane_group  A         SIGNOFF PASS, 28 checks                   not run          R16
-stack_vpu   A         SIGNOFF PASS, 29 checks                   not run          R16
-lane_group  B         SIGNOFF OPEN, 28 passed, the frozen M1    not run          R16
+lane_group  A         SIGNOFF PASS, 28 checks                   not run          R17
+stack_vpu   A         SIGNOFF PASS, 29 checks                   not run          R17
+lane_group  B         SIGNOFF OPEN, 28 passed, the frozen M1    not run          R17
                       item open (a fault of the check)
-stack_vpu   B         SIGNOFF OPEN, 28 passed, the frozen M1    not run          R16
+stack_vpu   B         SIGNOFF OPEN, 28 passed, the frozen M1    not run          R17
                       item open and the levels item reading
                       the partition's revision B as open
 ==========  ========  ========================================  ===============  ==============
@@ -219,15 +219,16 @@ slow corner). A tester that changes scan_en within the budget after a shift
 edge and launches the capture one shift period after that edge meets this.
 The figures come from flat timing of the shift mode with a report of
 scan_en's paths added, on the top of record R15 (resets sign-off); they were
-not measured again on the top of record R16, whose shift setup slack is
-larger (+230.8 ps against +177.0 ps in sign-off).
+not measured again on the top of record R17, whose shift setup slack is
+larger (+221.2 ps against +177.0 ps in sign-off).
 
 On the layouts of record, sign-off's slack check of the top passed in every
-mode and corner, with a worst setup slack of +35.7 ps (slow), a worst hold
-slack of +6.8 ps (fast, scan_en in shift) and a shift setup slack of
-+230.8 ps. Flat timing passed at both corners in every mode, with setup
-+24.8 ps, hold +36.7 ps and shift +222.5 ps at the slow corner and setup
-+200.2 ps and hold +8.4 ps at the fast corner (``make flat-timing``, R16).
+mode and corner, with a worst setup slack of +19.6 ps (slow), a worst hold
+slack of +1.9 ps (fast, from fill_tdata, in every mode) and a shift setup
+slack of +221.2 ps. Flat timing passed at both corners in every mode, with
+setup +24.8 ps, hold +26.3 ps and shift +211.0 ps at the slow corner and
+setup +189.1 ps and hold +5.0 ps at the fast corner (``make flat-timing``,
+R17).
 
 5.2 Partition
 -------------
@@ -292,17 +293,17 @@ are given in the following table.
 ============================  ===========  ===========  ========  ==============  ===================
 Level                         VDD          VSS          Limit     Power           Run
 ============================  ===========  ===========  ========  ==============  ===================
-lane_group                    0.82%        0.73%        1.5%      137.3 mW        R16
-stack_vpu                     1.05%        1.19%        1.5%      612.1 mW        R16
-both added (``make ir-sum``)  1.864%       1.923%       3%                        R16
+lane_group                    0.82%        0.73%        1.5%      137.3 mW        R17
+stack_vpu                     1.05%        1.15%        1.5%      611.9 mW        R17
+both added (``make ir-sum``)  1.864%       1.886%       3%                        R17
 ============================  ===========  ===========  ========  ==============  ===================
 
 The power is that of the level's bench workload in func mode at the typical
 corner. The partition's comes from its own bench, and the top's counts each
 partition at the 137.3 mW of the partition's run. The drop in the core's grid
 above M7 is not counted in these figures. Revision B's partition gave
-137.3 mW and passed its drop check, and the top's revision B 612.1 mW with
-VDD 1.05% and VSS 1.19% (R16).
+137.3 mW and passed its drop check, and the top's revision B 612.0 mW with
+VDD 1.05% and VSS 1.15% (R17).
 
 7 Views
 =======
@@ -396,9 +397,9 @@ The ECO stage reads revision A's routed database of each level and connects
 spare cells by new wiring and vias above M1, and stops if any instance is
 added, moved or resized. In the partition's whole run, placement, pins,
 outline and base layers passed the frozen check against revision A, with no
-cell added, moved or resized, and so did the top's (R16). The XOR of the two
+cell added, moved or resized, and so did the top's (R17). The XOR of the two
 revisions' GDS found no difference on the 42 layers below V1 of the partition
-and the 43 of the top (``make xor-LEVEL``, R16). The spares
+and the 43 of the top (``make xor-LEVEL``, R17). The spares
 that each level used, from its spare report (``make spares-LEVEL``), are given
 in the following table.
 
@@ -407,16 +408,17 @@ Level       Change        Spares used                                   Clusters
 ==========  ============  ============================================  ===========  =========
 lane_group  zero count    12 NAND2, 12 INV                              54, 57, 69,  24 of 30
                                                                         70, 72
-stack_vpu   partial flag  8 NAND2, 1 NOR2, 7 INV, 1 OAI22, 3 buffers,   36, 37, 44,  22 of 30
-                          flops spare_45_ff_hclk and spare_45_ff_core   45
+stack_vpu   partial flag  8 NAND2, 1 NOR2, 7 INV, 1 OAI22, 4 buffers,   36, 37, 44,  23 of 30
+                          flops spare_45_ff_hclk and spare_45_ff_core   45, 80
 ==========  ============  ============================================  ===========  =========
 
 The partial flag uses no spare in the partition, and the zero count none at
 the top. The hclk flop holds write data bit 10 and the core_clk flop holds the
-flag. The buffers delay write data bit 10 for hold, as the hold buffers of the
-other bits delay them (R12 ECO stage). The partition keeps 2,177 free spares
+flag. Three buffers delay write data bit 10 for hold, as the hold buffers of
+the other bits delay them (R12 ECO stage), and the fourth repeats the core
+reset halfway along its 160 um to the flag's gates, for slew (R17). The partition keeps 2,177 free spares
 (AOI22 289, buffer 289, core_clk flop 89, hclk flop 89, INV 277, NAND2 277,
-NOR2 289, OAI22 289, XOR2 289) and the top 4,570 (AOI22 574, buffer 571,
+NOR2 289, OAI22 289, XOR2 289) and the top 4,569 (AOI22 574, buffer 570,
 core_clk flop 286, hclk flop 286, INV 567, NAND2 566, NOR2 573, OAI22 573,
 XOR2 574).
 
@@ -459,7 +461,7 @@ The block is not signed off. The following items are open.
   item alone, which counts the V1 vias on the rewired M1 pins as M1 changes
   and stands in ``signoff/pending`` with the XOR in its place; the top's
   levels item reads the partition's revision B run as open on that item
-  (R16). The top's other checks passed (setup +35.5 ps, hold +6.7 ps).
+  (R17). The top's other checks passed (setup +19.6 ps, hold +1.9 ps).
 * The release runs, and release 1.0.
 * A block whose counts add up to more than 256 entries in a lane is undefined
   and not detected (interface specification, section 3.3).
@@ -473,10 +475,9 @@ The block is not signed off. The following items are open.
 * The tag pipeline model runs 569 s, past the five minutes that a model may
   take (R14 resident tail).
 * Mutant survivors 4, 14, 20, 29, 92, 94, 98 and 105 of the partition and
-  20, 97 and 110 of the top are not caught by the benches (R16). The control
+  20 and 97 of the top are not caught by the benches (R17). The control
   survivors 92, 94, 98 (the sequencer's padding runs), 105 (the x RAM's chip
-  enable), 97 (the sequencer's skip condition) and 110 (the sequencer's
-  active term, new in the top's draw on the RTL of R16) need better tests.
+  enable) and 97 (the sequencer's skip condition) need better tests.
 * The wait-state bound of the interface specification, section 6.1, is not
   checked for the first access after a fabric reset at clock ratios other
   than the bench's (R15 resets sign-off).

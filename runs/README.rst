@@ -50,6 +50,8 @@ R15     53739ba     lane_group  sign-off   +31.2   0       +6.6    0         0  
 R15     382f0b6     stack_vpu   sign-off   +4.9    0       +13.0   0         0      n/a
 R16     68fa573     stack_vpu   sign-off   +35.7   0       +6.8    0         0      n/a
 R16     53739ba     lane_group  sign-off   +31.2   0       +6.6    0         0      23,138 um2
+R17     dcae3c7     stack_vpu   sign-off   +19.6   0       +1.9    0         0      n/a
+R17     53739ba     lane_group  sign-off   +31.2   0       +6.6    0         0      23,138 um2
 ======  ==========  ==========  =========  ======  ======  ======  ========  =====  ==========
 
 Area is the standard-cell area after synthesis, and after placement the
@@ -165,3 +167,11 @@ entries that went with it, the top's rebuild and the whole runs of both
 levels in both revisions on that build: SIGNOFF PASS at both levels in
 revision A, and OPEN in revision B on the frozen M1 item alone. Its
 partition row is a new run on the unchanged partition layout of R15.
+
+Record R17 (wait states) gives the repair of the register access's wait
+states (RTL commit dcae3c7), which moves the acknowledge back to the edge of
+the access, the unit bench's reads that fail on the earlier RTL, the top's
+rebuild and the whole runs of both levels in both revisions on that build:
+SIGNOFF PASS at both levels in revision A, and OPEN in revision B on the
+frozen M1 item alone. Its partition row is again a new run on the unchanged
+partition layout of R15.

@@ -47,7 +47,7 @@ stack_vpu,setup_slack_ns,0.019637
 stack_vpu,synth_cells,52948
 stack_vpu,timed_endpoints,96809
 stack_vpu,wire_length_um,948733
-stack_vpu_rev_b,bench_cycles,13623
+stack_vpu_rev_b,bench_cycles,13617
 stack_vpu_rev_b,bench_resident_nnz_per_cycle,15.72
 stack_vpu_rev_b,bench_resident_nnz_per_cycle_rows_of_1,6.74
 stack_vpu_rev_b,bench_resident_nnz_per_cycle_rows_of_1_aligned,12.96
@@ -58,16 +58,16 @@ stack_vpu_rev_b,bench_stream_nnz_per_cycle,7.51
 stack_vpu_rev_b,bench_stream_nnz_per_cycle_rows_of_1,2.72
 stack_vpu_rev_b,bench_stream_nnz_per_cycle_rows_of_2,5.52
 stack_vpu_rev_b,bench_stream_nnz_per_cycle_whole_rows,7.24
-stack_vpu_rev_b,cell_area_um2,11035.2
+stack_vpu_rev_b,cell_area_um2,10885.4
 stack_vpu_rev_b,core_area_um2,244560
 stack_vpu_rev_b,die_area_um2,244560
-stack_vpu_rev_b,excepted_endpoints,14717
+stack_vpu_rev_b,excepted_endpoints,14698
 stack_vpu_rev_b,exceptions,28
-stack_vpu_rev_b,hold_slack_ns,0.006697
+stack_vpu_rev_b,hold_slack_ns,0.001891
 stack_vpu_rev_b,max_delays_ns,8.827
 stack_vpu_rev_b,period_ns,0.909
-stack_vpu_rev_b,power_mw,612.091
-stack_vpu_rev_b,setup_slack_ns,0.035489
-stack_vpu_rev_b,synth_cells,53281
-stack_vpu_rev_b,timed_endpoints,96894
-stack_vpu_rev_b,wire_length_um,958709
+stack_vpu_rev_b,power_mw,611.956
+stack_vpu_rev_b,setup_slack_ns,0.019637
+stack_vpu_rev_b,synth_cells,52934
+stack_vpu_rev_b,timed_endpoints,96815
+stack_vpu_rev_b,wire_length_um,949560

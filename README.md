@@ -18,10 +18,10 @@ Revision A is signed off at both levels: the whole sign-off command gives
 SIGNOFF PASS for the partition (28 checks) and for the top (29 checks). Both
 levels are built at full size from synthesis through scan stitching, spares,
 clock trees, routing, post-route repair, fill and GDS. The top was rebuilt
-after the repair of the register handshake's response to a short core reset
-(record R16, layout inputs of commit 68fa573); the partition's layout is that
-of record R15 (layout inputs of commit 53739ba), since no partition input
-changed. A new whole run of the partition on this build repeated its
+after the register handshake's acknowledge was moved back to the edge of the
+access (record R17, layout inputs of commit dcae3c7); the partition's layout
+is that of record R15 (layout inputs of commit 53739ba), since no partition
+input changed. A new whole run of the partition on this build repeated its
 figures of record R15. On the same layouts the project's scripts (flat
 timing at both corners in every mode, scan shift of every chain, layout and
 route checks and the IR sum) pass, and CI's floorplan checks pass on its own
@@ -33,15 +33,15 @@ M1 item alone, which the sign-off command gets wrong (a `tool:` row of
 `signoff/pending` for each level), and the top's levels item reads the
 partition's revision B run as open on that item. The partition's run passed
 its other 28 checks (setup +17.3 ps, hold +6.6 ps) and so did the top's
-(setup +35.5 ps, hold +6.7 ps), record R16. No release run was made on this
+(setup +19.6 ps, hold +1.9 ps), record R17. No release run was made on this
 build, and release 1.0 is not made.
 
 ## Targets and results
 
 The targets of the specification and the results measured are given in the
 following table. The top's figures come from its whole sign-off run on the
-build of record R16 (layout inputs of commit 68fa573), the partition's from
-its whole run on the same build (record R16, partition layout inputs of
+build of record R17 (layout inputs of commit dcae3c7), the partition's from
+its whole run on the same build (record R17, partition layout inputs of
 commit 53739ba), and the flat, scan and layout figures from the project's
 scripts on the two layouts. Rows marked R14 or earlier were not measured again. Figures marked (e)
 are estimates: timing reads the SRAMs by their typical view alone, derated by
@@ -52,34 +52,34 @@ cells' pins with the SRAMs as black boxes, because the kit has no LVS deck.
 
 | Target                               | Limit                | Measured                                  | Run  |
 |--------------------------------------|----------------------|-------------------------------------------|------|
-| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +31.2 ps; stack_vpu +35.7 ps; flat +24.8 ps; TNS 0 | R16 |
-| Hold, sign-off, worst corner         | no violation         | (e) lane_group +6.6 ps (FF); stack_vpu +6.8 ps (FF, scan_en in shift; +9.9 ps in func); flat +8.4 ps (FF) | R16 |
-| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (partition shift setup +7,184.6 ps, top +230.8 ps, flat +222.5 ps at SS) | R16 |
-| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 461.1 ps, 67.2 ps                         | R16 |
-| Partition clock latency, skew        | sign-off's bars      | 224 ps, 19 ps                             | R16 |
-| Top clock latency, skew (sign-off)   | sign-off's bars      | 459 ps mean arrival, 30.9 ps; port skew 18.2 ps | R16 |
-| SLVT share of cells                  | at most 35%          | lane_group 5.9%, stack_vpu 12.7% (layout check) | R16 |
-| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,560 um2               | R16 |
-| Partition utilization                | 62%                  | 62.0% (layout check)                      | R16 |
-| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R16 |
-| Sign-off DRC                         | no violation         | none on the windows that the check draws at both levels | R16 |
-| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows (metal and vias traced to the cells' pins, SRAMs as black boxes) | R16 |
-| Port buffers (sign-off electrical)   | a buffer on every port | a buffer on every port that switches, kept through repair | R16 |
-| Static IR drop                       | 1.5% per level and rail | (e) lane_group 0.82%; stack_vpu 1.19% (VSS) | R16 |
-| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.864%, VSS 1.923% (`make ir-sum`) | R16 |
-| Power                                | none                 | (e) partition 137.3 mW with its own bench's workload; top 612.1 mW with the four partitions | R16 |
-| Spare cells                          | 2% of area, 25 um    | lane_group 2.02%, 13.0 um; stack_vpu 6.62%, 15.8 um | R16 |
-| Late changes in spares               | 30 gates per level   | lane_group 24 gates; stack_vpu 20 gates and 2 flops (ECO stage) | R16 |
+| core_clk setup at SS, sign-off       | 909 ps               | (e) lane_group +31.2 ps; stack_vpu +19.6 ps; flat +24.8 ps; TNS 0 | R17 |
+| Hold, sign-off, worst corner         | no violation         | (e) lane_group +6.6 ps (FF); stack_vpu +1.9 ps (FF, fill_tdata input, every mode); flat +5.0 ps (FF) | R17 |
+| hclk and shift modes                 | 2.5 ns, 10 ns        | (e) met at both levels (partition shift setup +7,184.6 ps, top +221.2 ps, flat +211.0 ps at SS) | R17 |
+| core_clk insertion delay, skew (flat)| 650 ps, 120 ps       | 479.5 ps, 56.7 ps                         | R17 |
+| Partition clock latency, skew        | sign-off's bars      | 224 ps, 19 ps                             | R17 |
+| Top clock latency, skew (sign-off)   | sign-off's bars      | 444 ps mean arrival of core_clk at SS; port skew 18.1 ps | R17 |
+| SLVT share of cells                  | at most 35%          | lane_group 5.9%, stack_vpu 11.5% (layout check) | R17 |
+| Die area                             | 34,100 um2, 244,600 um2 | 34,096 um2, 244,560 um2               | R17 |
+| Partition utilization                | 62%                  | 62.0% (layout check)                      | R17 |
+| Router violations, overflow, antennas| none                 | 0, 0 and 0 at both levels                 | R17 |
+| Sign-off DRC                         | no violation         | none on the windows that the check draws at both levels | R17 |
+| Sign-off LVS                         | pins on their nets   | passed as far as the kit allows (metal and vias traced to the cells' pins, SRAMs as black boxes) | R17 |
+| Port buffers (sign-off electrical)   | a buffer on every port | a buffer on every port that switches, kept through repair | R17 |
+| Static IR drop                       | 1.5% per level and rail | (e) lane_group 0.82%; stack_vpu 1.15% (VSS) | R17 |
+| Static IR drop, levels added         | 3% per rail          | (e) VDD 1.864%, VSS 1.886% (`make ir-sum`) | R17 |
+| Power                                | none                 | (e) partition 137.3 mW with its own bench's workload; top 611.9 mW with the four partitions | R17 |
+| Spare cells                          | 2% of area, 25 um    | lane_group 2.02%, 13.0 um; stack_vpu 6.50%, 14.0 um | R17 |
+| Late changes in spares               | 30 gates per level   | lane_group 24 gates; stack_vpu 21 gates and 2 flops (ECO stage) | R17 |
 | Resident throughput, packed blocks   | 15.5 entries/cycle   | 15.72 (seed 1; 15.52 to 15.72 over seeds 1 to 8) | bench `workload`, R14 |
 | Streamed throughput, packed blocks   | 7.5 entries/cycle    | 7.51 (seed 1; 7.46 to 7.53 over seeds 1 to 8) | bench `workload`, R14 |
 | Whole-row blocks (not a target)      | none                 | resident 15.30, stream 7.24 (the lanes' banks fill unequally) | bench `workload` |
 | Grant wait at the write buffer       | 62 cycles            | at most 48 in the result path's unit bench, seeds 1 to 3 (checked at 64 at its ports) | R14 |
-| Cells, lane_group                    | 140,000              | 92,679 synthesized, 105,848 placed        | R16 |
-| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 52,991 synthesized, 76,377 placed | R16 |
+| Cells, lane_group                    | 140,000              | 92,679 synthesized, 105,848 placed        | R17 |
+| Cells, stack_vpu own logic           | 40,000 (60,000 synthesized) | 52,948 synthesized, 74,641 placed | R17 |
 | Operation port to issue register     | 4 cycles             | 4 (RTL assertion, every bench run)        | bench |
 | Bank address to multiplier operand   | 5 cycles             | 4 (RTL assertion, every bench run)        | bench |
-| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 99.86% and 99.30% (top bench) | R16 |
-| Mutants caught                       | sign-off's bars      | partition 26 of 30, 16 of 20 in control logic; top 29 of 30, 18 of 20 | R16 |
+| Coverage, lines and branches         | 90%                  | 100% and 99.2% (partition bench), 99.86% and 99.30% (top bench) | R17 |
+| Mutants caught                       | sign-off's bars      | partition 26 of 30, 16 of 20 in control logic; top 29 of 30, 19 of 20 | R17 |
 
 ## Closed and open
 
@@ -87,7 +87,7 @@ Closed:
 
 - Specification (`doc/interface.rst`, `doc/architecture.rst`, `doc/partition.rst`),
   integration notes (`doc/integration.rst`), review table
-  (`doc/design_review.rst`, R1 to R58), Murphi models and throughput model
+  (`doc/design_review.rst`, R1 to R59), Murphi models and throughput model
   (`doc/model.rst`, `make model`, outside CI).
 - Full RTL with all 68 SRAMs, the reference model and the self-checking
   testbench: every run passes in Verilator and in the four-state simulator,
@@ -101,15 +101,21 @@ Closed:
   register unit bench's late-flop test fail on the RTL of b1577c1 and pass.
 - The register response against a core reset (review item R58, record R16):
   the core side refuses an access while its own or the slave's view of the
-  core reset shows it and acknowledges one cycle after the access, and the
-  slave reads the core reset only at the edge that decides the response, so
-  an ERROR write never lands after a core reset and an OKAY write has landed,
-  at any clock ratio and with hclk stopped in a fabric reset. The register
-  unit bench sweeps a four-cycle core reset's fall in 100 ps steps over two
-  hclk periods either side of a write's address phase at 400 MHz and 100 MHz
-  hclk and at four other ratios, and writes at edges 1 to 5 after a stopped
-  hclk, each read back; it fails 453 checks on the RTL of commit 24470db and
-  passes.
+  core reset shows it, and the slave reads the core reset only at the edge
+  that decides the response, so an ERROR write never lands after a core reset
+  and an OKAY write has landed, at any clock ratio and with hclk stopped in a
+  fabric reset. The register unit bench sweeps a four-cycle core reset's fall
+  in 100 ps steps over two hclk periods either side of a write's address
+  phase at 400 MHz and 100 MHz hclk and at four other ratios, and writes at
+  edges 1 to 5 after a stopped hclk, each read back; it fails 453 checks on
+  the RTL of commit 24470db and passes.
+- The wait-state bound of the interface specification, section 6.1, with
+  k = ceil(3 Tcore / Thclk) (review item R59, record R17): the core side
+  acknowledges at the edge of the access. The register unit bench reads ID
+  at a random core_clk phase at core_clk 400, 500 and 333 MHz against hclk
+  400 MHz and at the rated clocks, singly and three back to back, and holds
+  each read to 3 + k or 3 + 2k wait states; it fails 417 checks on the RTL
+  of commit a082f23 and passes.
 - scan_en is timed in shift at both levels against the 2.0 ns budget, and the
   integration notes give the tester's gap before a capture (section 5.1).
 - The count-queue overrun flag and beat order (records R11).
@@ -122,7 +128,9 @@ Closed:
 - The whole sign-off runs of revision A on this build: SIGNOFF PASS at both
   levels (28 and 29 checks).
 - Port buffers and the nets that the late changes bind are kept through
-  repair, and the late changes' ECO stage runs on this build at both levels.
+  repair, and the late changes' ECO stage runs on this build at both levels;
+  it repeats a bound input whose driver is far from its cone by spare
+  buffers (the top's core reset into the flag cone, R17).
 - Both late changes as patches (`eco/`, `make rev-b`), specified as revision
   B and tested by directed tests that fail on revision A; their cones are cut
   from the patched RTL's synthesis (`scripts/eco_cones.py`, R14 ECO cones).
@@ -135,15 +143,16 @@ Open:
   item alone, which the sign-off command gets wrong (it counts the V1 vias on
   the rewired M1 pins as M1 changes; a `tool:` row of `signoff/pending` for
   each level, still failing under version 1.6d), with the XOR of every layer
-  under V1 standing in, empty at both levels (R16).
+  under V1 standing in, empty at both levels (R17).
 - The release runs and release 1.0.
 - Mutant survivors need better tests: the partition's control mutants 92,
   94 and 98 (the sequencer's padding runs) and 105 (the x RAM's chip enable),
   caught 16 of 20 against a bar of 14 (R15 resets sign-off), and the top's
-  control mutants 97 (the sequencer's skip condition) and 110 (the
-  sequencer's active term with ram_read_pending stuck at 0, new in the draw
-  on the RTL of R16), caught 18 of 20. The partition's survivors 4, 14, 20
-  and 29 and the top's 20 are not caught either.
+  control mutant 97 (the sequencer's skip condition), caught 19 of 20 (R17).
+  The partition's survivors 4, 14, 20 and 29 and the top's 20 are not caught
+  either. The top's draw on the RTL of R16 also held mutant 110 (the
+  sequencer's active term with ram_read_pending stuck at 0), which survived
+  there and is not in the draw on the RTL of R17; no test was added for it.
 - The stream figure is under 7.5 at seeds 5, 6 and 8 (7.46 to 7.48), while
   the goal reads seed 1.
 - The tag pipeline model runs 569 s, past the five minutes that a model may
@@ -165,7 +174,9 @@ Open:
   (R16); the register unit bench's late-flop test covers u_up_hsync alone.
 - The register response's agreement with the core side is argued from the
   RTL and tested by the unit bench's sweeps in RTL simulation, and not proved
-  (R16). In simulation the stopped-hclk writes all ended with OKAY, so the
+  (R16, R17). That the hclk-side core reset reaches the slave's first stage
+  within one hclk period is argued, and only its path to the synchronizer is
+  bounded by the constraints (R17). In simulation the stopped-hclk writes all ended with OKAY, so the
   refusal at the first edge after hclk starts is not exercised there.
 - The interface specification's short-row figures (section 5.5) and the
   architecture document's size table are from earlier builds, and the
@@ -183,8 +194,9 @@ reason from a report, a review or a failing test, named in its commit and in
 `runs/`. Three changes followed for misses of the sign-off runs of record
 R06 (record R08), five for the closure read (records R11), three for the
 resident throughput goal and the review of the last (records R13 and R14),
-four for the AHB slave's handling of both resets (records R15), and one for
-the register response against a short core reset (record R16):
+four for the AHB slave's handling of both resets (records R15), one for the
+register response against a short core reset (record R16), and one for the
+wait-state bound that it had loosened (record R17):
 
 | Commit  | Change                                                    | Report |
 |---------|-----------------------------------------------------------|--------|
@@ -204,6 +216,7 @@ the register response against a short core reset (record R16):
 | 687bd32 | AHB slave: that request register as a kit flip-flop        | synthesis maps no flip-flop with a clear |
 | d7d5520 | top: assertion that the release of hresetn changes no AHB output | the false path of that release in the constraints |
 | 6cbb172 | register handshake: the core side refuses an access during either view of the core reset; the slave samples it only at its decision | review item R58, the register unit bench's short-reset sweeps and stopped-hclk writes |
+| dcae3c7 | register handshake: the acknowledge at the edge of the access again | review item R59, the register unit bench's wait-state reads |
 
 ## Running
 
